@@ -1,0 +1,225 @@
+Hartebeest-TCEQ interface
+=========================
+
+This is what is seen at the ports and registers of ``tceq_top`` and of the
+partition ``tceq_sc``.
+Budgets are in mode ``func`` and count from the mean clock arrival at the
+registers.
+
+Top ports
+---------
+
+===================  ======  ============  ==========  ==================================
+port                 width   clock         edge        budget
+===================  ======  ============  ==========  ==================================
+``clk_dsp``          1       -             southwest   800 MHz core clock
+``hclk``             1       -             south       250 MHz fabric clock
+``rst_n``            1       async assert  south       synchronized release on clk_dsp
+``hresetn``          1       async assert  south       synchronized release on hclk
+``div_align``        1       clk_dsp       west        input 0.5 ns max, 0 min
+``rx_data``          384     clk_dsp       west        input 0.5 ns max, 0 min
+``rx_valid``         1       clk_dsp       west        input 0.5 ns max, 0 min
+``rx_frame``         1       clk_dsp       west        input 0.5 ns max, 0 min
+``dec_data``         224     clk_qtr       east        output 2.0 ns max, 0 min
+``dec_valid``        8       clk_qtr       east        output 2.0 ns max, 0 min
+``dec_phase``        1       clk_qtr       east        output 2.0 ns max, 0 min
+``ahb_sel``          1       hclk          south       input 2.2 ns max, 0 min
+``ahb_addr``         12      hclk          south       input 2.2 ns max, 0 min
+``ahb_trans``        2       hclk          south       input 2.2 ns max, 0 min
+``ahb_write``        1       hclk          south       input 2.2 ns max, 0 min
+``ahb_size``         3       hclk          south       input 2.2 ns max, 0 min
+``ahb_wdata``        32      hclk          south       input 2.2 ns max, 0 min
+``ahb_ready``        1       hclk          south       input 2.2 ns max, 0 min
+``ahb_readyout``     1       hclk          south       output 2.2 ns max, 0 min
+``ahb_resp``         1       hclk          south       output 2.2 ns max, 0 min
+``ahb_rdata``        32      hclk          south       output 2.2 ns max, 0 min
+``scan_en``          1       shift         south       shift mode only
+``scan_mode``        1       static        south       1 in mode ``shift``
+``scan_in``          36      clk_dsp/hclk  south       shift mode only
+``scan_out``         36      clk_dsp/hclk  south       shift mode only
+===================  ======  ============  ==========  ==================================
+
+Samples
+~~~~~~~
+
+``rx_valid`` high marks a cycle that carries one 4D symbol's samples for all
+eight subcarriers.
+``rx_data[48i+47:48i]`` is subcarrier ``i``.
+``rx_frame`` marks the first symbol of a frame, and is read only with
+``rx_valid``.
+A cycle with ``rx_valid`` low advances nothing: no sample is taken, no
+history entry is written and no decision is made.
+Gaps of any length are allowed.
+
+Decisions
+~~~~~~~~~
+
+``dec_data[28i+27:28i]`` holds four decisions of subcarrier ``i``, the oldest
+in bits ``[6:0]``.
+``dec_valid[i]`` is high for one clk_qtr cycle for each such word.
+Each decision is ``d[6:0]`` of the 4D code.
+No decision is lost or repeated while the subcarrier stays enabled.
+
+``dec_phase`` toggles at every clk_qtr rising edge and is 0 after reset.
+It gives the FEC decoder the phase of clk_qtr, since clk_qtr does not leave
+the block.
+A reset or a realignment may move that phase, so the decoder must align to
+``dec_phase`` after either.
+
+``dec_valid`` is 0 from the first clk_qtr edge of a reset.
+clk_qtr runs during reset, with legal periods.
+
+Scan
+~~~~
+
+``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` are the four chains of
+partition ``u_sc<i>``.
+``scan_in[34:32]`` are the top's own clk_dsp chains and ``scan_in[35]`` its
+hclk chain.
+No chain holds more than 2,000 flops or mixes clk_dsp-family and hclk
+registers.
+In mode ``shift`` ``scan_mode`` is 1, so every divider passes every clk_dsp
+pulse.
+
+Registers
+---------
+
+The slave decodes ``ahb_addr[11:0]`` as 32-bit words; ``ahb_size`` must be 2.
+Unmapped addresses read 0 and ignore writes, with an OKAY response.
+Registers marked clk_dsp are held in the clk_dsp domain and copied in the
+hclk domain.
+
+=======  ===============  ======  ========  ==========================================
+offset   name             access  domain    bits
+=======  ===============  ======  ========  ==========================================
+0x000    ``ENABLE``       rw      clk_dsp   [7:0] subcarrier enable, reset 0
+0x004    ``FREEZE``       rw      clk_dsp   [7:0] LMS freeze, reset 0
+0x008    ``STEP``         rw      clk_dsp   [3i+2:3i] step of subcarrier i, reset 0
+0x010    ``LEAF0``        rw      clk_dsp   [5:0] leaf of subcarrier 0, reset 0
+...      ...              ...     ...       ...
+0x02C    ``LEAF7``        rw      clk_dsp   [5:0] leaf of subcarrier 7, reset 0
+0x030    ``TAPCMD``       wo      clk_dsp   [0] save, [1] restore, [6:4] subcarrier
+0x034    ``TAPSTS``       ro      clk_dsp   [0] busy, [1] restore of an empty leaf
+0x038    ``LEAFVLD0``     ro      clk_dsp   [31:0] leaves 0 to 31 hold a saved set
+0x03C    ``LEAFVLD1``     ro      clk_dsp   [31:0] leaves 32 to 63
+0x040    ``STATUS``       ro      hclk      [0] clk_dsp side in reset, [1] resend busy
+0x044    ``ID``           ro      hclk      0x54434551
+=======  ===============  ======  ========  ==========================================
+
+Writes
+~~~~~~
+
+A write completes with an OKAY response and no wait state when the transfer
+path to the clk_dsp side is free.
+While a transfer is in flight, the next write to a clk_dsp register waits
+(``ahb_readyout`` low) until it is done.
+Writes take effect on the clk_dsp side in the order in which they were made.
+``STEP`` must be written only while the subcarrier is frozen.
+
+Reads
+~~~~~
+
+A read of a rw register returns the hclk copy, which is the value in force
+once the transfer path is idle.
+A read of ``TAPSTS``, ``LEAFVLD0`` or ``LEAFVLD1`` returns a copy that the
+clk_dsp side refreshes, so it may lag the clk_dsp state by up to 16 hclk
+cycles.
+A read of ``TAPSTS`` returns busy from the write of ``TAPCMD`` on, without a
+lag.
+
+Tap store
+~~~~~~~~~
+
+A ``TAPCMD`` write starts one command for subcarrier ``[6:4]`` and the leaf
+in its ``LEAF`` register.
+Commands run one at a time; a ``TAPCMD`` write while ``TAPSTS.busy`` is 1 is
+ignored.
+Bit 0 and bit 1 both set is ignored.
+
+1. Save: the partition's current taps are written to leaf ``L``, which is
+   then marked valid.
+2. Restore: leaf ``L``'s taps are sent to the partition, which loads them as
+   the specification says (at its next frame start while enabled, at once
+   while disabled).
+   A restore of a leaf that is not valid sends nothing and sets
+   ``TAPSTS[1]``, which the next command clears.
+
+Busy falls when the word is written (save) or when the partition has loaded
+the taps (restore).
+A save and a restore of the same leaf are ordered by their ``TAPCMD``
+writes.
+
+Resets
+------
+
+==========================  ==================================================
+event                       outcome
+==========================  ==================================================
+``rst_n`` and ``hresetn``   every register and the hclk copies take their reset values
+``rst_n`` alone             clk_dsp side resets; leaf valid bits clear; the
+                            hclk copies keep their values and are sent again
+                            after release, with ``STATUS[1]`` high until done
+``hresetn`` alone           the clk_dsp side and the hclk copies keep their
+                            values; no transfer starts until the clk_dsp
+                            side's acknowledge is seen low
+==========================  ==================================================
+
+While the clk_dsp side is in reset (``STATUS[0]``), an access to a clk_dsp
+register gets the two-cycle ERROR response and changes nothing.
+``STATUS`` and ``ID`` answer OKAY in every state.
+No port accepts a transfer while the logic behind it is in reset: during
+``hresetn`` ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no transfer
+is taken.
+
+The register transfer uses a four-phase request that idles at 0, with
+payload registers that ``hresetn`` does not clear.
+So a reset of either side alone never loads a register that was not
+written.
+
+Partition ports
+---------------
+
+Every pin of ``tceq_sc`` is on its short edge that faces the SRAM spine.
+
+=====================  ======  ============  =============================================
+port                   width   clock         meaning
+=====================  ======  ============  =============================================
+``clk_dsp``            1       -             core clock
+``rst_sync_n``         1       clk_dsp       synchronous reset
+``div_clr``            1       clk_dsp       clears the partition's divider counter
+``smp_data``           48      clk_dsp       samples of one symbol
+``smp_valid``          1       clk_dsp       a symbol is present
+``smp_frame``          1       clk_dsp       first symbol of a frame
+``smp_odd``            1       clk_dsp       second symbol of a pair (marked)
+``hist_data``          96      clk_half      oldest history entry
+``hist_valid``         1       clk_half      ``hist_data`` holds an entry
+``hist_pop``           1       clk_half      out: the entry is taken
+``tap_in_data``        56      clk_half      restore beat
+``tap_in_valid``       1       clk_half      restore beat present
+``tap_cmd_save``       1       clk_half      start a save
+``tap_cmd_restore``    1       clk_half      load the collected beats
+``tap_out_data``       56      clk_half      out: save beat
+``tap_out_valid``      1       clk_half      out: save beat present
+``cfg_enable``         1       clk_dsp       subcarrier enable
+``cfg_freeze``         1       clk_dsp       no LMS update
+``cfg_step``           3       clk_dsp       LMS step
+``dec_data``           7       clk_dsp       out: final decision
+``dec_valid``          1       clk_dsp       out: decision present
+``sts_busy``           1       clk_half      out: restore waiting for its load
+``scan_en``            1       shift         scan enable
+``scan_mode``          1       static        test mode, opens the divider gate
+``scan_in``            4       clk_dsp       chain inputs
+``scan_out``           4       clk_dsp       out: chain outputs
+=====================  ======  ============  =============================================
+
+History entry
+~~~~~~~~~~~~~
+
+An entry holds the window of a marked symbol ``n``:
+``hist_data[12k+11:12k]`` is X sample ``w[k]`` and
+``hist_data[48+12k+11:48+12k]`` is Y sample ``w[k]``, for ``k = 0 .. 3``,
+each ``{Q, I}``.
+The top numbers valid symbols in pairs from ``rx_frame`` on and marks the
+second of each pair with ``smp_odd``.
+``hist_valid`` rises when the oldest entry is on ``hist_data``, and a pop
+takes effect at the next top clk_half edge.

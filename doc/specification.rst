@@ -1,0 +1,362 @@
+Hartebeest-TCEQ specification
+==============================
+
+Hartebeest-TCEQ equalizes and decodes eight digital subcarriers in the hub
+receiver of a point-to-multipoint coherent DSP.
+Each subcarrier carries one leaf transmitter's 0.8 GBd dual-polarization
+16QAM, trellis-coded at 7 bits per 4D symbol.
+The block decodes one 4D symbol per subcarrier per 800 MHz core cycle, which
+is 44.8 Gb/s of decoded data per block.
+
+The block has two levels.
+The partition ``tceq_sc`` equalizes and decodes one subcarrier and is placed
+eight times (``u_sc0`` to ``u_sc7``).
+The top ``tceq_top`` registers the samples, keeps the sample history and the
+converged taps in SRAM, packs the decisions for the FEC decoder, divides the
+clocks and holds the AHB-Lite register slave.
+
+Sizing parameter
+----------------
+
+``tceq_pkg::TAPS`` is the FIR length in T/2-spaced taps, from 2 to 4.
+It is a package constant and never a per-instance override.
+Every width below that depends on it is written in terms of ``TAPS``.
+
+The 4D code
+-----------
+
+Constellation
+~~~~~~~~~~~~~
+
+Each polarization carries 16QAM, so each of the four dimensions (XI, XQ,
+YI, YQ) carries PAM4.
+A dimension's level index ``a`` is 0 to 3 and its level is ``L = 2a - 3``
+(-3, -1, +1, +3).
+The nominal received amplitude is ``A = 8`` sample units per unit of ``L``,
+so the ideal received values are -24, -8, +8 and +24.
+
+2D subsets
+~~~~~~~~~~
+
+The four 2D subsets of one polarization are the cosets of the lattice with
+doubled spacing.
+A point with level indices ``(aI, aQ)`` lies in the 2D subset
+``c = 2*(aI mod 2) + (aQ mod 2)``.
+Each 2D subset holds 4 points, selected by ``bI = aI div 2`` and
+``bQ = aQ div 2``.
+Subsets ``c`` and ``c ^ 3`` together form one checkerboard half.
+
+4D subsets
+~~~~~~~~~~
+
+The 3-bit subset label ``z = {z2, z1, z0}`` names one of eight 4D subsets
+D0 to D7.
+Each is the union of two pairs of 2D subsets ``(cx, cy)``:
+
+1. Pair 0: ``cx0 = z2`` and ``cy0 = 2*z1 + (z0 ^ z1 ^ z2)``.
+2. Pair 1: ``cx1 = cx0 ^ 3`` and ``cy1 = cy0 ^ 3``.
+
+The pair bit ``p`` selects the pair.
+So ``z0`` is the parity of the sum of all four level indices, and subsets
+with ``z0 = 0`` form the 4D checkerboard lattice.
+Each 4D subset holds 2 x 16 = 32 points.
+
+Labelling of the 7 bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 7 information bits of one 4D symbol are ``d[6:0]``:
+
+=======  ========  ==========================================
+bit      name      use
+=======  ========  ==========================================
+d[6]     u1        coded, gives ``z2``
+d[5]     u0        coded, gives ``z1``
+d[4]     p         uncoded, pair of 2D subsets
+d[3]     bXI       uncoded, point in ``cx`` (XI)
+d[2]     bXQ       uncoded, point in ``cx`` (XQ)
+d[1]     bYI       uncoded, point in ``cy`` (YI)
+d[0]     bYQ       uncoded, point in ``cy`` (YQ)
+=======  ========  ==========================================
+
+The point is then ``cx = (p ? cx1 : cx0)``, ``cy = (p ? cy1 : cy0)``,
+``aXI = cx[1] + 2*bXI``, ``aXQ = cx[0] + 2*bXQ``, ``aYI = cy[1] + 2*bYI``
+and ``aYQ = cy[0] + 2*bYQ``.
+
+Encoder
+~~~~~~~
+
+The encoder is an 8-state rate-2/3 systematic feedback encoder with parity
+check polynomials h0 = 11, h1 = 02 and h2 = 04 (octal).
+Its state is ``s = 4*s2 + 2*s1 + s0`` and starts at 0 after reset.
+For inputs ``u1`` and ``u0``:
+
+1. Output label: ``z2 = u1``, ``z1 = u0``, ``z0 = s0``.
+2. Next state: ``s0' = s1 ^ u1``, ``s1' = s2 ^ u0``, ``s2' = s0``.
+
+Every state has four successors and four predecessors, one for each
+``u = 2*u1 + u0``.
+The predecessor of state ``s'`` under ``u`` is ``s0 = s2'``,
+``s1 = s0' ^ u1``, ``s2 = s1' ^ u0``, and the branch carries the subset
+``z = {u1, u0, s2'}``.
+
+Worked example
+~~~~~~~~~~~~~~
+
+From state 0, ``d = 7'b1011001``: ``u1 = 1``, ``u0 = 0``, ``p = 1``,
+``bXI = 1``, ``bXQ = 0``, ``bYI = 0``, ``bYQ = 1``.
+The label is ``z = 3'b100`` (D4) and the next state is ``s = 3'b001``.
+Pair 0 is ``cx0 = 1``, ``cy0 = 2*0 + (0^0^1) = 1``; with ``p = 1`` the pair
+is ``cx = 2``, ``cy = 2``.
+The level indices are ``aXI = 1 + 2 = 3``, ``aXQ = 0``, ``aYI = 1``,
+``aYQ = 0 + 2 = 2``, so the levels are (+3, -3, -1, +1) and the ideal
+received values are (+24, -24, -8, +8).
+
+Sample and word formats
+-----------------------
+
+Every value is two's complement.
+
+==========================  =====  =========================================
+item                        bits   format
+==========================  =====  =========================================
+sample component            6      integer, -32 to 31
+sample (one T/2 instant)    12     ``{Q[5:0], I[5:0]}``
+``smp_data`` (one symbol)   48     ``[11:0]`` X at 2n, ``[23:12]`` X at 2n+1,
+                                   ``[35:24]`` Y at 2n, ``[47:36]`` Y at 2n+1
+FIR tap component           7      Q1.5, -64 to 63 (unity = 32)
+FIR output component        7      integer, -64 to 63, same scale as samples
+LMS accumulator             20     the tap times 2^13
+error component             3      -3 to 3
+decision                    7      ``d[6:0]`` as in the labelling table
+==========================  =====  =========================================
+
+``rx_data[48i+47:48i]`` carries subcarrier ``i`` in the ``smp_data`` format.
+
+Partition datapath
+------------------
+
+Per valid symbol ``n`` a partition receives the two T/2 samples ``2n`` (on
+time) and ``2n+1`` for each polarization.
+A cycle with ``smp_valid`` low advances nothing in the datapath.
+
+FIR (``sc_fir``)
+~~~~~~~~~~~~~~~~
+
+The window of symbol ``n`` is ``w[k]`` for ``k = 0 .. TAPS-1`` with
+``w[0] = s[2n+1]``, ``w[1] = s[2n]``, ``w[2] = s[2n-1]`` and
+``w[3] = s[2n-2]``, for each polarization.
+The delay line shifts only on a valid symbol.
+
+The four filters are ``hXX``, ``hXY``, ``hYX`` and ``hYY``; filter ``pq``
+takes input polarization ``q`` to output polarization ``p``.
+For output ``p``:
+
+1. ``acc_re = sum over q, k of (h_pq[k].re * w_q[k].I - h_pq[k].im * w_q[k].Q)``
+2. ``acc_im = sum over q, k of (h_pq[k].re * w_q[k].Q + h_pq[k].im * w_q[k].I)``
+3. ``y_p.I = sat7((acc_re + 16) >>> 5)`` and ``y_p.Q = sat7((acc_im + 16) >>> 5)``
+
+``sat7`` clamps to -64 .. 63.
+After reset every tap is 0 except ``hXX[1].re = hYY[1].re = 32``.
+
+The FIR has three pipeline stages (products, sums, rounding).
+The first valid symbol after reset and after an enable fills the delay line
+and gives no output, since its window holds samples of an earlier symbol.
+Each output carries the symbol's mark ``odd`` and pair parity.
+
+Subset metrics (``sc_smet``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each dimension with FIR output ``y`` and each index parity ``c``:
+
+1. Nearest level: for ``c = 0`` the candidates are ``a = 0`` and ``a = 2``,
+   and ``a = 2`` is taken when ``y >= -8``; for ``c = 1`` they are ``a = 1``
+   and ``a = 3``, and ``a = 3`` is taken when ``y >= 8``.
+   The point bit is ``b = a div 2``.
+2. Error ``e = y - 8*(2a - 3)``.
+3. Metric ``m = q * q`` with ``q = min(|e| >> 2, 7)``, 6 bits.
+
+The 2D metric of subset ``c`` is ``m2[c] = mI(c[1]) + mQ(c[0])``, 7 bits.
+The 4D metric of a pair is ``m2x[cx] + m2y[cy]``, 8 bits.
+The branch metric ``bm[z]`` is the smaller of the two pairs' metrics.
+Its pair bit is ``p = 1`` only when pair 1 is strictly smaller.
+Its 5 uncoded bits are ``{p, bXI, bXQ, bYI, bYQ}`` of the chosen pair's
+nearest points.
+The unit has two pipeline stages.
+
+Viterbi decoder (``sc_vit``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Path metrics are 10 bits, modulo 1024.
+   ``a`` is below ``b`` when ``(a - b) mod 1024 >= 512``.
+   The spread of the path metrics stays below 2 x 196 = 392, so the order is
+   total.
+2. Add-compare-select: for each state ``s'``,
+   ``pm'(s') = min over u of pm(pred(s', u)) + bm[z(u, s')]``.
+   The lowest ``u`` wins a tie.
+   The recursion completes in one core cycle: branch metrics are registered
+   before it, and its decisions are registered after it.
+3. Survivors: register exchange of 16 entries of 8 bits per state.
+   Entry ``k`` of state ``s`` holds ``{z[2:0], p, bXI, bXQ, bYI, bYQ}`` of
+   symbol ``n - k`` on the path ending in ``s`` after step ``n``.
+   ``sv'(s')[0]`` is the chosen branch's label and uncoded bits;
+   ``sv'(s')[k] = sv(pred(s', u*))[k-1]``.
+4. Best state: the state with the lowest path metric after step ``n``; the
+   lowest state wins a tie.
+5. Tentative decision of symbol ``n - 3``: entry 3 of the best state after
+   step ``n``, all 8 bits.
+6. Final decision of symbol ``n - 15``: entry 15 of the best state after
+   step ``n``, as ``d = {z2, z1, p, bXI, bXQ, bYI, bYQ}``.
+
+The trellis steps once per valid FIR output.
+Its path metric and survivor registers are clocked through a clock gate
+that the step enables, so the one-cycle loop has no hold multiplexer.
+Path metrics and survivors are 0 after reset and after an enable.
+Tentative decisions are delivered from the 4th step and final decisions
+from the 16th step after reset or enable.
+A disable discards the 15 symbols still in the survivors.
+
+Error (``sc_err``)
+~~~~~~~~~~~~~~~~~~
+
+For each tentative decision the ideal point is ``8*L`` per dimension, from
+the decision's subset, pair and point bits.
+The error of a dimension is ``e = y - 8*L``, with ``y`` the FIR output of
+the same symbol.
+It is reduced to 3 bits: magnitude ``min(|e| >> 2, 3)`` with the sign of
+``e``.
+Only marked symbols (``odd``) give an error to the LMS.
+
+LMS update (``sc_lms``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One error per 400 MHz cycle at most: that of the marked symbol, the second of
+each pair.
+Its window comes from the history (``hist_data``).
+The pair parity ``h`` picks the half that is updated:
+
+1. ``h = 0``: ``hXX`` and ``hXY`` with the error ``e_X``.
+2. ``h = 1``: ``hYX`` and ``hYY`` with the error ``e_Y``.
+
+For filter ``pq``, tap ``k``, window sample ``x = w_q[k]`` and error
+``e = e_p``:
+
+1. ``corr_re = e.I * x.I + e.Q * x.Q``
+2. ``corr_im = e.Q * x.I - e.I * x.Q``
+3. ``acc_re -= corr_re << step`` and ``acc_im -= corr_im << step``,
+   saturating at -2^19 and 2^19 - 1.
+4. The FIR tap is ``sat7((acc + 2^12) >>> 13)``.
+
+``step`` is ``cfg_step`` (0 to 7).
+``cfg_freeze`` stops every update.
+The update takes two clk_half cycles, and the tap write reaches the FIR one
+core period later.
+The pair index counts complete pairs since the last frame start, so the
+first pair of a frame has ``h = 0``.
+
+Tap save and restore (``sc_tapio``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Taps move in ``TAPS`` beats of 56 bits, beat ``k`` for tap ``k``:
+``{hYY[k], hYX[k], hXY[k], hXX[k]}``, each ``{im[6:0], re[6:0]}``.
+
+1. Save: on ``tap_cmd_save`` the partition sends the FIR's current taps as
+   ``TAPS`` beats on ``tap_out_data`` with ``tap_out_valid``, beat 0 first,
+   in consecutive clk_half cycles.
+2. Restore: the top sends ``TAPS`` beats on ``tap_in_data`` with
+   ``tap_in_valid``, then pulses ``tap_cmd_restore``.
+   The partition loads every FIR tap and every accumulator (tap times 2^13)
+   at the next frame start while enabled, and at once while disabled.
+3. A restore load cancels both LMS stages in flight and wins over a
+   write-back in the same cycle.
+   The LMS then skips updates for 28 core cycles.
+4. ``sts_busy`` is high from ``tap_cmd_restore`` until the load.
+
+Enable, disable and history alignment
+-------------------------------------
+
+Enable and disable of a subcarrier take effect at a pair boundary at the
+top's input registers.
+A disabled subcarrier receives ``smp_valid`` low, and its history FIFO is
+flushed and held empty.
+Every marked symbol that a partition receives has exactly one history
+entry.
+The partition pops exactly one entry per marked symbol that reaches the
+error stage, whether or not that symbol gives an update.
+When ``cfg_enable`` falls, the marks in flight in the partition are cleared.
+The FIR's output valid falls before its clock gates close.
+
+A clock gate of the FIR and of the LMS is enabled by ``cfg_enable`` OR a
+restore load OR reset.
+
+Latencies
+---------
+
+==================================  =======================  ==========
+stage                               unit                     core cycles
+==================================  =======================  ==========
+partition port register             ``tceq_sc``              1
+FIR                                 ``sc_fir``               3
+subset metrics                      ``sc_smet``              2
+add-compare-select                  ``sc_vit``               1
+decision register                   ``sc_vit``               1
+tentative depth                     ``sc_vit``               4
+best-state select                   ``sc_vit``               2
+error                               ``sc_err``               2
+wait for the pair's second symbol   ``sc_err``               1
+clk_dsp to clk_half                 ``sc_lms``               1
+update (two clk_half cycles)        ``sc_lms``               4
+tap write                           ``sc_fir``               1
+total                                                        23
+==================================  =======================  ==========
+
+The requirement is at most 28 core cycles from the partition port to the
+updated FIR tap, with no gap in the stream.
+An assertion in ``tceq_sc`` checks it.
+The add-compare-select recursion completes in one core cycle, which an
+assertion in ``sc_vit`` checks.
+
+Clocks and reset
+----------------
+
+=============  =====================================  ========  =====================
+clock          source                                 period    setup / hold uncert.
+=============  =====================================  ========  =====================
+``clk_dsp``    port ``clk_dsp``                       1.25 ns   37.5 / 10 ps
+``clk_half``   divide-by-2 clock gates (nine)         2.5 ns    75 / 10 ps
+``clk_qtr``    divide-by-4 clock gate in the top      5.0 ns    150 / 10 ps
+``hclk``       port ``hclk``, asynchronous            4.0 ns    120 / 10 ps
+shift mode     ``clk_dsp`` and ``hclk`` at 100 MHz    10 ns     300 / 10 ps
+=============  =====================================  ========  =====================
+
+Dividers
+~~~~~~~~
+
+Each divider is a counter on clk_dsp and a clock gate on clk_dsp.
+A divide-by-N counter ``c`` counts 0 to N-1 and wraps; ``div_clr`` sets it
+to 0.
+The gate's enable is ``c == N-1``, so the divided clock passes the clk_dsp
+pulse at which ``c`` returns to 0.
+A clear therefore only delays the next pulse: no high phase or period is
+ever shortened.
+In shift mode ``scan_mode`` drives the gate's test enable and every pulse
+passes.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+1. ``rst_n`` asserts asynchronously and is released through a two-flop
+   synchronizer on clk_dsp.
+2. ``rst_sync_n`` is low during ``rst_n`` and for 16 clk_dsp cycles after
+   its synchronized release.
+3. ``div_clr`` pulses for one clk_dsp cycle 8 cycles after the release.
+   The dividers run during reset, so every register on a divided clock sees
+   edges while its synchronous reset is asserted.
+4. A pulse on ``div_align`` also pulses ``div_clr``.
+
+``div_clr`` and ``rst_sync_n`` reach all ten divider counters (nine
+clk_half, one clk_qtr) through the same number of registers, so every
+divided clock has one phase.
+A reset may move the phase of clk_qtr and clk_half against the phase before
+it.
+A realignment that moves the phase is allowed only with every subcarrier
+disabled.
