@@ -1,0 +1,4 @@
+-I.
+../../../rtl/tceq_pkg.sv
+../../../rtl/sc_smet.sv
+tb_sc_smet.sv
