@@ -1,0 +1,80 @@
+# top tceq_top: synthesis with the partition as a black box, then one layout stage a checkpoint
+
+TOP := build/tceq_top
+TOP_SYNTH := $(TOP)/synth
+TOP_STANDIN := $(TOP)/standin
+TOP_RTL ?= $(shell tools/design_files.py tceq_top)
+TOP_COMMON := flow/top/settings.tcl flow/top/plan.tcl
+
+# constraints and partition views where they stand, else throw-away stand-ins built here
+TOP_SDC := $(firstword $(wildcard constraints/tceq_top.func.sdc) $(TOP_STANDIN)/tceq_top.sdc)
+TOP_SC_VIEWS := build/tceq_sc/views
+TOP_SC_LEF := $(firstword $(wildcard $(TOP_SC_VIEWS)/tceq_sc.lef) $(TOP_STANDIN)/tceq_sc.lef)
+TOP_SC_LIB_SS := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_ss.lib)
+TOP_SC_LIB_TT := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_tt.lib)
+TOP_SC_LIB_FF := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_ff.lib)
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_64x256.lib $(TOP_SC_LIB_SS)
+TOP_VIEWS := $(TOP_SC_LEF) $(TOP_SDC)
+TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LIB_SS) \
+  TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF)
+
+.PHONY: synth-top floorplan-top macros-top pins-top power-top global-place-top scan-stitch-top \
+  place-top early-top picture-top test-floorplan-top
+
+synth-top: $(TOP_SYNTH)/synth.v
+floorplan-top: $(TOP)/1_floorplan.odb
+macros-top: $(TOP)/2_macros.odb
+pins-top: $(TOP)/3_pins.odb
+power-top: $(TOP)/4_power.odb
+global-place-top: $(TOP)/5_global_place.odb
+scan-stitch-top: $(TOP)/6_scan_stitch.odb
+place-top: $(TOP)/7_place_repair.odb
+
+$(TOP_STANDIN)/tceq_sc.lef: flow/top/standin_partition.tcl
+	mkdir -p $(@D)
+	tclsh $< $@
+
+# clocks and port budgets of the interface document, until the top's constraints land
+$(TOP_STANDIN)/tceq_top.sdc:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name clk_dsp -period 1250 [get_ports clk_dsp]' \
+	  'create_clock -name hclk -period 4000 [get_ports hclk]' \
+	  'set_clock_groups -asynchronous -group clk_dsp -group hclk' \
+	  'set_input_delay -clock clk_dsp 500 [get_ports {rx_* div_align}]' \
+	  'set_input_delay -clock hclk 2200 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]' \
+	  'set_output_delay -clock clk_dsp 1000 [get_ports dec_*]' \
+	  'set_output_delay -clock hclk 2200 [get_ports {ahb_readyout ahb_resp ahb_rdata*}]' > $@
+
+$(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,tceq_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RTL),tceq_sc,$(TOP_MACRO_LIBS),)
+
+$(TOP)/1_floorplan.odb: $(TOP_SYNTH)/synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/floorplan.tcl,$^,$(TOP_ENV))
+
+$(TOP)/2_macros.odb: $(TOP)/1_floorplan.odb flow/top/macros.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/macros.tcl,$^,$(TOP_ENV))
+
+$(TOP)/3_pins.odb: $(TOP)/2_macros.odb flow/top/pins.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/pins.tcl,$^,$(TOP_ENV))
+
+$(TOP)/4_power.odb: $(TOP)/3_pins.odb flow/top/pdn.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/pdn.tcl,$^,$(TOP_ENV))
+
+# pictures: the floorplan with pins before the grid, and the grid
+picture-top: $(TOP)/3_pins.png $(TOP)/4_power.png
+
+$(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl
+	TOP_SC_LEF=$(TOP_SC_LEF) TOP_PICTURE_DEF=$(TOP)/$*.def TOP_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/picture.tcl > $(TOP)/$*.picture.log 2>&1
+
+# the floorplan's settings against the plan, on the power stage's database; then the check
+# must refuse a damaged copy of it
+TOP_CHECKS := $(TOP)/checks
+test-floorplan-top: $(TOP)/4_power.odb tests/floorplan_top/check.tcl tests/floorplan_top/damage.tcl
+	mkdir -p $(TOP_CHECKS)
+	$(call layout_stage,$(TOP_CHECKS)/floorplan.odb,tests/floorplan_top/check.tcl,$(TOP)/4_power.odb tests/floorplan_top/check.tcl $(TOP_COMMON),$(TOP_ENV))
+	$(call layout_stage,$(TOP_CHECKS)/damaged.odb,tests/floorplan_top/damage.tcl,$(TOP)/4_power.odb tests/floorplan_top/damage.tcl,$(TOP_ENV))
+	$(call layout_stage,$(TOP_CHECKS)/damaged_refused.odb,tests/floorplan_top/check.tcl,$(TOP_CHECKS)/damaged.odb tests/floorplan_top/check.tcl,$(TOP_ENV) TOP_CHECK_DAMAGED=1)
+	grep "check: FAIL" $(TOP_CHECKS)/damaged_refused.log
+	@echo "floorplan_top: 2 passed, 0 failed"

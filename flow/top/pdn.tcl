@@ -1,0 +1,158 @@
+# power grid: M6 to M9 over the whole die, joining the partitions' M5 pins from M6;
+# rails, M5 and a macro grid on M5 for the SRAMs in the spine
+source flow/top/settings.tcl
+source flow/top/plan.tcl
+
+load_stage ss
+
+# straps in um; via cut pitches from the closing notes (V6 spacing 45 nm, V8 57 nm)
+set grid(rail_width) 0.018
+set grid(m5) {0.12 5.4 0.3}
+set grid(m6) {0.288 5.4 0.513}
+set grid(m7) {0.544 10.8 2.7}
+set grid(m8) {1.6 10.8 2.7}
+set grid(m9) {1.6 10.8 2.7}
+set grid(sram_m5) {0.12 2.16 0.54}
+set grid(cut_pitch_m6_m7) 0.078
+set grid(cut_pitch_m8_m9) 0.114
+
+proc strap {grid_name layer values} {
+  lassign $values width pitch offset
+  add_pdn_stripe -grid $grid_name -layer $layer -width $width -pitch $pitch -offset $offset
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# the top's own grid; its M9 straps are the top's supply pins
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid top -layer M2 -width $grid(rail_width) -followpins
+strap top M5 $grid(m5)
+strap top M6 $grid(m6)
+strap top M7 $grid(m7)
+strap top M8 $grid(m8)
+strap top M9 $grid(m9)
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $grid(cut_pitch_m6_m7)
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $grid(cut_pitch_m8_m9)
+
+# partitions: their M5 supply pins meet the top's M6 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tceq_sc}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# SRAMs: M4 supply pins crossed by M5 straps
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_64x256} -halo 0
+strap srams M5 $grid(sram_m5)
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# bumps of the chip above the block: 16 um pads, a rail's nearest pads 50 um apart
+set bump(pitch) 50.0
+set bump(pad) 16.0
+set bump(point_step) 4.0
+# planning powers at TT in mW: SRAMs from the requirements, partition until its own run gives one
+set power(fakeregfile_64x64) 1.5
+set power(fakeram7_64x256) 3.0
+set power(tceq_sc) [expr {[info exists ::env(TOP_SC_MW)] ? $::env(TOP_SC_MW) : 15.0}]
+# M8 and M9 carry no resistance in the kit's LEF; signoff takes 0.01 kohm/um
+set grid(m8_m9_resistance) 0.01
+
+# pads on a checkerboard, centred on the die: a rail's nearest pads the pitch apart, VDD where the indices add up even
+proc bump_centres {net} {
+  global bump
+  lassign [die_box] x0 y0 x1 y1
+  set step [expr {$bump(pitch) / sqrt(2.0)}]
+  set columns [expr {int(($x1 - $x0 - $bump(pad)) / $step) + 1}]
+  set rows [expr {int(($y1 - $y0 - $bump(pad)) / $step) + 1}]
+  set left [expr {($x0 + $x1 - ($columns - 1) * $step) / 2}]
+  set bottom [expr {($y0 + $y1 - ($rows - 1) * $step) / 2}]
+  set parity [expr {$net eq "VDD" ? 0 : 1}]
+  set centres {}
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      if {($i + $j) % 2 == $parity} {
+        lappend centres [list [expr {$left + $i * $step}] [expr {$bottom + $j * $step}]]
+      }
+    }
+  }
+  return $centres
+}
+
+# points on the net's M9 straps under each pad, for sign-off's power sources
+proc source_points {net} {
+  global bump
+  set points {}
+  set half [expr {$bump(pad) / 2}]
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x [to_um [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      foreach centre [bump_centres $net] {
+        lassign $centre cx cy
+        if {abs($x - $cx) > $half} {
+          continue
+        }
+        for {set y [expr {$cy - $half}]} {$y <= $cy + $half} {set y [expr {$y + $bump(point_step)}]} {
+          if {$y >= [to_um [$wire yMin]] && $y <= [to_um [$wire yMax]]} {
+            lappend points [list $x $y]
+          }
+        }
+      }
+    }
+  }
+  return $points
+}
+
+proc write_sources {net} {
+  global bump
+  set vsrc [open [stage_report $net.vsrc] w]
+  foreach centre [bump_centres $net] {
+    lassign $centre x y
+    puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump(pad) [expr {$net eq "VDD" ? 0.7 : 0.0}]]
+  }
+  close $vsrc
+  set toml [open [stage_report $net.sources.toml] a]
+  set entries {}
+  foreach point [source_points $net] {
+    lassign $point x y
+    lappend entries [format {["M9", %.3f, %.3f]} $x $y]
+  }
+  puts $toml "sources.$net = \[[join $entries {, }]\]"
+  close $toml
+  return [llength $entries]
+}
+
+proc set_planning_powers {} {
+  global power
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists power($master)]} {
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power($master) * 1e-3}]
+    }
+  }
+}
+
+pdngen
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+save_stage
+
+# static drop estimate with the planning powers, fed at the pads
+set_layer_rc -layer M8 -resistance $grid(m8_m9_resistance) -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $grid(m8_m9_resistance) -capacitance 1e-10
+set_planning_powers
+foreach net {VDD VSS} {
+  file delete -force [stage_report $net.sources.toml]
+  set count [write_sources $net]
+  puts "pdn: $net: [llength [bump_centres $net]] pads, $count source points on M9"
+  analyze_power_grid -net $net -vsrc [stage_report $net.vsrc] -voltage_file [stage_report $net.voltage.csv]
+}

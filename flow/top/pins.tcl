@@ -1,0 +1,41 @@
+# ports: samples west, decisions east, bus, resets, scan and hclk south, clk_dsp at the southwest corner
+source flow/top/settings.tcl
+source flow/top/plan.tcl
+
+load_stage ss
+
+# signal layers of the top end at M7; pins sit on the upper pair of each direction
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M7}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_property $port name]
+    }
+  }
+  return $names
+}
+
+proc edge_names {} {
+  set west [port_names {rx_* div_align}]
+  set east [port_names {dec_*}]
+  set south [port_names {ahb_* hclk rst_n hresetn scan_*}]
+  return [list $west $east $south]
+}
+
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+lassign [edge_names] west east south
+
+# clock pin in the west margin, so that its trunk runs north beside u_sc4
+place_pin -pin_name clk_dsp -layer M7 -location [list [expr {$plan(edge_margin) / 2}] 0] -force_to_die_boundary
+
+set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $spine_y0 $spine_y1]
+set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $spine_y0 $spine_y1]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr {2 * $plan(edge_margin)}] [expr {$die_x1 - $plan(edge_margin)}]]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $plan(edge_margin)
+
+puts "pins: [llength $west] west, [llength $east] east, [llength $south] south and clk_dsp"
+save_stage

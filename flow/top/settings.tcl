@@ -1,0 +1,120 @@
+# shared by every stage of tceq_top: inputs, libraries and the plan's constants
+
+source tools/hooks.tcl
+
+set platform $::env(PLATFORM_DIR)
+set stage_out $::env(STAGE_OUT)
+set stage_in $::env(STAGE_IN)
+set stage_name [file rootname [file tail $stage_out]]
+set report_dir [file join [file dirname $stage_out] reports]
+file mkdir $report_dir
+
+# plan of record: floorplan section
+set plan(utilization) 0.52
+set plan(channel_min) 2.0
+set plan(channel_planned_max) 6.0
+set plan(channel_max) 12.0
+set plan(edge_margin) 1.08
+set plan(spine_min) 47.0
+set plan(spine_max) 50.0
+set plan(macro_halo) 0.54
+# signals on M1 to M7 (M1 for cell pins); the clock trunk on M6 and M7
+set plan(signal_layers) M2-M7
+set plan(clock_layers) M4-M7
+# grid that puts block pins on M4/M5 tracks and block edges on sites: lcm(0.054, 0.048)
+set plan(block_grid) 0.432
+# lcm(0.27 row, 0.048 M4 track): macro origins in y
+set plan(macro_grid_y) 2.16
+# scan: plain flop to its twin of the same threshold (SDFH has only QN, as DFFHQN)
+set plan(scan_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# the top's own chains: three of the clk_dsp family, one of hclk (interface document, scan)
+set plan(scan_chains_dsp) {32 33 34}
+set plan(scan_chains_hclk) {35}
+set plan(chain_max) 2000
+# hold buffers an input at a macro ('closing' notes: fakeram pins need 50 ps)
+set plan(hold_buffers) 5
+set plan(corridor_fill) 0.6
+set plan(corridor_min) 3.0
+# rows under this beside a macro get no taps (machine notes)
+set plan(row_least) 14.0
+
+proc stage_report {suffix} {
+  return [file join $::report_dir $::stage_name.$suffix]
+}
+
+proc macro_lefs {} {
+  global platform
+  return [list $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeram7_64x256.lef $::env(TOP_SC_LEF)]
+}
+
+# the partition's timing view of a corner, once it exists
+proc macro_libs {corner} {
+  global platform
+  set libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $platform/lib/NLDM/fakeram7_64x256.lib]
+  set key TOP_SC_LIB_[string toupper $corner]
+  if {[info exists ::env($key)] && $::env($key) ne "" && [file exists $::env($key)]} {
+    lappend libs $::env($key)
+  }
+  return $libs
+}
+
+# kit and macros: one corner, or several for hold
+proc read_views {corners} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) [macro_lefs]] {
+    read_lef $lef
+  }
+  if {[llength $corners] == 1} {
+    foreach lib [concat $::env(LIBS_[string toupper $corners]) [macro_libs $corners]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $::env(LIBS_[string toupper $corner]) [macro_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# the functional constraints; scan_en stays free so that shift paths get hold repair
+proc read_constraints {} {
+  read_sdc $::env(TOP_SDC)
+  set sdc [open $::env(TOP_SDC)]
+  set text [read $sdc]
+  close $sdc
+  if {[regexp {set_case_analysis[^\n]*scan_en} $text]} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  source $::env(RC_TCL)
+  tool_hook after_constraints
+}
+
+proc load_stage {corners} {
+  read_views $corners
+  read_db $::stage_in
+  read_constraints
+}
+
+proc save_stage {} {
+  write_db $::stage_out
+  write_def [file rootname $::stage_out].def
+  write_verilog [file rootname $::stage_out].v
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
