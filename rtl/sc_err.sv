@@ -14,16 +14,15 @@ module sc_err
 
   localparam int DIMENSIONS = 4;
 
-  logic [2:0]       subset;
-  logic [1:0]       pair_x;
-  logic [1:0]       pair_y;
-  logic [1:0]       level_index [DIMENSIONS];
-  logic [7:0]       error_next [DIMENSIONS];
-  logic [2:0]       reduced [DIMENSIONS];
+  logic [2:0] subset;
+  logic [1:0] pair_x;
+  logic [1:0] pair_y;
+  logic [1:0] level_index [DIMENSIONS];
+  logic [2:0] reduced_next [DIMENSIONS];
 
-  logic             marked;
-  logic             marked_half;
-  logic [7:0]       error [DIMENSIONS];
+  logic       marked;
+  logic       marked_half;
+  logic [2:0] reduced [DIMENSIONS];
 
   // level indices of the decided point
   assign subset = tent_sv[7:5];
@@ -35,14 +34,20 @@ module sc_err
   assign level_index[2] = {tent_sv[1], pair_y[1]};
   assign level_index[3] = {tent_sv[0], pair_y[0]};
 
-  // error e = y - 8 * (2a - 3)
+  // error e = y - 8 * (2a - 3), reduced to its sign and min(|e| >> 2, 3)
   always_comb begin
     for (int d = 0; d < DIMENSIONS; d++) begin
       logic [7:0] y;
       logic [7:0] ideal;
+      logic [7:0] error;
+      logic [7:0] magnitude;
+      logic [1:0] clipped;
       y = {tent_y[7*d + 6], tent_y[7*d +: 7]};
       ideal = 8'(2 * LEVEL_UNIT * level_index[d]) - 8'(3 * LEVEL_UNIT);
-      error_next[d] = y - ideal;
+      error = y - ideal;
+      magnitude = error[7] ? -error : error;
+      clipped = (magnitude[7:2] > 6'd3) ? 2'd3 : magnitude[3:2];
+      reduced_next[d] = error[7] ? -{1'b0, clipped} : {1'b0, clipped};
     end
   end
 
@@ -56,19 +61,10 @@ module sc_err
   end
 
   always_ff @(posedge clk) begin
-    error <= error_next;
-    marked_half <= tent_tag[1];
-  end
-
-  // sign and magnitude min(|e| >> 2, 3)
-  always_comb begin
     for (int d = 0; d < DIMENSIONS; d++) begin
-      logic [7:0] magnitude;
-      logic [1:0] clipped;
-      magnitude = error[d][7] ? -error[d] : error[d];
-      clipped = (magnitude[7:2] > 6'd3) ? 2'd3 : magnitude[3:2];
-      reduced[d] = error[d][7] ? -{1'b0, clipped} : {1'b0, clipped};
+      reduced[d] <= reduced_next[d];
     end
+    marked_half <= tent_tag[1];
   end
 
   // stage 2, held until the next marked symbol

@@ -14,15 +14,17 @@ module sc_smet
 );
 
   localparam int DIMENSIONS = 4;
+  localparam int SUBSETS_2D = 4;
+  localparam int SUBSETS_4D = 8;
 
   // dimension order: 0 XI, 1 XQ, 2 YI, 3 YQ
-  logic [5:0] level_metric [DIMENSIONS][2];
-  logic       level_point [DIMENSIONS][2];
+  logic [5:0]  level_metric [DIMENSIONS][2];
+  logic        level_point [DIMENSIONS][2];
 
-  logic       stage_valid;
-  logic [6:0] metric_x [4];
-  logic [6:0] metric_y [4];
-  logic       point [DIMENSIONS][2];
+  logic        stage_valid;
+  logic [6:0]  metric_x [SUBSETS_2D];
+  logic [6:0]  metric_y [SUBSETS_2D];
+  logic        point [DIMENSIONS][2];
   logic [27:0] stage_y;
   logic [1:0]  stage_tag;
   logic [63:0] branch_metric;
@@ -60,7 +62,7 @@ module sc_smet
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < SUBSETS_2D; c++) begin
       metric_x[c] <= level_metric[0][c >> 1] + level_metric[1][c & 1];
       metric_y[c] <= level_metric[2][c >> 1] + level_metric[3][c & 1];
     end
@@ -71,7 +73,7 @@ module sc_smet
 
   // 4d pair metrics, smaller pair
   always_comb begin
-    for (int z = 0; z < STATES; z++) begin
+    for (int z = 0; z < SUBSETS_4D; z++) begin
       logic [1:0] cx;
       logic [1:0] cy;
       logic [7:0] pair0;
@@ -88,7 +90,7 @@ module sc_smet
         cy = cy ^ 2'd3;
       end
 
-      branch_metric[8*z +: 8] = pair ? pair1 : pair0;
+      branch_metric[BM_BITS*z +: BM_BITS] = pair ? pair1 : pair0;
       uncoded[5*z +: 5] = {pair, point[0][cx[1]], point[1][cx[0]], point[2][cy[1]], point[3][cy[0]]};
     end
   end

@@ -116,7 +116,7 @@ module sc_vit
       logic [3:0]              win;
 
       for (int u = 0; u < 4; u++) begin
-        candidate[u] = path_metric[predecessor(3'(s), 2'(u))] + PM_BITS'(in_bm[8 * (2 * u + s / 4) +: 8]);
+        candidate[u] = path_metric[predecessor(3'(s), 2'(u))] + PM_BITS'(in_bm[BM_BITS * (2 * u + s / 4) +: BM_BITS]);
       end
 
       less = '0;
