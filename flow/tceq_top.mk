@@ -61,6 +61,15 @@ $(TOP)/3_pins.odb: $(TOP)/2_macros.odb flow/top/pins.tcl $(TOP_COMMON) $(TOP_VIE
 $(TOP)/4_power.odb: $(TOP)/3_pins.odb flow/top/pdn.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/pdn.tcl,$^,$(TOP_ENV))
 
+$(TOP)/5_global_place.odb: $(TOP)/4_power.odb flow/top/global_place.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/global_place.tcl,$^,$(TOP_ENV))
+
+$(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/scan_stitch.tcl,$^,$(TOP_ENV))
+
+$(TOP)/7_place_repair.odb: $(TOP)/6_scan_stitch.odb flow/top/place_repair.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/place_repair.tcl,$^,$(TOP_ENV))
+
 # pictures: the floorplan with pins before the grid, and the grid
 picture-top: $(TOP)/3_pins.png $(TOP)/4_power.png
 

@@ -68,12 +68,17 @@ proc own_area {part_width part_height channel spine} {
   return [expr {$die - 8 * $part_width * $part_height}]
 }
 
-# least spine first; the channels take what 52% leaves, then the spine
-proc size_die {needed part_width part_height spine_least} {
+# least spine first; the channels take what 52% leaves, then the spine; the die is never
+# narrower than the macro row
+proc size_die {needed part_width part_height spine_least row_width} {
   global plan
   set spine [snap_up $spine_least 0.27]
+  set channel_least $plan(channel_min)
+  while {[die_width $part_width $channel_least] - 2 * $plan(edge_margin) < $row_width} {
+    set channel_least [expr {$channel_least + $plan(block_grid)}]
+  }
   foreach channel_limit [list $plan(channel_planned_max) $plan(channel_max)] {
-    for {set channel $plan(channel_min)} {$channel <= $channel_limit} {set channel [expr {$channel + $plan(block_grid)}]} {
+    for {set channel $channel_least} {$channel <= $channel_limit} {set channel [expr {$channel + $plan(block_grid)}]} {
       if {[own_area $part_width $part_height $channel $spine] >= $needed} {
         return [list $channel $spine]
       }
@@ -94,7 +99,8 @@ lassign [master_size [[tapstore] getMaster]] store_width store_height
 set cells [own_cell_area]
 set macros [macro_area]
 set needed [expr {($cells + $macros) / $plan(utilization)}]
-lassign [size_die $needed $part_width $part_height [expr {$store_height + 2 * $plan(macro_halo)}]] channel spine
+set row_width [macro_row_width]
+lassign [size_die $needed $part_width $part_height [expr {$store_height + 2 * $plan(macro_halo)}] $row_width] channel spine
 set width [die_width $part_width $channel]
 set height [die_height $part_height $spine]
 
@@ -106,6 +112,7 @@ set_routing_layers -signal $plan(signal_layers) -clock $plan(clock_layers)
 odb::dbDoubleProperty_create [ord::get_db_block] tceq_channel $channel
 
 set own [own_area $part_width $part_height $channel $spine]
+puts [format "floorplan: macro row needs %.2f um" $row_width]
 puts [format "floorplan: die %.3f x %.3f um, spine %.2f um, channel %.2f um, cells %.1f um2, macros %.1f um2, own area %.1f um2, utilization %.1f%%" \
   $width $height $spine [expr {[column_pitch $part_width $channel] - $part_width}] $cells $macros $own [expr {100 * ($cells + $macros) / $own}]]
 save_stage

@@ -48,39 +48,6 @@ proc history_pin_x {partition} {
   return [expr {$sum / $count}]
 }
 
-# inputs that a hold buffer may serve: driven, not tied
-proc driven_inputs {inst} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set tied 0
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-    if {!$tied} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# room for the hold buffers of the inputs that face a corridor
-proc corridor_width {insts macro_height} {
-  global plan
-  set buffer_area [expr {[to_um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth]] * 0.27}]
-  set inputs 0
-  foreach inst $insts {
-    incr inputs [driven_inputs $inst]
-  }
-  set width [expr {$inputs * $plan(hold_buffers) * $buffer_area / ($macro_height * $plan(corridor_fill)) + 2 * $plan(macro_halo)}]
-  return [snap_up [expr {max($width, $plan(corridor_min))}] 0.054]
-}
-
 # a pair: x macro pins east, corridor, y macro pins west
 proc pair_group {index} {
   set macros [history_macros]

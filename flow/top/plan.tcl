@@ -128,3 +128,62 @@ proc macro_area {} {
   }
   return $area
 }
+
+# inputs that a hold buffer may serve: driven, not tied
+proc driven_inputs {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# room for the hold buffers of the inputs that face a corridor
+proc corridor_width {insts macro_height} {
+  global plan
+  set buffer_area [expr {[to_um [[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth]] * 0.27}]
+  set inputs 0
+  foreach inst $insts {
+    incr inputs [driven_inputs $inst]
+  }
+  set width [expr {$inputs * $plan(hold_buffers) * $buffer_area / ($macro_height * $plan(corridor_fill)) + 2 * $plan(macro_halo)}]
+  return [snap_up [expr {max($width, $plan(corridor_min))}] 0.054]
+}
+
+# least width of the macro row: macros, their corridors and the gaps between back-to-back pairs
+proc macro_row_width {} {
+  global plan
+  set store [tapstore]
+  lassign [master_size [$store getMaster]] store_width store_height
+  set width [expr {$store_width + [corridor_width [list $store] $store_height]}]
+  set pairs 0
+  dict for {key x_macro} [history_macros] {
+    lassign $key axis index
+    if {$axis ne "x"} {
+      continue
+    }
+    set y_macro [dict get [history_macros] "y $index"]
+    lassign [master_size [$x_macro getMaster]] macro_width macro_height
+    set width [expr {$width + 2 * $macro_width + [corridor_width [list $x_macro $y_macro] $macro_height]}]
+    incr pairs
+  }
+  return [expr {$width + $pairs * 2 * $plan(macro_halo)}]
+}
+
+proc own_area_now {} {
+  lassign [die_box] x0 y0 x1 y1
+  lassign [partition_size] width height
+  return [expr {($x1 - $x0) * ($y1 - $y0) - [dict size [partitions]] * $width * $height}]
+}

@@ -31,6 +31,10 @@ set plan(scan_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set plan(scan_chains_dsp) {32 33 34}
 set plan(scan_chains_hclk) {35}
 set plan(chain_max) 2000
+# placement: target density of the spine's free rows
+set plan(place_density) 0.60
+# repair at placement, in ps
+set plan(setup_margin) 0
 # hold buffers an input at a macro ('closing' notes: fakeram pins need 50 ps)
 set plan(hold_buffers) 5
 set plan(corridor_fill) 0.6
@@ -88,6 +92,8 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
   }
   source $::env(RC_TCL)
+  # the platform's crowded small cells stay out of repairs; scan flops and clock gates come only by hand
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
   tool_hook after_constraints
 }
 
@@ -117,4 +123,48 @@ proc snap_up {value grid} {
 
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+# cells, their area and the own area's utilization, as the runs record reads them
+proc report_area {} {
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} {
+      continue
+    }
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    incr count
+  }
+  set own [own_area_now]
+  puts [format "stage %s: %d cells, cell area %.1f um2, own area %.1f um2, utilization with macros %.1f%%" \
+    $::stage_name $count $area $own [expr {100 * ($area + [macro_area]) / $own}]]
+}
+
+# worst slack per clock and the worst paths, as the runs record reads them
+proc report_stage_timing {} {
+  set file [stage_report timing.rpt]
+  report_checks -path_delay max -group_path_count 1 -format end > $file
+  report_checks -path_delay min -group_path_count 1 -format end >> $file
+  report_tns >> $file
+  report_wns >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > [stage_report paths.rpt]
+  report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1 >> [stage_report paths.rpt]
+  foreach clock [get_clocks *] {
+    set name [get_property $clock full_name]
+    set period [get_property $clock period]
+    set slack [worst_clock_slack $name max]
+    puts [format "stage %s: %s worst setup slack %.1f ps of %.0f ps (%.1f%%)" $::stage_name $name $slack $period [expr {100 * $slack / $period}]]
+  }
+  puts "stage $::stage_name: worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  puts "stage $::stage_name: total negative setup slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+}
+
+proc worst_clock_slack {clock side} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack -to [get_clocks $clock]]
+  if {![llength $paths]} {
+    return 0
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
