@@ -19,7 +19,7 @@ TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LI
   TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF)
 
 .PHONY: synth-top floorplan-top macros-top pins-top power-top global-place-top scan-stitch-top \
-  place-top early-top picture-top test-floorplan-top
+  place-top clock-tree-top clock-repair-top global-route-top detailed-route-top fill-top early-top picture-top test-floorplan-top
 
 synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP)/1_floorplan.odb
@@ -29,6 +29,11 @@ power-top: $(TOP)/4_power.odb
 global-place-top: $(TOP)/5_global_place.odb
 scan-stitch-top: $(TOP)/6_scan_stitch.odb
 place-top: $(TOP)/7_place_repair.odb
+clock-tree-top: $(TOP)/8_clock_tree.odb
+clock-repair-top: $(TOP)/9_clock_repair.odb
+global-route-top: $(TOP)/10_global_route.odb
+detailed-route-top: $(TOP)/11_detailed_route.odb
+fill-top: $(TOP)/12_fill.odb
 
 $(TOP_STANDIN)/tceq_sc.lef: flow/top/standin_partition.tcl
 	mkdir -p $(@D)
@@ -70,6 +75,21 @@ $(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top/scan_stitch.tcl $(T
 $(TOP)/7_place_repair.odb: $(TOP)/6_scan_stitch.odb flow/top/place_repair.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/place_repair.tcl,$^,$(TOP_ENV))
 
+$(TOP)/8_clock_tree.odb: $(TOP)/7_place_repair.odb flow/top/clock_tree.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/clock_tree.tcl,$^,$(TOP_ENV))
+
+$(TOP)/9_clock_repair.odb: $(TOP)/8_clock_tree.odb flow/top/clock_repair.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/clock_repair.tcl,$^,$(TOP_ENV))
+
+$(TOP)/10_global_route.odb: $(TOP)/9_clock_repair.odb flow/top/global_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/global_route.tcl,$^,$(TOP_ENV))
+
+$(TOP)/11_detailed_route.odb: $(TOP)/10_global_route.odb flow/top/detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/detailed_route.tcl,$^,$(TOP_ENV))
+
+$(TOP)/12_fill.odb: $(TOP)/11_detailed_route.odb flow/top/fill.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/fill.tcl,$^,$(TOP_ENV))
+
 # pictures: the floorplan with pins before the grid, and the grid
 picture-top: $(TOP)/3_pins.png $(TOP)/4_power.png
 
@@ -87,3 +107,9 @@ test-floorplan-top: $(TOP)/4_power.odb tests/floorplan_top/check.tcl tests/floor
 	$(call layout_stage,$(TOP_CHECKS)/damaged_refused.odb,tests/floorplan_top/check.tcl,$(TOP_CHECKS)/damaged.odb tests/floorplan_top/check.tcl,$(TOP_ENV) TOP_CHECK_DAMAGED=1)
 	grep "check: FAIL" $(TOP_CHECKS)/damaged_refused.log
 	@echo "floorplan_top: 2 passed, 0 failed"
+
+# a script of one's own on a stage's database, for reading paths: make top-run SCRIPT=x.tcl DB=build/tceq_top/N.odb
+top-run:
+	mkdir -p $(TOP)/scratch
+	env STAGE_IN=$(DB) STAGE_OUT=$(TOP)/scratch/out.odb $(TOP_ENV) $(LAYPNR) -log $(TOP)/scratch/run.log $(SCRIPT) > /dev/null 2>&1 || true
+	grep -v "^read \|STA-0440\|ODB-0227\|ODB-0394" $(TOP)/scratch/run.log

@@ -55,7 +55,8 @@ proc swap_flops {} {
 
 proc die_width {part_width channel} {
   global plan
-  set right [expr {$plan(edge_margin) + 3 * [column_pitch $part_width $channel] + $part_width}]
+  set first [snap_up $plan(edge_margin) $plan(block_grid)]
+  set right [expr {$first + 3 * [column_pitch $part_width $channel] + $part_width}]
   return [snap_up [expr {$right + $plan(edge_margin)}] $plan(block_grid)]
 }
 

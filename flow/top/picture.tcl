@@ -9,6 +9,17 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $::env(TOP_SC_LEF)
 read_def $::env(TOP_PICTURE_DEF)
 
+# cells and signal wires alone: the grid's wires are left out of the picture
+if {[info exists ::env(TOP_PICTURE_NO_GRID)]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+    }
+  }
+}
+
 gui::set_display_controls "*" visible true
 gui::set_display_controls "Instances/Physical/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible true
@@ -19,7 +30,7 @@ if {[info exists ::env(TOP_PICTURE_LAYERS)]} {
   }
 }
 if {[info exists ::env(TOP_PICTURE_AREA)]} {
-  save_image -area $::env(TOP_PICTURE_AREA) -resolution 0.02 $::env(TOP_PICTURE)
+  save_image -area $::env(TOP_PICTURE_AREA) -resolution 0.12 $::env(TOP_PICTURE)
 } else {
   save_image -resolution 0.25 $::env(TOP_PICTURE)
 }

@@ -6,6 +6,10 @@ load_stage ss
 tool_hook before_place
 
 global_placement -timing_driven -skip_initial_place -skip_io -density $plan(place_density)
+# each tied pin gets its own tie cell beside it (1,280 at the history macros), not buffers behind a shared one
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation $plan(tie_separation) [get_lib_pins $tie]
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $plan(setup_margin)

@@ -94,7 +94,7 @@ proc column_pitch {width channel} {
 proc column_x {column} {
   global plan
   lassign [partition_size] width
-  return [expr {$plan(edge_margin) + $column * [column_pitch $width [channel]]}]
+  return [snap_up [expr {$plan(edge_margin) + $column * [column_pitch $width [channel]]}] $plan(block_grid)]
 }
 
 proc spine_box {} {

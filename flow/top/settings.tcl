@@ -33,8 +33,29 @@ set plan(scan_chains_hclk) {35}
 set plan(chain_max) 2000
 # placement: target density of the spine's free rows
 set plan(place_density) 0.60
+# gap from a tie cell to its load, um
+set plan(tie_separation) 0.2
 # repair at placement, in ps
 set plan(setup_margin) 0
+# hold margin for what extraction adds, ps
+set plan(hold_margin) 15
+# clock tree: fastest threshold; trunk on M6 and M7 with twice the width and spacing
+set clock(trunk_layers) M6-M7
+set clock(trunk_rule) clock_trunk
+set clock(trunk_buffer) BUFx16f_ASAP7_75t_SL
+set clock(root_buffer) BUFx12f_ASAP7_75t_SL
+set clock(buffers) {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock(gate_buffer) BUFx4_ASAP7_75t_SL
+# an SRAM's two clock pins load 50 fF
+set clock(sram_buffer) BUFx12f_ASAP7_75t_SL
+# levels of the tree from a register's clock pin up to where an SRAM's buffer joins it
+set clock(sram_levels_up) 2
+# skew in ps: 50 where paths part at the spine root (plan of record, skew)
+set clock(max_skew) 50
+# global route: share of each layer's tracks kept free (the lower layers hold the cells' pins)
+set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# fill cells of the first threshold, largest first
+set plan(fillers) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 # hold buffers an input at a macro ('closing' notes: fakeram pins need 50 ps)
 set plan(hold_buffers) 5
 set plan(corridor_fill) 0.6

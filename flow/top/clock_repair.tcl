@@ -1,0 +1,22 @@
+# repair after the tree: constraints read again with the tree built, setup at SS, hold at SS and FF
+source flow/top/settings.tcl
+source flow/top/plan.tcl
+
+set ::clock_tree_built 1
+load_stage {ss ff}
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $plan(setup_margin)
+repair_timing -hold -hold_margin $plan(hold_margin)
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency
+report_area
+report_stage_timing
+save_stage
