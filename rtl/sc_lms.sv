@@ -43,6 +43,8 @@ module sc_lms
   logic signed [CORR_BITS-1:0] corr_re [2][TAPS];
   logic signed [CORR_BITS-1:0] corr_im [2][TAPS];
 
+  logic                 frozen;
+  logic [2:0]           shift;
   logic                 update;
   logic [ACC_BITS-1:0]  acc_re [FILTERS][TAPS];
   logic [ACC_BITS-1:0]  acc_im [FILTERS][TAPS];
@@ -53,10 +55,10 @@ module sc_lms
   function automatic logic [ACC_BITS-1:0] updated(
     input logic [ACC_BITS-1:0]  acc,
     input logic [CORR_BITS-1:0] corr,
-    input logic [2:0]           shift
+    input logic [2:0]           amount
   );
     logic signed [ACC_BITS:0] difference;
-    difference = (ACC_BITS + 1)'(signed'(acc)) - ((ACC_BITS + 1)'(signed'(corr)) <<< shift);
+    difference = (ACC_BITS + 1)'(signed'(acc)) - ((ACC_BITS + 1)'(signed'(corr)) <<< amount);
     if (difference[ACC_BITS] != difference[ACC_BITS-1]) begin
       return difference[ACC_BITS] ? {1'b1, {(ACC_BITS - 1){1'b0}}} : {1'b0, {(ACC_BITS - 1){1'b1}}};
     end
@@ -90,7 +92,7 @@ module sc_lms
   assign take = half_enable && (err_early || err_valid);
 
   // control
-  assign update = corr_valid && half_enable && !freeze && !restore_notice && !restore_hold;
+  assign update = corr_valid && half_enable && !frozen && !restore_notice && !restore_hold;
 
   always_ff @(posedge control_clk) begin
     if (!half_rst_n) begin
@@ -102,6 +104,12 @@ module sc_lms
       corr_valid <= hist_pop && hist_valid && half_enable;
       write_valid <= update;
     end
+  end
+
+  // settings copied to clk_half, so that the update has a whole clk_half period from them
+  always_ff @(posedge control_clk) begin
+    frozen <= freeze;
+    shift <= step;
   end
 
   // the error of the symbol's half, captured with the pop
@@ -157,8 +165,8 @@ module sc_lms
 
       assign current_re = corr_half ? acc_re[2 + q][k] : acc_re[q][k];
       assign current_im = corr_half ? acc_im[2 + q][k] : acc_im[q][k];
-      assign next_re[q][k] = updated(current_re, corr_re[q][k], step);
-      assign next_im[q][k] = updated(current_im, corr_im[q][k], step);
+      assign next_re[q][k] = updated(current_re, corr_re[q][k], shift);
+      assign next_im[q][k] = updated(current_im, corr_im[q][k], shift);
     end
   end
 
@@ -219,16 +227,7 @@ module sc_lms
     assign write_taps[2 * COMPLEX_TAP_BITS * k +: 2 * COMPLEX_TAP_BITS] = value;
   end
 
-  error_spacing : assert property (@(posedge clk_dsp) disable iff (!half_rst_n)
-    err_valid |=> !err_valid);
-
-  error_held : assert property (@(posedge clk_dsp) disable iff (!half_rst_n)
-    err_valid |=> $stable(err_data) && $stable(err_half));
-
   error_early_phase : assert property (@(posedge clk_dsp)
     $changed(err_early) |-> !$past(half_phase));
-
-  history_present : assert property (@(posedge clk_half) disable iff (!half_rst_n)
-    hist_pop |-> hist_valid);
 
 endmodule

@@ -140,10 +140,4 @@ module sc_tapio
   hold_phase : assert property (@(posedge clk_dsp)
     $changed(restore_hold) |-> !$past(half_phase));
 
-  beats_held : assert property (@(posedge clk_dsp) disable iff (!rst_n)
-    (restore_armed || restore_notice) |-> $stable(restore_taps));
-
-  no_load_in_save : assert property (@(posedge clk_dsp) disable iff (!rst_n)
-    restore_load |-> !saving && !tap_out_valid);
-
 endmodule

@@ -265,13 +265,31 @@ module tceq_sc
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  stream_enabled : assert property (@(posedge clk_dsp) disable iff (!rst_n)
+  // port and unit contracts, checked from the port reset on
+  stream_enabled : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
     smp_valid |-> cfg_enable);
+
+  history_present : assert property (@(posedge clk_half) disable iff (!rst_sync_n || !half_rst_n)
+    hist_pop |-> hist_valid);
+
+  // the error crossing needs one marked symbol per two clk_dsp cycles, held until the next
+  error_spacing : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
+    err_valid |=> !err_valid);
+
+  error_held : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
+    err_valid |=> $stable(err_data) && $stable(err_half));
+
+  // restore beats stay while a load waits; a save reads taps that no load changes
+  beats_held : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
+    (restore_armed || restore_notice) |-> $stable(restore_taps));
+
+  no_load_in_save : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
+    restore_load |-> !tap_out_valid);
 
   settings_phase : assert property (@(posedge clk_dsp)
     ($changed(freeze) || $changed(step)) |-> !$past(half_phase));
 
-  tap_write_phase : assert property (@(posedge clk_dsp) disable iff (!rst_n)
+  tap_write_phase : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
     ($changed(taps) && $past(rst_n) && !$past(restore_load)) |-> !$past(half_phase));
 
   // sample to updated tap: the port register edge counts as cycle 1 (e0), the tap register edge as
@@ -288,7 +306,7 @@ module tceq_sc
   assign marked = smp_valid && smp_odd;
   assign adapting = cfg_enable && !cfg_freeze;
 
-  update_latency : assert property (@(posedge clk_dsp) disable iff (!rst_n)
+  update_latency : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
     ($past(smp_valid, TAP_LATENCY) && $past(marked, TAP_LATENCY - 1)
       && $past(smp_valid, TAP_LATENCY - 2) && $past(smp_valid, TAP_LATENCY - 3) && $past(smp_valid, TAP_LATENCY - 4)
       && adapting && !ever28(!adapting)

@@ -95,10 +95,10 @@ module tb_tceq_sc;
     .scan_out        (scan_out)
   );
 
-  // history fifo of the top: the pop takes effect at the next top clk_half edge
+  // history fifo of the top: the pop takes effect at the next top clk_half edge; none in reset
   always @(posedge top_clk_half) begin
     logic popped;
-    popped = (hist_pop === 1'b1);
+    popped = (hist_pop === 1'b1) && (rst_sync_n === 1'b1);
     #(DRIVE_DELAY);
     if (popped) begin
       pops++;
