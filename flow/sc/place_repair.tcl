@@ -1,0 +1,19 @@
+# timing-driven global placement from the stitched places, then design and setup repair and legal places
+source flow/sc/common.tcl
+
+load_stage ss
+tool_hook before_place
+
+global_placement -timing_driven -skip_initial_place -density $sc_place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $sc_setup_margin
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_area
+report_stage_timing
+save_stage

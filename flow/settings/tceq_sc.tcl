@@ -1,0 +1,69 @@
+# floorplan and scan targets of the partition tceq_sc
+set sc_top tceq_sc
+# cell area of the synthesized and scan-swapped netlist over the core area
+set sc_utilization 0.58
+# height over width: the partition is 1:2, its short edge on the spine
+set sc_aspect 2.0
+# die edge to core, each side: 4 rows, room for the pins' vias and the top's abutment
+set sc_core_margin 1.08
+# the kit's site and rows
+set sc_site asap7sc7p5t
+set sc_row_height 0.27
+set sc_site_width 0.054
+
+# pins: all on the south edge, which faces the spine; the top mirrors the south row
+set sc_pin_edge south
+set sc_pin_layer M5
+set sc_pin_layer_spare {M3}
+set sc_pin_width 0.024
+set sc_pin_depth 0.384
+# tracks between two pins, and between groups
+set sc_pin_pitch_tracks 2
+set sc_pin_group_gap_tracks 8
+# no pin within this distance of either corner of the pin edge (abutting partitions)
+set sc_pin_corner_keepout 4.0
+# west to east, in data-flow order: samples to the FIR, decisions from the Viterbi decoder,
+# history and taps to the LMS; clock, reset and scan in the middle
+set sc_pin_groups {
+  {smp_data* smp_valid smp_frame smp_odd}
+  {cfg_enable cfg_freeze cfg_step*}
+  {dec_data* dec_valid}
+  {rst_sync_n div_clr clk_dsp scan_en scan_mode scan_in* scan_out*}
+  {tap_cmd_save tap_cmd_restore sts_busy tap_in_valid tap_in_data* tap_out_valid tap_out_data*}
+  {hist_valid hist_pop hist_data*}
+}
+
+# routing: signals and clocks up to M5, the partition's top layer; M1 is for cell pins
+set sc_signal_layers M2-M5
+set sc_clock_layers M4-M5
+set sc_top_layer M5
+
+# power grid: M1 and M2 rails, M5 straps that are the supply pins, M4 ring
+set sc_supply_pin_layer M5
+set sc_strap_width 0.12
+set sc_strap_spacing 0.072
+set sc_strap_pitch 2.976
+set sc_strap_offset 1.5
+
+# taps: the kit's tap cell; signoff wants every cell within 30 um of a tap
+set sc_tap_cell TAPCELL_ASAP7_75t_L
+set sc_tap_distance 25
+
+# scan: four chains, scan_in[3:0] to scan_out[3:0], at most 2,000 flops each
+set sc_scan_chains 4
+set sc_chain_max 2000
+# plain flop to its scan twin of the same threshold (SDFH has only QN, as DFFHQN)
+set sc_scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set sc_place_density 0.70
+
+# clock tree: latency at most 300 ps at SS, gated and free sinks within 70 ps; fastest threshold
+set sc_clock_latency_max 300
+set sc_clock_skew_max 70
+set sc_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set sc_clock_root_buffer BUFx12f_ASAP7_75t_SL
+
+# repair
+set sc_hold_margin 15
+set sc_setup_margin 0

@@ -1,0 +1,96 @@
+# partition tceq_sc: synthesis, then one layout stage a checkpoint
+
+SC := build/tceq_sc
+SC_SYNTH := $(SC)/synth
+SC_SDC := constraints/tceq_sc.func.sdc
+SC_SDCS := constraints/tceq_sc.func.sdc constraints/tceq_sc.shift.sdc
+SC_COMMON := flow/sc/common.tcl flow/settings/tceq_sc.tcl $(SC_SDCS)
+
+# rtl: the design's list where it stands, else the package, the wrappers and the partition's modules
+SC_RTL ?= $(shell tools/design_files.py tceq_sc)
+
+.PHONY: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc check-sc \
+  clock-tree-sc clock-repair-sc global-route-sc detailed-route-sc fill-sc final-sc views-sc \
+  eqcheck-sc early-sc picture-sc test-floorplan
+
+synth-sc: $(SC_SYNTH)/synth.v
+floorplan-sc: $(SC)/1_floorplan.odb
+scan-swap-sc: $(SC)/2_scan_swap.odb
+power-sc: $(SC)/3_power.odb
+global-place-sc: $(SC)/4_global_place.odb
+scan-stitch-sc: $(SC)/5_scan_stitch.odb
+place-sc: $(SC)/6_place_repair.odb
+clock-tree-sc: $(SC)/7_clock_tree.odb
+clock-repair-sc: $(SC)/8_clock_repair.odb
+global-route-sc: $(SC)/9_global_route.odb
+detailed-route-sc: $(SC)/10_detailed_route.odb
+fill-sc: $(SC)/11_fill.odb
+final-sc: $(SC)/final/final.def
+views-sc: $(SC)/views/tceq_sc.lef $(SC)/views/tceq_sc_ss.lib $(SC)/views/tceq_sc_tt.lib $(SC)/views/tceq_sc_ff.lib
+
+$(SC_SYNTH)/synth.v: $(SC_RTL) $(SC_SDCS) tools/synth.tcl tools/tools.mk
+	$(call synthesize,tceq_sc,$(SC_SYNTH),$(SC_SDC),$(SC_RTL),,,rst_sync_n)
+
+$(SC)/1_floorplan.odb: $(SC_SYNTH)/synth.v flow/sc/floorplan.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/floorplan.tcl,$^)
+
+$(SC)/2_scan_swap.odb: $(SC)/1_floorplan.odb flow/sc/scan_swap.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/scan_swap.tcl,$^)
+
+$(SC)/3_power.odb: $(SC)/2_scan_swap.odb flow/sc/power.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/power.tcl,$^)
+
+$(SC)/4_global_place.odb: $(SC)/3_power.odb flow/sc/global_place.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/global_place.tcl,$^)
+
+$(SC)/5_scan_stitch.odb: $(SC)/4_global_place.odb flow/sc/scan_stitch.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/scan_stitch.tcl,$^)
+
+$(SC)/6_place_repair.odb: $(SC)/5_scan_stitch.odb flow/sc/place_repair.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/place_repair.tcl,$^)
+
+$(SC)/7_clock_tree.odb: $(SC)/6_place_repair.odb flow/sc/clock_tree.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/clock_tree.tcl,$^)
+
+$(SC)/8_clock_repair.odb: $(SC)/7_clock_tree.odb flow/sc/clock_repair.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/clock_repair.tcl,$^)
+
+$(SC)/9_global_route.odb: $(SC)/8_clock_repair.odb flow/sc/global_route.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/global_route.tcl,$^)
+
+$(SC)/10_detailed_route.odb: $(SC)/9_global_route.odb flow/sc/detailed_route.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/detailed_route.tcl,$^)
+
+$(SC)/11_fill.odb: $(SC)/10_detailed_route.odb flow/sc/fill.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/fill.tcl,$^)
+
+$(SC)/12_final.odb: $(SC)/11_fill.odb flow/sc/final.tcl $(SC_COMMON) tools/hooks/write_gds.tcl
+	$(call layout_stage,$@,flow/sc/final.tcl,$^)
+
+$(SC)/final/final.def: $(SC)/12_final.odb
+	@test -e $@ && touch $@
+
+# checks of the placed partition: unconstrained endpoints, legal cells, connected supplies
+check-sc: $(SC)/checks/placed.pass
+
+$(SC)/checks/placed.pass: $(SC)/6_place_repair.odb flow/sc/checks.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/checks.tcl,$^)
+
+# equivalence in mode func, in two proofs: the synthesized netlist with the RTL, the placed and
+# stitched netlist with the synthesized one
+$(SC)/eqcheck/synth.pass: $(SC_SYNTH)/synth.v tools/eqcheck.sh
+	mkdir -p $(@D)
+	echo $(SC_RTL) | tr ' ' '\n' > $(@D)/rtl.f
+	$(STAMP) $@ $(SC_SYNTH)/synth.v $(SC_RTL) tools/eqcheck.sh -- \
+	  bash -c 'tools/eqcheck.sh tceq_sc $(SC)/eqcheck/synth $(@D)/rtl.f $(SC_SYNTH)/synth.v $(SC_SYNTH)/stages && touch $@'
+
+$(SC)/eqcheck/placed.pass: $(SC)/6_place_repair.odb $(SC_SYNTH)/synth.v tools/eqcheck.sh
+	mkdir -p $(@D)
+	$(STAMP) $@ $(SC_SYNTH)/synth.v $(SC)/6_place_repair.v tools/eqcheck.sh -- \
+	  bash -c 'tools/eqcheck.sh tceq_sc $(SC)/eqcheck/placed $(SC_SYNTH)/synth.v $(SC)/6_place_repair.v $(SC_SYNTH)/stages && touch $@'
+
+eqcheck-sc: $(SC)/eqcheck/synth.pass $(SC)/eqcheck/placed.pass
+
+# early sign-off of the placed partition: constraints, exceptions and taps in every mode and corner
+early-sc: $(SC)/6_place_repair.odb
+	$(SIGNOFF) run signoff/tceq_sc.toml --early $(SC)/6_place_repair.def --out build/flow/early_sc
