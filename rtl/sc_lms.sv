@@ -6,6 +6,7 @@ module sc_lms
   input  logic                        half_rst_n,
   input  logic                        half_phase,
   input  logic                        half_enable,
+  input  logic                        enable,
   input  logic                        gate_enable,
   input  logic                        scan_en,
   input  logic                        err_valid,
@@ -82,14 +83,15 @@ module sc_lms
     .gated_clk   (control_clk)
   );
 
-  // error capture: a marked symbol of the first clk_dsp cycle waits here for the clk_half edge
+  // error capture: a marked symbol of the first clk_dsp cycle waits here for the clk_half edge.
+  // A mark that reaches the error stage after cfg_enable has fallen is dropped, not popped.
   always_ff @(posedge clk_dsp) begin
     if (!half_phase) begin
-      err_early <= err_valid;
+      err_early <= err_valid && enable;
     end
   end
 
-  assign take = half_enable && (err_early || err_valid);
+  assign take = half_enable && (err_early || (err_valid && enable));
 
   // control
   assign update = corr_valid && half_enable && !frozen && !restore_notice && !restore_hold;

@@ -208,6 +208,7 @@ module tceq_sc
     .half_rst_n     (half_rst_n),
     .half_phase     (half_phase),
     .half_enable    (half_enable),
+    .enable         (cfg_enable),
     .gate_enable    (lms_gate_enable),
     .scan_en        (scan_en),
     .err_valid      (err_valid),

@@ -289,6 +289,8 @@ module tb_tceq_sc;
     logic [BEAT_BITS-1:0] reset_beats [TAPS];
     logic [BEAT_BITS-1:0] pattern [TAPS];
     int first;
+    int pops_before;
+    int decisions_before;
 
     rst_sync_n = 1'b0;
     div_clr = 1'b0;
@@ -343,6 +345,33 @@ module tb_tceq_sc;
     check(history.size() == 2, "one pop per decided marked symbol");
     check(tap_writes > 0, "taps written back");
     save_and_compare(reset_beats, "identity taps kept under zero error");
+
+    // disable right after a stream, as the top does: no pop taken later than the second clk_half
+    // edge after it, no decision after it, and a second enable decodes again from its first symbol
+    sent.delete();
+    decided.delete();
+    odd_next = 1'b0;
+    send_stream(20, 16);
+    cfg_enable = 1'b0;
+    dsp_cycles(4);
+    history.delete();
+    show_history();
+    pops_before = pops;
+    decisions_before = decided.size();
+    dsp_cycles(40);
+    check(pops == pops_before, "no pop after the disable");
+    check(decided.size() == decisions_before, "no decision after the disable");
+    sent.delete();
+    decided.delete();
+    cfg_enable = 1'b1;
+    odd_next = 1'b0;
+    send_stream(30, 16);
+    idle(40);
+    check(decided.size() == sent.size() - first - (FINAL_DEPTH - 1), "decision count after the second enable");
+    for (int i = 0; i < decided.size(); i++) begin
+      check(decided[i] == sent[first + i], $sformatf("decision %0d after the second enable", i));
+    end
+    check(history.size() == 2, "one pop per decided marked symbol after the second enable");
 
     // disable, restore while disabled
     cfg_enable = 1'b0;
