@@ -94,3 +94,7 @@ eqcheck-sc: $(SC)/eqcheck/synth.pass $(SC)/eqcheck/placed.pass
 # early sign-off of the placed partition: constraints, exceptions and taps in every mode and corner
 early-sc: $(SC)/6_place_repair.odb
 	$(SIGNOFF) run signoff/tceq_sc.toml --early $(SC)/6_place_repair.def --out build/flow/early_sc
+
+# the placed partition against the floorplan and scan targets; a bad copy must fail
+test-floorplan: $(SC)/6_place_repair.odb
+	tests/floorplan/run.sh flow/settings/tceq_sc.tcl $(SC)/6_place_repair.def $(CELL_LEFS)
