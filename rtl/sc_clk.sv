@@ -69,8 +69,10 @@ module sc_clk (
   end
 
   // functional clock gates: enable, restore load or reset
-  // enable_last and half_enable_last keep the gates open for the edge that clears the valid bits.
-  assign fir_gate_enable = enable || enable_last || restore_armed || !rst_n;
+  // enable_last and half_enable_last keep the gates open for the edge that clears the valid bits;
+  // half_enable keeps the fir open for the write-back of an update that the lms made before it saw
+  // the disable.
+  assign fir_gate_enable = enable || enable_last || half_enable || restore_armed || !rst_n;
   assign lms_gate_enable = half_enable || half_enable_last || restore_notice || !half_rst_n;
 
   half_copy_phase : assert property (@(posedge clk_dsp)

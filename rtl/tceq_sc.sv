@@ -290,6 +290,9 @@ module tceq_sc
   settings_phase : assert property (@(posedge clk_dsp)
     ($changed(freeze) || $changed(step)) |-> !$past(half_phase));
 
+  write_into_open_gate : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
+    tap_write |-> fir_gate_enable);
+
   tap_write_phase : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
     ($changed(taps) && $past(rst_n) && !$past(restore_load)) |-> !$past(half_phase));
 

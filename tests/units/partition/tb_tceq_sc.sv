@@ -348,19 +348,22 @@ module tb_tceq_sc;
 
     // disable right after a stream, as the top does: no pop taken later than the second clk_half
     // edge after it, no decision after it, and a second enable decodes again from its first symbol
-    sent.delete();
-    decided.delete();
-    odd_next = 1'b0;
-    send_stream(20, 16);
-    cfg_enable = 1'b0;
-    dsp_cycles(4);
-    history.delete();
-    show_history();
-    pops_before = pops;
-    decisions_before = decided.size();
-    dsp_cycles(40);
-    check(pops == pops_before, "no pop after the disable");
-    check(decided.size() == decisions_before, "no decision after the disable");
+    // (both phases of clk_half; the write_into_open_gate assertion checks the last write-backs)
+    for (int phase = 0; phase < 2; phase++) begin
+      cfg_enable = 1'b1;
+      odd_next = 1'b0;
+      idle(phase + 1);
+      send_stream(20, 16);
+      cfg_enable = 1'b0;
+      dsp_cycles(4);
+      history.delete();
+      show_history();
+      pops_before = pops;
+      decisions_before = decided.size();
+      dsp_cycles(40);
+      check(pops == pops_before, "no pop after the disable");
+      check(decided.size() == decisions_before, "no decision after the disable");
+    end
     sent.delete();
     decided.delete();
     cfg_enable = 1'b1;
