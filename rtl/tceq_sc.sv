@@ -84,9 +84,6 @@ module tceq_sc
   logic [4*ERR_BITS-1:0] err_data;
   logic                  err_half;
 
-  logic marked;
-  logic adapting;
-
   sc_clk u_clk (
     .clk_dsp         (clk_dsp),
     .rst_sync_n      (rst_sync_n),
@@ -307,8 +304,8 @@ module tceq_sc
   let ever16(x, n) = ever8(x, n) || ever8(x, n + 8);
   let ever28(x) = ever16(x, 1) || ever8(x, 17) || ever4(x, 25);
 
-  assign marked = smp_valid && smp_odd;
-  assign adapting = cfg_enable && !cfg_freeze;
+  let marked = smp_valid && smp_odd;
+  let adapting = cfg_enable && !cfg_freeze;
 
   update_latency : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
     ($past(smp_valid, TAP_LATENCY) && $past(marked, TAP_LATENCY - 1)
