@@ -13,7 +13,7 @@ import numpy as np
 if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model import tceq_model
+from model import code4d, tceq_model
 from model.formats import SUBCARRIERS
 
 WORKERS = 2
@@ -102,14 +102,15 @@ def converge(args):
                        for i in range(args.channels)])
     print("reset taps: MSE %s, wrong decisions %s" % (
         " ".join("%.1f" % r["mse"].mean() for r in frozen), " ".join(str(len(r["wrong"])) for r in frozen)))
-    print("STEP  subcarrier  MSE first  MSE last  wrong  converged after (symbols)")
+    print("STEP  MSE first 1k  MSE last 1k  wrong decisions  converged after (symbols, worst subcarrier)")
     for step in steps:
         results = run_jobs([(CONVERGENCE_CHANNEL, i, args.symbols, [7201, i], esn0_db, step, False, 1)
                             for i in range(args.channels)])
-        for i, r in enumerate(results):
-            at = converged_at(r["mse"], r["wrong"], threshold)
-            print("%4d  %10d  %9.2f  %8.2f  %5d  %s"
-                  % (step, i, r["mse"][0], r["mse"][-1], len(r["wrong"]), "no" if at is None else at))
+        times = [converged_at(r["mse"], r["wrong"], threshold) for r in results]
+        worst = "no" if None in times else str(max(times))
+        print("%4d  %12.2f  %11.2f  %15d  %s"
+              % (step, np.mean([r["mse"][0] for r in results]), np.mean([r["mse"][-1] for r in results]),
+                 sum(len(r["wrong"]) for r in results), worst))
         if args.blocks:
             for i, r in enumerate(results):
                 print("  STEP %d subcarrier %d MSE per block: %s"
@@ -135,7 +136,7 @@ def sign(args):
 
 def robust(args):
     print("bench cases: decisions against the transmitted bits for other delays and FIR lengths")
-    print("case      TAPS  delay  wrong  updates  largest tap difference from delay %d (LSB)"
+    print("case      TAPS  delay  wrong  updates  nonzero  largest tap difference from delay %d (LSB)"
           % tceq_model.DEFAULT_DELAY)
     for name in args.cases:
         built = tceq_model.build_case(name)
@@ -153,33 +154,35 @@ def robust(args):
                     now = p.taps_now()
                     for a, b in zip(np.array(now).ravel(), np.array(reference[taps][i]).ravel()):
                         difference = max(difference, abs(int(a) - int(b)))
-                print("%-8s  %4d  %5d  %5d  %7d  %d"
-                      % (name, taps, delay, wrong, sum(p.updates for p in parts), difference))
+                print("%-8s  %4d  %5d  %5d  %7d  %7d  %d"
+                      % (name, taps, delay, wrong, sum(p.updates for p in parts),
+                         sum(p.active_updates for p in parts), difference))
 
 
 def bench(args):
-    block = args.block
-    print("bench cases, MSE per %d symbols in units^2 (noise floor %.2f at %.1f dB)"
-          % (block, noise_floor(tceq_model.BENCH_ESN0_DB), tceq_model.BENCH_ESN0_DB))
+    head = args.head
+    tail = args.tail
+    print("bench cases, MSE in units^2 (noise floor %.2f at %.1f dB): reset taps over the whole case, and the "
+          "case as configured over its first %d and last %d FIR outputs"
+          % (noise_floor(tceq_model.BENCH_ESN0_DB), tceq_model.BENCH_ESN0_DB, head, tail))
     for name in args.cases:
         built = tceq_model.build_case(name)
         parts, _ = tceq_model.run_case(built, trace=True)
         frozen, _ = tceq_model.run_case(built, trace=True, freeze=0xFF)
         print("%s: clipped samples %.4f" % (name, built["clip_rate"]))
-        print("subcarrier  reset taps (whole case)  adapting first  adapting last")
+        print("subcarrier  reset taps  first %4d  last %4d  updates  nonzero" % (head, tail))
         for i in range(SUBCARRIERS):
-            adapting = mse_blocks(parts[i], built["entries"][i], block)
-            reset = mse_blocks(frozen[i], built["entries"][i], len(frozen[i].outputs))
-            print("%10d  %23.2f  %14.2f  %13.2f" % (i, reset[0], adapting[0], adapting[-1]))
+            adapting = squared_errors(parts[i], built["entries"][i])
+            reset = squared_errors(frozen[i], built["entries"][i])
+            print("%10d  %10.2f  %10.2f  %9.2f  %7d  %7d"
+                  % (i, reset.mean(), adapting[:head].mean(), adapting[-tail:].mean(), parts[i].updates,
+                     parts[i].active_updates))
 
 
-def mse_blocks(partition, entries, block):
-    from model import code4d
+def squared_errors(partition, entries):
     ideal = np.array([code4d.entry_levels(e) for e in entries[1:]], dtype=float) * code4d.LEVEL_UNIT
     outputs = np.array([[y[0][0], y[0][1], y[1][0], y[1][1]] for y in partition.outputs], dtype=float)
-    squared = np.mean((outputs - ideal[:len(outputs)]) ** 2, axis=1)
-    blocks = len(squared) // block
-    return squared[:blocks * block].reshape(blocks, block).mean(axis=1)
+    return np.mean((outputs - ideal[:len(outputs)]) ** 2, axis=1)
 
 
 def main(argv=None):
@@ -194,7 +197,7 @@ def main(argv=None):
     command = commands.add_parser("converge")
     command.add_argument("--esn0", type=float, default=tceq_model.BENCH_ESN0_DB)
     command.add_argument("--symbols", type=int, default=20000)
-    command.add_argument("--channels", type=int, default=4)
+    command.add_argument("--channels", type=int, default=SUBCARRIERS)
     command.add_argument("--steps", type=int, nargs="+", default=list(range(8)))
     command.add_argument("--blocks", action="store_true")
     command = commands.add_parser("sign")
@@ -204,7 +207,8 @@ def main(argv=None):
     command.add_argument("--delays", type=int, nargs="+", default=[4, 12, 24, 36, 48])
     command = commands.add_parser("bench")
     command.add_argument("--cases", nargs="+", default=list(tceq_model.CASES))
-    command.add_argument("--block", type=int, default=500)
+    command.add_argument("--head", type=int, default=100)
+    command.add_argument("--tail", type=int, default=1000)
     args = parser.parse_args(argv)
     globals()[args.command](args)
     return 0

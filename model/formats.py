@@ -75,10 +75,8 @@ def parse_rx_line(line):
 def history_entry(window_x, window_y):
     word = 0
     for k in range(4):
-        x = window_x[k] if k < len(window_x) else (0, 0)
-        y = window_y[k] if k < len(window_y) else (0, 0)
-        word |= pack_sample(x) << (12 * k)
-        word |= pack_sample(y) << (48 + 12 * k)
+        word |= pack_sample(window_x[k]) << (12 * k)
+        word |= pack_sample(window_y[k]) << (48 + 12 * k)
     return word
 
 

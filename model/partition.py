@@ -96,6 +96,7 @@ class Partition:
                 for k in range(self.taps):
                     self._refresh(p, q, k)
         self.updates = 0
+        self.active_updates = 0
         self.saturations = 0
         self.spread = 0
         self.candidate_spread = 0
@@ -265,6 +266,8 @@ class Partition:
             if odd_old and not self.freeze:
                 increments = self.lms(errors, window_old, half_old)
                 self.pending.append((origin + self.delay, increments))
+                if errors[half_old] != (0, 0):
+                    self.active_updates += 1
 
         if self.steps >= FINAL_DEPTH:
             entry = (best >> (8 * (FINAL_DEPTH - 1))) & 0xFF

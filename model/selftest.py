@@ -188,10 +188,10 @@ def formats_layout(check, inject):
     beat = formats.tap_beat(taps, 1)
     check.equal("tap beat {hYY, hYX, hXY, hXX}", [(beat >> (14 * f)) & 0x3FFF for f in range(4)],
                 [(0x7E << 7) | 2, (0x7C << 7) | 4, (0x7A << 7) | 6, (0x78 << 7) | 8])
-    entry = formats.history_entry([(1, 2), (3, 4), (5, 6)], [(7, 8), (9, 10), (11, 12)])
+    entry = formats.history_entry([(1, 2), (3, 4), (5, 6), (7, 8)], [(9, 10), (11, 12), (13, 14), (15, 16)])
     check.equal("history entry X w[1]", (entry >> 12) & 0xFFF, formats.pack_sample((3, 4)))
-    check.equal("history entry Y w[2]", (entry >> 72) & 0xFFF, formats.pack_sample((11, 12)))
-    check.equal("history entry w[3] unused at TAPS 3", (entry >> 36) & 0xFFF, 0)
+    check.equal("history entry X w[3]", (entry >> 36) & 0xFFF, formats.pack_sample((7, 8)))
+    check.equal("history entry Y w[2]", (entry >> 72) & 0xFFF, formats.pack_sample((13, 14)))
 
 
 def noiseless_decoding(check, inject):
@@ -211,6 +211,18 @@ def noiseless_decoding(check, inject):
         check.equal("TAPS %d decisions" % taps, delivered, decisions[1:len(decisions) - FINAL_DEPTH + 1])
         check.equal("TAPS %d modular order faults" % taps, partition.order_faults, 0)
         check.equal("TAPS %d accumulator saturations" % taps, partition.saturations, 0)
+
+        partition.disable()
+        more = [rng.randrange(128) for _ in range(100)]
+        entries, _ = code4d.encode(more)
+        delivered = []
+        for n, entry in enumerate(entries):
+            (xi, xq), (yi, yq) = ideal(entry)
+            d = partition.push(formats.pack_symbol((xi, xq), (0, 0), (yi, yq), (0, 0)), n & 1, (n >> 1) & 1)
+            if d is not None:
+                delivered.append(d)
+        check.equal("TAPS %d decisions after a disable and an enable" % taps, delivered,
+                    more[1:len(more) - FINAL_DEPTH + 1])
 
 
 TESTS = [
