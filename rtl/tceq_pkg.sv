@@ -1,7 +1,7 @@
 package tceq_pkg;
 
   // fir length in t/2-spaced taps, set from the first synthesis (2 to 4)
-  localparam int TAPS = 3;
+  localparam int TAPS = 4;
 
   localparam int SUBCARRIERS = 8;
   localparam int SAMPLE_BITS = 6;
