@@ -188,8 +188,10 @@ Viterbi decoder (``sc_vit``)
 
 1. Path metrics are 10 bits, modulo 1024.
    ``a`` is below ``b`` when ``(a - b) mod 1024 >= 512``.
-   The spread of the path metrics stays below 2 x 196 = 392, so the order is
-   total.
+   The branch metrics of one step differ by at most 80, so the path metrics
+   lie within 160 of each other and the four candidates of one state within
+   240.
+   Both are below 512, so every modulo comparison is exact.
 2. Add-compare-select: for each state ``s'``,
    ``pm'(s') = min over u of pm(pred(s', u)) + bm[z(u, s')]``.
    The lowest ``u`` wins a tie.
@@ -211,6 +213,9 @@ The trellis steps once per valid FIR output.
 Its path metric and survivor registers are clocked through a clock gate
 that the step enables, so the one-cycle loop has no hold multiplexer.
 Path metrics and survivors are 0 after reset and after an enable.
+``restart`` clears them in its first cycle and may stay high.
+A restart in the same cycle as a valid input clears the trellis, and that
+input is not a step.
 Tentative decisions are delivered from the 4th step and final decisions
 from the 16th step after reset or enable.
 A disable discards the 15 symbols still in the survivors.
@@ -247,11 +252,15 @@ For filter ``pq``, tap ``k``, window sample ``x = w_q[k]`` and error
 4. The FIR tap is ``sat7((acc + 2^12) >>> 13)``.
 
 ``step`` is ``cfg_step`` (0 to 7).
+After reset every accumulator holds its tap times 2^13.
 ``cfg_freeze`` stops every update.
 The update takes two clk_half cycles, and the tap write reaches the FIR one
 core period later.
-The pair index counts complete pairs since the last frame start, so the
-first pair of a frame has ``h = 0``.
+The pair index counts the complete pairs that the partition has received
+since the last frame start or since its enable, so the first pair of a
+frame has ``h = 0``.
+A frame may have an odd number of symbols.
+Its last symbol is then not marked and has no history entry.
 
 Tap save and restore (``sc_tapio``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,10 +275,17 @@ Taps move in ``TAPS`` beats of 56 bits, beat ``k`` for tap ``k``:
    ``tap_in_valid``, then pulses ``tap_cmd_restore``.
    The partition loads every FIR tap and every accumulator (tap times 2^13)
    at the next frame start while enabled, and at once while disabled.
+   While enabled, the FIR taps load at the clk_dsp edge at which the port
+   register takes the symbol with ``smp_frame``, so the restored taps filter
+   the frame's first symbol.
+   The accumulators load at the next clk_half edge.
 3. A restore load cancels both LMS stages in flight and wins over a
    write-back in the same cycle.
-   The LMS then skips updates for 28 core cycles.
+   No accumulator update takes place at a clk_half edge up to 28 core
+   cycles after the load edge, whether the subcarrier is enabled or not.
 4. ``sts_busy`` is high from ``tap_cmd_restore`` until the load.
+5. Each save beat holds the taps at its own clk_half edge, so a subcarrier
+   must be frozen for a consistent set.
 
 Enable, disable and history alignment
 -------------------------------------
@@ -283,6 +299,10 @@ entry.
 The partition pops exactly one entry per marked symbol that reaches the
 error stage, whether or not that symbol gives an update.
 When ``cfg_enable`` falls, the marks in flight in the partition are cleared.
+A marked symbol that reaches the error stage after ``cfg_enable`` falls is
+neither popped nor used.
+An update that has reached the accumulators still writes its taps.
+A disable keeps the taps and accumulators.
 The FIR's output valid falls before its clock gates close.
 
 A clock gate of the FIR and of the LMS is enabled by ``cfg_enable`` OR a
@@ -298,16 +318,20 @@ partition port register             ``tceq_sc``              1
 FIR                                 ``sc_fir``               3
 subset metrics                      ``sc_smet``              2
 add-compare-select                  ``sc_vit``               1
-decision register                   ``sc_vit``               1
-tentative depth                     ``sc_vit``               4
-best-state select                   ``sc_vit``               2
+survivor exchange                   ``sc_vit``               1
+tentative depth (3 further steps)   ``sc_vit``               3
+best-state select and output        ``sc_vit``               1
 error                               ``sc_err``               2
-wait for the pair's second symbol   ``sc_err``               1
-clk_dsp to clk_half                 ``sc_lms``               1
-update (two clk_half cycles)        ``sc_lms``               4
+wait for the clk_half edge          ``sc_lms``               1 or 2
+correlation                         ``sc_lms``               2
+accumulators and rounded taps       ``sc_lms``               2
 tap write                           ``sc_fir``               1
-total                                                        23
+total                                                        20 or 21
 ==================================  =======================  ==========
+
+The first stage of the best-state select runs beside the survivor exchange.
+The wait for the pair's second symbol is zero, since only the marked symbol
+gives an error.
 
 The requirement is at most 28 core cycles from the partition port to the
 updated FIR tap, with no gap in the stream.
