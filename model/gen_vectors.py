@@ -20,9 +20,10 @@ def case_files(name):
     expected = tceq_model.expected_decisions(built)
     lines = [rx_line(word) for word in tceq_model.rx_words(built)]
     taps = partitions[0].taps
+    check_from = case.get("check_from", 0)
     for i in range(SUBCARRIERS):
-        if delivered[i] != expected[i]:
-            wrong = sum(a != b for a, b in zip(delivered[i], expected[i]))
+        if delivered[i][check_from:] != expected[i][check_from:]:
+            wrong = sum(a != b for a, b in zip(delivered[i][check_from:], expected[i][check_from:]))
             raise SystemExit("case %s subcarrier %d: %d decisions differ from the transmitted bits"
                              % (name, i, wrong))
         if len(delivered[i]) % 4:
@@ -36,8 +37,8 @@ def case_files(name):
             "%02x" % d for d in delivered[i]]
         files["%s.tx%d.hex" % (name, i)] = [head + ", transmitted bits of subcarrier %d" % i] + [
             "%02x" % d for d in expected[i]]
-    files["%s.len.hex" % name] = [head + ", rx lines then decisions of subcarriers 0 to 7"] + [
-        "%08x" % len(lines)] + ["%08x" % len(delivered[i]) for i in range(SUBCARRIERS)]
+    files["%s.len.hex" % name] = [head + ", rx lines, decisions of subcarriers 0 to 7, first checked decision"] + [
+        "%08x" % len(lines)] + ["%08x" % len(delivered[i]) for i in range(SUBCARRIERS)] + ["%08x" % check_from]
     summary = "%s: %d rx lines, %d valid, %d decisions per subcarrier" % (
         name, len(lines), case["symbols"], len(delivered[0]))
     return files, summary

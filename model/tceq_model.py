@@ -28,6 +28,9 @@ BENCH_CHANNEL = dict(seed=2026, rotation=0.12, phase=0.06, echo=0.05, beta=0.5)
 BENCH_ESN0_DB = 24.0
 BENCH_STEP = 5
 
+# convergence channel: the reset taps decode about a third of the symbols wrongly
+CONVERGE_CHANNEL = dict(seed=7, rotation=0.25, phase=0.10, echo=0.10, beta=0.5)
+
 CASES = {
     "workload": dict(symbols=4500, frames=[0, 1024, 2048, 3072, 4096], gap_probability=0.0,
                      step=BENCH_STEP, freeze=0x00, seed=101),
@@ -35,6 +38,9 @@ CASES = {
                  step=BENCH_STEP, freeze=0x00, seed=102),
     "frozen": dict(symbols=1500, frames=[0, 512, 1024], gap_probability=0.0,
                    step=BENCH_STEP, freeze=0xFF, seed=103),
+    # decisions are compared from check_from on, after the taps have converged at any update delay
+    "converge": dict(symbols=3000, frames=[0, 1024, 2048], gap_probability=0.0,
+                     step=BENCH_STEP, freeze=0x00, seed=104, channel=CONVERGE_CHANNEL, check_from=1000),
 }
 
 
@@ -71,7 +77,7 @@ def schedule(count, frames, gap_probability, seed, gap_max=7):
 def build_case(name, esn0_db=BENCH_ESN0_DB, channels=None):
     case = CASES[name]
     count = case["symbols"]
-    channels = channels or bench_channels()
+    channels = channels or bench_channels(case.get("channel", BENCH_CHANNEL))
     subcarriers = [subcarrier_stream(channels[i], count, [case["seed"], i], esn0_db) for i in range(SUBCARRIERS)]
     cycles = schedule(count, case["frames"], case["gap_probability"], [case["seed"], 99])
     return dict(name=name, case=case, cycles=cycles,
