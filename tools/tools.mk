@@ -54,7 +54,7 @@ endef
 # the first input is the stage's starting point; the log and reports go beside the checkpoint
 define layout_stage
 	mkdir -p $(dir $(1))
-	$(STAMP) $(1) $(3) $(2) tools/hooks.tcl -- env STAGE_OUT=$(1) STAGE_IN=$(firstword $(3)) $(4) \
+	$(STAMP) $(1) $(3) $(2) tools/hooks.tcl $(wildcard tools/hooks/*.tcl) -- env STAGE_OUT=$(1) STAGE_IN=$(firstword $(3)) $(4) \
 	  bash -c '$(LAYPNR) -log $(basename $(1)).log $(2) > /dev/null 2>&1 || { tail -30 $(basename $(1)).log; exit 1; }'
 	tools/log_check.sh $(basename $(1)).log
 endef
