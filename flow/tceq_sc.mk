@@ -58,7 +58,7 @@ $(SC)/8_clock_repair.odb: $(SC)/7_clock_tree.odb flow/sc/clock_repair.tcl $(SC_C
 $(SC)/9_global_route.odb: $(SC)/8_clock_repair.odb flow/sc/global_route.tcl $(SC_COMMON)
 	$(call layout_stage,$@,flow/sc/global_route.tcl,$^)
 
-$(SC)/10_detailed_route.odb: $(SC)/9_global_route.odb flow/sc/detailed_route.tcl $(SC_COMMON)
+$(SC)/10_detailed_route.odb: $(SC)/9_global_route.odb flow/sc/detailed_route.tcl $(SC_COMMON) $(wildcard tools/hooks/*.tcl)
 	$(call layout_stage,$@,flow/sc/detailed_route.tcl,$^)
 
 $(SC)/11_fill.odb: $(SC)/10_detailed_route.odb flow/sc/fill.tcl $(SC_COMMON)
@@ -69,6 +69,13 @@ $(SC)/12_final.odb: $(SC)/11_fill.odb flow/sc/final.tcl $(SC_COMMON) tools/hooks
 
 $(SC)/final/final.def: $(SC)/12_final.odb
 	@test -e $@ && touch $@
+
+# views, each in a session of its own
+$(SC)/views/tceq_sc.lef: $(SC)/12_final.odb flow/sc/views.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/views.tcl,$^,VIEW=lef)
+
+$(SC)/views/tceq_sc_%.lib: $(SC)/12_final.odb flow/sc/views.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/views.tcl,$^,VIEW=$*)
 
 # checks of the placed partition: unconstrained endpoints, legal cells, connected supplies
 check-sc: $(SC)/checks/placed.pass
@@ -98,3 +105,10 @@ early-sc: $(SC)/6_place_repair.odb
 # the placed partition against the floorplan and scan targets; a bad copy must fail
 test-floorplan: $(SC)/6_place_repair.odb
 	tests/floorplan/run.sh flow/settings/tceq_sc.tcl $(SC)/6_place_repair.def $(CELL_LEFS)
+
+# pictures of the placed and the final partition, drawn from their DEF
+picture-sc: $(SC)/pictures/6_place_repair.png $(SC)/pictures/12_final.png
+
+$(SC)/pictures/%.png: $(SC)/%.odb flow/sc/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SC)/$*.def PICTURE_PNG=$@ $(OPENROAD) -log $(SC)/pictures/$*.log flow/sc/picture.tcl > /dev/null

@@ -65,5 +65,13 @@ set sc_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 set sc_clock_root_buffer BUFx12f_ASAP7_75t_SL
 
 # repair
-set sc_hold_margin 15
+set sc_hold_margin 5
 set sc_setup_margin 0
+
+# global route: share of each layer's tracks kept from the router, as the platform sets it
+set sc_layer_adjustment 0.25
+# fill: the kit's fillers and decaps of both thresholds, each beside cells of its own implant
+set sc_fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend sc_fill_cells ${cell}_ASAP7_75t_$vt }
+}

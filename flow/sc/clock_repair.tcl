@@ -1,0 +1,19 @@
+# repair after the tree: port budgets follow the built tree, so the constraints are read again;
+# setup at SS, then hold at SS and FF
+source flow/sc/common.tcl
+
+set ::clock_tree_built 1
+load_stage {ss ff}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $sc_setup_margin
+repair_timing -hold -hold_margin $sc_hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency -digits 1 > [stage_report clocks.rpt]
+report_clock_skew -digits 1 >> [stage_report clocks.rpt]
+report_clock_skew -hold -digits 1 >> [stage_report clocks.rpt]
+report_area
+report_stage_timing
+save_stage
