@@ -56,7 +56,7 @@ set sc_chain_max 2000
 set sc_scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement
-set sc_place_density 0.70
+set sc_place_density 0.64
 
 # clock tree: latency at most 300 ps at SS, gated and free sinks within 70 ps; fastest threshold
 set sc_clock_latency_max 300
