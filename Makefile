@@ -17,7 +17,7 @@ help:
 # add their own prerequisites to ci
 ci: ci-flow
 
-ci-flow: place-sc check-sc eqcheck-sc test-floorplan early-sc
+ci-flow: place-sc check-sc test-checks eqcheck-sc test-floorplan early-sc
 
 signoff: signoff-sc
 

@@ -11,7 +11,7 @@ SC_RTL ?= $(shell tools/design_files.py tceq_sc)
 
 .PHONY: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc check-sc \
   clock-tree-sc clock-repair-sc global-route-sc detailed-route-sc fill-sc final-sc views-sc \
-  eqcheck-sc early-sc picture-sc test-floorplan
+  eqcheck-sc early-sc picture-sc test-floorplan test-checks
 
 synth-sc: $(SC_SYNTH)/synth.v
 floorplan-sc: $(SC)/1_floorplan.odb
@@ -112,3 +112,7 @@ picture-sc: $(SC)/pictures/6_place_repair.png $(SC)/pictures/12_final.png
 $(SC)/pictures/%.png: $(SC)/%.odb flow/sc/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SC)/$*.def PICTURE_PNG=$@ $(OPENROAD) -log $(SC)/pictures/$*.log flow/sc/picture.tcl > /dev/null
+
+# the placement checks must refuse each fault they stand for, in damaged copies
+test-checks: $(SC)/6_place_repair.odb
+	LAYPNR="$(LAYPNR)" tests/floorplan/checks_fail.sh $(SC)/6_place_repair.odb

@@ -28,7 +28,9 @@ proc read_kit {corners} {
 
 # the functional constraints; scan_en stays free so that shift paths get hold repair
 proc read_constraints {} {
-  read_sdc constraints/tceq_sc.func.sdc
+  set sdc constraints/tceq_sc.func.sdc
+  if {[info exists ::env(SC_FUNC_SDC)]} { set sdc $::env(SC_FUNC_SDC) }
+  read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
   set_wire_values
   tool_hook after_constraints
