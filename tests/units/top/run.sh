@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# unit tests of the top's own modules: each bench on Verilator (two-state, random start values) and on
+# the four-state simulator; arguments name benches, none runs all
+set -u
+cd "$(dirname "$0")"
+build=../../../build/top/units
+benches=${*:-$(ls tb_*.sv | sed 's/\.sv$//')}
+passed=0
+failed=0
+
+for bench in $benches; do
+  out=$build/$bench
+  mkdir -p $out
+  if timeout 900 verilator --binary --timing --timescale 1ps/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
+       --top-module $bench -f $bench.f -Mdir $out/verilator -o sim > $out/verilator_build.log 2>&1 \
+     && timeout 900 $out/verilator/sim +verilator+rand+reset+2 > $out/verilator.log 2>&1 \
+     && grep -q "^PASS $bench" $out/verilator.log; then
+    passed=$((passed + 1))
+    echo "pass $bench verilator"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $bench verilator ($out/verilator.log)"
+  fi
+  if timeout 900 poppy sim -f $bench.f --top $bench --timescale 1ps/1ps --seed 1 > $out/poppy.log 2>&1 \
+     && grep -q "^PASS $bench" $out/poppy.log; then
+    passed=$((passed + 1))
+    echo "pass $bench poppy"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $bench poppy ($out/poppy.log)"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

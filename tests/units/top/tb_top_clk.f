@@ -1,0 +1,5 @@
+../../../tb/cells/icg_model.sv
+../../../rtl/tceq_icg.sv
+../../../rtl/tceq_rst_sync.sv
+../../../rtl/top_clk.sv
+tb_top_clk.sv
