@@ -6,3 +6,37 @@ top-fp-01,tceq_top,power,channel,3.13,um,,limit 12
 top-fp-01,tceq_top,power,spine,48.06,um,,
 top-fp-01,tceq_top,power,ir_drop_vdd,0.89,%,TT,planning powers
 top-fp-01,tceq_top,power,ir_drop_vss,0.75,%,TT,planning powers
+sc-01,tceq_sc,place_repair,date,2026-12-20,,,first partition RTL (TAPS = 3)
+sc-01,tceq_sc,place_repair,wns_clk_dsp,292.1,ps,SS,ideal clocks; placement parasitics
+sc-01,tceq_sc,place_repair,wns_clk_half,438.2,ps,SS,ideal clocks
+sc-01,tceq_sc,place_repair,tns,0,ps,SS,
+sc-01,tceq_sc,place_repair,hold,-10.5,ps,SS,before the tree; repaired after it
+sc-01,tceq_sc,place_repair,overflow,,tracks,,not routed
+sc-01,tceq_sc,place_repair,drc,,markers,,not routed
+sc-01,tceq_sc,place_repair,area,2883.2,um2,,cells; 58.3% of the core
+sc-02,tceq_sc,clock_repair,date,2026-12-20,,,hold margin 15 ps against 5 ps (TAPS = 3)
+sc-02,tceq_sc,clock_repair,hold_cells_margin_15,2614,cells,SS FF,utilization 62.6%
+sc-02,tceq_sc,clock_repair,hold_cells_margin_5,787,cells,SS FF,utilization 60.4%; kept
+sc-02,tceq_sc,clock_repair,wns_clk_dsp,259.0,ps,SS,either margin
+sc-02,tceq_sc,clock_repair,tns,0,ps,SS,
+sc-02,tceq_sc,clock_repair,hold,5.0,ps,SS FF,margin 5
+sc-02,tceq_sc,clock_repair,area,2990.7,um2,,margin 5
+sc-03,tceq_sc,final,date,2026-12-20,,,TAPS = 4; placement density 0.70
+sc-03,tceq_sc,global_route,overflow,1,tracks,,M4; tightest area 99% full near (18.2; 21.7) um
+sc-03,tceq_sc,detailed_route,drc,0,markers,,
+sc-03,tceq_sc,final,wns_clk_dsp,262.5,ps,SS,signoff slack on extracted wires
+sc-03,tceq_sc,final,tns,0,ps,SS,signoff
+sc-03,tceq_sc,final,hold,6.8,ps,FF,signoff; the flow's own extraction read -9.1
+sc-03,tceq_sc,final,area,3588.3,um2,,61.0% of the core
+sc-04,tceq_sc,final,date,2026-12-20,,,placement density 0.64
+sc-04,tceq_sc,place_repair,wns_clk_dsp,257.1,ps,SS,ideal clocks; the CI stage
+sc-04,tceq_sc,place_repair,wns_clk_half,423.2,ps,SS,ideal clocks
+sc-04,tceq_sc,global_route,wns_clk_dsp,232.9,ps,SS,propagated clocks; global-route parasitics
+sc-04,tceq_sc,global_route,overflow,0,tracks,,31.8% of M2-M5
+sc-04,tceq_sc,detailed_route,drc,0,markers,,signoff routing 6 of 6
+sc-04,tceq_sc,final,wns_clk_dsp,257.6,ps,SS,signoff slack on extracted wires
+sc-04,tceq_sc,final,tns,0,ps,SS,signoff
+sc-04,tceq_sc,final,hold,7.0,ps,FF,signoff; the flow's own extraction read -7.3
+sc-04,tceq_sc,final,area,3610.8,um2,,62.0% of the core (signoff)
+sc-04,tceq_sc,final,clock_latency,147.4,ps,SS,signoff; limit 300
+sc-04,tceq_sc,final,clock_skew,15.9,ps,SS,signoff; limit 70
