@@ -4,6 +4,7 @@ THREADS := 8
 SHELL := /bin/bash
 
 # kit: ASAP7 as the flow's platform holds it
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -55,6 +56,6 @@ endef
 define layout_stage
 	mkdir -p $(dir $(1))
 	$(STAMP) $(1) $(3) $(2) tools/hooks.tcl $(wildcard tools/hooks/*.tcl) -- env STAGE_OUT=$(1) STAGE_IN=$(firstword $(3)) $(4) \
-	  bash -c '$(LAYPNR) -log $(basename $(1)).log $(2) > /dev/null 2>&1 || { tail -30 $(basename $(1)).log; exit 1; }'
+	  bash -c 'rm -f $(basename $(1)).log; $(LAYPNR) -log $(basename $(1)).log $(2) > /dev/null 2>&1 || { tail -30 $(basename $(1)).log; exit 1; }'
 	tools/log_check.sh $(basename $(1)).log
 endef
