@@ -21,10 +21,10 @@ ci-flow: place-sc check-sc test-checks eqcheck-sc test-floorplan early-sc early-
 
 signoff: signoff-sc signoff-top
 
-signoff-sc:
+signoff-sc: final-sc views-sc
 	$(SIGNOFF) run signoff/tceq_sc.toml
 
-signoff-top: signoff-sc
+signoff-top: signoff-sc final-top
 	$(SIGNOFF) run signoff/tceq_top.toml
 
 # early sign-off of the top's synthesized netlist, with the partitions as black boxes
