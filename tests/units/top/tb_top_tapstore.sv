@@ -88,6 +88,7 @@ module tb_top_tapstore;
   );
 
   int failures = 0;
+  bit started = 1'b0;
   int writes = 0;
   int reads = 0;
 
@@ -102,15 +103,27 @@ module tb_top_tapstore;
   logic [BEAT_BITS-1:0] restore_expected [TAPS];
   int restore_lane = -1;
   int busy_cycles [8];
+  // sts_busy rises at the edge that samples tap_cmd_restore or, at the latest, at the next one
+  bit rise_late [8];
   int save_delay = 1;
 
   // partition stand-in on clk_half: sends its taps after tap_cmd_save, takes beats and a restore
   always @(posedge clk_half) begin
+    logic [7:0] in_valid;
+    logic [BEAT_BITS-1:0] in_data;
+    logic [7:0] restore_seen;
+    in_valid = tap_in_valid;
+    in_data = tap_in_data;
+    restore_seen = tap_cmd_restore;
     #10;
-    if ($countones(tap_in_valid) > 1) fail("beats to two lanes");
+    if (!started) begin
+      in_valid = '0;
+      restore_seen = '0;
+    end
+    if ($countones(in_valid) > 1) fail("beats to two lanes");
     for (int i = 0; i < 8; i++) begin
-      if (tap_in_valid[i]) received[i].push_back(tap_in_data);
-      if (tap_cmd_restore[i]) begin
+      if (in_valid[i]) received[i].push_back(in_data);
+      if (restore_seen[i]) begin
         if (i != restore_lane) fail($sformatf("restore to lane %0d", i));
         if (received[i].size() != TAPS) fail($sformatf("lane %0d received %0d beats", i, received[i].size()));
         for (int k = 0; k < TAPS && k < received[i].size(); k++) begin
@@ -118,9 +131,14 @@ module tb_top_tapstore;
         end
         received[i].delete();
         busy_cycles[i] = $urandom_range(6);
+        rise_late[i] = $urandom_range(1);
+      end else begin
+        rise_late[i] = 1'b0;
       end
-      sts_busy[i] = busy_cycles[i] > 0;
-      if (busy_cycles[i] > 0) busy_cycles[i]--;
+      if (!rise_late[i]) begin
+        sts_busy[i] = busy_cycles[i] > 0;
+        if (busy_cycles[i] > 0) busy_cycles[i]--;
+      end
     end
   end
 
@@ -128,6 +146,8 @@ module tb_top_tapstore;
   int save_beat [8] = '{default: -1};
   int save_hold [8];
   always @(posedge clk_half) begin
+    logic [7:0] save_seen;
+    save_seen = started ? tap_cmd_save : '0;
     #10;
     for (int i = 0; i < 8; i++) begin
       tap_out_valid[i] = 1'b0;
@@ -141,7 +161,7 @@ module tb_top_tapstore;
           if (save_beat[i] == TAPS) save_beat[i] = -1;
         end
       end
-      if (tap_cmd_save[i]) begin
+      if (save_seen[i]) begin
         save_beat[i] = 0;
         save_hold[i] = save_delay;
       end
@@ -212,6 +232,7 @@ module tb_top_tapstore;
     wait (rst_top_n === 1'b1);
     repeat (4) @(posedge clk_half);
     $asserton;
+    started = 1'b1;
     if (leaf_valid !== '0 || store_busy !== 1'b0 || store_error !== 1'b0) fail("status after reset");
 
     // save two leaves from two lanes
