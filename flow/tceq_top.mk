@@ -19,7 +19,7 @@ TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LI
   TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF)
 
 .PHONY: synth-top floorplan-top macros-top pins-top power-top global-place-top scan-stitch-top \
-  place-top clock-tree-top clock-repair-top global-route-top detailed-route-top fill-top early-top picture-top test-floorplan-top
+  place-top clock-tree-top clock-repair-top global-route-top detailed-route-top fill-top final-top early-top picture-top test-floorplan-top
 
 synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP)/1_floorplan.odb
@@ -34,6 +34,7 @@ clock-repair-top: $(TOP)/9_clock_repair.odb
 global-route-top: $(TOP)/10_global_route.odb
 detailed-route-top: $(TOP)/11_detailed_route.odb
 fill-top: $(TOP)/12_fill.odb
+final-top: $(TOP)/final/final.def
 
 $(TOP_STANDIN)/tceq_sc.lef: flow/top/standin_partition.tcl
 	mkdir -p $(@D)
@@ -89,6 +90,16 @@ $(TOP)/11_detailed_route.odb: $(TOP)/10_global_route.odb flow/top/detailed_route
 
 $(TOP)/12_fill.odb: $(TOP)/11_detailed_route.odb flow/top/fill.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/fill.tcl,$^,$(TOP_ENV))
+
+$(TOP)/13_final.odb: $(TOP)/12_fill.odb flow/top/final.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/final.tcl,$^,$(TOP_ENV))
+
+$(TOP)/final/final.def: $(TOP)/13_final.odb
+	@test -e $@ && touch $@
+
+# constraints and taps of the placed top, before routing
+early-top: $(TOP)/7_place_repair.odb
+	$(SIGNOFF) run signoff/tceq_top.toml --early $(TOP)/7_place_repair.def --out build/flowtop/early
 
 # pictures: the floorplan with pins before the grid, and the grid
 picture-top: $(TOP)/3_pins.png $(TOP)/4_power.png

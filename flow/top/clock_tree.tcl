@@ -1,5 +1,6 @@
 # clock tree: an M6/M7 trunk with a wide rule from the southwest pin along the west margin and the
-# spine to its centre, a balanced tree from there, then the SRAM clock pins hung on the register tree
+# spine to its centre, balanced branches from there for registers and partitions, divided clocks,
+# SRAMs and sample input registers
 source flow/top/settings.tcl
 source flow/top/plan.tcl
 
@@ -26,38 +27,10 @@ proc clock_buffer {name master x y input output} {
   return $inst
 }
 
-# SRAM clock pins leave the tree while it is built; each SRAM keeps its pins' net and place
-proc detach_sram_clocks {} {
-  set detached {}
-  foreach inst [concat [master_insts fakeregfile_64x64] [master_insts fakeram7_64x256]] {
-    set pins {}
-    set net ""
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {wclk rclk clk} && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-        lappend pins $iterm
-        $iterm disconnect
-      }
-    }
-    lappend detached [list $inst $net $pins]
-  }
-  return $detached
-}
-
-# register clock pins on a net before the tree: where the SRAM's own buffer will join the tree
-proc register_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] isPlaced] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-# the trunk: pin to a buffer at the spine's west end, then to two at its centre: one drives every
-# sink but the dividers' clock gates, the other those gates, which move beside it so that the divided
-# trees start where the undivided one does
+# the trunk: pin to a buffer at the spine's west end, then to two at its centre: one for the top's
+# registers and the partitions' clock pins, whose tree clocks the pins early by the partitions' own
+# latency, the other for the dividers' clock gates, which move beside it and whose branch is delayed
+# later to meet the registers
 proc build_trunk {} {
   global plan clock
   lassign [spine_box] x0 y0 x1 y1
@@ -67,7 +40,7 @@ proc build_trunk {} {
   set spine [new_net clk_dsp_spine]
   set gates [new_net clk_dsp_gates]
   set west_x [expr {$plan(edge_margin) + 1.0}]
-  set west_y [expr {$y0 + $plan(macro_halo) + 0.27}]
+  set west_y [expr {$y0 + $plan(pin_edge_clearance) + 0.27}]
   # the centre buffers stand in the tap store's corridor, the spine's middle having no rows
   set store [tapstore]
   lassign [$store getLocation] store_x store_y
@@ -97,6 +70,53 @@ proc build_trunk {} {
   return $spine
 }
 
+# mean late arrival at SS, in ps, at the clock pins of registers driven by a clock
+proc mean_arrival {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock_name] -filter "is_clock"] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# delay cells right behind each divider gate, ahead of its tree, until the divided registers meet
+# the undivided; the SRAM branch joins the gate's output ahead of them, so that it leads
+proc balance_divided {} {
+  global clock
+  set added 0
+  while {$added < $clock(balance_most)} {
+    estimate_parasitics -placement
+    set undivided [mean_arrival clk_dsp]
+    set divided [mean_arrival clk_half]
+    puts [format "clock_tree: registers of clk_dsp at %.1f ps, of clk_half at %.1f ps" $undivided $divided]
+    if {$undivided - $divided < $clock(balance_step) / 2} {
+      break
+    }
+    foreach net [gated_nets] {
+      set gate [[$net getFirstOutput] getInst]
+      set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
+      set delayed [new_net [$net getName]_delay_$added]
+      foreach load $loads {
+        $load disconnect
+        $load connect $delayed
+      }
+      lassign [$gate getLocation] x y
+      clock_buffer [$gate getName]_delay_$added $clock(delay_buffer) [expr {[to_um $x] + 1.0}] \
+        [expr {[to_um $y] + 0.27 * ($added + 1)}] $net $delayed
+    }
+    incr added
+  }
+  puts "clock_tree: $added delay cells behind each divider gate"
+}
+
 # gate outputs of the dividers: their trees are built too
 proc gated_nets {} {
   set nets {}
@@ -108,65 +128,110 @@ proc gated_nets {} {
   return $nets
 }
 
-# each SRAM gets a buffer beside its clock pins, fed from the tree some levels above the leaf buffer
-# of its nearest register: an SRAM clocked a little before its registers needs fewer hold buffers
-proc hang_sram_clocks {detached before} {
-  global clock
-  set count 0
-  foreach entry $detached {
-    lassign $entry inst net pins
-    if {$net eq "NULL" || $net eq ""} {
-      continue
-    }
-    set box [[lindex $pins 0] getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best 1e18
-    foreach iterm [dict get $before [$net getName]] {
-      set ibox [$iterm getBBox]
-      set d [expr {abs(([$ibox xMin] + [$ibox xMax]) / 2 - $px) + abs(([$ibox yMin] + [$ibox yMax]) / 2 - $py)}]
-      if {$d < $best} {
-        set best $d
-        set nearest $iterm
-      }
-    }
-    set feed [$nearest getNet]
-    for {set level 0} {$level < $clock(sram_levels_up)} {incr level} {
-      set driver [$feed getFirstOutput]
-      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-        break
-      }
-      set feed [[[$driver getInst] findITerm A] getNet]
-    }
-    set output [new_net [$inst getName]_clock]
-    foreach pin $pins {
-      $pin connect $output
-    }
-    set side [expr {[$inst getOrient] eq "R0" ? -1.5 : 1.5}]
-    clock_buffer [$inst getName]_clock_buffer $clock(sram_buffer) [expr {[to_um $px] + $side}] [to_um $py] $feed $output
-    incr count
+# mean late arrival at SS, in ps, at a list of clock pins of the database
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]}]
   }
-  puts "clock_tree: $count SRAMs hung on the register tree"
+  return [expr {$sum / [llength $pins]}]
 }
 
-set detached [detach_sram_clocks]
-set before [dict create]
-foreach entry $detached {
-  set net [lindex $entry 1]
-  if {$net ne "" && ![dict exists $before [$net getName]]} {
-    dict set before [$net getName] [register_pins $net]
+# a branch of the tree of its own: the pins leave their net for a new one, driven by a root buffer
+# at a given place whose input is the old net
+proc own_branch {name pins net x y} {
+  global clock
+  set branch [new_net $name]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $branch
+  }
+  clock_buffer ${name}_root $clock(root_buffer) $x $y $net $branch
+  return $branch
+}
+
+# delay cells ahead of a branch's root until its pins are clocked the lead before the registers' mean
+proc balance_branch {name pins lead} {
+  global clock
+  set added 0
+  while {$added < $clock(balance_most)} {
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival clk_dsp] - $lead}]
+    set arrival [mean_pin_arrival $pins]
+    if {$arrival > $target - $clock(balance_step) / 2} {
+      break
+    }
+    set root [$::block findInst ${name}_root]
+    set input [[$root findITerm A] getNet]
+    set feed [new_net ${name}_delay_$added]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $feed
+    lassign [$root getLocation] x y
+    clock_buffer ${name}_delay_$added $clock(delay_buffer) [to_um $x] [expr {[to_um $y] + 0.27 * ($added + 1)}] $input $feed
+    incr added
+  }
+  estimate_parasitics -placement
+  puts [format "clock_tree: %s: %d pins at %.1f ps, %d delay cells, registers' mean %.1f ps" $name [llength $pins] \
+    [mean_pin_arrival $pins] $added [mean_arrival clk_dsp]]
+}
+
+# sample input registers: those whose data pin a sample port drives
+proc sample_clock_pins {} {
+  set pins {}
+  foreach port [get_ports {rx_* div_align}] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set clock_pin [[$iterm getInst] findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        lappend pins $clock_pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# SRAM clock pins and the sample input registers get branches of their own, clocked the lead ahead
+# of the registers: the SRAMs' inputs need 50 ps of hold, and the sample ports change at the
+# registers' mean arrival. Balanced on the registers' tree instead, they took about 8,000 hold buffers.
+lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+set sram_pins {}
+set sram_net ""
+foreach inst [concat [master_insts fakeregfile_64x64] [master_insts fakeram7_64x256]] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {wclk rclk clk} && [$iterm getNet] ne "NULL"} {
+      lappend sram_pins $iterm
+      set sram_net [$iterm getNet]
+    }
   }
 }
+set sample_pins [sample_clock_pins]
 set spine [build_trunk]
+set gate [[$sram_net getFirstOutput] getInst]
+lassign [$gate getLocation] gate_x gate_y
+# the SRAM branch's root joins the gate's output only once the gate's own tree is built, or that
+# tree takes the root for a sink and clocks the SRAMs behind a leaf (480 ps against 348)
+own_branch clk_half_srams $sram_pins [new_net clk_half_srams_feed] [to_um $gate_x] [expr {[to_um $gate_y] + 1.0}]
+own_branch clk_dsp_samples $sample_pins [$::block findNet clk_dsp_trunk] \
+  [expr {$plan(edge_margin) + 3.0}] [expr {$spine_y0 + $plan(pin_edge_clearance) + 1.0}]
 set bus_net [[$block findBTerm hclk] getNet]
-set nets [concat [list [$spine getName] [$bus_net getName]] [lmap net [gated_nets] { $net getName }]]
+set nets [concat [list [$spine getName] [$bus_net getName] clk_half_srams clk_dsp_samples] [lmap net [gated_nets] { $net getName }]]
 set_cts_config -buf_list $clock(buffers) -root_buf $clock(root_buffer)
 clock_tree_synthesis -clk_nets $nets -max_skew $clock(max_skew) -apply_ndr none
-hang_sram_clocks $detached $before
-detailed_placement
 set_propagated_clock [all_clocks]
+balance_divided
+set sram_root [[$block findInst clk_half_srams_root] findITerm A]
+set feed [$sram_root getNet]
+$sram_root disconnect
+odb::dbNet_destroy $feed
+$sram_root connect $sram_net
+balance_branch clk_half_srams $sram_pins $clock(sram_lead)
+balance_branch clk_dsp_samples $sample_pins $clock(sample_lead)
+detailed_placement
 estimate_parasitics -placement
+report_partition_clocks
 report_clock_latency
 report_area
 report_stage_timing

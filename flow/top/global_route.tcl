@@ -6,6 +6,36 @@ set ::clock_tree_built 1
 load_stage {ss ff}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $plan(signal_layers) -clock $clock(trunk_layers)
+# no M6 over the partitions' pin rows: with a via on every pin of a row at one height, the pads of
+# neighbours short (30 faults at the north row's pins); the pins leave on M5 into the spine instead
+proc guard_partition_pins {} {
+  global route
+  set layer [[ord::get_db_tech] findLayer $route(pin_guard_layer)]
+  set count 0
+  dict for {index inst} [partitions] {
+    set x0 1e18
+    set x1 -1e18
+    set y0 1e18
+    set y1 -1e18
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set margin [um $route(pin_guard_margin)]
+    odb::dbObstruction_create [ord::get_db_block] $layer [expr {int($x0 - $margin)}] [expr {int($y0 - $margin)}] \
+      [expr {int($x1 + $margin)}] [expr {int($y1 + $margin)}]
+    incr count
+  }
+  puts "global_route: $route(pin_guard_layer) kept off the pin rows of $count partitions"
+}
+
+guard_partition_pins
 foreach {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

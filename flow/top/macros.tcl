@@ -84,39 +84,91 @@ proc sort_by_centre {groups} {
   return [lsort -command {apply {{a b} {expr {[dict get $a centre] < [dict get $b centre] ? -1 : 1}}}} $groups]
 }
 
-# groups packed back to back outward from the tap store; room left at the outer end under
-# the least row that gets taps widens the corridors instead of leaving a sliver
-proc legalize_row {groups inner outer gap} {
-  global plan
-  set direction [expr {$outer > $inner ? 1 : -1}]
-  set spare [expr {abs($outer - $inner) - [row_width $groups $gap]}]
-  if {$spare < 0} {
-    error [format "pairs need %.2f um more than the spine between %.2f and %.2f um" [expr {-$spare}] $inner $outer]
-  }
-  if {$spare < $plan(row_least)} {
-    set extra [snap_down [expr {$spare / [llength $groups]}] 0.054]
-    set widened {}
-    foreach group $groups {
-      dict set group corridor [expr {[dict get $group corridor] + $extra}]
-      dict set group width [expr {[dict get $group width] + $extra}]
-      lappend widened $group
+# pairs in pin order between two bounds, each as near its pins as the others allow: overlapping
+# pairs join a cluster, which stands at the median of its members' wishes (least total distance)
+proc cluster_row {groups low high gap} {
+  set clusters {}
+  foreach group [sort_by_centre $groups] {
+    set cluster [dict create members [list $group] offsets {0.0} \
+      wishes [list [expr {[dict get $group centre] - [dict get $group width] / 2}]] width [dict get $group width]]
+    dict set cluster left [cluster_left $cluster $low $high]
+    while {[llength $clusters]} {
+      set last [lindex $clusters end]
+      if {[dict get $last left] + [dict get $last width] + $gap <= [dict get $cluster left] + 1e-6} {
+        break
+      }
+      set shift [expr {[dict get $last width] + $gap}]
+      dict set last members [concat [dict get $last members] [dict get $cluster members]]
+      dict set last offsets [concat [dict get $last offsets] [lmap offset [dict get $cluster offsets] {expr {$offset + $shift}}]]
+      dict set last wishes [concat [dict get $last wishes] [dict get $cluster wishes]]
+      dict set last width [expr {$shift + [dict get $cluster width]}]
+      dict set last left [cluster_left $last $low $high]
+      set cluster $last
+      set clusters [lrange $clusters 0 end-1]
     }
-    set groups $widened
-  }
-  if {$direction < 0} {
-    set groups [lreverse $groups]
+    lappend clusters $cluster
   }
   set placed [dict create]
-  set edge $inner
-  foreach group $groups {
-    if {$direction > 0} {
-      set left $edge
-      set edge [expr {$left + [dict get $group width] + $gap}]
-    } else {
-      set left [expr {$edge - [dict get $group width]}]
-      set edge [expr {$left - $gap}]
+  foreach cluster $clusters {
+    if {[dict get $cluster left] < $low - 1e-6 || [dict get $cluster left] + [dict get $cluster width] > $high + 1e-6} {
+      return ""
     }
-    dict set placed [dict get $group index] [list $group $left]
+    foreach group [dict get $cluster members] offset [dict get $cluster offsets] {
+      dict set placed [dict get $group index] [list $group [expr {[dict get $cluster left] + $offset}]]
+    }
+  }
+  return $placed
+}
+
+proc cluster_left {cluster low high} {
+  set wants [lsort -real [lmap wish [dict get $cluster wishes] offset [dict get $cluster offsets] {expr {$wish - $offset}}]]
+  set median [lindex $wants [expr {([llength $wants] - 1) / 2}]]
+  return [expr {min(max($median, $low), $high - [dict get $cluster width])}]
+}
+
+proc placement_cost {placed} {
+  set cost 0.0
+  dict for {index entry} $placed {
+    lassign $entry group left
+    set cost [expr {$cost + abs($left + [dict get $group width] / 2 - [dict get $group centre])}]
+  }
+  return $cost
+}
+
+# a gap that is more than back to back but under the least row with taps widens the corridor of the
+# pair west of it (that pair's y macro moves east), or of the first pair, whose x macro moves west
+proc close_slivers {placed low high gap} {
+  global plan
+  set order [lsort -real -index 1 [lmap {index entry} $placed {list $index [lindex $entry 1]}]]
+  set edge $low
+  set previous ""
+  foreach item $order {
+    lassign $item index left
+    lassign [dict get $placed $index] group left
+    set space [expr {$left - $edge}]
+    if {$space > 1e-6 + ($previous eq "" ? 0 : $gap) && $space < $plan(row_least) + ($previous eq "" ? 0 : $gap)} {
+      if {$previous eq ""} {
+        dict set group corridor [expr {[dict get $group corridor] + $space}]
+        dict set group width [expr {[dict get $group width] + $space}]
+        set left $edge
+      } else {
+        lassign [dict get $placed $previous] before before_left
+        set extra [expr {$space - $gap}]
+        dict set before corridor [expr {[dict get $before corridor] + $extra}]
+        dict set before width [expr {[dict get $before width] + $extra}]
+        dict set placed $previous [list $before $before_left]
+      }
+    }
+    dict set placed $index [list $group $left]
+    set edge [expr {$left + [dict get $group width]}]
+    set previous $index
+  }
+  set space [expr {$high - $edge}]
+  if {$previous ne "" && $space > 1e-6 && $space < $plan(row_least)} {
+    lassign [dict get $placed $previous] group left
+    dict set group corridor [expr {[dict get $group corridor] + $space}]
+    dict set group width [expr {[dict get $group width] + $space}]
+    dict set placed $previous [list $group $left]
   }
   return $placed
 }
@@ -132,42 +184,62 @@ proc place_spine_macros {} {
   set back_to_back [expr {2 * $plan(macro_halo)}]
   set west_end [expr {$spine_x0 + $plan(edge_margin)}]
   set east_end [expr {$spine_x1 - $plan(edge_margin)}]
-  set west {}
-  set east {}
-  foreach index [dict keys [partitions]] {
-    set group [pair_group $index]
-    if {[dict get $group centre] < ($spine_x0 + $spine_x1) / 2} {
-      lappend west $group
-    } else {
-      lappend east $group
+  set groups [lmap index [dict keys [partitions]] {pair_group $index}]
+
+  # the store within reach of the centre where the pairs come nearest their pins
+  set middle [expr {($spine_x0 + $spine_x1) / 2 - $store_width / 2}]
+  set best ""
+  for {set x [expr {$middle - $plan(store_reach)}]} {$x <= $middle + $plan(store_reach)} {set x [expr {$x + 0.54}]} {
+    set store_x [snap_down $x 0.054]
+    set west {}
+    set east {}
+    foreach group $groups {
+      if {[dict get $group centre] < $store_x + $store_width / 2} {
+        lappend west $group
+      } else {
+        lappend east $group
+      }
+    }
+    set west_placed [cluster_row $west $west_end [expr {$store_x - $store_corridor}] $back_to_back]
+    set east_placed [cluster_row $east [expr {$store_x + $store_width + $back_to_back}] $east_end $back_to_back]
+    if {($west_placed eq "" && [llength $west]) || ($east_placed eq "" && [llength $east])} {
+      continue
+    }
+    set cost [expr {[placement_cost $west_placed] + [placement_cost $east_placed]}]
+    if {$best eq "" || $cost < [lindex $best 0] - 1e-6} {
+      set best [list $cost $store_x $west_placed $east_placed]
     }
   }
-  # the store near the centre, with equal room left at both ends
-  set west_need [expr {[row_width $west $back_to_back] + $store_corridor}]
-  set east_need [expr {[row_width $east $back_to_back] + $back_to_back}]
-  set spare [expr {$east_end - $west_end - $west_need - $east_need - $store_width}]
-  set store_x [snap_down [expr {$west_end + $west_need + $spare / 2}] 0.054]
+  if {$best eq ""} {
+    error "macros: the pairs and the tap store do not fit the spine"
+  }
+  lassign $best cost store_x west_placed east_placed
+  set placed [dict merge \
+    [close_slivers $west_placed $west_end [expr {$store_x - $store_corridor}] $back_to_back] \
+    [close_slivers $east_placed [expr {$store_x + $store_width + $back_to_back}] $east_end $back_to_back]]
+
   set store_y [snap_down [expr {$spine_y - $store_height / 2}] 0.048]
   place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0 -exact
   $store setPlacementStatus FIRM
-  set macro_height [lindex [master_size [[dict get [lindex $west 0] x] getMaster]] 1]
+  set macro_height [lindex [master_size [[dict get [lindex $groups 0] x] getMaster]] 1]
   set y [snap_down [expr {$spine_y - $macro_height / 2}] 0.048]
-
-  set placed [dict merge \
-    [legalize_row [sort_by_centre $west] [expr {$store_x - $store_corridor}] $west_end $back_to_back] \
-    [legalize_row [sort_by_centre $east] [expr {$store_x + $store_width + $back_to_back}] $east_end $back_to_back]]
   dict for {index entry} $placed {
     lassign $entry group left
+    set left [snap_down $left 0.054]
     place_group $group $left $y
     puts [format "macros: u_sc%d pair at %.2f um, corridor %.2f um, %.2f um from its pins" \
       $index $left [dict get $group corridor] [expr {$left + [dict get $group width] / 2 - [dict get $group centre]}]]
   }
-  puts [format "macros: tap store at %.2f %.2f um, corridor %.2f um" $store_x $store_y $store_corridor]
+  puts [format "macros: tap store at %.2f %.2f um, corridor %.2f um, %.2f um from the centre; pairs %.1f um from their pins in all" \
+    $store_x $store_y $store_corridor [expr {$store_x - $middle}] $cost]
 }
 
-# rows only in the spine: channels and margins carry routing and power
+# rows only in the spine, clear of the partitions' pin edges: channels and margins carry routing and power
 proc remove_rows_outside_spine {} {
+  global plan
   lassign [spine_box] x0 y0 x1 y1
+  set y0 [expr {$y0 + $plan(pin_edge_clearance)}]
+  set y1 [expr {$y1 - $plan(pin_edge_clearance)}]
   set removed 0
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]

@@ -42,8 +42,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $grid(cut_pitch_m6_m7)
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $grid(cut_pitch_m8_m9)
 
-# partitions: their M5 supply pins meet the top's M6 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tceq_sc}
+# partitions: their M5 supply pins meet the top's M6 straps; the spine's M5 straps stop short of
+# the pin edges, so that every partition pin can leave on M5 (a strap over a pin left it no way out)
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tceq_sc} \
+  -halo [list 0 $plan(pin_edge_clearance) 0 $plan(pin_edge_clearance)]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # SRAMs: M4 supply pins crossed by M5 straps

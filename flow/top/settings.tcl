@@ -37,29 +37,42 @@ set plan(place_density) 0.60
 set plan(tie_separation) 0.2
 # repair at placement, in ps
 set plan(setup_margin) 0
-# hold margin for what extraction adds, ps
-set plan(hold_margin) 15
+# hold margin for what extraction adds, ps (15 took 3,671 buffers at the tree and 4,373 more at global route)
+set plan(hold_margin) 5
 # clock tree: fastest threshold; trunk on M6 and M7 with twice the width and spacing
 set clock(trunk_layers) M6-M7
 set clock(trunk_rule) clock_trunk
 set clock(trunk_buffer) BUFx16f_ASAP7_75t_SL
 set clock(root_buffer) BUFx12f_ASAP7_75t_SL
 set clock(buffers) {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock(gate_buffer) BUFx4_ASAP7_75t_SL
-# an SRAM's two clock pins load 50 fF
-set clock(sram_buffer) BUFx12f_ASAP7_75t_SL
-# levels of the tree from a register's clock pin up to where an SRAM's buffer joins it
-set clock(sram_levels_up) 2
+set clock(gate_buffer) BUFx12f_ASAP7_75t_SL
+# delay on the dividers' branch: one cell of about this many ps at a time, at most this many cells
+set clock(delay_buffer) BUFx4_ASAP7_75t_SL
+set clock(balance_step) 20
+set clock(balance_most) 12
+# clk_dsp pin to each partition clock pin at SS, derated (plan of record, insertion split)
+set clock(partition_latency_max) 220
+# SRAM pins and sample input registers clocked this far ahead of the registers' mean, ps: SRAM
+# inputs need 50 ps of hold; a sample port changes at the mean, and its register's next stage is
+# near (39 ps ahead left 573 of those stages 36 ps short)
+set clock(sram_lead) 30
+set clock(sample_lead) 16
 # skew in ps: 50 where paths part at the spine root (plan of record, skew)
 set clock(max_skew) 50
 # global route: share of each layer's tracks kept free (the lower layers hold the cells' pins)
 set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route(pin_guard_layer) M6
+set route(pin_guard_margin) 0.4
 # fill cells of the first threshold, largest first
 set plan(fillers) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 # hold buffers an input at a macro ('closing' notes: fakeram pins need 50 ps)
 set plan(hold_buffers) 5
 set plan(corridor_fill) 0.6
 set plan(corridor_min) 3.0
+# rows and the spine's M5 straps keep this far from the partitions' pin edges (four rows), um
+set plan(pin_edge_clearance) 1.08
+# how far the tap store may stand from the spine's centre, um
+set plan(store_reach) 20.0
 # rows under this beside a macro get no taps (machine notes)
 set plan(row_least) 14.0
 
@@ -115,6 +128,8 @@ proc read_constraints {} {
   source $::env(RC_TCL)
   # the platform's crowded small cells stay out of repairs; scan flops and clock gates come only by hand
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+  # the delay cells serve hold repair: BUFx2 gives about 10 ps at FF
+  unset_dont_use {HB*_ASAP7_75t_L}
   tool_hook after_constraints
 }
 
@@ -178,8 +193,25 @@ proc report_stage_timing {} {
     set slack [worst_clock_slack $name max]
     puts [format "stage %s: %s worst setup slack %.1f ps of %.0f ps (%.1f%%)" $::stage_name $name $slack $period [expr {100 * $slack / $period}]]
   }
-  puts "stage $::stage_name: worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  puts "stage $::stage_name: worst hold slack [format %.1f [worst_hold_slack]] ps"
   puts "stage $::stage_name: total negative setup slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+}
+
+# clock arrival at each partition's clock pin, late at SS, against the top's share
+proc report_partition_clocks {} {
+  global clock
+  foreach pin [lsort [lmap object [get_pins -quiet u_sc*/clk_dsp] {get_full_name $object}]] {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    puts [format "stage %s: %s clock at %.1f ps (at most %d)" $::stage_name $pin $arrival $clock(partition_latency_max)]
+  }
+}
+
+proc worst_hold_slack {} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return 0
+  }
+  return [get_property [lindex $paths 0] slack]
 }
 
 proc worst_clock_slack {clock side} {
