@@ -5,6 +5,8 @@ load_stage ss
 tool_hook before_place
 
 global_placement -timing_driven -skip_initial_place -density $sc_place_density
+# a buffer at each port, as sign-off asks of every port that switches
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $sc_setup_margin
