@@ -42,6 +42,23 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer M5
 }
 
+# via resistances of the platform's RC file, in ohms: the technology LEF gives the extractor none
+set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8}
+
+# extracted wires for every corner loaded, read back as sign-off reads them
+proc extract_wires {corners} {
+  foreach {layer ohms} $::via_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::stage_out].spef
+  write_spef $spef
+  if {[llength $corners] == 1} {
+    read_spef $spef
+  } else {
+    foreach corner $corners { read_spef -corner $corner $spef }
+  }
+}
+
 proc load_stage {corners} {
   read_kit $corners
   read_db $::stage_in

@@ -13,7 +13,7 @@ tool_hook write_gds
 save_stage
 
 # the constraints after extraction, as sign-off reads them: their reference pins follow the wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires {ss ff}
 read_constraints
 report_clock_latency -digits 1 > [stage_report clocks.rpt]
 report_clock_skew -digits 1 >> [stage_report clocks.rpt]

@@ -19,9 +19,8 @@ proc write_model {corner} {
   set out [open $sdc w]
   puts $out $bare
   close $out
+  extract_wires $corner
   read_sdc $sdc
-  set_wire_values
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_timing_model -library_name tceq_sc_$corner -cell_name tceq_sc $::stage_out
 }
 
