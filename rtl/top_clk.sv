@@ -98,11 +98,11 @@ module top_clk (
   );
 
   // every clk_qtr edge is a clk_half edge
-  assert property (@(posedge clk_dsp) disable iff (!rst_n || !rst_source_n) qtr_last |-> half_last);
+  assert property (@(posedge clk_dsp) disable iff (!released_n || !rst_source_n) qtr_last |-> half_last);
 
   // a clear never shortens a period
-  assert property (@(posedge clk_dsp) disable iff (!rst_n || !rst_source_n) half_last |-> !$past(half_last));
-  assert property (@(posedge clk_dsp) disable iff (!rst_n || !rst_source_n)
+  assert property (@(posedge clk_dsp) disable iff (!released_n || !rst_source_n) half_last |-> !$past(half_last));
+  assert property (@(posedge clk_dsp) disable iff (!released_n || !rst_source_n)
                    qtr_last |-> !$past(qtr_last) && !$past(qtr_last, 2) && !$past(qtr_last, 3));
 
 endmodule

@@ -128,7 +128,8 @@ module top_regs (
   // clk_dsp to clk_half and back only at clk_half edges
   assert property (@(posedge clk_dsp) disable iff (!rst_n) !half_last |=> $stable(cmd_request));
   assert property (@(posedge clk_dsp) disable iff (!rst_n) !half_last |=> $stable({cmd_save, cmd_restore, cmd_lane, cmd_leaf}));
-  assert property (@(posedge clk_dsp) disable iff (!rst_n) !half_last |=> $stable(snapshot_leaf_valid));
+  assert property (@(posedge clk_dsp) disable iff (!rst_n)
+                   !half_last |=> $stable({snapshot_busy, snapshot_error, snapshot_sequence, snapshot_leaf_valid}));
 
   // hclk payload is held from the request until the acknowledge has fallen
   assert property (@(posedge clk_dsp) disable iff (!rst_n) transfer_req_sync && transfer_ack
