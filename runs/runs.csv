@@ -40,3 +40,13 @@ sc-04,tceq_sc,final,hold,7.0,ps,FF,signoff; the flow's own extraction read -7.3
 sc-04,tceq_sc,final,area,3610.8,um2,,62.0% of the core (signoff)
 sc-04,tceq_sc,final,clock_latency,147.4,ps,SS,signoff; limit 300
 sc-04,tceq_sc,final,clock_skew,15.9,ps,SS,signoff; limit 70
+sc-05,tceq_sc,final,date,2026-12-20,,,port buffers; extraction with the vias' resistance
+sc-05,tceq_sc,place_repair,wns_clk_dsp,243.0,ps,SS,ideal clocks; 218 input and 71 output buffers
+sc-05,tceq_sc,final,wns_clk_dsp,261.7,ps,SS,signoff; the flow's final report +250.9
+sc-05,tceq_sc,final,tns,0,ps,SS,signoff
+sc-05,tceq_sc,final,hold,5.2,ps,FF,signoff; the flow's final report +5.4 (was -18.2 before the vias' resistance)
+sc-05,tceq_sc,global_route,overflow,0,tracks,,
+sc-05,tceq_sc,detailed_route,drc,0,markers,,signoff routing 6 of 6; drc 3 of 3
+sc-05,tceq_sc,final,area,3572.7,um2,,60.7% of the core
+sc-05,tceq_sc,final,power,10.12,mW,TT,signoff workload test=workload lane=2
+sc-05,tceq_sc,final,ir_drop,0.17,%,TT,signoff; limit 1.8
