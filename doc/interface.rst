@@ -66,8 +66,13 @@ the block.
 A reset or a realignment may move that phase, so the decoder must align to
 ``dec_phase`` after either.
 
-``dec_valid`` is 0 from the first clk_qtr edge of a reset.
+``dec_valid`` is 0 from the first clk_qtr edge that comes at least two
+clk_dsp edges after ``rst_n`` falls.
 clk_qtr runs during reset, with legal periods.
+A disable drops the unfinished word of that subcarrier and the words not
+yet on ``dec_data``.
+While a subcarrier stays enabled, fewer than four decisions wait in its
+lane until it has four.
 
 Scan
 ~~~~
@@ -109,6 +114,14 @@ offset   name             access  domain    bits
 Writes
 ~~~~~~
 
+Each register transfer carries every rw register of the clk_dsp domain
+and, for a ``TAPCMD`` write, the command.
+The resend after a clk_dsp reset is one such transfer.
+A transfer with ``ahb_size`` other than 2 is treated as an access to an
+unmapped address.
+The slave takes transfers from the second hclk edge after ``hresetn``
+rises; an address phase before it is ignored.
+
 A write completes with an OKAY response and no wait state when the transfer
 path to the clk_dsp side is free.
 While a transfer is in flight, the next write to a clk_dsp register waits
@@ -134,7 +147,11 @@ A ``TAPCMD`` write starts one command for subcarrier ``[6:4]`` and the leaf
 in its ``LEAF`` register.
 Commands run one at a time; a ``TAPCMD`` write while ``TAPSTS.busy`` is 1 is
 ignored.
-Bit 0 and bit 1 both set is ignored.
+A write with both bits set, or with neither, is ignored and does not clear
+``TAPSTS[1]``.
+An ignored ``TAPCMD`` write still waits for the transfer path.
+The clk_dsp side reads ``LEAF<i>`` only with a ``TAPCMD`` for subcarrier
+``i``.
 
 1. Save: the partition's current taps are written to leaf ``L``, which is
    then marked valid.
@@ -223,3 +240,11 @@ The top numbers valid symbols in pairs from ``rx_frame`` on and marks the
 second of each pair with ``smp_odd``.
 ``hist_valid`` rises when the oldest entry is on ``hist_data``, and a pop
 takes effect at the next top clk_half edge.
+The two prefetch entries are ``hist_data`` and the read register of the
+history macros, which read every clk_half cycle while the subcarrier is
+enabled.
+One pop per clk_half cycle is sustained.
+``tap_in_data`` is one bus shared by the eight partitions, each with its
+own ``tap_in_valid``.
+The partition raises ``sts_busy`` at the clk_half edge that samples
+``tap_cmd_restore``.
