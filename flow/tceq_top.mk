@@ -13,10 +13,11 @@ TOP_SC_LEF := $(firstword $(wildcard $(TOP_SC_VIEWS)/tceq_sc.lef) $(TOP_STANDIN)
 TOP_SC_LIB_SS := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_ss.lib)
 TOP_SC_LIB_TT := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_tt.lib)
 TOP_SC_LIB_FF := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_ff.lib)
+TOP_SC_GDS := $(wildcard build/tceq_sc/final/final.gds)
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_64x256.lib $(TOP_SC_LIB_SS)
 TOP_VIEWS := $(TOP_SC_LEF) $(TOP_SDC)
 TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LIB_SS) \
-  TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF)
+  TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF) TOP_SC_GDS=$(TOP_SC_GDS)
 
 .PHONY: synth-top floorplan-top macros-top pins-top power-top global-place-top scan-stitch-top \
   place-top clock-tree-top clock-repair-top global-route-top detailed-route-top fill-top final-top early-top picture-top test-floorplan-top
@@ -85,13 +86,13 @@ $(TOP)/9_clock_repair.odb: $(TOP)/8_clock_tree.odb flow/top/clock_repair.tcl $(T
 $(TOP)/10_global_route.odb: $(TOP)/9_clock_repair.odb flow/top/global_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/global_route.tcl,$^,$(TOP_ENV))
 
-$(TOP)/11_detailed_route.odb: $(TOP)/10_global_route.odb flow/top/detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+$(TOP)/11_detailed_route.odb: $(TOP)/10_global_route.odb flow/top/detailed_route.tcl tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/detailed_route.tcl,$^,$(TOP_ENV))
 
 $(TOP)/12_fill.odb: $(TOP)/11_detailed_route.odb flow/top/fill.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/fill.tcl,$^,$(TOP_ENV))
 
-$(TOP)/13_final.odb: $(TOP)/12_fill.odb flow/top/final.tcl $(TOP_COMMON) $(TOP_VIEWS)
+$(TOP)/13_final.odb: $(TOP)/12_fill.odb flow/top/final.tcl tools/hooks/top_write_gds.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/final.tcl,$^,$(TOP_ENV))
 
 $(TOP)/final/final.def: $(TOP)/13_final.odb

@@ -10,6 +10,5 @@ write_def [file join $final_dir final.def]
 write_verilog [file join $final_dir final.v]
 # the GDS: cells and macros streamed from their libraries, partitions from their own layout
 set ::gds_out [file join $final_dir final.gds]
-set ::gds_def [file join $final_dir final.def]
-tool_hook write_gds
+tool_hook top_write_gds
 save_stage

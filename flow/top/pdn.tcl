@@ -12,7 +12,8 @@ set grid(m6) {0.288 5.4 0.513}
 set grid(m7) {0.544 10.8 2.7}
 set grid(m8) {1.6 10.8 2.7}
 set grid(m9) {1.6 10.8 2.7}
-set grid(sram_m5) {0.12 2.16 0.54}
+set grid(sram_m5) {0.216 2.16 0.54}
+set grid(tap_sram_m5) {0.216 1.08 0.54}
 set grid(cut_pitch_m6_m7) 0.078
 set grid(cut_pitch_m8_m9) 0.114
 
@@ -48,11 +49,15 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tceq_sc} \
   -halo [list 0 $plan(pin_edge_clearance) 0 $plan(pin_edge_clearance)]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
-# SRAMs: M4 supply pins crossed by M5 straps
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_64x256} -halo 0
-strap srams M5 $grid(sram_m5)
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
+# SRAMs: M4 supply pins crossed by M5 straps; the tap store draws twice a history macro's power
+define_pdn_grid -name history_srams -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo 0
+strap history_srams M5 $grid(sram_m5)
+add_pdn_connect -grid history_srams -layers {M4 M5}
+add_pdn_connect -grid history_srams -layers {M5 M6}
+define_pdn_grid -name tap_sram -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo 0
+strap tap_sram M5 $grid(tap_sram_m5)
+add_pdn_connect -grid tap_sram -layers {M4 M5}
+add_pdn_connect -grid tap_sram -layers {M5 M6}
 
 # bumps of the chip above the block: 16 um pads, a rail's nearest pads 50 um apart
 set bump(pitch) 50.0
