@@ -46,3 +46,8 @@ clocks                                   13 of 13: latency 147 ps, skew 15.9 ps 
 placement, routing, grid                 4 of 4, 6 of 6, 7 of 7
 power, ir                                10.12 mW (TT); drop 0.17% (limit 1.8%)
 =======================================  ===================================
+
+Whole sign-off of the same layout (project copy of the configuration): 25 checks passed; failed:
+``mutants`` (1 of 2 items: survivors in control logic, a bench matter) and ``record`` (no row in
+runs/signoff.csv for the copy's name); not applicable: frozen, macros, antenna, rebuilt, levels,
+goals, faults.
