@@ -42,3 +42,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# drivers and loads chosen in constraints/tceq_top.func.sdc; scan and alignment budgets are the design's own
+[[timing.port]]
+name = "clk_dsp"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "div_align"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 9
