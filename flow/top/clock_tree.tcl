@@ -27,21 +27,21 @@ proc clock_buffer {name master x y input output} {
   return $inst
 }
 
-# the trunk: pin to a buffer at the spine's west end, then to two at its centre: one for the top's
-# registers and the partitions' clock pins, whose tree clocks the pins early by the partitions' own
-# latency, the other for the dividers' clock gates, which move beside it and whose branch is delayed
-# later to meet the registers
+# the trunk: pin to one buffer at the spine's west end, whose net is the root of the tree for the
+# top's registers and the partitions' clock pins; that tree clocks the pins early by the partitions'
+# own latency. A second buffer at the centre, for the dividers' clock gates (moved beside it), and
+# the sample registers' branch join that net once the tree is built, or the tree takes them for
+# sinks. (A buffer at the centre ahead of the tree left the partition pins up to 224 ps late.)
 proc build_trunk {} {
   global plan clock
   lassign [spine_box] x0 y0 x1 y1
   set port_net [[$::block findBTerm clk_dsp] getNet]
   set sinks [$port_net getITerms]
-  set trunk [new_net clk_dsp_trunk]
   set spine [new_net clk_dsp_spine]
   set gates [new_net clk_dsp_gates]
   set west_x [expr {$plan(edge_margin) + 1.0}]
   set west_y [expr {$y0 + $plan(pin_edge_clearance) + 0.27}]
-  # the centre buffers stand in the tap store's corridor, the spine's middle having no rows
+  # the gates' buffer stands in the tap store's corridor, the spine's middle having no rows
   set store [tapstore]
   lassign [$store getLocation] store_x store_y
   set centre_x [expr {[to_um $store_x] - 2.0}]
@@ -58,16 +58,23 @@ proc build_trunk {} {
       $iterm connect $spine
     }
   }
-  clock_buffer clk_dsp_trunk_west $clock(trunk_buffer) $west_x $west_y $port_net $trunk
-  clock_buffer clk_dsp_trunk_centre $clock(trunk_buffer) $centre_x $centre_y $trunk $spine
-  clock_buffer clk_dsp_trunk_gates $clock(gate_buffer) $centre_x [expr {$centre_y - 1.0}] $trunk $gates
-  # wide rule on the trunk
+  clock_buffer clk_dsp_trunk_west $clock(trunk_buffer) $west_x $west_y $port_net $spine
+  clock_buffer clk_dsp_trunk_gates $clock(gate_buffer) $centre_x [expr {$centre_y - 1.0}] [new_net clk_dsp_gates_feed] $gates
   create_ndr -name $clock(trunk_rule) -width {M1:M5 *1 M6 *2 M7 *2 M8:Pad *1} -spacing {M1:M5 *1 M6 *2 M7 *2 M8:Pad *1}
-  foreach net [list $port_net $trunk] {
-    assign_ndr -ndr $clock(trunk_rule) -net [$net getName]
-  }
-  puts "clock_tree: trunk from clk_dsp through ($west_x, $west_y) to ($centre_x, $centre_y) um, [llength $sinks] sinks, $gate_count divider gates"
+  assign_ndr -ndr $clock(trunk_rule) -net [$port_net getName]
+  puts "clock_tree: trunk from clk_dsp through ($west_x, $west_y), gates at ($centre_x, $centre_y) um, [llength $sinks] sinks, $gate_count divider gates"
   return $spine
+}
+
+# a buffer whose input waits on a placeholder net joins a net of the tree
+proc join_tree {buffer net} {
+  set input [[$::block findInst $buffer] findITerm A]
+  set placeholder [$input getNet]
+  $input disconnect
+  if {$placeholder ne "NULL"} {
+    odb::dbNet_destroy $placeholder
+  }
+  $input connect $net
 }
 
 # mean late arrival at SS, in ps, at the clock pins of registers driven by a clock
@@ -103,7 +110,7 @@ proc balance_divided {} {
     foreach net [gated_nets] {
       set gate [[$net getFirstOutput] getInst]
       set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
-      set delayed [new_net [$net getName]_delay_$added]
+      set delayed [new_net [$net getName]_delayed_$added]
       foreach load $loads {
         $load disconnect
         $load connect $delayed
@@ -163,7 +170,8 @@ proc balance_branch {name pins lead} {
     }
     set root [$::block findInst ${name}_root]
     set input [[$root findITerm A] getNet]
-    set feed [new_net ${name}_delay_$added]
+    # a net may not share its name with a cell: the netlist's readers refuse it
+    set feed [new_net ${name}_delayed_$added]
     [$root findITerm A] disconnect
     [$root findITerm A] connect $feed
     lassign [$root getLocation] x y
@@ -175,18 +183,28 @@ proc balance_branch {name pins lead} {
     [mean_pin_arrival $pins] $added [mean_arrival clk_dsp]]
 }
 
-# sample input registers: those whose data pin a sample port drives
+# sample input registers: those whose data pin a sample port drives, also through its port buffer
 proc sample_clock_pins {} {
   set pins {}
   foreach port [get_ports {rx_* div_align}] {
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set clock_pin [[$iterm getInst] findITerm CLK]
-      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-        lappend pins $clock_pin
+    set nets [list [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+          lappend pins $clock_pin
+        } elseif {[$inst findITerm Y] ne "NULL" && [[$inst getMaster] getName] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
       }
     }
   }
@@ -214,19 +232,19 @@ lassign [$gate getLocation] gate_x gate_y
 # the SRAM branch's root joins the gate's output only once the gate's own tree is built, or that
 # tree takes the root for a sink and clocks the SRAMs behind a leaf (480 ps against 348)
 own_branch clk_half_srams $sram_pins [new_net clk_half_srams_feed] [to_um $gate_x] [expr {[to_um $gate_y] + 1.0}]
-own_branch clk_dsp_samples $sample_pins [$::block findNet clk_dsp_trunk] \
+own_branch clk_dsp_samples $sample_pins [new_net clk_dsp_samples_feed] \
   [expr {$plan(edge_margin) + 3.0}] [expr {$spine_y0 + $plan(pin_edge_clearance) + 1.0}]
 set bus_net [[$block findBTerm hclk] getNet]
 set nets [concat [list [$spine getName] [$bus_net getName] clk_half_srams clk_dsp_samples] [lmap net [gated_nets] { $net getName }]]
 set_cts_config -buf_list $clock(buffers) -root_buf $clock(root_buffer)
 clock_tree_synthesis -clk_nets $nets -max_skew $clock(max_skew) -apply_ndr none
 set_propagated_clock [all_clocks]
+# the trunk's second half, from the west buffer to the tree's root, on the wide rule
+assign_ndr -ndr $clock(trunk_rule) -net [$spine getName]
+join_tree clk_dsp_trunk_gates $spine
+join_tree clk_dsp_samples_root $spine
 balance_divided
-set sram_root [[$block findInst clk_half_srams_root] findITerm A]
-set feed [$sram_root getNet]
-$sram_root disconnect
-odb::dbNet_destroy $feed
-$sram_root connect $sram_net
+join_tree clk_half_srams_root $sram_net
 balance_branch clk_half_srams $sram_pins $clock(sram_lead)
 balance_branch clk_dsp_samples $sample_pins $clock(sample_lead)
 detailed_placement

@@ -10,6 +10,8 @@ global_placement -timing_driven -skip_initial_place -skip_io -density $plan(plac
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation $plan(tie_separation) [get_lib_pins $tie]
 }
+# a buffer at each port that switches, as sign-off asks (35 bus ports had none)
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $plan(setup_margin)
