@@ -2,7 +2,8 @@
 # sign-off's where a whole run of it read the same DEF, else the final netlist and an extraction of
 # the final DEF made here as the flow makes it
 # env: TIMER (the layout tool's command line), SIGNOFF_SC_OUT and SIGNOFF_TOP_OUT (sign-off's output
-# folders, default build/signoff/NAME); the kit's variables as the flow's make files export them
+# folders, default build/signoff/NAME), SC_NETLIST and TOP_NETLIST (a netlist in place of the level's,
+# on the same parasitics); the kit's variables as the flow's make files export them
 
 sc_final=${SC_FINAL:-build/tceq_sc/final}
 top_final=${TOP_FINAL:-build/tceq_top/final}
@@ -10,7 +11,7 @@ sc_signoff=${SIGNOFF_SC_OUT:-build/signoff/tceq_sc}
 top_signoff=${SIGNOFF_TOP_OUT:-build/signoff/tceq_top}
 sc_lef=${SC_LEF:-build/tceq_sc/views/tceq_sc.lef}
 
-fail() { echo "FAIL $*"; exit 1; }
+fail() { echo "FAIL $*" >&2; exit 1; }
 
 require_tools() {
   [ -n "${TIMER:-}" ] || fail "TIMER is not set: run through make (tests/reports.mk)"
@@ -63,6 +64,12 @@ level_inputs() {
     eval "${level}_source='final netlist, own extraction of the final DEF'"
   fi
   eval "${level}_def=$final/final.def"
+  local replaced
+  replaced=$([ "$level" = sc ] && echo "${SC_NETLIST:-}" || echo "${TOP_NETLIST:-}")
+  if [ -n "$replaced" ]; then
+    [ -s "$replaced" ] || fail "no $replaced"
+    eval "${level}_netlist=$replaced ${level}_source=\"\$${level}_source; netlist replaced\""
+  fi
 }
 
 # one session of a script: usage session SCRIPT LEVEL MODE CORNER OUT
