@@ -109,6 +109,9 @@ offset   name             access  domain    bits
 0x03C    ``LEAFVLD1``     ro      clk_dsp   [31:0] leaves 32 to 63
 0x040    ``STATUS``       ro      hclk      [0] clk_dsp side in reset, [1] resend busy
 0x044    ``ID``           ro      hclk      0x54434551
+0x048    ``TAPWORD0``     ro      clk_dsp   [31:0] bits 31:0 of the last tap set read or saved
+...      ...              ...     ...       ...
+0x060    ``TAPWORD6``     ro      clk_dsp   [31:0] bits 223:192 of that set
 =======  ===============  ======  ========  ==========================================
 
 Writes
@@ -139,6 +142,11 @@ clk_dsp side refreshes, so it may lag the clk_dsp state by up to 16 hclk
 cycles.
 A read of ``TAPSTS`` returns busy from the write of ``TAPCMD`` on, without a
 lag.
+``TAPWORD0`` to ``TAPWORD6`` return the tap store's assembly register
+through the same refreshed copy.
+After a save has completed (``TAPSTS.busy`` is 0), they hold the saved set
+in the tap store's word format, so software can read a subcarrier's
+converged taps.
 
 Tap store
 ~~~~~~~~~

@@ -70,6 +70,7 @@ module tceq_top
   logic                      store_error;
   logic                      store_sequence;
   logic [63:0]               leaf_valid;
+  logic [TAPS*BEAT_BITS-1:0] store_word;
 
   logic [7:0][6:0]           part_dec_data;
   logic [7:0]                part_dec_valid;
@@ -91,6 +92,7 @@ module tceq_top
   logic                      snapshot_error;
   logic                      snapshot_sequence;
   logic [63:0]               snapshot_leaf_valid;
+  logic [TAPS*BEAT_BITS-1:0] snapshot_word;
   logic [7:0]                reg_enable;
   logic [7:0]                reg_freeze;
   logic [23:0]               reg_step;
@@ -174,6 +176,7 @@ module tceq_top
     .store_error      (store_error),
     .store_sequence   (store_sequence),
     .leaf_valid       (leaf_valid),
+    .store_word       (store_word),
     .ram_enable       (store_enable),
     .ram_write_enable (store_write_enable),
     .ram_address      (store_address),
@@ -232,7 +235,8 @@ module tceq_top
     .snapshot_busy       (snapshot_busy),
     .snapshot_error      (snapshot_error),
     .snapshot_sequence   (snapshot_sequence),
-    .snapshot_leaf_valid (snapshot_leaf_valid)
+    .snapshot_leaf_valid (snapshot_leaf_valid),
+    .snapshot_word       (snapshot_word)
   );
 
   top_regs u_regs (
@@ -256,10 +260,12 @@ module tceq_top
     .snapshot_error      (snapshot_error),
     .snapshot_sequence   (snapshot_sequence),
     .snapshot_leaf_valid (snapshot_leaf_valid),
+    .snapshot_word       (snapshot_word),
     .store_busy          (store_busy),
     .store_error         (store_error),
     .store_sequence      (store_sequence),
     .leaf_valid          (leaf_valid),
+    .store_word          (store_word),
     .reg_enable          (reg_enable),
     .reg_freeze          (reg_freeze),
     .reg_step            (reg_step),

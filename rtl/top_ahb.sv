@@ -1,4 +1,6 @@
-module top_ahb (
+module top_ahb
+  import tceq_pkg::*;
+(
   input  logic            hclk,
   input  logic            hresetn,
   input  logic            ahb_sel,
@@ -27,7 +29,8 @@ module top_ahb (
   input  logic            snapshot_busy,
   input  logic            snapshot_error,
   input  logic            snapshot_sequence,
-  input  logic [63:0]     snapshot_leaf_valid
+  input  logic [63:0]     snapshot_leaf_valid,
+  input  logic [TAPS*BEAT_BITS-1:0] snapshot_word
 );
 
   // word addresses, ahb_addr[11:2]
@@ -41,6 +44,8 @@ module top_ahb (
   localparam logic [9:0] WORD_LEAFVLD1 = 10'h00F;
   localparam logic [9:0] WORD_STATUS = 10'h010;
   localparam logic [9:0] WORD_ID = 10'h011;
+  localparam logic [9:0] WORD_TAPWORD0 = 10'h012;
+  localparam int TAPWORDS = (TAPS * BEAT_BITS + 31) / 32;
   localparam logic [31:0] ID_VALUE = 32'h5443_4551;
   localparam logic [2:0] SIZE_WORD = 3'd2;
 
@@ -72,6 +77,7 @@ module top_ahb (
   logic        status_error;
   logic        status_sequence;
   logic [63:0] status_leaf_valid;
+  logic [32*TAPWORDS-1:0] status_word;
 
   logic [7:0]      enable_next;
   logic [7:0]      freeze_next;
@@ -104,7 +110,8 @@ module top_ahb (
   assign take = bus_rst_n & ahb_sel & ahb_trans[1] & ahb_ready;
   assign take_word = ahb_addr[11:2];
   assign take_dsp = (ahb_size == SIZE_WORD)
-                  & ((take_word <= WORD_STEP) || (take_word >= WORD_LEAF0 && take_word <= WORD_LEAFVLD1));
+                  & ((take_word <= WORD_STEP) || (take_word >= WORD_LEAF0 && take_word <= WORD_LEAFVLD1)
+                     || (take_word >= WORD_TAPWORD0 && take_word < WORD_TAPWORD0 + 10'(TAPWORDS)));
   assign take_path = ahb_write & (ahb_size == SIZE_WORD)
                    & ((take_word <= WORD_STEP) || (take_word >= WORD_LEAF0 && take_word <= WORD_TAPCMD));
 
@@ -202,11 +209,13 @@ module top_ahb (
       status_error <= 1'b0;
       status_sequence <= 1'b0;
       status_leaf_valid <= '0;
+      status_word <= '0;
     end else if (status_req && status_ack_sync) begin
       status_busy <= snapshot_busy;
       status_error <= snapshot_error;
       status_sequence <= snapshot_sequence;
       status_leaf_valid <= snapshot_leaf_valid;
+      status_word <= (32*TAPWORDS)'(snapshot_word);
     end
   end
 
@@ -227,6 +236,9 @@ module top_ahb (
       endcase
       for (int i = 0; i < 8; i++) begin
         if (take_word == WORD_LEAF0 + 10'(i)) read_value = {26'd0, leaf_next[i]};
+      end
+      for (int i = 0; i < TAPWORDS; i++) begin
+        if (take_word == WORD_TAPWORD0 + 10'(i)) read_value = status_word[32*i +: 32];
       end
     end
   end

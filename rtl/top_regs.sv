@@ -1,4 +1,6 @@
-module top_regs (
+module top_regs
+  import tceq_pkg::*;
+(
   input  logic            clk_dsp,
   input  logic            rst_n,
   input  logic            half_last,
@@ -19,10 +21,12 @@ module top_regs (
   output logic            snapshot_error,
   output logic            snapshot_sequence,
   output logic [63:0]     snapshot_leaf_valid,
+  output logic [TAPS*BEAT_BITS-1:0] snapshot_word,
   input  logic            store_busy,
   input  logic            store_error,
   input  logic            store_sequence,
   input  logic [63:0]     leaf_valid,
+  input  logic [TAPS*BEAT_BITS-1:0] store_word,
   output logic [7:0]      reg_enable,
   output logic [7:0]      reg_freeze,
   output logic [23:0]     reg_step,
@@ -122,6 +126,7 @@ module top_regs (
       snapshot_error <= store_error;
       snapshot_sequence <= store_sequence;
       snapshot_leaf_valid <= leaf_valid;
+      snapshot_word <= store_word;
     end
   end
 
@@ -129,7 +134,7 @@ module top_regs (
   assert property (@(posedge clk_dsp) disable iff (!rst_n) !half_last |=> $stable(cmd_request));
   assert property (@(posedge clk_dsp) disable iff (!rst_n) !half_last |=> $stable({cmd_save, cmd_restore, cmd_lane, cmd_leaf}));
   assert property (@(posedge clk_dsp) disable iff (!rst_n)
-                   !half_last |=> $stable({snapshot_busy, snapshot_error, snapshot_sequence, snapshot_leaf_valid}));
+                   !half_last |=> $stable({snapshot_busy, snapshot_error, snapshot_sequence, snapshot_leaf_valid, snapshot_word}));
 
   // hclk payload is held from the request until the acknowledge has fallen
   assert property (@(posedge clk_dsp) disable iff (!rst_n) transfer_req_sync && transfer_ack

@@ -19,6 +19,7 @@ module top_tapstore
   output logic                     store_error,
   output logic                     store_sequence,
   output logic [63:0]              leaf_valid,
+  output logic [TAPS*BEAT_BITS-1:0]  store_word,
   output logic                     ram_enable,
   output logic                     ram_write_enable,
   output logic [5:0]               ram_address,
@@ -150,6 +151,7 @@ module top_tapstore
   assign ram_address = leaf;
   assign ram_write_data = {{(256 - SET_BITS){1'b0}}, assembly};
   assign tap_in_data = assembly[BEAT_BITS-1:0];
+  assign store_word = assembly;
 
   // commands come one at a time from the register slave
   assert property (@(posedge clk_half) disable iff (!rst_half_n) cmd_request |-> state == IDLE);

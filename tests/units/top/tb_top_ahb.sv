@@ -57,6 +57,8 @@ module tb_top_ahb;
   logic snapshot_error;
   logic snapshot_sequence;
   logic [63:0] snapshot_leaf_valid;
+  logic [tceq_pkg::TAPS*tceq_pkg::BEAT_BITS-1:0] snapshot_word;
+  logic [tceq_pkg::TAPS*tceq_pkg::BEAT_BITS-1:0] store_word;
   logic [7:0] reg_enable;
   logic [7:0] reg_freeze;
   logic [23:0] reg_step;
@@ -129,7 +131,8 @@ module tb_top_ahb;
     .snapshot_busy       (snapshot_busy),
     .snapshot_error      (snapshot_error),
     .snapshot_sequence   (snapshot_sequence),
-    .snapshot_leaf_valid (snapshot_leaf_valid)
+    .snapshot_leaf_valid (snapshot_leaf_valid),
+    .snapshot_word       (snapshot_word)
   );
 
   top_regs u_regs (
@@ -153,10 +156,12 @@ module tb_top_ahb;
     .snapshot_error      (snapshot_error),
     .snapshot_sequence   (snapshot_sequence),
     .snapshot_leaf_valid (snapshot_leaf_valid),
+    .snapshot_word       (snapshot_word),
     .store_busy          (store_busy),
     .store_error         (store_error),
     .store_sequence      (store_sequence),
     .leaf_valid          (leaf_valid),
+    .store_word          (store_word),
     .reg_enable          (reg_enable),
     .reg_freeze          (reg_freeze),
     .reg_step            (reg_step),
@@ -186,6 +191,7 @@ module tb_top_ahb;
     .store_error      (store_error),
     .store_sequence   (store_sequence),
     .leaf_valid       (leaf_valid),
+    .store_word       (store_word),
     .ram_enable       (ram_enable),
     .ram_write_enable (ram_write_enable),
     .ram_address      (ram_address),
@@ -430,7 +436,7 @@ module tb_top_ahb;
     expect_read(LEAFVLD1, 32'h0);
     expect_read(TAPCMD, 32'h0);
     expect_read(12'h00C, 32'h0);
-    expect_read(12'h048, 32'h0);
+    expect_read(12'h064, 32'h0);
     expect_read(12'hFFC, 32'h0);
 
     // writes and read-back, the next write waits for the transfer

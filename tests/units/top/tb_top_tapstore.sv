@@ -71,6 +71,7 @@ module tb_top_tapstore;
     .store_error      (store_error),
     .store_sequence   (store_sequence),
     .leaf_valid       (leaf_valid),
+    .store_word       (),
     .ram_enable       (ram_enable),
     .ram_write_enable (ram_write_enable),
     .ram_address      (ram_address),
