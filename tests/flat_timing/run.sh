@@ -22,7 +22,8 @@ table=$work/summary.txt
 {
   cat "$work/inputs.txt"
   echo "floors: setup $setup_floor ps, hold $hold_floor ps; 5% derate as the constraints set it"
-  printf '%-6s %-6s %-16s %12s %12s\n' mode corner clock "setup (ps)" "hold (ps)"
+  echo "slack in ps: every path to the clock, and register to register alone"
+  printf '%-6s %-6s %-14s %10s %10s %10s %10s\n' mode corner clock setup "setup r-r" hold "hold r-r"
 } > "$table"
 for mode in $modes; do
   for corner in $corners; do
@@ -36,7 +37,9 @@ for mode in $modes; do
     for clock in $(sed -n 's/^setup_slack_\(\S*\) .*/\1/p' "$out"); do
       setup=$(awk -v n="setup_slack_$clock" '$1 == n {print $2}' "$out")
       hold=$(awk -v n="hold_slack_$clock" '$1 == n {print $2}' "$out")
-      printf '%-6s %-6s %-16s %12s %12s\n' "$mode" "$corner" "$clock" "$setup" "$hold" >> "$table"
+      setup_internal=$(awk -v n="setup_internal_$clock" '$1 == n {print $2}' "$out")
+      hold_internal=$(awk -v n="hold_internal_$clock" '$1 == n {print $2}' "$out")
+      printf '%-6s %-6s %-14s %10s %10s %10s %10s\n' "$mode" "$corner" "$clock" "$setup" "${setup_internal:-none}" "$hold" "${hold_internal:-none}" >> "$table"
       for check in setup hold; do
         value=${!check}
         floor=setup_floor; [ $check = hold ] && floor=hold_floor

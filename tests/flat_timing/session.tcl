@@ -90,10 +90,29 @@ proc partition_clocks {} {
   set_propagated_clock [all_clocks]
 }
 
+# the top's constraints in two parts: clocks and derates, then the partitions' clocks, then the port
+# budgets, so that the mean clock arrival that the budgets count from sees each partition's clk_half
+# registers on their own clock
+proc read_top_constraints {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set cut [string first "source /opt/signoff/sdc.tcl" $text]
+  if {$cut < 0} { error "flat: $file sources no port budget helper, where the partition clocks would go" }
+  set parts [list head [string range $text 0 $cut-1] tail [string range $text $cut end]]
+  foreach {name part} $parts {
+    set path [file rootname $::env(FLAT_OUT)].$name.sdc
+    set channel [open $path w]
+    puts $channel $part
+    close $channel
+    read_sdc $path
+    if {$name eq "head" && $::mode eq "func"} { partition_clocks }
+  }
+}
+
 proc read_mode {} {
   if {$::level eq "top"} {
-    read_sdc constraints/tceq_top.$::mode.sdc
-    if {$::mode eq "func"} { partition_clocks }
+    read_top_constraints constraints/tceq_top.$::mode.sdc
   } else {
     read_sdc constraints/tceq_sc.$::mode.sdc
   }
