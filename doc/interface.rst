@@ -66,8 +66,9 @@ the block.
 A reset or a realignment may move that phase, so the decoder must align to
 ``dec_phase`` after either.
 
-``dec_valid`` is 0 from the first clk_qtr edge that comes at least two
-clk_dsp edges after ``rst_n`` falls.
+``dec_valid`` is 0 from the first clk_qtr edge after ``rst_n`` falls.
+The reset synchronizer's output, which asserts with ``rst_n``, clears it
+directly, so a decoder sees no word repeated.
 clk_qtr runs during reset, with legal periods.
 A disable drops the unfinished word of that subcarrier and the words not
 yet on ``dec_data``.

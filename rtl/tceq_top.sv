@@ -33,6 +33,7 @@ module tceq_top
   logic                      half_last;
   logic                      qtr_last;
   logic                      rst_top_n;
+  logic                      rst_early_n;
   logic [7:0]                part_rst_n;
   logic [7:0]                part_div_clr;
 
@@ -115,6 +116,7 @@ module tceq_top
     .half_last    (half_last),
     .qtr_last     (qtr_last),
     .rst_top_n    (rst_top_n),
+    .rst_early_n  (rst_early_n),
     .part_rst_n   (part_rst_n),
     .part_div_clr (part_div_clr)
   );
@@ -197,6 +199,7 @@ module tceq_top
     .clk_dsp        (clk_dsp),
     .clk_qtr        (clk_qtr),
     .rst_n          (rst_top_n),
+    .rst_early_n    (rst_early_n),
     .qtr_last       (qtr_last),
     .lane_enable    (cfg_enable),
     .part_dec_data  (part_dec_data),

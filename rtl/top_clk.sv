@@ -8,6 +8,7 @@ module top_clk (
   output logic       half_last,
   output logic       qtr_last,
   output logic       rst_top_n,
+  output logic       rst_early_n,
   output logic [7:0] part_rst_n,
   output logic [7:0] part_div_clr
 );
@@ -35,6 +36,8 @@ module top_clk (
     .rst_in_n  (rst_n),
     .rst_out_n (released_n)
   );
+
+  assign rst_early_n = released_n;
 
   // alignment pulse, one clear per rising edge of div_align
   always_ff @(posedge clk_dsp) begin

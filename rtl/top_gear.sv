@@ -2,6 +2,7 @@ module top_gear (
   input  logic             clk_dsp,
   input  logic             clk_qtr,
   input  logic             rst_n,
+  input  logic             rst_early_n,
   input  logic             qtr_last,
   input  logic [7:0]       lane_enable,
   input  logic [7:0][6:0]  part_dec_data,
@@ -54,7 +55,7 @@ module top_gear (
 
   // the presented word changes only at clk_qtr edges, reset and disable included
   always_ff @(posedge clk_dsp) begin
-    if (qtr_last) presented_valid <= {8{rst_n}} & lane_enable & slot_valid;
+    if (qtr_last) presented_valid <= {8{rst_n & rst_early_n}} & lane_enable & slot_valid;
   end
 
   // east edge registers on clk_qtr
@@ -66,11 +67,19 @@ module top_gear (
 
   always_ff @(posedge clk_qtr) begin
     if (!rst_n) begin
-      dec_valid <= '0;
       dec_phase <= 1'b0;
     end else begin
-      dec_valid <= presented_valid;
       dec_phase <= ~dec_phase;
+    end
+  end
+
+  // the reset synchronizer's output asserts with rst_n, so dec_valid falls at the first clk_qtr edge
+  // of a reset; only its assertion is asynchronous, and dec_valid is the one register it reaches
+  always_ff @(posedge clk_qtr) begin
+    if (!rst_n || !rst_early_n) begin
+      dec_valid <= '0;
+    end else begin
+      dec_valid <= presented_valid;
     end
   end
 

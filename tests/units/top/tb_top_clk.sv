@@ -33,6 +33,7 @@ module tb_top_clk;
     .half_last    (half_last),
     .qtr_last     (qtr_last),
     .rst_top_n    (rst_top_n),
+    .rst_early_n  (),
     .part_rst_n   (part_rst_n),
     .part_div_clr (part_div_clr)
   );

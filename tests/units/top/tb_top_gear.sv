@@ -10,6 +10,7 @@ module tb_top_gear;
   logic half_last;
   logic qtr_last;
   logic rst_top_n;
+  logic rst_early_n;
   logic [7:0] part_rst_n;
   logic [7:0] part_div_clr;
 
@@ -32,6 +33,7 @@ module tb_top_gear;
     .half_last    (half_last),
     .qtr_last     (qtr_last),
     .rst_top_n    (rst_top_n),
+    .rst_early_n  (rst_early_n),
     .part_rst_n   (part_rst_n),
     .part_div_clr (part_div_clr)
   );
@@ -40,6 +42,7 @@ module tb_top_gear;
     .clk_dsp        (clk_dsp),
     .clk_qtr        (clk_qtr),
     .rst_n          (rst_top_n),
+    .rst_early_n    (rst_early_n),
     .qtr_last       (qtr_last),
     .lane_enable    (lane_enable),
     .part_dec_data  (part_dec_data),
