@@ -50,3 +50,16 @@ sc-05,tceq_sc,detailed_route,drc,0,markers,,signoff routing 6 of 6; drc 3 of 3
 sc-05,tceq_sc,final,area,3572.7,um2,,60.7% of the core
 sc-05,tceq_sc,final,power,10.12,mW,TT,signoff workload test=workload lane=2
 sc-05,tceq_sc,final,ir_drop,0.17,%,TT,signoff; limit 1.8
+top-pr-01,tceq_top,floorplan,die_width,237.600,um,,partition views
+top-pr-01,tceq_top,floorplan,die_height,271.620,um,,
+top-pr-01,tceq_top,floorplan,utilization_own,51.3,%,,plan 52
+top-pr-01,tceq_top,floorplan,channel,3.24,um,,limit 12
+top-pr-01,tceq_top,power,ir_drop_vdd,1.11,%,TT,planning powers with pads
+top-pr-01,tceq_top,place_repair,setup_slack_clk_dsp,257.9,ps,SS,
+top-pr-01,tceq_top,clock_tree,partition_clock_max,208.6,ps,SS,limit 220
+top-pr-01,tceq_top,detailed_route,cells,23020,,,
+top-pr-01,tceq_top,detailed_route,router_violations,0,,,
+top-pr-01,tceq_top,signoff,setup_slack,174.3,ps,SS,extracted
+top-pr-01,tceq_top,signoff,hold_slack,1.8,ps,FF,extracted
+top-pr-01,tceq_top,signoff,ir_drop,0.80,%,TT,fed at all M9 pins
+top-pr-01,tceq_top,signoff,clock_skew,118,ps,,
