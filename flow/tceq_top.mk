@@ -20,7 +20,7 @@ TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LI
   TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF) TOP_SC_GDS=$(TOP_SC_GDS)
 
 .PHONY: synth-top floorplan-top macros-top pins-top power-top global-place-top scan-stitch-top \
-  place-top clock-tree-top clock-repair-top global-route-top detailed-route-top fill-top final-top early-top picture-top test-floorplan-top
+  place-top clock-tree-top clock-repair-top global-route-top detailed-route-top fill-top final-top early-top picture-top test-floorplan-top top-run
 
 synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP)/1_floorplan.odb
@@ -123,5 +123,5 @@ test-floorplan-top: $(TOP)/4_power.odb tests/floorplan_top/check.tcl tests/floor
 # a script of one's own on a stage's database, for reading paths: make top-run SCRIPT=x.tcl DB=build/tceq_top/N.odb
 top-run:
 	mkdir -p $(TOP)/scratch
-	env STAGE_IN=$(DB) STAGE_OUT=$(TOP)/scratch/out.odb $(TOP_ENV) $(LAYPNR) -log $(TOP)/scratch/run.log $(SCRIPT) > /dev/null 2>&1 || true
-	grep -v "^read \|STA-0440\|ODB-0227\|ODB-0394" $(TOP)/scratch/run.log
+	rm -f $(TOP)/scratch/out.odb.sha256
+	-$(call layout_stage,$(TOP)/scratch/out.odb,$(SCRIPT),$(DB) $(SCRIPT),$(TOP_ENV))

@@ -1,6 +1,6 @@
-# clock tree: an M6/M7 trunk with a wide rule from the southwest pin along the west margin and the
-# spine to its centre, balanced branches from there for registers and partitions, divided clocks,
-# SRAMs and sample input registers
+# clock tree: an M6/M7 trunk with a wide rule from the southwest pin up the west margin to a buffer
+# at the spine's west end, whose net roots a balanced tree along the spine for the registers and the
+# partitions' clock pins; branches for the divided clocks, the SRAMs and the sample input registers
 source flow/top/settings.tcl
 source flow/top/plan.tcl
 
