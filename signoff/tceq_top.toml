@@ -1,4 +1,4 @@
-include = "signoff/tceq_top.limits.toml"
+include = ["signoff/tceq_top.limits.toml", "signoff/tceq_top.supply.toml"]
 design = "designs/tceq_top.json"
 patience = 4
 
@@ -14,6 +14,9 @@ sdc = ["constraints/tceq_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tceq_top.shift.sdc"]
+
+[routing]
+top_supply_layer = "M9"
 
 [limits]
 # the top's share of the 3% static drop, down to the partitions' supply pins
