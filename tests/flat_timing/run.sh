@@ -19,6 +19,8 @@ flat_inputs "$level" "$work" > "$work/inputs.txt" || { cat "$work/inputs.txt"; e
 failed=0
 passed=0
 table=$work/summary.txt
+misses=$work/misses.txt
+: > "$misses"
 {
   cat "$work/inputs.txt"
   echo "floors: setup $setup_floor ps, hold $hold_floor ps; 5% derate as the constraints set it"
@@ -32,7 +34,7 @@ for mode in $modes; do
     read -r _ unclocked _ < <(grep '^unclocked_register_pins ' "$out")
     if [ "${unclocked:-x}" != 0 ]; then
       failed=$((failed + 1))
-      echo "FAIL $mode $corner: ${unclocked:-unread} register clock pins reached by no clock" | tee -a "$table"
+      echo "FAIL $mode $corner: ${unclocked:-unread} register clock pins reached by no clock" >> "$misses"
     fi
     for clock in $(sed -n 's/^setup_slack_\(\S*\) .*/\1/p' "$out"); do
       setup=$(awk -v n="setup_slack_$clock" '$1 == n {print $2}' "$out")
@@ -45,10 +47,10 @@ for mode in $modes; do
         floor=setup_floor; [ $check = hold ] && floor=hold_floor
         if [[ ! "$value" =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
           failed=$((failed + 1))
-          echo "FAIL $mode $corner $clock: no $check slack ($value)" | tee -a "$table"
+          echo "FAIL $mode $corner $clock: no $check slack ($value)" >> "$misses"
         elif awk -v v="$value" -v f="${!floor}" 'BEGIN { exit !(v < f) }'; then
           failed=$((failed + 1))
-          echo "FAIL $mode $corner $clock: $check slack $value ps under $(printf %s "${!floor}") ps at $(grep "^${check}_slack_$clock " "$out" | cut -d' ' -f4-)" | tee -a "$table"
+          echo "FAIL $mode $corner $clock: $check slack $value ps under ${!floor} ps at $(grep "^${check}_slack_$clock " "$out" | cut -d' ' -f4-)" >> "$misses"
         else
           passed=$((passed + 1))
         fi
@@ -56,6 +58,7 @@ for mode in $modes; do
     done
   done
 done
-cat "$table" | grep -v '^FAIL'
+cat "$misses" >> "$table"
+cat "$table"
 echo "flat_timing: $passed passed, $failed failed" | tee -a "$table"
 [ $failed -eq 0 ]
