@@ -1,10 +1,12 @@
 # Hartebeest-TCEQ flow: synthesis and layout of the partition tceq_sc and the top tceq_top
 include tools/tools.mk
 include flow/tceq_sc.mk
--include flow/tceq_top.mk
+include flow/tceq_top.mk
+include tests/reports.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-flow signoff signoff-sc signoff-top early-top-synth
+.PHONY: help ci ci-flow signoff signoff-sc signoff-top early-top-synth lock model-selftest divider-phase \
+  function-sc function-top
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -13,11 +15,27 @@ help:
 	@echo "top:       synth-top early-top-synth (and the top's own targets)"
 	@echo "checks:    ci-flow (synthesis to placement repair, eqcheck, floorplan test, early sign-off), signoff"
 
-# what CI runs: the partition to placement repair, its proofs and early checks; other make files
-# add their own prerequisites to ci
-ci: ci-flow
+# what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
+# the divider-phase check, and the partition to placement repair with its proofs and early checks
+ci: lock model-selftest divider-phase four-state function-sc function-top ci-flow test-floorplan-top
 
 ci-flow: place-sc check-sc test-checks eqcheck-sc test-floorplan early-sc early-top-synth
+
+lock:
+	$(SIGNOFF) lock
+
+model-selftest:
+	python3 -m model.selftest
+	python3 model/gen_vectors.py --check
+
+divider-phase:
+	tests/divider_phase/run.sh
+
+function-sc:
+	$(SIGNOFF) run signoff/tceq_sc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_sc
+
+function-top:
+	$(SIGNOFF) run signoff/tceq_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
 signoff: signoff-sc signoff-top
 
