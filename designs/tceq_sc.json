@@ -34,7 +34,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 20,
+    "seconds": 5,
     "plusargs": [
       "+test=workload +lane=2",
       "+test=gaps +lane=6",

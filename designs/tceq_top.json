@@ -59,7 +59,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=gaps",
