@@ -205,10 +205,7 @@ module divider_phase_tb;
 
   initial begin
     int states;
-    int stride;
     if (!$value$plusargs("states=%d", states)) states = 1 << COUNTER_BITS;
-    stride = (1 << COUNTER_BITS) / states;
-    if (stride < 1) stride = 1;
 
     // first the start state that the simulator gave, with no force
     hresetn = 1'b0;
@@ -222,8 +219,9 @@ module divider_phase_tb;
     pulse_align(0);
     wait_cycles(12);
 
-    // then every counter state, or an even spread of them
-    for (int k = 0; k < states; k++) trial(COUNTER_BITS'((k * stride * 1237) % (1 << COUNTER_BITS)), k);
+    // then every counter state, or the first of them in an order that
+    // varies every bit: an odd multiplier visits all states modulo 2^11
+    for (int k = 0; k < states; k++) trial(COUNTER_BITS'((k * 1237) % (1 << COUNTER_BITS)), k);
 
     for (int i = 0; i < CLOCKS; i++) begin
       $display("FIGURE %s period_ns %0.3f high_ns %0.3f rises %0d", names[i], min_period[i], min_high[i], rises[i]);
