@@ -1,0 +1,24 @@
+Runs
+====
+
+One row a run that decided something.
+Each run has a record (``NAME.rst``) with its failing paths or report lines, the diagnosis,
+the fix that followed and the figures before and after; ``runs.csv`` holds every figure of
+every run, one a row.
+Setup slack (WNS) is at SS and hold at FF unless the record says otherwise; TNS was 0 in every
+run; area is the standard cells' area.
+
+==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
+run             level     stage reached    WNS (ps)    hold (ps)   overflow  DRC        area um2  decided
+==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
+sc-01           tceq_sc   placement        +292.1      -10.5 SS    -         -          2,883.2   TAPS 3 placed at 58%
+sc-02           tceq_sc   clock repair     +259.0      +5.0        -         -          2,990.7   hold margin 5 ps, not 15
+sc-03           tceq_sc   detailed route   +262.5      +6.8        1 track   0          3,588.3   density 0.64 from 0.70
+sc-04           tceq_sc   views            +257.6      +7.0        0         0          3,610.8   TAPS 4 to GDS and views
+sc-05           tceq_sc   sign-off         +261.7      +5.2        0         0          3,572.7   port buffers; via R
+top-fp-01       tceq_top  power grid       -           -           -         -          -         floorplan, 51.5%
+top-pr-01       tceq_top  sign-off groups  +174.3      +1.8        0         0          3,000.1   routed on real views
+signoff-sc-01   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   OPEN: mutants only
+==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
+
+``signoff-sc-01.txt`` is the sign-off report of the whole partition run.
