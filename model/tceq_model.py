@@ -10,12 +10,17 @@ if __package__ in (None, ""):
 
 from model import code4d
 from model.channel import Channel, receive, smp_words
-from model.formats import SUBCARRIERS, parse_rx_line, rx_word, tap_beat
+from model.formats import SUBCARRIERS, TAP_BITS, parse_rx_line, rx_word, tap_beat
 from model.partition import FINAL_DEPTH, Partition
 
 ROOT = Path(__file__).resolve().parents[1]
 PACKAGE = ROOT / "rtl" / "tceq_pkg.sv"
 DEFAULT_DELAY = 24
+BEAT_BITS = 4 * 2 * TAP_BITS
+
+# the rtl's update delay in a gapless stream: the tap written 21 core cycles
+# after the marked symbol's port register edge serves the fir from symbol n + 20
+RTL_DELAY = 20
 
 
 def package_taps():
@@ -159,6 +164,22 @@ def run_subcarrier(channel, count, seed, esn0_db, step, freeze=False, taps=None,
     blocks = len(squared) // block
     mse = squared[:blocks * block].reshape(blocks, block).mean(axis=1)
     return dict(wrong=wrong, mse=mse, partition=partition, clip_rate=clip_rate, decisions=len(delivered))
+
+
+def final_taps(partition):
+    """Taps once every update in flight has been applied, as a save after the stream reads them."""
+    while partition.pending:
+        partition._apply(partition.pending.popleft()[1])
+    return partition.taps_now()
+
+
+def tap_words(taps):
+    """The tap store word of the interface, {beat TAPS-1, ..., beat 0}, as TAPWORD0 onwards."""
+    count = len(taps[0][0])
+    word = 0
+    for k in range(count):
+        word |= tap_beat(taps, k) << (BEAT_BITS * k)
+    return [(word >> (32 * i)) & 0xFFFFFFFF for i in range((count * BEAT_BITS + 31) // 32)]
 
 
 def expected_decisions(built):
