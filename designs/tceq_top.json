@@ -67,6 +67,7 @@
       "+test=converge",
       "+test=taps",
       "+test=reenable",
+      "+test=twins",
       "+test=reset_dsp",
       "+test=reset_ahb",
       "+test=dec_phase"
