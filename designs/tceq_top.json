@@ -59,7 +59,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 10,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=gaps",
