@@ -45,16 +45,26 @@ set sample_inputs [get_ports {rx_data* rx_valid rx_frame div_align}]
 set decision_outputs [get_ports {dec_data* dec_valid* dec_phase}]
 set bus_inputs [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
 set bus_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata*}]
-set test_inputs [get_ports {scan_en scan_mode scan_in*}]
-set test_outputs [get_ports {scan_out*}]
+# the hclk chain runs from scan_in[35] to scan_out[35] (interface, scan); the others are clk_dsp's
+set hclk_chain 35
+set dsp_chain_inputs {}
+set dsp_chain_outputs {}
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
+  lappend dsp_chain_inputs "scan_in\[$chain\]"
+  lappend dsp_chain_outputs "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat {scan_en scan_mode} $dsp_chain_inputs]]
+set test_outputs [get_ports $dsp_chain_outputs]
+set test_bus_inputs [get_ports "scan_in\[$hclk_chain\]"]
+set test_bus_outputs [get_ports "scan_out\[$hclk_chain\]"]
 set reset_inputs [get_ports {rst_n hresetn}]
 
 # drivers: a BUFx4 of the chip's own logic at each input, a BUFx8 at each clock input
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $sample_inputs $bus_inputs $test_inputs $reset_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [concat $sample_inputs $bus_inputs $test_inputs $test_bus_inputs $reset_inputs]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_dsp hclk}]
 # loads: 40 um of M4 to the receiver's first repeater (7.6 fF) and its BUFx4 input (1.4 fF)
 set output_load 9
-set_load $output_load [concat $decision_outputs $bus_outputs $test_outputs]
+set_load $output_load [concat $decision_outputs $bus_outputs $test_outputs $test_bus_outputs]
 
 # port budgets: interface, top ports, counted from the mean clock arrival at the registers
 set sample_input_max 500
@@ -79,6 +89,10 @@ set_input_delay {*}$dsp_outside -max [expr {$test_share * $dsp_period}] $test_in
 set_input_delay {*}$dsp_outside -min 0 $test_inputs
 set_output_delay {*}$dsp_outside -max [expr {$test_share * $dsp_period}] $test_outputs
 set_output_delay {*}$dsp_outside -min 0 $test_outputs
+set_input_delay {*}$bus_outside -max [expr {$test_share * $dsp_period}] $test_bus_inputs
+set_input_delay {*}$bus_outside -min 0 $test_bus_inputs
+set_output_delay {*}$bus_outside -max [expr {$test_share * $dsp_period}] $test_bus_outputs
+set_output_delay {*}$bus_outside -min 0 $test_bus_outputs
 
 # crossings between hclk and the clk_dsp family: two-flop synchronizers (u_ahb.u_sync, u_regs.u_sync)
 # and payloads that a synchronized four-phase request or acknowledge qualifies (interface, resets).

@@ -76,3 +76,38 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 9
+
+# the slave decodes 32-bit words (ahb_size 2), tells a transfer by ahb_trans[1] alone, and no
+# register holds bits above 23 (interface, registers)
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "word accesses only; IDLE and BUSY differ from NONSEQ and SEQ in ahb_trans[1]; registers are at most 24 bits wide"
+
+# crossings between hclk and the clk_dsp family (interface, registers and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.status_req", "u_ahb.transfer_req", "u_regs.dsp_in_reset", "u_regs.status_ack", "u_regs.transfer_ack"]
+reason = "four-phase request and acknowledge of the register transfer and the status refresh, and the clk_dsp reset state, each through a two-flop tceq_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk.u_rst_sync.rst_out_n", "u_clk.u_rst_sync.stage1"]
+reason = "rst_n asserts asynchronously and is released through tceq_rst_sync on clk_dsp"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_rst_sync.rst_out_n", "u_ahb.u_rst_sync.stage1"]
+reason = "hresetn asserts asynchronously and is released through tceq_rst_sync on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.image_enable", "u_ahb.image_freeze", "u_ahb.image_step", "u_ahb.image_leaf", "u_ahb.command_flag", "u_ahb.command_save", "u_ahb.command_restore", "u_ahb.command_lane"]
+reason = "register payload, held from before the request until the acknowledge is seen low; loaded only when the synchronized request is seen (assertion in top_regs)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot_busy", "u_regs.snapshot_error", "u_regs.snapshot_sequence", "u_regs.snapshot_leaf_valid", "u_regs.snapshot_word"]
+reason = "status snapshot, taken before the acknowledge rises and held until the request falls; loaded in hclk only when the synchronized acknowledge is seen"
