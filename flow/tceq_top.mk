@@ -16,6 +16,9 @@ TOP_SC_LIB_FF := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_ff.lib)
 TOP_SC_GDS := $(wildcard build/tceq_sc/final/final.gds)
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_64x256.lib $(TOP_SC_LIB_SS)
 TOP_VIEWS := $(TOP_SC_LEF) $(TOP_SDC)
+# registers inside the partition, counted into the chip's mean clock arrival at the tree
+TOP_SC_DB := $(wildcard build/tceq_sc/12_final.odb)
+TOP_SC_CLOCK := $(if $(and $(TOP_SC_DB),$(TOP_SC_LIB_SS)),$(TOP)/partition_clock.tcl)
 TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LIB_SS) \
   TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF) TOP_SC_GDS=$(TOP_SC_GDS)
 
@@ -77,8 +80,11 @@ $(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top/scan_stitch.tcl $(T
 $(TOP)/7_place_repair.odb: $(TOP)/6_scan_stitch.odb flow/top/place_repair.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/place_repair.tcl,$^,$(TOP_ENV))
 
-$(TOP)/8_clock_tree.odb: $(TOP)/7_place_repair.odb flow/top/clock_tree.tcl $(TOP_COMMON) $(TOP_VIEWS)
-	$(call layout_stage,$@,flow/top/clock_tree.tcl,$^,$(TOP_ENV))
+$(TOP)/partition_clock.tcl: $(TOP_SC_DB) flow/top/partition_clock.tcl $(TOP_SC_VIEWS)/tceq_sc_ss.spef $(TOP_SC_VIEWS)/tceq_sc.ss.sdc
+	$(call layout_stage,$@,flow/top/partition_clock.tcl,$^,TOP_SC_SPEF=$(TOP_SC_VIEWS)/tceq_sc_ss.spef TOP_SC_SDC=$(TOP_SC_VIEWS)/tceq_sc.ss.sdc)
+
+$(TOP)/8_clock_tree.odb: $(TOP)/7_place_repair.odb flow/top/clock_tree.tcl $(TOP_SC_CLOCK) $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/clock_tree.tcl,$^,$(TOP_ENV) TOP_SC_CLOCK=$(TOP_SC_CLOCK))
 
 $(TOP)/9_clock_repair.odb: $(TOP)/8_clock_tree.odb flow/top/clock_repair.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/clock_repair.tcl,$^,$(TOP_ENV))

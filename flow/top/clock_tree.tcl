@@ -77,38 +77,80 @@ proc join_tree {buffer net} {
   $input connect $net
 }
 
-# mean late arrival at SS, in ps, at the clock pins of registers driven by a clock
-proc mean_arrival {clock_name} {
-  set sum 0.0
-  set count 0
+# clock pins of a clock's own registers: no macro, no clock gate, none behind a divider gate
+proc register_pins {clock_name} {
+  set pins {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock_name] -filter "is_clock"] {
-    if {[get_property [get_property $pin instance] is_macro]} {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival < 1e6} {
-      set sum [expr {$sum + $arrival}]
-      incr count
+    if {[get_full_name [lindex [get_property $pin clocks] 0]] eq $clock_name} {
+      lappend pins $pin
     }
   }
-  return [expr {$count ? $sum / $count : 0.0}]
+  return $pins
 }
 
-# delay cells right behind each divider gate, ahead of its tree, until the divided registers meet
-# the undivided; the SRAM branch joins the gate's output ahead of them, so that it leads
-proc balance_divided {} {
-  global clock
-  set added 0
-  while {$added < $clock(balance_most)} {
-    estimate_parasitics -placement
-    set undivided [mean_arrival clk_dsp]
-    set divided [mean_arrival clk_half]
-    puts [format "clock_tree: registers of clk_dsp at %.1f ps, of clk_half at %.1f ps" $undivided $divided]
-    if {$undivided - $divided < $clock(balance_step) / 2} {
-      break
+# late arrival at SS, in ps, summed over clock pins
+proc arrival_sum {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return $sum
+}
+
+proc mean_arrival {pins} {
+  return [expr {[arrival_sum $pins] / max(1, [llength $pins])}]
+}
+
+# the top's clk_dsp registers on the balanced tree: those of a branch of its own left out
+proc tree_pins {branch_pins} {
+  set branch [dict create]
+  foreach pin [sta_pins $branch_pins] {
+    dict set branch [get_full_name $pin] 1
+  }
+  set pins {}
+  foreach pin [register_pins clk_dsp] {
+    if {![dict exists $branch [get_full_name $pin]]} {
+      lappend pins $pin
     }
-    foreach net [gated_nets] {
-      set gate [[$net getFirstOutput] getInst]
+  }
+  return $pins
+}
+
+# mean late arrival of the chip's clk_dsp registers: the top's own and those of every partition
+# copy, each counted at its clock pin's arrival plus the insertion measured inside the partition
+proc chip_mean_arrival {} {
+  global partition_clock
+  set pins [register_pins clk_dsp]
+  set sum [arrival_sum $pins]
+  set count [llength $pins]
+  foreach pin [get_pins -quiet u_sc*/clk_dsp] {
+    set sum [expr {$sum + $partition_clock(registers) * ([get_property $pin arrival_max_rise] + $partition_clock(insertion))}]
+    incr count $partition_clock(registers)
+  }
+  return [expr {$sum / $count}]
+}
+
+# delay cells right behind a divider gate, ahead of its tree, until its registers meet the top's
+# undivided registers; each divided clock gets its own count, since the trees behind the gates
+# differ. The SRAM branch joins the clk_half gate's output ahead of them, so that it leads.
+proc balance_divided {reference_pins} {
+  global clock
+  foreach net [gated_nets] {
+    set gate [[$net getFirstOutput] getInst]
+    set clock_name [gate_clock $gate]
+    set added 0
+    while {$added < $clock(balance_most)} {
+      estimate_parasitics -placement
+      set undivided [mean_arrival $reference_pins]
+      set divided [mean_arrival [register_pins $clock_name]]
+      puts [format "clock_tree: registers of clk_dsp at %.1f ps, of %s at %.1f ps" $undivided $clock_name $divided]
+      if {$undivided - $divided < $clock(balance_step) / 2} {
+        break
+      }
       set loads [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]]
       set delayed [new_net [$net getName]_delayed_$added]
       foreach load $loads {
@@ -118,10 +160,54 @@ proc balance_divided {} {
       lassign [$gate getLocation] x y
       clock_buffer [$gate getName]_delay_$added $clock(delay_buffer) [expr {[to_um $x] + 1.0}] \
         [expr {[to_um $y] + 0.27 * ($added + 1)}] $net $delayed
+      incr added
     }
-    incr added
+    puts "clock_tree: $added delay cells behind the gate of $clock_name"
   }
-  puts "clock_tree: $added delay cells behind each divider gate"
+}
+
+# a delay cell ahead of a partition's clock pin while the partition's registers, at the pin's
+# arrival plus the insertion inside it, come over half a step before the top's tree, and the pin
+# stays within its share of the insertion. Left as the builder placed them, the partitions'
+# registers came 41 ps before the top's registers (flat timing, late at SS).
+proc balance_partitions {reference} {
+  global clock partition_clock
+  if {!$partition_clock(registers)} {
+    return
+  }
+  dict for {index inst} [partitions] {
+    set pin [$inst findITerm clk_dsp]
+    set timer_pin [lindex [sta_pins [list $pin]] 0]
+    set added 0
+    while {$added < $clock(balance_most)} {
+      estimate_parasitics -placement
+      set arrival [get_property $timer_pin arrival_max_rise]
+      set gap [expr {[{*}$reference] - $arrival - $partition_clock(insertion)}]
+      if {$gap < $clock(balance_step) / 2 || $arrival + $clock(balance_step) > $clock(partition_latency_max)} {
+        break
+      }
+      set net [$pin getNet]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      set delayed [new_net [$net getName]_sc${index}_delayed_$added]
+      $pin disconnect
+      $pin connect $delayed
+      clock_buffer clk_dsp_sc${index}_delay_$added $clock(delay_buffer) [expr {[to_um $x] + 1.0}] \
+        [expr {[to_um $y] + 0.27 * ($added + 1)}] $net $delayed
+      incr added
+    }
+    puts [format "clock_tree: u_sc%d/clk_dsp at %.1f ps, %d delay cells, registers %.1f ps before the top's tree" \
+      $index [get_property $timer_pin arrival_max_rise] $added $gap]
+  }
+}
+
+# the clock that a divider gate makes: the one created on its output
+proc gate_clock {gate} {
+  foreach clock [get_property [get_pins "[$gate getName]/GCLK"] clocks] {
+    if {[get_full_name $clock] ne "clk_dsp"} {
+      return [get_full_name $clock]
+    }
+  }
+  error "clock_tree: no divided clock at [$gate getName]/GCLK"
 }
 
 # gate outputs of the dividers: their trees are built too
@@ -135,13 +221,9 @@ proc gated_nets {} {
   return $nets
 }
 
-# mean late arrival at SS, in ps, at a list of clock pins of the database
-proc mean_pin_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
+# the timer's pins of clock pins of the database
+proc sta_pins {iterms} {
+  return [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
 }
 
 # a branch of the tree of its own: the pins leave their net for a new one, driven by a root buffer
@@ -157,14 +239,15 @@ proc own_branch {name pins net x y} {
   return $branch
 }
 
-# delay cells ahead of a branch's root until its pins are clocked the lead before the registers' mean
-proc balance_branch {name pins lead} {
+# delay cells ahead of a branch's root until its pins are clocked the lead before a reference, a
+# command that gives a mean arrival
+proc balance_branch {name pins lead reference} {
   global clock
   set added 0
   while {$added < $clock(balance_most)} {
     estimate_parasitics -placement
-    set target [expr {[mean_arrival clk_dsp] - $lead}]
-    set arrival [mean_pin_arrival $pins]
+    set target [expr {[{*}$reference] - $lead}]
+    set arrival [mean_arrival [sta_pins $pins]]
     if {$arrival > $target - $clock(balance_step) / 2} {
       break
     }
@@ -179,11 +262,12 @@ proc balance_branch {name pins lead} {
     incr added
   }
   estimate_parasitics -placement
-  puts [format "clock_tree: %s: %d pins at %.1f ps, %d delay cells, registers' mean %.1f ps" $name [llength $pins] \
-    [mean_pin_arrival $pins] $added [mean_arrival clk_dsp]]
+  puts [format "clock_tree: %s: %d pins at %.1f ps, %d delay cells, reference %.1f ps" $name [llength $pins] \
+    [mean_arrival [sta_pins $pins]] $added [{*}$reference]]
 }
 
-# sample input registers: those whose data pin a sample port drives, also through its port buffer
+# sample input registers: those whose data pin a sample port drives, also through its port buffer,
+# which hold repair at placement may have made a delay cell
 proc sample_clock_pins {} {
   set pins {}
   foreach port [get_ports {rx_* div_align}] {
@@ -202,7 +286,7 @@ proc sample_clock_pins {} {
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
           lappend pins $clock_pin
-        } elseif {[$inst findITerm Y] ne "NULL" && [[$inst getMaster] getName] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+        } elseif {[$inst findITerm Y] ne "NULL" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
           lappend nets [[$inst findITerm Y] getNet]
         }
       }
@@ -212,8 +296,9 @@ proc sample_clock_pins {} {
 }
 
 # SRAM clock pins and the sample input registers get branches of their own, clocked the lead ahead
-# of the registers: the SRAMs' inputs need 50 ps of hold, and the sample ports change at the
-# registers' mean arrival. Balanced on the registers' tree instead, they took about 8,000 hold buffers.
+# of the registers: the SRAMs' inputs need 50 ps of hold, and the sample ports change at the mean
+# arrival of the chip's registers, most of which sit in the partitions. Balanced on the registers'
+# tree instead, they took about 8,000 hold buffers.
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 set sram_pins {}
 set sram_net ""
@@ -224,6 +309,12 @@ foreach inst [concat [master_insts fakeregfile_64x64] [master_insts fakeram7_64x
       set sram_net [$iterm getNet]
     }
   }
+}
+# registers inside a partition: count and mean insertion from its clock pin, from its final layout
+set partition_clock(registers) 0
+set partition_clock(insertion) 0.0
+if {[info exists ::env(TOP_SC_CLOCK)] && $::env(TOP_SC_CLOCK) ne ""} {
+  source $::env(TOP_SC_CLOCK)
 }
 set sample_pins [sample_clock_pins]
 set spine [build_trunk]
@@ -237,18 +328,29 @@ own_branch clk_dsp_samples $sample_pins [new_net clk_dsp_samples_feed] \
 set bus_net [[$block findBTerm hclk] getNet]
 set nets [concat [list [$spine getName] [$bus_net getName] clk_half_srams clk_dsp_samples] [lmap net [gated_nets] { $net getName }]]
 set_cts_config -buf_list $clock(buffers) -root_buf $clock(root_buffer)
-clock_tree_synthesis -clk_nets $nets -max_skew $clock(max_skew) -apply_ndr none
+# the gates and the branches join the tree only after it is built, so the builder sees their
+# registers hundreds of ps early; left to itself it delayed the clk_qtr tree by 86 ps to spare hold
+# buffers (ten levels for 233 registers), and the delay cells behind the gate came on top
+set clock_nets $nets
+tool_hook top_clock_tree
 set_propagated_clock [all_clocks]
 # the trunk's second half, from the west buffer to the tree's root, on the wide rule
 assign_ndr -ndr $clock(trunk_rule) -net [$spine getName]
 join_tree clk_dsp_trunk_gates $spine
 join_tree clk_dsp_samples_root $spine
-balance_divided
+set tree [tree_pins $sample_pins]
+balance_divided $tree
 join_tree clk_half_srams_root $sram_net
-balance_branch clk_half_srams $sram_pins $clock(sram_lead)
-balance_branch clk_dsp_samples $sample_pins $clock(sample_lead)
+balance_branch clk_half_srams $sram_pins $clock(sram_lead) [list mean_arrival $tree]
+balance_partitions [list mean_arrival $tree]
+balance_branch clk_dsp_samples $sample_pins $clock(sample_lead) chip_mean_arrival
 detailed_placement
 estimate_parasitics -placement
+puts [format "clock_tree: mean arrival of the top's tree %.1f ps, of the chip's clk_dsp registers %.1f ps (%d in each partition at its pin plus %.1f ps)" \
+  [mean_arrival $tree] [chip_mean_arrival] $partition_clock(registers) $partition_clock(insertion)]
+foreach clock_name {clk_dsp clk_half clk_qtr} {
+  puts [format "clock_tree: %s: %d registers at %.1f ps" $clock_name [llength [register_pins $clock_name]] [mean_arrival [register_pins $clock_name]]]
+}
 report_partition_clocks
 report_clock_latency
 report_area

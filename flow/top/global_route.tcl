@@ -35,12 +35,41 @@ proc guard_partition_pins {} {
   puts "global_route: $route(pin_guard_layer) kept off the pin rows of $count partitions"
 }
 
+# nets from partition outputs, which small port buffers inside the partitions drive: a buffer
+# after the pin where the slew at global route passes the share of the limit. Extracted with the
+# vias' resistance, some came over the limit where the routed repair found no room
+proc buffer_partition_outputs {} {
+  global route
+  set count 0
+  dict for {index inst} [partitions] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set worst 0.0
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst > $route(partition_output_slew)} {
+        insert_buffer -net [$net getName] -buffer_cell $route(output_buffer) -buffer_name partition_output
+        incr count
+      }
+    }
+  }
+  puts "global_route: $count partition output nets over $route(partition_output_slew) ps buffered after the pin"
+}
+
 guard_partition_pins
 foreach {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file [stage_report congestion.rpt] -allow_congestion
 estimate_parasitics -global_routing
+buffer_partition_outputs
 repair_timing -setup -setup_margin $plan(setup_margin)
 repair_timing -hold -hold_margin $plan(hold_margin)
 detailed_placement

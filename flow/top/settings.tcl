@@ -52,15 +52,24 @@ set clock(balance_step) 20
 set clock(balance_most) 12
 # clk_dsp pin to each partition clock pin at SS, derated (plan of record, insertion split)
 set clock(partition_latency_max) 220
-# SRAM pins and sample input registers clocked this far ahead of the registers' mean, ps: SRAM
-# inputs need 50 ps of hold; a sample port changes at the mean, and its register's next stage is
-# near (39 ps ahead left 573 of those stages 36 ps short)
+# SRAM pins and sample input registers clocked this far ahead of a mean at the tree, ps: the SRAMs
+# ahead of the top's registers, since their inputs need 50 ps of hold; the samples ahead of the
+# chip's registers, at whose mean a sample port changes, since the derates on both clock paths
+# take the port's hold (25 ps ahead, late at SS, left it -0.6 ps in flat timing). Routed and
+# extracted, they came 11 to 16 ps further ahead; their next stage, on the top's tree, loses it.
 set clock(sram_lead) 30
 set clock(sample_lead) 16
 # skew in ps: 50 where paths part at the spine root (plan of record, skew)
 set clock(max_skew) 50
 # global route: share of each layer's tracks kept free (the lower layers hold the cells' pins)
 set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# partition output nets buffered after the pin at global route above this slew, ps: three quarters
+# of the cells' 320 ps limit at SS. Without it, 26 of the 568 read over 320 ps there (up to 429),
+# and the routed repair left one at 333 ps
+set route(partition_output_slew) 240
+set route(output_buffer) BUFx4_ASAP7_75t_L
+# via resistances of the platform's RC file, in ohms: the technology LEF gives the extractor none
+set route(via_ohms) {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
 set route(pin_guard_layer) M6
 set route(pin_guard_margin) 0.4
 # fill cells of the first threshold, largest first

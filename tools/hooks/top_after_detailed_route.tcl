@@ -1,3 +1,7 @@
-# the layout tool's own repair on extracted wires for the top: hold and limits, routed and extracted again
+# the layout tool's own repair on extracted wires for the top: hold and limits, routed and extracted again;
+# -exact extracts every net, as sign-off does, with the vias' resistance
+foreach {layer ohms} $::route(via_ohms) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+# no delay cells here: its slew repair strung nine of them (about 30 ps each) on the wire of scan_out[25]
+set_dont_use {HB*_ASAP7_75t_L}
 repair_routed_timing -hold_margin $::plan(hold_margin) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]
