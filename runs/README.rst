@@ -19,6 +19,13 @@ sc-05           tceq_sc   sign-off         +261.7      +5.2        0         0  
 top-fp-01       tceq_top  power grid       -           -           -         -          -         floorplan, 51.5%
 top-pr-01       tceq_top  sign-off groups  +174.3      +1.8        0         0          3,000.1   routed on real views
 signoff-sc-01   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   OPEN: mutants only
+signoff-sc-02   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   SIGNOFF PASS
+top-pr-02       tceq_top  sign-off groups  +274.4      +5.0        0         0          3,308.5   tree per divided clock
+top-pr-03       tceq_top  whole sign-off   +39.0       +1.7        0         0 judged   3,269.4   FAIL: IR drop only
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
-``signoff-sc-01.txt`` is the sign-off report of the whole partition run.
+``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
+runs, ``signoff-top-01.txt`` that of the whole top run on the layout of top-pr-03.
+top-pr-03 is the flow of top-pr-02 run again after two changes: the hclk chain's scan ports timed
+on hclk, and the final stage's removal of the tie buffers of ``scan_out[35:32]``.
+The project's own reports (``reports/``) were read on the layout of top-pr-02.
