@@ -59,7 +59,7 @@ It runs the lock comparison, the model's self-test and vector check, the divider
 `.ci/run` calls it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off of each.
-`make reports` runs the project's own reports on the final layouts, and `make handoff` collects the hand-off views in `build/handoff/`.
+`make reports` runs the project's own reports on the final layouts, and `make handoff` collects the hand-off views in `build/handoff/` (written; its top views were tried one at a time, the whole target has not been run).
 
 ## Needed on the machine
 
