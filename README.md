@@ -33,7 +33,7 @@ Sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 | SLVT share | at most 28% of instances | 2.6% partition, 3.4% top | area-report |
 | static IR drop | 3% per rail: 1.8% partition, 1.2% top | partition 0.17%; top 1.67% VDD, 1.55% VSS: **missed**, at `u_hist_y7` | TT, signoff-sc-02, signoff-top-01 |
 | scan | chains inside each level, at most 2,000 flops | 36 chains, longest 1,303 flops; every chain shifts in simulation | scan-flush on the final netlists |
-| crossing table | no negative slack | 40 of 40 checks met; worst hold +3.3 ps at FF (clk_dsp to clk_half) | crossings on top-pr-02 |
+| crossing table | no negative slack | 40 of 40 checks met; worst setup +288.5 ps at SS (clk_half to clk_dsp), worst hold +5.5 ps at FF (clk_dsp to clk_half); `runs/reports/crossings-top-pr-02.txt` | crossings on top-pr-02 |
 | divider phase | phase held through reset and realignment | 2.500 ns and 5.000 ns minimum periods, 0.625 ns high times, one phase from every counter state | divider-phase check, RTL only |
 
 Open:
