@@ -39,6 +39,8 @@ set plan(tie_separation) 0.2
 set plan(setup_margin) 0
 # hold margin for what extraction adds, ps (15 took 3,671 buffers at the tree and 4,373 more at global route)
 set plan(hold_margin) 5
+# hold margin of the repair on extracted wires, ps: sign-off read 1.7 to 3.5 ps less than that repair
+set plan(routed_hold_margin) 8
 # clock tree: fastest threshold; trunk on M6 and M7 with twice the width and spacing
 set clock(trunk_layers) M6-M7
 set clock(trunk_rule) clock_trunk
