@@ -63,21 +63,21 @@ top-pr-01,tceq_top,signoff,setup_slack,174.3,ps,SS,extracted
 top-pr-01,tceq_top,signoff,hold_slack,1.8,ps,FF,extracted
 top-pr-01,tceq_top,signoff,ir_drop,0.80,%,TT,fed at all M9 pins
 top-pr-01,tceq_top,signoff,clock_skew,118,ps,,
-top-pr-02,tceq_top,clock_tree,delay_cells_clk_half,4,,SS,behind the gate
-top-pr-02,tceq_top,clock_tree,delay_cells_clk_qtr,6,,SS,behind the gate; was 5 for both
+top-pr-02,tceq_top,clock_tree,delay_cells_clk_half,5,,SS,behind the gate
+top-pr-02,tceq_top,clock_tree,delay_cells_clk_qtr,5,,SS,behind the gate; its tree 3 levels (was 10)
 top-pr-02,tceq_top,clock_tree,partition_insertion,135.8,ps,SS,mean of 2411 registers inside the partition
-top-pr-02,tceq_top,clock_tree,partition_clock_max,223.0,ps,SS,estimate; extracted 194.2; limit 220
-top-pr-02,tceq_top,detailed_route,cells,25428,,,
-top-pr-02,tceq_top,detailed_route,hold_slack,7.2,ps,FF,flow with the vias' resistance
-top-pr-02,tceq_top,signoff,setup_slack,274.4,ps,SS,extracted
-top-pr-02,tceq_top,signoff,hold_slack,5.0,ps,FF,extracted
-top-pr-02,tceq_top,signoff,ir_drop,1.64,%,TT,fed at 200 points under the pads; limit 1.2
-top-pr-02,tceq_top,signoff,port_skew_clk_dsp,35.9,ps,SS,limit 62.5
-top-pr-02,tceq_top,clock_report,skew_dsp_qtr_derated,51.4,ps,SS,was 134.0; limit 100
-top-pr-02,tceq_top,clock_report,skew_dsp_qtr_nominal,13.3,ps,SS,was 90.8; plan 50
-top-pr-02,tceq_top,clock_report,skew_half_half_derated,74.2,ps,SS,was 89.4; limit 100
-top-pr-02,tceq_top,clock_report,insertion_clk_qtr,352.6,ps,SS,latest derated; was 451.1; limit 714
-top-pr-02,tceq_top,flat_timing,port_hold,39.2,ps,SS,was -29.7
-top-pr-02,tceq_top,flat_timing,port_hold,18.7,ps,FF,was -14.9
-top-pr-02,tceq_top,flat_timing,hold_slack,5.5,ps,FF,all paths
+top-pr-02,tceq_top,clock_tree,partition_clock_max,224.6,ps,SS,estimate; extracted 194.3; limit 220
+top-pr-02,tceq_top,detailed_route,cells,25309,,,
+top-pr-02,tceq_top,detailed_route,hold_slack,8.1,ps,FF,flow with the vias' resistance
+top-pr-02,tceq_top,signoff,setup_slack,258.3,ps,SS,extracted
+top-pr-02,tceq_top,signoff,hold_slack,5.2,ps,FF,extracted
+top-pr-02,tceq_top,signoff,ir_drop,1.67,%,TT,200 pad points; limit 1.2; pending
+top-pr-02,tceq_top,signoff,port_skew_clk_dsp,35.7,ps,SS,limit 62.5
+top-pr-02,tceq_top,clock_report,skew_dsp_qtr_derated,45.3,ps,SS,was 134.0; limit 100
+top-pr-02,tceq_top,clock_report,skew_dsp_qtr_nominal,8.9,ps,SS,was 90.8; plan 50
+top-pr-02,tceq_top,clock_report,skew_half_half_derated,80.8,ps,SS,was 89.4; limit 100
+top-pr-02,tceq_top,clock_report,insertion_clk_qtr,333.5,ps,SS,latest derated; was 451.1; limit 714
+top-pr-02,tceq_top,flat_timing,port_hold,29.7,ps,SS,was -29.7
+top-pr-02,tceq_top,flat_timing,port_hold,14.8,ps,FF,was -14.9
+top-pr-02,tceq_top,flat_timing,hold_slack,5.2,ps,FF,all paths
 top-pr-02,tceq_top,area_report,utilization_own,57.5,%,,limit 58
