@@ -20,12 +20,15 @@ top-fp-01       tceq_top  power grid       -           -           -         -  
 top-pr-01       tceq_top  sign-off groups  +174.3      +1.8        0         0          3,000.1   routed on real views
 signoff-sc-01   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   OPEN: mutants only
 signoff-sc-02   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   SIGNOFF PASS
-top-pr-02       tceq_top  sign-off groups  +274.4      +5.0        0         0          3,308.5   tree per divided clock
+top-pr-02       tceq_top  sign-off groups  +258.3      +5.2        0         0          3,302.0   tree per divided clock
 top-pr-03       tceq_top  whole sign-off   +39.0       +1.7        0         0 judged   3,269.4   FAIL: IR drop only
+signoff-top-02  tceq_top  whole sign-off   +258.3      +5.2        0         0 judged   3,302.0   SIGNOFF OPEN
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
-runs, ``signoff-top-01.txt`` that of the whole top run on the layout of top-pr-03.
+runs, ``signoff-top-01.txt`` that of the whole top run on the layout of top-pr-03, and
+``signoff-top-02.txt`` that on the layout of top-pr-02's run 6, which the committed flow builds.
 top-pr-03 is the flow of top-pr-02 run again after two changes: the hclk chain's scan ports timed
 on hclk, and the final stage's removal of the tie buffers of ``scan_out[35:32]``.
-The project's own reports (``reports/``) were read on the layout of top-pr-02.
+The project's own reports (``reports/``) on the top were read on earlier layouts, each excerpt naming its
+layout; ``crossings-top-pr-02.txt`` and ``clock_report-top-pr-02.txt`` are those of run 6.
