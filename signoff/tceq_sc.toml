@@ -14,10 +14,6 @@ sdc = ["constraints/tceq_sc.func.sdc"]
 name = "shift"
 sdc = ["constraints/tceq_sc.shift.sdc"]
 
-[limits]
-# the partition's share of the 3% static drop; the top takes 1.2% down to its pins
-ir_drop_pct = 1.8
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -18,10 +18,6 @@ sdc = ["constraints/tceq_top.shift.sdc"]
 [routing]
 top_supply_layer = "M9"
 
-[limits]
-# the top's share of the 3% static drop, down to the partitions' supply pins
-ir_drop_pct = 1.2
-
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
 macro_mw.fakeram7_64x256 = 3.0
