@@ -123,8 +123,14 @@ and, for a ``TAPCMD`` write, the command.
 The resend after a clk_dsp reset is one such transfer.
 A transfer with ``ahb_size`` other than 2 is treated as an access to an
 unmapped address.
-The slave takes transfers from the second hclk edge after ``hresetn``
-rises; an address phase before it is ignored.
+A master may start a transfer in the first hclk cycle after ``hresetn``
+rises.
+The slave's logic leaves reset two hclk edges later (``tceq_rst_sync``).
+A transfer taken before then waits in its data phase, with ``ahb_readyout``
+low, until the logic is out of reset, and then completes as any other
+transfer: a write takes effect, a read returns the register.
+While ``hresetn`` is low, ``ahb_trans`` must be IDLE (AHB-Lite); the slave
+relies on that to tell such a transfer from the reset itself.
 
 A write completes with an OKAY response and no wait state when the transfer
 path to the clk_dsp side is free.
@@ -193,9 +199,11 @@ event                       outcome
 While the clk_dsp side is in reset (``STATUS[0]``), an access to a clk_dsp
 register gets the two-cycle ERROR response and changes nothing.
 ``STATUS`` and ``ID`` answer OKAY in every state.
-No port accepts a transfer while the logic behind it is in reset: during
-``hresetn`` ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no transfer
-is taken.
+No port completes a transfer while the logic behind it is in reset:
+during ``hresetn`` ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no
+transfer is taken; a transfer in the two hclk cycles after ``hresetn``
+rises waits (Writes); an access to a clk_dsp register gets ERROR until
+``STATUS[0]`` falls.
 
 The register transfer uses a four-phase request that idles at 0, with
 payload registers that ``hresetn`` does not clear.

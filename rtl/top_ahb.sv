@@ -45,6 +45,7 @@ module top_ahb
   localparam logic [9:0] WORD_STATUS = 10'h010;
   localparam logic [9:0] WORD_ID = 10'h011;
   localparam logic [9:0] WORD_TAPWORD0 = 10'h012;
+  localparam logic [9:0] WORD_NONE = 10'h3FF;
   localparam int TAPWORDS = (TAPS * BEAT_BITS + 31) / 32;
   localparam logic [31:0] ID_VALUE = 32'h5443_4551;
   localparam logic [2:0] SIZE_WORD = 3'd2;
@@ -56,6 +57,11 @@ module top_ahb
   logic        copy_rst;
 
   logic        take;
+  logic        early_first;
+  logic        early_second;
+  logic        early_hold;
+  logic        early_next;
+  logic [9:0]  read_word;
   logic [9:0]  take_word;
   logic        take_dsp;
   logic        take_path;
@@ -63,6 +69,7 @@ module top_ahb
   logic        phase_write;
   logic [9:0]  phase_word;
   logic        phase_path;
+  logic        phase_dsp;
   logic        commit;
   logic        commit_register;
   logic        commit_command;
@@ -106,8 +113,9 @@ module top_ahb
   // the copies reset only with both sides in reset
   assign copy_rst = ~bus_rst_n & dsp_reset_sync;
 
-  // address phase
-  assign take = bus_rst_n & ahb_sel & ahb_trans[1] & ahb_ready;
+  // address phase; ahb_trans is IDLE while hresetn is low (AHB-Lite), so a transfer seen before
+  // the synchronized release was begun after hresetn rose, and waits in its data phase (early_hold)
+  assign take = ahb_sel & ahb_trans[1] & ahb_ready;
   assign take_word = ahb_addr[11:2];
   assign take_dsp = (ahb_size == SIZE_WORD)
                   & ((take_word <= WORD_STEP) || (take_word >= WORD_LEAF0 && take_word <= WORD_LEAFVLD1)
@@ -219,11 +227,13 @@ module top_ahb
     end
   end
 
-  // read data, with the write that ends in the same cycle
+  // read data, with the write that ends in the same cycle; a held read is answered at its release
+  assign read_word = early_hold ? phase_word : take_word;
+
   always_comb begin
     read_value = '0;
-    if (ahb_size == SIZE_WORD) begin
-      case (take_word)
+    if (early_hold || ahb_size == SIZE_WORD) begin
+      case (read_word)
         WORD_ENABLE: read_value = {24'd0, enable_next};
         WORD_FREEZE: read_value = {24'd0, freeze_next};
         WORD_STEP: read_value = {8'd0, step_next};
@@ -235,20 +245,44 @@ module top_ahb
         default: read_value = '0;
       endcase
       for (int i = 0; i < 8; i++) begin
-        if (take_word == WORD_LEAF0 + 10'(i)) read_value = {26'd0, leaf_next[i]};
+        if (read_word == WORD_LEAF0 + 10'(i)) read_value = {26'd0, leaf_next[i]};
       end
       for (int i = 0; i < TAPWORDS; i++) begin
-        if (take_word == WORD_TAPWORD0 + 10'(i)) read_value = status_word[32*i +: 32];
+        if (read_word == WORD_TAPWORD0 + 10'(i)) read_value = status_word[32*i +: 32];
       end
     end
   end
 
   // data phase and response
+  assign early_hold = early_first | early_second;
+  assign early_next = (take & ~early_hold) | early_first;
+
   always_ff @(posedge hclk) begin
     if (!bus_rst_n) begin
-      phase_active <= 1'b0;
-      ahb_readyout <= 1'b1;
+      // reset, or the two edges of the synchronizer's release: a transfer taken here waits with
+      // ahb_readyout low for at most two edges; one still in reset after that was cut by hresetn
+      early_first <= take & ~early_hold;
+      early_second <= early_first;
+      phase_active <= early_next;
+      ahb_readyout <= ~early_next;
       ahb_resp <= 1'b0;
+      if (take && !early_hold) begin
+        phase_write <= ahb_write;
+        phase_word <= (ahb_size == SIZE_WORD) ? take_word : WORD_NONE;
+        phase_path <= take_path;
+        phase_dsp <= take_dsp;
+      end
+    end else if (early_hold) begin
+      // the held transfer starts now, as if it had been taken at this edge
+      early_first <= 1'b0;
+      early_second <= 1'b0;
+      if (phase_dsp && dsp_reset_sync) begin
+        ahb_readyout <= 1'b0;
+        ahb_resp <= 1'b1;
+      end else begin
+        ahb_readyout <= ~phase_path | path_free;
+        ahb_resp <= 1'b0;
+      end
     end else if (phase_active && !ahb_readyout) begin
       if (ahb_resp) begin
         ahb_readyout <= 1'b1;
@@ -260,8 +294,9 @@ module top_ahb
     end else if (take) begin
       phase_active <= 1'b1;
       phase_write <= ahb_write;
-      phase_word <= take_word;
+      phase_word <= (ahb_size == SIZE_WORD) ? take_word : WORD_NONE;
       phase_path <= take_path;
+      phase_dsp <= take_dsp;
       if (take_dsp && dsp_reset_sync) begin
         ahb_readyout <= 1'b0;
         ahb_resp <= 1'b1;
@@ -278,7 +313,7 @@ module top_ahb
 
   always_ff @(posedge hclk) begin
     if (!bus_rst_n) ahb_rdata <= '0;
-    else if (take && !ahb_write) ahb_rdata <= read_value;
+    else if (early_hold ? !phase_write : (take && !ahb_write)) ahb_rdata <= read_value;
   end
 
   // a transfer starts only on an idle path
