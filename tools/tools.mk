@@ -31,11 +31,19 @@ LIBS_FF := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF)
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 GATESYN := gatesyn
-LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
+# the router at N threads, for layout stages and timing sessions: $(call router_at,N)
+router_at = laypnr -threads $(1) -no_splash -exit
+LAYPNR := $(call router_at,$(THREADS))
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 EQCHECK := eqcheck
 SIGNOFF := signoff
 STAMP := tools/stamp.sh
+
+# neutral names for files outside tools/: the router at the flow's thread count, the equivalence
+# hook (TOP WORKDIR GOLDEN CANDIDATE STAGES) and the simulation hook (FILES.f TOP LOG [OPTIONS])
+ROUTER := $(LAYPNR)
+EQUIVALENCE := tools/eqcheck.sh
+SIMULATE := tools/simulate.sh
 
 # environment of every layout stage
 export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH RC_TCL TRACKS_TCL LIBS_SS LIBS_TT LIBS_FF THREADS
