@@ -1,68 +1,128 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by readers who had no part in
-it.
-Each row gives the failing case that was shown, its severity, the fix now in
-the specification, and the test or run that covers it.
-The state column says whether that test or run exists and passes, at the
-commit named in the README.
-The README's table gives the figures, and ``runs/`` the runs.
+Each row gives a failing case found against the requirements, its severity,
+the fix now in the specification, the RTL or the flow, and the test or run
+that covers it.
+The state column names the run, report or commit that decides it.
+signoff-sc-02 and signoff-top-02 are the whole sign-off runs of the
+partition of sc-05 (commit 23dc362) and of the top layout of top-pr-02 run 6
+(commit 614fef3); RTL committed after them is named where it matters.
+``runs/`` holds the runs and ``runs/reports/`` the project's own reports; the
+README's table gives the figures.
 
 First review
 ------------
 
-=====  ==========================================  ========  ==================================================  ===========================================  ==========
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 ID     failing case                                severity  fix                                                 test or run                                  state
-=====  ==========================================  ========  ==================================================  ===========================================  ==========
-DR-01  7-bit survivors lack the parity bit, so     high      survivors of 8 bits (label and uncoded bits)         unit test of the trellis: tentative point    pass
-       the tentative point is one of two and the                                                               equals the transmitted point every symbol
-       LMS trains on a wrong error
-DR-02  an odd pipeline depth puts the decimated    high      pairs numbered in the top, second marked             bench runs ``workload`` and ``gaps``:        pass
-       symbol's window across two entries                    ``smp_odd``, one entry per pair as a FIFO            decisions equal the model's while adapting
-DR-03  the tap store has no write mask, so a       high      224-bit assembly register, one write per save        bench run of save and restore of two         pass
-       beat-wise save overwrites earlier beats                                                                     leaves, compared bit-exactly
-DR-04  every error applied to both halves is       medium    one half per error by pair parity; budget 23         latency assertion in ``tceq_sc`` (28         pass
-       twice the update rate of the requirements             cycles with 5 margin                                 core cycles)
-DR-05  dividers held by reset stop the divided     high      dividers run during reset; ``div_clr`` pulses        divider-phase check; gate-level runs from    pass
-       clocks, so their registers never reset                once 8 cycles after release                          random start states
-DR-06  a divide-by-4 cleared mid-count shortens    high      dividers are clock gates passing every Nth pulse;    divider-phase check from every counter       pass, RTL
-       clk_qtr to 3.75 ns                                    a clear only delays the next pulse                   state, with minimum period and high time
-DR-07  a restore into a disabled subcarrier is     medium    gate enable = enable OR restore OR reset; restore    bench runs of restore while disabled and     pass
-       lost behind closed gates                              cancels the LMS stages and holds off 28 cycles       while adapting, disable and re-enable
-DR-08  one domain's reset loses AHB writes or      high      clk_dsp reset state synchronized into hclk; ERROR    bench runs of each reset alone during        pass
-       loads reset values into live subcarriers              response; registers sent again after release         register traffic
-DR-09  a gap decoded as a symbol adds a false      high      a gap advances nothing; the trellis steps through    bench run ``gaps``: decisions equal the      pass
-       trellis transition                                    a clock gate enabled by the valid                    transmitted bits
-DR-10  240 ps top plus 330 ps partition            high      220 ps top and 300 ps partition shares; fastest-Vt   each level's clock report; flat insertion    pass
-       insertion exceeds 595 ps with derate                  clock buffers; clock wires on their layers           report
-DR-11  one clock gate per unit gives 270 to        medium    one gate per leaf group of about 32 registers        partition skew report, gated and free        pass
-       330 ps of skew                                                                                              sinks together
-DR-12  5% derate on 880 ps of unshared clock       medium    balance to 50 ps at the spine root and 70 ps         flat skew report, nominal and derated, in    open
-       path adds 44 ps to divider skew                       inside a partition                                   the crossing table
-DR-13  seventeen macros do not fit in front of     medium    one row of 167 um with shared pin corridors          top floorplan picture and global-route       pass
-       the partitions in a 50 um spine                                                                             congestion map
-DR-14  a register divider with a bypass mux        medium    dividers are clock gates whose test enable           flat skew report in mode ``shift``; shift    open
-       clocks divided registers early in shift               bypasses them                                        hold at FF
-=====  ==========================================  ========  ==================================================  ===========================================  ==========
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+DR-01  7-bit survivors lack the parity bit, so     high      survivors of 8 bits (label and uncoded bits)        unit test of the trellis: tentative point    pass at commit 089f455 (unit benches of the
+       the tentative point is one of two and the                                                                 equals the transmitted point every symbol    trellis); no run since: no make target runs
+       LMS trains on a wrong error                                                                                                                            them; decisions equal the model's in the
+                                                                                                                                                              benches of signoff-sc-02 and signoff-top-02
+DR-02  an odd pipeline depth puts the decimated    high      pairs numbered in the top, second marked            bench runs ``workload`` and ``gaps``:        pass: runs ``workload`` and ``gaps`` in the
+       symbol's window across two entries                    ``smp_odd``, one entry per pair as a FIFO           decisions equal the model's while adapting   bench groups of signoff-sc-02 (7 of 7) and
+                                                                                                                                                              signoff-top-02 (14 of 14)
+DR-03  the tap store has no write mask, so a       high      224-bit assembly register, one write per save       bench run of save and restore of two         pass: run ``taps``, bench group of
+       beat-wise save overwrites earlier beats                                                                   leaves, compared bit-exactly                 signoff-top-02 (14 of 14)
+DR-04  every error applied to both halves is       medium    one half per error by pair parity; budget 23        latency assertion in ``tceq_sc`` (28 core    pass: the assertion holds in the bench groups
+       twice the update rate of the requirements             cycles with 5 margin                                cycles)                                      of signoff-sc-02 (7 of 7) and signoff-top-02
+                                                                                                                                                              (14 of 14)
+DR-05  dividers held by reset stop the divided     high      dividers run during reset; ``div_clr`` pulses once  divider-phase check; gate-level runs from    pass: divider-phase check on the RTL at commit
+       clocks, so their registers never reset                8 cycles after release                              random start states                          fc14841 (divider RTL unchanged since);
+                                                                                                                                                              gate-level runs from random start states in
+                                                                                                                                                              signoff-top-02 (gatesim 20 of 20)
+DR-06  a divide-by-4 cleared mid-count shortens    high      dividers are clock gates passing every Nth pulse;   divider-phase check from every counter       pass on the RTL: divider-phase check at commit
+       clk_qtr to 3.75 ns                                    a clear only delays the next pulse                  state, with minimum period and high time     fc14841; on the final netlists open (R2)
+DR-07  a restore into a disabled subcarrier is     medium    gate enable = enable OR restore OR reset; restore   bench runs of restore while disabled and     pass: runs ``taps`` and ``reenable``, bench
+       lost behind closed gates                              cancels the LMS stages and holds off 28 cycles      while adapting, disable and re-enable        group of signoff-top-02 (14 of 14)
+DR-08  one domain's reset loses AHB writes or      high      clk_dsp reset state synchronized into hclk; ERROR   bench runs of each reset alone during        pass: runs ``reset_dsp`` and ``reset_ahb``,
+       loads reset values into live subcarriers              response; registers sent again after release        register traffic                             bench group of signoff-top-02 (14 of 14);
+                                                                                                                                                              ``reset_ahb`` extended since (R1)
+DR-09  a gap decoded as a symbol adds a false      high      a gap advances nothing; the trellis steps through   bench run ``gaps``: decisions equal the      pass: run ``gaps`` in the bench groups of
+       trellis transition                                    a clock gate enabled by the valid                   transmitted bits                             signoff-sc-02 (7 of 7) and signoff-top-02 (14
+                                                                                                                                                              of 14)
+DR-10  240 ps top plus 330 ps partition insertion  high      220 ps top and 300 ps partition shares; fastest-Vt  each level's clock report; flat insertion    pass: clock report of top-pr-02 run 6 (34 of
+       exceeds 595 ps with derate                            clock buffers; clock wires on their layers          report                                       34); partition clock pins extracted in flat
+                                                                                                                                                              timing of top-pr-02 run 6; partition latency
+                                                                                                                                                              in sc-05 (sign-off clocks 13 of 13)
+DR-11  one clock gate per unit gives 270 to 330    medium    one gate per leaf group of about 32 registers       partition skew report, gated and free sinks  pass: sc-05, sign-off clocks 13 of 13
+       ps of skew                                                                                                together                                     (partition skew, gated and free sinks)
+DR-12  5% derate on 880 ps of unshared clock path  medium    balance to 50 ps at the spine root and 70 ps        flat skew report, nominal and derated, in    derated: pass, clock report (34 of 34) and
+       adds 44 ps to divider skew                            inside a partition                                  the crossing table                           crossing table (40 of 40) of top-pr-02 run 6;
+                                                                                                                                                              nominal: open, clk_dsp pairs 51.4 ps and
+                                                                                                                                                              clk_dsp to clk_half 52.6 ps against the plan's
+                                                                                                                                                              50 ps (run record top-pr-02, Open 3); the
+                                                                                                                                                              crossing table holds no nominal column
+DR-13  seventeen macros do not fit in front of     medium    one row of 167 um with shared pin corridors         top floorplan picture and global-route       pass: top-pr-02 run 6 routed with overflow 0
+       the partitions in a 50 um spine                                                                           congestion map                               (runs table) and signoff-top-02 routing 6 of
+                                                                                                                                                              6; floorplan picture of top-pr-01; no
+                                                                                                                                                              congestion map in ``runs/``
+DR-14  a register divider with a bypass mux        medium    dividers are clock gates whose test enable          flat skew report in mode ``shift``; shift    pass: clock report of top-pr-02 run 6 in func
+       clocks divided registers early in shift               bypasses them                                       hold at FF                                   and shift (34 of 34; shift with the arrivals
+                                                                                                                                                              of func, the gates' test enable on); shift
+                                                                                                                                                              hold at FF in signoff-top-02 (slack 42 of 42,
+                                                                                                                                                              both modes) and flat timing of top-pr-02 run 6
+                                                                                                                                                              (56 of 56)
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 
 Second review
 -------------
 
 These cases were found by reading the plan and the requirements.
 
-=====  ==========================================  ========  ==================================================  ===========================================  ==========
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 ID     failing case                                severity  fix                                                 test or run                                  state
-=====  ==========================================  ========  ==================================================  ===========================================  ==========
-DR-15  enabling a subcarrier in traffic leaves     high      enable at a pair boundary; FIFO flushed and held     bench run that disables and re-enables one   pass
-       stale history entries, so every later                 empty while disabled; marks in flight cleared;       subcarrier in traffic and checks decisions
-       error meets an earlier pair's window                  one pop per marked symbol                            long after
-DR-16  the FEC decoder gets neither clk_qtr nor    high      ``dec_phase`` output toggling at every clk_qtr       bench check of ``dec_phase``; output         pass
-       its phase, and a reset can move it                    edge, timed with ``dec_*``                           budget in the top constraints
-DR-17  ``hresetn`` alone flips a toggle request    high      four-phase request idling at 0; payload not          bench runs of ``hresetn`` alone after an     pass
-       and loads reset values on the clk_dsp side            cleared by ``hresetn``; wait for acknowledge low     odd and an even number of writes
-DR-18  reset holds the dividers, so clk_qtr        high      dividers run during reset; ``div_clr`` is a one-     bench run of ``rst_n`` in traffic:           pass
-       stops with ``dec_valid`` high                         cycle pulse; no divider gate is forced open           ``dec_valid`` low within one clk_qtr cycle
-DR-19  the 3% static drop is not shared between    medium    1.8% inside the partition, 1.2% in the top down      ``ir_drop_pct`` in each level's sign-off     pass
-       the levels, so both pass and cells see 4.5%           to the partition pins                                configuration
-=====  ==========================================  ========  ==================================================  ===========================================  ==========
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+DR-15  enabling a subcarrier in traffic leaves     high      enable at a pair boundary; FIFO flushed and held    bench run that disables and re-enables one   pass: run ``reenable``, bench group of
+       stale history entries, so every later                 empty while disabled; marks in flight cleared; one  subcarrier in traffic and checks decisions   signoff-top-02 (14 of 14)
+       error meets an earlier pair's window                  pop per marked symbol                               long after
+DR-16  the FEC decoder gets neither clk_qtr nor    high      ``dec_phase`` output toggling at every clk_qtr      bench check of ``dec_phase``; output budget  pass: run ``dec_phase``, bench group of
+       its phase, and a reset can move it                    edge, timed with ``dec_*``                          in the top constraints                       signoff-top-02 (14 of 14); the output budget
+                                                                                                                                                              met in its slack group (42 of 42)
+DR-17  ``hresetn`` alone flips a toggle request    high      four-phase request idling at 0; payload not         bench runs of ``hresetn`` alone after an     pass: run ``reset_ahb``, bench group of
+       and loads reset values on the clk_dsp side            cleared by ``hresetn``; wait for acknowledge low    odd and an even number of writes             signoff-top-02 (14 of 14); extended since (R1)
+DR-18  reset holds the dividers, so clk_qtr stops  high      dividers run during reset; ``div_clr`` is a         bench run of ``rst_n`` in traffic:           pass: run ``reset_dsp``, bench group of
+       with ``dec_valid`` high                               one-cycle pulse; no divider gate is forced open     ``dec_valid`` low within one clk_qtr cycle   signoff-top-02 (14 of 14)
+DR-19  the 3% static drop is not shared between    medium    1.8% inside the partition, 1.2% in the top down to  ``ir_drop_pct`` in each level's sign-off     open: both shares stand in the levels' limits
+       the levels, so both pass and cells see                the partition pins                                  configuration                                files; the partition meets 1.8%
+       4.5%                                                                                                                                                   (signoff-sc-02); the top misses 1.2% with
+                                                                                                                                                              1.67% VDD and 1.54% VSS at ``u_hist_y7``
+                                                                                                                                                              (signoff-top-02, pending row)
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+
+Review of what landed
+---------------------
+
+These cases were found in the RTL, flow and documents committed up to the
+top's whole sign-off run signoff-top-02.
+A row that is still being worked is open.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+R1     a transfer in the first two hclk cycles     high      the transfer waits in its data phase with           bench run ``reset_ahb``: a write in the      pass on the RTL: run ``reset_ahb`` at commit
+       after ``hresetn`` rises is ignored with an            ``ahb_readyout`` low until the bus logic leaves     first hclk cycle after each ``hresetn``      8a6e61c; no layout holds it yet (top-pr-02 run
+       OKAY response, so a master that starts at             reset, then completes; ``ahb_trans`` is IDLE while  pulse, the master idle during reset; fails   6 and signoff-top-02 predate it)
+       once loses that write                                 ``hresetn`` is low (commit 8a6e61c)                 on the old slave (write lost, reads 6 for
+                                                                                                                 23)
+R2     the divider-phase check runs on the RTL     medium    the divider-phase check on the final netlists of    divider-phase check on the final netlists    open
+       only, so a netlist that shortens a divided            both levels
+       period or splits the counters' phase is
+       not seen
+R3     names and commands of the four tools stand  low       every command, option and name of the tools in      a search of the files outside ``tools/``     open
+       outside ``tools/``, so a change of tool               ``tools/``; other files call the hooks and make     for the tools' names
+       reaches files beyond its hooks                        variables
+R4     hold buffers are about 4,900 of the top's   medium    in progress                                         hold-buffer count of the next top layout     open
+       25,309 own instances (2,707 after the
+       tree, 2,217 at global route; top-pr-02 run
+       6)
+R5     ``make signoff`` runs the sign-off command  medium    ``make signoff`` runs the project's own scripts on  ``make signoff`` from a clean checkout       open
+       alone, so a clean build leaves the                    the layouts that it builds                          writes every report
+       project's own reports and their figures as
+       they were
+R6     this table showed DR-12 and DR-14 open      low       every state names the run or report that decides    each state against ``runs/`` and             pass: this revision of the table
+       while the clock report of top-pr-02 run 6             it                                                  ``runs/reports/``
+       measures them, and no state named its run
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
