@@ -4,12 +4,37 @@ Integration notes
 The block is delivered as one hardened top ``tceq_top`` that contains eight
 copies of the hardened partition ``tceq_sc``.
 The chip places two such blocks.
+Each measured figure below stands once, in the table or line that names its
+run; the runs are listed first.
+
+Runs behind the figures
+-----------------------
+
+====================  ======================================================
+run                   what it is
+====================  ======================================================
+top-pr-02 run 6       top layout, DEF sha256 6dc2904ca007, with the partition
+                      DEF ec5c60af3aa3; its run record, clock report, flat
+                      timing and crossing table
+signoff-top-02        whole sign-off of that layout at commit 614fef3:
+                      SIGNOFF OPEN, static drop open
+signoff-sc-02         whole sign-off of the partition of sc-05 at commit
+                      23dc362: SIGNOFF PASS
+scan flush of 07:26   scan flush of the netlists of the top layout 897d5ed5
+                      (07:26 UTC) at commit 7443141; not yet run on
+                      top-pr-02 run 6
+====================  ======================================================
+
+RTL committed after signoff-top-02 is in no layout yet: the AHB slave of
+commit 8a6e61c (Resets).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``.
+The whole target has not been run yet; the top's views were written one at
+a time.
 
 ===========================  ===============================================
 view                         file
@@ -29,51 +54,279 @@ constraints                  ``tceq_top.func.sdc``, ``tceq_top.shift.sdc``,
 crossing table               ``crossings.txt``
 ===========================  ===============================================
 
-Each timing view is written in a session with one corner loaded, from
+Each timing view is written with one corner loaded, from
 constraints without a driving cell on the clock port, so the fast view holds
 the fast clock-to-output.
 
 Clocks
 ------
 
-1. ``clk_dsp`` enters at the southwest corner on M7.
-   The block's insertion delay from that pin is at most 595 ps to clk_dsp
-   registers and 714 ps to divided-clock registers, at SS with OCV.
-2. ``hclk`` is asynchronous to ``clk_dsp``.
-3. clk_half and clk_qtr do not leave the block.
-   ``dec_phase`` gives the FEC decoder the phase of clk_qtr.
-   The decoder must align its 200 MHz capture clock to ``dec_phase`` after
-   every reset and every ``div_align`` pulse.
+=============  ==========================  =================  ======================================
+clock          entry                       period             note
+=============  ==========================  =================  ======================================
+``clk_dsp``    south edge at the           1.25 ns (800 MHz)  trunk on M6/M7 north beside ``u_sc4``
+               southwest corner, on M7                        to the spine centre
+``hclk``       south edge                  4.0 ns (250 MHz)   asynchronous to ``clk_dsp``
+clk_half       inside: nine divide-by-2    2.5 ns             does not leave the block
+               clock gates
+clk_qtr        inside: one divide-by-4     5.0 ns             does not leave the block;
+               clock gate                                     ``dec_phase`` gives its phase
+=============  ==========================  =================  ======================================
 
-Resets and alignment
---------------------
+Insertion delay from the pin, mode func, SS, 5% derate, in ps; clock report
+of top-pr-02 run 6.
+No FF figures are recorded.
 
-1. ``rst_n`` and ``hresetn`` assert asynchronously and are released through
-   the block's own synchronizers.
-2. A ``div_align`` pulse that moves the divided clocks' phase is allowed only
-   with every subcarrier disabled.
-3. After ``rst_n`` the registers written over AHB are sent again; software
-   sees ``STATUS[1]`` high until that is done.
+=====================================  =========  ======  ======  ========  =====
+sinks                                  registers  latest  mean    earliest  limit
+=====================================  =========  ======  ======  ========  =====
+clk_dsp registers                      21,960     345.7   324.7   252.7     595
+clk_half registers                     10,838     345.7   327.8   257.1     714
+clk_qtr registers                      233        333.5   331.5   287.6     714
+hclk registers, from the ``hclk`` pin  446        115.1   112.3   95.2      -
+=====================================  =========  ======  ======  ========  =====
 
-Modes
------
+The eight partition clock pins lie at 167.0 to 194.3 ps, late at SS,
+extracted in flat timing of top-pr-02 run 6 (limit 220 ps).
+The limits are the floorplan's insertion shares (Floorplan and clocking,
+Clock tree).
+
+``div_align``
+-------------
+
+=============================  ==================================================
+item                           value
+=============================  ==================================================
+port                           west edge, on clk_dsp; one register samples it,
+                               with no synchronizer, so it comes from the
+                               chip's clk_dsp logic
+budget                         as the sample inputs (Port budgets)
+pulse                          high for one clk_dsp cycle or more; each rising
+                               edge gives one clear; low for one cycle or more
+                               between pulses
+clear                          all ten divider counters (nine clk_half, one
+                               clk_qtr) clear on the fourth clk_dsp edge after
+                               the edge that first samples ``div_align`` high
+divided edges after it         clk_half rises on the sixth such edge and
+                               clk_qtr on the eighth, then every second and
+                               every fourth edge
+one phase from every pulse     bench run ``dec_phase`` (signoff-top-02): every
+                               pulse gives one phase; a pulse in the current
+                               phase moves nothing, decisions unchanged in
+                               traffic
+use                            a pulse that moves the phase only with every
+                               subcarrier disabled (Hartebeest-TCEQ
+                               specification, Reset sequence)
+=============================  ==================================================
+
+The edge counts come from the RTL (``top_clk``, ``sc_clk``); the
+divider-phase check holds the periods and high times on the RTL only.
+
+``dec_phase`` and the FEC decoder
+---------------------------------
+
+1. ``dec_phase`` is 0 while the top's logic is in reset and toggles at every
+   clk_qtr rising edge after it.
+2. ``dec_data`` and ``dec_valid`` change only at those edges.
+   ``dec_valid[i]`` high for one clk_qtr cycle marks one word of four
+   decisions of subcarrier ``i``.
+3. The output budget counts capture at the next clk_qtr edge.
+   So the decoder's 200 MHz capture clock rises on the clk_dsp edges on
+   which clk_qtr rises.
+4. ``dec_phase`` names those edges: it changes after them and is stable
+   for the output budget before the next one (Port budgets).
+   A ``div_align`` pulse from the decoder's own divide-by-4 sets them
+   instead (``div_align``).
+5. The decoder finds those edges again after every ``rst_n`` and every
+   ``div_align`` pulse that moves the phase.
+
+Resets
+------
+
+==========================  ====================================================
+reset                       what it does
+==========================  ====================================================
+``rst_n`` alone             the clk_dsp side resets, released through a
+                            two-flop synchronizer on clk_dsp; ``rst_sync_n``
+                            stays low 16 clk_dsp cycles after the synchronized
+                            release and ``div_clr`` pulses 8 cycles after it;
+                            the dividers keep running; ``dec_valid`` is 0 from
+                            the first clk_qtr edge after ``rst_n`` falls; leaf
+                            valid bits clear; the hclk copies keep their values
+                            and are sent again after release, ``STATUS[1]``
+                            high until done; an access to a clk_dsp register
+                            gets ERROR while ``STATUS[0]`` is 1
+``hresetn`` alone           the AHB slave's logic resets, released through a
+                            two-flop synchronizer on hclk; the clk_dsp side and
+                            the hclk copies keep their values; no register
+                            transfer starts until the clk_dsp side's
+                            acknowledge is seen low
+both                        every register and the hclk copies take their
+                            reset values
+==========================  ====================================================
+
+Rules for the chip:
+
+1. Both resets assert asynchronously.
+   The constraints bound each to one clk_dsp period to its synchronizer and
+   check no removal.
+2. ``clk_dsp`` runs through ``rst_n``: the dividers and the synchronous
+   resets behind the synchronizer need its edges.
+3. While ``hresetn`` is low, ``ahb_trans`` is IDLE (AHB-Lite).
+   The master's reset covers the block's ``hresetn``, or the master holds
+   IDLE.
+   During ``hresetn`` ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY, and no
+   transfer is taken.
+4. A master may start a transfer in the first hclk cycle after ``hresetn``
+   rises.
+   A transfer in the two hclk cycles after the release waits with
+   ``ahb_readyout`` low until the slave's logic leaves reset, then
+   completes (commit 8a6e61c).
+   The layout of top-pr-02 run 6 predates this: there such a transfer is
+   ignored with an OKAY response.
+5. A reset may move the divided clocks' phase (``dec_phase``).
+
+Port budgets
+------------
+
+Each budget is the time outside the block (input or output delay), counted
+from the mean clock arrival at the registers of ``tceq_top``, the
+partitions' registers included (Hartebeest-TCEQ interface, first section).
+
+=========================================  =====  =======  ==================  ======================
+ports                                      edge   clock    mode func           mode shift
+=========================================  =====  =======  ==================  ======================
+``rx_data``, ``rx_valid``, ``rx_frame``,   west   clk_dsp  in 0.5 ns max,      in 4.0 ns max, 0 min
+``div_align``                                              0 min
+``dec_data``, ``dec_valid``,               east   clk_qtr  out 2.0 ns max,     out 4.0 ns max, 0 min,
+``dec_phase``                                              0 min               on clk_dsp
+``ahb_*`` inputs                           south  hclk     in 2.2 ns max,      in 4.0 ns max, 0 min
+                                                           0 min
+``ahb_readyout``, ``ahb_resp``,            south  hclk     out 2.2 ns max,     out 4.0 ns max, 0 min
+``ahb_rdata``                                              0 min
+``scan_in[34:0]``, ``scan_out[34:0]``,     south  clk_dsp  0.5 ns max, 0 min   4.0 ns max, 0 min
+``scan_en``, ``scan_mode``
+``scan_in[35]``, ``scan_out[35]``          south  hclk     0.5 ns max, 0 min   4.0 ns max, 0 min
+``rst_n``, ``hresetn``                     south  none     1.25 ns to the      10 ns to the
+                                                           synchronizer        synchronizer
+=========================================  =====  =======  ==================  ======================
+
+1. Drivers and loads: a BUFx4 at each input, a BUFx8 at each clock input,
+   9 fF at each output.
+2. The top's own sign-off sees the partitions as timing views, so its mean
+   covers the top's own registers only.
+   Flat timing of top-pr-02 run 6 checks the ports against the whole
+   block's mean: port hold +29.7 ps at SS and +14.8 ps at FF, mode func.
+3. The constraints take that reference from the sign-off command's SDC
+   procedure ``at_mean_arrival``, so they load only where that command is
+   installed.
+
+Modes and scan
+--------------
 
 =========  ===========================================================
 mode       settings at the ports
 =========  ===========================================================
 ``func``   ``scan_mode`` = 0, ``scan_en`` = 0
-``shift``  ``scan_mode`` = 1, ``clk_dsp`` and ``hclk`` at 100 MHz
+``shift``  ``scan_mode`` = 1, ``clk_dsp`` and ``hclk`` at 100 MHz;
+           every divider gate passes every clk_dsp pulse
 =========  ===========================================================
 
-Scan has 36 chains (``scan_in[35:0]``, ``scan_out[35:0]``): four in each
-partition, three clk_dsp chains and one hclk chain of the top.
+Scan chains; flops and output sense from the scan flush of 07:26.
+
+==========  =========================================  =======  ==================  ========
+chains      ports                                      clock    flops               output
+==========  =========================================  =======  ==================  ========
+0 to 31     ``scan_in[4i+3:4i]``,                      clk_dsp  903, 903, 903, 901  inverted
+            ``scan_out[4i+3:4i]``: partition                    in each partition
+            ``u_sc<i>``
+32, 33      ``scan_in[33:32]``, ``scan_out[33:32]``    clk_dsp  1,303 each          inverted
+34          ``scan_in[34]``, ``scan_out[34]``          clk_dsp  1,302               upright
+35          ``scan_in[35]``, ``scan_out[35]``          hclk     220                 upright
+all         36 chains                                  -        33,008              -
+==========  =========================================  =======  ==================  ========
+
+No chain holds more than 2,000 flops or mixes clk_dsp and hclk registers
+(Hartebeest-TCEQ interface, Scan).
 ASAP7's scan flop has only an inverted output, so a chain may invert the
 shifted data.
+
+Registers
+---------
+
+AHB-Lite slave on hclk; bits and reset values in the Hartebeest-TCEQ
+interface, Registers.
+
+==================  ============================  ======  ========
+offset              register                      access  domain
+==================  ============================  ======  ========
+0x000               ``ENABLE``                    rw      clk_dsp
+0x004               ``FREEZE``                    rw      clk_dsp
+0x008               ``STEP``                      rw      clk_dsp
+0x010 to 0x02C      ``LEAF0`` to ``LEAF7``        rw      clk_dsp
+0x030               ``TAPCMD``                    wo      clk_dsp
+0x034               ``TAPSTS``                    ro      clk_dsp
+0x038, 0x03C        ``LEAFVLD0``, ``LEAFVLD1``    ro      clk_dsp
+0x040               ``STATUS``                    ro      hclk
+0x044               ``ID`` (0x54434551)           ro      hclk
+0x048 to 0x060      ``TAPWORD0`` to ``TAPWORD6``  ro      clk_dsp
+==================  ============================  ======  ========
+
+1. Word accesses only: ``ahb_size`` other than 2 is an access to an
+   unmapped address.
+2. An unmapped address reads 0 and ignores writes, with an OKAY response.
+3. A clk_dsp register gets the two-cycle ERROR response while
+   ``STATUS[0]`` is 1; ``STATUS`` and ``ID`` answer OKAY in every state.
+4. The slave reads neither ``ahb_addr[1:0]``, ``ahb_trans[0]`` nor
+   ``ahb_wdata[31:24]``.
 
 Power
 -----
 
-The top grid runs on M6 to M9.
-Supply is taken from pads on M9 about 50 um apart per rail.
-The block's share of the 3% static drop is 1.2% down to the partition pins
-and 1.8% inside each partition.
+==================================  ==================================================
+item                                value
+==================================  ==================================================
+grid layers                         partition M1 to M5, supply pins on M5; top M6 to
+                                    M9, joining the partitions from M6
+block supply pins                   the top's M9 straps, VDD and VSS
+M8 and M9 strap widths and pitches  see the floorplan document (Floorplan and
+                                    clocking, Power); the grid is being changed
+pads assumed above the block        16 um pads on a checkerboard centred on the die,
+                                    VDD and VSS alternating; a rail's nearest pads
+                                    50 um apart (``flow/top/pdn.tcl``)
+feed points                         on each rail's M9 straps under its pads; 200 a
+                                    rail in signoff-top-02
+==================================  ==================================================
+
+Static drop, TT, against the 3% a rail of the requirements:
+
+=====================================  =======  ===============================  ==============
+level                                  share    measured                         run
+=====================================  =======  ===============================  ==============
+partition, from its M5 pins            1.8%     0.17%                            sc-05
+top, from the pads to the partition    1.2%     VDD 1.67%, VSS 1.54% at          signoff-top-02
+pins                                            ``u_hist_y7.u_macro``: missed,
+                                                listed pending
+=====================================  =======  ===============================  ==============
+
+A partition cell sees the top's drop at the partition pins plus its own.
+Block power: 155.82 mW at TT with the workload's activity, each partition
+counted at 10.08 mW (signoff-top-02).
+
+SRAM views
+----------
+
+=========================  =====  ======================  ===============================================
+macro                      count  use                     view and what is taken
+=========================  =====  ======================  ===============================================
+``fakeregfile_64x64``      16     history, two a          typical timing view only; power taken as 1.5 mW
+                                  partition               each
+``fakeram7_64x256``        1      tap store               typical timing view only; power taken as 3.0 mW
+=========================  =====  ======================  ===============================================
+
+1. Paths that touch a macro are estimates; the constraints derate the
+   macros' cells by 10% early and late.
+2. Block power and static drop rest on the taken macro powers, so they are
+   estimates.
+3. Layout checks take the macros as black boxes with their LEF pins
+   (signoff-top-02).
