@@ -12,15 +12,15 @@ include flow/handoff.mk
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
 	@echo "           clock-tree-sc clock-repair-sc global-route-sc detailed-route-sc fill-sc final-sc views-sc"
-	@echo "           eqcheck-sc early-sc picture-sc"
+	@echo "           equivalence-sc early-sc picture-sc"
 	@echo "top:       synth-top early-top-synth (and the top's own targets)"
-	@echo "checks:    ci-flow (synthesis to placement repair, eqcheck, floorplan test, early sign-off), signoff"
+	@echo "checks:    ci-flow (synthesis to placement repair, equivalence, floorplan test, early sign-off), signoff"
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
 # the divider-phase check, and the partition to placement repair with its proofs and early checks
 ci: lock model-selftest divider-phase four-state function-sc function-top ci-flow test-floorplan-top
 
-ci-flow: place-sc check-sc test-checks eqcheck-sc test-floorplan early-sc early-top-synth
+ci-flow: place-sc check-sc test-checks equivalence-sc test-floorplan early-sc early-top-synth
 
 lock:
 	$(SIGNOFF) lock
@@ -30,7 +30,7 @@ model-selftest:
 	python3 model/gen_vectors.py --check
 
 divider-phase:
-	tests/divider_phase/run.sh
+	SIMULATE=$(SIMULATE) tests/divider_phase/run.sh
 
 function-sc:
 	$(SIGNOFF) run signoff/tceq_sc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_sc

@@ -11,7 +11,7 @@ SC_RTL ?= $(shell tools/design_files.py tceq_sc)
 
 .PHONY: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc check-sc \
   clock-tree-sc clock-repair-sc global-route-sc detailed-route-sc fill-sc final-sc views-sc \
-  eqcheck-sc early-sc picture-sc test-floorplan test-checks
+  equivalence-sc early-sc picture-sc test-floorplan test-checks
 
 synth-sc: $(SC_SYNTH)/synth.v
 floorplan-sc: $(SC)/1_floorplan.odb
@@ -85,18 +85,18 @@ $(SC)/checks/placed.pass: $(SC)/6_place_repair.odb flow/sc/checks.tcl $(SC_COMMO
 
 # equivalence in mode func, in two proofs: the synthesized netlist with the RTL, the placed and
 # stitched netlist with the synthesized one
-$(SC)/eqcheck/synth.pass: $(SC_SYNTH)/synth.v tools/eqcheck.sh
+$(SC)/equivalence/synth.pass: $(SC_SYNTH)/synth.v $(EQUIVALENCE)
 	mkdir -p $(@D)
 	echo $(SC_RTL) | tr ' ' '\n' > $(@D)/rtl.f
-	$(STAMP) $@ $(SC_SYNTH)/synth.v $(SC_RTL) tools/eqcheck.sh -- \
-	  bash -c 'tools/eqcheck.sh tceq_sc $(SC)/eqcheck/synth $(@D)/rtl.f $(SC_SYNTH)/synth.v $(SC_SYNTH)/stages && touch $@'
+	$(STAMP) $@ $(SC_SYNTH)/synth.v $(SC_RTL) $(EQUIVALENCE) -- \
+	  bash -c '$(EQUIVALENCE) tceq_sc $(SC)/equivalence/synth $(@D)/rtl.f $(SC_SYNTH)/synth.v $(SC_SYNTH)/stages && touch $@'
 
-$(SC)/eqcheck/placed.pass: $(SC)/6_place_repair.odb $(SC_SYNTH)/synth.v tools/eqcheck.sh
+$(SC)/equivalence/placed.pass: $(SC)/6_place_repair.odb $(SC_SYNTH)/synth.v $(EQUIVALENCE)
 	mkdir -p $(@D)
-	$(STAMP) $@ $(SC_SYNTH)/synth.v $(SC)/6_place_repair.v tools/eqcheck.sh -- \
-	  bash -c 'tools/eqcheck.sh tceq_sc $(SC)/eqcheck/placed $(SC_SYNTH)/synth.v $(SC)/6_place_repair.v $(SC_SYNTH)/stages && touch $@'
+	$(STAMP) $@ $(SC_SYNTH)/synth.v $(SC)/6_place_repair.v $(EQUIVALENCE) -- \
+	  bash -c '$(EQUIVALENCE) tceq_sc $(SC)/equivalence/placed $(SC_SYNTH)/synth.v $(SC)/6_place_repair.v $(SC_SYNTH)/stages && touch $@'
 
-eqcheck-sc: $(SC)/eqcheck/synth.pass $(SC)/eqcheck/placed.pass
+equivalence-sc: $(SC)/equivalence/synth.pass $(SC)/equivalence/placed.pass
 
 # early sign-off of the placed partition: constraints, exceptions and taps in every mode and corner
 early-sc: $(SC)/6_place_repair.odb
@@ -115,4 +115,4 @@ $(SC)/pictures/%.png: $(SC)/%.odb flow/sc/picture.tcl
 
 # the placement checks must refuse each fault they stand for, in damaged copies
 test-checks: $(SC)/6_place_repair.odb
-	LAYPNR="$(LAYPNR)" tests/floorplan/checks_fail.sh $(SC)/6_place_repair.odb
+	ROUTER="$(ROUTER)" tests/floorplan/checks_fail.sh $(SC)/6_place_repair.odb

@@ -5,7 +5,7 @@ Inputs
 ------
 
 1. RTL with ``TAPS = 3``; synthesis: 18,607 cells, 3,146 registers, 2,636.5 um2 (SS, LVT first).
-2. Commands: ``make place-sc check-sc eqcheck-sc early-sc`` (early on a project copy of the
+2. Commands: ``make place-sc check-sc equivalence-sc early-sc`` (early on a project copy of the
    configuration with the ``[[timing.port]]`` entries that the report asks for).
 
 Figures
@@ -20,8 +20,8 @@ scan                                    3,146 flops in four chains of 786 to 787
 clk_dsp worst setup, SS, ideal clocks   +292.1 ps (target: no worse than -62 ps)
 clk_half worst setup, SS, ideal clocks  +438.2 ps
 cells after repair                      19,090, 2,883.2 um2, 58.3% of the core
-eqcheck, RTL to synthesis               equivalent, under 1 min
-eqcheck, synthesis to placed netlist    equivalent, 2.5 min
+equivalence, RTL to synthesis           equivalent, under 1 min
+equivalence, synthesis to placement     equivalent, 2.5 min
 early sign-off                          lock, placement, exceptions, constrained, sdc
 ======================================  ==========================================
 

@@ -5,7 +5,7 @@
 
 # at most four threads for a report's timing sessions
 REPORT_THREADS := 4
-REPORT_TIMER := $(patsubst $(THREADS),$(REPORT_THREADS),$(LAYPNR))
+REPORT_TIMER := $(call router_at,$(REPORT_THREADS))
 REPORT_SC_FINAL := build/tceq_sc/final
 REPORT_TOP_FINAL := build/tceq_top/final
 REPORT_SC_LEF := build/tceq_sc/views/tceq_sc.lef
@@ -42,9 +42,9 @@ scan-flush:
 scan-flush-sc:
 	$(REPORT_ENV) tests/scan_flush/run.sh partition
 
-# the four-state simulator runs behind the tools' hook tools/simulate.sh
+# the four-state simulator runs behind the tools' hook $(SIMULATE)
 four-state:
-	tests/four_state/run.sh
+	SIMULATE=$(SIMULATE) tests/four_state/run.sh
 
 # each report refuses a bad input: a damaged netlist, a tightened target or a cut chain
 test-reports-refuse:

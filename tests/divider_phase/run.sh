@@ -1,11 +1,13 @@
 #!/bin/bash
 # Divider-phase check of tceq_top in Verilator and in the simulator.
 # usage: tests/divider_phase/run.sh [RTL_DIR] [OUT_DIR]
+# env: SIMULATE, the tools' simulation hook (default tools/simulate.sh)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd)
 out=${2:-$root/build/bench/divider_phase}
+simulate=${SIMULATE:-tools/simulate.sh}
 mkdir -p "$out"
 cd "$root"
 
@@ -44,11 +46,11 @@ for seed in 1 2 3; do
   fi
 done
 
-# the simulator: random two-state starts of the whole top
+# the simulator, through the tools' hook: random two-state starts of the whole top
 for seed in 1 2; do
-  log="$out/poppy_seed$seed.log"
-  poppy sim -f "$out/files.f" --top divider_phase_tb --seed $seed --timescale 1ns/1ps \
-    --two-state=random:$seed --two-state-module tceq_top +states=32 > "$log" 2>&1
+  log="$out/simulator_seed$seed.log"
+  "$simulate" "$out/files.f" divider_phase_tb "$log" --seed $seed --timescale 1ns/1ps \
+    --random-start $seed tceq_top +states=32
   rc=$?
   if [ $rc -ne 0 ] || ! grep -q "^DIVIDER PHASE PASS" "$log"; then
     echo "simulator seed $seed: FAIL (exit $rc), see $log"

@@ -3,13 +3,15 @@
 # cell and an unconnected supply, each in a copy of the placed partition
 set -uo pipefail
 placed=$1
+# the router's command, from tools/tools.mk (make test-checks sets it)
+: "${ROUTER:?ROUTER must name the command of the router (tools/tools.mk)}"
 work=build/tceq_sc/tests/checks
 mkdir -p "$work"
 passed=0 failed=0
 run_checks() {
   local name=$1; shift
   env "$@" STAGE_IN=$placed_db STAGE_OUT=$work/$name.pass \
-    $LAYPNR -log $work/$name.log flow/sc/checks.tcl > /dev/null 2>&1 && tools/log_check.sh $work/$name.log > /dev/null 2>&1
+    $ROUTER -log $work/$name.log flow/sc/checks.tcl > /dev/null 2>&1 && tools/log_check.sh $work/$name.log > /dev/null 2>&1
 }
 # each case names the message that must refuse it, so that a broken set-up counts as a failure
 expect_refusal() {
@@ -30,7 +32,7 @@ expect_refusal unconstrained "an unconstrained endpoint" "unconstrained endpoint
 sed 's/^set_case_analysis 0 \[get_ports scan_mode\]/set_case_analysis 0 [get_ports scan_mode_missing]/' constraints/tceq_sc.func.sdc > $work/nothing.sdc
 expect_refusal nothing "a constraint that matches nothing" "not found" SC_FUNC_SDC=$work/nothing.sdc
 for damage in macro supply; do
-  STAGE_IN=$placed STAGE_OUT=$work/$damage.odb DAMAGE=$damage $LAYPNR -log $work/damage_$damage.log tests/floorplan/damage.tcl > /dev/null 2>&1
+  STAGE_IN=$placed STAGE_OUT=$work/$damage.odb DAMAGE=$damage $ROUTER -log $work/damage_$damage.log tests/floorplan/damage.tcl > /dev/null 2>&1
   placed_db=$work/$damage.odb
   case $damage in
     macro) expect_refusal $damage "a cell off its site, as an illegal macro" "illegal placement|DPL-" ;;

@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 # unit tests of the top's own modules: each bench on Verilator (two-state, random start values) and on
-# the four-state simulator; arguments name benches, none runs all
+# the four-state simulator, through the tools' hook (env SIMULATE, default tools/simulate.sh); arguments
+# name benches, none runs all
 set -u
 cd "$(dirname "$0")"
+simulate=${SIMULATE:-tools/simulate.sh}
+[ "${simulate#/}" = "$simulate" ] && simulate=../../../$simulate
 build=../../../build/top/units
 benches=${*:-$(ls tb_*.sv | sed 's/\.sv$//')}
 passed=0
@@ -21,13 +24,13 @@ for bench in $benches; do
     failed=$((failed + 1))
     echo "FAIL $bench verilator ($out/verilator.log)"
   fi
-  if timeout 900 poppy sim -f $bench.f --top $bench --timescale 1ps/1ps --seed 1 > $out/poppy.log 2>&1 \
-     && grep -q "^PASS $bench" $out/poppy.log; then
+  if timeout 900 $simulate $bench.f $bench $out/simulator.log --timescale 1ps/1ps --seed 1 \
+     && grep -q "^PASS $bench" $out/simulator.log; then
     passed=$((passed + 1))
-    echo "pass $bench poppy"
+    echo "pass $bench simulator"
   else
     failed=$((failed + 1))
-    echo "FAIL $bench poppy ($out/poppy.log)"
+    echo "FAIL $bench simulator ($out/simulator.log)"
   fi
 done
 
