@@ -5,14 +5,18 @@ source flow/top/plan.tcl
 
 load_stage ss
 
-# straps in um; via cut pitches from the closing notes (V6 spacing 45 nm, V8 57 nm)
+# straps in um (width, pitch, offset); via cut pitches from the closing notes (V6 spacing 45 nm, V8
+# 57 nm). Sizes from the drop estimate below (runs record top-pr-03, the grid study): M7 at 5.4 um
+# puts a strap over every 8.36 um history macro (10.8 um left some with none: 1.00% to 0.68%); M8
+# and M9 carry no signal here, and 2.0 um is the deck's widest (M8.W.5, M9.W.5) with the 1.0 um
+# spacing of long wires (M8.S.8) at a 6.48 um pitch; the history macros' M5 at 1.08 um as the tap store's
 set grid(rail_width) 0.018
 set grid(m5) {0.12 5.4 0.3}
 set grid(m6) {0.288 5.4 0.513}
-set grid(m7) {0.544 10.8 2.7}
-set grid(m8) {1.6 10.8 2.7}
-set grid(m9) {1.6 10.8 2.7}
-set grid(sram_m5) {0.216 2.16 0.54}
+set grid(m7) {0.544 5.4 1.35}
+set grid(m8) {2.0 6.48 1.62}
+set grid(m9) {2.0 6.48 1.62}
+set grid(sram_m5) {0.216 1.08 0.54}
 set grid(tap_sram_m5) {0.216 1.08 0.54}
 set grid(cut_pitch_m6_m7) 0.078
 set grid(cut_pitch_m8_m9) 0.114
@@ -63,12 +67,18 @@ add_pdn_connect -grid tap_sram -layers {M5 M6}
 set bump(pitch) 50.0
 set bump(pad) 16.0
 set bump(point_step) 4.0
-# planning powers at TT in mW: SRAMs from the requirements, partition until its own run gives one
-set power(fakeregfile_64x64) 1.5
-set power(fakeram7_64x256) 3.0
+# planning powers at TT in mW: the requirements' array power of each SRAM (sign-off's macro_mw), plus
+# its Liberty clock-pin energy, 1.345 pJ an edge (2.69 pJ a cycle), at clk_half's 400 MHz on each
+# clock pin (two on a history macro, one on the tap store); the partition until its own run gives one
+set sram(clock_pin_mw) [expr {2 * 1.345e-12 * 400e6 * 1e3}]
+set power(fakeregfile_64x64) [expr {1.5 + 2 * $sram(clock_pin_mw)}]
+set power(fakeram7_64x256) [expr {3.0 + $sram(clock_pin_mw)}]
 set power(tceq_sc) [expr {[info exists ::env(TOP_SC_MW)] ? $::env(TOP_SC_MW) : 15.0}]
-# M8 and M9 carry no resistance in the kit's LEF; signoff takes 0.01 kohm/um
-set grid(m8_m9_resistance) 0.01
+# sheet resistance of each layer in ohm/sq, for the drop estimate: the platform's RC file gives ohm/um
+# at the layer's minimum width (M1: 70.4 ohm/um x 0.018 um = 1.27 ohm/sq); it has no M8 and M9, which
+# take M7's. Vias in ohm a cut, from the same file (V8 also for V9)
+set grid(sheet_ohms) {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401}
+set grid(via_ohms) {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # pads on a checkerboard, centred on the die: a rail's nearest pads the pitch apart, VDD where the indices add up even
 proc bump_centres {net} {
@@ -137,6 +147,81 @@ proc write_sources {net} {
   return [llength $entries]
 }
 
+# pdngen ends an SRAM's M5 straps at their outermost via and leaves the macro's first and last M4
+# supply stripes joined only near one end (the tap store's: 3 vias over 33 um, which alone read 1.0%
+# of drop at the stripe's far end). Each M5 strap that crosses a stripe's span but stops short of it
+# is extended onto it and joined by the grid's own M4-M5 via.
+proc pin_stripes {inst net_name} {
+  set stripes {}
+  set transform [$inst getTransform]
+  foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] ne "M4"} {
+        continue
+      }
+      set box [$geometry getBox]
+      $transform apply $box
+      lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $stripes
+}
+
+proc join_pin_stripes {master_name} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [master_insts $master_name] {
+    set bbox [$inst getBBox]
+    set x0 [$bbox xMin]; set y0 [$bbox yMin]; set x1 [$bbox xMax]; set y1 [$bbox yMax]
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set straps {}
+      set via NULL
+      set swire NULL
+      foreach wire_set [$net getSWires] {
+        foreach box [$wire_set getWires] {
+          if {[$box isVia]} {
+            set block_via [$box getBlockVia]
+            if {$block_via eq "NULL" || [[$block_via getBottomLayer] getName] ne "M4"} {
+              continue
+            }
+            lassign [$box getViaXY] vx vy
+            if {$vx >= $x0 && $vx <= $x1 && $vy >= $y0 && $vy <= $y1} {
+              set via $block_via
+              set swire $wire_set
+            }
+          } elseif {[[$box getTechLayer] getName] eq "M5" && [$box xMin] >= $x0 && [$box xMax] <= $x1
+                    && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      if {$via eq "NULL"} {
+        continue
+      }
+      foreach stripe [pin_stripes $inst $net_name] {
+        lassign $stripe sx0 sy0 sx1 sy1
+        set sy [expr {($sy0 + $sy1) / 2}]
+        foreach strap $straps {
+          lassign $strap tx0 ty0 tx1 ty1
+          set tx [expr {($tx0 + $tx1) / 2}]
+          if {$tx < $sx0 || $tx > $sx1 || ($sy >= $ty0 && $sy <= $ty1)} {
+            continue
+          }
+          if {$sy < $ty0} {
+            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $tx0 $sy0 $tx1 $ty0 STRIPE
+          } else {
+            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $tx0 $ty1 $tx1 $sy1 STRIPE
+          }
+          odb::dbSBox_create $swire $via $tx $sy STRIPE
+          incr added
+        }
+      }
+    }
+  }
+  return $added
+}
+
 proc set_planning_powers {} {
   global power
   foreach inst [[ord::get_db_block] getInsts] {
@@ -148,14 +233,24 @@ proc set_planning_powers {} {
 }
 
 pdngen
+foreach master {fakeregfile_64x64 fakeram7_64x256} {
+  puts "pdn: $master: [join_pin_stripes $master] vias added on supply stripes that had none"
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 save_stage
 
+proc set_sheet_resistances {} {
+  global grid
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} [concat $grid(sheet_ohms) $grid(via_ohms)] {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
 # static drop estimate with the planning powers, fed at the pads
-set_layer_rc -layer M8 -resistance $grid(m8_m9_resistance) -capacitance 1e-10
-set_layer_rc -layer M9 -resistance $grid(m8_m9_resistance) -capacitance 1e-10
+set_sheet_resistances
 set_planning_powers
 foreach net {VDD VSS} {
   file delete -force [stage_report $net.sources.toml]
