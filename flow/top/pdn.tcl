@@ -6,7 +6,7 @@ source flow/top/plan.tcl
 load_stage ss
 
 # straps in um (width, pitch, offset); via cut pitches from the closing notes (V6 spacing 45 nm, V8
-# 57 nm). Sizes from the drop estimate below (runs record top-pr-03, the grid study): M7 at 5.4 um
+# 57 nm). Sizes from the drop estimate below (runs record top-pr-04, grid study): M7 at 5.4 um
 # puts a strap over every 8.36 um history macro (10.8 um left some with none: 1.00% to 0.68%); M8
 # and M9 carry no signal here, and 2.0 um is the deck's widest (M8.W.5, M9.W.5) with the 1.0 um
 # spacing of long wires (M8.S.8) at a 6.48 um pitch; the history macros' M5 at 1.08 um as the tap store's
