@@ -7,12 +7,17 @@ set block [ord::get_db_block]
 # height of a band in which a chain runs east or west before it turns: 5 rows
 set band [um [expr {5 * 0.27}]]
 
-# the port that clocks a pin, through buffers, inverters and clock gates
+# the port that clocks a pin, through buffers, inverters and clock gates; ::branch names the divider
+# gate on the way (rtl/top_clk.sv), or the port itself
 proc clock_root {iterm} {
   set net [$iterm getNet]
+  set ::branch ""
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set ports [$net getBTerms]
     if {[llength $ports]} {
+      if {$::branch eq ""} {
+        set ::branch [[lindex $ports 0] getName]
+      }
       return [[lindex $ports 0] getName]
     }
     set driver ""
@@ -25,6 +30,9 @@ proc clock_root {iterm} {
       return ""
     }
     set inst [$driver getInst]
+    if {$::branch eq "" && [regexp {^u_clk\.u_(half|qtr)_gate} [$inst getName] -> which]} {
+      set ::branch $which
+    }
     set next [$inst findITerm CLK]
     if {$next eq "NULL"} {
       set next [$inst findITerm A]
@@ -47,7 +55,7 @@ proc scan_flops {root} {
       continue
     }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $::branch]
   }
   return $flops
 }
@@ -109,6 +117,23 @@ proc drive_port {name net} {
   $port connect $net
 }
 
+# the flops of a strip, one clock branch after the other: a scan input fed from another branch's
+# tree needs hold buffers for the skew between the branches (R4 of the design review: 326 of the
+# 415 failing scan inputs before repair took their data across branches), so a chain crosses from
+# one branch to the next only once in each half of its strip
+proc branch_runs {flops direction} {
+  global band
+  set order {}
+  foreach branch {clk_dsp hclk half qtr} {
+    set members [lsearch -all -inline -index 3 -exact $flops $branch]
+    set order [concat $order [snake $members $band $direction]]
+  }
+  if {[llength $order] != [llength $flops]} {
+    error "scan_stitch: [expr {[llength $flops] - [llength $order]}] flops are on no known clock branch"
+  }
+  return $order
+}
+
 # chains in strips from west to east, each up one half of its strip and down the other
 proc stitch {flops chains} {
   global band plan
@@ -121,7 +146,7 @@ proc stitch {flops chains} {
     set strip [lrange $by_x 0 [expr {$per_chain - 1}]]
     set by_x [lrange $by_x $per_chain end]
     set half [expr {[llength $strip] / 2}]
-    set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band north] [snake [lrange $strip $half end] $band south]]
+    set order [concat [branch_runs [lrange $strip 0 [expr {$half - 1}]] north] [branch_runs [lrange $strip $half end] south]]
     # a chain ends on no synchronizer's first stage
     if {[string match *stage1* [[lindex $order end] getName]]} {
       set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]

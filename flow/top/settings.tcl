@@ -59,7 +59,10 @@ set clock(partition_latency_max) 220
 # chip's registers, at whose mean a sample port changes, since the derates on both clock paths
 # take the port's hold (25 ps ahead, late at SS, left it -0.6 ps in flat timing). Routed and
 # extracted, they came 11 to 16 ps further ahead; their next stage, on the top's tree, loses it.
-set clock(sram_lead) 30
+# SRAM lead 45 (was 30): before repair, 930 SRAM inputs missed hold at FF by 11 ps on average (24 at
+# worst) and took 1,217 hold chains (R4 of the design review, runs record top-pr-04); setup into the
+# SRAMs had 291 ps at SS, and 45 keeps the lead within the 50 ps nominal skew of the plan
+set clock(sram_lead) 45
 set clock(sample_lead) 16
 # skew in ps: 50 where paths part at the spine root (plan of record, skew)
 set clock(max_skew) 50
