@@ -1,27 +1,53 @@
 # hand-off: the top's views for chip integration, and the views of both levels with their constraints
-.PHONY: views-top handoff
+.PHONY: views-top handoff handoff-sc handoff-timing handoff-timing-sc test-handoff-readback test-handoff-readback-sc
 
-# views of the top for chip integration, each in a session of its own
+# views of the top for chip integration, each in a session of its own. Each timing view's session
+# writes the one tceq_top.spef, so they run one after the other, SS last: the hand-off's SPEF is
+# that of the SS session (the extraction is the same at every corner)
 $(TOP)/views/tceq_top.lef: $(TOP)/13_final.odb flow/top/views.tcl $(TOP_COMMON)
 	$(call layout_stage,$@,flow/top/views.tcl,$^,$(TOP_ENV) VIEW=lef)
 
 $(TOP)/views/tceq_top_%.lib: $(TOP)/13_final.odb flow/top/views.tcl $(TOP_COMMON)
 	$(call layout_stage,$@,flow/top/views.tcl,$^,$(TOP_ENV) VIEW=$*)
 
+$(TOP)/views/tceq_top_tt.lib: | $(TOP)/views/tceq_top_ff.lib
+$(TOP)/views/tceq_top_ss.lib: | $(TOP)/views/tceq_top_tt.lib
+
 views-top: $(TOP)/views/tceq_top.lef $(TOP)/views/tceq_top_ss.lib $(TOP)/views/tceq_top_tt.lib $(TOP)/views/tceq_top_ff.lib
 
-# hand-off views of both levels, with the constraints by mode and the crossing table
+# hand-off views of both levels (flow/handoff/files.sh lists them): layouts, abstracts, Liberty at
+# SS, TT and FF, final netlists, one SPEF a level, the constraints of each mode and corner with the
+# port budgets' clock arrival resolved, the crossing table and a manifest; read back before it
+# replaces build/handoff
 HANDOFF := build/handoff
-handoff: final-sc views-sc final-top views-top crossings
-	mkdir -p $(HANDOFF)
-	cp $(TOP)/final/final.gds $(HANDOFF)/tceq_top.gds
-	cp $(TOP)/final/final.v $(HANDOFF)/tceq_top.v
-	cp $(TOP)/views/tceq_top.lef $(TOP)/views/tceq_top_ss.lib $(TOP)/views/tceq_top_tt.lib $(TOP)/views/tceq_top_ff.lib $(HANDOFF)/
-	cp $(TOP)/views/tceq_top.spef $(HANDOFF)/tceq_top.spef
-	cp $(SC)/final/final.gds $(HANDOFF)/tceq_sc.gds
-	cp $(SC)/final/final.v $(HANDOFF)/tceq_sc.v
-	cp $(SC)/views/tceq_sc_ss.spef $(HANDOFF)/tceq_sc.spef
-	cp $(SC)/views/tceq_sc.lef $(SC)/views/tceq_sc_ss.lib $(SC)/views/tceq_sc_tt.lib $(SC)/views/tceq_sc_ff.lib $(HANDOFF)/
-	cp constraints/tceq_top.func.sdc constraints/tceq_top.shift.sdc constraints/tceq_sc.func.sdc constraints/tceq_sc.shift.sdc $(HANDOFF)/
-	cp build/reports/crossings/top/table.txt $(HANDOFF)/crossings.txt
+HANDOFF_WORK := build/handoff_work
+# at most four threads for the hand-off's timer sessions
+HANDOFF_THREADS := 4
+HANDOFF_TIMER := $(call router_at,$(HANDOFF_THREADS))
+HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+  SC_FINAL=$(SC)/final SC_VIEWS=$(SC)/views SC_DB=$(SC)/12_final.odb \
+  TOP_FINAL=$(TOP)/final TOP_VIEWS=$(TOP)/views TOP_DB=$(TOP)/13_final.odb \
+  CROSSINGS=build/reports/crossings/top/summary.txt
+# the partition's hand-off alone, in the work folder, while the top has no final layout
+HANDOFF_SC_ENV := $(HANDOFF_ENV) HANDOFF_LEVELS=tceq_sc HANDOFF_DIR=$(HANDOFF_WORK)/sc HANDOFF_WORK=$(HANDOFF_WORK)/sc_work
 
+handoff: final-sc views-sc final-top views-top crossings
+	$(HANDOFF_ENV) flow/handoff/collect.sh
+
+handoff-sc: final-sc views-sc
+	$(HANDOFF_SC_ENV) flow/handoff/collect.sh
+
+# the top timed from build/handoff alone, in a session of its own, against the generator's port
+# records and sign-off's report of the same layout (build/signoff/tceq_top, or SIGNOFF_OUT)
+handoff-timing:
+	$(HANDOFF_ENV) FINAL_DEF=$(TOP)/final/final.def flow/handoff/time_level.sh tceq_top
+
+handoff-timing-sc:
+	$(HANDOFF_SC_ENV) FINAL_DEF=$(SC)/final/final.def flow/handoff/time_level.sh tceq_sc
+
+# the read-back must refuse a hand-off with a file missing, empty, cut short or reading the helper
+test-handoff-readback:
+	$(HANDOFF_ENV) flow/handoff/refuse.sh $(HANDOFF) $(HANDOFF_WORK)/refuse
+
+test-handoff-readback-sc:
+	$(HANDOFF_SC_ENV) flow/handoff/refuse.sh $(HANDOFF_WORK)/sc $(HANDOFF_WORK)/refuse
