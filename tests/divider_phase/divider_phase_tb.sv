@@ -1,3 +1,6 @@
+// The bench reads the RTL's names by default. SC_NETLIST reads the partition's final netlist in the
+// eight partitions, TOP_NETLIST the top's final netlist: the divided clocks at their gate cells' GCLK
+// pins, and a counter state loaded through the counter flops' D pins at one clk_dsp edge.
 module divider_phase_tb;
 
   localparam int PARTITIONS = 8;
@@ -67,6 +70,16 @@ module divider_phase_tb;
   // the ten divided clocks: nine clk_half, then clk_qtr
   logic [CLOCKS-1:0] divided;
 
+`ifdef SC_NETLIST
+  assign divided[0] = dut.u_sc0.\u_clk.u_divider_gate.u_cell .GCLK;
+  assign divided[1] = dut.u_sc1.\u_clk.u_divider_gate.u_cell .GCLK;
+  assign divided[2] = dut.u_sc2.\u_clk.u_divider_gate.u_cell .GCLK;
+  assign divided[3] = dut.u_sc3.\u_clk.u_divider_gate.u_cell .GCLK;
+  assign divided[4] = dut.u_sc4.\u_clk.u_divider_gate.u_cell .GCLK;
+  assign divided[5] = dut.u_sc5.\u_clk.u_divider_gate.u_cell .GCLK;
+  assign divided[6] = dut.u_sc6.\u_clk.u_divider_gate.u_cell .GCLK;
+  assign divided[7] = dut.u_sc7.\u_clk.u_divider_gate.u_cell .GCLK;
+`else
   assign divided[0] = dut.u_sc0.u_clk.clk_half;
   assign divided[1] = dut.u_sc1.u_clk.clk_half;
   assign divided[2] = dut.u_sc2.u_clk.clk_half;
@@ -75,8 +88,39 @@ module divider_phase_tb;
   assign divided[5] = dut.u_sc5.u_clk.clk_half;
   assign divided[6] = dut.u_sc6.u_clk.clk_half;
   assign divided[7] = dut.u_sc7.u_clk.clk_half;
+`endif
+`ifdef TOP_NETLIST
+  assign divided[8] = dut.\u_clk.u_half_gate.u_cell .GCLK;
+  assign divided[QTR] = dut.\u_clk.u_qtr_gate.u_cell .GCLK;
+`else
   assign divided[8] = dut.u_clk.clk_half;
   assign divided[QTR] = dut.u_clk.clk_qtr;
+`endif
+
+  // the counters as the simulator started them: top clk_half, top clk_qtr (two bits), the partitions;
+  // a netlist's flops give QN
+  logic [PARTITIONS+2:0] start_counters;
+`ifdef TOP_NETLIST
+  assign start_counters[2:0] = ~{dut.\u_clk.qtr_count[1]$_DFF_P_ .QN, dut.\u_clk.qtr_count[0]$_DFF_P_ .QN,
+                                 dut.\u_clk.half_count$_DFF_P_ .QN};
+`else
+  assign start_counters[2:0] = {dut.u_clk.qtr_count, dut.u_clk.half_count};
+`endif
+`ifdef SC_NETLIST
+  assign start_counters[PARTITIONS+2:3] = ~{dut.u_sc7.\u_clk.half_phase$_DFF_P_ .QN, dut.u_sc6.\u_clk.half_phase$_DFF_P_ .QN,
+                                            dut.u_sc5.\u_clk.half_phase$_DFF_P_ .QN, dut.u_sc4.\u_clk.half_phase$_DFF_P_ .QN,
+                                            dut.u_sc3.\u_clk.half_phase$_DFF_P_ .QN, dut.u_sc2.\u_clk.half_phase$_DFF_P_ .QN,
+                                            dut.u_sc1.\u_clk.half_phase$_DFF_P_ .QN, dut.u_sc0.\u_clk.half_phase$_DFF_P_ .QN};
+`else
+  assign start_counters[PARTITIONS+2:3] = {dut.u_sc7.u_clk.half_phase, dut.u_sc6.u_clk.half_phase, dut.u_sc5.u_clk.half_phase,
+                                           dut.u_sc4.u_clk.half_phase, dut.u_sc3.u_clk.half_phase, dut.u_sc2.u_clk.half_phase,
+                                           dut.u_sc1.u_clk.half_phase, dut.u_sc0.u_clk.half_phase};
+`endif
+
+  initial begin
+    #(PERIOD_NS / 8.0);
+    $display("START counters %b (partitions 7 to 0, top clk_qtr, top clk_half)", start_counters);
+  end
 
   string names [CLOCKS] = '{"u_sc0 clk_half", "u_sc1 clk_half", "u_sc2 clk_half", "u_sc3 clk_half",
                             "u_sc4 clk_half", "u_sc5 clk_half", "u_sc6 clk_half", "u_sc7 clk_half",
@@ -136,15 +180,45 @@ module divider_phase_tb;
     end
   end
 
-  // a counter state: top clk_half, top clk_qtr (two bits), then the eight partitions
+  // a counter state: top clk_half, top clk_qtr (two bits), then the eight partitions. The RTL's
+  // registers take it at once. A netlist's flops take it from their D pins at the next clk_dsp edge;
+  // in a run of both, the RTL's registers take it just after that edge, while their clock gates' latches
+  // are closed, so that every counter starts from the state at the same edge.
   logic [COUNTER_BITS-1:0] forced = '0;
 
-  task automatic force_counters(input logic [COUNTER_BITS-1:0] state);
-    @(negedge clk_dsp);
-    phase_check = 1'b0;
-    forced = state;
+  task automatic force_top;
+`ifdef TOP_NETLIST
+    force dut.\u_clk.half_count$_DFF_P_ .D = forced[0];
+    force dut.\u_clk.qtr_count[0]$_DFF_P_ .D = forced[1];
+    force dut.\u_clk.qtr_count[1]$_DFF_P_ .D = forced[2];
+`else
     force dut.u_clk.half_count = forced[0];
     force dut.u_clk.qtr_count = forced[2:1];
+`endif
+  endtask
+
+  task automatic release_top;
+`ifdef TOP_NETLIST
+    release dut.\u_clk.half_count$_DFF_P_ .D;
+    release dut.\u_clk.qtr_count[0]$_DFF_P_ .D;
+    release dut.\u_clk.qtr_count[1]$_DFF_P_ .D;
+`else
+    release dut.u_clk.half_count;
+    release dut.u_clk.qtr_count;
+`endif
+  endtask
+
+  task automatic force_partitions;
+`ifdef SC_NETLIST
+    force dut.u_sc0.\u_clk.half_phase$_DFF_P_ .D = forced[3];
+    force dut.u_sc1.\u_clk.half_phase$_DFF_P_ .D = forced[4];
+    force dut.u_sc2.\u_clk.half_phase$_DFF_P_ .D = forced[5];
+    force dut.u_sc3.\u_clk.half_phase$_DFF_P_ .D = forced[6];
+    force dut.u_sc4.\u_clk.half_phase$_DFF_P_ .D = forced[7];
+    force dut.u_sc5.\u_clk.half_phase$_DFF_P_ .D = forced[8];
+    force dut.u_sc6.\u_clk.half_phase$_DFF_P_ .D = forced[9];
+    force dut.u_sc7.\u_clk.half_phase$_DFF_P_ .D = forced[10];
+`else
     force dut.u_sc0.u_clk.half_phase = forced[3];
     force dut.u_sc1.u_clk.half_phase = forced[4];
     force dut.u_sc2.u_clk.half_phase = forced[5];
@@ -153,9 +227,20 @@ module divider_phase_tb;
     force dut.u_sc5.u_clk.half_phase = forced[8];
     force dut.u_sc6.u_clk.half_phase = forced[9];
     force dut.u_sc7.u_clk.half_phase = forced[10];
-    #(PERIOD_NS / 8.0);
-    release dut.u_clk.half_count;
-    release dut.u_clk.qtr_count;
+`endif
+  endtask
+
+  task automatic release_partitions;
+`ifdef SC_NETLIST
+    release dut.u_sc0.\u_clk.half_phase$_DFF_P_ .D;
+    release dut.u_sc1.\u_clk.half_phase$_DFF_P_ .D;
+    release dut.u_sc2.\u_clk.half_phase$_DFF_P_ .D;
+    release dut.u_sc3.\u_clk.half_phase$_DFF_P_ .D;
+    release dut.u_sc4.\u_clk.half_phase$_DFF_P_ .D;
+    release dut.u_sc5.\u_clk.half_phase$_DFF_P_ .D;
+    release dut.u_sc6.\u_clk.half_phase$_DFF_P_ .D;
+    release dut.u_sc7.\u_clk.half_phase$_DFF_P_ .D;
+`else
     release dut.u_sc0.u_clk.half_phase;
     release dut.u_sc1.u_clk.half_phase;
     release dut.u_sc2.u_clk.half_phase;
@@ -164,6 +249,51 @@ module divider_phase_tb;
     release dut.u_sc5.u_clk.half_phase;
     release dut.u_sc6.u_clk.half_phase;
     release dut.u_sc7.u_clk.half_phase;
+`endif
+  endtask
+
+  task automatic force_counters(input logic [COUNTER_BITS-1:0] state);
+    @(negedge clk_dsp);
+    phase_check = 1'b0;
+    forced = state;
+`ifdef SC_NETLIST
+ `define DIVIDER_PHASE_NETLIST
+`elsif TOP_NETLIST
+ `define DIVIDER_PHASE_NETLIST
+`endif
+`ifdef DIVIDER_PHASE_NETLIST
+ `ifdef TOP_NETLIST
+    force_top();
+ `endif
+ `ifdef SC_NETLIST
+    force_partitions();
+ `endif
+    @(posedge clk_dsp);
+    #(PERIOD_NS / 8.0);
+ `ifdef TOP_NETLIST
+    release_top();
+ `else
+    force_top();
+ `endif
+ `ifdef SC_NETLIST
+    release_partitions();
+ `else
+    force_partitions();
+ `endif
+    #(PERIOD_NS / 16.0);
+ `ifndef TOP_NETLIST
+    release_top();
+ `endif
+ `ifndef SC_NETLIST
+    release_partitions();
+ `endif
+`else
+    force_top();
+    force_partitions();
+    #(PERIOD_NS / 8.0);
+    release_top();
+    release_partitions();
+`endif
     for (int i = 0; i < CLOCKS; i++) last_rise[i] = -1.0;
   endtask
 
