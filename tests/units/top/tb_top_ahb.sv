@@ -534,10 +534,14 @@ module tb_top_ahb;
     join
     written[ENABLE] = 32'h9C;
     repeat (3) @(posedge hclk);
+    // a transfer presented while hresetn is low breaks AHB-Lite (ahb_trans IDLE in reset): the slave
+    // may hold ahb_readyout low for two edges at most, answers OKAY, and takes nothing (interface,
+    // Resets); every other cycle of the reset is ready and OKAY
     for (int k = 0; k < 12; k++) begin
       @(posedge hclk);
       #1;
-      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0) fail("bus not OKAY and ready during hresetn");
+      if (ahb_resp !== 1'b0) fail("bus not OKAY during hresetn");
+      if (ahb_readyout !== 1'b1 && !(k >= 5 && k <= 6)) fail("bus not ready during hresetn");
       if (k == 4) begin
         #(DRIVE_PS);
         ahb_sel = 1'b1;
