@@ -49,6 +49,14 @@ for level in $handoff_levels; do
   done
 done
 
+# the crossing table must be that of the top's final layout
+case " $handoff_levels " in
+  *" tceq_top "*)
+    def_sum=$(sha256sum "$TOP_FINAL/final.def" | cut -c1-12)
+    grep -q "^layout $TOP_FINAL/final.def sha256 $def_sum " "$CROSSINGS" \
+      || fail "$CROSSINGS is not the crossing table of $TOP_FINAL/final.def (sha256 $def_sum)" ;;
+esac
+
 rm -rf "$new"
 mkdir -p "$new" "$work/ports" "$work/logs"
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """The hand-off timing's worst slacks against sign-off's, per check, mode and corner.
 
-Reads the figures of flow/handoff/timing.tcl ("CHECK MODE CORNER SLACK_PS ...") and sign-off's
-report.json (figures setup_slack_MODE_CORNER_ns and hold_slack_MODE_CORNER_ns, items
-output_setup/MODE/CORNER and output_hold/MODE/CORNER). Prints one row each with the difference.
+Reads the figures of flow/handoff/timing.tcl ("CHECK MODE CORNER SLACK_PS ...") and the items
+of sign-off's check slack in its report.json (setup, hold, output_setup and output_hold, each
+/MODE/CORNER: at register pins and at output ports). Prints one row each with the difference.
 Fails where a figure is missing on either side, where a line is not understood, or where the
 hand-off timing reads a negative slack; the difference itself is a figure for the record.
 
@@ -37,18 +37,16 @@ def handoff_figures(path):
 
 
 def signoff_figures(path):
+    """{(check, mode, corner): ps} from the slack check's items, and the run's verdict."""
     with open(path) as handle:
         report = json.load(handle)
-    figures = report.get("figures", {})
     items = {item["name"]: item.get("text", "") for item in report.get("checks", {}).get("slack", {}).get("items", [])}
+    if not items:
+        fail(f"{path} has no items of the check slack")
     found = {}
     for mode in MODES:
         for corner in CORNERS:
-            for check in ("setup", "hold"):
-                key = f"{check}_slack_{mode}_{corner.upper()}_ns"
-                if key in figures:
-                    found[(check, mode, corner)] = figures[key] * 1000
-            for check in ("output_setup", "output_hold"):
+            for check in CHECKS:
                 text = items.get(f"{check}/{mode}/{corner.upper()}")
                 if text:
                     number = re.match(r"\s*(-?[0-9.]+(?:e-?\d+)?) ns", text)
