@@ -37,13 +37,16 @@ handoff: final-sc views-sc final-top views-top crossings
 handoff-sc: final-sc views-sc
 	$(HANDOFF_SC_ENV) flow/handoff/collect.sh
 
-# the top timed from build/handoff alone, in a session of its own, against the generator's port
-# records and sign-off's report of the same layout (build/signoff/tceq_top, or SIGNOFF_OUT)
+# each level timed from build/handoff alone, in a session of its own, against the generator's port
+# records and sign-off's report of the same layout (the folders below, or others given on the line)
+SIGNOFF_SC_OUT ?= build/signoff/tceq_sc
+SIGNOFF_TOP_OUT ?= build/signoff/tceq_top
 handoff-timing:
-	$(HANDOFF_ENV) FINAL_DEF=$(TOP)/final/final.def flow/handoff/time_level.sh tceq_top
+	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_SC_OUT) FINAL_DEF=$(SC)/final/final.def flow/handoff/time_level.sh tceq_sc
+	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_TOP_OUT) FINAL_DEF=$(TOP)/final/final.def flow/handoff/time_level.sh tceq_top
 
 handoff-timing-sc:
-	$(HANDOFF_SC_ENV) FINAL_DEF=$(SC)/final/final.def flow/handoff/time_level.sh tceq_sc
+	$(HANDOFF_SC_ENV) SIGNOFF_OUT=$(SIGNOFF_SC_OUT) FINAL_DEF=$(SC)/final/final.def flow/handoff/time_level.sh tceq_sc
 
 # the read-back must refuse a hand-off with a file missing, empty, cut short or reading the helper
 test-handoff-readback:
