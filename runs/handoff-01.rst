@@ -6,7 +6,8 @@ Inputs
 
 1. Commit 27cab39 for the folder; commit f8af613 adds the partition to ``make handoff-timing``.
 2. Partition: ``build/tceq_sc/final/final.def`` sha256 ec5c60af3aa3 (sc-05) and its views.
-3. Top: ``build/tceq_top/final/final.def`` sha256 9910081c01ee, written 13:15 UTC by ``make final-top``.
+3. Top: ``build/tceq_top/final/final.def`` sha256 9910081c01ee, written 13:15 UTC by ``make final-top``
+   (the layout of top-pr-04).
 4. Commands, at 4 threads, with their wall time:
 
    1. ``make views-top THREADS=4``: the abstract, then the FF, TT and SS timing views, 30 s.
