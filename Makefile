@@ -6,8 +6,8 @@ include tests/reports.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-flow signoff signoff-sc signoff-top early-top-synth lock model-selftest divider-phase \
-  function-sc function-top
+.PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top early-top-synth lock model-selftest \
+  divider-phase function-sc function-top
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -15,6 +15,7 @@ help:
 	@echo "           equivalence-sc early-sc picture-sc"
 	@echo "top:       synth-top early-top-synth (and the top's own targets)"
 	@echo "checks:    ci-flow (synthesis to placement repair, equivalence, floorplan test, early sign-off), signoff"
+	@echo "           (layouts, the project's scripts: signoff-scripts, then signoff-sc signoff-top)"
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
 # the divider-phase check, and the partition to placement repair with its proofs and early checks
@@ -38,7 +39,21 @@ function-sc:
 function-top:
 	$(SIGNOFF) run signoff/tceq_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
-signoff: signoff-sc signoff-top
+# sign-off of both levels, in three steps that each stop make non-zero on a miss:
+# 1. both levels' layouts: the partition's final layout and views, the top's final layout;
+# 2. the project's own scripts on those layouts (tests/reports.mk, reports-sc then reports): flat
+#    timing, clock report, crossings, area, scan flush, the four-state start-up and the divider phase
+#    on the final netlists. They run before the whole sign-off runs, so that a miss stops make before
+#    both of them: on the layouts of 20 December reports-sc took 5.0 min and reports 18.5 min (4
+#    threads), where the partition's whole sign-off run of the same day took 11.8 min (the top's
+#    was not timed);
+# 3. both whole sign-off runs, the partition's first.
+signoff:
+	$(MAKE) final-sc views-sc final-top
+	$(MAKE) signoff-scripts
+	$(MAKE) signoff-sc signoff-top
+
+signoff-scripts: reports-sc reports
 
 signoff-sc: final-sc views-sc
 	$(SIGNOFF) run signoff/tceq_sc.toml
