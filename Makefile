@@ -7,7 +7,7 @@ include flow/handoff.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top early-top-synth lock model-selftest \
-  divider-phase function-sc function-top
+  divider-phase function-sc function-top units
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -18,8 +18,8 @@ help:
 	@echo "           (layouts, the project's scripts: signoff-scripts, then signoff-sc signoff-top)"
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
-# the divider-phase check, and the partition to placement repair with its proofs and early checks
-ci: lock model-selftest divider-phase four-state function-sc function-top ci-flow test-floorplan-top
+# the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks
+ci: lock model-selftest units divider-phase four-state function-sc function-top ci-flow test-floorplan-top
 
 ci-flow: place-sc check-sc test-checks equivalence-sc test-floorplan early-sc early-top-synth
 
@@ -29,6 +29,10 @@ lock:
 model-selftest:
 	python3 -m model.selftest
 	python3 model/gen_vectors.py --check
+
+# unit benches of the trellis, the partition and the top's modules, in Verilator and the simulator
+units:
+	for folder in trellis partition top; do SIMULATE=$(SIMULATE) tests/units/run.sh $$folder || exit 1; done
 
 divider-phase:
 	SIMULATE=$(SIMULATE) tests/divider_phase/run.sh

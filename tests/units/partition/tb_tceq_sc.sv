@@ -292,6 +292,9 @@ module tb_tceq_sc;
     int pops_before;
     int decisions_before;
 
+    // the design's assertions wait for the reset: a random start state breaks them at the first
+    // edges, before the reset reaches the registers (as in the top's bench)
+    $assertoff;
     rst_sync_n = 1'b0;
     div_clr = 1'b0;
     smp_data = '0;
@@ -308,7 +311,9 @@ module tb_tceq_sc;
     show_history();
 
     // reset: div_clr 8 cycles after release, reset held 16 cycles
-    dsp_cycles(8);
+    dsp_cycles(4);
+    $asserton;
+    dsp_cycles(4);
     div_clr = 1'b1;
     dsp_cycles(1);
     div_clr = 1'b0;
@@ -482,6 +487,7 @@ module tb_tceq_sc;
     if (failed != 0) begin
       $fatal(1, "partition unit test failed");
     end
+    $display("PASS tb_tceq_sc");
     $finish;
   end
 
