@@ -21,7 +21,7 @@ partition outline                      3,640 um2 / 0.58, aspect 1:2           56
 top cell area                          13,000 instances x 0.13 um2            1,690 um2
 history macros                         16 x 8.36 x 28.0 um                    3,745 um2
 tap store macro                        33.25 x 46.8 um                        1,556 um2
-top's own area at 52%                  (1,690 + 3,745 + 1,556) / 0.52        13,440 um2
+top's own area at 52%                  (1,690 + 3,745 + 1,556) / 0.52         13,440 um2
 macro row length                       16 x 8.36 + 33.25 um                   167 um
 spine height                           46.8 um macro plus two 1.6 um rows     50 um
 die width                              4 x 56 um + 3 channels of 4 um         236 um
@@ -72,7 +72,47 @@ Power
    the partition from its M5 pins, and at most 1.2% in the top down to the
    partition pins.
    Each level's sign-off configuration holds its share.
-4. Sign-off takes 1.5 mW for each two-port SRAM and 3 mW for the 64x256.
+4. Sign-off takes 1.5 mW for each two-port SRAM and 3 mW for the 64x256,
+   and adds each SRAM's Liberty clock-pin energy: 1.345 pJ an edge, 1.08 mW
+   a clock pin at clk_half's 400 MHz.
+   A history macro then draws 3.66 mW (5.2 mA at 0.7 V), the tap store
+   4.08 mW (5.8 mA).
+5. The chip's bumps above the block are 16 um pads, a rail's nearest pads
+   50 um apart: 28 pads a rail over the die, 7.9 mA a pad on average at the
+   block's 155.5 mW (TT, runs record top-pr-04).
+
+Top grid sizes
+~~~~~~~~~~~~~~
+
+Sheet resistances are the platform's RC rules at each layer's minimum
+width: 0.380 ohm/sq on M6, 0.401 on M7, and M7's value on M8 and M9.
+Widths and pitches are per rail; VDD and VSS alternate.
+
+=========  ==================  ==============================================================
+layer      strap               derivation
+=========  ==================  ==============================================================
+M9, M8     2.0 um, 6.48 um     The spread from a pad to its 25 um half-spacing: 7.9 mA x
+                               (0.401 x 6.48 / 2.0 / 2) / 2 pi x ln(25 / 8) = 0.9 mV (0.13%);
+                               1.6 um at 10.8 um gave 0.28%. 2.0 um is the deck's widest
+                               (M8.W.5, M9.W.5); 6.48 um leaves 1.24 um between rails, over
+                               the 1.0 um of long wires (M8.S.8, M9.S.8). No signal uses them.
+M7         0.544 um, 5.4 um    A history macro is 8.36 um wide: at 5.4 um every macro has an
+                               M7 strap above it. At 10.8 um some had none, and their 5.2 mA ran
+                               up to 5.4 um along M6 (7.1 ohm a strap, 5 straps): about 3.7 mV.
+M6         0.288 um, 5.4 um    Unchanged; doubling its width gained 0.06 points and takes 5% of
+                               a routing layer.
+M5 (SRAM)  0.216 um, 1.08 um   Eight straps across a history macro, one across each 1.08 um of
+                               the tap store; each joins every M4 supply stripe that it crosses.
+=========  ==================  ==============================================================
+
+The grid generator ends an SRAM strap at its outermost via.
+On the tap store that left the first and the last of its 61 M4 supply
+stripes joined near one end only: 152 ohm of M4 to the far end, and 1.0%
+of drop there.
+The power stage extends each SRAM strap onto every stripe that it crosses
+and adds the grid's M4-M5 via.
+With these sizes sign-off reads 0.91% on VDD and 0.87% on VSS against the
+top's 1.2% (runs record top-pr-04).
 
 Routing
 -------

@@ -1,5 +1,5 @@
 sc-01: tceq_sc to placement repair, first partition RTL
-======================================================
+=======================================================
 
 Inputs
 ------

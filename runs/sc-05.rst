@@ -1,5 +1,5 @@
 sc-05: port buffers, and extraction as sign-off reads it
-=======================================================
+========================================================
 
 Inputs: sc-04 with ``buffer_ports`` in placement repair and the vias' resistance set before each
 extraction; signoff on a project copy of the configuration with the ``[[timing.port]]`` entries of

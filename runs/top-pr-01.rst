@@ -27,7 +27,7 @@ own area                        14,610 um2                   die less 8 partitio
 utilization at the floorplan    51.3 %                       2,187.4 um2 cells, 5,301.4 um2
                                                              macros; plan 52 %
 utilization after routing       56.8 %                       3,000.1 um2 cells
-pairs from their pins           86.8 um in all, 26.4 at     ``u_sc4``'s pair; tap store
+pairs from their pins           86.8 um in all, 26.4 at      ``u_sc4``'s pair; tap store
                                 most                         14.5 um east of the centre
 static drop, TT, planning       VDD 1.11 %, VSS 1.04 %       28 pads a rail, 15 mW a partition
 floorplan check                 92 passed, 0 failed          damaged copy: 2 faults found

@@ -12,8 +12,8 @@ Inputs
 3. Commands: ``make final-top`` (8 threads; 22 min 26 s from the floorplan to the final stage), then
    ``signoff run signoff/tceq_top.toml --only slack,electrical,clocks,placement,grid,power,ir``
    (``build/flow/top_eval``).
-4. The drop estimates below are the power stage's own (``analyze_power_grid`` at TT, fed at the
-   same pad points as sign-off), with the planning powers that the stage now sets.
+4. The drop estimates below are the power stage's own (the router's grid analysis at TT, fed at
+   the same pad points as sign-off), with the planning powers that the stage now sets.
 
 Misses before
 -------------
@@ -34,7 +34,7 @@ Diagnosis: drop
 2. Layer by layer, each layer's sheet resistance set to 0.001 ohm/sq in turn (grid of row A
    below): M8 and M9 ideal 1.00%, M7 1.01%, M6 1.02%, M5 1.00%, vias 1.07%, M4 0.10%. The tap
    store's drop lay in its own M4 supply stripes.
-3. pdngen ends each SRAM M5 strap at its outermost via. On the tap store it left the first and the
+3. The grid generator ends each SRAM M5 strap at its outermost via. On the tap store it left the first and the
    last of the 61 M4 supply stripes joined by 3 vias at the west end only, 30 um from their far
    end (152 ohm of M4). Those two stripes alone read 1.0% of drop. The history macros' stripes
    were all reached.
@@ -59,16 +59,18 @@ K3    K2 and M6 0.576/5.4                                          0.25%       0
 ====  ===========================================================  ==========  ========  ========
 
 Widths and pitches in um. Row A's M8 and M9 spacing (0.16 um) is below the deck's 1.0 um for long
-wires (M8.S.8, M9.S.8; PDN-9521): it served only to locate the drop. K3's wider M6 takes 5% more of
+wires (M8.S.8, M9.S.8; the generator warns of it): it served only to locate the drop. K3's wider M6 takes 5% more of
 a routing layer for 0.06 points and was not taken.
 
 What did not work
 -----------------
 
-1. ``add_pdn_stripe -extend_to_boundary`` on the SRAM grids: the straps still ended at 1.152 and
+1. The generator's option to extend straps to the grid's boundary, on the SRAM grids: the straps
+   still ended at 1.152 and
    45.792 um of the tap store's 46.8.
-2. A halo of 0.5 um on the SRAM grids, and ``define_pdn_grid -grid_over_boundary``: same ends,
-   same drop (1.185%). A halo of 0.6 um overlaps rows (PDN-0008).
+2. A halo of 0.5 um on the SRAM grids, and the option to lay a macro grid over the macro's
+   boundary: same ends, same drop (1.185%). A halo of 0.6 um overlaps rows, which the generator
+   refuses.
 3. The grid's own layers: every strap change above M4 moved the tap store's figure by 0.1 point
    at most until the end stripes were joined.
 
@@ -77,7 +79,7 @@ Changes: drop
 
 1. ``flow/top/pdn.tcl``: M7 0.544 um at 5.4 um; M8 and M9 2.0 um at 6.48 um (the deck's widest,
    M8.W.5 and M9.W.5, with 1.24 um between the rails); history macros' M5 0.216 um at 1.08 um;
-   after pdngen, each SRAM M5 strap that crosses a supply stripe but stops short of it is
+   after the grid is built, each SRAM M5 strap that crosses a supply stripe but stops short of it is
    extended onto it and joined by the grid's own M4-M5 via (82 on the tap store, 0 on the history
    macros).
 2. The estimate uses sign-off's layer resistances (the platform's RC file at each layer's minimum
