@@ -131,7 +131,8 @@ power, TT                              155.82 mW        155.53 mW         sign-o
 clocks                                 22 of 22         22 of 22          sign-off clocks
 =====================================  ===============  ================  =====================
 
-The VDD drop map (``top-pr-04-drop-vdd.png``, ``flow/top/drop_map.py`` on sign-off's
+The routed layout without its supply grid is ``top-pr-04-routed.png`` (``flow/top/picture.tcl``
+with ``TOP_PICTURE_NO_GRID``). The VDD drop map (``top-pr-04-drop-vdd.png``, ``flow/top/drop_map.py`` on sign-off's
 ``ir/VDD.voltage.csv``) puts the worst pin at the south-west corner of the tap store's gap
 (116.6, 114.2 um); the partitions and macros appear as one point each.
 
