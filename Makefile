@@ -7,7 +7,7 @@ include flow/handoff.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top early-top-synth lock model-selftest \
-  divider-phase function-sc function-top units
+  divider-phase function-sc function-top units release
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -57,13 +57,19 @@ signoff:
 	$(MAKE) signoff-scripts
 	$(MAKE) signoff-sc signoff-top
 
-signoff-scripts: reports-sc reports
+signoff-scripts: supply-check reports-sc reports
 
+# the whole runs write their figures to runs/signoff.csv (--record), which is committed after them
 signoff-sc: final-sc views-sc
-	$(SIGNOFF) run signoff/tceq_sc.toml
+	$(SIGNOFF) run signoff/tceq_sc.toml --record
 
 signoff-top: signoff-sc final-top
-	$(SIGNOFF) run signoff/tceq_top.toml
+	$(SIGNOFF) run signoff/tceq_top.toml --record
+
+# the release bars on both levels, against the committed figures; nothing may be open
+release: final-sc views-sc final-top
+	$(SIGNOFF) run signoff/tceq_sc.toml --release --out build/release/tceq_sc
+	$(SIGNOFF) run signoff/tceq_top.toml --release --out build/release/tceq_top
 
 # early sign-off of the top's synthesized netlist, with the partitions as black boxes
 early-top-synth: synth-top
