@@ -32,27 +32,45 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``.
-The whole target has not been run yet; the top's views were written one at
-a time.
+``build/handoff/`` and reads them back (``MANIFEST.txt`` lists each file
+with its size and sha256; runs record handoff-01).
 
 ===========================  ===============================================
 view                         file
 ===========================  ===============================================
-top layout                   ``tceq_top.gds`` (partitions merged)
+top layout                   ``tceq_top.gds`` (partitions merged; the SRAMs
+                             are empty cells: the kit ships no SRAM layout)
 top abstract                 ``tceq_top.lef``
 top timing                   ``tceq_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
 top netlist                  ``tceq_top.v`` (scan stitched)
-top parasitics               ``tceq_top.spef``
+top parasitics               ``tceq_top.spef``, one file for every corner
 partition layout             ``tceq_sc.gds``
 partition abstract           ``tceq_sc.lef``
 partition timing             ``tceq_sc_ss.lib``, ``_tt.lib``, ``_ff.lib``
 partition netlist            ``tceq_sc.v``
-partition parasitics         ``tceq_sc.spef``
-constraints                  ``tceq_top.func.sdc``, ``tceq_top.shift.sdc``,
-                             ``tceq_sc.func.sdc``, ``tceq_sc.shift.sdc``
+partition parasitics         ``tceq_sc.spef``, one file for every corner
+constraints                  ``LEVEL.MODE.CORNER.sdc``: ``tceq_top`` and
+                             ``tceq_sc``, ``func`` and ``shift``, ``ss``,
+                             ``tt`` and ``ff`` (12 files)
 crossing table               ``crossings.txt``
+list of files                ``MANIFEST.txt``
 ===========================  ===============================================
+
+1. ASAP7 has one set of RC rules: the flow's extractions of one level at SS,
+   TT and FF differ in under 0.01 ohm and 0.00001 fF, so each level has one
+   SPEF.
+2. The constraints stand alone: each names its generator
+   (``flow/handoff/constraints.tcl``) and the commits of its source and of
+   the layout, and gives each port budget's clock arrival as a figure of its
+   corner where the committed SDC names a reference register.
+3. Timed from these files alone, the top reads setup 17.2 ps below
+   sign-off's at SS and hold 1.6 ps above it at FF (handoff-01): the
+   flow's extraction gives up to 7% more capacitance than sign-off's.
+   With sign-off's parasitics the same session reads within 1.7 ps.
+4. A port budget in these files counts from the register clock pin's early
+   arrival for an output's setup and its late arrival for its hold, as the
+   router's timer does; sign-off counts the other way. At ``scan_out[9]``
+   (SS) that leaves the files 44.0 ps more pessimistic than sign-off.
 
 Each timing view is written with one corner loaded, from
 constraints without a driving cell on the clock port, so the fast view holds
@@ -217,9 +235,9 @@ ports                                      edge   clock    mode func           m
    covers the top's own registers only.
    Flat timing of top-pr-02 run 6 checks the ports against the whole
    block's mean: port hold +29.7 ps at SS and +14.8 ps at FF, mode func.
-3. The constraints take that reference from the sign-off command's SDC
-   procedure ``at_mean_arrival``, so they load only where that command is
-   installed.
+3. The committed constraints take that reference from the sign-off
+   command's SDC procedure ``at_mean_arrival``; the hand-off constraints
+   give it as a figure (Hand-off views), so they load in any timer.
 
 Modes and scan
 --------------
