@@ -48,10 +48,13 @@ set clock(trunk_buffer) BUFx16f_ASAP7_75t_SL
 set clock(root_buffer) BUFx12f_ASAP7_75t_SL
 set clock(buffers) {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock(gate_buffer) BUFx12f_ASAP7_75t_SL
-# delay on the dividers' branch: one cell of about this many ps at a time, at most this many cells
-set clock(delay_buffer) BUFx4_ASAP7_75t_SL
-set clock(balance_step) 20
-set clock(balance_most) 12
+# delay on the dividers' branch: one cell of about this many ps at a time (SS), at most this many
+# cells. BUFx2 steps 16 ps: with BUFx4's 22 ps steps the divided registers ended 12 to 16 ps after
+# the clk_dsp registers (top-pr-04: derated skew clk_dsp to clk_half 95.7 ps against 100 ps); with
+# BUFx2 they end 0 to 4 ps after (runs record top-pr-05)
+set clock(delay_buffer) BUFx2_ASAP7_75t_SL
+set clock(balance_step) 16
+set clock(balance_most) 16
 # clk_dsp pin to each partition clock pin at SS, derated (plan of record, insertion split)
 set clock(partition_latency_max) 220
 # SRAM pins and sample input registers clocked this far ahead of a mean at the tree, ps: the SRAMs
