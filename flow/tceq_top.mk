@@ -2,23 +2,24 @@
 
 TOP := build/tceq_top
 TOP_SYNTH := $(TOP)/synth
-TOP_STANDIN := $(TOP)/standin
 TOP_RTL ?= $(shell tools/design_files.py tceq_top)
 TOP_COMMON := flow/top/settings.tcl flow/top/plan.tcl
 
-# constraints and partition views where they stand, else throw-away stand-ins built here
-TOP_SDC := $(firstword $(wildcard constraints/tceq_top.func.sdc) $(TOP_STANDIN)/tceq_top.sdc)
+# constraints and the partition's final views: real prerequisites, so that a top built from a clean
+# checkout waits for the partition (file names picked when make starts had the first clean build
+# take stand-ins and fail at the GDS merge)
+TOP_SDC := constraints/tceq_top.func.sdc
 TOP_SC_VIEWS := build/tceq_sc/views
-TOP_SC_LEF := $(firstword $(wildcard $(TOP_SC_VIEWS)/tceq_sc.lef) $(TOP_STANDIN)/tceq_sc.lef)
-TOP_SC_LIB_SS := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_ss.lib)
-TOP_SC_LIB_TT := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_tt.lib)
-TOP_SC_LIB_FF := $(wildcard $(TOP_SC_VIEWS)/tceq_sc_ff.lib)
-TOP_SC_GDS := $(wildcard build/tceq_sc/final/final.gds)
+TOP_SC_LEF := $(TOP_SC_VIEWS)/tceq_sc.lef
+TOP_SC_LIB_SS := $(TOP_SC_VIEWS)/tceq_sc_ss.lib
+TOP_SC_LIB_TT := $(TOP_SC_VIEWS)/tceq_sc_tt.lib
+TOP_SC_LIB_FF := $(TOP_SC_VIEWS)/tceq_sc_ff.lib
+TOP_SC_GDS := build/tceq_sc/final/final.gds
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_64x256.lib $(TOP_SC_LIB_SS)
 TOP_VIEWS := $(TOP_SC_LEF) $(TOP_SDC)
 # registers inside the partition, counted into the chip's mean clock arrival at the tree
-TOP_SC_DB := $(wildcard build/tceq_sc/12_final.odb)
-TOP_SC_CLOCK := $(if $(and $(TOP_SC_DB),$(TOP_SC_LIB_SS)),$(TOP)/partition_clock.tcl)
+TOP_SC_DB := build/tceq_sc/12_final.odb
+TOP_SC_CLOCK := $(TOP)/partition_clock.tcl
 TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LIB_SS) \
   TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF) TOP_SC_GDS=$(TOP_SC_GDS)
 
@@ -40,23 +41,14 @@ detailed-route-top: $(TOP)/11_detailed_route.odb
 fill-top: $(TOP)/12_fill.odb
 final-top: $(TOP)/final/final.def
 
-$(TOP_STANDIN)/tceq_sc.lef: flow/top/standin_partition.tcl
-	mkdir -p $(@D)
-	tclsh $< $@
+# the partition's files that the top reads but that are written beside a view or the final database
+$(TOP_SC_VIEWS)/tceq_sc_ss.spef $(TOP_SC_VIEWS)/tceq_sc.ss.sdc: $(TOP_SC_LIB_SS)
+	@test -e $@ && touch $@
 
-# clocks and port budgets of the interface document, until the top's constraints land
-$(TOP_STANDIN)/tceq_top.sdc:
-	mkdir -p $(@D)
-	printf '%s\n' \
-	  'create_clock -name clk_dsp -period 1250 [get_ports clk_dsp]' \
-	  'create_clock -name hclk -period 4000 [get_ports hclk]' \
-	  'set_clock_groups -asynchronous -group clk_dsp -group hclk' \
-	  'set_input_delay -clock clk_dsp 500 [get_ports {rx_* div_align}]' \
-	  'set_input_delay -clock hclk 2200 [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]' \
-	  'set_output_delay -clock clk_dsp 1000 [get_ports dec_*]' \
-	  'set_output_delay -clock hclk 2200 [get_ports {ahb_readyout ahb_resp ahb_rdata*}]' > $@
+$(TOP_SC_GDS): $(TOP_SC_DB)
+	@test -e $@ && touch $@
 
-$(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk
+$(TOP_SYNTH)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_SC_LIB_SS) | $(TOP_SC_LIB_TT) $(TOP_SC_LIB_FF) $(TOP_SC_GDS)
 	$(call synthesize,tceq_top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RTL),tceq_sc,$(TOP_MACRO_LIBS),)
 
 $(TOP)/1_floorplan.odb: $(TOP_SYNTH)/synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_VIEWS)
