@@ -128,7 +128,8 @@ rises.
 The slave's logic leaves reset two hclk edges later (``tceq_rst_sync``).
 A transfer taken before then waits in its data phase, with ``ahb_readyout``
 low, until the logic is out of reset, and then completes as any other
-transfer: a write takes effect, a read returns the register.
+transfer: a write takes effect, a read returns the register (run
+``reset_ahb``).
 While ``hresetn`` is low, ``ahb_trans`` must be IDLE (AHB-Lite); the slave
 relies on that to tell such a transfer from the reset itself.
 
@@ -199,6 +200,17 @@ event                       outcome
 While the clk_dsp side is in reset (``STATUS[0]``), an access to a clk_dsp
 register gets the two-cycle ERROR response and changes nothing.
 ``STATUS`` and ``ID`` answer OKAY in every state.
+``STATUS[0]`` lags ``rst_n`` both ways.
+It rises at the second hclk edge after the third clk_dsp edge after
+``rst_n`` falls.
+It falls at the second hclk edge after the twentieth clk_dsp edge after
+``rst_n`` rises: the two-flop synchronizer and the 16-cycle release of the
+specification's reset sequence, then two register stages.
+At 800 MHz and 250 MHz that is at least 27 ns, so an access to a clk_dsp
+register taken in the first six hclk cycles after ``rst_n`` rises gets
+ERROR (run ``reset_dsp``).
+A write answered OKAY before ``STATUS[0]`` rises, its transfer met by the
+reset, is in force after the release, since the hclk copies are sent again.
 No port completes a transfer while the logic behind it is in reset:
 during ``hresetn`` ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no
 transfer is taken; a transfer in the two hclk cycles after ``hresetn``
