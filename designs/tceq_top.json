@@ -70,7 +70,8 @@
       "+test=twins",
       "+test=reset_dsp",
       "+test=reset_ahb",
-      "+test=dec_phase"
+      "+test=dec_phase",
+      "+test=tap_races"
     ]
   },
   "spec": "doc/specification.rst",

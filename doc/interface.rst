@@ -110,7 +110,7 @@ offset   name             access  domain    bits
 0x03C    ``LEAFVLD1``     ro      clk_dsp   [31:0] leaves 32 to 63
 0x040    ``STATUS``       ro      hclk      [0] clk_dsp side in reset, [1] resend busy
 0x044    ``ID``           ro      hclk      0x54434551
-0x048    ``TAPWORD0``     ro      clk_dsp   [31:0] bits 31:0 of the last tap set read or saved
+0x048    ``TAPWORD0``     ro      clk_dsp   [31:0] bits 31:0 of the last tap set saved (Reads)
 ...      ...              ...     ...       ...
 0x060    ``TAPWORD6``     ro      clk_dsp   [31:0] bits 223:192 of that set
 =======  ===============  ======  ========  ==========================================
@@ -148,21 +148,26 @@ once the transfer path is idle.
 A read of ``TAPSTS``, ``LEAFVLD0`` or ``LEAFVLD1`` returns a copy that the
 clk_dsp side refreshes, so it may lag the clk_dsp state by up to 16 hclk
 cycles.
-A read of ``TAPSTS`` returns busy from the write of ``TAPCMD`` on, without a
-lag.
+A read of ``TAPSTS`` returns busy from the write of a ``TAPCMD`` that is
+taken (Tap store) on, without a lag.
 ``TAPWORD0`` to ``TAPWORD6`` return the tap store's assembly register
 through the same refreshed copy.
 After a save has completed (``TAPSTS.busy`` is 0), they hold the saved set
 in the tap store's word format, so software can read a subcarrier's
 converged taps.
+A restore sends the set out of the same register, so after a restore that
+sent its beats they read 0.
+A restore of an empty leaf leaves them unchanged.
 
 Tap store
 ~~~~~~~~~
 
 A ``TAPCMD`` write starts one command for subcarrier ``[6:4]`` and the leaf
-in its ``LEAF`` register.
-Commands run one at a time; a ``TAPCMD`` write while ``TAPSTS.busy`` is 1 is
-ignored.
+in its ``LEAF`` register at that write.
+Commands run one at a time.
+A ``TAPCMD`` write is taken when ``TAPSTS.busy`` is 0 at the end of its data
+phase, and is ignored when it is 1.
+An ignored command changes no leaf, no taps and no leaf valid bit.
 A write with both bits set, or with neither, is ignored and does not clear
 ``TAPSTS[1]``.
 An ignored ``TAPCMD`` write still waits for the transfer path.
@@ -179,8 +184,71 @@ The clk_dsp side reads ``LEAF<i>`` only with a ``TAPCMD`` for subcarrier
 
 Busy falls when the word is written (save) or when the partition has loaded
 the taps (restore).
-A save and a restore of the same leaf are ordered by their ``TAPCMD``
-writes.
+A read of ``TAPSTS`` shows the fall through the refreshed copy, up to 16
+hclk cycles later.
+So a ``TAPCMD`` write that follows another with no ``TAPSTS`` read between
+is taken only if the first command has ended and a refresh has shown it;
+software that needs its command taken reads ``TAPSTS.busy`` as 0 first.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The bench run that shows each outcome is named after it; the bench lists
+the checks.
+
+1. Commands of two subcarriers.
+   The tap store has one port and runs one command at a time, so they never
+   meet inside it.
+   A second ``TAPCMD`` write is ignored while the first command runs, and
+   taken once ``TAPSTS.busy`` has read 0.
+   Run ``tap_races`` (A1 to A3), run ``taps``.
+2. A save and a restore of one leaf, back to back.
+   Each runs to its end before the next is taken, in the order of their
+   taken ``TAPCMD`` writes.
+   A restore taken after a save of the leaf sends the saved set.
+   A save taken after a restore of the same subcarrier sends the restored
+   taps, since busy falls only once the partition has loaded them.
+   A restore written while the save runs is ignored, and no restore sends
+   a leaf's earlier set.
+   Run ``tap_races`` (B1 to B4).
+3. A register write during a tap command of the same subcarrier.
+   Writes take effect in the order in which they were made, and the
+   command has taken ``LEAF<i>`` with its own transfer.
+   So a ``LEAF<i>`` write after a ``TAPCMD`` write applies to the next
+   command, and ``LEAF<i>`` and ``STEP`` writes while a restore waits for
+   its frame start do not change the set that it loads.
+   Run ``tap_races`` (C1, C2).
+4. A disable during a save.
+   The partition sends its beats whether enabled or not, so the save ends
+   and the leaf holds the taps as at each beat's clk_half edge (frozen:
+   the subcarrier's taps).
+   Run ``tap_races`` (D1).
+5. A disable while a restore waits for its frame start.
+   The partition loads the taps when the disable reaches it, with no frame
+   start, and busy falls.
+   Run ``tap_races`` (D2).
+6. An enable right after a restore of a disabled subcarrier.
+   The order is free: the partition loads at once if the enable has not
+   reached it when the beats have arrived, else at the first frame start
+   after the enable.
+   Either way the taps are the leaf's, and busy falls after at most one
+   frame start.
+   Run ``tap_races`` (D3).
+7. A history FIFO flush and a pop.
+   A disable flushes the subcarrier's history FIFO at a clk_half edge and
+   holds it empty while disabled; a pop at that edge is dropped with the
+   flushed entries.
+   The partition drops every mark that reaches its error stage after the
+   disable.
+   So no entry outlives a disable, and after an enable each update uses
+   the window of its own symbol: the decisions follow the encoder.
+   Run ``reenable``.
+8. ``div_align`` during traffic: a pulse in the current phase changes
+   nothing; one that moves the phase is allowed only with every
+   subcarrier disabled (the specification, Reset sequence).
+   Run ``dec_phase``.
+9. ``hresetn`` or ``rst_n`` during register traffic: Writes and Resets.
+   Runs ``reset_ahb`` and ``reset_dsp``.
 
 Resets
 ------
