@@ -75,6 +75,22 @@ yet on ``dec_data``.
 While a subcarrier stays enabled, fewer than four decisions wait in its
 lane until it has four.
 
+Realignment
+~~~~~~~~~~~
+
+A rising edge of ``div_align`` clears the dividers once, however long
+``div_align`` stays high.
+``dec_phase`` then toggles at the eighth clk_dsp edge after the edge that
+first samples ``div_align`` high, and at every fourth edge after that.
+A clear only delays the next edge of a divided clock; no period is
+shortened.
+A pulse whose toggles fall where ``dec_phase`` toggles anyway changes
+nothing: no decision is lost, repeated or changed.
+A pulse that moves the phase is allowed only with every subcarrier
+disabled (the specification, Reset sequence).
+A ``TAPCMD`` transfer, a save's beats and a register write under way at
+such a pulse complete as without it.
+
 Scan
 ~~~~
 
@@ -243,9 +259,7 @@ the checks.
    So no entry outlives a disable, and after an enable each update uses
    the window of its own symbol: the decisions follow the encoder.
    Run ``reenable``.
-8. ``div_align`` during traffic: a pulse in the current phase changes
-   nothing; one that moves the phase is allowed only with every
-   subcarrier disabled (the specification, Reset sequence).
+8. ``div_align`` during traffic: Realignment.
    Run ``dec_phase``.
 9. ``hresetn`` or ``rst_n`` during register traffic: Writes and Resets.
    Runs ``reset_ahb`` and ``reset_dsp``.
