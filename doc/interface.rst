@@ -209,8 +209,8 @@ software that needs its command taken reads ``TAPSTS.busy`` as 0 first.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-The bench run that shows each outcome is named after it; the bench lists
-the checks.
+Each item names the bench run that shows its outcome; a table at the top
+of the bench lists what each run checks.
 
 1. Commands of two subcarriers.
    The tap store has one port and runs one command at a time, so they never
