@@ -62,10 +62,12 @@ set clock(partition_latency_max) 220
 # chip's registers, at whose mean a sample port changes, since the derates on both clock paths
 # take the port's hold (25 ps ahead, late at SS, left it -0.6 ps in flat timing). Routed and
 # extracted, they came 11 to 16 ps further ahead; their next stage, on the top's tree, loses it.
-# SRAM lead 45 (was 30): before repair, 930 SRAM inputs missed hold at FF by 11 ps on average (24 at
-# worst) and took 1,217 hold chains (R4 of the design review, runs record top-pr-04); setup into the
-# SRAMs had 291 ps at SS, and 45 keeps the lead within the 50 ps nominal skew of the plan
-set clock(sram_lead) 45
+# SRAM lead 30: at 45 ps, with the 16 ps delay steps the SRAM pins came 46 ps ahead of the clk_dsp
+# registers and the derated skew from the sample registers to u_hist_x7's clock pin read 106.5 ps,
+# over the requirements' 100 ps (clock report, runs record top-pr-05); at 45 ps with 22 ps steps it
+# read 95.7 ps. Each ps of lead spares hold buffers at the SRAM inputs (R4 of the design review: 930
+# of them missed hold at FF by 11 ps on average at 30), so the lead is the most the skew allows
+set clock(sram_lead) 30
 set clock(sample_lead) 16
 # skew in ps: 50 where paths part at the spine root (plan of record, skew)
 set clock(max_skew) 50
