@@ -138,7 +138,7 @@ Each register transfer carries every rw register of the clk_dsp domain
 and, for a ``TAPCMD`` write, the command.
 The resend after a clk_dsp reset is one such transfer.
 A transfer with ``ahb_size`` other than 2 is treated as an access to an
-unmapped address.
+unmapped address (run ``reset_ahb``).
 A master may start a transfer in the first hclk cycle after ``hresetn``
 rises.
 The slave's logic leaves reset two hclk edges later (``tceq_rst_sync``).
@@ -146,6 +146,8 @@ A transfer taken before then waits in its data phase, with ``ahb_readyout``
 low, until the logic is out of reset, and then completes as any other
 transfer: a write takes effect, a read returns the register (run
 ``reset_ahb``).
+If the clk_dsp side is still in reset then, an access to a clk_dsp
+register gets ERROR (Resets).
 While ``hresetn`` is low, ``ahb_trans`` must be IDLE (AHB-Lite); the slave
 relies on that to tell such a transfer from the reset itself.
 
@@ -293,6 +295,8 @@ register taken in the first six hclk cycles after ``rst_n`` rises gets
 ERROR (run ``reset_dsp``).
 A write answered OKAY before ``STATUS[0]`` rises, its transfer met by the
 reset, is in force after the release, since the hclk copies are sent again.
+A write that waits for the transfer path when ``STATUS[0]`` rises gets
+ERROR and changes nothing.
 No port completes a transfer while the logic behind it is in reset:
 during ``hresetn`` ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no
 transfer is taken; a transfer in the two hclk cycles after ``hresetn``
