@@ -8,6 +8,10 @@ The state column names the run, report or commit that decides it.
 signoff-sc-02 and signoff-top-02 are the whole sign-off runs of the
 partition of sc-05 (commit 23dc362) and of the top layout of top-pr-02 run 6
 (commit 614fef3); RTL committed after them is named where it matters.
+signoff-sc-03 and signoff-top-03 are the whole runs of the clean build
+top-pr-05 (``make signoff`` at commit d542e9b); they pass every check, so a
+row whose state names a check of signoff-sc-02 or signoff-top-02 holds on
+that build too.
 ``runs/`` holds the runs and ``runs/reports/`` the project's own reports; the
 README's table gives the figures.
 
@@ -17,10 +21,11 @@ First review
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 ID     failing case                                severity  fix                                                 test or run                                  state
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
-DR-01  7-bit survivors lack the parity bit, so     high      survivors of 8 bits (label and uncoded bits)        unit test of the trellis: tentative point    pass at commit 089f455 (unit benches of the
-       the tentative point is one of two and the                                                                 equals the transmitted point every symbol    trellis); no run since: no make target runs
-       LMS trains on a wrong error                                                                                                                            them; decisions equal the model's in the
-                                                                                                                                                              benches of signoff-sc-02 and signoff-top-02
+DR-01  7-bit survivors lack the parity bit, so     high      survivors of 8 bits (label and uncoded bits)        unit test of the trellis: tentative point    pass: ``make units`` (in ``make ci``), trellis
+       the tentative point is one of two and the                                                                 equals the transmitted point every symbol    benches 8 of 8 in Verilator and the simulator
+       LMS trains on a wrong error                                                                                                                            at commit 386be82; decisions equal the model's
+                                                                                                                                                              in the benches of signoff-sc-03 and signoff-
+                                                                                                                                                              top-03
 DR-02  an odd pipeline depth puts the decimated    high      pairs numbered in the top, second marked            bench runs ``workload`` and ``gaps``:        pass: runs ``workload`` and ``gaps`` in the
        symbol's window across two entries                    ``smp_odd``, one entry per pair as a FIFO           decisions equal the model's while adapting   bench groups of signoff-sc-02 (7 of 7) and
                                                                                                                                                               signoff-top-02 (14 of 14)
@@ -49,12 +54,13 @@ DR-10  240 ps top plus 330 ps partition insertion  high      220 ps top and 300 
                                                                                                                                                               in sc-05 (sign-off clocks 13 of 13)
 DR-11  one clock gate per unit gives 270 to 330    medium    one gate per leaf group of about 32 registers       partition skew report, gated and free sinks  pass: sc-05, sign-off clocks 13 of 13
        ps of skew                                                                                                together                                     (partition skew, gated and free sinks)
-DR-12  5% derate on 880 ps of unshared clock path  medium    balance to 50 ps at the spine root and 70 ps        flat skew report, nominal and derated, in    derated: pass, clock report (34 of 34) and
-       adds 44 ps to divider skew                            inside a partition                                  the crossing table                           crossing table (40 of 40) of top-pr-02 run 6;
-                                                                                                                                                              nominal: open, clk_dsp pairs 51.4 ps and
-                                                                                                                                                              clk_dsp to clk_half 52.6 ps against the plan's
-                                                                                                                                                              50 ps (run record top-pr-02, Open 3); the
-                                                                                                                                                              crossing table holds no nominal column
+DR-12  5% derate on 880 ps of unshared clock path  medium    balance to 50 ps at the spine root and 70 ps        flat skew report, nominal and derated, in    derated: pass, clock report of top-pr-05 (34
+       adds 44 ps to divider skew                            inside a partition                                  the crossing table                           of 34): 89.8 ps clk_dsp to clk_half, 89.2 ps
+                                                                                                                                                              in clk_dsp, against 100 ps; crossing table 36
+                                                                                                                                                              of 36; nominal: open, 51.7 ps in clk_dsp and
+                                                                                                                                                              52.1 ps clk_dsp to clk_half against the plan's
+                                                                                                                                                              50 ps; the crossing table holds no nominal
+                                                                                                                                                              column
 DR-13  seventeen macros do not fit in front of     medium    one row of 167 um with shared pin corridors         top floorplan picture and global-route       pass: top-pr-02 run 6 routed with overflow 0
        the partitions in a 50 um spine                                                                           congestion map                               (runs table) and signoff-top-02 routing 6 of
                                                                                                                                                               6; floorplan picture of top-pr-01; no
@@ -85,11 +91,11 @@ DR-17  ``hresetn`` alone flips a toggle request    high      four-phase request 
        and loads reset values on the clk_dsp side            cleared by ``hresetn``; wait for acknowledge low    odd and an even number of writes             signoff-top-02 (14 of 14); extended since (R1)
 DR-18  reset holds the dividers, so clk_qtr stops  high      dividers run during reset; ``div_clr`` is a         bench run of ``rst_n`` in traffic:           pass: run ``reset_dsp``, bench group of
        with ``dec_valid`` high                               one-cycle pulse; no divider gate is forced open     ``dec_valid`` low within one clk_qtr cycle   signoff-top-02 (14 of 14)
-DR-19  the 3% static drop is not shared between    medium    1.8% inside the partition, 1.2% in the top down to  ``ir_drop_pct`` in each level's sign-off     open: both shares stand in the levels' limits
-       the levels, so both pass and cells see                the partition pins                                  configuration                                files; the partition meets 1.8%
-       4.5%                                                                                                                                                   (signoff-sc-02); the top misses 1.2% with
-                                                                                                                                                              1.67% VDD and 1.54% VSS at ``u_hist_y7``
-                                                                                                                                                              (signoff-top-02, pending row)
+DR-19  the 3% static drop is not shared between    medium    1.8% inside the partition, 1.2% in the top down to  ``ir_drop_pct`` in each level's sign-off     pass: partition 0.17% (signoff-sc-03); top
+       the levels, so both pass and cells see                the partition pins                                  configuration                                1.06% VDD and 0.87% VSS against 1.2% (signoff-
+       4.5%                                                                                                                                                   top-03, layout of top-pr-05), after the grid
+                                                                                                                                                              of top-pr-04 (was 1.67% and 1.54% in signoff-
+                                                                                                                                                              top-02)
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 
 Review of what landed
@@ -102,25 +108,26 @@ A row that is still being worked is open.
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 ID     failing case                                severity  fix                                                 test or run                                  state
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
-R1     a transfer in the first two hclk cycles     high      the transfer waits in its data phase with           bench run ``reset_ahb``: a write in the      pass on the RTL: run ``reset_ahb`` at commit
-       after ``hresetn`` rises is ignored with an            ``ahb_readyout`` low until the bus logic leaves     first hclk cycle after each ``hresetn``      8a6e61c; no layout holds it yet (top-pr-02 run
-       OKAY response, so a master that starts at             reset, then completes; ``ahb_trans`` is IDLE while  pulse, the master idle during reset; fails   6 and signoff-top-02 predate it)
-       once loses that write                                 ``hresetn`` is low (commit 8a6e61c)                 on the old slave (write lost, reads 6 for
-                                                                                                                 23)
-R2     the divider-phase check runs on the RTL     medium    the divider-phase check on the final netlists of    divider-phase check on the final netlists    open
-       only, so a netlist that shortens a divided            both levels
-       period or splits the counters' phase is
-       not seen
-R3     names and commands of the four tools stand  low       every command, option and name of the tools in      a search of the files outside ``tools/``     open
+R1     a transfer in the first two hclk cycles     high      the transfer waits in its data phase with           bench runs ``reset_ahb`` and ``reset_dsp``:  pass: bench 15 of 15 and gate-level bench 22
+       after ``hresetn`` rises is ignored with an            ``ahb_readyout`` low until the bus logic leaves     a write and a read in the first hclk cycle   of 22 in signoff-top-03, on the layout of top-
+       OKAY response, so a master that starts at             reset, then completes; ``ahb_trans`` is IDLE while  after ``hresetn`` rises and after ``rst_n``  pr-05, which holds the new slave; the checks
+       once loses that write                                 ``hresetn`` is low (commit 8a6e61c)                 alone ends, in traffic; unit bench           failed on the old slave
+                                                                                                                 ``tb_top_ahb``
+R2     the divider-phase check runs on the RTL     medium    the divider-phase check on the final netlists of    ``make divider-phase-netlist`` and           pass: 3 of 3 seeds on each level's final
+       only, so a netlist that shortens a divided            both levels, with the kit's cell models, from       ``divider-phase-netlist-sc``; ``make test-   netlist in ``make signoff`` of top-pr-05; the
+       period or splits the counters' phase is               random starts (commit 2669923)                      divider-phase-refuse`` on three damaged      three damaged netlists are refused
+       not seen                                                                                                  netlists
+R3     names and commands of the four tools stand  low       every command, option and name of the tools in      a search of the files outside ``tools/``     pass: the search finds none (commit 69f4a23)
        outside ``tools/``, so a change of tool               ``tools/``; other files call the hooks and make     for the tools' names
-       reaches files beyond its hooks                        variables
-R4     hold buffers are about 4,900 of the top's   medium    in progress                                         hold-buffer count of the next top layout     open
-       25,309 own instances (2,707 after the
-       tree, 2,217 at global route; top-pr-02 run
-       6)
-R5     ``make signoff`` runs the sign-off command  medium    ``make signoff`` runs the project's own scripts on  ``make signoff`` from a clean checkout       open
-       alone, so a clean build leaves the                    the layouts that it builds                          writes every report
-       project's own reports and their figures as
+       reaches files beyond its hooks                        variables (commits 08447f0, 69f4a23)
+R4     hold buffers are about 4,900 of the top's   medium    a census by endpoint                                hold-buffer count of the clean build         partly fixed: 4,498 on top-pr-05 (scan inputs
+       25,309 own instances (2,707 after the                 (``flow/top/hold_census.tcl``); scan chains cross                                                1,516 to 414); the SRAM lead that spared 827
+       tree, 2,217 at global route; top-pr-02 run            a clock branch once a half strip; delay cells in                                                 more breaks the 100 ps skew; the sample branch
+       6)                                                    16 ps steps                                                                                      and the divided branches' residue stay open
+                                                                                                                                                              (runs records top-pr-04 and top-pr-05)
+R5     ``make signoff`` runs the sign-off command  medium    ``make signoff`` builds both levels, runs the       ``make signoff`` from a clean checkout       pass: top-pr-05, every script passed, then
+       alone, so a clean build leaves the                    project's scripts, then both whole sign-off runs                                                 signoff-sc-03 and signoff-top-03
+       project's own reports and their figures as            with ``--record`` (commits fda6208, 963a82e)
        they were
 R6     this table showed DR-12 and DR-14 open      low       every state names the run or report that decides    each state against ``runs/`` and             pass: this revision of the table
        while the clock report of top-pr-02 run 6             it                                                  ``runs/reports/``

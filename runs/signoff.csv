@@ -14,16 +14,16 @@ tceq_sc,timed_endpoints,18485
 tceq_sc,wire_length_um,112293
 tceq_top,bench_cycles,6937
 tceq_top,bench_decoded_mbps,44800
-tceq_top,cell_area_um2,3302.03
+tceq_top,cell_area_um2,3185.9
 tceq_top,core_area_um2,10866.2
 tceq_top,die_area_um2,64888.9
-tceq_top,excepted_endpoints,2296
+tceq_top,excepted_endpoints,2302
 tceq_top,exceptions,15
-tceq_top,hold_slack_ns,0.005209
+tceq_top,hold_slack_ns,0.005028
 tceq_top,max_delays_ns,11.25
 tceq_top,period_ns,1.25
-tceq_top,power_mw,155.816
-tceq_top,setup_slack_ns,0.258306
-tceq_top,synth_cells,14211
-tceq_top,timed_endpoints,29438
-tceq_top,wire_length_um,296855
+tceq_top,power_mw,155.525
+tceq_top,setup_slack_ns,0.270035
+tceq_top,synth_cells,14210
+tceq_top,timed_endpoints,29453
+tceq_top,wire_length_um,294652
