@@ -23,6 +23,12 @@ signoff-sc-02   tceq_sc   whole sign-off   +261.7      +5.2        0         0 j
 top-pr-02       tceq_top  sign-off groups  +258.3      +5.2        0         0          3,302.0   tree per divided clock
 top-pr-03       tceq_top  whole sign-off   +39.0       +1.7        0         0 judged   3,269.4   FAIL: IR drop only
 signoff-top-02  tceq_top  whole sign-off   +258.3      +5.2        0         0 judged   3,302.0   SIGNOFF OPEN
+top-pr-04       tceq_top  sign-off groups  +244.9      +6.4        0         0 judged   3,156.2   grid; hold census
+handoff-01      both      hand-off         -           -           -         -          -         views stand alone
+top-pr-05       both      clean build      +270.0      +5.0        0         0 judged   3,185.9   16 ps delay steps
+signoff-sc-03   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   SIGNOFF PASS
+signoff-top-03  tceq_top  whole sign-off   +270.0      +5.0        0         0 judged   3,185.9   SIGNOFF PASS
+handoff-02      both      hand-off         +255.4      +8.1        -         -          -         clean build views
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -32,3 +38,7 @@ top-pr-03 is the flow of top-pr-02 run again after two changes: the hclk chain's
 on hclk, and the final stage's removal of the tie buffers of ``scan_out[35:32]``.
 The project's own reports (``reports/``) on the top were read on earlier layouts, each excerpt naming its
 layout; ``crossings-top-pr-02.txt`` and ``clock_report-top-pr-02.txt`` are those of run 6.
+``signoff-sc-03.txt`` and ``signoff-top-03.txt`` are the whole runs of the clean build top-pr-05
+(``make signoff`` at commit d542e9b), whose project reports are in ``reports/top-pr-05/``.
+top-pr-04's figures come from the sign-off groups of its record; its layout has the SRAM lead of
+45 ps that top-pr-05 gave back to the skew limit.

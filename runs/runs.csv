@@ -81,3 +81,28 @@ top-pr-02,tceq_top,flat_timing,port_hold,29.7,ps,SS,was -29.7
 top-pr-02,tceq_top,flat_timing,port_hold,14.8,ps,FF,was -14.9
 top-pr-02,tceq_top,flat_timing,hold_slack,5.2,ps,FF,all paths
 top-pr-02,tceq_top,area_report,utilization_own,57.5,%,,limit 58
+top-pr-04,tceq_top,power,ir_drop_estimate_vdd,0.70,%,TT,power stage estimate of the new grid (old grid 1.60)
+top-pr-04,tceq_top,signoff_groups,ir_drop_vdd,0.91,%,TT,was 1.67
+top-pr-04,tceq_top,signoff_groups,ir_drop_vss,0.87,%,TT,was 1.54
+top-pr-04,tceq_top,signoff_groups,setup_slack,244.9,ps,SS,
+top-pr-04,tceq_top,signoff_groups,hold_slack,6.4,ps,FF,
+top-pr-04,tceq_top,hold_census,hold_buffers_global_route,3726,count,,was 5468
+top-pr-04,tceq_top,hold_census,hold_buffers_final,3747,count,,
+top-pr-04,tceq_top,clock_report,skew_dsp_half_derated,95.7,ps,SS,limit 100
+top-pr-05,tceq_top,clock_report,skew_dsp_half_derated,89.8,ps,SS,limit 100
+top-pr-05,tceq_top,clock_report,skew_dsp_derated,89.2,ps,SS,limit 100
+top-pr-05,tceq_top,clock_report,insertion_clk_dsp,369.6,ps,SS,limit 595
+top-pr-05,tceq_top,flat_timing,hold_slack,3.7,ps,FF,ports
+top-pr-05,tceq_top,crossings,hold_slack,8.5,ps,FF,clk_dsp to partition clk_half
+top-pr-05,tceq_top,area_report,utilization_own,56.7,%,,limit 58
+top-pr-05,tceq_top,area_report,own_instances,23649,count,,13000 planned
+top-pr-05,both,area_report,chip_instances,220753,count,,237000 planned
+top-pr-05,tceq_top,hold_census,hold_buffers_final,4498,count,,
+signoff-top-03,tceq_top,ir,ir_drop_vdd,1.063,%,TT,limit 1.2
+signoff-top-03,tceq_top,ir,ir_drop_vss,0.867,%,TT,limit 1.2
+signoff-top-03,tceq_top,slack,setup_slack,270.0,ps,SS,
+signoff-top-03,tceq_top,slack,hold_slack,5.0,ps,FF,
+signoff-top-03,tceq_top,power,power,155.52,mW,TT,
+signoff-sc-03,tceq_sc,slack,setup_slack,261.7,ps,SS,
+signoff-sc-03,tceq_sc,slack,hold_slack,5.2,ps,FF,
+signoff-sc-03,tceq_sc,ir,ir_drop,0.17,%,TT,limit 1.8
