@@ -13,20 +13,18 @@ Runs behind the figures
 ====================  ======================================================
 run                   what it is
 ====================  ======================================================
-top-pr-02 run 6       top layout, DEF sha256 6dc2904ca007, with the partition
-                      DEF ec5c60af3aa3; its run record, clock report, flat
-                      timing and crossing table
-signoff-top-02        whole sign-off of that layout at commit 614fef3:
-                      SIGNOFF OPEN, static drop open
-signoff-sc-02         whole sign-off of the partition of sc-05 at commit
-                      23dc362: SIGNOFF PASS
-scan flush of 07:26   scan flush of the netlists of the top layout 897d5ed5
-                      (07:26 UTC) at commit 7443141; not yet run on
-                      top-pr-02 run 6
+top-pr-05             the clean build: both levels from an empty build
+                      folder (partition DEF sha256 ec5c60af3aa3, top DEF
+                      6dc22cc1ab05); its clock report, flat timing,
+                      crossing table, area report and scan flush
+signoff-top-03        whole sign-off of that top at commit d542e9b:
+                      SIGNOFF PASS
+signoff-sc-03         whole sign-off of that partition: SIGNOFF PASS
+handoff-02            ``make handoff`` and the hand-off timing of that build
 ====================  ======================================================
 
-RTL committed after signoff-top-02 is in no layout yet: the AHB slave of
-commit 8a6e61c (Resets).
+The layouts hold every RTL change, the AHB slave of commit 8a6e61c
+(Resets) among them.
 
 Hand-off views
 --------------
@@ -92,20 +90,21 @@ clk_qtr        inside: one divide-by-4     5.0 ns             does not leave the
 =============  ==========================  =================  ======================================
 
 Insertion delay from the pin, mode func, SS, 5% derate, in ps; clock report
-of top-pr-02 run 6.
+of top-pr-05.
 No FF figures are recorded.
 
 =====================================  =========  ======  ======  ========  =====
 sinks                                  registers  latest  mean    earliest  limit
 =====================================  =========  ======  ======  ========  =====
-clk_dsp registers                      21,960     345.7   324.7   252.7     595
-clk_half registers                     10,838     345.7   327.8   257.1     714
-clk_qtr registers                      233        333.5   331.5   287.6     714
-hclk registers, from the ``hclk`` pin  446        115.1   112.3   95.2      -
+clk_dsp registers                      21,960     369.6   349.2   273.6     595
+clk_half registers                     10,838     363.8   350.8   273.0     714
+clk_qtr registers                      233        356.7   355.5   308.6     714
+hclk registers, from the ``hclk`` pin  449        107.4   105.1   89.0      -
 =====================================  =========  ======  ======  ========  =====
 
-The eight partition clock pins lie at 167.0 to 194.3 ps, late at SS,
-extracted in flat timing of top-pr-02 run 6 (limit 220 ps).
+The eight partition clock pins lie at 214.8 to 226.3 ps, late at SS, at the
+clock tree stage's estimate of top-pr-05 (the floorplan's share is 220 ps;
+four pins exceed it by up to 6.3 ps).
 The limits are the floorplan's insertion shares (Floorplan and clocking,
 Clock tree).
 
@@ -128,7 +127,7 @@ clear                          all ten divider counters (nine clk_half, one
 divided edges after it         clk_half rises on the sixth such edge and
                                clk_qtr on the eighth, then every second and
                                every fourth edge
-one phase from every pulse     bench run ``dec_phase`` (signoff-top-02): every
+one phase from every pulse     bench run ``dec_phase`` (signoff-top-03): every
                                pulse gives one phase; a pulse in the current
                                phase moves nothing, decisions unchanged in
                                traffic
@@ -200,8 +199,6 @@ Rules for the chip:
    A transfer in the two hclk cycles after the release waits with
    ``ahb_readyout`` low until the slave's logic leaves reset, then
    completes (commit 8a6e61c).
-   The layout of top-pr-02 run 6 predates this: there such a transfer is
-   ignored with an OKAY response.
 5. A reset may move the divided clocks' phase (``dec_phase``).
 
 Port budgets
@@ -233,8 +230,8 @@ ports                                      edge   clock    mode func           m
    9 fF at each output.
 2. The top's own sign-off sees the partitions as timing views, so its mean
    covers the top's own registers only.
-   Flat timing of top-pr-02 run 6 checks the ports against the whole
-   block's mean: port hold +29.7 ps at SS and +14.8 ps at FF, mode func.
+   Flat timing of top-pr-05 checks the ports against the whole block's
+   mean: hold +20.3 ps at SS and +3.7 ps at FF, mode func.
 3. The committed constraints take that reference from the sign-off
    command's SDC procedure ``at_mean_arrival``; the hand-off constraints
    give it as a figure (Hand-off views), so they load in any timer.
@@ -250,7 +247,7 @@ mode       settings at the ports
            every divider gate passes every clk_dsp pulse
 =========  ===========================================================
 
-Scan chains; flops and output sense from the scan flush of 07:26.
+Scan chains; flops and output sense from the scan flush of top-pr-05.
 
 ==========  =========================================  =======  ==================  ========
 chains      ports                                      clock    flops               output
@@ -258,10 +255,10 @@ chains      ports                                      clock    flops           
 0 to 31     ``scan_in[4i+3:4i]``,                      clk_dsp  903, 903, 903, 901  inverted
             ``scan_out[4i+3:4i]``: partition                    in each partition
             ``u_sc<i>``
-32, 33      ``scan_in[33:32]``, ``scan_out[33:32]``    clk_dsp  1,303 each          inverted
-34          ``scan_in[34]``, ``scan_out[34]``          clk_dsp  1,302               upright
-35          ``scan_in[35]``, ``scan_out[35]``          hclk     220                 upright
-all         36 chains                                  -        33,008              -
+32, 33      ``scan_in[33:32]``, ``scan_out[33:32]``    clk_dsp  1,378 each          upright
+34          ``scan_in[34]``, ``scan_out[34]``          clk_dsp  1,376               upright
+35          ``scan_in[35]``, ``scan_out[35]``          hclk     447                 inverted
+all         36 chains                                  -        33,459              -
 ==========  =========================================  =======  ==================  ========
 
 No chain holds more than 2,000 flops or mixes clk_dsp and hclk registers
@@ -307,13 +304,14 @@ item                                value
 grid layers                         partition M1 to M5, supply pins on M5; top M6 to
                                     M9, joining the partitions from M6
 block supply pins                   the top's M9 straps, VDD and VSS
-M8 and M9 strap widths and pitches  see the floorplan document (Floorplan and
-                                    clocking, Power); the grid is being changed
+M8 and M9 strap widths and pitches  2.0 um on 6.48 um a rail, M7 0.544 um on 5.4
+                                    um; derived in the floorplan document
+                                    (Floorplan and clocking, Top grid sizes)
 pads assumed above the block        16 um pads on a checkerboard centred on the die,
                                     VDD and VSS alternating; a rail's nearest pads
                                     50 um apart (``flow/top/pdn.tcl``)
-feed points                         on each rail's M9 straps under its pads; 200 a
-                                    rail in signoff-top-02
+feed points                         on each rail's M9 straps under its pads; 360
+                                    on VDD and 340 on VSS (signoff-top-03)
 ==================================  ==================================================
 
 Static drop, TT, against the 3% a rail of the requirements:
@@ -321,15 +319,15 @@ Static drop, TT, against the 3% a rail of the requirements:
 =====================================  =======  ===============================  ==============
 level                                  share    measured                         run
 =====================================  =======  ===============================  ==============
-partition, from its M5 pins            1.8%     0.17%                            sc-05
-top, from the pads to the partition    1.2%     VDD 1.67%, VSS 1.54% at          signoff-top-02
-pins                                            ``u_hist_y7.u_macro``: missed,
-                                                listed pending
+partition, from its M5 pins            1.8%     0.17%                            signoff-sc-03
+top, from the pads to the partition    1.2%     VDD 1.063% at ``load_slew2105``  signoff-top-03
+pins                                            (west of the tap store), VSS
+                                                0.867% at ``u_sc1``
 =====================================  =======  ===============================  ==============
 
 A partition cell sees the top's drop at the partition pins plus its own.
-Block power: 155.82 mW at TT with the workload's activity, each partition
-counted at 10.08 mW (signoff-top-02).
+Block power: 155.52 mW at TT with the workload's activity, each partition
+counted at 10.08 mW (signoff-top-03).
 
 SRAM views
 ----------
@@ -347,4 +345,4 @@ macro                      count  use                     view and what is taken
 2. Block power and static drop rest on the taken macro powers, so they are
    estimates.
 3. Layout checks take the macros as black boxes with their LEF pins
-   (signoff-top-02).
+   (signoff-top-03).
