@@ -111,8 +111,12 @@ stripes joined near one end only: 152 ohm of M4 to the far end, and 1.0%
 of drop there.
 The power stage extends each SRAM strap onto every stripe that it crosses
 and adds the grid's M4-M5 via.
-With these sizes sign-off reads 0.91% on VDD and 0.87% on VSS against the
-top's 1.2% (runs record top-pr-04).
+With these sizes sign-off read 0.91% on VDD and 0.87% on VSS against the
+top's 1.2% on the layout of top-pr-04, and 1.063% and 0.867% on the clean
+build top-pr-05 (signoff-top-03).
+Its worst pin is one buffer west of the tap store's south-west corner.
+Risk: more power at that corner passes 1.2%; fix: an M5 strap along the
+tap store's west edge.
 
 Routing
 -------

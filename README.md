@@ -11,7 +11,7 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 ## Release 1.0
 
-Release 1.0 is the design at the commit tagged `v1.0` (the commit that adds this section), whose layouts are the clean build top-pr-05.
+Release 1.0 is commit ac90e7c, tagged `v1.0`; its layouts are the clean build top-pr-05.
 `signoff run --release` (`make release`, the release bars, nothing open) gives SIGNOFF PASS at `tceq_sc` (28 checks) and at `tceq_top` (30 checks): `runs/release-1.0-sc.txt`, `runs/release-1.0-top.txt`.
 The tag stands in this repository only: it has no remote to push to.
 The hand-off folder of that build is listed in `runs/handoff-02.rst`.
