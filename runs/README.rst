@@ -40,5 +40,8 @@ The project's own reports (``reports/``) on the top were read on earlier layouts
 layout; ``crossings-top-pr-02.txt`` and ``clock_report-top-pr-02.txt`` are those of run 6.
 ``signoff-sc-03.txt`` and ``signoff-top-03.txt`` are the whole runs of the clean build top-pr-05
 (``make signoff`` at commit d542e9b), whose project reports are in ``reports/top-pr-05/``.
+Their lock line (not applicable: the clone had no lock folder beside it) is left out; the release
+runs ``release-1.0-sc.txt`` and ``release-1.0-top.txt``, on the same layouts in the working
+checkout, show lock passing.
 top-pr-04's figures come from the sign-off groups of its record; its layout has the SRAM lead of
 45 ps that top-pr-05 gave back to the skew limit.
