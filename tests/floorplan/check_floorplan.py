@@ -6,15 +6,26 @@ Prints one line a check and exits 1 if any fails."""
 import re
 import sys
 
-# targets: hardening brief of the partition
-UTILIZATION = 0.58            # scan-swapped cells over core, at the floorplan
-UTILIZATION_GROWTH = 0.06     # repair may add this much before the tree
-ASPECT = 2.0                  # height over width
-PIN_EDGE_Y = 0                # south edge
+# targets, each with the document and section that sets it
+# Floorplan and clocking, Sizes and Utilization: scan-swapped cells over core, at the floorplan
+UTILIZATION = 0.58
+# Floorplan and clocking, Utilization: the project's allowance for repair before the tree (no
+# document of the requirements sets it)
+UTILIZATION_GROWTH = 0.06
+# Floorplan and clocking, Sizes: aspect 1:2, 56 x 112 um; height over width
+ASPECT = 2.0
+# Floorplan and clocking, Placement (item 2) and Pins: every pin on the edge that faces the spine,
+# the partition's south edge
+PIN_EDGE_Y = 0
+# Floorplan and clocking, Pins: every partition pin on M5; this check also admits M3 and M4
 PIN_LAYERS = {"M5", "M3", "M4"}
+# Floorplan and clocking, Routing (signals on M1 to M5) and Power (item 1: grid M1 to M5, supply
+# pins on M5)
 TOP_LAYER = "M5"
+# Hartebeest-TCEQ interface, Scan: four chains a partition, no chain over 2,000 flops
 CHAINS = 4
 CHAIN_MAX = 2000
+# Floorplan and clocking, Power: the two rails (not read by any check below)
 SUPPLY_NETS = {"VDD", "VSS"}
 
 
