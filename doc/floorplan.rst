@@ -32,6 +32,109 @@ The top's own area is the die minus the eight partition outlines.
 At 236 x 274 um it is 64,664 - 8 x 6,272 = 14,488 um2, so the planned
 top sits at 48% and the spine has room for growth.
 
+Utilization
+-----------
+
+Utilization is cell area over the outline.
+
+1. Partition: logic cells over the core, the rows' extent.
+2. Top: logic cells and the 17 SRAMs over the top's own area, the die
+   less the eight partition outlines.
+3. Well-tap, fill and decap cells count in neither.
+
+Where the target is read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. The specification quotes no utilization requirement.
+   Among the documents, 58% and 52% stand only in Sizes above, where they divide the cell area
+   to give the partition's core and the top's own area.
+2. Each target is therefore read at the floorplan: the synthesized cells,
+   every flop swapped for its scan flop, plus the SRAMs, over the outline
+   that the floorplan stage sizes from them.
+   The partition's floorplan stage sizes its core from 58% of that cell
+   area; the top's floorplan stage sizes its die from 52% of cells and
+   SRAMs.
+3. Placement repair, the clock tree and hold repair add cells into the room
+   that the target leaves: 42% of the core, 48% of the own area.
+   They do not move the outline.
+   The rows after placement and final show that growth against the target.
+4. The project allows up to 6 points of that growth: the floorplan test of
+   the placed partition (57 to 64%) and the area report on both final
+   layouts (57 to 64%, 51 to 58%).
+   No document of the requirements sets this allowance.
+   The top's floorplan test reads 51 to 53% at the power stage.
+
+Figures of the clean build top-pr-05
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Areas in um2.
+Floorplan and after-placement figures are the stage logs' ``stage ...:
+... utilization`` and ``floorplan:`` lines.
+The final stages' logs print none; their figures are computed from the
+final DEF (``12_final``, sha256 ec5c60af3aa3; ``13_final``, sha256
+6dc22cc1ab05): each placed cell's LEF size summed, well-tap, fill and
+decap cells aside, over the rows' extent or the die less eight partition
+outlines.
+The same computation on every earlier stage's DEF gives the log's figure
+to 0.1 um2, and the area report of top-pr-05 reads the same final figures.
+
+========  ====================================  =========  =========  ========  ===========  ======  =====================
+level     stage                                 cell area  SRAM area  outline   utilization  target  met or over
+========  ====================================  =========  =========  ========  ===========  ======  =====================
+tceq_sc   floorplan, synthesized (1_floorplan)  3,145.1    -          5,884.6   53.4%        58%     met
+tceq_sc   floorplan, scan flops (2_scan_swap)   3,408.3    -          5,884.6   57.9%        58%     met; read here
+tceq_sc   after placement (6_place_repair)      3,448.3    -          5,884.6   58.6%        58%     over by 0.6 points
+tceq_sc   final (12_final)                      3,572.7    -          5,884.6   60.7%        58%     over by 2.7 points
+tceq_top  floorplan, scan flops (1_floorplan)   2,446.1    5,301.4    14,962.3  51.8%        52%     met; read here
+tceq_top  after placement (7_place_repair)      2,727.7    5,301.4    14,962.3  53.7%        52%     over by 1.7 points
+tceq_top  final (13_final)                      3,185.9    5,301.4    14,962.3  56.7%        52%     over by 4.7 points
+========  ====================================  =========  =========  ========  ===========  ======  =====================
+
+1. The partition's floorplan stage writes the synthesized netlist with
+   plain flops (53.4%); its core is sized from the scan-swapped area
+   (3,408.3 um2 / 0.58 = 5,876.4 um2, snapped to rows and sites:
+   5,884.6 um2), which the scan-swap stage then places.
+2. The top's floorplan stage swaps the flops before it sizes the die:
+   (2,446.1 + 5,301.4) / 0.52 = 14,899.0 um2 needed, 14,962.3 um2 after the
+   channel and spine steps.
+3. Instances: partition 22,418 at the floorplan, 23,442 after placement,
+   24,638 final; top 14,210, 17,822 and 23,649.
+
+Open: growth over the target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step's added cells by kind, from the DEFs of top-pr-05 (cells that
+the step added, by instance name; resizing is the area change of the
+cells that it kept).
+
+1. Top, floorplan to after placement: +281.6 um2, +1.9 points.
+   1,389 slew and load buffers 136.6 um2; 1,322 tie cells 57.8 um2;
+   770 port buffers 54.8 um2; 131 timing buffers 12.8 um2; resizing
+   +19.5 um2.
+2. Top, after placement to final: +458.2 um2, +3.1 points.
+   The hold buffers are the cause: 4,498 of the top's 23,649 instances,
+   334.2 um2, 2.2 points.
+   Then 341 clock tree cells 61.9 um2, 582 slew and load buffers 44.7 um2,
+   203 partition output buffers 20.7 um2, 177 wire buffers 15.0 um2,
+   134 timing buffers 10.0 um2; less resizing (-19.5 um2) and 107 cells
+   removed (8.4 um2).
+   Without its hold buffers the final top reads 54.5%.
+3. Partition, after the scan swap to after placement: +40.0 um2,
+   +0.7 points: 998 repair buffers 82.3 um2, 348 rebuilt logic cells
+   28.0 um2, 289 port buffers 18.6 um2, 6 tie and slew cells 0.4 um2;
+   less 617 cells removed (44.5 um2) and resizing (-44.8 um2).
+4. Partition, after placement to final: +124.4 um2, +2.1 points:
+   1,068 hold buffers 63.0 um2 (1.1 points), 178 clock buffers 31.3 um2,
+   one repair buffer 0.3 um2, resizing +32.9 um2; less 51 cells removed
+   (3.1 um2).
+
+Risk: 1.3 points (194.5 um2) are left below the project's 58% allowance
+for the top, about 2,600 more hold buffers at their final mean of
+0.074 um2.
+Failing case: hold repair adds them (Design review, R4).
+Fix: fewer hold buffers at their causes (the sample registers' branch and
+the divided branches' residue), not a larger die.
+
 Placement
 ---------
 
