@@ -36,8 +36,12 @@ runs, ``signoff-top-01.txt`` that of the whole top run on the layout of top-pr-0
 ``signoff-top-02.txt`` that on the layout of top-pr-02's run 6, which the committed flow builds.
 top-pr-03 is the flow of top-pr-02 run again after two changes: the hclk chain's scan ports timed
 on hclk, and the final stage's removal of the tie buffers of ``scan_out[35:32]``.
-The project's own reports (``reports/``) on the top were read on earlier layouts, each excerpt naming its
-layout; ``crossings-top-pr-02.txt`` and ``clock_report-top-pr-02.txt`` are those of run 6.
+The project's own reports are in ``reports/``, a folder for each run whose reports are kept, with
+a README that names the layout read (run, commit, DEF sha256); the first line of each earlier
+file says it is superseded.
+``reports/top-pr-01/`` holds those of commit 7443141 on top-pr-01's final layout, with its eight
+FAIL lines (clk_dsp to clk_qtr skew, port hold) that top-pr-02 fixed; ``reports/top-pr-02/``
+those of top-pr-02's run 6 (``crossings-top.txt``, ``clock_report-top.txt``).
 ``signoff-sc-03.txt`` and ``signoff-top-03.txt`` are the whole runs of the clean build top-pr-05
 (``make signoff`` at commit d542e9b), whose project reports are in ``reports/top-pr-05/``.
 Their lock line (not applicable: the clone had no lock folder beside it) is left out; the release
