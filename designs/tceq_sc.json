@@ -39,7 +39,8 @@
       "+test=workload +lane=2",
       "+test=gaps +lane=6",
       "+test=converge +lane=4",
-      "+test=taps +lane=1"
+      "+test=taps +lane=1",
+      "+test=limits +lane=3"
     ]
   },
   "spec": "doc/specification.rst",
