@@ -13,6 +13,15 @@ TENTATIVE_DEPTH = 4
 FINAL_DEPTH = 16
 RESET_TAP = 32
 
+# update delay in core cycles (delay=CYCLES): the tentative decision of a marked symbol comes with
+# the trellis step of the symbol three valid symbols later, on stream line c; its tap write serves
+# the FIR from the symbol on line c + 17 when c is even and c + 16 when c is odd. Line 0 lies on
+# the benches' stream parity against the partition's clk_half edges (tb/tceq_sc_tb.sv,
+# STREAM_PARITY), where a gapless stream with its marks on odd lines has the update delay of 20
+# symbols (tceq_model.RTL_DELAY).
+CYCLES = "cycles"
+STEP_TO_TAP_LINES = (17, 16)
+
 
 def nearest(y, parity):
     if parity == 0:
@@ -76,7 +85,7 @@ class Partition:
     def __init__(self, taps=3, step=0, freeze=False, delay=24, lms_sign=1, trace=False):
         if not 2 <= taps <= 4:
             raise ValueError("taps must be 2 to 4")
-        if delay < TENTATIVE_DEPTH:
+        if delay != CYCLES and delay < TENTATIVE_DEPTH:
             raise ValueError("delay must be at least %d symbols" % TENTATIVE_DEPTH)
         self.taps = taps
         self.step = step
@@ -232,10 +241,13 @@ class Partition:
                                    -self.lms_sign * (corr_im << self.step)))
         return increments
 
-    def push(self, smp_data, odd, half):
+    def push(self, smp_data, odd, half, line=None):
         symbol = self.symbol
         self.symbol += 1
-        while self.pending and self.pending[0][0] <= symbol:
+        if self.delay == CYCLES and line is None:
+            raise ValueError("an update delay in cycles needs each symbol's stream line")
+        now = line if self.delay == CYCLES else symbol
+        while self.pending and self.pending[0][0] <= now:
             self._apply(self.pending.popleft()[1])
 
         x_on, x_off, y_on, y_off = unpack_symbol(smp_data)
@@ -265,7 +277,11 @@ class Partition:
                 self.errors.append(errors)
             if odd_old and not self.freeze:
                 increments = self.lms(errors, window_old, half_old)
-                self.pending.append((origin + self.delay, increments))
+                if self.delay == CYCLES:
+                    due = line + STEP_TO_TAP_LINES[line & 1]
+                else:
+                    due = origin + self.delay
+                self.pending.append((due, increments))
                 if errors[half_old] != (0, 0):
                     self.active_updates += 1
 

@@ -11,7 +11,7 @@ if __package__ in (None, ""):
 from model import code4d
 from model.channel import Channel, receive, smp_words
 from model.formats import SUBCARRIERS, TAP_BITS, parse_rx_line, rx_word, tap_beat
-from model.partition import FINAL_DEPTH, Partition
+from model.partition import CYCLES, FINAL_DEPTH, Partition
 
 ROOT = Path(__file__).resolve().parents[1]
 PACKAGE = ROOT / "rtl" / "tceq_pkg.sv"
@@ -21,6 +21,13 @@ BEAT_BITS = 4 * 2 * TAP_BITS
 # the rtl's update delay in a gapless stream: the tap written 21 core cycles
 # after the marked symbol's port register edge serves the fir from symbol n + 20
 RTL_DELAY = 20
+
+# in a stream with gaps the rtl's delay in symbols varies: the model counts it in core cycles
+RTL_CYCLES = CYCLES
+
+
+def rtl_delay(case):
+    return RTL_CYCLES if case["gap_probability"] else RTL_DELAY
 
 
 def package_taps():
@@ -104,12 +111,12 @@ def rx_words(built):
 def pair_marks(cycles):
     marks = []
     position = 0
-    for n, frame in cycles:
+    for line, (n, frame) in enumerate(cycles):
         if n is None:
             continue
         if frame:
             position = 0
-        marks.append((n, position & 1, (position >> 1) & 1))
+        marks.append((n, position & 1, (position >> 1) & 1, line))
         position += 1
     return marks
 
@@ -122,9 +129,9 @@ def run_case(built, taps=None, delay=DEFAULT_DELAY, lms_sign=1, trace=False, ste
     partitions = [Partition(taps=taps, step=step, freeze=bool((freeze >> i) & 1), delay=delay,
                             lms_sign=lms_sign, trace=trace) for i in range(SUBCARRIERS)]
     delivered = [[] for _ in range(SUBCARRIERS)]
-    for n, odd, half in pair_marks(built["cycles"]):
+    for n, odd, half, line in pair_marks(built["cycles"]):
         for i in range(SUBCARRIERS):
-            d = partitions[i].push(built["words"][i][n], odd, half)
+            d = partitions[i].push(built["words"][i][n], odd, half, line)
             if d is not None:
                 delivered[i].append(d)
     return partitions, delivered
