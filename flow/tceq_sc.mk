@@ -10,7 +10,7 @@ SC_COMMON := flow/sc/common.tcl flow/settings/tceq_sc.tcl $(SC_SDCS)
 SC_RTL ?= $(shell tools/design_files.py tceq_sc)
 
 .PHONY: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc check-sc \
-  clock-tree-sc clock-repair-sc global-route-sc detailed-route-sc fill-sc final-sc views-sc \
+  clock-tree-sc clock-repair-sc global-route-sc detailed-route-sc eco-sc fill-sc final-sc views-sc \
   equivalence-sc early-sc picture-sc test-floorplan test-checks
 
 synth-sc: $(SC_SYNTH)/synth.v
@@ -24,6 +24,7 @@ clock-tree-sc: $(SC)/7_clock_tree.odb
 clock-repair-sc: $(SC)/8_clock_repair.odb
 global-route-sc: $(SC)/9_global_route.odb
 detailed-route-sc: $(SC)/10_detailed_route.odb
+eco-sc: $(SC)/10_1_eco.odb
 fill-sc: $(SC)/11_fill.odb
 final-sc: $(SC)/final/final.def
 views-sc: $(SC)/views/tceq_sc.lef $(SC)/views/tceq_sc_ss.lib $(SC)/views/tceq_sc_tt.lib $(SC)/views/tceq_sc_ff.lib
@@ -61,7 +62,12 @@ $(SC)/9_global_route.odb: $(SC)/8_clock_repair.odb flow/sc/global_route.tcl $(SC
 $(SC)/10_detailed_route.odb: $(SC)/9_global_route.odb flow/sc/detailed_route.tcl $(SC_COMMON) $(wildcard tools/hooks/*.tcl)
 	$(call layout_stage,$@,flow/sc/detailed_route.tcl,$^)
 
-$(SC)/11_fill.odb: $(SC)/10_detailed_route.odb flow/sc/fill.tcl $(SC_COMMON)
+# ECO stage: the changes of flow/sc/eco.list on the routed database, timing in both modes at SS and FF
+SC_ECO := flow/sc/eco.tcl flow/sc/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl
+$(SC)/10_1_eco.odb: $(SC)/10_detailed_route.odb $(SC_ECO) tools/hooks/after_detailed_route.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/eco.tcl,$^,ECO_ROUTER="$(call router_at,2)")
+
+$(SC)/11_fill.odb: $(SC)/10_1_eco.odb flow/sc/fill.tcl $(SC_COMMON)
 	$(call layout_stage,$@,flow/sc/fill.tcl,$^)
 
 $(SC)/12_final.odb: $(SC)/11_fill.odb flow/sc/final.tcl $(SC_COMMON) tools/hooks/write_gds.tcl
@@ -116,3 +122,12 @@ $(SC)/pictures/%.png: $(SC)/%.odb flow/sc/picture.tcl
 # the placement checks must refuse each fault they stand for, in damaged copies
 test-checks: $(SC)/6_place_repair.odb
 	ROUTER="$(ROUTER)" tests/floorplan/checks_fail.sh $(SC)/6_place_repair.odb
+
+# the ECO stage refuses cell changes in metal-only mode, lists that do not parse or name no mode, and
+# counts a limit that the constraints tighten (on the routed database: extraction needs wires)
+.PHONY: test-eco-refuse test-eco-scene-refuse
+test-eco-refuse: $(SC)/6_place_repair.odb
+	ECO_ROUTER="$(call router_at,2)" tests/eco/refuse.sh lists build/checks/eco_refuse $<
+
+test-eco-scene-refuse: $(SC)/10_detailed_route.odb
+	ECO_ROUTER="$(call router_at,2)" tests/eco/refuse.sh scene build/checks/eco_refuse $<

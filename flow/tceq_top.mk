@@ -24,7 +24,7 @@ TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LI
   TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF) TOP_SC_GDS=$(TOP_SC_GDS)
 
 .PHONY: synth-top floorplan-top macros-top pins-top power-top global-place-top scan-stitch-top \
-  place-top clock-tree-top clock-repair-top global-route-top detailed-route-top fill-top final-top early-top picture-top test-floorplan-top top-run
+  place-top clock-tree-top clock-repair-top global-route-top detailed-route-top eco-top fill-top final-top early-top picture-top test-floorplan-top top-run
 
 synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP)/1_floorplan.odb
@@ -38,6 +38,7 @@ clock-tree-top: $(TOP)/8_clock_tree.odb
 clock-repair-top: $(TOP)/9_clock_repair.odb
 global-route-top: $(TOP)/10_global_route.odb
 detailed-route-top: $(TOP)/11_detailed_route.odb
+eco-top: $(TOP)/11_1_eco.odb
 fill-top: $(TOP)/12_fill.odb
 final-top: $(TOP)/final/final.def
 
@@ -87,7 +88,13 @@ $(TOP)/10_global_route.odb: $(TOP)/9_clock_repair.odb flow/top/global_route.tcl 
 $(TOP)/11_detailed_route.odb: $(TOP)/10_global_route.odb flow/top/detailed_route.tcl tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/detailed_route.tcl,$^,$(TOP_ENV))
 
-$(TOP)/12_fill.odb: $(TOP)/11_detailed_route.odb flow/top/fill.tcl $(TOP_COMMON) $(TOP_VIEWS)
+# ECO stage: the changes of flow/top/eco.list on the routed database, timing in both modes at SS and FF
+TOP_ECO := flow/top/eco.tcl flow/top/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl \
+  constraints/tceq_top.shift.sdc $(TOP_SC_LIB_FF)
+$(TOP)/11_1_eco.odb: $(TOP)/11_detailed_route.odb $(TOP_ECO) tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/eco.tcl,$^,$(TOP_ENV) ECO_ROUTER="$(call router_at,2)")
+
+$(TOP)/12_fill.odb: $(TOP)/11_1_eco.odb flow/top/fill.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/fill.tcl,$^,$(TOP_ENV))
 
 $(TOP)/13_final.odb: $(TOP)/12_fill.odb flow/top/final.tcl tools/hooks/top_write_gds.tcl $(TOP_COMMON) $(TOP_VIEWS)
@@ -139,3 +146,32 @@ top-run:
 	mkdir -p $(TOP)/scratch
 	rm -f $(TOP)/scratch/out.odb.sha256
 	-$(call layout_stage,$(TOP)/scratch/out.odb,$(SCRIPT),$(DB) $(SCRIPT),$(TOP_ENV))
+
+# the base of this release, rebuilt: the routed database through the ECO stage with an empty list, then
+# fill and final, in $(TOP_BASE). Release 1.1 is a metal-only change of release 1.0, so the base's final
+# DEF must equal 1.0's (sha256 recorded when 1.0 was signed off, runs record top-pr-05), as must the
+# partition's, which has no change listed
+TOP_BASE := $(TOP)/base
+BASE_TOP_DEF_SHA256 := 6dc22cc1ab05b2f07b13f14829d4b1f63332f31ffe75f49ec54c448fa8efdafa
+BASE_SC_DEF_SHA256 := ec5c60af3aa3902b030452ae79804169aba187e3007fb437e23c1df2626e1f6e
+
+.PHONY: base-top base-check
+base-top: $(TOP_BASE)/final/final.def
+
+$(TOP_BASE)/11_1_eco.odb: $(TOP)/11_detailed_route.odb $(TOP_ECO) flow/eco/empty.list tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/eco.tcl,$^,$(TOP_ENV) ECO_ROUTER="$(call router_at,2)" ECO_LIST=flow/eco/empty.list)
+
+$(TOP_BASE)/12_fill.odb: $(TOP_BASE)/11_1_eco.odb flow/top/fill.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/fill.tcl,$^,$(TOP_ENV))
+
+$(TOP_BASE)/13_final.odb: $(TOP_BASE)/12_fill.odb flow/top/final.tcl tools/hooks/top_write_gds.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/final.tcl,$^,$(TOP_ENV))
+
+$(TOP_BASE)/final/final.def: $(TOP_BASE)/13_final.odb
+	@test -e $@ && touch $@
+
+# both bases equal release 1.0's layouts; a DEF that differs fails
+base-check: $(TOP_BASE)/final/final.def $(SC)/final/final.def
+	@echo "$(BASE_TOP_DEF_SHA256)  $(TOP_BASE)/final/final.def" | sha256sum -c - || { echo "FAIL the top's base differs from release 1.0"; exit 1; }
+	@echo "$(BASE_SC_DEF_SHA256)  $(SC)/final/final.def" | sha256sum -c - || { echo "FAIL the partition's layout differs from release 1.0"; exit 1; }
+	@echo "base-check: both levels' bases equal release 1.0 (top and partition final DEF)"
