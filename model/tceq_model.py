@@ -46,7 +46,9 @@ CONVERGE_CHANNEL = dict(seed=7, rotation=0.25, phase=0.10, echo=0.10, beta=0.5)
 CASES = {
     "workload": dict(symbols=4500, frames=[0, 1024, 2048, 3072, 4096], gap_probability=0.0,
                      step=BENCH_STEP, freeze=0x00, seed=101),
-    "gaps": dict(symbols=1500, frames=[0, 256, 557, 1000, 1256], gap_probability=0.5,
+    # the stream ends with three one-symbol frames: after the last marked symbol (1495) four
+    # unmarked symbols come, so its pop empties the history FIFO
+    "gaps": dict(symbols=1500, frames=[0, 256, 557, 1000, 1256, 1497, 1498, 1499], gap_probability=0.5,
                  step=BENCH_STEP, freeze=0x00, seed=102),
     "frozen": dict(symbols=1500, frames=[0, 512, 1024], gap_probability=0.0,
                    step=BENCH_STEP, freeze=0xFF, seed=103),
