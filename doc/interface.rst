@@ -317,7 +317,8 @@ Every pin of ``tceq_sc`` is on its short edge that faces the SRAM spine.
 port                   width   clock         meaning
 =====================  ======  ============  =============================================
 ``clk_dsp``            1       -             core clock
-``rst_sync_n``         1       clk_dsp       synchronous reset
+``rst_sync_n``         1       clk_dsp       synchronous reset, low for 3 cycles or more
+                                             (the top: 16 or more)
 ``div_clr``            1       clk_dsp       clears the partition's divider counter
 ``smp_data``           48      clk_dsp       samples of one symbol
 ``smp_valid``          1       clk_dsp       a symbol is present

@@ -384,3 +384,121 @@ A reset may move the phase of clk_qtr and clk_half against the phase before
 it.
 A realignment that moves the phase is allowed only with every subcarrier
 disabled.
+
+Mutants that no port shows
+--------------------------
+
+Sign-off's mutant check draws single-bit faults in the RTL and runs the
+benches on each.
+The three proofs below cover the survivors of release 1.0 that no bench
+run can kill, since no port of either level differs.
+Each holds under these premises, which the top keeps:
+
+1. ``scan_mode`` and ``scan_en`` are 0, so a clk_half edge is a clk_dsp edge
+   that ends a cycle with ``half_phase`` 1, and every clock gate follows its
+   enable.
+   ``half_phase`` is never 1 in two consecutive cycles; a clear gives at most
+   two consecutive cycles with ``half_phase`` 0.
+2. ``rst_sync_n``, once low, stays low for at least 3 clk_dsp cycles.
+   The top holds ``part_rst_n`` low for 16 cycles or more (Reset sequence):
+   ``top_clk`` releases it only when its release count reaches 15.
+
+Facts used:
+
+1. ``write_valid``, ``write_half`` and ``write_taps`` change only at clk_half
+   edges at which the LMS gate is open.
+   ``write_valid`` loads ``update``, which needs ``half_enable`` 1 and
+   ``restore_notice`` 0.
+2. ``restore_notice`` rises only with ``restore_load`` and falls only at a
+   clk_half edge or with ``rst_n`` low.
+   While it is 1 the LMS gate is open, and ``update`` is 0.
+3. A reset of 3 or more cycles ending in cycle ``b`` resets the LMS at a
+   clk_half edge no later than the end of cycle ``b + 1``, since the window
+   holds a cycle with ``half_phase`` 0 whose copy sets ``half_rst_n`` to 0,
+   and the LMS gate is open while ``half_rst_n`` is 0.
+4. In cycle ``b + 1`` after such a reset ``enable``, ``enable_last`` and
+   ``restore_armed`` are 0 and ``rst_n`` is 1; if ``b + 1`` has
+   ``half_phase`` 1, ``half_enable`` was copied at the end of ``b`` from the
+   cleared ``enable``, so the FIR gate is closed.
+
+Tap write phase (``tceq_sc``, line 137; partition survivor 21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drops ``!half_phase`` from
+``tap_write = write_valid && !half_phase && !restore_notice``.
+It writes ``write_taps`` to FIR half ``write_half`` at the end of a cycle
+``c`` with ``half_phase`` 1, ``write_valid`` 1, ``restore_notice`` 0 and the
+FIR gate open, where the RTL does not.
+Proof that the FIR taps after that edge are equal:
+
+1. ``rst_n`` 0 or ``restore_load`` 1 in ``c``: the reset or the load wins in
+   both.
+2. ``c`` is the cycle after a reset window: the FIR gate is closed (fact 4).
+3. Otherwise let ``E`` be the last clk_half edge before ``c`` at which the LMS
+   gate was open.
+   It loaded ``write_valid`` with 1, so ``half_enable`` and ``update`` were 1
+   there (fact 1).
+   No reset window ends between ``E`` and ``c``, since the LMS reset edge of
+   fact 3 would have loaded 0 after ``E``.
+   ``restore_notice`` is 0 in every cycle from ``E`` to ``c``: had it risen,
+   it would stay 1 until a clk_half edge that opens the LMS gate and loads
+   ``update`` 0 (fact 2).
+4. In the first cycle after ``E`` ``half_phase`` is 0 and ``half_enable`` is
+   still 1 (it is copied only at the end of a cycle with ``half_phase`` 0),
+   so the FIR gate is open and the RTL writes ``write_taps`` to half
+   ``write_half``.
+   Nothing resets or loads the FIR between that write and ``c``, and every
+   later write of the RTL stores the same value.
+   The mutant's write at the end of ``c`` stores the value that the registers
+   hold.
+
+So, under the premises, the qualifier has no effect on any register or
+port: the FIR taps are the same with it and without it.
+The timing of the clk_half to clk_dsp crossing does not rest on it: the
+write registers are timed from their clk_half edge to the next clk_dsp edge,
+one core period, with no multicycle path (``constraints/tceq_sc.func.sdc``).
+A one-cycle reset, or a two-cycle reset with a clear in its first cycle,
+shows the mutant at the taps; both lie outside premise 2.
+
+FIR primed reset (``sc_fir``, line 141; partition control survivor 97)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant replaces ``!rst_n || !enable`` by ``!enable`` for ``primed``
+alone; ``product_valid`` and ``sum_valid`` keep both terms.
+It differs only at an edge where ``rst_n`` is 0 and ``enable`` is 1.
+``enable`` is cleared at every edge with ``rst_n`` 0, so that is the first
+edge of a reset, and the mutant may set ``primed`` there.
+The next edge also has ``rst_n`` 0 (premise 2), so the FIR gate is open
+(``!rst_n`` term) and both clear ``primed``, now that ``enable`` is 0.
+Between the two edges only the else branch reads ``primed``, and the else
+branch is not taken at the second edge.
+A one-cycle reset at the cycle in which ``enable`` rises, with a valid
+symbol, a clk_half edge at its end and ``half_enable`` still 0, shows the
+mutant as one extra FIR output; it lies outside premise 2.
+
+Survivor entry clear (``sc_vit``, line 234; partition survivor 22, top survivors 3 and 28)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three mutants change what a survivor entry holds after a clear:
+survivor 22 leaves entry 1 of state 7, group 0, uncleared (the clear's
+write for entry 1 goes to entry 3), top survivor 3 loads ``entry_next`` instead of 0 in one
+group, top survivor 28 lets the load win over the clear in another.
+No output reads an entry before the exchange has overwritten it:
+
+1. Every exchange step writes entry 0 of each state from the step's labels,
+   and entry ``k`` from entry ``k - 1`` of the chosen predecessor.
+   After ``j`` steps since the clear, entry ``k`` with ``k < j`` holds only
+   labels written in those steps; whatever the clear left moves to entry
+   ``k + j`` or out of the register.
+2. ``tent_valid`` needs 4 steps since the clear and reads entry 3:
+   ``3 < 4``.
+   ``final_valid`` needs 16 steps and reads entry 15: ``15 < 16``.
+   A step and its exchange follow a clear in the same order in both
+   designs, since the clear also clears ``step_count``.
+3. ``tent_sv`` reaches ``sc_err`` only through registers loaded when
+   ``marked`` is 1, which needs ``tent_valid``; ``dec_data`` is 0 unless
+   ``final_valid`` is 1 (``tceq_sc``).
+
+So the entries' clear is redundant at the ports: "path metrics and
+survivors are 0 after reset" holds for the path metrics, and for the
+survivors only as far as an output can tell.
