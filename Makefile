@@ -3,6 +3,7 @@ include tools/tools.mk
 include flow/tceq_sc.mk
 include flow/tceq_top.mk
 include tests/reports.mk
+include tests/metal_only.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := help
@@ -21,7 +22,7 @@ help:
 # the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks
 ci: lock model-selftest units divider-phase four-state function-sc function-top ci-flow test-floorplan-top
 
-ci-flow: place-sc check-sc test-checks equivalence-sc test-floorplan early-sc early-top-synth
+ci-flow: place-sc check-sc test-checks test-eco-refuse equivalence-sc test-floorplan early-sc early-top-synth
 
 lock:
 	$(SIGNOFF) lock
