@@ -459,6 +459,11 @@ write registers are timed from their clk_half edge to the next clk_dsp edge,
 one core period, with no multicycle path (``constraints/tceq_sc.func.sdc``).
 A one-cycle reset, or a two-cycle reset with a clear in its first cycle,
 shows the mutant at the taps; both lie outside premise 2.
+A partition bench run with the reset of run ``workload`` cut to one cycle
+(a trial, not kept) saw the mutant's saved taps differ from the reset taps
+at one clk_dsp parity, and the RTL's own differ at the other, since no
+``half_rst_n`` copy sees that reset; with two and three cycles both pass at
+both parities.
 
 FIR primed reset (``sc_fir``, line 141; partition control survivor 97)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
