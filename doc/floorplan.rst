@@ -218,8 +218,48 @@ With these sizes sign-off read 0.91% on VDD and 0.87% on VSS against the
 top's 1.2% on the layout of top-pr-04, and 1.063% and 0.867% on the clean
 build top-pr-05 (signoff-top-03).
 Its worst pin is one buffer west of the tap store's south-west corner.
-Risk: more power at that corner passes 1.2%; fix: an M5 strap along the
-tap store's west edge.
+Release 1.1 adds an M5 strap along the tap store's west and east edges
+(Supply ECO of release 1.1): 0.855% on VDD and 0.867% on VSS.
+
+Supply ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the routed top of release 1.0 in metal only (ECO
+stage, ``flow/top/eco.list``; runs record eco-01).
+
+1. Cause.
+   The rows beside the tap store's west edge end at x = 116.802 um.
+   The top grid's M5 straps stand at 0.3 + 5.4 k um; the one at 117.42 um
+   falls inside the tap store, so the last VDD strap west of it is at
+   x = 112.08 um, and its rails run 4.7 um further on M1 and M2 alone
+   (0.018 um wide).
+   The worst VDD pin of 1.0 sits at those rails' east end: 7.44 mV
+   (1.063%) at (116.6, 114.75 um), the drop rising 3.2 mV from the strap
+   to the end (signoff-top-03).
+   The east edge repeats it: rows begin at x = 151.2 um, 4.0 um west of
+   the VDD strap at 155.28 um, and read 6.05 mV (0.864%), the next worst
+   spot of 1.0.
+2. Current.
+   The rails east of x = 112.5 um between y = 113.1 and 121.3 um carry
+   0.197 mA in all, 41 uA the most on one rail (y = 114.75 um), from the
+   branch currents of sign-off's VDD analysis of 1.0.
+3. Strap.
+   One VDD strap on M5 along each edge, over the rows' last sites:
+   x = 116.544 um (west) and 151.44 um (east), on the M5 track grid,
+   from y = 113.107 to 121.253 um, the span of the grid's own M5 VDD
+   straps between the partitions' pin clearance and the history macros.
+   Width 0.12 um, as the grid's M5: with 0.2 mA taken evenly over 9.4 um
+   and fed from the M6 strap at y = 117.69 um, a 0.12 um strap
+   (3.86 ohm/um) drops i r s^2 / 8 = 21 uA/um x 3.86 ohm/um x (5.4 um)^2 /
+   8 = 0.3 mV at most; a wider one gains under 0.2 mV and takes more M5
+   tracks beside the tap store's pins.
+   One strap an edge: each rail then ends at most 0.26 um from a strap.
+4. Vias: the grid's own stack to each VDD rail that the strap crosses
+   (M2-M3, M3-M4, M4-M5, and the M3 fill that the kit's RECTONLY rule
+   asks for), 16 an edge, and the grid's M5-M6 via where it crosses the
+   M6 VDD strap, one an edge.
+5. Result: VDD 0.855% and VSS 0.867% at TT against the top's 1.2%,
+   worst at the partitions' supply pins (runs record eco-01).
 
 Routing
 -------

@@ -149,13 +149,15 @@ top-run:
 
 # the base of this release, rebuilt: the routed database through the ECO stage with an empty list, then
 # fill and final, in $(TOP_BASE). Release 1.1 is a metal-only change of release 1.0, so the base's final
-# DEF must equal 1.0's (sha256 recorded when 1.0 was signed off, runs record top-pr-05), as must the
-# partition's, which has no change listed
+# DEF and GDS must equal 1.0's, as must the partition's, which has no change listed (sha256 of 1.0's
+# layouts: runs record top-pr-05 for the DEFs, the sums of 1.0's hand-off for the GDS)
 TOP_BASE := $(TOP)/base
 BASE_TOP_DEF_SHA256 := 6dc22cc1ab05b2f07b13f14829d4b1f63332f31ffe75f49ec54c448fa8efdafa
 BASE_SC_DEF_SHA256 := ec5c60af3aa3902b030452ae79804169aba187e3007fb437e23c1df2626e1f6e
+BASE_TOP_GDS_SHA256 := 4a452257c7f2d2a6f9390da42353f1a5a70c4a0723268641311aa9390f23de04
+BASE_SC_GDS_SHA256 := 411ee9758f8ac957cd4e0a2f965d5f9ba6452b68b357d57a0f7450449e524a26
 
-.PHONY: base-top base-check
+.PHONY: base-top base-check metal-only-top
 base-top: $(TOP_BASE)/final/final.def
 
 $(TOP_BASE)/11_1_eco.odb: $(TOP)/11_detailed_route.odb $(TOP_ECO) flow/eco/empty.list tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
@@ -170,8 +172,13 @@ $(TOP_BASE)/13_final.odb: $(TOP_BASE)/12_fill.odb flow/top/final.tcl tools/hooks
 $(TOP_BASE)/final/final.def: $(TOP_BASE)/13_final.odb
 	@test -e $@ && touch $@
 
-# both bases equal release 1.0's layouts; a DEF that differs fails
+# both bases equal release 1.0's layouts, byte for byte; a file that differs fails
 base-check: $(TOP_BASE)/final/final.def $(SC)/final/final.def
-	@echo "$(BASE_TOP_DEF_SHA256)  $(TOP_BASE)/final/final.def" | sha256sum -c - || { echo "FAIL the top's base differs from release 1.0"; exit 1; }
-	@echo "$(BASE_SC_DEF_SHA256)  $(SC)/final/final.def" | sha256sum -c - || { echo "FAIL the partition's layout differs from release 1.0"; exit 1; }
-	@echo "base-check: both levels' bases equal release 1.0 (top and partition final DEF)"
+	@printf '%s  %s\n' $(BASE_TOP_DEF_SHA256) $(TOP_BASE)/final/final.def $(BASE_TOP_GDS_SHA256) $(TOP_BASE)/final/final.gds \
+	  $(BASE_SC_DEF_SHA256) $(SC)/final/final.def $(BASE_SC_GDS_SHA256) $(SC)/final/final.gds \
+	  | sha256sum -c - || { echo "FAIL a base differs from release 1.0"; exit 1; }
+	@echo "base-check: the top's base and the partition equal release 1.0 (final DEF and GDS)"
+
+# the top against its base: front-end layers by XOR and every instance's master, place and orientation
+metal-only-top: $(TOP_BASE)/final/final.def $(TOP)/final/final.def
+	$(MAKE) metal-only-check BASE=$(TOP_BASE)/final NEW=$(TOP)/final
