@@ -39,12 +39,16 @@ def settings(path):
 
 
 def cell_sizes(paths):
-    sizes, name = {}, None
+    """Area of each MACRO, from the SIZE inside its MACRO ... END block; a SITE's SIZE is no cell's."""
+    sizes = {}
     for path in paths:
+        name = None
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 name = words[1]
+            elif words[:2] == ["END", name]:
+                name = None
             elif words[:1] == ["SIZE"] and name:
                 sizes[name] = float(words[1]) * float(words[3])
     return sizes
