@@ -74,6 +74,28 @@ Each timing view is written with one corner loaded, from
 constraints without a driving cell on the clock port, so the fast view holds
 the fast clock-to-output.
 
+Changes after hand-off (ECO)
+----------------------------
+
+1. Release 1.1 is a metal-only change of release 1.0: the top's supply
+   grid gains two VDD straps on M5 beside the tap store, and 174 signal
+   nets are routed again (runs record eco-01). The top's layout, abstract,
+   parasitics and timing views change; the netlists, the constraints and
+   every partition view stay equal (the hand-off's ``MANIFEST.txt`` says
+   which, against release 1.0).
+2. The front-end layers through the contacts are those of 1.0: the
+   metal-only check XORs them between 1.1's top and its base, and compares
+   every instance's master, place and orientation (``make metal-only-top``).
+3. Releases 1.0 and 1.1 hold no spare cells. A functional change to this
+   base needs all layers: new RTL, synthesis and layout from the
+   floorplan.
+   Spare cells come with the next all-layer base.
+4. The flow's ECO stage (between detailed route and fill, at both levels)
+   takes a list of changes: in mode ``metal`` it refuses any change that
+   needs a cell and stops with the failing paths where timing or a limit
+   misses; in mode ``all`` it also sizes and moves cells and runs the
+   router's repair. It fixes no timing by routing alone (layer or detour).
+
 Clocks
 ------
 

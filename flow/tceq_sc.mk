@@ -131,3 +131,8 @@ test-eco-refuse: $(SC)/6_place_repair.odb
 
 test-eco-scene-refuse: $(SC)/10_detailed_route.odb
 	ECO_ROUTER="$(call router_at,2)" tests/eco/refuse.sh scene build/checks/eco_refuse $<
+
+# the ECO stage in mode all mends a listed change that breaks timing and limits (tests/eco/repair.sh)
+.PHONY: test-eco-repair
+test-eco-repair: $(SC)/10_detailed_route.odb
+	ECO_ROUTER="$(call router_at,2)" ROUTER="$(ROUTER)" tests/eco/repair.sh build/checks/eco_repair $<

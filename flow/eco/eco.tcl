@@ -16,6 +16,10 @@ set eco_cell_kinds {size move}
 # distance from a new supply shape within which a signal wire is taken up and routed again, um: twice
 # the M4 to M7 end-of-line spacing of the kit's technology LEF, so that the router starts clean
 set eco_clearance 0.05
+# hold margin of the ECO's repair, ps: just under 0, so that the router's repair mends misses and pads
+# no endpoint that meets hold (its help: a margin just under 0 leaves out the padding for coupling and
+# variation, which put 372 hold buffers into the partition for one moved cell, runs record eco-01)
+set eco_repair_hold_margin -0.001
 # modes and corners timed, as sign-off times them
 set eco_modes {func shift}
 set eco_corners {ss ff}
@@ -355,12 +359,39 @@ proc eco_table {channel before after} {
   }
 }
 
+# the changed cells legal again, every other cell held: unchanged cells are locked around the
+# detailed placement and get their status back after it (the closing notes' ECO round)
+proc eco_legalize {cells} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst in $cells || [$inst getPlacementStatus] ne "PLACED"} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# signal nets on the changed cells' pins, whose wires no longer reach them
+proc eco_cell_nets {cells} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # the taken-up nets routed again: their wires go, the global router gives them new guides, and the
 # detailed router goes on from the wires that are left; returns the router's count of violations
 proc eco_route_nets {nets bottom top} {
   if {![llength $nets]} { return 0 }
   global_route -start_incremental
-  foreach net $nets { odb::dbWire_destroy [$net getWire] }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   global_route -end_incremental
   detailed_route -output_drc [stage_report drc.rpt] -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
   return [detailed_route_num_drvs]
@@ -397,6 +428,7 @@ proc eco_run {level list_file} {
   set snapshot [eco_snapshot]
   set lengths [eco_wire_lengths]
   set shapes {}
+  set changed_cells {}
   foreach item $items {
     switch -- [lindex $item 0] {
       strap {
@@ -411,6 +443,7 @@ proc eco_run {level list_file} {
         if {$inst eq "NULL"} { error "eco: no instance $name" }
         set old [[$inst getMaster] getName]
         if {![$inst swapMaster [[ord::get_db] findMaster $master]]} { error "eco: $name cannot take $master" }
+        lappend changed_cells $inst
         puts $report "change: size $name $old -> $master; reason: $reason"
       }
       move {
@@ -418,14 +451,19 @@ proc eco_run {level list_file} {
         set inst [[ord::get_db_block] findInst $name]
         if {$inst eq "NULL"} { error "eco: no instance $name" }
         $inst setLocation [eco_dbu $x] [eco_dbu $y]
+        lappend changed_cells $inst
         puts $report "change: move $name to $x $y um; reason: $reason"
       }
     }
   }
   set displaced [eco_displaced_nets $shapes]
+  if {[llength $changed_cells]} {
+    eco_legalize $changed_cells
+    set displaced [lsort -unique [concat $displaced [eco_cell_nets $changed_cells]]]
+  }
   set violations [eco_route $displaced]
-  if {$mode eq "all" && [llength $misses]} {
-    puts $report "repair: the router's repair on extracted wires for: [join $misses {; }]"
+  if {$mode eq "all" && ([llength $misses] || [llength $changed_cells])} {
+    puts $report "repair: the router's repair on extracted wires, for [expr {[llength $misses] ? [join $misses {; }] : "the changed cells"}]"
     eco_repair
     set violations [detailed_route_num_drvs]
   }
@@ -442,7 +480,7 @@ proc eco_run {level list_file} {
   save_stage
   set after [eco_time $level $::stage_out after]
   set after_misses [eco_misses $after]
-  puts $report "nets taken up by new supply metal: [llength $displaced]"
+  puts $report "nets taken up (near new supply metal, or on a changed cell): [llength $displaced]"
   foreach net $displaced { puts $report "  taken up: [$net getName]" }
   puts $report "nets whose wire changed: [llength $rerouted] (those taken up, and neighbours that the router moved to make way)"
   foreach line $rerouted { puts $report "  rerouted: $line" }

@@ -19,7 +19,9 @@ proc eco_route {nets} {
   return [eco_route_nets $nets {*}[split $sc_signal_layers -]]
 }
 
+# the router's repair on extracted wires, as the detailed route stage runs it, at the ECO's margin
 proc eco_repair {} {
+  set ::sc_hold_margin $::eco_repair_hold_margin
   tool_hook after_detailed_route
 }
 

@@ -19,8 +19,9 @@ proc eco_route {nets} {
   return [eco_route_nets $nets M2 M7]
 }
 
-# the router's repair on extracted wires, as the detailed route stage runs it
+# the router's repair on extracted wires, as the detailed route stage runs it, at the ECO's margin
 proc eco_repair {} {
+  set ::plan(routed_hold_margin) $::eco_repair_hold_margin
   tool_hook top_after_detailed_route
 }
 
