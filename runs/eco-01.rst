@@ -107,6 +107,11 @@ What did not work
    sign-off does not see (-5.2 ps at ``u_gear.presented_data[189]`` SI, -1.9 ps at
    ``u_in.edge_data[154]``). Read as sign-off reads them, wires first, they read +25.2 ps.
 
+3. The stage's repair in mode all first ran at the detailed route's hold margin (5 ps): for one
+   moved cell (``make test-eco-repair``) the router's repair padded 729 endpoints that met hold
+   narrowly and put in 372 hold buffers. At a margin just under 0 (-0.001 ps) it mends the one
+   slew miss by resizing the moved buffer and adds nothing.
+
 Open
 ----
 
