@@ -71,7 +71,8 @@
       "+test=reset_dsp",
       "+test=reset_ahb",
       "+test=dec_phase",
-      "+test=tap_races"
+      "+test=tap_races",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",
