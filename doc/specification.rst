@@ -385,6 +385,113 @@ it.
 A realignment that moves the phase is allowed only with every subcarrier
 disabled.
 
+Bench
+-----
+
+The benches of both levels observe ports only: sign-off's design check
+fails a bench that reaches inside the design, and its mutant check builds
+the bench on one flattened module of the RTL, where the registers'
+hierarchical names do not exist.
+Each level's bench runs are listed in its ``designs/`` file.
+
+Start state
+~~~~~~~~~~~
+
+Both benches turn the design's assertions off at their start and on in the
+last cycles of the first reset.
+Reason: a random start state breaks them before any reset acts
+(``metric_range`` at 1 ns from ``+verilator+rand+reset+2``).
+After that reset every register has its reset value, and every assertion
+judges every later cycle.
+Partition bench at commit 5546c28: 100 of 100 runs pass from random starts
+(seeds 1 to 20 of the five runs); before, seeds 2, 3, 4, 7 and 8 of 1 to 8
+failed ``metric_range`` at 1 ns.
+A copy of ``sc_vit`` with ``SPREAD_LIMIT`` 8 still fails ``metric_range``,
+at 87 ns, so the assertions judge after the reset.
+
+Run ``limits``
+~~~~~~~~~~~~~~
+
+Both benches have a run ``limits``: a coded stream of the bench's own that
+takes LMS accumulators to their limits (LMS update, step 3).
+
+1. Partition: the history entries are the bench's choice on ``hist_data``.
+2. Top: the history entries are the top's own windows of the samples, so
+   the samples carry the stimulus.
+   Every marked symbol has polarization X's Q level at -8 or +8 with 7
+   above it, and an X T/2 sample of (1, 0) on even subcarriers and (-1, 0)
+   on odd ones; no other sample has an offset or a T/2 value.
+   Every update of half 0 then has ``e_X = (0, +1)`` and moves ``acc_im`` of
+   ``hXX[0]`` by 128 at step 7: down on even subcarriers, up on odd ones.
+   4,096 updates reach -2^19 or pass 2^19 - 1, and the later updates of the
+   16,800 lines meet the limit: a trial probe on subcarrier 0 (not kept)
+   counted 4,096 changes of that accumulator and 103 later updates held at
+   -2^19.
+   At the limit the T/2 sample moves the Q output by 2 at most, so the
+   error stays (0, +1).
+   The bench picks the sign of each level so that every sample position's
+   sum over one line phase modulo 4 stays within 24, which holds every other
+   accumulator within 3,072 of its reset value, below the rounding point
+   4,096.
+   Expected: ``hXX[0]`` reads (0, -64) on even subcarriers and (0, 63) on odd
+   ones, every other tap its reset value, and the decisions are the
+   transmitted bits.
+   A copy of ``sc_lms`` without saturation reads (0, 61) and (0, -61); runs
+   ``workload`` and ``taps`` pass on that copy.
+
+Register checks
+~~~~~~~~~~~~~~~
+
+The register checks (``tests/units/registers``) stand in where a fault
+changes a register and no port.
+A wrapper instantiates a level's bench unchanged and checks these
+properties of every partition instance at each falling clk_dsp edge:
+
+====================  ========================================================  ==========================================
+check                 property                                                  reason
+====================  ========================================================  ==========================================
+``survivor_clear``    in the cycle after a cycle with ``u_vit.clear_once`` 1,   "path metrics and survivors are 0 after
+                      every entry of ``u_vit.survivor`` is 0                    reset" (Viterbi decoder); a clear opens
+                                                                                the survivor gates
+``primed_reset``      in the cycle after a cycle with ``rst_n`` 0,              the FIR control gate is open while
+                      ``u_fir.primed`` is 0                                     ``rst_n`` is 0, and ``primed`` resets
+                                                                                with ``!rst_n || !enable``
+====================  ========================================================  ==========================================
+
+``tests/units/registers/run.sh LEVEL`` runs every bench run of the level
+with the checks from the stated start and from three random starts, then
+hand-made copies of the RTL with sign-off's survivors written in
+(``tests/units/registers/mutants.py``); each copy must fail its check in
+some run.
+It ends ``REGISTER CHECKS PASS`` or ``FAIL``.
+Figures: ``run.sh sc`` at commit 43d8484 (96 s) and ``run.sh top`` at
+commit 69cfe1d (316 s), Verilator 5.046, 4 build threads:
+
+=========  ==============  =================================  ============================  ===========
+level      RTL runs        mutant copy                        check fails in                bench ports
+=========  ==============  =================================  ============================  ===========
+partition  20 of 20 pass   partition 22 (``sc-22``)           2 of 5 runs (workload, taps)  0 of 5 fail
+partition                  partition control 97 (``sc-97``)   1 of 5 runs (workload)        0 of 5 fail
+top        48 of 48 pass   top 3 (``top-3``)                  12 of 12 runs                 0 of 12 fail
+top                        top 28 (``top-28``)                5 of 12 runs                  0 of 12 fail
+=========  ==============  =================================  ============================  ===========
+
+Sign-off's mutant check runs the benches alone, so it still lists these
+four as survivors:
+
+=========  ==========================  =========================  ==========  ==========  ========
+level      run                         lines, branches            mutants     control     wall
+=========  ==========================  =========================  ==========  ==========  ========
+partition  commit 5546c28, sign-off    404 of 404, 135 of 135     28 of 30    19 of 20    4:24
+           design, bench, coverage
+           and mutants, 4 threads
+top        commit 69cfe1d, the same    785 of 785, 318 of 318     28 of 30    20 of 20    12:47
+=========  ==========================  =========================  ==========  ==========  ========
+
+The top's run ``limits`` takes the last branch that no top run took
+(``sc_lms`` line 64, both arms); at commit c0b4735, with the negative arm
+alone, the top read 317 of 318 branches.
+
 Mutants that no port shows
 --------------------------
 
@@ -392,6 +499,19 @@ Sign-off's mutant check draws single-bit faults in the RTL and runs the
 benches on each.
 The three proofs below cover the survivors of release 1.0 that no bench
 run can kill, since no port of either level differs.
+A mutant counts as equivalent only where no port and no register shows it:
+
+============================  ==============================  ==========================================
+survivor                      what changes                    status
+============================  ==============================  ==========================================
+partition 21                  tap write phase: nothing,       equivalent under the premises (proof below)
+                              the FIR taps are equal
+partition control 97          ``u_fir.primed`` after the      killed by ``primed_reset``
+                              first reset edge                (Bench, Register checks)
+partition 22, top 3, top 28   the survivor entries after a    killed by ``survivor_clear``
+                              clear                           (Bench, Register checks)
+============================  ==============================  ==========================================
+
 Each holds under these premises, which the top keeps:
 
 1. ``scan_mode`` and ``scan_en`` are 0, so a clk_half edge is a clk_dsp edge
@@ -454,6 +574,7 @@ Proof that the FIR taps after that edge are equal:
 
 So, under the premises, the qualifier has no effect on any register or
 port: the FIR taps are the same with it and without it.
+No register check can show it, and the proof stands.
 The timing of the clk_half to clk_dsp crossing does not rest on it: the
 write registers are timed from their clk_half edge to the next clk_dsp edge,
 one core period, with no multicycle path (``constraints/tceq_sc.func.sdc``).
@@ -480,6 +601,10 @@ branch is not taken at the second edge.
 A one-cycle reset at the cycle in which ``enable`` rises, with a valid
 symbol, a clk_half edge at its end and ``half_enable`` still 0, shows the
 mutant as one extra FIR output; it lies outside premise 2.
+Under the premises ``primed`` itself differs in the cycle between the
+first two reset edges whenever the first edge meets ``enable`` 1 and
+``primed`` or ``in_valid`` 1, so the register check ``primed_reset`` shows
+the mutant (Bench, Register checks).
 
 Survivor entry clear (``sc_vit``, line 234; partition survivor 22, top survivors 3 and 28)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,6 +629,7 @@ No output reads an entry before the exchange has overwritten it:
    ``marked`` is 1, which needs ``tent_valid``; ``dec_data`` is 0 unless
    ``final_valid`` is 1 (``tceq_sc``).
 
-So the entries' clear is redundant at the ports: "path metrics and
-survivors are 0 after reset" holds for the path metrics, and for the
-survivors only as far as an output can tell.
+So the entries' clear is redundant at the ports.
+The entries themselves differ after a clear, so the register check
+``survivor_clear`` holds "path metrics and survivors are 0 after reset" for
+the survivors and shows all three mutants (Bench, Register checks).
