@@ -8,7 +8,7 @@ include flow/handoff.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top early-top-synth lock model-selftest \
-  divider-phase function-sc function-top units release
+  divider-phase function-sc function-top units registers release
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -20,7 +20,7 @@ help:
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
 # the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks
-ci: lock model-selftest units divider-phase four-state function-sc function-top ci-flow test-floorplan-top
+ci: lock model-selftest units registers divider-phase four-state function-sc function-top ci-flow test-floorplan-top
 
 ci-flow: place-sc check-sc test-checks test-eco-refuse equivalence-sc test-floorplan early-sc early-top-synth
 
@@ -34,6 +34,12 @@ model-selftest:
 # unit benches of the trellis, the partition and the top's modules, in Verilator and the simulator
 units:
 	for folder in trellis partition top; do SIMULATE=$(SIMULATE) tests/units/run.sh $$folder || exit 1; done
+
+# register checks around both levels' sign-off benches: the survivor entries' clear and primed's
+# reset, on the RTL from stated and random starts, and refused on the hand-made mutants
+registers:
+	tests/units/registers/run.sh sc
+	tests/units/registers/run.sh top
 
 divider-phase:
 	SIMULATE=$(SIMULATE) tests/divider_phase/run.sh

@@ -133,3 +133,43 @@ R6     this table showed DR-12 and DR-14 open      low       every state names t
        while the clock report of top-pr-02 run 6             it                                                  ``runs/reports/``
        measures them, and no state named its run
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+
+Review of release 1.0
+---------------------
+
+These cases were found in release 1.0 (commit ac90e7c) and its records.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+F1     the deliverable names ECO scripts, and 1.0  high      an ECO stage at both levels between detailed route  make test-eco-refuse (in make ci), test-     pass: in make signoff of top-pr-06 the
+       closed with no stage that fixes the last              and fill (flow/eco/, flow/sc/eco.tcl,               eco-scene-refuse, test-eco-repair, base-     partition passes through (DEF and GDS equal to
+       violations on the routed database                     flow/top/eco.tcl): an ECO list, timing at SS and    check, metal-only-top; the supply ECO of     1.0) and the top's metal-only ECO passes its
+                                                             FF in both modes, the router's repair in mode all,  eco-01                                       checks; the stage fixes no timing by routing
+                                                             a metal-only mode that refuses cell changes; base-                                               alone (open)
+                                                             layer and instance checks (tests/metal_only/)
+F2     the README gives utilization after          low       utilization of both levels at the floorplan, after  the table of the floorplan document, from    pass: partition 57.9% and top 51.8% at the
+       placement and final against targets read              placement and final, read at the floorplan          the stage logs and final DEFs of top-pr-05   floorplan, met; growth over the target listed
+       at the floorplan, without the stage or                (floorplan document, Utilization; commit c6389c5)                                                open by cause
+       whether each is met
+F3     the partition's floorplan test cites its    low       each target cited by document and section (commit   make test-floorplan                          pass: 11 of 11 checks, 58.6% as the flow reads
+       targets from outside the project's                    b0a4136); its LEF reader no longer takes a SITE                                                  it
+       documents                                             size for a cell (commit 7ce2775)
+F4     runs/reports/ holds reports of earlier      low       one folder a run, each with a README naming run,    a look at runs/reports/ and its links        pass: top-pr-01, top-pr-02, top-pr-05 and top-
+       layouts, a clock report with four FAIL                commit and DEF sha256; earlier files marked                                                      pr-06 folders
+       lines among them, beside the clean build's            superseded (commit 440df77)
+F5     five mutants of 1.0 survive the benches     medium    partition run limits (28); register checks around   make registers (in make ci); partition run   pass: 28 killed in sign-off; 22, 97, top 3 and
+       (partition 21, 22, 28 and control 97; top             both sign-off benches for the survivor entries'     limits in sign-off's bench                   28 killed by the register checks; 21
+       3 and 28)                                             clear (22, top 3, top 28) and primed's reset (97),                                               equivalent by proof; sign-off still lists five
+                                                             since sign-off's design check refuses a bench that                                               survivors
+                                                             reaches inside the design; the specification
+                                                             proves 21 has no effect
+F6     the gaps case compares no taps, and         medium    the model counts the update delay in core cycles    bench runs gaps (both levels) and limits     pass: taps equal the model's in gaps on all
+       top_hist line 107 and sc_lms line 64 are              where the stream has gaps; the gaps case ends with  (both levels)                                eight subcarriers; both lines reached; top
+       never reached                                         three one-symbol frames; top run limits saturates                                                coverage 785 of 785 lines, 318 of 318 branches
+                                                             hXX[0] (commits fc8abaa, 58d90f5, c0b4735,
+                                                             69cfe1d)
+F7     the top's VDD drop is 1.063% against its    medium    a metal-only ECO: a VDD strap on M5 along each      sign-off's ir on the ECO'd top               pass: VDD 0.855%, VSS 0.867% at TT (eco-01,
+       1.2% share at one corner of the tap store             edge of the tap store, with the grid's via stacks                                                signoff-top-04)
+                                                             (floorplan document, Supply ECO of release 1.1)
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
