@@ -13,14 +13,19 @@ Runs behind the figures
 ====================  ======================================================
 run                   what it is
 ====================  ======================================================
-top-pr-05             the clean build: both levels from an empty build
-                      folder (partition DEF sha256 ec5c60af3aa3, top DEF
-                      6dc22cc1ab05); its clock report, flat timing,
-                      crossing table, area report and scan flush
-signoff-top-03        whole sign-off of that top at commit d542e9b:
-                      SIGNOFF PASS
-signoff-sc-03         whole sign-off of that partition: SIGNOFF PASS
-handoff-02            ``make handoff`` and the hand-off timing of that build
+top-pr-06             the clean build of release 1.1: both levels from an
+                      empty build folder at commit 7cac382 (partition DEF
+                      sha256 ec5c60af3aa3, equal to 1.0's; top DEF
+                      76b56c3bcac2, 1.0's with the metal-only ECO of
+                      eco-01); its clock report, flat timing, crossing
+                      table, area report and scan flush
+signoff-top-04        whole sign-off of that top: SIGNOFF PASS
+signoff-sc-04         whole sign-off of that partition: SIGNOFF PASS
+handoff-03            ``make handoff`` of that build
+top-pr-05             the clean build of release 1.0 (top DEF
+                      6dc22cc1ab05); the clock tree stage's estimates
+                      below, which 1.1 did not rebuild
+handoff-01            the hand-off timing against sign-off (release 1.0)
 ====================  ======================================================
 
 The layouts hold every RTL change, the AHB slave of commit 8a6e61c
@@ -112,15 +117,15 @@ clk_qtr        inside: one divide-by-4     5.0 ns             does not leave the
 =============  ==========================  =================  ======================================
 
 Insertion delay from the pin, mode func, SS, 5% derate, in ps; clock report
-of top-pr-05.
+of top-pr-06.
 No FF figures are recorded.
 
 =====================================  =========  ======  ======  ========  =====
 sinks                                  registers  latest  mean    earliest  limit
 =====================================  =========  ======  ======  ========  =====
-clk_dsp registers                      21,960     369.6   349.2   273.6     595
-clk_half registers                     10,838     363.8   350.8   273.0     714
-clk_qtr registers                      233        356.7   355.5   308.6     714
+clk_dsp registers                      21,960     369.8   349.2   273.5     595
+clk_half registers                     10,838     363.4   350.8   273.0     714
+clk_qtr registers                      233        356.7   355.5   308.7     714
 hclk registers, from the ``hclk`` pin  449        107.4   105.1   89.0      -
 =====================================  =========  ======  ======  ========  =====
 
@@ -149,7 +154,7 @@ clear                          all ten divider counters (nine clk_half, one
 divided edges after it         clk_half rises on the sixth such edge and
                                clk_qtr on the eighth, then every second and
                                every fourth edge
-one phase from every pulse     bench run ``dec_phase`` (signoff-top-03): every
+one phase from every pulse     bench run ``dec_phase`` (signoff-top-04): every
                                pulse gives one phase; a pulse in the current
                                phase moves nothing, decisions unchanged in
                                traffic
@@ -252,8 +257,8 @@ ports                                      edge   clock    mode func           m
    9 fF at each output.
 2. The top's own sign-off sees the partitions as timing views, so its mean
    covers the top's own registers only.
-   Flat timing of top-pr-05 checks the ports against the whole block's
-   mean: hold +20.3 ps at SS and +3.7 ps at FF, mode func.
+   Flat timing of top-pr-06 checks the ports against the whole block's
+   mean: hold +17.7 ps at SS and +2.8 ps at FF, mode func.
 3. The committed constraints take that reference from the sign-off
    command's SDC procedure ``at_mean_arrival``; the hand-off constraints
    give it as a figure (Hand-off views), so they load in any timer.
@@ -269,7 +274,7 @@ mode       settings at the ports
            every divider gate passes every clk_dsp pulse
 =========  ===========================================================
 
-Scan chains; flops and output sense from the scan flush of top-pr-05.
+Scan chains; flops and output sense from the scan flush of top-pr-06.
 
 ==========  =========================================  =======  ==================  ========
 chains      ports                                      clock    flops               output
@@ -333,7 +338,7 @@ pads assumed above the block        16 um pads on a checkerboard centred on the 
                                     VDD and VSS alternating; a rail's nearest pads
                                     50 um apart (``flow/top/pdn.tcl``)
 feed points                         on each rail's M9 straps under its pads; 360
-                                    on VDD and 340 on VSS (signoff-top-03)
+                                    on VDD and 340 on VSS (signoff-top-04)
 ==================================  ==================================================
 
 Static drop, TT, against the 3% a rail of the requirements:
@@ -341,15 +346,15 @@ Static drop, TT, against the 3% a rail of the requirements:
 =====================================  =======  ===============================  ==============
 level                                  share    measured                         run
 =====================================  =======  ===============================  ==============
-partition, from its M5 pins            1.8%     0.17%                            signoff-sc-03
-top, from the pads to the partition    1.2%     VDD 1.063% at ``load_slew2105``  signoff-top-03
-pins                                            (west of the tap store), VSS
-                                                0.867% at ``u_sc1``
+partition, from its M5 pins            1.8%     0.17%                            signoff-sc-04
+top, from the pads to the partition    1.2%     VDD 0.855% at ``u_sc5``'s        signoff-top-04
+pins                                            supply pin, VSS 0.867% at
+                                                ``u_sc1``
 =====================================  =======  ===============================  ==============
 
 A partition cell sees the top's drop at the partition pins plus its own.
-Block power: 155.52 mW at TT with the workload's activity, each partition
-counted at 10.08 mW (signoff-top-03).
+Block power: 155.53 mW at TT with the workload's activity, each partition
+counted at 10.08 mW (signoff-top-04).
 
 SRAM views
 ----------
@@ -367,4 +372,4 @@ macro                      count  use                     view and what is taken
 2. Block power and static drop rest on the taken macro powers, so they are
    estimates.
 3. Layout checks take the macros as black boxes with their LEF pins
-   (signoff-top-03).
+   (signoff-top-04).
