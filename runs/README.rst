@@ -29,6 +29,12 @@ top-pr-05       both      clean build      +270.0      +5.0        0         0 j
 signoff-sc-03   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   SIGNOFF PASS
 signoff-top-03  tceq_top  whole sign-off   +270.0      +5.0        0         0 judged   3,185.9   SIGNOFF PASS
 handoff-02      both      hand-off         +255.4      +8.1        -         -          -         clean build views
+eco-01          tceq_top  ECO, sign-off    +255.6      +6.4        -         0          3,185.9   VDD drop 0.855%
+                          groups                                                                  by metal only
+top-pr-06       both      clean build      +269.7      +4.7        0         0 judged   3,185.9   release 1.1
+signoff-sc-04   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   SIGNOFF PASS
+signoff-top-04  tceq_top  whole sign-off   +269.7      +4.7        0         0 judged   3,185.9   SIGNOFF PASS
+handoff-03      both      hand-off         -           -           -         -          -         1.1 views
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -49,3 +55,10 @@ runs ``release-1.0-sc.txt`` and ``release-1.0-top.txt``, on the same layouts in 
 checkout, show lock passing.
 top-pr-04's figures come from the sign-off groups of its record; its layout has the SRAM lead of
 45 ps that top-pr-05 gave back to the skew limit.
+eco-01 is the metal-only supply ECO on 1.0's routed top (its WNS and hold are the ECO stage's own
+scenes, SS and FF); ``eco-01-drop-vdd.png`` is its drop map.
+``signoff-sc-04.txt`` and ``signoff-top-04.txt`` are the whole runs of the clean build top-pr-06
+(``make signoff`` at commit 7cac382 in a fresh clone), whose project reports are in
+``reports/top-pr-06/``; their lock line (not applicable in the clone) is left out, as for -03.
+``release-1.1-sc.txt`` and ``release-1.1-top.txt`` are the release runs on the same layouts in
+the working checkout.

@@ -106,3 +106,18 @@ signoff-top-03,tceq_top,power,power,155.52,mW,TT,
 signoff-sc-03,tceq_sc,slack,setup_slack,261.7,ps,SS,
 signoff-sc-03,tceq_sc,slack,hold_slack,5.2,ps,FF,
 signoff-sc-03,tceq_sc,ir,ir_drop,0.17,%,TT,limit 1.8
+eco-01,tceq_top,eco,nets_taken_up,174,count,,new supply metal within 0.05 um
+eco-01,tceq_top,eco,wires_changed,799,count,,taken up and moved by the router
+eco-01,tceq_top,eco,router_violations,0,count,,
+eco-01,tceq_top,eco,setup_slack,255.6,ps,SS,func; equal before and after
+eco-01,tceq_top,eco,hold_slack,6.4,ps,FF,shift; 6.5 before
+eco-01,tceq_top,ir,drop_vdd,0.855,%,TT,1.063 before; limit 1.2
+eco-01,tceq_top,ir,drop_vss,0.867,%,TT,0.867 before; limit 1.2
+top-pr-06,tceq_top,clock_report,skew_dsp_half_derated,90.1,ps,SS,limit 100
+top-pr-06,tceq_top,clock_report,skew_dsp_derated,89.4,ps,SS,limit 100
+top-pr-06,tceq_top,clock_report,insertion_clk_dsp,369.8,ps,SS,limit 595
+top-pr-06,tceq_top,flat_timing,hold_slack,2.8,ps,FF,ports
+top-pr-06,tceq_top,crossings,hold_slack,8.5,ps,FF,clk_dsp to partition clk_half
+top-pr-06,tceq_top,area_report,own_instances,23649,count,,13000 planned
+top-pr-06,both,area_report,chip_instances,220753,count,,237000 planned
+top-pr-06,tceq_top,metal_only,front_end_layers_equal,37,count,,against the base rebuilt with an empty ECO list

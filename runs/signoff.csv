@@ -19,11 +19,11 @@ tceq_top,core_area_um2,10866.2
 tceq_top,die_area_um2,64888.9
 tceq_top,excepted_endpoints,2302
 tceq_top,exceptions,15
-tceq_top,hold_slack_ns,0.005028
+tceq_top,hold_slack_ns,0.004687
 tceq_top,max_delays_ns,11.25
 tceq_top,period_ns,1.25
-tceq_top,power_mw,155.525
-tceq_top,setup_slack_ns,0.270035
+tceq_top,power_mw,155.531
+tceq_top,setup_slack_ns,0.269661
 tceq_top,synth_cells,14210
 tceq_top,timed_endpoints,29453
-tceq_top,wire_length_um,294652
+tceq_top,wire_length_um,294270
