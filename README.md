@@ -11,7 +11,7 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`; its layouts are the clean build top-pr-06 (`make signoff` from a fresh clone with an empty build folder at commit 7cac382).
+Release 1.1 is commit 7ad71f5, tagged `v1.1`; its layouts are the clean build top-pr-06 (`make signoff` from a fresh clone with an empty build folder at commit 7cac382).
 `signoff run --release` gives SIGNOFF PASS at `tceq_sc` (28 checks) and at `tceq_top` (30 checks): `runs/release-1.1-sc.txt`, `runs/release-1.1-top.txt`.
 The tag stands in this repository only: it has no remote to push to.
 The hand-off folder of that build is listed in `runs/handoff-03.rst`; its `MANIFEST.txt` says which files changed from 1.0.
