@@ -1,0 +1,15 @@
+# spare cells (flow/eco/spares.tcl) on the placed databases of both levels, and the checks' refusals:
+#   make test-spares [SPARES_SHARE=0.005]
+# The placed databases are read only, never rebuilt by this target. Outputs go to build/spares/test/:
+# per level the DEF and netlist with spares and the run's log.
+
+# share of each level's cell area proposed for spares
+SPARES_SHARE ?= 0.005
+SPARES_OUT := build/spares/test
+SPARES_SC_DB := build/tceq_sc/6_place_repair.odb
+SPARES_TOP_DB := build/tceq_top/7_place_repair.odb
+
+.PHONY: test-spares
+
+test-spares:
+	$(TOP_ENV) ROUTER="$(call router_at,4)" tests/spares/run.sh $(SPARES_OUT) $(SPARES_SC_DB) $(SPARES_TOP_DB) $(SPARES_SHARE)
