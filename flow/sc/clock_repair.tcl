@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 load_stage {ss ff}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $sc_setup_margin
-repair_timing -hold -hold_margin $sc_hold_margin
+# setup slack over the recovery margin goes to smaller and slower cells
+repair_timing -recover_power 100 -setup_margin $sc_recovery_setup_margin
+repair_timing -hold -hold_margin $sc_placed_hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

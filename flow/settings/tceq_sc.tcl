@@ -65,8 +65,18 @@ set sc_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 set sc_clock_root_buffer BUFx12f_ASAP7_75t_SL
 
 # repair
+# hold margin of the routed repair on extracted wires, ps (sign-off read 1.7 to 3.5 ps less)
 set sc_hold_margin 5
 set sc_setup_margin 0
+# hold repair before routing: only ends that miss by more than 15 ps after the tree, only ends that
+# miss at global route; each end is repaired to the margin and no further (the router's -hold_missed_only).
+# Release 1.1 repaired to +5 ps at both with padding of the ends that met narrowly: 1,068 hold buffers,
+# and its final layout's buffered ends held hold by far more than the margin (runs record rec-01)
+set sc_placed_hold_margin -15
+set sc_routed_estimate_hold_margin 0
+# setup slack that the power and area recovery after the tree leaves in hand, ps (a fifth of the
+# 800 MHz period less the 60 ps that a later ECO keeps, with the estimates' spread on top)
+set sc_recovery_setup_margin 150
 
 # global route: share of each layer's tracks kept from the router, as the platform sets it
 set sc_layer_adjustment 0.25

@@ -10,7 +10,9 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -setup_margin $plan(setup_margin)
-repair_timing -hold -hold_margin $plan(hold_margin)
+# setup slack over the recovery margin goes to smaller and slower cells
+repair_timing -recover_power 100 -setup_margin $plan(recovery_setup_margin)
+repair_timing -hold -hold_margin $plan(placed_hold_margin) -hold_missed_only
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -323,10 +323,8 @@ lassign [$gate getLocation] gate_x gate_y
 # the SRAM branch's root joins the gate's output only once the gate's own tree is built, or that
 # tree takes the root for a sink and clocks the SRAMs behind a leaf (480 ps against 348)
 own_branch clk_half_srams $sram_pins [new_net clk_half_srams_feed] [to_um $gate_x] [expr {[to_um $gate_y] + 1.0}]
-own_branch clk_dsp_samples $sample_pins [new_net clk_dsp_samples_feed] \
-  [expr {$plan(edge_margin) + 3.0}] [expr {$spine_y0 + $plan(pin_edge_clearance) + 1.0}]
 set bus_net [[$block findBTerm hclk] getNet]
-set nets [concat [list [$spine getName] [$bus_net getName] clk_half_srams clk_dsp_samples] [lmap net [gated_nets] { $net getName }]]
+set nets [concat [list [$spine getName] [$bus_net getName] clk_half_srams] [lmap net [gated_nets] { $net getName }]]
 set_cts_config -buf_list $clock(buffers) -root_buf $clock(root_buffer)
 # the gates and the branches join the tree only after it is built, so the builder sees their
 # registers hundreds of ps early; left to itself it delayed the clk_qtr tree by 86 ps to spare hold
@@ -337,13 +335,11 @@ set_propagated_clock [all_clocks]
 # the trunk's second half, from the west buffer to the tree's root, on the wide rule
 assign_ndr -ndr $clock(trunk_rule) -net [$spine getName]
 join_tree clk_dsp_trunk_gates $spine
-join_tree clk_dsp_samples_root $spine
 set tree [tree_pins $sample_pins]
 balance_divided $tree
 join_tree clk_half_srams_root $sram_net
 balance_branch clk_half_srams $sram_pins $clock(sram_lead) [list mean_arrival $tree]
 balance_partitions [list mean_arrival $tree]
-balance_branch clk_dsp_samples $sample_pins $clock(sample_lead) chip_mean_arrival
 detailed_placement
 estimate_parasitics -placement
 puts [format "clock_tree: mean arrival of the top's tree %.1f ps, of the chip's clk_dsp registers %.1f ps (%d in each partition at its pin plus %.1f ps)" \

@@ -71,7 +71,7 @@ global_route -congestion_report_file [stage_report congestion.rpt] -allow_conges
 estimate_parasitics -global_routing
 buffer_partition_outputs
 repair_timing -setup -setup_margin $plan(setup_margin)
-repair_timing -hold -hold_margin $plan(hold_margin)
+repair_timing -hold -hold_margin $plan(routed_estimate_hold_margin) -hold_missed_only
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file [stage_report congestion_after.rpt] -allow_congestion

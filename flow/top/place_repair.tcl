@@ -1,15 +1,18 @@
 # timing-driven global placement from the stitched places, then design and setup repair and legal places
 source flow/top/settings.tcl
 source flow/top/plan.tcl
+source flow/top/ties.tcl
 
 load_stage ss
 tool_hook before_place
 
 global_placement -timing_driven -skip_initial_place -skip_io -density $plan(place_density)
-# each tied pin gets its own tie cell beside it (1,280 at the history macros), not buffers behind a shared one
+# each tied pin first gets its own tie cell beside it (1,312 at the SRAMs), not buffers behind a
+# shared one; then the SRAMs' tied pins share one tie cell a group of neighbours (flow/top/ties.tcl)
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation $plan(tie_separation) [get_lib_pins $tie]
 }
+share_ties $plan(tie_loads_max) $plan(tie_span_max)
 # a buffer at each port that switches, as sign-off asks (35 bus ports had none)
 buffer_ports
 estimate_parasitics -placement

@@ -41,6 +41,17 @@ set plan(setup_margin) 0
 set plan(hold_margin) 5
 # hold margin of the repair on extracted wires, ps: sign-off read 1.7 to 3.5 ps less than that repair
 set plan(routed_hold_margin) 8
+# hold repair before routing: only ends that miss by more than 15 ps after the tree, only ends that
+# miss at global route; each end repaired to the margin and no further (-hold_missed_only). Release
+# 1.1 repaired to +5 ps at both with padding of the ends that met narrowly: 4,485 hold buffers at
+# global route, whose ends held hold by a median of 37 ps at FF on the final layout (runs record rec-01)
+set plan(placed_hold_margin) -15
+set plan(routed_estimate_hold_margin) 0
+# setup slack that the power and area recovery after the tree leaves in hand, ps (as the partition's)
+set plan(recovery_setup_margin) 150
+# tied SRAM pins share tie cells: at most this many pins a cell, within this span along the pin edge, um
+set plan(tie_loads_max) 16
+set plan(tie_span_max) 5.0
 # clock tree: fastest threshold; trunk on M6 and M7 with twice the width and spacing
 set clock(trunk_layers) M6-M7
 set clock(trunk_rule) clock_trunk

@@ -3,5 +3,5 @@
 foreach {layer ohms} $::route(via_ohms) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 # no delay cells here: its slew repair strung nine of them (about 30 ps each) on the wire of scan_out[25]
 set_dont_use {HB*_ASAP7_75t_L}
-repair_routed_timing -hold_margin $::plan(routed_hold_margin) \
+repair_routed_timing -hold_margin $::plan(routed_hold_margin) -hold_args {-hold_missed_only} \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]
