@@ -5,6 +5,7 @@ include flow/tceq_top.mk
 include tests/reports.mk
 include tests/metal_only.mk
 include flow/handoff.mk
+include tests/ci.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top early-top-synth lock model-selftest \
@@ -19,8 +20,9 @@ help:
 	@echo "           (layouts, the project's scripts: signoff-scripts, then signoff-sc signoff-top)"
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
-# the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks
-ci: lock model-selftest units registers divider-phase four-state function-sc function-top ci-flow test-floorplan-top
+# the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks;
+# make ci runs these steps side by side within 16 threads (tests/ci.mk)
+CI_STEPS := lock model-selftest units registers divider-phase four-state function-sc function-top ci-flow test-floorplan-top
 
 ci-flow: place-sc check-sc test-checks test-eco-refuse equivalence-sc test-floorplan early-sc early-top-synth
 
@@ -45,10 +47,10 @@ divider-phase:
 	SIMULATE=$(SIMULATE) tests/divider_phase/run.sh
 
 function-sc:
-	$(SIGNOFF) run signoff/tceq_sc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_sc
+	$(SIGNOFF) run signoff/tceq_sc.toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function_sc
 
 function-top:
-	$(SIGNOFF) run signoff/tceq_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
+	$(SIGNOFF) run signoff/tceq_top.toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
 # sign-off of both levels, in three steps that each stop make non-zero on a miss:
 # 1. both levels' layouts: the partition's final layout and views, the top's final layout;
