@@ -6,6 +6,8 @@ include tests/reports.mk
 include tests/metal_only.mk
 include flow/handoff.mk
 include tests/ci.mk
+include flow/diag.mk
+include tests/spares.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top early-top-synth lock model-selftest \
@@ -67,7 +69,7 @@ signoff:
 	$(MAKE) signoff-scripts
 	$(MAKE) signoff-sc signoff-top
 
-signoff-scripts: supply-check base-check metal-only-top test-eco-scene-refuse test-eco-repair reports-sc reports
+signoff-scripts: supply-check base-check metal-only-top test-eco-scene-refuse test-eco-repair test-spares reports-sc reports
 
 # the whole runs write their figures to runs/signoff.csv (--record), which is committed after them
 signoff-sc: final-sc views-sc

@@ -47,7 +47,7 @@ $(SC)/4_global_place.odb: $(SC)/3_power.odb flow/sc/global_place.tcl $(SC_COMMON
 $(SC)/5_scan_stitch.odb: $(SC)/4_global_place.odb flow/sc/scan_stitch.tcl $(SC_COMMON)
 	$(call layout_stage,$@,flow/sc/scan_stitch.tcl,$^)
 
-$(SC)/6_place_repair.odb: $(SC)/5_scan_stitch.odb flow/sc/place_repair.tcl $(SC_COMMON)
+$(SC)/6_place_repair.odb: $(SC)/5_scan_stitch.odb flow/sc/place_repair.tcl flow/eco/spares.tcl $(SC_COMMON)
 	$(call layout_stage,$@,flow/sc/place_repair.tcl,$^)
 
 $(SC)/7_clock_tree.odb: $(SC)/6_place_repair.odb flow/sc/clock_tree.tcl $(SC_COMMON)

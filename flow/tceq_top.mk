@@ -70,7 +70,7 @@ $(TOP)/5_global_place.odb: $(TOP)/4_power.odb flow/top/global_place.tcl $(TOP_CO
 $(TOP)/6_scan_stitch.odb: $(TOP)/5_global_place.odb flow/top/scan_stitch.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/scan_stitch.tcl,$^,$(TOP_ENV))
 
-$(TOP)/7_place_repair.odb: $(TOP)/6_scan_stitch.odb flow/top/place_repair.tcl flow/top/ties.tcl $(TOP_COMMON) $(TOP_VIEWS)
+$(TOP)/7_place_repair.odb: $(TOP)/6_scan_stitch.odb flow/top/place_repair.tcl flow/top/ties.tcl flow/eco/spares.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/place_repair.tcl,$^,$(TOP_ENV))
 
 $(TOP)/partition_clock.tcl: $(TOP_SC_DB) flow/top/partition_clock.tcl $(TOP_SC_VIEWS)/tceq_sc_ss.spef $(TOP_SC_VIEWS)/tceq_sc.ss.sdc

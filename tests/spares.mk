@@ -1,13 +1,14 @@
-# spare cells (flow/eco/spares.tcl) on the placed databases of both levels, and the checks' refusals:
+# spare cells (flow/eco/spares.tcl) on the databases of both levels just before placement repair,
+# where the flow adds them, and the checks' refusals:
 #   make test-spares [SPARES_SHARE=0.005]
-# The placed databases are read only, never rebuilt by this target. Outputs go to build/spares/test/:
+# The databases are read only, never rebuilt by this target. Outputs go to build/spares/test/:
 # per level the DEF and netlist with spares and the run's log.
 
 # share of each level's cell area proposed for spares
 SPARES_SHARE ?= 0.005
 SPARES_OUT := build/spares/test
-SPARES_SC_DB := build/tceq_sc/6_place_repair.odb
-SPARES_TOP_DB := build/tceq_top/7_place_repair.odb
+SPARES_SC_DB := build/tceq_sc/5_scan_stitch.odb
+SPARES_TOP_DB := build/tceq_top/6_scan_stitch.odb
 
 .PHONY: test-spares
 

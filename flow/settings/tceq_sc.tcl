@@ -63,6 +63,11 @@ set sc_clock_latency_max 300
 set sc_clock_skew_max 70
 set sc_clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sc_clock_root_buffer BUFx12f_ASAP7_75t_SL
+# every clock gate, kept by the tree builder (flow/sc/clock_tree.tcl)
+set sc_clock_gate_master ICGx4_ASAP7_75t_L
+
+# spare cells, share of the cell area at placement: 12 clusters of 14 cells (flow/eco/spares.tcl)
+set sc_spare_share 0.005
 
 # repair
 # hold margin of the routed repair on extracted wires, ps (sign-off read 1.7 to 3.5 ps less)

@@ -1,6 +1,7 @@
 # clock tree: an M6/M7 trunk with a wide rule from the southwest pin up the west margin to a buffer
-# at the spine's west end, whose net roots a balanced tree along the spine for the registers and the
-# partitions' clock pins; branches for the divided clocks, the SRAMs and the sample input registers
+# at the spine's west end, whose net roots a balanced tree along the spine for the registers, the
+# sample input registers among them, and the partitions' clock pins; the dividers fed from a buffer
+# of that tree; a branch for the SRAMs
 source flow/top/settings.tcl
 source flow/top/plan.tcl
 
@@ -29,9 +30,9 @@ proc clock_buffer {name master x y input output} {
 
 # the trunk: pin to one buffer at the spine's west end, whose net is the root of the tree for the
 # top's registers and the partitions' clock pins; that tree clocks the pins early by the partitions'
-# own latency. A second buffer at the centre, for the dividers' clock gates (moved beside it), and
-# the sample registers' branch join that net once the tree is built, or the tree takes them for
-# sinks. (A buffer at the centre ahead of the tree left the partition pins up to 224 ps late.)
+# own latency. A second buffer at the centre, for the dividers' clock gates (moved beside it), joins
+# the tree once it is built, or the tree takes it for a sink. (A buffer at the centre ahead of the
+# tree left the partition pins up to 224 ps late.)
 proc build_trunk {} {
   global plan clock
   lassign [spine_box] x0 y0 x1 y1
@@ -75,6 +76,39 @@ proc join_tree {buffer net} {
     odb::dbNet_destroy $placeholder
   }
   $input connect $net
+}
+
+# the output net of the spine tree's buffer at a depth below a net, nearest a point: depth 1 is a
+# buffer that the net drives
+proc tree_node_near {net depth x y} {
+  set nets [list $net]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {![llength $next]} {
+      error "clock_tree: the tree below [$net getName] ends above depth $depth"
+    }
+    set nets $next
+  }
+  set best ""
+  set best_distance 1e18
+  foreach current $nets {
+    lassign [[[$current getFirstOutput] getInst] getLocation] node_x node_y
+    set distance [expr {abs([to_um $node_x] - $x) + abs([to_um $node_y] - $y)}]
+    if {$distance < $best_distance} {
+      set best $current
+      set best_distance $distance
+    }
+  }
+  puts [format "clock_tree: %s at depth %d, %.1f um from (%.1f, %.1f)" [$best getName] $depth $best_distance $x $y]
+  return $best
 }
 
 # clock pins of a clock's own registers: no macro, no clock gate, none behind a divider gate
@@ -266,39 +300,9 @@ proc balance_branch {name pins lead reference} {
     [mean_arrival [sta_pins $pins]] $added [{*}$reference]]
 }
 
-# sample input registers: those whose data pin a sample port drives, also through its port buffer,
-# which hold repair at placement may have made a delay cell
-proc sample_clock_pins {} {
-  set pins {}
-  foreach port [get_ports {rx_* div_align}] {
-    set nets [list [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-          lappend pins $clock_pin
-        } elseif {[$inst findITerm Y] ne "NULL" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-# SRAM clock pins and the sample input registers get branches of their own, clocked the lead ahead
-# of the registers: the SRAMs' inputs need 50 ps of hold, and the sample ports change at the mean
-# arrival of the chip's registers, most of which sit in the partitions. Balanced on the registers'
-# tree instead, they took about 8,000 hold buffers.
+# SRAM clock pins get a branch of their own, clocked the lead ahead of the registers: the SRAMs'
+# inputs need 50 ps of hold. (The sample input registers had one too until release 1.2: their skew
+# to the next stage moved with the corner, 89.4 ps derated; floorplan document, Clock tree.)
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 set sram_pins {}
 set sram_net ""
@@ -316,7 +320,6 @@ set partition_clock(insertion) 0.0
 if {[info exists ::env(TOP_SC_CLOCK)] && $::env(TOP_SC_CLOCK) ne ""} {
   source $::env(TOP_SC_CLOCK)
 }
-set sample_pins [sample_clock_pins]
 set spine [build_trunk]
 set gate [[$sram_net getFirstOutput] getInst]
 lassign [$gate getLocation] gate_x gate_y
@@ -334,8 +337,11 @@ tool_hook top_clock_tree
 set_propagated_clock [all_clocks]
 # the trunk's second half, from the west buffer to the tree's root, on the wide rule
 assign_ndr -ndr $clock(trunk_rule) -net [$spine getName]
-join_tree clk_dsp_trunk_gates $spine
-set tree [tree_pins $sample_pins]
+# the dividers' feed joins the spine tree at a buffer of clock(divider_depth) near them, so that the
+# divided trees and the clk_dsp registers share the path down to it
+lassign [[$block findInst clk_dsp_trunk_gates] getLocation] gates_x gates_y
+join_tree clk_dsp_trunk_gates [tree_node_near $spine $clock(divider_depth) [to_um $gates_x] [to_um $gates_y]]
+set tree [tree_pins {}]
 balance_divided $tree
 join_tree clk_half_srams_root $sram_net
 balance_branch clk_half_srams $sram_pins $clock(sram_lead) [list mean_arrival $tree]

@@ -13,6 +13,10 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation $plan(tie_separation) [get_lib_pins $tie]
 }
 share_ties $plan(tie_loads_max) $plan(tie_span_max)
+# spare cells: tied clusters over the placeable area, outside the chains, legalized below
+source flow/eco/spares.tcl
+spare_insert spare $plan(spare_share) {}
+spare_report spare
 # a buffer at each port that switches, as sign-off asks (35 bus ports had none)
 buffer_ports
 estimate_parasitics -placement

@@ -51,6 +51,8 @@ set plan(routed_estimate_hold_margin) 0
 set plan(recovery_setup_margin) 150
 # tied SRAM pins share tie cells: at most this many pins a cell, within this span along the pin edge, um
 set plan(tie_loads_max) 16
+# spare cells, share of the cell area at placement: 9 clusters of 14 cells (flow/eco/spares.tcl)
+set plan(spare_share) 0.005
 set plan(tie_span_max) 5.0
 # clock tree: fastest threshold; trunk on M6 and M7 with twice the width and spacing
 set clock(trunk_layers) M6-M7
@@ -68,18 +70,20 @@ set clock(balance_step) 16
 set clock(balance_most) 16
 # clk_dsp pin to each partition clock pin at SS, derated (plan of record, insertion split)
 set clock(partition_latency_max) 220
-# SRAM pins and sample input registers clocked this far ahead of a mean at the tree, ps: the SRAMs
-# ahead of the top's registers, since their inputs need 50 ps of hold; the samples ahead of the
-# chip's registers, at whose mean a sample port changes, since the derates on both clock paths
-# take the port's hold (25 ps ahead, late at SS, left it -0.6 ps in flat timing). Routed and
-# extracted, they came 11 to 16 ps further ahead; their next stage, on the top's tree, loses it.
-# SRAM lead 30: at 45 ps, with the 16 ps delay steps the SRAM pins came 46 ps ahead of the clk_dsp
+# SRAM pins clocked this far ahead of the mean of the top's registers at the tree, ps, since their
+# inputs need 50 ps of hold. SRAM lead 30: at 45 ps, with the 16 ps delay steps the SRAM pins came 46 ps ahead of the clk_dsp
 # registers and the derated skew from the sample registers to u_hist_x7's clock pin read 106.5 ps,
 # over the requirements' 100 ps (clock report, runs record top-pr-05); at 45 ps with 22 ps steps it
 # read 95.7 ps. Each ps of lead spares hold buffers at the SRAM inputs (R4 of the design review: 930
 # of them missed hold at FF by 11 ps on average at 30), so the lead is the most the skew allows
 set clock(sram_lead) 30
-set clock(sample_lead) 16
+# depth of the spine tree's buffer that feeds the dividers' gates, below clk_dsp_spine: the divided
+# trees then share the trunk and that buffer's path with the clk_dsp registers. At depth 2 the
+# clk_half registers came level with the clk_dsp registers with no delay cell, so the SRAM branch,
+# which leaves the gate ahead of those cells, lost its lead: 1,185 SRAM-input hold buffers against
+# 284 at the trunk's end, 44 INVx1-input ones against 551 (runs record exp-01). Depth 1 keeps delay
+# cells behind the gates, so the SRAMs keep their lead
+set clock(divider_depth) 1
 # skew in ps: 50 where paths part at the spine root (plan of record, skew)
 set clock(max_skew) 50
 # global route: share of each layer's tracks kept free (the lower layers hold the cells' pins)

@@ -1,7 +1,7 @@
 # shared tie cells at the SRAMs: after repair_tie_fanout has given each tied pin a tie cell of its own,
 # the tied pins of one macro on one tie kind are taken in groups of neighbours along the macro's pin
 # edge, and each group is served by the group's middle tie cell; the others go. Found by query: a
-# tie cell whose only load is an SRAM pin.
+# tie cell whose only load is an SRAM pin. The kept cells and their nets are dont_touch.
 
 # tie cells of the database whose single load is a pin of a macro other than a partition
 proc macro_ties {} {
@@ -84,6 +84,9 @@ proc share_ties {max_loads max_span} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $old_net
       }
+      # the router's design repair gives every tied pin its own cell again unless the net is kept
+      [lindex $keeper 0] setDoNotTouch 1
+      $net setDoNotTouch 1
       incr after
     }
   }

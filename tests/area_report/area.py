@@ -68,6 +68,12 @@ def main():
             areas["sram"] += width * height
             continue
         site_height = height if kind.startswith("CORE") else site_height
+        # spare cells count in utilization, not among the instances that the estimates size
+        if name.startswith("spare_"):
+            counts["spare"] += 1
+            areas["spare"] += width * height
+            areas["cells"] += width * height
+            continue
         counts["cells"] += 1
         areas["cells"] += width * height
         if master.endswith(SLVT_SUFFIX):
@@ -77,7 +83,9 @@ def main():
         sys.exit(1)
     print(f"instances {counts['cells']} count placed logic cells ({counts['physical']} taps and fill aside)")
     print(f"slvt_share {100.0 * counts['slvt'] / counts['cells']:.1f} % {counts['slvt']} of {counts['cells']} instances")
-    print(f"cell_area {areas['cells']:.1f} um2 logic cells")
+    print(f"cell_area {areas['cells']:.1f} um2 logic cells, spare cells included")
+    print(f"spare_cells {counts['spare']} count spare_* cells, not among the instances")
+    print(f"spare_area {areas['spare']:.1f} um2 {100.0 * areas['spare'] / areas['cells']:.2f} % of the cell area")
     if level == "partition":
         core = core_area(rows, units, 0.27)
         print(f"core_area {core:.1f} um2 rows' extent")

@@ -3,7 +3,7 @@
 # outlines), channels between partitions, SLVT share and placed instances; a miss of the floorplan's
 # targets fails
 # usage: run.sh top|partition [WORK]
-# env: SC_UTILIZATION_PCT, TOP_UTILIZATION_PCT, GROWTH_POINTS, CHANNEL_UM, SLVT_PCT (the limits)
+# env: SC_UTILIZATION_PCT, TOP_UTILIZATION_PCT, GROWTH_POINTS, CHANNEL_UM, SLVT_PCT, SPARE_PCT (the limits)
 set -uo pipefail
 level=${1:-top}
 work=${2:-build/reports/area_report/$level}
@@ -14,6 +14,8 @@ top_target=${TOP_UTILIZATION_PCT:-52}
 growth=${GROWTH_POINTS:-6}
 channel_limit=${CHANNEL_UM:-12}
 slvt_limit=${SLVT_PCT:-28}
+# spare cells: present at each level, at most 1% of its cell area (release 1.2)
+spare_limit=${SPARE_PCT:-1.0}
 cd "$(dirname "$0")/../.."
 . tests/flat_timing/inputs.sh
 mkdir -p "$work"
@@ -54,11 +56,14 @@ judge() {
   printf '%-34s %12s %-22s\n' "partition utilization (%)" "$(figure partition utilization)" "$sc_target, $((sc_target - 1)) to $((sc_target + growth))"
   printf '%-34s %12s %-22s\n' "partition cell area (um2)" "$(figure partition cell_area)" ""
   printf '%-34s %12s %-22s\n' "partition core area (um2)" "$(figure partition core_area)" ""
-  printf '%-34s %12s %-22s\n' "partition instances" "$(figure partition instances)" "28,000 planned"
+  printf '%-34s %12s %-22s\n' "partition instances" "$(figure partition instances)" "28,000 planned, spares aside"
+  printf '%-34s %12s %-22s\n' "partition spare cells" "$(figure partition spare_cells)" ""
+  printf '%-34s %12s %-22s\n' "partition spare share (%)" "$(awk '$1 == "spare_area" {print $4}' "$work/partition.txt")" "over 0, at most $spare_limit of cell area"
   printf '%-34s %12s %-22s\n' "partition SLVT share (%)" "$(figure partition slvt_share)" "at most $slvt_limit"
 } > "$table"
 judge "partition utilization" "$(figure partition utilization)" $((sc_target - 1)) $((sc_target + growth)) %
 judge "partition SLVT share" "$(figure partition slvt_share)" 0 "$slvt_limit" %
+judge "partition spare share" "$(awk '$1 == "spare_area" {print $4}' "$work/partition.txt")" 0.01 "$spare_limit" %
 
 if [ "$level" = top ]; then
   sc_count=$(figure partition instances)
@@ -73,7 +78,9 @@ if [ "$level" = top ]; then
     printf '%-34s %12s %-22s\n' "top own area (um2)" "$(figure top own_area)" "die less outlines"
     printf '%-34s %12s %-22s\n' "top cell area (um2)" "$(figure top cell_area)" ""
     printf '%-34s %12s %-22s\n' "top SRAM area (um2)" "$(figure top sram_area)" "17 macros"
-    printf '%-34s %12s %-22s\n' "top own instances" "$top_count" "13,000 planned"
+    printf '%-34s %12s %-22s\n' "top own instances" "$top_count" "13,000 planned, spares aside"
+    printf '%-34s %12s %-22s\n' "top spare cells" "$(figure top spare_cells)" ""
+    printf '%-34s %12s %-22s\n' "top spare share (%)" "$(awk '$1 == "spare_area" {print $4}' "$work/top.txt")" "over 0, at most $spare_limit of cell area"
     printf '%-34s %12s %-22s\n' "top SLVT share (%)" "$(figure top slvt_share)" "at most $slvt_limit"
     printf '%-34s %12s %-22s\n' "partitions placed" "$copies" "8"
     printf '%-34s %12s %-22s\n' "chip instances (top + copies)" "$chip_count" "237,000 planned"
@@ -84,6 +91,7 @@ if [ "$level" = top ]; then
   } >> "$table"
   judge "top own utilization" "$(figure top utilization)" $((top_target - 1)) $((top_target + growth)) %
   judge "top SLVT share" "$(figure top slvt_share)" 0 "$slvt_limit" %
+  judge "top spare share" "$(awk '$1 == "spare_area" {print $4}' "$work/top.txt")" 0.01 "$spare_limit" %
   judge "chip SLVT share" "$chip_slvt" 0 "$slvt_limit" %
   judge "partitions placed" "$copies" 8 8 ""
   judge "widest channel" "$(figure top channel_widest)" 0 "$channel_limit" um

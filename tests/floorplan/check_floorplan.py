@@ -160,7 +160,8 @@ def main():
     check("supply layers", not high and values["sc_supply_pin_layer"] == TOP_LAYER, f"grid on {sorted(special_layers)}, supply pins on {values['sc_supply_pin_layer']}")
 
     lengths, seen = chains(nets, {name: master for name, master, *_ in components})
-    flops = [name for name, master, *_ in components if master.startswith("SDF")]
+    # spare flops (spare_*) stand outside the chains, their scan pins tied
+    flops = [name for name, master, *_ in components if master.startswith("SDF") and not name.startswith("spare_")]
     check("chain settings", int(values["sc_scan_chains"]) == CHAINS and int(values["sc_chain_max"]) <= CHAIN_MAX,
           f"{values['sc_scan_chains']} chains of at most {values['sc_chain_max']}, target {CHAINS} of at most {CHAIN_MAX}")
     check("chains", None not in lengths and max(lengths) <= CHAIN_MAX and len(seen) == len(flops),

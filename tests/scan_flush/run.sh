@@ -37,12 +37,13 @@ fi
 
 files="$cells/cells.v $cells/gates.v $sc_netlist"
 define=""
-expected=$(grep -cE '^ *SDFH' "$sc_netlist")
+# spare flops (spare_*) stand outside the chains, their scan pins tied
+expected=$(grep -E '^ *SDFH' "$sc_netlist" | grep -vc ' spare_')
 if [ "$level" = top ]; then
   python3 tests/scan_flush/rename.py "$top_netlist" "$work/top_netlist.v" > "$work/rename.txt" || fail "netlist copy of $top_netlist"
   files="$files $work/top_netlist.v tb/models/fakeregfile_64x64.sv tb/models/fakeram7_64x256.sv"
   define=-DLEVEL_TOP
-  expected=$((expected * 8 + $(grep -cE '^ *SDFH' "$top_netlist")))
+  expected=$((expected * 8 + $(grep -E '^ *SDFH' "$top_netlist" | grep -vc ' spare_')))
 fi
 {
   echo "commit $(git rev-parse --short HEAD)"

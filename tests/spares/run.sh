@@ -5,7 +5,7 @@
 # usage: tests/spares/run.sh OUT SC_DB TOP_DB SHARE
 #   (env: ROUTER, the flow's kit environment with CELL_LEFS, and the top's TOP_SDC, TOP_SC_LEF)
 # Each level's DEF with spares is then listed by flow/handoff/spares.py, which must count the same
-# cells and clusters, and must refuse the partition's DEF of 1.1, which holds none.
+# cells and clusters, and must refuse the partition's DEF before placement repair, which holds none.
 set -uo pipefail
 out=${1:?output folder}
 sc_db=${2:?placed partition database}
@@ -62,7 +62,7 @@ refuse refuse_load $share load outputs_open
 refuse refuse_scan $share scan no_scan
 refuse refuse_share 0.05 none area
 refuse refuse_bunch $share bunch spread
-# the listing refuses a DEF with no spare: the placed partition of 1.1
+# the listing refuses a DEF with no spare: the partition before placement repair
 if python3 flow/handoff/spares.py "${sc_db%.odb}.def" $CELL_LEFS > "$out/refuse_listing.txt" 2>&1; then
   echo "FAIL refuse listing: a DEF with no spare was listed"; status=1
 else
