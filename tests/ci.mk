@@ -28,8 +28,10 @@
 CI_SLOTS := 3
 CI_STEP_THREADS := 4
 CI_FLOW_STEPS := ci-flow test-floorplan-top
-# longest first after the two short ones, so that function-top (the longest) starts at once
-CI_SIDE_STEPS := lock model-selftest function-top units registers function-sc divider-phase four-state
+# make starts them in this order as slots free: after the two short ones, function-top (the
+# longest) and registers at once, units when the flow lane ends (registers started when the flow
+# lane ended and made the run 18.5 min: run record ci-01)
+CI_SIDE_STEPS := lock model-selftest function-top registers units function-sc divider-phase four-state
 # a lane's make runs outside the caller's job server, with the caller's other flags and variables
 CI_OWN_MAKEFLAGS = MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))'
 
