@@ -11,7 +11,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 . flow/handoff/files.sh
 fail() { echo "collect: FAIL $*"; exit 1; }
-for name in TIMER HANDOFF_DIR HANDOFF_WORK SC_FINAL SC_VIEWS SC_DB PLATFORM_DIR; do
+for name in TIMER HANDOFF_DIR HANDOFF_WORK SC_FINAL SC_VIEWS SC_DB PLATFORM_DIR CELL_LEFS; do
   [ -n "${!name:-}" ] || fail "$name is not set: run through make (flow/handoff.mk)"
 done
 dir=$HANDOFF_DIR
@@ -66,6 +66,16 @@ python3 flow/handoff/spef_compare.py "$SC_VIEWS/tceq_sc_ss.spef" "$SC_VIEWS/tceq
 for level in $handoff_levels; do
   while read -r file name; do cp "$file" "$new/$name" || fail "copy of $file"; done < <(inputs "$level")
 done
+
+# spare cells of each level, listed from its final layout; a level without spares fails
+for level in $handoff_levels; do
+  if [ "$level" = tceq_sc ]; then final=$SC_FINAL; else final=$TOP_FINAL; fi
+  python3 flow/handoff/spares.py "$final/final.def" $CELL_LEFS --out "$work/$level.spares.table" > "$work/$level.spares.summary" \
+    || fail "spare cells of $level: $(tail -1 "$work/$level.spares.summary")"
+  { echo "# spare cells of $level, listed by flow/handoff/spares.py from $final/final.def"
+    sed 's/^/# /' "$work/$level.spares.summary"
+    cat "$work/$level.spares.table"; } > "$new/$level.spares.txt"
+done
 cp "$SC_VIEWS/tceq_sc_ss.spef" "$new/tceq_sc.spef"
 case " $handoff_levels " in
   *" tceq_top "*)
@@ -103,13 +113,13 @@ done
   done
 } > "$new/MANIFEST.txt"
 
-# what changed from the hand-off of the release before (its sums: flow/handoff/release-1.0.sums)
-python3 flow/handoff/changes.py compare flow/handoff/release-1.0.sums "$new" > "$work/changes.txt" \
-  || fail "the comparison with release 1.0 failed: see $work/changes.txt"
+# what changed from the hand-off of the release before (its sums: flow/handoff/release-1.1.sums)
+python3 flow/handoff/changes.py compare flow/handoff/release-1.1.sums "$new" > "$work/changes.txt" \
+  || fail "the comparison with release 1.1 failed: see $work/changes.txt"
 cat "$work/changes.txt" >> "$new/MANIFEST.txt"
 
 TIMER=$TIMER flow/handoff/readback.sh "$new" | tee "$work/readback.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the read-back of $new failed; the old $dir stays"
 rm -rf "$dir"
 mv "$new" "$dir"
-echo "collect: $dir holds $(grep -c '^[^#][^ ]* [0-9]* [0-9a-f]\{64\} ' "$dir/MANIFEST.txt") files at commit $commit; against release 1.0: $(tail -1 "$work/changes.txt" | cut -c3-)"
+echo "collect: $dir holds $(grep -c '^[^#][^ ]* [0-9]* [0-9a-f]\{64\} ' "$dir/MANIFEST.txt") files at commit $commit; against release 1.1: $(tail -1 "$work/changes.txt" | cut -c3-)"
