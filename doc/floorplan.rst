@@ -270,14 +270,92 @@ The top routes signals on M1 to M7.
 Clock tree
 ----------
 
-1. An M6/M7 trunk with a non-default rule runs from the southwest
-   ``clk_dsp`` pin to the spine centre.
-2. A balanced tree runs along the spine to the eight partition clock pins
-   and the top's sinks.
-3. Clock buffers use the fastest Vt, and clock wires are estimated on their
-   real layers.
-4. Macro clock pins are balanced with the registers, not put on a separate
-   macro tree.
+Every clocked pin of ``clk_dsp``, ``clk_half`` and ``clk_qtr`` hangs below one trunk.
+Paths part only below the trunk's end, so the derates act on the tree below it alone.
+
+Trunk
+~~~~~
+
+1. The ``clk_dsp`` pin stands at the die's southwest corner.
+2. The trunk runs from the pin up the west margin to ``clk_dsp_trunk_west``
+   (BUFx16f, SLVT) at the spine's west end, about 113 um.
+   The pin's input buffer drives it.
+3. Its wires are on M6 and M7 at twice the width and spacing (rule ``clock_trunk``),
+   from the pin to the spine tree's first buffer.
+4. The output net ``clk_dsp_spine`` roots the spine tree.
+
+Below the trunk
+~~~~~~~~~~~~~~~
+
+===========================  ======================================  ===================================
+branch                       sinks                                   balanced to
+===========================  ======================================  ===================================
+spine tree                   the top's ``clk_dsp`` registers, the     its own sinks, 50 ps nominal
+                             sample input registers, the eight
+                             partitions' ``clk_dsp`` pins
+dividers                     ``u_clk.u_half_gate.u_cell`` and         the spine tree's registers, with
+                             ``u_clk.u_qtr_gate.u_cell``, beside      BUFx2 delay cells behind each gate
+                             ``clk_dsp_trunk_gates`` at the spine's   (16 ps steps at SS)
+                             centre, fed from the spine tree's
+                             first-level buffer nearest them
+SRAM branch                  the 33 SRAM clock pins (``rclk`` and     30 ps ahead of the top's
+                             ``wclk`` of 16 history SRAMs, ``clk``    ``clk_dsp`` registers at SS
+                             of the tap store), from the
+                             ``clk_half`` gate's output, ahead of
+                             its delay cells
+partition pins               sinks of the spine tree                  each partition's registers (pin
+                                                                      plus its own insertion, about
+                                                                      136 ps at SS) to the top's tree
+===========================  ======================================  ===================================
+
+1. The divided trees and the spine tree share the trunk and the spine tree's first
+   buffer level, so a crossing between ``clk_dsp`` and a divided clock parts one level
+   below ``clk_dsp_spine``.
+   Fed two levels down, the ``clk_half`` registers came level with the ``clk_dsp``
+   registers with no delay cell, and the SRAM branch lost its lead (runs record exp-01).
+2. The partitions' clock pins stand one partition insertion ahead of the top's registers,
+   at most 220 ps from the pin at the tree's estimate.
+   A delay cell goes ahead of a pin while that partition's registers come over 8 ps
+   (half a step) before the top's tree and the pin stays within 220 ps.
+   Routed and extracted, pins have come up to 6 ps later than that estimate (top-pr-05).
+3. ``hclk`` has its own tree from its pin.
+
+SRAM lead
+~~~~~~~~~
+
+The SRAMs' Liberty asks 50 ps of setup and 50 ps of hold at every input, at every corner.
+A register launches into an SRAM input at its clock arrival plus its clock-to-output delay
+(about 30 ps at FF) plus the wire.
+With the SRAM clocked L ahead of the registers, hold at an input is met without a hold cell when
+L + 30 ps exceeds 50 ps, the 10 ps hold uncertainty and the derates on the unshared clock paths
+(17.8 ps at FF in 1.1, runs record rec-01).
+The lead is set at SS: 30 ps there was 22.4 ps at FF in 1.1, so at FF most SRAM inputs still
+take one hold cell.
+Setup at an SRAM input loses L of its window: the history write inputs are launched by
+``clk_dsp`` registers, so the window is 1,250 ps, with over 350 ps spare at SS in 1.1.
+Every picosecond of L adds to the skew between the registers and the SRAM clock pins.
+In 1.1 the worst such pair read 90.1 ps derated (``u_in.smp_data[375]`` to ``u_hist_y7``),
+over this release's 80 ps; the longer shared path of the dividers' feed takes part of the
+derate off it, and the release's clock report gives the figure.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. The sample input registers (``u_in.edge_data``) were on a branch of their own,
+   delayed by ten BUFx2 cells to come 16 ps ahead of the chip's mean.
+   Their next stage (``u_in.smp_data``) is on the spine tree.
+   The two paths parted at the trunk's end and had different cells, so their skew
+   moved with the corner: 89.4 ps derated, the worst pair of ``clk_dsp``
+   (top-pr-06, clock report).
+   In release 1.2 the sample input registers are sinks of the spine tree,
+   and hold at the sample ports is met by hold cells at those inputs.
+2. The dividers' feed left ``clk_dsp_spine`` at the trunk's end; it now leaves the spine
+   tree's first-level buffer nearest the gates.
+3. Hold repair before routing repairs only ends that miss, and each only to its
+   margin (runs record rec-01 has the cause).
+
+Insertion budget
+~~~~~~~~~~~~~~~~
 
 =========================================  ==========
 insertion share (SS with OCV)              limit
@@ -291,8 +369,20 @@ total, divided clocks                      714 ps
 
 Skew is balanced nominally to 50 ps where two clock paths part at the spine
 root and to 70 ps where they part inside a partition.
-Then the 5% derate on the unshared paths keeps the derated skew within the
-requirements' 100 ps.
+On the clock report of 1.1 the derates added 37 to 38 ps to a pair that parts at
+``clk_dsp_trunk_west/Y`` (SS), so such a pair meets the release's 80 ps only at 42 ps
+nominal or less, and the requirements' 100 ps at 62 ps.
+Inside a partition they added 17.3 ps.
+
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+1. The partition's ``clk_dsp`` pin feeds the builder's tree directly.
+2. The divider gate ``u_clk.u_divider_gate.u_cell`` is a sink of that tree;
+   its ``clk_half`` tree is balanced with the ``clk_dsp`` registers within 70 ps.
+3. Every clock gate stands at the middle of the pins that it drives and is an ICGx4 (LVT),
+   which the tree builder keeps; left to it, 58 of 102 became ICGx8DC (runs record exp-01).
+4. Clock buffers are SLVT (BUFx4 to BUFx12f), insertion at most 300 ps at SS.
 
 Ratio crossings
 ---------------
