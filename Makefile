@@ -56,9 +56,10 @@ function-top:
 
 # sign-off of both levels, in three steps that each stop make non-zero on a miss:
 # 1. both levels' layouts: the partition's final layout and views, the top's final layout;
-# 2. the project's own scripts on those layouts: the bases of this release against release 1.0's
-#    layouts (base-check), the top against its base in metal only (metal-only-top), the ECO timing
-#    scene's refusal and the ECO stage's repair of a moved cell (test-eco-repair), then tests/reports.mk (reports-sc then reports): flat timing, clock report,
+# 2. the project's own scripts on those layouts: the bases of this release against their recorded
+#    sums (base-check), the top against its base in metal only (metal-only-top), the ECO timing
+#    scene's refusal and the ECO stage's repair of a moved cell (test-eco-repair), the spare cells'
+#    checks and refusals (test-spares), then tests/reports.mk (reports-sc then reports): flat timing, clock report,
 #    crossings, area, scan flush, the four-state start-up and the divider phase on the final netlists. They run before the whole sign-off runs, so that a miss stops make before
 #    both of them: on the layouts of 20 December reports-sc took 5.0 min and reports 18.5 min (4
 #    threads), where the partition's whole sign-off run of the same day took 11.8 min (the top's

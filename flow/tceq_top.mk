@@ -148,14 +148,16 @@ top-run:
 	-$(call layout_stage,$(TOP)/scratch/out.odb,$(SCRIPT),$(DB) $(SCRIPT),$(TOP_ENV))
 
 # the base of this release, rebuilt: the routed database through the ECO stage with an empty list, then
-# fill and final, in $(TOP_BASE). Release 1.1 is a metal-only change of release 1.0, so the base's final
-# DEF and GDS must equal 1.0's, as must the partition's, which has no change listed (sha256 of 1.0's
-# layouts: runs record top-pr-05 for the DEFs, the sums of 1.0's hand-off for the GDS)
+# fill and final, in $(TOP_BASE). Release 1.2 is a new all-layer base: its own layouts are the base,
+# recorded by sum, and the top's release layout is the supply ECO of flow/top/eco.list on it. The
+# base's final DEF and GDS must equal the recorded ones, as must the partition's, which has no
+# change listed (sums of the release candidate rc1, runs record top-pr-07; the checks of 1.1 against
+# 1.0 run from 1.1's commit 7ad71f5)
 TOP_BASE := $(TOP)/base
-BASE_TOP_DEF_SHA256 := 6dc22cc1ab05b2f07b13f14829d4b1f63332f31ffe75f49ec54c448fa8efdafa
-BASE_SC_DEF_SHA256 := ec5c60af3aa3902b030452ae79804169aba187e3007fb437e23c1df2626e1f6e
-BASE_TOP_GDS_SHA256 := 4a452257c7f2d2a6f9390da42353f1a5a70c4a0723268641311aa9390f23de04
-BASE_SC_GDS_SHA256 := 411ee9758f8ac957cd4e0a2f965d5f9ba6452b68b357d57a0f7450449e524a26
+BASE_TOP_DEF_SHA256 := 8ff60bb512e6caffc42e5110f84334170ec07ef55238147e9f55cdcacb9ee2d2
+BASE_SC_DEF_SHA256 := 4abe0cc19388a41ba50c46bfa32218247a6dc586c6a4e502e5eece61476e89f5
+BASE_TOP_GDS_SHA256 := d8cd0a1bb417dac063687c01cf60637a4b94c4dab7eaff42c6d0a5cc69e7db59
+BASE_SC_GDS_SHA256 := 7c3526eedf9eb92476215be06a62da4f3859111f8ee754e57df597d6782566ab
 
 .PHONY: base-top base-check metal-only-top
 base-top: $(TOP_BASE)/final/final.def
@@ -172,12 +174,12 @@ $(TOP_BASE)/13_final.odb: $(TOP_BASE)/12_fill.odb flow/top/final.tcl tools/hooks
 $(TOP_BASE)/final/final.def: $(TOP_BASE)/13_final.odb
 	@test -e $@ && touch $@
 
-# both bases equal release 1.0's layouts, byte for byte; a file that differs fails
+# both bases equal the recorded layouts of release 1.2, byte for byte; a file that differs fails
 base-check: $(TOP_BASE)/final/final.def $(SC)/final/final.def
 	@printf '%s  %s\n' $(BASE_TOP_DEF_SHA256) $(TOP_BASE)/final/final.def $(BASE_TOP_GDS_SHA256) $(TOP_BASE)/final/final.gds \
 	  $(BASE_SC_DEF_SHA256) $(SC)/final/final.def $(BASE_SC_GDS_SHA256) $(SC)/final/final.gds \
-	  | sha256sum -c - || { echo "FAIL a base differs from release 1.0"; exit 1; }
-	@echo "base-check: the top's base and the partition equal release 1.0 (final DEF and GDS)"
+	  | sha256sum -c - || { echo "FAIL a base differs from the recorded base of release 1.2"; exit 1; }
+	@echo "base-check: the top's base and the partition equal the recorded base of release 1.2 (final DEF and GDS)"
 
 # the top against its base: front-end layers by XOR and every instance's master, place and orientation
 metal-only-top: $(TOP_BASE)/final/final.def $(TOP)/final/final.def
