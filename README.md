@@ -83,6 +83,8 @@ make ci
 
 It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
+The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
+From a clean checkout with an empty build folder, on this machine (15 cores) while other work loaded it: 18.0 min, against 31.0 min one step after another; CI aims at 20 min (run record ci-01).
 
 ## Build, sign off and hand off
 
