@@ -30,6 +30,7 @@ set out [figure_file]
 set registers [all_registers]
 set missing [unclocked_pins]
 puts $out "unclocked_register_pins [llength $missing] count [lrange $missing 0 4]"
+puts $out "spare_register_pins [llength [spare_clock_pins]] count clock tied low, left out"
 foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
   foreach {side check} {max setup min hold} {
     set path [worst $side $clock]

@@ -134,12 +134,26 @@ proc figure_file {} {
 
 proc ps {value} { format %.1f [sta::time_sta_ui $value] }
 
-# register clock pins, macros left out
+# spare flops (spare_*, flow/eco/spares.tcl): their clock pin is tied low and no clock reaches it
+proc is_spare_clock_pin {pin} {
+  return [expr {[string match spare_* [lindex [split [get_full_name [$pin instance]] /] end]] && ![llength [get_property $pin clocks]]}]
+}
+
+# register clock pins, macros and spare flops left out
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    if {[get_property [$pin instance] is_macro] || [is_spare_clock_pin $pin]} continue
     lappend pins $pin
+  }
+  return $pins
+}
+
+# clock pins of spare flops, counted apart
+proc spare_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[is_spare_clock_pin $pin]} { lappend pins $pin }
   }
   return $pins
 }
