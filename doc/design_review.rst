@@ -173,3 +173,51 @@ F7     the top's VDD drop is 1.063% against its    medium    a metal-only ECO: a
        1.2% share at one corner of the tap store             edge of the tap store, with the grid's via stacks                                                signoff-top-04)
                                                              (floorplan document, Supply ECO of release 1.1)
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+
+Review of release 1.1
+---------------------
+
+These cases were found in release 1.1 (commit 7ad71f5) and its records.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+G1     utilization is stated as met at the         medium    the README states the final figure of each level    area report of the clean build top-pr-08;    partition 60.0% final, met against 60.0%; top
+       floorplan, where the outline is sized from            against its target; hold repair without padding,    floorplan document, Utilization              55.3%, open against 55.0% (README)
+       the cells, so that reading cannot miss                shared tie cells and power recovery took the
+                                                             growth down (runs record rec-01, plan)
+G2     the README names tag ``v1.1``, but a fresh  low       the README names each release by its commit in a    a fresh clone: ``git tag -l`` is empty and   pass: README, Releases
+       clone holds no tag                                    releases table, says how to make the tags from it,  the README claims no tag
+                                                             and claims none
+G3     ``make ci`` takes 31 min against the 20     low       independent steps side by side within 16 threads    ``.ci/run`` on a clean clone with an empty   pass: 18.0 min (runs record ci-01)
+       that CI aims at                                       (``tests/ci.mk``), no step dropped; the lanes are   HOME
+                                                             held to the list of steps
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+
+Review of the clock plan of release 1.2
+---------------------------------------
+
+These cases were found in the clock plan of release 1.2 (floorplan document, Clock tree) before
+it was built, worked through with the figures of release 1.1.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+C1     ``u_in.smp_data[375]`` to ``u_hist_y7``:    medium    the dividers' feed leaves the spine tree's first    clock report of the release build            open: 89.6 ps derated, 59.0 ps nominal at an
+       90.1 ps derated at SS with the 30 ps SRAM             buffer, so the SRAM branch shares more of the                                                    SRAM pin (top-pr-08); a 20 ps lead is the next
+       lead, over the release's 80 ps                        registers' path; the lead stays 30 ps at SS                                                      step, at the cost of SRAM-input hold cells
+C2     at FF the 30 ps lead is 22.4 ps, so SRAM    medium    the plan states the lead at each corner and that    hold census of the release build             pass as stated: 86 SRAM-input hold buffers
+       inputs need hold cells, and the plan                  SRAM inputs take hold cells at FF; runs record                                                   (top-pr-07)
+       cited a record that did not exist                     exp-01 written
+C3     the derates add 37 to 38 ps to a pair that  medium    the plan gives the nominal budget that 80 ps asks   clock report of the release build            pass for register pairs: 52.9 ps derated in
+       parts at ``clk_dsp_trunk_west/Y``, so 50              (42 ps); the sample branch removed and the                                                       ``clk_dsp`` (28.8 ps nominal) from 89.4 ps;
+       ps nominal gives 88 ps derated                        dividers fed one level down                                                                      open at the SRAM pins (C1)
+C4     partition pins "at the depth of the top's   high      the plan says one partition insertion (about 136    balance lines of the clock-tree stage        pass: wording corrected; pins at 205 to 218 ps
+       registers" would put them 136 ps late                 ps at SS) ahead of the top's registers                                                           at the tree's estimate (top-pr-07)
+C5     four partition pins up to 6.3 ps past the   medium    none in 1.2: the plan states that routed pins       clock-tree stage of the release build        open: the share is checked at the tree's
+       220 ps share after routing (top-pr-05)                come up to 6 ps past the estimate                                                                estimate only
+C6     wording: dividers "at the trunk's end",     low       each corrected in the plan                          the plan                                     pass
+       17 SRAM clock pins (33), a 2,500 ps window
+       (1,250), the trunk length, the lead's
+       corner
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================

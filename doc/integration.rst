@@ -82,20 +82,42 @@ the fast clock-to-output.
 Changes after hand-off (ECO)
 ----------------------------
 
-1. Release 1.1 is a metal-only change of release 1.0: the top's supply
-   grid gains two VDD straps on M5 beside the tap store, and 174 signal
-   nets are routed again (runs record eco-01). The top's layout, abstract,
-   parasitics and timing views change; the netlists, the constraints and
-   every partition view stay equal (the hand-off's ``MANIFEST.txt`` says
-   which, against release 1.0).
-2. The front-end layers through the contacts are those of 1.0: the
-   metal-only check XORs them between 1.1's top and its base, and compares
-   every instance's master, place and orientation (``make metal-only-top``).
-3. Releases 1.0 and 1.1 hold no spare cells. A functional change to this
-   base needs all layers: new RTL, synthesis and layout from the
-   floorplan.
-   Spare cells come with the next all-layer base.
-4. The flow's ECO stage (between detailed route and fill, at both levels)
+1. Release 1.2 is a new all-layer base: its own layouts are the base, and
+   ``make base-check`` holds them to their recorded sums. A metal-only
+   change of 1.2 is checked against that base (``make metal-only-top``).
+   Release 1.1 was a metal-only change of 1.0 (two VDD straps beside the
+   tap store, runs record eco-01); 1.2 leaves those straps out, since its
+   base meets the top's drop share without them (runs record top-pr-07).
+2. Both levels hold spare cells for metal-only changes, placed at
+   placement, outside the scan chains, their inputs tied and their outputs
+   open. Each cluster is two INVx2, two BUFx2, two NAND2x1, two NOR2x1,
+   one AOI21x1, one OAI21x1, one AO22x1 (the kit's LVT library has no MUX2;
+   the AO22 with a cluster inverter on its select serves), one SDFHx1
+   with D, SI, SE and CLK tied low, and one TIEHI and one TIELO that tie
+   the cluster's inputs (NAND and OAI inputs high, the others low).
+   Gates and ties are dont_touch; the flops are not, so that the tree
+   builder takes them.
+3. Names: ``spare_<cluster>_<kind><n>`` for the cells,
+   ``spare_<cluster>_tiehi0`` and ``spare_<cluster>_tielo0`` for the ties,
+   ``spare_<cluster>_hi`` and ``spare_<cluster>_lo`` for the tie nets.
+   The hand-off lists every spare cell with its place
+   (``tceq_sc.spares.txt``, ``tceq_top.spares.txt``).
+
+========  ========  =====  =========  ==================  ================================
+level     clusters  cells  area       share of cell area  spread (nearest neighbour)
+========  ========  =====  =========  ==================  ================================
+tceq_sc   12        168    17.15 um2  0.49%               17.1 to 21.5 um, over the core
+tceq_top  8         112    11.43 um2  0.38%               27.9 to 44.4 um, along the spine
+========  ========  =====  =========  ==================  ================================
+
+4. Spare cells count in utilization, not in the instance counts that the
+   specification's estimates size (area report, spare lines).
+5. To use spares: connect the chosen cells' inputs away from their tie
+   nets and their outputs to the new loads, in mode ``metal`` of the ECO
+   stage (a list of that change is the ECO's input); then the checks of
+   the metal-only change against the base. The ECO stage does not yet
+   rewire spares from its list (open).
+6. The flow's ECO stage (between detailed route and fill, at both levels)
    takes a list of changes: in mode ``metal`` it refuses any change that
    needs a cell and stops with the failing paths where timing or a limit
    misses; in mode ``all`` it also sizes and moves cells and runs the

@@ -14,20 +14,20 @@ None of these layouts is a release; the release's figures come from its clean bu
 Partition
 ---------
 
-==== ===============================================  ============================  ===========  ========  =======  =========
-run  change                                           hold buffers (tree, GR, DR)   util. at DR  setup SS  hold     power TT
-==== ===============================================  ============================  ===========  ========  =======  =========
-1.1  top-pr-06                                        672, 4, 392 = 1,068           60.7% final  +261.7   +5.2     10.079 mW
-b    hold repair of missed ends only (-15 ps after    2, 118, 405 = 525             60.0%        +185.1   +4.7     9.988 mW
+===  ===============================================  ===========================  ===========  ========  ====  =========
+run  change                                           hold buffers (tree, GR, DR)  util. at DR  setup SS  hold  power TT
+===  ===============================================  ===========================  ===========  ========  ====  =========
+1.1  top-pr-06                                        672, 4, 392 = 1,068          60.7% final  +261.7    +5.2  10.079 mW
+b    hold repair of missed ends only (-15 ps after    2, 118, 405 = 525            60.0%        +185.1    +4.7  9.988 mW
      the tree, 0 ps at GR, 5 ps routed, no padding);
      power recovery keeping 150 ps
-c    b, and each clock gate moved to the middle of    22, 250, 232 = 504            59.3%        +172.5   +5.1     9.909 mW
+c    b, and each clock gate moved to the middle of    22, 250, 232 = 504           59.3%        +172.5    +5.1  9.909 mW
      its loads, kept at the RTL's ICGx2
-d    c, and LVT clock buffers                         15, 136, 406 = 557            59.9%        +176.3   +5.1     10.027 mW
-e    d, gates not kept                                10, 135, 477 = 622            60.2%        +177.7   +4.0     10.027 mW
-f    c, gates not kept (SLVT buffers as 1.1)          19, 160, 388 = 567            59.9%        +175.4   +3.2     10.069 mW
-g    c, gates kept as ICGx4                           9, 179, 246 = 434             59.6%        +179.0   +5.0     9.954 mW
-==== ===============================================  ============================  ===========  ========  =======  =========
+d    c, and LVT clock buffers                         15, 136, 406 = 557           59.9%        +176.3    +5.1  10.027 mW
+e    d, gates not kept                                10, 135, 477 = 622           60.2%        +177.7    +4.0  10.027 mW
+f    c, gates not kept (SLVT buffers as 1.1)          19, 160, 388 = 567           59.9%        +175.4    +3.2  10.069 mW
+g    c, gates kept as ICGx4                           9, 179, 246 = 434            59.6%        +179.0    +5.0  9.954 mW
+===  ===============================================  ===========================  ===========  ========  ====  =========
 
 Setup and hold are the final stage's own report at SS (setup, ``clk_dsp``) and over both
 corners (hold), not sign-off's.
@@ -46,20 +46,20 @@ Utilization is at detailed route, without spare cells and fill.
 Top
 ---
 
-==== ===============================================  ==================================  ==============
-run  change                                           hold buffers (tree, GR, DR)         util. at GR
-==== ===============================================  ==================================  ==============
-1.1  top-pr-06                                        2,365, 2,120 = 4,485 at GR; 4,498   56.3%
-                                                      final
-a    hold repair of missed ends only, margins as 1.1  1,953, 485 = 2,438 at GR            55.5%
-b    a, margins -15 ps and 0 ps, the sample input     416, 429 = 845 at GR                54.6%
+===  ===============================================  ===============================  ===========
+run  change                                           hold buffers (tree, GR, DR)      util. at GR
+===  ===============================================  ===============================  ===========
+1.1  top-pr-06                                        2,365, 2,120 = 4,485 at GR;      56.3%
+                                                      4,498 final
+a    hold repair of missed ends only, margins as 1.1  1,953, 485 = 2,438 at GR         55.5%
+b    a, margins -15 ps and 0 ps, the sample input     416, 429 = 845 at GR             54.6%
      registers on the spine tree
-c    b, power recovery, shared tie cells, routed      564, 551, 1,323 inserted in the     54.6%
+c    b, power recovery, shared tie cells, routed      564, 551, 1,323 inserted in the  54.6%
      repair without padding                           routed rounds; 2,242 after DR
                                                       (census)
-d    c, dividers fed from the spine tree at depth 2   1,297, 464, 981 inserted; 2,501     54.6%
+d    c, dividers fed from the spine tree at depth 2   1,297, 464, 981 inserted; 2,501  54.6%
                                                       after DR (census)
-==== ===============================================  ==================================  ==============
+===  ===============================================  ===============================  ===========
 
 1. Run c's 2,242 hold buffers after detailed route: 914 before register data (377 sample
    input registers among the ends, for the hold of the ``rx_data`` ports), 284 before SRAM

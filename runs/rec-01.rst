@@ -280,26 +280,28 @@ Plan
 Written before the release build of 1.2, from the causes above and the trials of runs record
 exp-01 (each judged at global route or at the partition's final layout).
 
-=====================================  ==============================================  ==================================
-change                                 cause it answers                                expected gain (trial)
-=====================================  ==============================================  ==================================
-hold repair of ends that miss only:    padding of ends that met narrowly at +5 and     partition 1,068 to about 450 hold
--15 ps after the tree, 0 ps at global  +8 ps; buffered ends at +37.9 ps median (top)   buffers; top 4,485 to about 850 at
-route, routed margins kept (5 ps, 8    and +16.6 ps (partition) at FF                  global route (exp-01 b)
-ps), no padding in the routed repair
-sample input registers on the spine    their own branch, delayed by ten BUFx2, parted  the 89.4 ps pair goes; their
-tree                                   at the trunk's end from their next stage        ports take hold cells instead
-dividers fed one level down the spine  crossing pairs part at ``clk_dsp_trunk_west/Y``  fewer hold cells at crossings (551
-tree                                   with 17 to 19 ps of derate pessimism at FF      to 44 at depth 2, exp-01 d)
-power and area recovery after the      +261.7 ps and +269.7 ps of setup at SS          0.5% of cell area (exp-01 b)
+========================================  =============================================  ==================================
+change                                    cause it answers                               expected gain (trial)
+========================================  =============================================  ==================================
+hold repair of ends that miss only:       padding of ends that met narrowly at +5 and    partition 1,068 to about 450 hold
+-15 ps after the tree, 0 ps at global     +8 ps; buffered ends at +37.9 ps median (top)  buffers; top 4,485 to about 850 at
+route, routed margins kept (5 ps, 8 ps),  and +16.6 ps (partition) at FF                 global route (exp-01 b)
+no padding in the routed repair
+sample input registers on the spine       their own branch, delayed by ten BUFx2,        the 89.4 ps pair goes; their ports
+tree                                      parted at the trunk's end from their next      take hold cells instead
+                                          stage
+dividers fed one level down the spine     crossing pairs part at                         fewer hold cells at crossings (551
+tree                                      ``clk_dsp_trunk_west/Y`` with 17 to 19 ps of   to 44 at depth 2, exp-01 d)
+                                          derate pessimism at FF
+power and area recovery after the         +261.7 ps and +269.7 ps of setup at SS         0.5% of cell area (exp-01 b)
 tree, keeping 150 ps
-partition clock gates at their loads,  58 of 102 gates sized ICGx8DC by the builder,   gates 0.80 to 0.19 mW; hold
-ICGx4 LVT, kept                        0.80 mW                                         buffers 525 to 434 (exp-01 g)
-shared tie cells at the SRAMs, 16      1,322 tie cells, 57.8 um2                       1,230 cells, 53.8 um2: 0.36 points
-pins within 5 um, kept                                                                 of the top's own area
-spare cells, 0.5% of cell area         none in 1.0 and 1.1                             costs 0.29 points (partition) and
-                                                                                       0.09 points (top)
-=====================================  ==============================================  ==================================
+partition clock gates at their loads,     58 of 102 gates sized ICGx8DC by the           gates 0.80 to 0.19 mW; hold
+ICGx4 LVT, kept                           builder, 0.80 mW                               buffers 525 to 434 (exp-01 g)
+shared tie cells at the SRAMs, 16         1,322 tie cells, 57.8 um2                      1,230 cells, 53.8 um2: 0.36 points
+pins within 5 um, kept                                                                   of the top's own area
+spare cells, 0.5% of cell area            none in 1.0 and 1.1                            costs 0.29 points (partition) and
+                                                                                         0.09 points (top)
+========================================  =============================================  ==================================
 
 Not planned: the SRAM clock pins (35.50 mW, 74% of the top's own power) toggle on every
 ``clk_half`` cycle in the workload; only a change of the history RTL (a clock gate on the
