@@ -135,6 +135,31 @@ Failing case: hold repair adds them (Design review, R4).
 Fix: fewer hold buffers at their causes (the sample registers' branch and
 the divided branches' residue), not a larger die.
 
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Areas in um2, spare cells included (17.15 um2 in the partition, 11.43 um2 at the top), from the
+stage logs and the area report of the release's layouts (top-pr-07, whose base sums the clean
+build top-pr-08 reproduced).
+
+========  ===================================  =========  =========  ========  ===========  =========================
+level     stage                                cell area  SRAM area  outline   utilization  target
+========  ===================================  =========  =========  ========  ===========  =========================
+tceq_sc   floorplan, scan flops (2_scan_swap)  3,408.3    -          5,884.6   57.9%        58% at the floorplan: met
+tceq_sc   after placement (6_place_repair)     3,465.8    -          5,884.6   58.9%        -
+tceq_sc   final (12_final)                     3,530.1    -          5,884.6   60.0%        60.0% final (1.2): met
+tceq_top  floorplan, scan flops (1_floorplan)  2,445.6    5,301.4    14,962.3  51.8%        52% at the floorplan: met
+tceq_top  after placement (7_place_repair)     2,671.1    5,301.4    14,962.3  53.3%        -
+tceq_top  final (13_final)                     2,972.1    5,301.4    14,962.3  55.3%        55.0% final (1.2): open
+========  ===================================  =========  =========  ========  ===========  =========================
+
+1. Against 1.1 the partition's final area fell by 42.6 um2 (hold buffers 1,068 to 541, the clock
+   gates kept at ICGx4, power recovery) while its spare cells added 17.15 um2.
+2. The top's final area fell by 213.8 um2: 1,230 tie cells (53.8 um2), hold buffers 4,498 to
+   1,859, power recovery; its spare cells added 11.43 um2.
+   It stays 0.3 points over 55.0%: the hold buffers of the sample ports, the SRAM inputs and the
+   crossings (runs record top-pr-07) are the growth that remains.
+
 Placement
 ---------
 
