@@ -35,6 +35,16 @@ top-pr-06       both      clean build      +269.7      +4.7        0         0 j
 signoff-sc-04   tceq_sc   whole sign-off   +261.7      +5.2        0         0 judged   3,572.7   SIGNOFF PASS
 signoff-top-04  tceq_top  whole sign-off   +269.7      +4.7        0         0 judged   3,185.9   SIGNOFF PASS
 handoff-03      both      hand-off         -           -           -         -          -         1.1 views
+rec-01          both      diagnosis        -           -           -         -          -         causes of 1.1's
+                                                                                                  hold and power
+exp-01          both      trials           +179.0      +5.0        -         -          3,505.6   1.2's changes
+ci-01           -         make ci          -           -           -         -          -         18.0 min
+top-pr-07       both      candidate rc1    +123.1      +0.6        0         0          2,972.1   1.2's base
+top-pr-08       both      clean build      +123.1      +0.6        0         0 judged   2,972.1   release 1.2
+signoff-sc-05   tceq_sc   whole sign-off   +190.0      +3.9        0         0 judged   3,530.1   SIGNOFF PASS
+signoff-top-05  tceq_top  whole sign-off   +123.1      +0.6        0         0 judged   2,972.1   SIGNOFF PASS
+drc-01          both      DRC draws        -           -           -         0          -         2 more draws
+handoff-04      both      hand-off         -           -           -         -          -         1.2 views
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -62,3 +72,11 @@ scenes, SS and FF); ``eco-01-drop-vdd.png`` is its drop map.
 ``reports/top-pr-06/``; their lock line (not applicable in the clone) is left out, as for -03.
 ``release-1.1-sc.txt`` and ``release-1.1-top.txt`` are the release runs on the same layouts in
 the working checkout.
+rec-01 is the diagnosis of 1.1's layouts before release 1.2; exp-01 holds the trials of its
+changes (its WNS, hold and area are those of the partition's run g). ci-01 times ``make ci`` side
+by side. top-pr-07 is the release candidate whose layouts are 1.2's recorded base; top-pr-08 is
+the clean build of release 1.2 (``make signoff`` at commit 6f6a599 in a fresh clone), whose
+whole runs are ``signoff-sc-05.txt`` and ``signoff-top-05.txt`` and whose project reports are in
+``reports/top-pr-08/``; their lock line (not applicable in the clone) is left out.
+``release-1.2-sc.txt`` and ``release-1.2-top.txt`` are the release runs on the same layouts.
+drc-01 records two more draws of sign-off's DRC windows on both levels.
