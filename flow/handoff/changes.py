@@ -2,7 +2,8 @@
 """What changed in a hand-off from a released one.
 
 usage: changes.py record DIR > SUMS       sums of a released hand-off folder
-       changes.py compare SUMS DIR        each file of DIR against the release: equal, changed or new
+       changes.py compare SUMS DIR [RELEASE] each file of DIR against the release (named RELEASE,
+                                          default 1.0): equal, changed or new
 
 A sum is the sha256 of the file and, for a constraint file, the sha256 of its lines without the '#'
 comments, whose header names the commit of the tree that wrote it. A file of the release that is

@@ -114,7 +114,7 @@ done
 } > "$new/MANIFEST.txt"
 
 # what changed from the hand-off of the release before (its sums: flow/handoff/release-1.1.sums)
-python3 flow/handoff/changes.py compare flow/handoff/release-1.1.sums "$new" > "$work/changes.txt" \
+python3 flow/handoff/changes.py compare flow/handoff/release-1.1.sums "$new" 1.1 > "$work/changes.txt" \
   || fail "the comparison with release 1.1 failed: see $work/changes.txt"
 cat "$work/changes.txt" >> "$new/MANIFEST.txt"
 
