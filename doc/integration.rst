@@ -13,18 +13,14 @@ Runs behind the figures
 ====================  ======================================================
 run                   what it is
 ====================  ======================================================
-top-pr-06             the clean build of release 1.1: both levels from an
-                      empty build folder at commit 7cac382 (partition DEF
-                      sha256 ec5c60af3aa3, equal to 1.0's; top DEF
-                      76b56c3bcac2, 1.0's with the metal-only ECO of
-                      eco-01); its clock report, flat timing, crossing
-                      table, area report and scan flush
-signoff-top-04        whole sign-off of that top: SIGNOFF PASS
-signoff-sc-04         whole sign-off of that partition: SIGNOFF PASS
-handoff-03            ``make handoff`` of that build
-top-pr-05             the clean build of release 1.0 (top DEF
-                      6dc22cc1ab05); the clock tree stage's estimates
-                      below, which 1.1 did not rebuild
+top-pr-08             the clean build of release 1.2: both levels from an
+                      empty build folder at commit 6f6a599 (partition DEF
+                      sha256 4abe0cc19388, top DEF 8ff60bb512e6, the
+                      recorded base); its clock report, flat timing,
+                      crossing table, area report and scan flush
+signoff-top-05        whole sign-off of that top: SIGNOFF PASS
+signoff-sc-05         whole sign-off of that partition: SIGNOFF PASS
+handoff-04            ``make handoff`` of that build
 handoff-01            the hand-off timing against sign-off (release 1.0)
 ====================  ======================================================
 
@@ -130,7 +126,7 @@ Clocks
 clock          entry                       period             note
 =============  ==========================  =================  ======================================
 ``clk_dsp``    south edge at the           1.25 ns (800 MHz)  trunk on M6/M7 north beside ``u_sc4``
-               southwest corner, on M7                        to the spine centre
+               southwest corner, on M7                        to the spine's west end
 ``hclk``       south edge                  4.0 ns (250 MHz)   asynchronous to ``clk_dsp``
 clk_half       inside: nine divide-by-2    2.5 ns             does not leave the block
                clock gates
@@ -139,21 +135,20 @@ clk_qtr        inside: one divide-by-4     5.0 ns             does not leave the
 =============  ==========================  =================  ======================================
 
 Insertion delay from the pin, mode func, SS, 5% derate, in ps; clock report
-of top-pr-06.
+of top-pr-08.
 No FF figures are recorded.
 
 =====================================  =========  ======  ======  ========  =====
 sinks                                  registers  latest  mean    earliest  limit
 =====================================  =========  ======  ======  ========  =====
-clk_dsp registers                      21,960     369.8   349.2   273.5     595
-clk_half registers                     10,838     363.4   350.8   273.0     714
-clk_qtr registers                      233        356.7   355.5   308.7     714
-hclk registers, from the ``hclk`` pin  449        107.4   105.1   89.0      -
+clk_dsp registers                      21,960     360.9   340.5   278.6     595
+clk_half registers                     10,838     360.5   340.9   253.0     714
+clk_qtr registers                      233        322.6   320.8   277.4     714
+hclk registers, from the ``hclk`` pin  449        114.2   111.4   94.2      -
 =====================================  =========  ======  ======  ========  =====
 
-The eight partition clock pins lie at 214.8 to 226.3 ps, late at SS, at the
-clock tree stage's estimate of top-pr-05 (the floorplan's share is 220 ps;
-four pins exceed it by up to 6.3 ps).
+The eight partition clock pins lie at 205.0 to 217.7 ps, late at SS, at the
+clock tree stage's estimate of top-pr-08 (the floorplan's share is 220 ps).
 The limits are the floorplan's insertion shares (Floorplan and clocking,
 Clock tree).
 
@@ -279,8 +274,9 @@ ports                                      edge   clock    mode func           m
    9 fF at each output.
 2. The top's own sign-off sees the partitions as timing views, so its mean
    covers the top's own registers only.
-   Flat timing of top-pr-06 checks the ports against the whole block's
-   mean: hold +17.7 ps at SS and +2.8 ps at FF, mode func.
+   Flat timing of top-pr-08 checks the ports against the whole block's
+   mean: hold +3.4 ps at FF (``rx_data[28]`` into ``u_in.edge_data[28]``),
+   mode func; at SS the worst clk_dsp hold lies inside a partition (+22.3 ps).
 3. The committed constraints take that reference from the sign-off
    command's SDC procedure ``at_mean_arrival``; the hand-off constraints
    give it as a figure (Hand-off views), so they load in any timer.
@@ -296,7 +292,8 @@ mode       settings at the ports
            every divider gate passes every clk_dsp pulse
 =========  ===========================================================
 
-Scan chains; flops and output sense from the scan flush of top-pr-06.
+Scan chains; flops and output sense from the scan flush of top-pr-08.
+Spare flops (``spare_*``) stand outside every chain.
 
 ==========  =========================================  =======  ==================  ========
 chains      ports                                      clock    flops               output
