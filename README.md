@@ -13,12 +13,12 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 | release | commit | layouts | sign-off runs |
 |---|---|---|---|
-| 1.2 | the commit titled "Release 1.2" | clean build top-pr-08 (`make signoff` at commit 6f6a599); partition DEF 4abe0cc19388, top DEF 8ff60bb512e6 | `runs/signoff-sc-05.txt`, `runs/signoff-top-05.txt`; release bars `runs/release-1.2-sc.txt`, `runs/release-1.2-top.txt` |
+| 1.2 | 9002b72 | clean build top-pr-08 (`make signoff` at commit 6f6a599); partition DEF 4abe0cc19388, top DEF 8ff60bb512e6 | `runs/signoff-sc-05.txt`, `runs/signoff-top-05.txt`; release bars `runs/release-1.2-sc.txt`, `runs/release-1.2-top.txt` |
 | 1.1 | 7ad71f5 | clean build top-pr-06 (commit 7cac382); partition DEF ec5c60af3aa3, top DEF 76b56c3bcac2 | `runs/signoff-sc-04.txt`, `runs/signoff-top-04.txt`; `runs/release-1.1-sc.txt`, `runs/release-1.1-top.txt` |
 | 1.0 | ac90e7c | clean build top-pr-05 (commit d542e9b); partition DEF ec5c60af3aa3, top DEF 6dc22cc1ab05 | `runs/signoff-sc-03.txt`, `runs/signoff-top-03.txt`; `runs/release-1.0-sc.txt`, `runs/release-1.0-top.txt` |
 
 Releases are named by commit; this repository has no remote, and a clone holds no tag.
-To tag them in a clone: `git tag v1.2` on the commit titled "Release 1.2", `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
+To tag them in a clone: `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
 Each release rebuilds from its commit; the base and metal-only checks of 1.1 against 1.0 run from 7ad71f5.
 
 ## Release 1.2
