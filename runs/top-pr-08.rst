@@ -10,7 +10,9 @@ Inputs
    ECO stages (both lists empty), the project's scripts, then the whole sign-off runs of the
    partition and of the top (``--record``). Started 01:55 UTC; 103.5 min in all, beside the
    DRC draws of drc-01 and a CI run on the same machine.
-3. Layouts: partition ``build/tceq_sc/final/final.def`` sha256 4abe0cc19388, top
+3. A first clean build, at commit 71f53f7, was stopped during the top's detailed route when the
+   project's flat timing failed on rc1's spare flops (top-pr-07); this build followed at 6f6a599.
+4. Layouts: partition ``build/tceq_sc/final/final.def`` sha256 4abe0cc19388, top
    ``build/tceq_top/final/final.def`` sha256 8ff60bb512e6: the recorded base of release 1.2
    (top-pr-07), reproduced byte for byte (``make base-check``).
 
