@@ -2,15 +2,15 @@
 include tools/tools.mk
 include flow/tceq_sc.mk
 include flow/tceq_top.mk
+include flow/eco1.mk
 include tests/reports.mk
-include tests/metal_only.mk
 include flow/handoff.mk
 include tests/ci.mk
 include flow/diag.mk
 include tests/spares.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top early-top-synth lock model-selftest \
+.PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top signoff-sc-eco1 signoff-top-eco1 early-top-synth lock model-selftest \
   divider-phase function-sc function-top units registers release
 
 help:
@@ -54,23 +54,27 @@ function-sc:
 function-top:
 	$(SIGNOFF) run signoff/tceq_top.toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
-# sign-off of both levels, in three steps that each stop make non-zero on a miss:
-# 1. both levels' layouts: the partition's final layout and views, the top's final layout;
-# 2. the project's own scripts on those layouts: the bases of this release against their recorded
-#    sums (base-check), the top against its base in metal only (metal-only-top), the ECO timing
-#    scene's refusal and the ECO stage's repair of a moved cell (test-eco-repair), the spare cells'
-#    checks and refusals (test-spares), then tests/reports.mk (reports-sc then reports): flat timing, clock report,
-#    crossings, area, scan flush, the four-state start-up and the divider phase on the final netlists. They run before the whole sign-off runs, so that a miss stops make before
-#    both of them: on the layouts of 20 December reports-sc took 5.0 min and reports 18.5 min (4
-#    threads), where the partition's whole sign-off run of the same day took 11.8 min (the top's
-#    was not timed);
-# 3. both whole sign-off runs, the partition's first.
+# sign-off of release 1.3, in four steps that each stop make non-zero on a miss:
+# 1. release 1.2's layouts, the base of the ECO: the partition's final layout and views, the top's
+#    final layout and its base (the routed top through the ECO stage with an empty list);
+# 2. the ECO (flow/eco1.mk): the patched copy and its synthesis, the ECO stage on the partition,
+#    its final layout and views, the top's final layout with the new partition merged;
+# 3. the project's own scripts: the bases against their recorded sums (base-check), the top's
+#    layout against its base (eco1-top-same and its refusal), the ECO'd partition's equivalence, the
+#    ECO stage's refusals and repair, the spare cells' checks, the new bench run against release
+#    1.2's RTL (test-eco1-bench), then tests/reports.mk on the ECO'd hierarchy (reports-eco1: flat
+#    timing, clock report, crossings, area, scan flush, the four-state start-up and the divider
+#    phase). They run first, so that a miss stops make before the whole runs;
+# 4. both whole sign-off runs of the ECO's configurations, the partition's first.
+# Release 1.2's configurations (signoff-sc, signoff-top) stay runnable on the bases.
 signoff:
-	$(MAKE) final-sc views-sc final-top
+	$(MAKE) final-sc views-sc final-top base-top
+	$(MAKE) eco1-layouts
 	$(MAKE) signoff-scripts
-	$(MAKE) signoff-sc signoff-top
+	$(MAKE) signoff-sc-eco1 signoff-top-eco1
 
-signoff-scripts: supply-check base-check metal-only-top test-eco-scene-refuse test-eco-repair test-spares reports-sc reports
+signoff-scripts: supply-check base-check eco1-top-same test-eco1-top-same equivalence-sc-eco1 test-eco-scene-refuse \
+  test-eco-repair test-spares test-eco1-bench reports-eco1
 
 # the whole runs write their figures to runs/signoff.csv (--record), which is committed after them
 signoff-sc: final-sc views-sc
@@ -79,10 +83,16 @@ signoff-sc: final-sc views-sc
 signoff-top: signoff-sc final-top
 	$(SIGNOFF) run signoff/tceq_top.toml --record
 
-# the release bars on both levels, against the committed figures; nothing may be open
-release: final-sc views-sc final-top
-	$(SIGNOFF) run signoff/tceq_sc.toml --release --out build/release/tceq_sc
-	$(SIGNOFF) run signoff/tceq_top.toml --release --out build/release/tceq_top
+signoff-sc-eco1: eco1-layouts
+	$(SIGNOFF) run signoff/tceq_sc_eco1.toml --record
+
+signoff-top-eco1: signoff-sc-eco1 final-top-eco1 base-top
+	$(SIGNOFF) run signoff/tceq_top_eco1.toml --record
+
+# the release bars on both levels of release 1.3, against the committed figures; nothing may be open
+release: eco1-layouts base-top
+	$(SIGNOFF) run signoff/tceq_sc_eco1.toml --release --out build/release/tceq_sc_eco1
+	$(SIGNOFF) run signoff/tceq_top_eco1.toml --release --out build/release/tceq_top_eco1
 
 # early sign-off of the top's synthesized netlist, with the partitions as black boxes
 early-top-synth: synth-top

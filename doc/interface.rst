@@ -237,22 +237,32 @@ of the bench lists what each run checks.
    its frame start do not change the set that it loads.
    Run ``tap_races`` (C1, C2).
 4. A disable during a save.
-   The partition sends its beats whether enabled or not, so the save ends
-   and the leaf holds the taps as at each beat's clk_half edge (frozen:
-   the subcarrier's taps).
+   The partition sends its beats whether enabled or not, so the save ends.
+   The leaf holds the subcarrier's taps as at the save's first clk_half
+   edge, since the partition drops every LMS update over the save's beats
+   (specification, Tap save and restore).
+   Release 1.2 held the taps as at each beat's own clk_half edge, which
+   gave a consistent set only for a frozen subcarrier.
    Run ``tap_races`` (D1).
-5. A disable while a restore waits for its frame start.
+5. A save of an adapting subcarrier.
+   The LMS updates that meet the save's beats are dropped, as a freeze
+   drops them, and the leaf holds one set, the taps at the save's first
+   clk_half edge.
+   Software needs no freeze for a save, and ``TAPCMD``, ``TAPSTS`` and the
+   leaf registers are unchanged.
+   Partition bench run ``save_adapt`` (release 1.3).
+6. A disable while a restore waits for its frame start.
    The partition loads the taps when the disable reaches it, with no frame
    start, and busy falls.
    Run ``tap_races`` (D2).
-6. An enable right after a restore of a disabled subcarrier.
+7. An enable right after a restore of a disabled subcarrier.
    The order is free: the partition loads at once if the enable has not
    reached it when the beats have arrived, else at the first frame start
    after the enable.
    Either way the taps are the leaf's, and busy falls after at most one
    frame start.
    Run ``tap_races`` (D3).
-7. A history FIFO flush and a pop.
+8. A history FIFO flush and a pop.
    A disable flushes the subcarrier's history FIFO at a clk_half edge and
    holds it empty while disabled; a pop at that edge is dropped with the
    flushed entries.
@@ -261,10 +271,10 @@ of the bench lists what each run checks.
    So no entry outlives a disable, and after an enable each update uses
    the window of its own symbol: the decisions follow the encoder.
    Run ``reenable``.
-8. ``div_align`` during traffic: Realignment.
+9. ``div_align`` during traffic: Realignment.
    Run ``dec_phase``.
-9. ``hresetn`` or ``rst_n`` during register traffic: Writes and Resets.
-   Runs ``reset_ahb`` and ``reset_dsp``.
+10. ``hresetn`` or ``rst_n`` during register traffic: Writes and Resets.
+    Runs ``reset_ahb`` and ``reset_dsp``.
 
 Resets
 ------

@@ -284,8 +284,82 @@ Taps move in ``TAPS`` beats of 56 bits, beat ``k`` for tap ``k``:
    No accumulator update takes place at a clk_half edge up to 28 core
    cycles after the load edge, whether the subcarrier is enabled or not.
 4. ``sts_busy`` is high from ``tap_cmd_restore`` until the load.
-5. Each save beat holds the taps at its own clk_half edge, so a subcarrier
-   must be frozen for a consistent set.
+5. Every beat of a save holds the FIR taps as they stand at the save's first
+   clk_half edge, whether the subcarrier adapts or not.
+   The partition drops the LMS update at each clk_half edge of a save's beats,
+   as ``cfg_freeze`` drops it, so no tap write lands between two
+   beats.
+
+Save edges
+~~~~~~~~~~
+
+Edge ``E0`` is the clk_half edge at which the partition takes
+``tap_cmd_save`` and registers beat 0.
+Beat ``k`` is registered at edge ``Ek``, two core cycles after ``E(k-1)``,
+and the last beat at ``E(TAPS-1)``.
+A beat registers the FIR taps as they stand at its edge, so it holds every
+tap write made at a clk_dsp edge before that edge.
+
+1. The save window is the clk_half edges ``E0`` to ``E(TAPS-1)``.
+   At an edge in it, the partition takes ``tap_cmd_save`` high or is in the
+   middle of a save.
+2. An update takes place at a clk_half edge ``U``: the accumulators change at
+   ``U``, and the FIR tap write follows at the clk_dsp edge one core period
+   after ``U``.
+3. An update at an edge before ``E0`` has reached the accumulators.
+   Its tap write lands at the latest one core period before ``E0``, so every
+   beat holds it.
+4. An update whose edge lies in the save window is dropped.
+   This covers an update in flight at ``E0`` (its correlation registered at
+   the edge before ``E0``) and the updates of the marked symbols that reach
+   the LMS during the save.
+   Its accumulators keep their values, and no tap write follows.
+   With ``TAPS`` = 4, a save drops at most four updates, one a clk_half edge.
+5. The update at ``E(TAPS-1)`` is dropped too, although its write would land
+   after the last beat, so the window is the same for every beat.
+6. History pops go on through the window.
+   A dropped update has popped its entry, as a frozen one has.
+7. Updates resume at edge ``E(TAPS)``.
+   Their corrections use the accumulators, which the dropped updates left
+   unchanged.
+
+How a save meets other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. ``cfg_freeze``.
+   The two drops are independent: an update takes place only at an edge at
+   which the clk_half copy of ``cfg_freeze`` is low and that lies outside
+   the save window.
+   A freeze that rises or falls during a save changes no beat.
+2. A disable.
+   An update needs ``cfg_enable`` at the LMS, so a disable drops the updates
+   that the window would have dropped.
+   The save ends with all its beats, which hold the taps at ``E0``.
+3. An enable.
+   The first update comes at least 20 core cycles after the enable reaches
+   the partition, so an enable during a save adds no update to the window.
+4. ``rst_sync_n``.
+   A reset clears the save at the next clk_half edge, and the beats stop.
+   The accumulators and taps take their reset values, and no update is
+   dropped after the reset until the next save.
+5. A frame start.
+   A frame start moves the pair index only, and changes neither the window
+   nor the beats.
+6. A restore load.
+   A load during a save changes the taps between two beats, since a load
+   wins over every update.
+   The top runs one tap command at a time, so a save and a load of one
+   subcarrier never overlap.
+7. A second save right after the first.
+   A ``tap_cmd_save`` taken at ``E(TAPS)`` starts a new window at once, and
+   its beats hold the taps at its own ``E0``, which equal the first save's.
+   A ``tap_cmd_save`` at an edge inside a window is ignored and adds no
+   edge to the window.
+
+Release 1.2 dropped no update for a save: each beat held the taps at its own
+clk_half edge.
+A save of an adapting subcarrier then held a set mixed from up to
+``TAPS`` - 1 updates, and a consistent set needed a freeze before the save.
 
 Enable, disable and history alignment
 -------------------------------------

@@ -159,7 +159,7 @@ BASE_SC_DEF_SHA256 := 4abe0cc19388a41ba50c46bfa32218247a6dc586c6a4e502e5eece6147
 BASE_TOP_GDS_SHA256 := d8cd0a1bb417dac063687c01cf60637a4b94c4dab7eaff42c6d0a5cc69e7db59
 BASE_SC_GDS_SHA256 := 7c3526eedf9eb92476215be06a62da4f3859111f8ee754e57df597d6782566ab
 
-.PHONY: base-top base-check metal-only-top
+.PHONY: base-top base-check
 base-top: $(TOP_BASE)/final/final.def
 
 $(TOP_BASE)/11_1_eco.odb: $(TOP)/11_detailed_route.odb $(TOP_ECO) flow/eco/empty.list tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
@@ -180,7 +180,3 @@ base-check: $(TOP_BASE)/final/final.def $(SC)/final/final.def
 	  $(BASE_SC_DEF_SHA256) $(SC)/final/final.def $(BASE_SC_GDS_SHA256) $(SC)/final/final.gds \
 	  | sha256sum -c - || { echo "FAIL a base differs from the recorded base of release 1.2"; exit 1; }
 	@echo "base-check: the top's base and the partition equal the recorded base of release 1.2 (final DEF and GDS)"
-
-# the top against its base: front-end layers by XOR and every instance's master, place and orientation
-metal-only-top: $(TOP_BASE)/final/final.def $(TOP)/final/final.def
-	$(MAKE) metal-only-check BASE=$(TOP_BASE)/final NEW=$(TOP)/final

@@ -113,13 +113,13 @@ done
   done
 } > "$new/MANIFEST.txt"
 
-# what changed from the hand-off of the release before (its sums: flow/handoff/release-1.1.sums)
-python3 flow/handoff/changes.py compare flow/handoff/release-1.1.sums "$new" 1.1 > "$work/changes.txt" \
-  || fail "the comparison with release 1.1 failed: see $work/changes.txt"
+# what changed from the hand-off of the release before (its sums: flow/handoff/release-1.2.sums)
+python3 flow/handoff/changes.py compare flow/handoff/release-1.2.sums "$new" 1.2 > "$work/changes.txt" \
+  || fail "the comparison with release 1.2 failed: see $work/changes.txt"
 cat "$work/changes.txt" >> "$new/MANIFEST.txt"
 
 TIMER=$TIMER flow/handoff/readback.sh "$new" | tee "$work/readback.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the read-back of $new failed; the old $dir stays"
 rm -rf "$dir"
 mv "$new" "$dir"
-echo "collect: $dir holds $(grep -c '^[^#][^ ]* [0-9]* [0-9a-f]\{64\} ' "$dir/MANIFEST.txt") files at commit $commit; against release 1.1: $(tail -1 "$work/changes.txt" | cut -c3-)"
+echo "collect: $dir holds $(grep -c '^[^#][^ ]* [0-9]* [0-9a-f]\{64\} ' "$dir/MANIFEST.txt") files at commit $commit; against release 1.2: $(tail -1 "$work/changes.txt" | cut -c3-)"
