@@ -8,6 +8,18 @@
 #                                           own vias to the net's rails below and straps above
 #   size INST MASTER REASON                 another master for a cell (all layers only)
 #   move INST X Y REASON                    a cell to another place, in um (all layers only)
+#   net NAME REASON                         a new signal net
+#   gate ID KIND {PIN NET ...} REASON       one new gate on a free spare cell of KIND (spare_default_kinds
+#                                           of flow/eco/spares.tcl, but dff): each listed input leaves its
+#                                           cluster's tie net for NET, the output goes on its NET, inputs
+#                                           not listed stay tied
+#   loads FROM TO {INST/PIN ...} REASON     load pins moved from net FROM to net TO
+# NET, FROM and TO name a net, or INST/PIN: the net on that pin. Net, gate and loads lines are metal
+# changes (both modes). The spare of a gate is chosen by query: the free one of its kind nearest to the
+# centroid of the other pins on the nets that the gate joins, after the listed load moves. Free: used by
+# no earlier line, every input on its cluster's tie net, output open. Every line is checked before
+# anything changes: an unknown net or pin, a kind with no free spare left, or a refused kind stops the
+# stage with its reason.
 # The stage times the routed database at SS and FF in both modes, fixes what is left (all layers: the
 # router's repair; metal only: none by cells), and changes nothing when there is nothing to do.
 
@@ -23,6 +35,14 @@ set eco_repair_hold_margin -0.001
 # modes and corners timed, as sign-off times them
 set eco_modes {func shift}
 set eco_corners {ss ff}
+# the spare cells' kinds, cells and names (spare_default_kinds, spare_name_parts)
+source flow/eco/spares.tcl
+# list kinds of a netlist change on spare cells: routing only, so allowed in both modes
+set eco_netlist_kinds {net gate loads}
+# prefix of the spare cells at both levels (flow/sc/place_repair.tcl, flow/top/place_repair.tcl)
+set eco_spare_prefix spare
+# spare kinds that a gate may not use, with the reason
+set eco_refused_spare_kinds {dff {the stage does not stitch a spare flop into a scan chain}}
 
 proc eco_dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -44,7 +64,7 @@ proc eco_read_list {file} {
     if {$line eq "" || [string index $line 0] eq "#"} { continue }
     if {[catch {llength $line}]} { error "eco: $file:$number does not parse: $line" }
     set kind [lindex $line 0]
-    set arity [dict create mode 2 strap 8 size 4 move 5]
+    set arity [dict create mode 2 strap 8 size 4 move 5 net 3 gate 5 loads 5]
     if {![dict exists $arity $kind] || [llength $line] != [dict get $arity $kind]} {
       error "eco: $file:$number: unknown change or wrong count of fields: $line"
     }
@@ -284,8 +304,9 @@ proc eco_displaced_nets {shapes} {
   return $nets
 }
 
-# timing of a saved database in sessions of their own: extraction, then each mode at each corner
-proc eco_time {level db tag} {
+# timing of a saved database in sessions of their own: extraction, then each mode at each corner;
+# SPARES (instance names) get the worst setup and hold slack of the paths through their output
+proc eco_time {level db tag {spares {}}} {
   set dir [file join [file dirname $::stage_out] eco]
   file mkdir $dir
   set spef [file join $dir $tag.spef]
@@ -296,7 +317,8 @@ proc eco_time {level db tag} {
     foreach corner $::eco_corners {
       set out [file join $dir $tag.${mode}_$corner.dict]
       file delete -force $out
-      lappend jobs [list [list ECO_LEVEL=$level ECO_DB=$db ECO_SPEF=$spef ECO_MODE=$mode ECO_CORNER=$corner ECO_OUT=$out] \
+      lappend jobs [list [list ECO_LEVEL=$level ECO_DB=$db ECO_SPEF=$spef ECO_MODE=$mode ECO_CORNER=$corner ECO_OUT=$out \
+        ECO_SPARES=$spares] \
         [file rootname $out].log $out]
     }
   }
@@ -388,13 +410,42 @@ proc eco_cell_nets {cells} {
 # detailed router goes on from the wires that are left; returns the router's count of violations
 proc eco_route_nets {nets bottom top} {
   if {![llength $nets]} { return 0 }
+  eco_reroute $nets
+  if {[catch {eco_detailed_route $bottom $top} message]} {
+    # the closing notes' ECO trap: the router stops on a pin without access point (DRT-1231) on a net
+    # that was not touched; that net's wire goes too, and the route runs once more
+    if {![regexp {DRT-1231|[Nn]o access point} $message]} { error $message }
+    set more [eco_access_nets $message]
+    if {![llength $more]} { error "eco: the router stopped on a pin without access point, on no pin of the database that its message names: $message" }
+    puts "eco: the router stopped on a pin without access point; [llength $more] more nets taken up: [lmap net $more {$net getName}]"
+    eco_reroute $more
+    eco_detailed_route $bottom $top
+  }
+  return [detailed_route_num_drvs]
+}
+
+# nets whose wires go, with new guides from the incremental global route
+proc eco_reroute {nets} {
   global_route -start_incremental
   foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
+}
+
+proc eco_detailed_route {bottom top} {
   detailed_route -output_drc [stage_report drc.rpt] -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-  return [detailed_route_num_drvs]
+}
+
+# the signal nets on the pins (INST/PIN) that a router message names
+proc eco_access_nets {message} {
+  set nets {}
+  foreach word [regexp -all -inline {[^][\s,;:'"()]+/[^][\s,;:'"()]+} $message] {
+    if {[catch {eco_find_iterm [string trimright $word .]} iterm]} { continue }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+  }
+  return [lsort -unique $nets]
 }
 
 # nothing to do: the stage's output is its input, file for file
@@ -404,12 +455,313 @@ proc eco_pass_through {} {
   }
 }
 
+# ---- netlist changes on spare cells: net, gate and loads lines ----
+
+# the list's net, gate and loads lines
+proc eco_netlist_items {items} {
+  set lines {}
+  foreach item $items {
+    if {[lindex $item 0] in $::eco_netlist_kinds} { lappend lines $item }
+  }
+  return $lines
+}
+
+# the pin INST/PIN (the instance's name may hold '/'; the pin's name follows the last one)
+proc eco_find_iterm {ref} {
+  set cut [string last / $ref]
+  if {$cut < 1} { error "eco: unknown net or pin $ref" }
+  set name [string range $ref 0 [expr {$cut - 1}]]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "eco: unknown net or pin $ref: no instance $name" }
+  set iterm [$inst findITerm [string range $ref [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} { error "eco: unknown net or pin $ref: [[$inst getMaster] getName] has no such pin" }
+  return $iterm
+}
+
+# the name of the net that REF names: a listed new net, a net of the database, or INST/PIN
+proc eco_resolve {ref} {
+  if {[info exists ::eco_plan_pins($ref)] || [[ord::get_db_block] findNet $ref] ne "NULL"} { return $ref }
+  set net [[eco_find_iterm $ref] getNet]
+  if {$net eq "NULL"} { error "eco: pin $ref is on no net" }
+  return [$net getName]
+}
+
+proc eco_iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc eco_iterm_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {$ok} { return [list $x $y] }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the plan's view of a net: ::eco_plan_pins(NET) maps each pin on it to its point {X Y} (dbu), and
+# ::eco_plan_driven(NET) is 1 where the net has a driver; read from the database at first use
+proc eco_plan_net {name} {
+  if {[info exists ::eco_plan_pins($name)]} { return }
+  set net [[ord::get_db_block] findNet $name]
+  set pins [dict create]
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} { continue }
+    dict set pins [eco_iterm_name $iterm] [eco_iterm_point $iterm]
+    if {[$iterm isOutputSignal]} { set driven 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] ok x y
+    if {$ok} { dict set pins PIN/[$bterm getName] [list $x $y] }
+    if {[$bterm getIoType] in {INPUT INOUT}} { set driven 1 }
+  }
+  set ::eco_plan_pins($name) $pins
+  set ::eco_plan_driven($name) $driven
+}
+
+# cell of a spare kind, or an error with the reason that the kind is refused or unknown
+proc eco_spare_cell {id kind} {
+  if {[dict exists $::eco_refused_spare_kinds $kind]} {
+    error "eco: gate $id refused: kind $kind, since [dict get $::eco_refused_spare_kinds $kind]"
+  }
+  foreach entry [spare_default_kinds] {
+    lassign $entry name cell count
+    if {$name eq $kind && ![dict exists $::eco_refused_spare_kinds $name]} { return $cell }
+  }
+  error "eco: gate $id refused: unknown spare kind $kind"
+}
+
+# a spare is free where every input is on its cluster's tie net and its output is open
+proc eco_spare_free {inst cluster} {
+  set ties [list ${::eco_spare_prefix}_${cluster}_hi ${::eco_spare_prefix}_${cluster}_lo]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} { continue }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { return 0 }
+    } elseif {$net eq "NULL" || [$net getName] ni $ties} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# the free spare of KIND nearest to a point (dbu), not in USED: {inst cluster distance}, or {}
+proc eco_nearest_spare {kind point used} {
+  lassign $point px py
+  set best {}
+  foreach inst [spare_instances $::eco_spare_prefix] {
+    lassign [spare_name_parts $::eco_spare_prefix [$inst getName]] cluster spare_kind n
+    if {$spare_kind ne $kind || [$inst getName] in $used || ![eco_spare_free $inst $cluster]} { continue }
+    lassign [eco_inst_centre $inst] x y
+    set d [expr {hypot($x - $px, $y - $py)}]
+    if {![llength $best] || $d < [lindex $best 2]} { set best [list $inst $cluster $d] }
+  }
+  return $best
+}
+
+# the new nets of the net lines; a name that the database holds already stops the stage
+proc eco_plan_new_nets {items} {
+  set names {}
+  foreach item $items {
+    if {[lindex $item 0] ne "net"} { continue }
+    set name [lindex $item 1]
+    if {[[ord::get_db_block] findNet $name] ne "NULL" || $name in $names} { error "eco: net $name exists: $item" }
+    set ::eco_plan_pins($name) [dict create]
+    set ::eco_plan_driven($name) 0
+    lappend names $name
+  }
+  return $names
+}
+
+# a loads line: every pin must be a load on FROM; returns {FROM TO PINS REASON} with net names
+proc eco_plan_loads {item} {
+  lassign $item kind from_ref to_ref pins reason
+  set from [eco_resolve $from_ref]
+  set to [eco_resolve $to_ref]
+  if {$from eq $to} { error "eco: loads from $from to itself: $item" }
+  eco_plan_net $from
+  eco_plan_net $to
+  foreach ref $pins {
+    set iterm [eco_find_iterm $ref]
+    if {[$iterm isOutputSignal]} { error "eco: $ref is an output, no load: $item" }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $from || ![dict exists $::eco_plan_pins($from) $ref]} {
+      error "eco: $ref is no load of $from: $item"
+    }
+    dict set ::eco_plan_pins($to) $ref [dict get $::eco_plan_pins($from) $ref]
+    dict unset ::eco_plan_pins($from) $ref
+  }
+  return [list $from $to $pins $reason]
+}
+
+# a gate line: its spare, chosen by query; returns a dict of the choice
+proc eco_plan_gate {item used} {
+  lassign $item kind id spare_kind pins reason
+  set cell [eco_spare_cell $id $spare_kind]
+  if {[llength $pins] % 2} { error "eco: gate $id: pins and nets do not pair: $item" }
+  set master [spare_master $cell]
+  set outputs 0
+  set joined {}
+  set nets {}
+  foreach {pin ref} $pins {
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL" || [$mterm getSigType] ni {SIGNAL CLOCK}} { error "eco: gate $id: $cell has no signal pin $pin" }
+    set net [eco_resolve $ref]
+    eco_plan_net $net
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+      if {$::eco_plan_driven($net)} { error "eco: gate $id: net $net has a driver already" }
+    }
+    lappend nets $pin $net
+    if {$net ni $joined} { lappend joined $net }
+  }
+  if {$outputs != 1} { error "eco: gate $id: the output of $cell must be listed once: $item" }
+  # the point: centroid of the pins on the nets that the gate joins
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach net $joined {
+    dict for {name point} $::eco_plan_pins($net) {
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+      incr count
+    }
+  }
+  if {!$count} { error "eco: gate $id joins no placed pin: $item" }
+  set point [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  set choice [eco_nearest_spare $spare_kind $point $used]
+  if {![llength $choice]} { error "eco: gate $id refused: no free spare of kind $spare_kind left: $item" }
+  lassign $choice inst cluster distance
+  # the spare's pins join the plan's nets, for the gates after this one
+  foreach {pin net} $nets {
+    set iterm [$inst findITerm $pin]
+    dict set ::eco_plan_pins($net) [eco_iterm_name $iterm] [eco_iterm_point $iterm]
+    if {[$iterm isOutputSignal]} { set ::eco_plan_driven($net) 1 }
+  }
+  return [dict create id $id kind $spare_kind spare [$inst getName] cluster $cluster cell $cell \
+    location [eco_inst_centre $inst] point $point distance $distance nets $nets reason $reason]
+}
+
+# every net, loads and gate line checked and planned before anything changes: {nets loads gates}
+proc eco_plan {items} {
+  array unset ::eco_plan_pins
+  array unset ::eco_plan_driven
+  set new_nets [eco_plan_new_nets $items]
+  # loads first: a gate's point counts the loads moved onto a new net
+  set loads {}
+  foreach item $items {
+    if {[lindex $item 0] eq "loads"} { lappend loads [eco_plan_loads $item] }
+  }
+  set gates {}
+  set used {}
+  foreach item $items {
+    if {[lindex $item 0] ne "gate"} { continue }
+    set gate [eco_plan_gate $item $used]
+    lappend used [dict get $gate spare]
+    lappend gates $gate
+  }
+  foreach name $new_nets {
+    if {!$::eco_plan_driven($name)} { error "eco: new net $name has no driver" }
+    if {[dict size $::eco_plan_pins($name)] < 2} { error "eco: new net $name has no load" }
+  }
+  return [list $new_nets $loads $gates]
+}
+
+# a pin onto another net; the database refuses to connect a dont_touch instance or net, so the flags of
+# the instance and both nets are cleared around the connection and set again as they were
+proc eco_reconnect {iterm net} {
+  set objects [list [$iterm getInst] $net]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} { lappend objects $old }
+  set flags [lmap object $objects { $object isDoNotTouch }]
+  foreach object $objects { $object setDoNotTouch 0 }
+  if {$old ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+  foreach object $objects flag $flags { $object setDoNotTouch $flag }
+  return $old
+}
+
+# the plan applied; returns the names of the changed nets: new nets, nets that gained or lost a pin
+proc eco_apply_plan {plan report} {
+  lassign $plan new_nets loads gates
+  set block [ord::get_db_block]
+  set changed $new_nets
+  foreach item $new_nets {
+    if {[odb::dbNet_create $block $item] eq "NULL"} { error "eco: net $item was not created" }
+    puts $report "change: net $item"
+  }
+  foreach item $loads {
+    lassign $item from to pins reason
+    foreach ref $pins { eco_reconnect [eco_find_iterm $ref] [$block findNet $to] }
+    lappend changed $from $to
+    puts $report "change: loads $from -> $to: [join $pins {, }]; reason: $reason"
+  }
+  foreach gate $gates {
+    set inst [$block findInst [dict get $gate spare]]
+    foreach {pin net} [dict get $gate nets] {
+      set old [eco_reconnect [$inst findITerm $pin] [$block findNet $net]]
+      if {$old ne "NULL"} { lappend changed [$old getName] }
+      lappend changed $net
+    }
+    lassign [dict get $gate location] x y
+    lassign [dict get $gate point] px py
+    puts $report [format "change: gate %s %s on %s (cluster %s, %s), centre (%.3f, %.3f) um, %.3f um from the point (%.3f, %.3f) um of the logic it joins; nets %s; reason: %s" \
+      [dict get $gate id] [dict get $gate kind] [dict get $gate spare] [dict get $gate cluster] [dict get $gate cell] \
+      [eco_um $x] [eco_um $y] [eco_um [dict get $gate distance]] [eco_um $px] [eco_um $py] [dict get $gate nets] \
+      [dict get $gate reason]]
+  }
+  return [lsort -unique $changed]
+}
+
+# the scenes' slack through each used spare: a missing figure or a negative slack is a miss
+proc eco_spare_misses {figures spares} {
+  set misses {}
+  dict for {scene values} $figures {
+    foreach spare $spares {
+      foreach side {setup hold} {
+        set slack [expr {[dict exists $values spares $spare $side] ? [dict get $values spares $spare $side] : "none"}]
+        if {![string is double -strict $slack]} {
+          lappend misses "$scene $side: no timed path through $spare"
+        } elseif {$slack < 0} {
+          lappend misses "$scene $side through $spare: $slack ps"
+        }
+      }
+    }
+  }
+  return $misses
+}
+
+proc eco_spare_table {channel figures spares} {
+  puts $channel [format "%-12s %-20s %12s %12s" scene spare "setup ps" "hold ps"]
+  dict for {scene values} $figures {
+    foreach spare $spares {
+      set row {}
+      foreach side {setup hold} {
+        lappend row [expr {[dict exists $values spares $spare $side] ? [dict get $values spares $spare $side] : "none"}]
+      }
+      puts $channel [format "%-12s %-20s %12s %12s" $scene $spare {*}$row]
+    }
+  }
+}
+
 # the stage: list, timing before, changes, routing, repair, timing after, guard and report.
 # The level's script defines eco_load (kit, database, constraints, layers) and eco_route (the
 # router's incremental route of the nets whose wires were taken up).
 proc eco_run {level list_file} {
   lassign [eco_read_list $list_file] mode items
   eco_refuse_cells $mode $items
+  # net, gate and loads lines: checked and their spares chosen on the database before anything changes
+  set plan {}
+  if {[llength [eco_netlist_items $items]]} {
+    eco_load
+    set plan [eco_plan [eco_netlist_items $items]]
+  }
+  set spares [lmap gate [lindex $plan 2] { dict get $gate spare }]
   set before [eco_time $level $::stage_in before]
   set misses [eco_misses $before]
   set report [open [stage_report eco.rpt] w]
@@ -424,7 +776,7 @@ proc eco_run {level list_file} {
     puts "eco: nothing to fix; the output is the input, unchanged"
     return
   }
-  eco_load
+  if {![llength $plan]} { eco_load }
   set snapshot [eco_snapshot]
   set lengths [eco_wire_lengths]
   set shapes {}
@@ -457,6 +809,11 @@ proc eco_run {level list_file} {
     }
   }
   set displaced [eco_displaced_nets $shapes]
+  set changed_nets {}
+  if {[llength $plan]} {
+    set changed_nets [eco_apply_plan $plan $report]
+    set displaced [lsort -unique [concat $displaced [lmap name $changed_nets { [ord::get_db_block] findNet $name }]]]
+  }
   if {[llength $changed_cells]} {
     eco_legalize $changed_cells
     set displaced [lsort -unique [concat $displaced [eco_cell_nets $changed_cells]]]
@@ -478,9 +835,14 @@ proc eco_run {level list_file} {
     }
   }
   save_stage
-  set after [eco_time $level $::stage_out after]
-  set after_misses [eco_misses $after]
-  puts $report "nets taken up (near new supply metal, or on a changed cell): [llength $displaced]"
+  set after [eco_time $level $::stage_out after $spares]
+  set after_misses [concat [eco_misses $after] [eco_spare_misses $after $spares]]
+  puts $report "nets changed by the list (new, or a pin gained or lost): [llength $changed_nets]"
+  foreach name $changed_nets {
+    puts $report [format "  changed net: %s routed %.3f um" $name \
+      [eco_um [expr {[dict exists $after_lengths $name] ? [dict get $after_lengths $name] : 0}]]]
+  }
+  puts $report "nets taken up (near new supply metal, on a changed cell, or changed by the list): [llength $displaced]"
   foreach net $displaced { puts $report "  taken up: [$net getName]" }
   puts $report "nets whose wire changed: [llength $rerouted] (those taken up, and neighbours that the router moved to make way)"
   foreach line $rerouted { puts $report "  rerouted: $line" }
@@ -488,6 +850,10 @@ proc eco_run {level list_file} {
   foreach line [concat $added $removed $changed] { puts $report "  instance: $line" }
   puts $report "wiring faults after routing: $wiring; router violations: $violations"
   eco_table $report $before $after
+  if {[llength $spares]} {
+    puts $report "worst slack of the paths through each used spare's output, after the change:"
+    eco_spare_table $report $after $spares
+  }
   set failed {}
   if {$mode eq "metal" && [llength [concat $added $removed $changed]]} {
     lappend failed "metal-only: [llength [concat $added $removed $changed]] instances changed"

@@ -3,7 +3,9 @@
 # at the fast one too). A level's database and its extracted wires, one mode's committed constraints,
 # one corner's libraries; writes the figures as a Tcl dict and the worst paths.
 # env: ECO_LEVEL (sc or top), ECO_MODE (func or shift), ECO_CORNER (ss or ff), ECO_DB, ECO_SPEF,
-#      ECO_OUT (the dict), and the level's own environment (kit, views)
+#      ECO_OUT (the dict), ECO_SPARES (used spare cells, may be empty: the worst setup and hold slack of
+#      the paths through each one's output, or none where no timed path runs through it), and the
+#      level's own environment (kit, views)
 set level $::env(ECO_LEVEL)
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
@@ -64,6 +66,28 @@ proc limit_violations {} {
   return $counts
 }
 
+# worst setup and hold slack (ps) through the output of each used spare, {SPARE {setup S hold H}}; its
+# paths go to the file of ECO_OUT's root name with .spares.rpt
+proc spare_paths {} {
+  set figures [dict create]
+  if {![info exists ::env(ECO_SPARES)]} { return $figures }
+  set file [file rootname $::env(ECO_OUT)].spares.rpt
+  file delete -force $file
+  foreach name $::env(ECO_SPARES) {
+    set pin [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
+    foreach side {max min} key {setup hold} {
+      set slack none
+      if {[llength $pin] == 1} {
+        set paths [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -sort_by_slack]
+        if {[llength $paths]} { set slack [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] }
+        report_checks -path_delay $side -through $pin -fields {slew cap fanout} -digits 1 >> $file
+      }
+      dict set figures $name $key $slack
+    }
+  }
+  return $figures
+}
+
 if {$level eq "sc"} {
   set ::env(STAGE_OUT) $::env(ECO_OUT)
   set ::env(STAGE_IN) $::env(ECO_DB)
@@ -74,7 +98,8 @@ if {$level eq "sc"} {
   source flow/top/settings.tcl
 }
 load_scene
-set figures [dict create scene ${mode}_$corner setup [failing max] hold [failing min] limits [limit_violations]]
+set figures [dict create scene ${mode}_$corner setup [failing max] hold [failing min] limits [limit_violations] \
+  spares [spare_paths]]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > [file rootname $::env(ECO_OUT)].paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> [file rootname $::env(ECO_OUT)].paths.rpt
 set channel [open $::env(ECO_OUT) w]
