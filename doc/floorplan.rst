@@ -45,10 +45,11 @@ Utilization is cell area over the outline.
 Where the target is read
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. The specification quotes no utilization requirement.
-   Among the documents, 58% and 52% stand only in Sizes above, where they divide the cell area
-   to give the partition's core and the top's own area.
-2. Each target is therefore read at the floorplan: the synthesized cells,
+1. The requirements list the utilization among their targets (Targets):
+   58% in the partition and 52% in the top's own area.
+   The outline of each level is sized from them at the floorplan, and the
+   final figure is stated against them too.
+2. Each target is read at the floorplan: the synthesized cells,
    every flop swapped for its scan flop, plus the SRAMs, over the outline
    that the floorplan stage sizes from them.
    The partition's floorplan stage sizes its core from 58% of that cell
@@ -152,6 +153,13 @@ tceq_top  floorplan, scan flops (1_floorplan)  2,445.6    5,301.4    14,962.3  5
 tceq_top  after placement (7_place_repair)     2,671.1    5,301.4    14,962.3  53.3%        -
 tceq_top  final (13_final)                     2,972.1    5,301.4    14,962.3  55.3%        55.0% final (1.2): open
 ========  ===================================  =========  =========  ========  ===========  =========================
+
+Against the requirements' targets, both levels meet them at the floorplan (57.9% against 58%,
+51.8% against 52%) and are over them at the final layout: the partition by 2.0 points (60.0%
+against 58%), the top by 3.3 points (55.3% against 52%).
+The growth comes after the floorplan, from placement repair, the clock tree and hold repair, which
+add cells into an outline that does not move (Open: growth over the target).
+Release 1.3 adds no cell: its ECO uses spare cells already placed, so its final figures are 1.2's.
 
 1. Against 1.1 the partition's final area fell by 42.6 um2 (hold buffers 1,068 to 541, the clock
    gates kept at ICGx4, power recovery) while its spare cells added 17.15 um2.

@@ -254,6 +254,8 @@ For filter ``pq``, tap ``k``, window sample ``x = w_q[k]`` and error
 ``step`` is ``cfg_step`` (0 to 7).
 After reset every accumulator holds its tap times 2^13.
 ``cfg_freeze`` stops every update.
+A save drops the updates at the clk_half edges of its beats (Tap save and
+restore).
 The update takes two clk_half cycles, and the tap write reaches the FIR one
 core period later.
 The pair index counts the complete pairs that the partition has received
@@ -316,7 +318,11 @@ tap write made at a clk_dsp edge before that edge.
    Its accumulators keep their values, and no tap write follows.
    With ``TAPS`` = 4, a save drops at most four updates, one a clk_half edge.
 5. The update at ``E(TAPS-1)`` is dropped too, although its write would land
-   after the last beat, so the window is the same for every beat.
+   after the last beat.
+   The window is ``save_window = saving || tap_cmd_save``, and ``saving``
+   clears only at ``E(TAPS-1)``.
+   Ending the window one edge earlier needs a compare of the beat index,
+   more logic than the change was allowed (two spare gates).
 6. History pops go on through the window.
    A dropped update has popped its entry, as a frozen one has.
 7. Updates resume at edge ``E(TAPS)``.
@@ -332,24 +338,33 @@ How a save meets other events
    the save window.
    A freeze that rises or falls during a save changes no beat.
 2. A disable.
-   An update needs ``cfg_enable`` at the LMS, so a disable drops the updates
-   that the window would have dropped.
+   An update needs ``half_enable``, the clk_half copy of ``cfg_enable``,
+   which falls 1 or 2 core cycles after the clk_dsp edge that takes
+   ``cfg_enable`` low.
+   An update at the clk_half edge at or just after that edge still takes
+   place outside a save, and is dropped inside one.
    The save ends with all its beats, which hold the taps at ``E0``.
 3. An enable.
    The first update comes at least 20 core cycles after the enable reaches
    the partition, so an enable during a save adds no update to the window.
 4. ``rst_sync_n``.
-   A reset clears the save at the next clk_half edge, and the beats stop.
+   The save ends at the first clk_half edge at which ``half_rst_n`` is 0,
+   2 or 3 core cycles after the clk_dsp edge that takes ``rst_sync_n`` low.
+   A beat due 1 core cycle after that edge is still sent, and it holds the
+   taps at ``E0``, since the FIR's taps reset only at the next clk_half
+   edge.
    The accumulators and taps take their reset values, and no update is
    dropped after the reset until the next save.
 5. A frame start.
    A frame start moves the pair index only, and changes neither the window
    nor the beats.
 6. A restore load.
-   A load during a save changes the taps between two beats, since a load
-   wins over every update.
-   The top runs one tap command at a time, so a save and a load of one
-   subcarrier never overlap.
+   No restore load may take place from ``E0`` to ``E(TAPS-1)``, since a load
+   wins over every update and would change the taps between two beats.
+   The top runs one tap command at a time, and ``sts_busy`` falls only after
+   the load, so a save and a load of one subcarrier never overlap.
+   The assertion ``no_load_in_save`` in ``tceq_sc`` checks the rule at every
+   edge of the window.
 7. A second save right after the first.
    A ``tap_cmd_save`` taken at ``E(TAPS)`` starts a new window at once, and
    its beats hold the taps at its own ``E0``, which equal the first save's.
@@ -410,6 +425,9 @@ gives an error.
 The requirement is at most 28 core cycles from the partition port to the
 updated FIR tap, with no gap in the stream.
 An assertion in ``tceq_sc`` checks it.
+A sample whose update a disable, a freeze, a restore or a save drops has no
+effect on the taps, and the assertion leaves out those cases.
+Every update that takes place meets the bound.
 The add-compare-select recursion completes in one core cycle, which an
 assertion in ``sc_vit`` checks.
 

@@ -108,3 +108,12 @@ ECO1_REPORT_VARS := REPORT_SC_FINAL=$(ECO1_SC)/final REPORT_TOP_FINAL=$(ECO1_TOP
   RTL_FILES="$(ECO1_TOP_RTL)"
 reports-eco1: eco1-layouts
 	$(MAKE) reports-sc reports $(ECO1_REPORT_VARS)
+
+# the logic difference: the LMS write-back's enable cone in release 1.2's final netlist and in the
+# patched copy's synthesis (runs record eco-02 states the gates that the change needs from it)
+ECO1_CONE_PIN := u_lms.write_valid$$_DFF_P_/D
+.PHONY: eco1-logic-diff
+eco1-logic-diff: $(ECO1_SC)/synth/synth.v $(SC)/final/final.def
+	{ python3 flow/eco/cone.py $(SC)/final/final.v '$(ECO1_CONE_PIN)' 3 && \
+	  python3 flow/eco/cone.py $(ECO1_SC)/synth/synth.v '$(ECO1_CONE_PIN)' 3; } > $(ECO1)/logic_diff.txt
+	cat $(ECO1)/logic_diff.txt
