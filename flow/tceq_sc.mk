@@ -63,7 +63,7 @@ $(SC)/10_detailed_route.odb: $(SC)/9_global_route.odb flow/sc/detailed_route.tcl
 	$(call layout_stage,$@,flow/sc/detailed_route.tcl,$^)
 
 # ECO stage: the changes of flow/sc/eco.list on the routed database, timing in both modes at SS and FF
-SC_ECO := flow/sc/eco.tcl flow/sc/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl
+SC_ECO := flow/sc/eco.tcl flow/sc/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl flow/eco/spares.tcl
 $(SC)/10_1_eco.odb: $(SC)/10_detailed_route.odb $(SC_ECO) tools/hooks/after_detailed_route.tcl $(SC_COMMON)
 	$(call layout_stage,$@,flow/sc/eco.tcl,$^,ECO_ROUTER="$(call router_at,2)")
 

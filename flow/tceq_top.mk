@@ -89,7 +89,7 @@ $(TOP)/11_detailed_route.odb: $(TOP)/10_global_route.odb flow/top/detailed_route
 	$(call layout_stage,$@,flow/top/detailed_route.tcl,$^,$(TOP_ENV))
 
 # ECO stage: the changes of flow/top/eco.list on the routed database, timing in both modes at SS and FF
-TOP_ECO := flow/top/eco.tcl flow/top/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl \
+TOP_ECO := flow/top/eco.tcl flow/top/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl flow/eco/spares.tcl \
   constraints/tceq_top.shift.sdc $(TOP_SC_LIB_FF)
 $(TOP)/11_1_eco.odb: $(TOP)/11_detailed_route.odb $(TOP_ECO) tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/eco.tcl,$^,$(TOP_ENV) ECO_ROUTER="$(call router_at,2)")
