@@ -2,6 +2,7 @@
 include tools/tools.mk
 include flow/tceq_sc.mk
 include flow/tceq_top.mk
+include eco/eco1.mk
 include flow/eco1.mk
 include tests/reports.mk
 include flow/handoff.mk
