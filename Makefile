@@ -12,7 +12,7 @@ include tests/spares.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top signoff-sc-eco1 signoff-top-eco1 early-top-synth lock model-selftest \
-  divider-phase function-sc function-top units registers release
+  divider-phase function-sc function-sc-eco1 function-top units registers release
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -25,7 +25,8 @@ help:
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
 # the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks;
 # make ci runs these steps side by side within 16 threads (tests/ci.mk)
-CI_STEPS := lock model-selftest units registers divider-phase four-state function-sc function-top ci-flow test-floorplan-top
+CI_STEPS := lock model-selftest units registers divider-phase four-state function-sc function-sc-eco1 function-top ci-flow \
+  test-floorplan-top
 
 ci-flow: place-sc check-sc test-checks test-eco-refuse equivalence-sc test-floorplan early-sc early-top-synth
 
@@ -54,6 +55,12 @@ function-sc:
 
 function-top:
 	$(SIGNOFF) run signoff/tceq_top.toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function_top
+
+# release 1.3's partition: the patched copy's design, bench, coverage and mutants, and the new run
+# against release 1.2's RTL
+function-sc-eco1: eco1-source
+	$(SIGNOFF) run signoff/tceq_sc_eco1.toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function_sc_eco1
+	$(MAKE) test-eco1-bench
 
 # sign-off of release 1.3, in four steps that each stop make non-zero on a miss:
 # 1. release 1.2's layouts, the base of the ECO: the partition's final layout and views, the top's

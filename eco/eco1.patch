@@ -58,7 +58,7 @@ diff -ru a/rtl/sc_tapio.sv b/rtl/sc_tapio.sv
        saving <= 1'b0;
 diff -ru a/rtl/tceq_sc.sv b/rtl/tceq_sc.sv
 --- a/rtl/tceq_sc.sv	2026-12-21 05:37:34.538055376 +0000
-+++ b/rtl/tceq_sc.sv	2026-12-21 05:37:34.780016775 +0000
++++ b/rtl/tceq_sc.sv	2026-12-21 05:43:11.275139909 +0000
 @@ -56,6 +56,7 @@
    logic                      restore_load;
    logic                      restore_notice;
@@ -85,6 +85,37 @@ diff -ru a/rtl/tceq_sc.sv b/rtl/tceq_sc.sv
    );
  
    // final decisions
+@@ -282,7 +285,7 @@
+     (restore_armed || restore_notice) |-> $stable(restore_taps));
+ 
+   no_load_in_save : assert property (@(posedge clk_dsp) disable iff (!rst_sync_n || !rst_n)
+-    restore_load |-> !tap_out_valid);
++    restore_load |-> !tap_out_valid && !tap_cmd_save);
+ 
+   settings_phase : assert property (@(posedge clk_dsp)
+     ($changed(freeze) || $changed(step)) |-> !$past(half_phase));
+@@ -295,8 +298,9 @@
+ 
+   // sample to updated tap: the port register edge counts as cycle 1 (e0), the tap register edge as
+   // cycle 28 (T = e0 + 27). A marked symbol with its pair's first symbol before it and three valid
+-  // symbols after it must see a write-back in T - 24 .. T, unless a disable, a freeze or a restore
+-  // (busy up to 32 cycles before e0, which covers the 28 cycles without updates) intervenes.
++  // symbols after it must see a write-back in T - 24 .. T, unless a disable, a freeze, a restore
++  // (busy up to 32 cycles before e0, which covers the 28 cycles without updates) or a save (its beats,
++  // tap_out_valid, follow the edges whose updates it drops) intervenes.
+   // For the first pair after an enable no earlier write-back is in flight, so the bound is exact there.
+   // The windows below are written out for TAP_LATENCY = 28.
+   let ever4(x, n) = $past(x, n) || $past(x, n + 1) || $past(x, n + 2) || $past(x, n + 3);
+@@ -311,7 +315,8 @@
+     ($past(smp_valid, TAP_LATENCY) && $past(marked, TAP_LATENCY - 1)
+       && $past(smp_valid, TAP_LATENCY - 2) && $past(smp_valid, TAP_LATENCY - 3) && $past(smp_valid, TAP_LATENCY - 4)
+       && adapting && !ever28(!adapting)
+-      && !sts_busy && !ever28(sts_busy) && !ever16(sts_busy, 29) && !ever16(sts_busy, 45))
++      && !sts_busy && !ever28(sts_busy) && !ever16(sts_busy, 29) && !ever16(sts_busy, 45)
++      && !tap_out_valid && !ever28(tap_out_valid))
+     |-> tap_write || ever16(tap_write, 1) || ever8(tap_write, 17));
+ 
+ endmodule
 diff -u a/model/partition.py b/model/partition.py
 --- a/model/partition.py
 +++ b/model/partition.py

@@ -30,3 +30,19 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# faults of the change, each planted in its patch: the new bench run save_adapt must fail on each
+[[fault]]
+patch = "eco/faults/save_window_cut.patch"
+build = "make eco1-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/save_window_saving_only.patch"
+build = "make eco1-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/save_window_command_only.patch"
+build = "make eco1-source"
+fails = "bench"
