@@ -106,7 +106,7 @@ test-eco1-top-same: $(TOP_BASE)/final/final.def
 ECO1_REPORT_VARS := REPORT_SC_FINAL=$(ECO1_SC)/final REPORT_TOP_FINAL=$(ECO1_TOP)/final \
   REPORT_SC_LEF=$(ECO1_SC_VIEWS)/tceq_sc.lef SIGNOFF_SC_OUT=build/signoff/tceq_sc_eco1 SIGNOFF_TOP_OUT=build/signoff/tceq_top_eco1 \
   RTL_FILES="$(ECO1_TOP_RTL)"
-reports-eco1: eco1-layouts
+reports-eco1: eco1-layouts eco1-source
 	$(MAKE) reports-sc reports $(ECO1_REPORT_VARS)
 
 # the logic difference: the LMS write-back's enable cone in release 1.2's final netlist and in the

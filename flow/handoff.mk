@@ -24,29 +24,33 @@ HANDOFF_WORK := build/handoff_work
 # at most four threads for the hand-off's timer sessions
 HANDOFF_THREADS := 4
 HANDOFF_TIMER := $(call router_at,$(HANDOFF_THREADS))
+# release 1.3: the ECO'd partition and the top with it merged (flow/eco1.mk)
+HANDOFF_SC := $(ECO1_SC)
+HANDOFF_TOP := $(ECO1_TOP)
 HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-  SC_FINAL=$(SC)/final SC_VIEWS=$(SC)/views SC_DB=$(SC)/12_final.odb \
-  TOP_FINAL=$(TOP)/final TOP_VIEWS=$(TOP)/views TOP_DB=$(TOP)/13_final.odb \
+  SC_FINAL=$(HANDOFF_SC)/final SC_VIEWS=$(HANDOFF_SC)/views SC_DB=$(HANDOFF_SC)/12_final.odb \
+  TOP_FINAL=$(HANDOFF_TOP)/final TOP_VIEWS=$(HANDOFF_TOP)/views TOP_DB=$(HANDOFF_TOP)/13_final.odb \
   CROSSINGS=build/reports/crossings/top/summary.txt
 # the partition's hand-off alone, in the work folder, while the top has no final layout
 HANDOFF_SC_ENV := $(HANDOFF_ENV) HANDOFF_LEVELS=tceq_sc HANDOFF_DIR=$(HANDOFF_WORK)/sc HANDOFF_WORK=$(HANDOFF_WORK)/sc_work
 
-handoff: final-sc views-sc final-top views-top crossings
+handoff: eco1-layouts views-top-eco1
+	$(MAKE) crossings $(ECO1_REPORT_VARS)
 	$(HANDOFF_ENV) flow/handoff/collect.sh
 
-handoff-sc: final-sc views-sc
+handoff-sc: final-sc-eco1 views-sc-eco1
 	$(HANDOFF_SC_ENV) flow/handoff/collect.sh
 
 # each level timed from build/handoff alone, in a session of its own, against the generator's port
 # records and sign-off's report of the same layout (the folders below, or others given on the line)
-SIGNOFF_SC_OUT ?= build/signoff/tceq_sc
-SIGNOFF_TOP_OUT ?= build/signoff/tceq_top
+SIGNOFF_SC_OUT ?= build/signoff/tceq_sc_eco1
+SIGNOFF_TOP_OUT ?= build/signoff/tceq_top_eco1
 handoff-timing:
-	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_SC_OUT) FINAL_DEF=$(SC)/final/final.def flow/handoff/time_level.sh tceq_sc
-	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_TOP_OUT) FINAL_DEF=$(TOP)/final/final.def flow/handoff/time_level.sh tceq_top
+	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_SC_OUT) FINAL_DEF=$(HANDOFF_SC)/final/final.def flow/handoff/time_level.sh tceq_sc
+	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_TOP_OUT) FINAL_DEF=$(HANDOFF_TOP)/final/final.def flow/handoff/time_level.sh tceq_top
 
 handoff-timing-sc:
-	$(HANDOFF_SC_ENV) SIGNOFF_OUT=$(SIGNOFF_SC_OUT) FINAL_DEF=$(SC)/final/final.def flow/handoff/time_level.sh tceq_sc
+	$(HANDOFF_SC_ENV) SIGNOFF_OUT=$(SIGNOFF_SC_OUT) FINAL_DEF=$(HANDOFF_SC)/final/final.def flow/handoff/time_level.sh tceq_sc
 
 # the read-back must refuse a hand-off with a file missing, empty, cut short or reading the helper
 test-handoff-readback:
