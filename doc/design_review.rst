@@ -221,3 +221,69 @@ C6     wording: dividers "at the trunk's end",     low       each corrected in t
        (1,250), the trunk length, the lead's
        corner
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+
+Review of release 1.2
+---------------------
+
+These cases were found in release 1.2 (commit 9002b72) and its records.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+G4     every whole sign-off run printed 'N/A       medium    ECO configurations with [frozen] tables             sign-off's frozen check on both ECO          pass: partition 5 of 5, cells added, removed,
+       frozen: the configuration freezes                     (tceq_sc_eco1 from 1.2's partition DEF: pins, pin   configurations; make eco1-top-same           resized and moved 0, nets rerouted 7; top 4 of
+       nothing', and the project's metal-only                order, outline, placement, base layers;                                                          4; eco1-top-same equal
+       checks (base layers by XOR, instances)                tceq_top_eco1 from 1.2's top netlist: ports,
+       judged what sign-off's frozen check judges            netlist, clock tree, logic); tests/metal_only
+                                                             retired; base-check kept. The frozen check refuses
+                                                             a start layout equal to the final one, and the
+                                                             top's DEF is 1.2's byte for byte, so make
+                                                             eco1-top-same (cmp, seen to refuse a moved cell)
+                                                             stands in for the top's layout keeps
+G5     the README's table of the requirements'     low       a utilization row in the README (floorplan and      README; floorplan document                   pass
+       targets had no utilization row, and the               final, each against 58% and 52%, with the cause of
+       floorplan document said that the                      the growth); the floorplan document, Utilization,
+       specification quotes no utilization                   says the same
+       requirement, while the requirements list
+       58% and 52% among their targets
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+
+Review of the tap-save change of release 1.3
+---------------------------------------------
+
+These cases were found in the change of release 1.3 (specification, Tap save and restore) and its
+RTL diff, worked cycle by cycle before any netlist work.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+E1     a save of an adapting subcarrier between    high      assertion only, no gate: the premise also needs     bench runs of both levels on the patched     pass: partition 6 of 6 runs, top 12 of 12
+       bursts drops the only update of a burst's             tap_out_valid low now and in the 28 cycles before,  copy, the assertion on; sign-off's bench on  (signoff-sc-06, signoff-top-06)
+       marked symbol, and the assertion                      which covers every edge whose update a save drops;  the ECO configurations
+       update_latency in tceq_sc fails 28 core               the specification's latency text and LMS update
+       cycles later: its premise left out only a             section name the save
+       disable, a freeze and a restore
+E2     the interface (Requests that meet, item 4)  medium    item 4 rewritten for 1.3, and item 5 added: a save  the interface                                pass
+       still said that each beat holds the taps              of an adapting subcarrier needs no freeze; TAPCMD,
+       at its own clk_half edge                              TAPSTS and the leaves are unchanged
+E3     the specification said that a disable       medium    the specification states half_enable and its        top bench run tap_races (D1, a disable       pass: run tap_races on the patched copy
+       drops the window's updates through                    delay; beats are unchanged                          during a save)
+       cfg_enable; the update needs half_enable,
+       which falls 1 or 2 core cycles after
+       cfg_enable, so an update at that edge is
+       dropped by the window alone
+E4     the specification said that a reset clears  medium    the specification states when the save ends (2 or   none: no bench run resets the partition      open: stated from the RTL, not simulated
+       the save at the next clk_half edge; with              3 core cycles after rst_sync_n) and that the last   during a save
+       rst_sync_n taken one core cycle before a              beat still holds the taps at E0
+       beat's edge, that beat is still sent and
+       the save ends one clk_half edge later
+E5     a restore load at the clk_dsp edge of E0    low       the specification states the port rule (no load     the assertion in every bench run of both     pass: no run fires it (signoff-sc-06, signoff-
+       gives beat 0 the old taps and beats 1 to 3            from E0 to E(TAPS-1)); the assertion also refuses   levels                                       top-06)
+       the restored ones, and no_load_in_save                a load while tap_cmd_save is high, which flags one
+       (restore_load implies no tap_out_valid)               harmless cycle at each end of the window
+       missed it; the top never issues it
+E6     the specification gave the wrong cause for  low       the cause stated: save_window = saving ||           the specification                            pass
+       dropping the update at E(TAPS-1) (that the            tap_cmd_save, and saving clears only at E(TAPS-1);
+       window is the same for every beat)                    ending the window an edge earlier needs a beat-
+                                                             index compare, more than two spare gates
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================

@@ -78,13 +78,32 @@ the fast clock-to-output.
 Changes after hand-off (ECO)
 ----------------------------
 
-1. Release 1.2 is a new all-layer base: its own layouts are the base, and
-   ``make base-check`` holds them to their recorded sums. A metal-only
-   change of 1.2 is checked against that base (``make metal-only-top``).
+Release 1.3 is a functional change of release 1.2, made in metal only
+through two spare cells of the partition.
+
+1. The change as integration sees it: a save of a subcarrier that adapts
+   holds one consistent set, the taps at the save's first clk_half edge
+   (specification, Tap save and restore; interface, Requests that meet).
+   Software no longer needs to freeze a subcarrier for a save, and a
+   sequence that freezes first still works.
+   ``TAPCMD``, ``TAPSTS``, the leaves and the register map are unchanged,
+   and no port of either level changes.
+2. The partition's layout differs from 1.2's in metal and vias only:
+   every cell keeps its master, place and orientation, and 7 nets are
+   routed again (sign-off's frozen check; runs record eco-02).
+   The top's own layout is 1.2's byte for byte; its GDS holds the new
+   partition in its eight places.
+3. The hand-off files that change from 1.2 are the partition's GDS,
+   netlist, parasitics and timing views, the top's GDS, netlist views
+   that include the partition, and the spare listings
+   (``MANIFEST.txt`` lists each file as equal or changed).
+   The partition's abstract (LEF) is expected equal.
+4. Release 1.2's layouts are the base: ``make base-check`` holds them to
+   their recorded sums, and the ECO starts from them.
    Release 1.1 was a metal-only change of 1.0 (two VDD straps beside the
-   tap store, runs record eco-01); 1.2 leaves those straps out, since its
+   tap store, runs record eco-01); 1.2 left those straps out, since its
    base meets the top's drop share without them (runs record top-pr-07).
-2. Both levels hold spare cells for metal-only changes, placed at
+5. Both levels hold spare cells for metal-only changes, placed at
    placement, outside the scan chains, their inputs tied and their outputs
    open. Each cluster is two INVx2, two BUFx2, two NAND2x1, two NOR2x1,
    one AOI21x1, one OAI21x1, one AO22x1 (the kit's LVT library has no MUX2;
@@ -93,10 +112,11 @@ Changes after hand-off (ECO)
    the cluster's inputs (NAND and OAI inputs high, the others low).
    Gates and ties are dont_touch; the flops are not, so that the tree
    builder takes them.
-3. Names: ``spare_<cluster>_<kind><n>`` for the cells,
+6. Names: ``spare_<cluster>_<kind><n>`` for the cells,
    ``spare_<cluster>_tiehi0`` and ``spare_<cluster>_tielo0`` for the ties,
    ``spare_<cluster>_hi`` and ``spare_<cluster>_lo`` for the tie nets.
-   The hand-off lists every spare cell with its place
+   The hand-off lists every spare cell with its place, marks the used ones
+   with the nets they drive, and counts the free ones by kind
    (``tceq_sc.spares.txt``, ``tceq_top.spares.txt``).
 
 ========  ========  =====  =========  ==================  ================================
@@ -106,18 +126,34 @@ tceq_sc   12        168    17.15 um2  0.49%               17.1 to 21.5 um, over 
 tceq_top  8         112    11.43 um2  0.38%               27.9 to 44.4 um, along the spine
 ========  ========  =====  =========  ==================  ================================
 
-4. Spare cells count in utilization, not in the instance counts that the
+7. Spares used by release 1.3, in each of the eight partitions (runs
+   record eco-02):
+
+=============  ===========  ==================  ==============================================
+spare          cell         drives              inputs
+=============  ===========  ==================  ==============================================
+spare_9_nand1  NAND2x1      ``eco1_update_n``   the LMS update (``_21195_``) and ``!saving``
+spare_9_nor1   NOR2x1       ``eco1_update``     ``eco1_update_n`` and ``tap_cmd_save`` after
+                                                its input buffer
+=============  ===========  ==================  ==============================================
+
+8. Spares left in the partition: nand 23 of 24, nor 23 of 24, every other
+   kind all free (inv 24, buf 24, aoi 12, oai 12, mux 12, dff 12).
+   The top's spares are all free.
+9. Spare cells count in utilization, not in the instance counts that the
    specification's estimates size (area report, spare lines).
-5. To use spares: connect the chosen cells' inputs away from their tie
-   nets and their outputs to the new loads, in mode ``metal`` of the ECO
-   stage (a list of that change is the ECO's input); then the checks of
-   the metal-only change against the base. The ECO stage does not yet
-   rewire spares from its list (open).
-6. The flow's ECO stage (between detailed route and fill, at both levels)
-   takes a list of changes: in mode ``metal`` it refuses any change that
-   needs a cell and stops with the failing paths where timing or a limit
-   misses; in mode ``all`` it also sizes and moves cells and runs the
-   router's repair. It fixes no timing by routing alone (layer or detour).
+10. To use spares: list the change in mode ``metal`` of the ECO stage
+    (``net``, ``gate`` and ``loads`` lines; ``eco/eco1.sc.list`` is the
+    example). The stage takes the free spare of each kind nearest to the
+    logic it joins, moves its inputs off the cluster's tie net, routes only
+    the changed nets, and stops when no free spare serves a gate, when a
+    gate needs a flop (it does not stitch a spare flop into a chain), or
+    when timing or a limit misses.
+    A hold miss is mended with a spare buffer in the list, never with a
+    new cell.
+11. In mode ``all`` the ECO stage also sizes and moves cells and runs the
+    router's repair. It fixes no timing by routing alone (layer or
+    detour).
 
 Clocks
 ------
