@@ -117,3 +117,14 @@ eco1-logic-diff: $(ECO1_SC)/synth/synth.v $(SC)/final/final.def
 	{ python3 flow/eco/cone.py $(SC)/final/final.v '$(ECO1_CONE_PIN)' 3 && \
 	  python3 flow/eco/cone.py $(ECO1_SC)/synth/synth.v '$(ECO1_CONE_PIN)' 3; } > $(ECO1)/logic_diff.txt
 	cat $(ECO1)/logic_diff.txt
+
+# picture of the ECO around the used spares, the changed nets highlighted (runs record eco-02)
+ECO1_PICTURE_NETS := eco1_update eco1_update_n _21195_ _03584_ net1591
+ECO1_PICTURE_SPARES := spare_9_nand1 spare_9_nor1
+.PHONY: picture-eco1
+picture-eco1: $(ECO1_SC)/final/final.def flow/eco/picture.tcl
+	mkdir -p $(ECO1)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_MARGIN_UM=14 PICTURE_DEF=$(ECO1_SC)/final/final.def PICTURE_PNG=$(ECO1)/pictures/eco1.png \
+	  PICTURE_NETS="$(ECO1_PICTURE_NETS)" PICTURE_INSTS="$(ECO1_PICTURE_SPARES)" \
+	  $(subst -exit,-gui,$(OPENROAD)) flow/eco/picture.tcl > $(ECO1)/pictures/eco1.log 2>&1
+	test -s $(ECO1)/pictures/eco1.png

@@ -63,6 +63,10 @@ save_nand  spare_9_nand1  9        (27.864, 15.525)     11.181          A ``_211
 save_nor   spare_9_nor1   9        (25.650, 15.255)     1.419           A ``eco1_update_n``, B ``net1591``, Y ``eco1_update``
 =========  =============  =======  ===================  ==============  =========================================
 
+``eco-02-spares.png`` (``make picture-eco1``, reduced to 48 colours) shows the two spares and the
+changed nets, 14 um around the spares, signal wiring hidden: ``tap_cmd_save``'s net from the spine
+edge below, ``!saving`` from above.
+
 The NAND's point lies 11.2 um north of cluster 9, since ``_03584_`` (``!saving``) has five loads
 further north; cluster 9 is still the nearest with a free NAND2.
 
