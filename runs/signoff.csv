@@ -12,6 +12,19 @@ tceq_sc,setup_slack_ns,0.189963
 tceq_sc,synth_cells,22418
 tceq_sc,timed_endpoints,18485
 tceq_sc,wire_length_um,111983
+tceq_sc_eco1,bench_cycles,5141
+tceq_sc_eco1,cell_area_um2,3530.08
+tceq_sc_eco1,core_area_um2,5884.6
+tceq_sc_eco1,die_area_um2,6240.82
+tceq_sc_eco1,excepted_endpoints,0
+tceq_sc_eco1,exceptions,3
+tceq_sc_eco1,hold_slack_ns,0.003916
+tceq_sc_eco1,period_ns,1.25
+tceq_sc_eco1,power_mw,9.94625
+tceq_sc_eco1,setup_slack_ns,0.189963
+tceq_sc_eco1,synth_cells,22407
+tceq_sc_eco1,timed_endpoints,18485
+tceq_sc_eco1,wire_length_um,112011
 tceq_top,bench_cycles,6937
 tceq_top,bench_decoded_mbps,44800
 tceq_top,cell_area_um2,2972.13
@@ -27,3 +40,18 @@ tceq_top,setup_slack_ns,0.123105
 tceq_top,synth_cells,14202
 tceq_top,timed_endpoints,29453
 tceq_top,wire_length_um,290012
+tceq_top_eco1,bench_cycles,6937
+tceq_top_eco1,bench_decoded_mbps,44800
+tceq_top_eco1,cell_area_um2,2972.13
+tceq_top_eco1,core_area_um2,10866.2
+tceq_top_eco1,die_area_um2,64888.9
+tceq_top_eco1,excepted_endpoints,2302
+tceq_top_eco1,exceptions,15
+tceq_top_eco1,hold_slack_ns,0.00063
+tceq_top_eco1,max_delays_ns,11.25
+tceq_top_eco1,period_ns,1.25
+tceq_top_eco1,power_mw,154.269
+tceq_top_eco1,setup_slack_ns,0.123096
+tceq_top_eco1,synth_cells,14202
+tceq_top_eco1,timed_endpoints,29453
+tceq_top_eco1,wire_length_um,290012
