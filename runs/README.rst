@@ -45,6 +45,11 @@ signoff-sc-05   tceq_sc   whole sign-off   +190.0      +3.9        0         0 j
 signoff-top-05  tceq_top  whole sign-off   +123.1      +0.6        0         0 judged   2,972.1   SIGNOFF PASS
 drc-01          both      DRC draws        -           -           -         0          -         2 more draws
 handoff-04      both      hand-off         -           -           -         -          -         1.2 views
+eco-02          tceq_sc   ECO, sign-off    +176.2      +4.6        -         0          3,530.1   tap save in
+                          groups                                                                  metal only
+top-pr-09       both      clean build      +123.1      +0.6        0         0 judged   2,972.1   release 1.3
+signoff-sc-06   tceq_sc   whole sign-off   +190.0      +3.9        0         0 judged   3,530.1   SIGNOFF PASS
+signoff-top-06  tceq_top  whole sign-off   +123.1      +0.6        0         0 judged   2,972.1   SIGNOFF PASS
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -80,3 +85,10 @@ whole runs are ``signoff-sc-05.txt`` and ``signoff-top-05.txt`` and whose projec
 ``reports/top-pr-08/``; their lock line (not applicable in the clone) is left out.
 ``release-1.2-sc.txt`` and ``release-1.2-top.txt`` are the release runs on the same layouts.
 drc-01 records two more draws of sign-off's DRC windows on both levels.
+eco-02 is release 1.3's functional ECO through two spare cells of 1.2's routed partition (its WNS
+and hold are the ECO stage's own scenes, SS and FF; ``eco-02-spares.png`` is its picture).
+top-pr-09 is the clean build of release 1.3 (``make signoff`` at commit b50fa28 in a fresh
+clone), whose whole runs of the ECO configurations are ``signoff-sc-06.txt`` and
+``signoff-top-06.txt`` and whose project reports are in ``reports/top-pr-09/``; their lock line
+(not applicable in the clone) is left out. ``release-1.3-sc.txt`` and ``release-1.3-top.txt`` are
+the release runs on the same layouts in the working checkout.

@@ -121,3 +121,29 @@ top-pr-06,tceq_top,crossings,hold_slack,8.5,ps,FF,clk_dsp to partition clk_half
 top-pr-06,tceq_top,area_report,own_instances,23649,count,,13000 planned
 top-pr-06,both,area_report,chip_instances,220753,count,,237000 planned
 top-pr-06,tceq_top,metal_only,front_end_layers_equal,37,count,,against the base rebuilt with an empty ECO list
+top-pr-08,tceq_sc,signoff,setup_slack,190.0,ps,SS,
+top-pr-08,tceq_sc,signoff,hold_slack,3.9,ps,FF,
+top-pr-08,tceq_top,signoff,setup_slack,123.1,ps,SS,
+top-pr-08,tceq_top,signoff,hold_slack,0.6,ps,FF,shift
+top-pr-08,tceq_top,signoff,power,154.27,mW,TT,workload
+top-pr-08,tceq_top,flat_timing,setup_slack,82.6,ps,SS,scan_out[8]
+top-pr-08,tceq_top,flat_timing,hold_slack,3.0,ps,FF,ports
+top-pr-08,tceq_top,area_report,own_instances,20026,count,,13000 planned
+top-pr-08,both,area_report,chip_instances,213058,count,,237000 planned
+top-pr-08,tceq_top,hold_census,hold_buffers,1859,count,,
+top-pr-08,tceq_sc,hold_census,hold_buffers,541,count,,
+eco-02,tceq_sc,eco,setup_slack,176.2,ps,SS,the ECO stage's scene func
+eco-02,tceq_sc,eco,hold_slack,4.6,ps,FF,the ECO stage's scene func
+eco-02,tceq_sc,eco,spare_setup_slack,390.3,ps,SS,paths through the two used spares
+eco-02,tceq_sc,eco,spare_hold_slack,19.6,ps,FF,paths through the two used spares
+eco-02,tceq_sc,eco,nets_rerouted,7,count,,
+eco-02,tceq_sc,eco,cells_changed,0,count,,added removed resized moved
+eco-02,tceq_sc,eco,router_violations,0,count,,
+top-pr-09,tceq_sc,signoff,setup_slack,190.0,ps,SS,tceq_sc_eco1
+top-pr-09,tceq_sc,signoff,hold_slack,3.9,ps,FF,tceq_sc_eco1
+top-pr-09,tceq_top,signoff,setup_slack,123.1,ps,SS,tceq_top_eco1
+top-pr-09,tceq_top,signoff,hold_slack,0.6,ps,FF,tceq_top_eco1
+top-pr-09,tceq_top,signoff,power,154.27,mW,TT,workload
+top-pr-09,tceq_top,flat_timing,setup_slack,83.4,ps,SS,scan_out[8]
+top-pr-09,tceq_top,flat_timing,hold_slack,3.4,ps,FF,ports
+top-pr-09,both,area_report,chip_instances,213058,count,,237000 planned
