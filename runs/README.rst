@@ -50,6 +50,8 @@ eco-02          tceq_sc   ECO, sign-off    +176.2      +4.6        -         0  
 top-pr-09       both      clean build      +123.1      +0.6        0         0 judged   2,972.1   release 1.3
 signoff-sc-06   tceq_sc   whole sign-off   +190.0      +3.9        0         0 judged   3,530.1   SIGNOFF PASS
 signoff-top-06  tceq_top  whole sign-off   +123.1      +0.6        0         0 judged   2,972.1   SIGNOFF PASS
+handoff-05      both      hand-off         -           -           -         -          -         1.3 views
+ci-02           -         make ci          -           -           -         -          -         18.5 min
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition

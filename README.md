@@ -13,13 +13,13 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 | release | commit | layouts | sign-off runs |
 |---|---|---|---|
-| 1.3 | RELEASE13 | clean build top-pr-09 (`make signoff` at commit b50fa28): 1.2's bases rebuilt to their sums, the partition ECO'd in metal only (DEF 31088fe53a45), the top's DEF 1.2's (8ff60bb512e6) with the new partition in its GDS | `runs/signoff-sc-06.txt`, `runs/signoff-top-06.txt`; release bars `runs/release-1.3-sc.txt`, `runs/release-1.3-top.txt` |
+| 1.3 | the commit "Release 1.3" (named here by hash in the next commit) | clean build top-pr-09 (`make signoff` at commit b50fa28): 1.2's bases rebuilt to their sums, the partition ECO'd in metal only (DEF 31088fe53a45), the top's DEF 1.2's (8ff60bb512e6) with the new partition in its GDS | `runs/signoff-sc-06.txt`, `runs/signoff-top-06.txt`; release bars `runs/release-1.3-sc.txt`, `runs/release-1.3-top.txt` |
 | 1.2 | 9002b72 | clean build top-pr-08 (`make signoff` at commit 6f6a599); partition DEF 4abe0cc19388, top DEF 8ff60bb512e6 | `runs/signoff-sc-05.txt`, `runs/signoff-top-05.txt`; release bars `runs/release-1.2-sc.txt`, `runs/release-1.2-top.txt` |
 | 1.1 | 7ad71f5 | clean build top-pr-06 (commit 7cac382); partition DEF ec5c60af3aa3, top DEF 76b56c3bcac2 | `runs/signoff-sc-04.txt`, `runs/signoff-top-04.txt`; `runs/release-1.1-sc.txt`, `runs/release-1.1-top.txt` |
 | 1.0 | ac90e7c | clean build top-pr-05 (commit d542e9b); partition DEF ec5c60af3aa3, top DEF 6dc22cc1ab05 | `runs/signoff-sc-03.txt`, `runs/signoff-top-03.txt`; `runs/release-1.0-sc.txt`, `runs/release-1.0-top.txt` |
 
 Releases are named by commit; this repository has no remote, and a clone holds no tag.
-To tag them in a clone: `git tag v1.3 RELEASE13`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
+To tag them in a clone: `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
 Each release rebuilds from its commit: 1.2 from 9002b72 (`make signoff` there signs off 1.2's configurations), 1.1 from 7ad71f5.
 Release 1.2's configurations, `signoff/tceq_sc.toml` and `signoff/tceq_top.toml`, stay runnable on the bases (`make signoff-sc signoff-top`) and are 1.2's record.
 
@@ -55,7 +55,7 @@ What changed from release 1.1:
 
 ## State
 
-The figures come from the clean build top-pr-09 (`runs/top-pr-09.rst`): `make signoff` at commit b50fa28 from a fresh clone with an empty build folder, 98 min, whose whole sign-off runs are `runs/signoff-sc-06.txt` and `runs/signoff-top-06.txt` (layouts: ECO'd partition DEF sha256 31088fe53a45, top DEF 8ff60bb512e6; the bases equal to their recorded sums). Later commits change documents, records and CI only.
+The figures come from the clean build top-pr-09 (`runs/top-pr-09.rst`): `make signoff` at commit b50fa28 from a fresh clone with an empty build folder, 98 min, whose whole sign-off runs are `runs/signoff-sc-06.txt` and `runs/signoff-top-06.txt` (layouts: ECO'd partition DEF sha256 31088fe53a45, top DEF 8ff60bb512e6; the bases equal to their recorded sums). Later commits change documents, records, CI and the ECO picture's make target only.
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 **Signed off.** `make signoff` gives SIGNOFF PASS at `tceq_sc_eco1` (28 checks) and at `tceq_top_eco1` (29 checks), after the project's own scripts pass on the same layouts. `signoff/pending` is empty (removed).
@@ -117,7 +117,7 @@ Closed:
 2. The ECO stage rewires spare cells from its list (`net`, `gate`, `loads`), chooses each spare by query, routes only the changed nets and refuses a list that no free spare serves (`make test-eco-refuse`: 7 refused).
 3. `[frozen]` tables in sign-off (G4): the partition 5 of 5, the top 4 of 4; the project's metal-only checks are retired; `base-check` stays.
 4. The requirements' utilization targets have a row in the table above (G5).
-5. From 1.2: hold repair without padding, spare cells at both levels, derated skew in clk_dsp 53.0 ps, shared tie cells, partition utilization 60.0% against 1.2's 60.0%, releases named by commit, two more DRC draws.
+5. From 1.2: hold repair without padding, spare cells at both levels, derated skew in clk_dsp 53.0 ps, shared tie cells, partition utilization 60.0% against 1.2's own target of 60.0%, releases named by commit, two more DRC draws.
 
 Open (release 1.2's items stand, with 1.2's figures, since 1.3 changes no cell):
 1. Top hold buffers 1,859 against 1,500 and partition 541 against 500 (three attempts each, exp-01 and top-pr-07). At the top, the sample ports' hold (505 buffers before register data, ends at `u_in.edge_data`) and the crossings through inverters (454 chains) remain; in the partition, 498 are before scan inputs, on shift paths whose neighbouring flops sit on different leaves of the tree.
@@ -146,7 +146,7 @@ make ci
 It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`: `make eco1-source`, then `make test-eco1-bench`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
-CITIME
+From a clean clone of commit 421f245 with an empty build folder and an empty HOME, `.ci/run` passed in 18.5 min on this machine (15 cores), with release 1.3's step in; CI aims at 20 min (runs record ci-02; release 1.2's 18.0 min in ci-01).
 
 ## Build, sign off and hand off
 
