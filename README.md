@@ -86,7 +86,7 @@ Targets of the ECO (release 1.3), from its configurations and top-pr-09:
 
 | target of the ECO | measured | state |
 |---|---|---|
-| sign-off's `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` 0 | partition 0, 0, 0, 0 (`nets_rerouted` 7); top 0, 0, 0 from its netlist, and its DEF equal to 1.2's (`make eco1-top-same`) | met; the top's `cells_moved` is not a sign-off figure (below) |
+| sign-off's `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` 0 | partition 0, 0, 0, 0 (`nets_rerouted` 7); top 0, 0, 0 from its netlist, and its DEF equal to 1.2's (`make eco1-top-same`) | met; the top's `cells_moved` is not a sign-off figure (Open, item 11) |
 | `[frozen]`: pins, pin order, outline, placement and base layers of 1.2's partition | 5 of 5 | met |
 | `[frozen]`: the top's ports, netlist, clock tree and logic | 4 of 4 | met |
 | setup and hold at SS and FF in func and shift | partition +190.0 / +3.9 ps; top +123.1 / +0.6 ps; through the two spares +390.3 ps setup (SS), +19.6 ps hold (FF); the new path from the top's `u_tapctl.tap_cmd_save[7]` into `u_sc7/tap_cmd_save` is now the top's worst register setup, +205.1 ps (handoff-05) | met |
