@@ -272,11 +272,11 @@ E3     the specification said that a disable       medium    the specification s
        which falls 1 or 2 core cycles after
        cfg_enable, so an update at that edge is
        dropped by the window alone
-E4     the specification said that a reset clears  medium    the specification states when the save ends (2 or   none: no bench run resets the partition      open: stated from the RTL, not simulated
-       the save at the next clk_half edge; with              3 core cycles after rst_sync_n) and that the last   during a save
-       rst_sync_n taken one core cycle before a              beat still holds the taps at E0
-       beat's edge, that beat is still sent and
-       the save ends one clk_half edge later
+E4     the specification said that a reset clears  medium    the specification states when the save ends (2 or   a trial on the patched copy, not kept:       pass in the trial: the save ends 2 or 3 core
+       the save at the next clk_half edge; with              3 core cycles after rst_sync_n), that the last      rst_sync_n low at 13 offsets from E0 - 2 to  cycles after the reset, at most one beat
+       rst_sync_n taken one core cycle before a              beat still holds the taps at E0, and why (the       E0 + 10 core cycles, saves 0 and 4 of        follows it, every beat holds the taps at E0, a
+       beat's edge, that beat is still sent and              FIR's taps reset at that beat's own edge, after     save_adapt, resets of 3 and 16 cycles, then  save after the reset reads the reset taps;
+       the save ends one clk_half edge later                 the beat register takes them)                       a save and the whole run replayed            open: no kept bench run resets during a save
 E5     a restore load at the clk_dsp edge of E0    low       the specification states the port rule (no load     the assertion in every bench run of both     pass: no run fires it (signoff-sc-06, signoff-
        gives beat 0 the old taps and beats 1 to 3            from E0 to E(TAPS-1)); the assertion also refuses   levels                                       top-06)
        the restored ones, and no_load_in_save                a load while tap_cmd_save is high, which flags one

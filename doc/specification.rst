@@ -351,8 +351,8 @@ How a save meets other events
    The save ends at the first clk_half edge at which ``half_rst_n`` is 0,
    2 or 3 core cycles after the clk_dsp edge that takes ``rst_sync_n`` low.
    A beat due 1 core cycle after that edge is still sent, and it holds the
-   taps at ``E0``, since the FIR's taps reset only at the next clk_half
-   edge.
+   taps at ``E0``: the FIR's taps reset at that beat's own edge, and the
+   beat register takes them as they stood before it.
    The accumulators and taps take their reset values, and no update is
    dropped after the reset until the next save.
 5. A frame start.

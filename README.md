@@ -131,7 +131,7 @@ Open (release 1.2's items stand, with 1.2's figures, since 1.3 changes no cell):
 9. Partition clock pins can stand up to 6 ps past the plan's 220 ps share after routing (design review C5).
 10. Timing from the hand-off files alone is more pessimistic than sign-off (integration notes); the SRAM views are typical only; the top bench holds 12 runs, sign-off's limit.
 11. The frozen check refuses a start layout equal to the final one ("frozen.start is the final layout itself"), and the top's own layout is 1.2's byte for byte. The top's `[frozen]` table therefore starts from 1.2's top netlist (ports, netlist, clock tree, logic), and `make eco1-top-same` (the DEF equal to the base's, seen to refuse a moved cell) stands in for its placement, pins, outline and base layers; `cells_moved` is no figure of that run.
-12. No bench run resets the partition during a save (design review E4): the specification's text on it comes from the RTL, not from a simulation.
+12. No kept bench run resets the partition during a save (design review E4). A trial on the patched copy (not kept) reset it at 13 offsets around a save's first edge and found the specification's statement to hold; it needed internal signals, and a kept run would observe the ports only.
 13. The change was seen by sign-off's random mutant draw only under other seeds (seed 4 drew `save_window` stuck at 0, which `save_adapt` kills); the three faults of the change in `signoff/tceq_sc_eco1.toml` are the standing test of the changed lines.
 14. The flow's hold repair runs with the SS and FF corners loaded; sign-off's notes on closing (`signoff help closing`) say that a divided clock then gets the slow corner's latency at FF, so the flow repairs hold misses that sign-off, one corner at a time, does not see. This is a likely share of the hold buffers of item 1, for the next all-layer base; a metal-only release cannot remove cells.
 
