@@ -1,9 +1,16 @@
 # Hartebeest-TCEQ flow: synthesis and layout of the partition tceq_sc and the top tceq_top
 include tools/tools.mk
+# a speed grade (GRADE=g900) builds both levels in its own folder at its own period; without one the
+# levels build release 1.2's base in build/ (grade/g900.vars.mk)
+GRADE ?=
+include grade/g900.vars.mk
+GRADE_BUILD ?= build
 include flow/tceq_sc.mk
 include flow/tceq_top.mk
 include eco/eco1.mk
 include flow/eco1.mk
+include grade/g900.mk
+include grade/k1.mk
 include tests/reports.mk
 include flow/handoff.mk
 include tests/ci.mk

@@ -5,16 +5,25 @@ set dsp_period 1250
 set half_period 2500
 set setup_share 0.03
 set hold_uncertainty 10
+# setup uncertainty: 3% of each period, and no less than at 1250 ps (37.5 and 75 ps, the locked limits)
+set dsp_setup_least [expr {$setup_share * $dsp_period}]
+set half_setup_least [expr {$setup_share * $half_period}]
+# a speed grade's core period in ps (specification, speed grades), from the environment; the
+# divided clock follows it
+if {[info exists ::env(TCEQ_DSP_PERIOD_PS)]} {
+  set dsp_period $::env(TCEQ_DSP_PERIOD_PS)
+  set half_period [expr {2 * $dsp_period}]
+}
 
 # divider clock gate: rtl/sc_clk.sv, u_divider_gate
 set half_gate_pin u_clk.u_divider_gate.u_cell/GCLK
 
 create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
-# the divide-by-2 gate passes one clk_dsp pulse in two: high 625 ps, period 2500 ps
+# the divide-by-2 gate passes one clk_dsp pulse in two: high one half core period, period two core periods
 create_generated_clock -name clk_half -source [get_ports clk_dsp] -edges {1 2 5} [get_pins $half_gate_pin]
 
-set_clock_uncertainty -setup [expr {$setup_share * $dsp_period}] [get_clocks clk_dsp]
-set_clock_uncertainty -setup [expr {$setup_share * $half_period}] [get_clocks clk_half]
+set_clock_uncertainty -setup [expr {max($setup_share * $dsp_period, $dsp_setup_least)}] [get_clocks clk_dsp]
+set_clock_uncertainty -setup [expr {max($setup_share * $half_period, $half_setup_least)}] [get_clocks clk_half]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks {clk_dsp clk_half}]
 
 # on-chip variation: 5% on cells and nets, early and late

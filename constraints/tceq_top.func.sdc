@@ -7,6 +7,17 @@ set qtr_period 5000
 set bus_period 4000
 set setup_share 0.03
 set hold_uncertainty 10
+# setup uncertainty: 3% of each period, and no less than at 1250 ps (37.5, 75 and 150 ps, the locked limits)
+set dsp_setup_least [expr {$setup_share * $dsp_period}]
+set half_setup_least [expr {$setup_share * $half_period}]
+set qtr_setup_least [expr {$setup_share * $qtr_period}]
+# a speed grade's core period in ps (specification, speed grades), from the environment; the
+# divided clocks follow it, hclk does not
+if {[info exists ::env(TCEQ_DSP_PERIOD_PS)]} {
+  set dsp_period $::env(TCEQ_DSP_PERIOD_PS)
+  set half_period [expr {2 * $dsp_period}]
+  set qtr_period [expr {4 * $dsp_period}]
+}
 
 # divider clock gates of the top: rtl/top_clk.sv, u_half_gate and u_qtr_gate
 set half_gate_pin u_clk.u_half_gate.u_cell/GCLK
@@ -14,14 +25,14 @@ set qtr_gate_pin u_clk.u_qtr_gate.u_cell/GCLK
 
 create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
 create_clock -name hclk -period $bus_period [get_ports hclk]
-# the divide-by-2 gate passes one clk_dsp pulse in two: high 625 ps, period 2500 ps
+# the divide-by-2 gate passes one clk_dsp pulse in two: high one half core period, period two core periods
 create_generated_clock -name clk_half -source [get_ports clk_dsp] -edges {1 2 5} [get_pins $half_gate_pin]
-# the divide-by-4 gate passes one clk_dsp pulse in four: high 625 ps, period 5000 ps
+# the divide-by-4 gate passes one clk_dsp pulse in four: high one half core period, period four core periods
 create_generated_clock -name clk_qtr -source [get_ports clk_dsp] -edges {1 2 9} [get_pins $qtr_gate_pin]
 
-set_clock_uncertainty -setup [expr {$setup_share * $dsp_period}] [get_clocks clk_dsp]
-set_clock_uncertainty -setup [expr {$setup_share * $half_period}] [get_clocks clk_half]
-set_clock_uncertainty -setup [expr {$setup_share * $qtr_period}] [get_clocks clk_qtr]
+set_clock_uncertainty -setup [expr {max($setup_share * $dsp_period, $dsp_setup_least)}] [get_clocks clk_dsp]
+set_clock_uncertainty -setup [expr {max($setup_share * $half_period, $half_setup_least)}] [get_clocks clk_half]
+set_clock_uncertainty -setup [expr {max($setup_share * $qtr_period, $qtr_setup_least)}] [get_clocks clk_qtr]
 set_clock_uncertainty -setup [expr {$setup_share * $bus_period}] [get_clocks hclk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks {clk_dsp clk_half clk_qtr hclk}]
 

@@ -1,10 +1,22 @@
 # partition tceq_sc: synthesis, then one layout stage a checkpoint
 
-SC := build/tceq_sc
+SC := $(GRADE_BUILD)/tceq_sc
 SC_SYNTH := $(SC)/synth
 SC_SDC := constraints/tceq_sc.func.sdc
 SC_SDCS := constraints/tceq_sc.func.sdc constraints/tceq_sc.shift.sdc
-SC_COMMON := flow/sc/common.tcl flow/settings/tceq_sc.tcl $(SC_SDCS)
+SC_COMMON := flow/sc/common.tcl flow/settings/tceq_sc.tcl $(SC_SDCS) $(GRADE_SC_SETTINGS)
+
+# hold repair in stages of its own at FF alone, where a speed grade splits it (HOLD_SPLIT = 1 with
+# sc_hold_split 1 in its settings): after the tree's repair, global route and detailed route
+ifeq ($(HOLD_SPLIT),1)
+SC_GLOBAL_ROUTE_IN := $(SC)/8_hold.odb
+SC_DETAILED_ROUTE_IN := $(SC)/9_hold.odb
+SC_ECO_IN := $(SC)/10_hold.odb
+else
+SC_GLOBAL_ROUTE_IN := $(SC)/8_clock_repair.odb
+SC_DETAILED_ROUTE_IN := $(SC)/9_global_route.odb
+SC_ECO_IN := $(SC)/10_detailed_route.odb
+endif
 
 # rtl: the design's list where it stands, else the package, the wrappers and the partition's modules
 SC_RTL ?= $(shell tools/design_files.py tceq_sc)
@@ -56,15 +68,24 @@ $(SC)/7_clock_tree.odb: $(SC)/6_place_repair.odb flow/sc/clock_tree.tcl $(SC_COM
 $(SC)/8_clock_repair.odb: $(SC)/7_clock_tree.odb flow/sc/clock_repair.tcl $(SC_COMMON)
 	$(call layout_stage,$@,flow/sc/clock_repair.tcl,$^)
 
-$(SC)/9_global_route.odb: $(SC)/8_clock_repair.odb flow/sc/global_route.tcl $(SC_COMMON)
+$(SC)/8_hold.odb: $(SC)/8_clock_repair.odb flow/sc/hold.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/hold.tcl,$^,HOLD_STEP=placed)
+
+$(SC)/9_global_route.odb: $(SC_GLOBAL_ROUTE_IN) flow/sc/global_route.tcl $(SC_COMMON)
 	$(call layout_stage,$@,flow/sc/global_route.tcl,$^)
 
-$(SC)/10_detailed_route.odb: $(SC)/9_global_route.odb flow/sc/detailed_route.tcl $(SC_COMMON) $(wildcard tools/hooks/*.tcl)
+$(SC)/9_hold.odb: $(SC)/9_global_route.odb flow/sc/hold.tcl $(SC_COMMON)
+	$(call layout_stage,$@,flow/sc/hold.tcl,$^,HOLD_STEP=global)
+
+$(SC)/10_detailed_route.odb: $(SC_DETAILED_ROUTE_IN) flow/sc/detailed_route.tcl $(SC_COMMON) $(wildcard tools/hooks/*.tcl)
 	$(call layout_stage,$@,flow/sc/detailed_route.tcl,$^)
+
+$(SC)/10_hold.odb: $(SC)/10_detailed_route.odb flow/sc/hold.tcl $(SC_COMMON) $(wildcard tools/hooks/*.tcl)
+	$(call layout_stage,$@,flow/sc/hold.tcl,$^,HOLD_STEP=routed)
 
 # ECO stage: the changes of flow/sc/eco.list on the routed database, timing in both modes at SS and FF
 SC_ECO := flow/sc/eco.tcl flow/sc/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl flow/eco/spares.tcl
-$(SC)/10_1_eco.odb: $(SC)/10_detailed_route.odb $(SC_ECO) tools/hooks/after_detailed_route.tcl $(SC_COMMON)
+$(SC)/10_1_eco.odb: $(SC_ECO_IN) $(SC_ECO) tools/hooks/after_detailed_route.tcl $(SC_COMMON)
 	$(call layout_stage,$@,flow/sc/eco.tcl,$^,ECO_ROUTER="$(call router_at,2)")
 
 $(SC)/11_fill.odb: $(SC)/10_1_eco.odb flow/sc/fill.tcl $(SC_COMMON)

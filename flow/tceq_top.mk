@@ -1,24 +1,35 @@
 # top tceq_top: synthesis with the partition as a black box, then one layout stage a checkpoint
 
-TOP := build/tceq_top
+TOP := $(GRADE_BUILD)/tceq_top
 TOP_SYNTH := $(TOP)/synth
 TOP_RTL ?= $(shell tools/design_files.py tceq_top)
-TOP_COMMON := flow/top/settings.tcl flow/top/plan.tcl
+TOP_COMMON := flow/top/settings.tcl flow/top/plan.tcl $(GRADE_TOP_SETTINGS)
+
+# hold repair in stages of its own at FF alone, where a speed grade splits it (flow/tceq_sc.mk)
+ifeq ($(HOLD_SPLIT),1)
+TOP_GLOBAL_ROUTE_IN := $(TOP)/9_hold.odb
+TOP_DETAILED_ROUTE_IN := $(TOP)/10_hold.odb
+TOP_ECO_IN := $(TOP)/11_hold.odb
+else
+TOP_GLOBAL_ROUTE_IN := $(TOP)/9_clock_repair.odb
+TOP_DETAILED_ROUTE_IN := $(TOP)/10_global_route.odb
+TOP_ECO_IN := $(TOP)/11_detailed_route.odb
+endif
 
 # constraints and the partition's final views: real prerequisites, so that a top built from a clean
 # checkout waits for the partition (file names picked when make starts had the first clean build
 # take stand-ins and fail at the GDS merge)
 TOP_SDC := constraints/tceq_top.func.sdc
-TOP_SC_VIEWS := build/tceq_sc/views
+TOP_SC_VIEWS := $(SC)/views
 TOP_SC_LEF := $(TOP_SC_VIEWS)/tceq_sc.lef
 TOP_SC_LIB_SS := $(TOP_SC_VIEWS)/tceq_sc_ss.lib
 TOP_SC_LIB_TT := $(TOP_SC_VIEWS)/tceq_sc_tt.lib
 TOP_SC_LIB_FF := $(TOP_SC_VIEWS)/tceq_sc_ff.lib
-TOP_SC_GDS := build/tceq_sc/final/final.gds
+TOP_SC_GDS := $(SC)/final/final.gds
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_64x256.lib $(TOP_SC_LIB_SS)
 TOP_VIEWS := $(TOP_SC_LEF) $(TOP_SDC)
 # registers inside the partition, counted into the chip's mean clock arrival at the tree
-TOP_SC_DB := build/tceq_sc/12_final.odb
+TOP_SC_DB := $(SC)/12_final.odb
 TOP_SC_CLOCK := $(TOP)/partition_clock.tcl
 TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LIB_SS) \
   TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF) TOP_SC_GDS=$(TOP_SC_GDS)
@@ -82,16 +93,25 @@ $(TOP)/8_clock_tree.odb: $(TOP)/7_place_repair.odb flow/top/clock_tree.tcl $(TOP
 $(TOP)/9_clock_repair.odb: $(TOP)/8_clock_tree.odb flow/top/clock_repair.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/clock_repair.tcl,$^,$(TOP_ENV))
 
-$(TOP)/10_global_route.odb: $(TOP)/9_clock_repair.odb flow/top/global_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+$(TOP)/9_hold.odb: $(TOP)/9_clock_repair.odb flow/top/hold.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/hold.tcl,$^,$(TOP_ENV) HOLD_STEP=placed)
+
+$(TOP)/10_global_route.odb: $(TOP_GLOBAL_ROUTE_IN) flow/top/global_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/global_route.tcl,$^,$(TOP_ENV))
 
-$(TOP)/11_detailed_route.odb: $(TOP)/10_global_route.odb flow/top/detailed_route.tcl tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+$(TOP)/10_hold.odb: $(TOP)/10_global_route.odb flow/top/hold.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/hold.tcl,$^,$(TOP_ENV) HOLD_STEP=global)
+
+$(TOP)/11_detailed_route.odb: $(TOP_DETAILED_ROUTE_IN) flow/top/detailed_route.tcl tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/detailed_route.tcl,$^,$(TOP_ENV))
+
+$(TOP)/11_hold.odb: $(TOP)/11_detailed_route.odb flow/top/hold.tcl tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+	$(call layout_stage,$@,flow/top/hold.tcl,$^,$(TOP_ENV) HOLD_STEP=routed)
 
 # ECO stage: the changes of flow/top/eco.list on the routed database, timing in both modes at SS and FF
 TOP_ECO := flow/top/eco.tcl flow/top/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl flow/eco/spares.tcl \
   constraints/tceq_top.shift.sdc $(TOP_SC_LIB_FF)
-$(TOP)/11_1_eco.odb: $(TOP)/11_detailed_route.odb $(TOP_ECO) tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
+$(TOP)/11_1_eco.odb: $(TOP_ECO_IN) $(TOP_ECO) tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/eco.tcl,$^,$(TOP_ENV) ECO_ROUTER="$(call router_at,2)")
 
 $(TOP)/12_fill.odb: $(TOP)/11_1_eco.odb flow/top/fill.tcl $(TOP_COMMON) $(TOP_VIEWS)

@@ -23,7 +23,7 @@ RUN_LIMIT=300
 RUN=save_reset
 DESIGN=designs/tceq_sc_g900.json
 SRC=build/g900/src
-# the core periods, ns: release 1.3's (the design file's clock) and the grade's (grade/g900.vars.mk)
+# the core periods, ns: release 1.3's and the grade's (grade/g900.vars.mk); the design file's own period is replaced
 PERIODS="1.25 1.111"
 # resets of the run: 2 saves x 12 offsets (E0 - 4 to E0 + 7) and one after the save
 RESETS=25
@@ -81,7 +81,7 @@ simulate_in() {
     > "$dir/files.f" || return 99
   # shellcheck disable=SC2086
   timeout $RUN_LIMIT "$simulate" "$dir/files.f" tceq_sc_tb "$dir/$RUN.log" \
-    $(echo "$plusargs" | sed "s#=$SRC/#=$root/#g") +period_ns=$period
+    $(echo "$plusargs" | sed -e "s#=$SRC/#=$root/#g" -e 's/ *+period_ns=[0-9.]*//') +period_ns=$period
   echo $?
 }
 

@@ -1,6 +1,6 @@
 # release 1.3's partition: the tap-save change, a metal-only ECO through spare cells on release 1.2's
 # routed partition (eco/eco1.patch, eco/eco1.sc.list); design, bench and synthesis are the patched copy
-include = ["signoff/tceq_sc.limits.toml", "signoff/tceq_sc.common.toml"]
+include = ["signoff/tceq_sc.limits.toml", "signoff/tceq_sc.modes.toml", "signoff/tceq_sc.common.toml"]
 design = "designs/tceq_sc_eco1.json"
 
 [files]

@@ -1,14 +1,6 @@
-# the top's sign-off settings that release 1.2's layout and the tap-save ECO of release 1.3 share:
-# modes, supplies, SRAM macros, inserted scan, port budgets, allowances and crossings
-# (signoff/tceq_top.toml and signoff/tceq_top_eco1.toml)
-[[mode]]
-name = "func"
-sdc = ["constraints/tceq_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tceq_top.shift.sdc"]
-
+# the top's sign-off settings that every release and speed grade shares: supplies, SRAM macros,
+# inserted scan, drivers and loads, the alignment input's and shift mode's budgets, allowances and
+# crossings (signoff/tceq_top.toml, signoff/tceq_top_eco1.toml, signoff/tceq_top_g900.toml)
 [routing]
 top_supply_layer = "M9"
 
@@ -30,7 +22,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
-# drivers and loads chosen in constraints/tceq_top.func.sdc; scan and alignment budgets are the design's own
+# drivers and loads chosen in constraints/tceq_top.func.sdc; the alignment budget is the design's own
 [[timing.port]]
 name = "clk_dsp"
 driver = "BUFx8_ASAP7_75t_L"
@@ -43,12 +35,6 @@ driver = "BUFx8_ASAP7_75t_L"
 name = "div_align"
 modes = ["func"]
 input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "*"

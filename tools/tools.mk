@@ -45,13 +45,16 @@ ROUTER := $(LAYPNR)
 EQUIVALENCE := tools/eqcheck.sh
 SIMULATE := tools/simulate.sh
 
+# a speed grade's environment (grade/GRADE.mk), in each synthesis and layout command and so in its stamp
+GRADE_ENV ?=
+
 # environment of every layout stage
 export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS KLAYOUT_TECH RC_TCL TRACKS_TCL LIBS_SS LIBS_TT LIBS_FF THREADS
 
 # synthesis of one level: $(call synthesize,TOP,OUTDIR,SDC,RTL FILES,BLACKBOXES,EXTRA LIBS)
 define synthesize
 	mkdir -p $(2)
-	$(STAMP) $(2)/synth.v $(4) $(3) tools/synth.tcl $(6) -- env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) \
+	$(STAMP) $(2)/synth.v $(4) $(3) tools/synth.tcl $(6) -- env $(GRADE_ENV) SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) \
 	  SYNTH_FILES="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_LIBS="$(LIBS_SS) $(6)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	  SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RESETS="$(7)" \
 	  bash -c '$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }'
@@ -63,7 +66,7 @@ endef
 # the first input is the stage's starting point; the log and reports go beside the checkpoint
 define layout_stage
 	mkdir -p $(dir $(1))
-	$(STAMP) $(1) $(3) $(2) tools/hooks.tcl $(wildcard tools/hooks/*.tcl) -- env STAGE_OUT=$(1) STAGE_IN=$(firstword $(3)) $(4) \
+	$(STAMP) $(1) $(3) $(2) tools/hooks.tcl $(wildcard tools/hooks/*.tcl) -- env $(GRADE_ENV) STAGE_OUT=$(1) STAGE_IN=$(firstword $(3)) $(4) \
 	  bash -c 'rm -f $(basename $(1)).log; $(LAYPNR) -log $(basename $(1)).log $(2) > /dev/null 2>&1 || { tail -30 $(basename $(1)).log; exit 1; }'
 	tools/log_check.sh $(basename $(1)).log
 endef

@@ -59,6 +59,12 @@ proc extract_wires {corners} {
   }
 }
 
+# the corners of a repair stage's session: SS alone where hold has stages of its own
+proc repair_corners {} {
+  if {$::sc_hold_split} { return ss }
+  return {ss ff}
+}
+
 proc load_stage {corners} {
   read_kit $corners
   read_db $::stage_in

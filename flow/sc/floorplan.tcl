@@ -28,11 +28,16 @@ proc scan_swapped_area {} {
 
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
-# core: width and height from the area, the aspect and the utilization
+# core: width and height from the area, the aspect and the utilization, or a fixed size (a speed
+# grade keeps its release's outline: sc_core_size)
 set cell_area [scan_swapped_area]
 set core_area [expr {$cell_area / $sc_utilization}]
 set core_width [snap [expr {sqrt($core_area / $sc_aspect)}] $sc_site_width]
 set core_height [snap [expr {$core_area / $core_width}] $sc_row_height]
+if {[llength $sc_core_size]} {
+  lassign $sc_core_size core_width core_height
+  puts "floorplan: core size fixed by the settings; at $sc_utilization it would be [format %.3f [expr {sqrt($core_area / $sc_aspect)}]] um wide"
+}
 set die_width [expr {$core_width + 2 * $sc_core_margin}]
 set die_height [expr {$core_height + 2 * $sc_core_margin}]
 puts "floorplan: scan-swapped cell area [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"

@@ -4,6 +4,8 @@ set sc_top tceq_sc
 set sc_utilization 0.58
 # height over width: the partition is 1:2, its short edge on the spine
 set sc_aspect 2.0
+# core width and height, um, where fixed; empty: from the area, the aspect and the utilization
+set sc_core_size {}
 # die edge to core, each side: 4 rows, room for the pins' vias and the top's abutment
 set sc_core_margin 1.08
 # the kit's site and rows
@@ -82,6 +84,10 @@ set sc_routed_estimate_hold_margin 0
 # setup slack that the power and area recovery after the tree leaves in hand, ps (a fifth of the
 # 800 MHz period less the 60 ps that a later ECO keeps, with the estimates' spread on top)
 set sc_recovery_setup_margin 150
+# hold repair: 0 repairs hold in the stages' sessions with SS and FF loaded (releases 1.2 and 1.3);
+# 1 leaves it to stages of its own with FF alone (flow/sc/hold.tcl), since with both loaded a divided
+# clock takes the slow corner's latency up to its divider at FF too (design review K2)
+set sc_hold_split 0
 
 # global route: share of each layer's tracks kept from the router, as the platform sets it
 set sc_layer_adjustment 0.25
@@ -90,3 +96,6 @@ set sc_fill_cells {}
 foreach vt {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend sc_fill_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# a speed grade's own settings (grade/GRADE.sc.tcl) over these
+if {[info exists ::env(TCEQ_GRADE)]} { source grade/$::env(TCEQ_GRADE).sc.tcl }

@@ -3,7 +3,7 @@ source flow/top/settings.tcl
 source flow/top/plan.tcl
 
 set ::clock_tree_built 1
-load_stage {ss ff}
+load_stage [repair_corners]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $plan(signal_layers) -clock $clock(trunk_layers)
 # no M6 over the partitions' pin rows: with a via on every pin of a row at one height, the pads of
@@ -71,7 +71,9 @@ global_route -congestion_report_file [stage_report congestion.rpt] -allow_conges
 estimate_parasitics -global_routing
 buffer_partition_outputs
 repair_timing -setup -setup_margin $plan(setup_margin)
-repair_timing -hold -hold_margin $plan(routed_estimate_hold_margin) -hold_missed_only
+if {!$plan(hold_split)} {
+  repair_timing -hold -hold_margin $plan(routed_estimate_hold_margin) -hold_missed_only
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file [stage_report congestion_after.rpt] -allow_congestion

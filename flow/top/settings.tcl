@@ -49,6 +49,10 @@ set plan(placed_hold_margin) -15
 set plan(routed_estimate_hold_margin) 0
 # setup slack that the power and area recovery after the tree leaves in hand, ps (as the partition's)
 set plan(recovery_setup_margin) 150
+# hold repair: 0 in the stages' sessions with SS and FF loaded (releases 1.2 and 1.3); 1 in stages of its
+# own with FF alone (flow/top/hold.tcl): with both loaded a divided clock takes the slow corner's
+# latency up to its divider at FF too (design review K2)
+set plan(hold_split) 0
 # tied SRAM pins share tie cells: at most this many pins a cell, within this span along the pin edge, um
 set plan(tie_loads_max) 16
 # spare cells, share of the cell area at placement: 9 clusters of 14 cells (flow/eco/spares.tcl)
@@ -167,6 +171,12 @@ proc read_constraints {} {
   tool_hook after_constraints
 }
 
+# the corners of a repair stage's session: SS alone where hold has stages of its own
+proc repair_corners {} {
+  if {$::plan(hold_split)} { return ss }
+  return {ss ff}
+}
+
 proc load_stage {corners} {
   read_views $corners
   read_db $::stage_in
@@ -255,3 +265,6 @@ proc worst_clock_slack {clock side} {
   }
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
+
+# a speed grade's own settings (grade/GRADE.top.tcl) over these
+if {[info exists ::env(TCEQ_GRADE)]} { source grade/$::env(TCEQ_GRADE).top.tcl }

@@ -67,6 +67,13 @@ proc partition_constants {} {
   foreach {-> name value} [regexp -all -inline -line {^set (\w+) (\S+)$} $text] {
     dict set values $name $value
   }
+  # setup uncertainty no less than at the constraints' own period; a speed grade's core period, as
+  # the constraints take it from the environment
+  dict set values half_setup_least [expr {[dict get $values setup_share] * [dict get $values half_period]}]
+  if {[info exists ::env(TCEQ_DSP_PERIOD_PS)]} {
+    dict set values dsp_period $::env(TCEQ_DSP_PERIOD_PS)
+    dict set values half_period [expr {2 * $::env(TCEQ_DSP_PERIOD_PS)}]
+  }
   return $values
 }
 
@@ -80,7 +87,7 @@ proc partition_clocks {} {
     set name clk_half_[string range $copy 2 end]
     create_generated_clock -name $name -source [get_ports clk_dsp] -edges {1 2 5} \
       [get_pins $copy/[dict get $sc half_gate_pin]]
-    set_clock_uncertainty -setup [expr {[dict get $sc setup_share] * $half_period}] [get_clocks $name]
+    set_clock_uncertainty -setup [expr {max([dict get $sc setup_share] * $half_period, [dict get $sc half_setup_least])}] [get_clocks $name]
     set_clock_uncertainty -hold [dict get $sc hold_uncertainty] [get_clocks $name]
     set_max_delay -ignore_clock_latency [dict get $sc dsp_period] -from [get_clocks hclk] -to [get_clocks $name]
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks $name]

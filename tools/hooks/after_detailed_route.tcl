@@ -1,5 +1,7 @@
 # the layout tool's own repair on extracted wires: hold and limits, routed and extracted again;
 # -exact extracts every net, as the final report and sign-off do, with the vias' resistance
 foreach {layer ohms} $::via_ohms { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-repair_routed_timing -hold_margin $::sc_hold_margin -hold_args {-hold_missed_only} \
+# a stage that leaves hold to a stage of its own (flow/sc/hold.tcl) sets ::routed_skip_hold
+set hold_skip [expr {[info exists ::routed_skip_hold] && $::routed_skip_hold ? {-skip_hold} : {}}]
+repair_routed_timing -hold_margin $::sc_hold_margin -hold_args {-hold_missed_only} {*}$hold_skip \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]

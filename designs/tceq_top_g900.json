@@ -1,0 +1,101 @@
+{
+  "top": "tceq_top",
+  "files": [
+    "build/g900/src/rtl/tceq_pkg.sv",
+    "build/g900/src/rtl/tceq_icg.sv",
+    "build/g900/src/rtl/tceq_sync.sv",
+    "build/g900/src/rtl/tceq_rst_sync.sv",
+    "build/g900/src/rtl/sc_clk.sv",
+    "build/g900/src/rtl/sc_fir.sv",
+    "build/g900/src/rtl/sc_smet.sv",
+    "build/g900/src/rtl/sc_vit.sv",
+    "build/g900/src/rtl/sc_err.sv",
+    "build/g900/src/rtl/sc_lms.sv",
+    "build/g900/src/rtl/sc_tapio.sv",
+    "build/g900/src/rtl/tceq_sc.sv",
+    "build/g900/src/rtl/top_in.sv",
+    "build/g900/src/rtl/top_hist.sv",
+    "build/g900/src/rtl/top_tapstore.sv",
+    "build/g900/src/rtl/top_gear.sv",
+    "build/g900/src/rtl/top_clk.sv",
+    "build/g900/src/rtl/top_regs.sv",
+    "build/g900/src/rtl/top_ahb.sv",
+    "build/g900/src/rtl/tceq_hist_ram.sv",
+    "build/g900/src/rtl/tceq_tap_ram.sv",
+    "build/g900/src/rtl/tceq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tceq_top_tb",
+    "files": [
+      "build/g900/src/tb/tceq_ahb_master.sv",
+      "build/g900/src/tb/tceq_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/g900/src/tb/vectors"
+    ],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=gaps +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=frozen +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=converge +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=taps +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=reenable +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=twins +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=reset_dsp +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=reset_ahb +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=dec_phase +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=tap_races +vectors=build/g900/src/tb/vectors +period_ns=1.111",
+      "+test=limits +vectors=build/g900/src/tb/vectors +period_ns=1.111"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/g900/src/model/tceq_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x256",
+    "tceq_sc"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tceq_top.mk",
+    "sdc": [
+      "constraints/tceq_top.func.sdc",
+      "constraints/tceq_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decoded_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,48 @@
+# speed grade g900 (release 1.4): release 1.3's function at a 1111 ps core period (900 MHz), a new
+# all-layer implementation of both levels in build/g900 with release 1.3's outlines and pins.
+#   g900-source   the grade's copy in build/g900/src: rtl/, model/ and tb/ with release 1.3's patch
+#                 (eco/eco1.patch) and the grade's own (grade/g900.patch, where it stands), and the
+#                 patched model's vectors
+#   g900-layouts  both levels, through the level make files with GRADE=g900 (grade/g900.vars.mk)
+
+G900_PATCHES := eco/eco1.patch $(wildcard grade/g900.patch)
+# the model's cases whose vectors the patched model writes in the copy
+G900_VECTOR_CASES := save_adapt
+
+.PHONY: g900-source g900-layouts
+
+g900-source: $(G900_SRC)/.applied
+
+# the copy, the patches in order and the patched model's vectors; the copied files take the stamp's
+# time, so that a rule on one of them is met once the stamp is
+$(G900_SRC)/.applied: $(G900_PATCHES) $(ECO1_COPIED) grade/g900.mk
+	rm -rf $(G900_SRC)
+	mkdir -p $(G900_SRC)
+	cp -r rtl model tb $(G900_SRC)/
+	rm -rf $(G900_SRC)/model/__pycache__
+	for patch in $(G900_PATCHES); do \
+	  (cd $(G900_SRC) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$$patch) || exit 1; done
+	cd $(G900_SRC) && for case in $(G900_VECTOR_CASES); do python3 model/gen_vectors.py --case $$case || exit 1; done
+	touch $@
+	find $(G900_SRC) -type f -not -name .applied -exec touch -r $@ {} +
+
+ifeq ($(GRADE),g900)
+$(sort $(SC_RTL) $(TOP_RTL)): $(G900_SRC)/.applied
+	@test -f $@
+endif
+
+# both levels' layouts and the partition's views
+g900-layouts: g900-source
+	$(MAKE) GRADE=g900 final-sc views-sc final-top
+
+# trial of finding K2: the grade with hold repaired in the repair stages' sessions (SS and FF loaded
+# together, as releases 1.2 and 1.3 did), in build/g900/k2off, against the grade's own hold buffers
+# (flow/diag/hold_census.tcl on both final databases)
+K2OFF := $(G900)/k2off
+K2OFF_VARS := GRADE=g900 HOLD_SPLIT=0 GRADE_BUILD=$(K2OFF) GRADE_SC_SETTINGS=grade/k2off.sc.tcl \
+  GRADE_TOP_SETTINGS=grade/k2off.top.tcl GRADE_ENV="TCEQ_GRADE=k2off TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS)"
+.PHONY: g900-k2-trial-sc g900-k2-trial-top
+g900-k2-trial-sc: g900-source
+	$(MAKE) $(K2OFF_VARS) final-sc
+g900-k2-trial-top: g900-k2-trial-sc
+	$(MAKE) $(K2OFF_VARS) final-top

@@ -1,0 +1,19 @@
+# speed grade g900 (release 1.4): the variables that make takes before the levels' make files when
+# GRADE=g900, so that the levels build the grade in its own folder at its period (grade/g900.mk)
+
+# core period, ps: 900 MHz, leaves at 0.9 GBd (specification, speed grades)
+G900_PERIOD_PS := 1111
+G900 := build/g900
+G900_SRC := $(G900)/src
+
+ifeq ($(GRADE),g900)
+GRADE_BUILD := $(G900)
+GRADE_ENV := TCEQ_GRADE=g900 TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS)
+GRADE_SC_SETTINGS := grade/g900.sc.tcl
+GRADE_TOP_SETTINGS := grade/g900.top.tcl
+# hold repair at FF alone in stages of its own; the settings files set sc_hold_split and plan(hold_split)
+HOLD_SPLIT := 1
+# release 1.3's function: the patched copy of grade/g900.mk
+SC_RTL := $(addprefix $(G900_SRC)/,$(shell tools/design_files.py tceq_sc))
+TOP_RTL := $(addprefix $(G900_SRC)/,$(shell tools/design_files.py tceq_top))
+endif
