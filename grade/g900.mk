@@ -46,3 +46,23 @@ g900-k2-trial-sc: g900-source
 	$(MAKE) $(K2OFF_VARS) final-sc
 g900-k2-trial-top: g900-k2-trial-sc
 	$(MAKE) $(K2OFF_VARS) final-top
+
+# finding K2's premise, measured: hold misses at FF that the flow's repair sees with FF alone and with
+# SS and FF loaded, on the grade's databases after the tree's repair, before any hold repair
+# (flow/diag/hold_corners.tcl); the tables in build/g900/k2
+G900_K2 := $(G900)/k2
+.PHONY: g900-k2-corners
+g900-k2-corners:
+	mkdir -p $(G900_K2)
+	$(MAKE) GRADE=g900 $(G900)/tceq_sc/8_clock_repair.odb $(G900)/tceq_top/9_clock_repair.odb
+	for level in tceq_sc:$(G900)/tceq_sc/8_clock_repair.odb tceq_top:$(G900)/tceq_top/9_clock_repair.odb; do \
+	  for corners in ff "ss ff"; do tag=$${level%%:*}_$$(echo $$corners | tr -d ' '); \
+	    env TCEQ_GRADE=g900 TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) TOP_SDC=$(TOP_SDC) \
+	      TOP_SC_LEF=$(G900)/tceq_sc/views/tceq_sc.lef TOP_SC_LIB_SS=$(G900)/tceq_sc/views/tceq_sc_ss.lib \
+	      TOP_SC_LIB_TT=$(G900)/tceq_sc/views/tceq_sc_tt.lib TOP_SC_LIB_FF=$(G900)/tceq_sc/views/tceq_sc_ff.lib \
+	      DIAG_LEVEL=$${level%%:*} HOLD_CORNERS="$$corners" STAGE_IN=$${level#*:} STAGE_OUT=$(G900_K2)/$$tag.odb \
+	      DIAG_OUT=$(G900_K2)/$$tag.txt $(call router_at,4) -log $(G900_K2)/$$tag.log flow/diag/hold_corners.tcl > /dev/null \
+	      || exit 1; \
+	    test -s $(G900_K2)/$$tag.txt || exit 1; \
+	  done; done
+	head -n 8 $(G900_K2)/*.txt
