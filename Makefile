@@ -18,8 +18,8 @@ include flow/diag.mk
 include tests/spares.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-flow signoff signoff-scripts signoff-sc signoff-top signoff-sc-eco1 signoff-top-eco1 early-top-synth lock model-selftest \
-  divider-phase function-sc function-sc-eco1 function-top units registers release
+.PHONY: help ci ci-flow signoff signoff-release13 signoff-scripts signoff-sc signoff-top signoff-sc-eco1 signoff-top-eco1 early-top-synth lock model-selftest \
+  divider-phase function-sc function-sc-eco1 function-g900 function-top units registers release release-1.3
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -32,7 +32,7 @@ help:
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
 # the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks;
 # make ci runs these steps side by side within 16 threads (tests/ci.mk)
-CI_STEPS := lock model-selftest units registers divider-phase four-state function-sc function-sc-eco1 function-top ci-flow \
+CI_STEPS := lock model-selftest units registers divider-phase four-state function-sc function-sc-eco1 function-g900 function-top ci-flow \
   test-floorplan-top
 
 ci-flow: place-sc check-sc test-checks test-eco-refuse equivalence-sc test-floorplan early-sc early-top-synth
@@ -69,20 +69,35 @@ function-sc-eco1: eco1-source
 	$(SIGNOFF) run signoff/tceq_sc_eco1.toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function_sc_eco1
 	$(MAKE) test-eco1-bench
 
-# sign-off of release 1.3, in four steps that each stop make non-zero on a miss:
-# 1. release 1.2's layouts, the base of the ECO: the partition's final layout and views, the top's
-#    final layout and its base (the routed top through the ECO stage with an empty list);
-# 2. the ECO (flow/eco1.mk): the patched copy and its synthesis, the ECO stage on the partition,
-#    its final layout and views, the top's final layout with the new partition merged;
-# 3. the project's own scripts: the bases against their recorded sums (base-check), the top's
-#    layout against its base (eco1-top-same and its refusal), the ECO'd partition's equivalence, the
-#    ECO stage's refusals and repair, the spare cells' checks, the new bench run against release
-#    1.2's RTL (test-eco1-bench), then tests/reports.mk on the ECO'd hierarchy (reports-eco1: flat
-#    timing, clock report, crossings, area, scan flush, the four-state start-up and the divider
-#    phase). They run first, so that a miss stops make before the whole runs;
-# 4. both whole sign-off runs of the ECO's configurations, the partition's first.
-# Release 1.2's configurations (signoff-sc, signoff-top) stay runnable on the bases.
+# release 1.4's grade configurations: lock and design of both levels on the grade's copy, and the
+# partition's run of design review K1 at both core periods
+function-g900: g900-source
+	$(SIGNOFF) run signoff/tceq_sc_g900.toml -j $(CI_STEP_THREADS) --only lock,design --out build/ci/function_sc_g900
+	$(SIGNOFF) run signoff/tceq_top_g900.toml -j $(CI_STEP_THREADS) --only lock,design --out build/ci/function_top_g900
+	$(MAKE) test-g900-k1
+
+# sign-off of release 1.4, the speed grade g900 (grade/g900.mk), in three steps that each stop make
+# non-zero on a miss:
+# 1. both levels' layouts at the grade's period in build/g900, from release 1.3's function;
+# 2. the project's own scripts on them (signoff-scripts-g900): supply feed points, equivalence, the
+#    ECO stage's refusals and repair, spare cells, the bench run of design review K1, and
+#    tests/reports.mk at the grade's period (reports-g900). They run first, so that a miss stops make
+#    before the whole runs;
+# 3. both whole sign-off runs of the grade's configurations, the partition's first.
 signoff:
+	$(MAKE) g900-layouts
+	$(MAKE) signoff-scripts-g900
+	$(MAKE) signoff-sc-g900 signoff-top-g900
+
+# the release bars of release 1.4 (both grade configurations), against the committed figures
+release: release-g900
+
+# sign-off of release 1.3 (the tap-save change as a metal-only ECO on release 1.2's layouts), kept
+# runnable; release 1.3 itself is rebuilt from its commit (README, Releases):
+# 1. release 1.2's layouts + base-top, 2. the ECO (flow/eco1.mk), 3. the project's scripts,
+# 4. both whole runs of the ECO's configurations. Release 1.2's configurations (signoff-sc,
+# signoff-top) stay runnable on the bases.
+signoff-release13:
 	$(MAKE) final-sc views-sc final-top base-top
 	$(MAKE) eco1-layouts
 	$(MAKE) signoff-scripts
@@ -105,7 +120,7 @@ signoff-top-eco1: signoff-sc-eco1 final-top-eco1 base-top
 	$(SIGNOFF) run signoff/tceq_top_eco1.toml --record
 
 # the release bars on both levels of release 1.3, against the committed figures; nothing may be open
-release: eco1-layouts base-top
+release-1.3: eco1-layouts base-top
 	$(SIGNOFF) run signoff/tceq_sc_eco1.toml --release --out build/release/tceq_sc_eco1
 	$(SIGNOFF) run signoff/tceq_top_eco1.toml --release --out build/release/tceq_top_eco1
 

@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk_dsp",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.11,
+      "target_ns": 1.11
     }
   ],
   "reset": {
@@ -36,13 +36,13 @@
     ],
     "seconds": 5,
     "plusargs": [
-      "+test=workload +lane=2 +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=gaps +lane=6 +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=converge +lane=4 +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=taps +lane=1 +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=limits +lane=3 +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=save_adapt +lane=0 +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=save_reset +lane=5 +vectors=build/g900/src/tb/vectors +period_ns=1.111"
+      "+test=workload +lane=2 +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=gaps +lane=6 +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=converge +lane=4 +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=taps +lane=1 +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=limits +lane=3 +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=save_adapt +lane=0 +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=save_reset +lane=5 +vectors=build/g900/src/tb/vectors +period_ns=1.11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_dsp",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.11,
+      "target_ns": 1.11
     },
     {
       "port": "hclk",
@@ -61,18 +61,18 @@
     ],
     "seconds": 12,
     "plusargs": [
-      "+test=workload +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=gaps +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=frozen +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=converge +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=taps +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=reenable +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=twins +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=reset_dsp +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=reset_ahb +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=dec_phase +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=tap_races +vectors=build/g900/src/tb/vectors +period_ns=1.111",
-      "+test=limits +vectors=build/g900/src/tb/vectors +period_ns=1.111"
+      "+test=workload +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=gaps +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=frozen +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=converge +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=taps +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=reenable +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=twins +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=reset_dsp +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=reset_ahb +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=dec_phase +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=tap_races +vectors=build/g900/src/tb/vectors +period_ns=1.11",
+      "+test=limits +vectors=build/g900/src/tb/vectors +period_ns=1.11"
     ]
   },
   "spec": "doc/specification.rst",

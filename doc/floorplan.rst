@@ -427,3 +427,125 @@ assertion in the RTL that checks the phase.
 hclk crossings use synchronizers or data qualified by one.
 The crossing table lists each crossing with its path count, its worst setup
 and hold slack at SS and FF, and its launch-to-capture skew.
+
+Speed grade g900
+----------------
+
+Release 1.4 is the speed grade g900 of release 1.3: the same function, ports, pins and
+outlines at a core period of 1,110 ps (900 MHz; specification, Speed grades).
+This section is the grade's plan: what fails or comes near at 1,110 ps, and the fix planned
+for each, written from release 1.3's reports before the grade's layouts were judged, and
+corrected after the review of its rows S1 to S9 (design review, Review of the speed grade's plan).
+
+Paths at 1,110 ps
+~~~~~~~~~~~~~~~~~
+
+The grade's core period is 1,110 ps: the benches make ``clk_dsp`` from half the period at a
+resolution of 1 ps, so 1,111 ps would run at 1,112 ps (design review S2).
+Release 1.3's final layouts (clean build top-pr-09) were timed at 1,110 ps by the project's flat
+timing and crossing scripts with their own extraction, as top-pr-09's reports were at 1,250 ps
+(``TCEQ_DSP_PERIOD_PS=1110``; func and shift, SS and FF, 5% OCV; runs record g900-01).
+Rows marked sign-off come from signoff-top-06 at 1,250 ps, with the period's change taken off.
+
+==================================================  ================  ==================  ====================================================
+path                                                at 1,250 ps       at 1,110 ps on the  fix planned
+                                                    (top-pr-09)       same layout
+==================================================  ================  ==================  ====================================================
+clk_dsp, every path: scan_out[8] in mode func from  +83.4 ps          -0.6 ps             the grade's layout stitches and repairs at 1,110 ps;
+u_sc2/sample_data[13], through eleven slew buffers                                        the top's repair times the port by the partition's
+of the top                                                                                view, which read this path about 40 ps better than
+                                                                                          flat timing in 1.3 (design review S1); flat timing
+                                                                                          is the check
+clk_dsp, register to register: the partition's FIR  +176.2 ps         +36.2 ps            synthesis at 1,110 ps; the power recovery after the
+tap product (u_sc7/u_fir product_im[12] from                                              tree keeps 100 ps (was 150 ps)
+g_tap[2])
+the partitions' clk_half, every path:               +352.3 ps         +250.3 ps           none
+restore_notice (clk_dsp) to the u_lms accumulators
+crossing: history SRAMs into the partitions'        +1,397.4 ps       +1,117.4 ps         none
+update registers on different dividers (clk_half
+to clk_half_scN, 8,568 paths)
+crossing: the top's clk_dsp into the partitions'    +315.2 ps         +231.2 ps           none
+clk_half (clk_dsp to clk_half_scN, 6,560 paths)
+crossing: tap writes from 400 to 800 MHz, one core  +322.3 ps         +238.3 ps           none
+period (clk_half_scN to clk_dsp, 2,440 paths)
+crossing: the top's clk_half to clk_dsp (295        +265.9 ps         +181.9 ps           none
+paths)
+crossing: clk_dsp to the top's clk_half and         +457.9 and        +317.9 and +521.6   none
+clk_qtr (961 and 233 paths)                         +661.6 ps         ps
+the partitions' clk_half pins at the top, timed by  +205.1 ps         +65.1 ps (the       none in the RTL; the top's repair times them by the
+the partition's view at one core period:                              period's 140 ps     view (design review S3)
+u_tapctl.tap_cmd_save[7] to u_sc7/tap_cmd_save                        off)
+(sign-off, signoff-top-06)
+sample inputs, 500 ps budget: rx_data[380] to       +375.4 ps         +235.4 ps (the      none; the budget stays 500 ps
+u_in.edge_data[380] (sign-off)                                        period's 140 ps
+                                                                      off)
+decisions, 2.0 ns budget on clk_qtr: dec_data[130]  +2,637.0 ps       +2,077 ps (560 ps   none
+(sign-off)                                                            off)
+hclk, every path: ahb_size[1] to                    +745.2 ps         +745.2 ps           none; the hclk crossings' bound follows the core
+u_ahb.ahb_rdata[12], a bus port path                                                      period
+hold, every clock and mode, worst at FF             +3.4 ps           +3.4 ps             hold does not depend on the period; the repair as in
+                                                                                          design review K2
+shift mode, every path                              +4,765.2 ps       +4,765.2 ps setup   none: 100 MHz in both
+                                                    setup
+==================================================  ================  ==================  ====================================================
+
+Clock budgets at 1,110 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give insertion and skew in picoseconds at 800 MHz (Targets).
+For the grade the plan restates each insertion as its share of the period, which is the tighter
+of the two; the skew limit has no share and stays 100 ps.
+
+============================================  ============  ==================  ==============================
+budget                                        at 1,250 ps   share               at 1,110 ps
+============================================  ============  ==================  ==============================
+insertion, clk_dsp, SS with OCV               595 ps        47.6% of 1,250 ps   528 ps
+insertion, divided clocks, SS with OCV        714 ps        28.56% of 2,500 ps  634 ps
+of it: top pin to partition clock pin         220 ps                            220 ps (the tree: 206 to 220
+                                                                                ps at its estimate)
+of it: partition clock pin to register        300 ps                            240 ps (about 140 ps in 1.3)
+of it: derate and margin, clk_dsp             75 ps                             68 ps
+skew in a domain and at crossing registers,   100 ps        none set            100 ps (9.0% of 1,110 ps)
+derated
+registers on port paths, from the mean        62.5 ps       5% of the period    55.5 ps
+arrival (sign-off, ASAP7)
+============================================  ============  ==================  ==============================
+
+1. Release 1.3's insertion, 360.9 ps (clk_dsp), 360.5 ps and 322.6 ps (divided; top-pr-09, clock
+   report), lies under the restated totals by 167 ps and more; the tree's structure stays 1.2's.
+2. The top's tree keeps 220 ps from its pin to a partition's pin (``clock(partition_latency_max)``);
+   the partition's share falls to 240 ps, where its tree measures about 140 ps.
+3. The clock report on the grade's layouts holds the totals (``make reports-g900``:
+   ``DSP_INSERTION_PS=528``, ``DIVIDED_INSERTION_PS=634``).
+4. The release's own aims at the SRAM clock pins (80 ps derated, 50 ps nominal) stay open as
+   in 1.2.
+
+Recovery and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Power recovery after the tree kept 150 ps of setup at 1,250 ps (12% of the period); release
+   1.2 signed off at +190.0 ps in the partition and +123.1 ps at the top, 40 ps over and 27 ps
+   under what the tree's estimate kept.
+   The grade keeps 100 ps (9% of 1,110 ps), so the top's routed slack stays over the 60 ps that
+   a later ECO keeps.
+2. Hold margins are in picoseconds and do not depend on the period: -15 ps after the tree,
+   0 ps on global routes, 5 ps (partition) and 8 ps (top) on extracted wires.
+3. Hold repair in the grade runs at FF alone, in stages of its own after the tree's repair,
+   global route and detailed route (``flow/sc/hold.tcl``, ``flow/top/hold.tcl``; design review
+   K2).
+4. Power: release 1.3's block is 154.27 mW at 1,250 ps.
+   The SRAMs' 27.0 mW (sign-off's ``macro_mw``) and about 2.5 mW of leakage do not scale with the
+   clock; the rest, 124.7 mW, scales to 140.4 mW at 1,110 ps: 169.9 mW in all.
+   The grade's bound is 3.4435 pJ/bit x 50,450 Mb/s = 173.7 mW, so the margin is 3.8 mW (2.2%),
+   and it comes from the SRAMs' fixed power (design review S4).
+   Fewer hold buffers and the recovery take power off; a growth of 2.7% in the power that scales
+   fails the goal.
+
+Outlines and pins
+~~~~~~~~~~~~~~~~~
+
+1. The partition's core is fixed at release 1.3's 54.216 x 108.540 um (``sc_core_size``), so its
+   die, 56.376 x 110.700 um, and the pins that the floorplan stage places from it are 1.3's.
+2. The top's floorplan follows from the partition's outline and the macros, as in 1.3.
+3. The grade's sign-off configurations hold both to release 1.3's final DEF by their [frozen]
+   tables.

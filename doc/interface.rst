@@ -12,7 +12,7 @@ Top ports
 ===================  ======  ============  ==========  ==================================
 port                 width   clock         edge        budget
 ===================  ======  ============  ==========  ==================================
-``clk_dsp``          1       -             southwest   800 MHz core clock
+``clk_dsp``          1       -             southwest   800 MHz core clock (900 MHz in speed grade g900)
 ``hclk``             1       -             south       250 MHz fabric clock
 ``rst_n``            1       async assert  south       synchronized release on clk_dsp
 ``hresetn``          1       async assert  south       synchronized release on hclk
@@ -300,9 +300,10 @@ It rises at the second hclk edge after the third clk_dsp edge after
 It falls at the second hclk edge after the twentieth clk_dsp edge after
 ``rst_n`` rises: the two-flop synchronizer and the 16-cycle release of the
 specification's reset sequence, then two register stages.
-At 800 MHz and 250 MHz that is at least 27 ns, so an access to a clk_dsp
-register taken in the first six hclk cycles after ``rst_n`` rises gets
-ERROR (run ``reset_dsp``).
+At 800 MHz and 250 MHz that is at least 27 ns, and at 900 MHz (speed grade
+g900, 1.11 ns) at least 25 ns, so an access to a clk_dsp register taken in
+the first six hclk cycles (24 ns) after ``rst_n`` rises gets ERROR (run
+``reset_dsp``, at both periods).
 A write answered OKAY before ``STATUS[0]`` rises, its transfer met by the
 reset, is in force after the release, since the hclk copies are sent again.
 A write that waits for the transfer path when ``STATUS[0]`` rises gets

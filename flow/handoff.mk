@@ -24,27 +24,29 @@ HANDOFF_WORK := build/handoff_work
 # at most four threads for the hand-off's timer sessions
 HANDOFF_THREADS := 4
 HANDOFF_TIMER := $(call router_at,$(HANDOFF_THREADS))
-# release 1.3: the ECO'd partition and the top with it merged (flow/eco1.mk)
-HANDOFF_SC := $(ECO1_SC)
-HANDOFF_TOP := $(ECO1_TOP)
+# release 1.4: the speed grade's layouts (grade/g900.mk), at its period, against release 1.3's hand-off
+HANDOFF_SC := $(G900)/tceq_sc
+HANDOFF_TOP := $(G900)/tceq_top
 HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.3 \
   SC_FINAL=$(HANDOFF_SC)/final SC_VIEWS=$(HANDOFF_SC)/views SC_DB=$(HANDOFF_SC)/12_final.odb \
   TOP_FINAL=$(HANDOFF_TOP)/final TOP_VIEWS=$(HANDOFF_TOP)/views TOP_DB=$(HANDOFF_TOP)/13_final.odb \
   CROSSINGS=build/reports/crossings/top/summary.txt
 # the partition's hand-off alone, in the work folder, while the top has no final layout
 HANDOFF_SC_ENV := $(HANDOFF_ENV) HANDOFF_LEVELS=tceq_sc HANDOFF_DIR=$(HANDOFF_WORK)/sc HANDOFF_WORK=$(HANDOFF_WORK)/sc_work
 
-handoff: eco1-layouts views-top-eco1
-	$(MAKE) crossings $(ECO1_REPORT_VARS)
+handoff: g900-layouts
+	$(MAKE) GRADE=g900 views-top
+	$(MAKE) crossings $(G900_REPORT_VARS)
 	$(HANDOFF_ENV) flow/handoff/collect.sh
 
-handoff-sc: final-sc-eco1 views-sc-eco1
+handoff-sc: g900-layouts
 	$(HANDOFF_SC_ENV) flow/handoff/collect.sh
 
 # each level timed from build/handoff alone, in a session of its own, against the generator's port
 # records and sign-off's report of the same layout (the folders below, or others given on the line)
-SIGNOFF_SC_OUT ?= build/signoff/tceq_sc_eco1
-SIGNOFF_TOP_OUT ?= build/signoff/tceq_top_eco1
+SIGNOFF_SC_OUT ?= build/signoff/tceq_sc_g900
+SIGNOFF_TOP_OUT ?= build/signoff/tceq_top_g900
 handoff-timing:
 	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_SC_OUT) FINAL_DEF=$(HANDOFF_SC)/final/final.def flow/handoff/time_level.sh tceq_sc
 	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_TOP_OUT) FINAL_DEF=$(HANDOFF_TOP)/final/final.def flow/handoff/time_level.sh tceq_top

@@ -109,10 +109,12 @@ $(TOP)/11_hold.odb: $(TOP)/11_detailed_route.odb flow/top/hold.tcl tools/hooks/t
 	$(call layout_stage,$@,flow/top/hold.tcl,$^,$(TOP_ENV) HOLD_STEP=routed)
 
 # ECO stage: the changes of flow/top/eco.list on the routed database, timing in both modes at SS and FF
-TOP_ECO := flow/top/eco.tcl flow/top/eco.list flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl flow/eco/spares.tcl \
+# the ECO list: the committed one, or a speed grade's (grade/GRADE.vars.mk)
+TOP_ECO_LIST ?= flow/top/eco.list
+TOP_ECO := flow/top/eco.tcl $(TOP_ECO_LIST) flow/eco/eco.tcl flow/eco/scene.tcl flow/eco/extract.tcl flow/eco/spares.tcl \
   constraints/tceq_top.shift.sdc $(TOP_SC_LIB_FF)
 $(TOP)/11_1_eco.odb: $(TOP_ECO_IN) $(TOP_ECO) tools/hooks/top_after_detailed_route.tcl $(TOP_COMMON) $(TOP_VIEWS)
-	$(call layout_stage,$@,flow/top/eco.tcl,$^,$(TOP_ENV) ECO_ROUTER="$(call router_at,2)")
+	$(call layout_stage,$@,flow/top/eco.tcl,$^,$(TOP_ENV) ECO_ROUTER="$(call router_at,2)" ECO_LIST=$(TOP_ECO_LIST))
 
 $(TOP)/12_fill.odb: $(TOP)/11_1_eco.odb flow/top/fill.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/fill.tcl,$^,$(TOP_ENV))

@@ -1,4 +1,4 @@
-# speed grade g900 (release 1.4): release 1.3's function at a 1111 ps core period (900 MHz), a new
+# speed grade g900 (release 1.4): release 1.3's function at a 1110 ps core period (900 MHz), a new
 # all-layer implementation of both levels in build/g900 with release 1.3's outlines and pins.
 #   g900-source   the grade's copy in build/g900/src: rtl/, model/ and tb/ with release 1.3's patch
 #                 (eco/eco1.patch) and the grade's own (grade/g900.patch, where it stands), and the
@@ -66,3 +66,40 @@ g900-k2-corners:
 	    test -s $(G900_K2)/$$tag.txt || exit 1; \
 	  done; done
 	head -n 8 $(G900_K2)/*.txt
+
+# the project's reports on the grade's layouts (tests/reports.mk): flat timing, clock report and
+# crossings at the grade's period, area, scan flush, the four-state start-up of the grade's RTL and
+# the divider phase on its netlists. Insertion limits: the requirements' 595 and 714 ps as their
+# shares of the 1,250 and 2,500 ps periods (47.6% and 28.56%), at 1,110 and 2,220 ps (floorplan
+# document, Speed grade g900). Run before sign-off, they read their own extraction of the final DEFs.
+G900_DSP_INSERTION_PS := 528
+G900_DIVIDED_INSERTION_PS := 634
+G900_REPORT_VARS := REPORT_SC_FINAL=$(G900)/tceq_sc/final REPORT_TOP_FINAL=$(G900)/tceq_top/final \
+  REPORT_SC_LEF=$(G900)/tceq_sc/views/tceq_sc.lef SIGNOFF_SC_OUT=build/signoff/tceq_sc_g900 \
+  SIGNOFF_TOP_OUT=build/signoff/tceq_top_g900 RTL_FILES="$(addprefix $(G900_SRC)/,$(shell tools/design_files.py tceq_top))" \
+  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) DSP_INSERTION_PS=$(G900_DSP_INSERTION_PS) \
+  DIVIDED_INSERTION_PS=$(G900_DIVIDED_INSERTION_PS)
+.PHONY: reports-g900
+reports-g900: g900-source
+	$(MAKE) reports-sc reports $(G900_REPORT_VARS)
+
+# the grade's own scripts before its sign-off runs (make signoff): the supply feed points against the
+# committed ones, the partition's equivalence, the ECO stage's refusals and repair and the spare
+# cells on the grade's databases, the bench run of design review K1 at both periods, and the reports
+.PHONY: signoff-scripts-g900 signoff-sc-g900 signoff-top-g900 release-g900
+signoff-scripts-g900: g900-layouts
+	$(MAKE) GRADE=g900 supply-check equivalence-sc test-eco-scene-refuse test-eco-repair test-spares
+	$(MAKE) test-g900-k1
+	$(MAKE) reports-g900
+
+# the whole runs write their figures to runs/signoff.csv (--record), which is committed after them
+signoff-sc-g900: g900-layouts
+	$(SIGNOFF) run signoff/tceq_sc_g900.toml --record
+
+signoff-top-g900: signoff-sc-g900
+	$(SIGNOFF) run signoff/tceq_top_g900.toml --record
+
+# the release bars on both levels of the grade, against the committed figures; nothing may be open
+release-g900: g900-layouts
+	$(SIGNOFF) run signoff/tceq_sc_g900.toml --release --out build/release/tceq_sc_g900
+	$(SIGNOFF) run signoff/tceq_top_g900.toml --release --out build/release/tceq_top_g900

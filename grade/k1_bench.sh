@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The partition bench's run save_reset of speed grade g900 (design review, finding K1: a reset during a
 # save), in the simulator, on the grade's copy build/g900/src (make g900-source):
-# 1. the copy: the run must pass at both core periods, 1.25 ns (release 1.3) and 1.111 ns (the grade);
+# 1. the copy: the run must pass at both core periods, 1.25 ns (release 1.3) and 1.11 ns (the grade);
 # 2. faulty copies, each made as make g900-source makes the copy, with one fault patch planted in a
 #    scratch copy of the patch it names (eco/eco1.patch or grade/g900.patch): the run must fail on
 #    each with a miss of its own (a line 'save_reset: ...' among the errors), and BENCH FAIL.
@@ -24,7 +24,7 @@ RUN=save_reset
 DESIGN=designs/tceq_sc_g900.json
 SRC=build/g900/src
 # the core periods, ns: release 1.3's and the grade's (grade/g900.vars.mk); the design file's own period is replaced
-PERIODS="1.25 1.111"
+PERIODS="1.25 1.11"
 # resets of the run: 2 saves x 12 offsets (E0 - 4 to E0 + 7) and one after the save
 RESETS=25
 # the patches of the copy, in the order of grade/g900.mk

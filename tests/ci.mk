@@ -20,7 +20,8 @@
 # differ (run record ci-01), so CI would check another partition than the flow builds.
 #
 # Outputs: the flow lane writes build/tceq_sc, build/tceq_top, build/checks and build/flow; each
-# side step writes its own folder (build/ci/function_sc, build/ci/function_top, build/units/trellis,
+# side step writes its own folder (build/ci/function_sc, build/ci/function_top, build/ci/function_sc_g900
+# and function_top_g900 with build/g900/src and build/g900/k1, build/units/trellis,
 # partition and top, build/units/registers, build/bench/divider_phase, build/reports/four_state);
 # no two steps that run at once write the same file. A side step's output is printed in one piece
 # when it ends (--output-sync), a failing step's too; the flow lane prints as it goes.
@@ -31,7 +32,7 @@ CI_FLOW_STEPS := ci-flow test-floorplan-top
 # make starts them in this order as slots free: after the two short ones, function-top (the
 # longest) and registers at once, units when the flow lane ends (registers started when the flow
 # lane ended and made the run 18.5 min: run record ci-01)
-CI_SIDE_STEPS := lock model-selftest function-top registers units function-sc function-sc-eco1 divider-phase four-state
+CI_SIDE_STEPS := lock model-selftest function-top registers units function-sc function-sc-eco1 function-g900 divider-phase four-state
 # a lane's make runs outside the caller's job server, with the caller's other flags and variables
 CI_OWN_MAKEFLAGS = MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))'
 

@@ -7,8 +7,8 @@
 # share of each level's cell area proposed for spares
 SPARES_SHARE ?= 0.005
 SPARES_OUT := build/spares/test
-SPARES_SC_DB := build/tceq_sc/5_scan_stitch.odb
-SPARES_TOP_DB := build/tceq_top/6_scan_stitch.odb
+SPARES_SC_DB := $(SC)/5_scan_stitch.odb
+SPARES_TOP_DB := $(TOP)/6_scan_stitch.odb
 
 .PHONY: test-spares
 

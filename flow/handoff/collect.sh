@@ -6,7 +6,8 @@
 # usage: collect.sh
 # env: TIMER (the router at a pinned thread count), HANDOFF_DIR, HANDOFF_WORK, HANDOFF_LEVELS,
 #      SC_FINAL, SC_VIEWS, SC_DB, TOP_FINAL, TOP_VIEWS, TOP_DB, CROSSINGS (the crossing report's
-#      summary); the kit's variables as tools/tools.mk exports them
+#      summary), HANDOFF_AGAINST (the release compared with, default 1.3), TCEQ_DSP_PERIOD_PS (a
+#      speed grade's period for the func constraints); the kit's variables as tools/tools.mk exports them
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 . flow/handoff/files.sh
@@ -113,13 +114,15 @@ done
   done
 } > "$new/MANIFEST.txt"
 
-# what changed from the hand-off of the release before (its sums: flow/handoff/release-1.2.sums)
-python3 flow/handoff/changes.py compare flow/handoff/release-1.2.sums "$new" 1.2 > "$work/changes.txt" \
-  || fail "the comparison with release 1.2 failed: see $work/changes.txt"
+# what changed from the hand-off of the release before (HANDOFF_AGAINST, default 1.3; its sums:
+# flow/handoff/release-RELEASE.sums)
+against=${HANDOFF_AGAINST:-1.3}
+python3 flow/handoff/changes.py compare "flow/handoff/release-$against.sums" "$new" "$against" > "$work/changes.txt" \
+  || fail "the comparison with release $against failed: see $work/changes.txt"
 cat "$work/changes.txt" >> "$new/MANIFEST.txt"
 
 TIMER=$TIMER flow/handoff/readback.sh "$new" | tee "$work/readback.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the read-back of $new failed; the old $dir stays"
 rm -rf "$dir"
 mv "$new" "$dir"
-echo "collect: $dir holds $(grep -c '^[^#][^ ]* [0-9]* [0-9a-f]\{64\} ' "$dir/MANIFEST.txt") files at commit $commit; against release 1.2: $(tail -1 "$work/changes.txt" | cut -c3-)"
+echo "collect: $dir holds $(grep -c '^[^#][^ ]* [0-9]* [0-9a-f]\{64\} ' "$dir/MANIFEST.txt") files at commit $commit; against release $against: $(tail -1 "$work/changes.txt" | cut -c3-)"

@@ -31,6 +31,7 @@ proc hold_global {} {
 proc hold_routed {} {
   set_routing_layers -signal $::sc_signal_layers -clock $::sc_clock_layers
   set ::routed_skip_hold 0
+  set ::routed_hold_only 1
   tool_hook after_detailed_route
 }
 

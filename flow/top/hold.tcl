@@ -38,6 +38,7 @@ proc hold_global {} {
 proc hold_routed {} {
   set_routing_layers -signal $::plan(signal_layers) -clock $::clock(trunk_layers)
   set ::routed_skip_hold 0
+  set ::routed_hold_only 1
   tool_hook top_after_detailed_route
 }
 

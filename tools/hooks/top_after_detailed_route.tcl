@@ -3,7 +3,10 @@
 foreach {layer ohms} $::route(via_ohms) { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 # no delay cells here: its slew repair strung nine of them (about 30 ps each) on the wire of scan_out[25]
 set_dont_use {HB*_ASAP7_75t_L}
-# a stage that leaves hold to a stage of its own (flow/top/hold.tcl) sets ::routed_skip_hold
+# a stage that leaves hold to a stage of its own (flow/top/hold.tcl) sets ::routed_skip_hold; that
+# stage, at FF alone, sets ::routed_hold_only and repairs no limits (slew and edges are the SS
+# session's: at FF alone the limit repair strung buffers on setup-critical nets, runs record g900-02)
 set hold_skip [expr {[info exists ::routed_skip_hold] && $::routed_skip_hold ? {-skip_hold} : {}}]
+if {[info exists ::routed_hold_only] && $::routed_hold_only} { lappend hold_skip -skip_design }
 repair_routed_timing -hold_margin $::plan(routed_hold_margin) -hold_args {-hold_missed_only} {*}$hold_skip \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]
