@@ -276,7 +276,7 @@ E4     the specification said that a reset clears  medium    the specification s
        the save at the next clk_half edge; with              3 core cycles after rst_sync_n), that the last      rst_sync_n low at 13 offsets from E0 - 2 to  cycles after the reset, at most one beat
        rst_sync_n taken one core cycle before a              beat still holds the taps at E0, and why (the       E0 + 10 core cycles, saves 0 and 4 of        follows it, every beat holds the taps at E0, a
        beat's edge, that beat is still sent and              FIR's taps reset at that beat's own edge, after     save_adapt, resets of 3 and 16 cycles, then  save after the reset reads the reset taps;
-       the save ends one clk_half edge later                 the beat register takes them)                       a save and the whole run replayed            open: no kept bench run resets during a save
+       the save ends one clk_half edge later                 the beat register takes them)                       a save and the whole run replayed            the kept run save_reset covers it (K1)
 E5     a restore load at the clk_dsp edge of E0    low       the specification states the port rule (no load     the assertion in every bench run of both     pass: no run fires it (signoff-sc-06, signoff-
        gives beat 0 the old taps and beats 1 to 3            from E0 to E(TAPS-1)); the assertion also refuses   levels                                       top-06)
        the restored ones, and no_load_in_save                a load while tap_cmd_save is high, which flags one
@@ -286,4 +286,73 @@ E6     the specification gave the wrong cause for  low       the cause stated: s
        dropping the update at E(TAPS-1) (that the            tap_cmd_save, and saving clears only at E(TAPS-1);
        window is the same for every beat)                    ending the window an edge earlier needs a beat-
                                                              index compare, more than two spare gates
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+
+Review of the speed grade's plan
+--------------------------------
+
+Rows S1 to S9 were found in the plan of release 1.4 (floorplan document, Speed grade g900) and
+release 1.3's reports by a review with no part in the plan; K1 and K2 are findings of a review of
+release 1.3 that the grade takes up.
+g900-03 is the runs record of the grade's trials at 1,110 ps; the clean build's figures are in the
+README.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+S1     scan_out[8] in mode func had -0.6 ps in     high      the grade's layout at 1,110 ps; flat timing at the  flat timing of the grade's final layouts,    pass in the trial g900-03: flat timing 56 of
+       flat timing at 1,110 ps on release 1.3's              grade's period is the check (make reports-g900);    func and shift, SS and FF; sign-off slack    56, clk_dsp every path +90.0 ps at SS; the
+       layout (own extraction) and +39.7 ps by               the routed hold stage at FF alone strung fifteen                                                 clean build's figure in the README
+       the partition's view, which the top's                 BUFx2 on scan_out[25] (-28.3 ps) and now repairs
+       repair uses; its top side is a chain of               hold only, and the grade's top ECO stage runs in
+       slew buffers                                          mode all
+S2     the benches make clk_dsp from half the      high      the grade's period is 1,110 ps (900.9 MHz); goal    sign-off bench and power on both grade       pass: the partition's bench logs read SIGNOFF
+       period at 1 ps: 1,111 ps ran at 1,112 ps,             period_ns at most 1.111 stands                      configurations: the bench log's clock and    clock clk_dsp 1.110000 (g900-03);
+       50,360 Mb/s decoded against the grade's                                                                   bench_decoded_mbps                           bench_decoded_mbps in the README
+       50,400
+S3     the top's sign-off times the partitions'    medium    none in the RTL or the constraints: the top's       sign-off slack on tceq_top_g900              pass in the trial g900-03: slack 42 of 42
+       clk_half pins by the partition's view at              repair times the pins by the same view and met
+       one core period: u_tapctl.tap_cmd_save[7]             them; a multicycle path would need its proof
+       to u_sc7/tap_cmd_save +205.1 ps at 1,250
+       ps, about +65 ps at 1,110 ps
+S4     energy per bit: the margin at 1,110 ps is   medium    the plan states the margin; the grade's partition   sign-off power and goals on tceq_top_g900    pass in the trial g900-03: 169.8 mW at 50,450
+       about 3.8 mW (2.2%) and comes from the                is judged first (11.161 mW in g900-03 against       (energy_pj_per_bit at most 3.4435)           Mb/s, 3.365 pJ/bit
+       SRAMs' fixed 27.0 mW; 2.7% growth of the              9.946 x 1,250/1,110 = 11.20 mW)
+       power that scales fails the goal
+S5     the plan's table compared two extractions   medium    the table redone from one extraction, each row      runs record g900-01                          pass
+       and labelled some rows with other paths;              with its own path (floorplan document, Paths at
+       it cited a run record that did not exist              1,110 ps)
+S6     the restated clock budgets and the grade's  medium    make reports-g900: tests/reports.mk on the grade's  make reports-g900 in make signoff            pass in the trial g900-03 for flat timing; the
+       reports were in no setting or target; the             layouts at 1,110 ps with insertion limits 528 and                                                clean build's reports in the README
+       divider-phase bench runs at 1.25 ns                   634 ps; the divider-phase checks are cycle-based
+                                                             (zero-delay netlists), so the period enters no
+                                                             result
+S7     the partition's port budgets, twice the     low       none: the shares stay 40% as the requirements'      sign-off slack and sdc on both grade         pass in the trial g900-03
+       estimates at 1,250 ps, are 1.78 times them            port rule, and both levels meet them at 1,110 ps;   configurations
+       at 40% of 1,110 ps (444.0 and 888.0 ps);              the hclk chain's budget is tighter than its clock
+       the hclk chain's ports take 40% of the                needs
+       core period on hclk
+S8     sign-off's limit on registers at port       low       none: 1.3 read 20.7 ps                              sign-off clocks on both grade                pass in the trial g900-03: clocks 22 of 22
+       paths falls from 62.5 to 55.5 ps (5% of                                                                   configurations                               (top), 13 of 13 (partition)
+       the period)
+S9     documents kept 1,250 ps figures (the        low       the interface gives 25 ns at 900 MHz; the           the documents                                pass
+       interface's reset time, the integration               integration notes have a section for the grade;
+       notes' clocks and reset bound); K1 and K2             rows K1 and K2 below
+       had no rows
+K1     no kept bench run took rst_sync_n low       medium    partition bench run save_reset in                   make test-g900-k1 at 1.25 and 1.11 ns;       pass: 25 of 25 resets at both periods (8,257
+       during a save (E4 was a trial only): a                grade/g900.patch: 25 resets at every clk_dsp edge   sign-off bench on tceq_sc_g900 (7 runs)      cycles); the run fails on 4 of 4 faults
+       save that goes on after the reset, a beat             from E0 - 4 to E0 + 7 at two saves (3 and 16                                                     (save_window_cut 15 misses, reset_save_goes_on
+       that is not the taps at E0, or taps or                cycles) and once at E0 + 40; from the ports: at                                                  13, reset_fir_taps_kept 21,
+       accumulators left unreset would pass every            most one beat after the reset edge R, only at R +                                                reset_accumulators_kept 6); bench_cycles of
+       run                                                   1; every beat equal to the model's taps at E0; no                                                the record unchanged (5,141)
+                                                             decision or beat after the reset; a save after it
+                                                             reads the reset taps; the stream replayed gives
+                                                             the model's beats
+K2     the flow repairs hold with SS and FF        medium    measured first (make g900-k2-corners): after the    trial make g900-k2-trial-top against the     no fix: the split removed no hold buffer; it
+       loaded in one session; sign-off's notes               tree's repair the FF hold misses are 103 and 103    grade (runs record g900-03)                  added 14 in the partition (385 against 371)
+       say that a divided clock then takes the               (partition) and 1,227 and 1,226 (top) with FF                                                    and 635 at the top (2,392 against 1,757 after
+       slow corner's latency at FF, so the flow              alone and with both loaded, and the worst divided-                                               detailed route), and its top missed setup by
+       would repair misses that sign-off does not            clock paths' clock latencies are equal; the split                                                1.0 ps after the ECO's repair
+       see                                                   (hold at FF alone in stages of its own) was tried
+                                                             and the grade keeps the combined sessions
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================

@@ -69,7 +69,7 @@ $(TOP)/1_floorplan.odb: $(TOP_SYNTH)/synth.v flow/top/floorplan.tcl $(TOP_COMMON
 $(TOP)/2_macros.odb: $(TOP)/1_floorplan.odb flow/top/macros.tcl $(TOP_COMMON) $(TOP_VIEWS)
 	$(call layout_stage,$@,flow/top/macros.tcl,$^,$(TOP_ENV))
 
-$(TOP)/3_pins.odb: $(TOP)/2_macros.odb flow/top/pins.tcl $(TOP_COMMON) $(TOP_VIEWS)
+$(TOP)/3_pins.odb: $(TOP)/2_macros.odb flow/top/pins.tcl $(TOP_COMMON) $(TOP_VIEWS) $(GRADE_TOP_PINS)
 	$(call layout_stage,$@,flow/top/pins.tcl,$^,$(TOP_ENV))
 
 $(TOP)/4_power.odb: $(TOP)/3_pins.odb flow/top/pdn.tcl $(TOP_COMMON) $(TOP_VIEWS)

@@ -35,17 +35,17 @@ endif
 g900-layouts: g900-source
 	$(MAKE) GRADE=g900 final-sc views-sc final-top
 
-# trial of finding K2: the grade with hold repaired in the repair stages' sessions (SS and FF loaded
-# together, as releases 1.2 and 1.3 did), in build/g900/k2off, against the grade's own hold buffers
-# (flow/diag/hold_census.tcl on both final databases)
-K2OFF := $(G900)/k2off
-K2OFF_VARS := GRADE=g900 HOLD_SPLIT=0 GRADE_BUILD=$(K2OFF) GRADE_SC_SETTINGS=grade/k2off.sc.tcl \
-  GRADE_TOP_SETTINGS=grade/k2off.top.tcl GRADE_ENV="TCEQ_GRADE=k2off TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS)"
+# trial of finding K2: the grade with hold repaired at FF alone, in stages of its own after the tree's
+# repair, global route and detailed route (flow/sc/hold.tcl, flow/top/hold.tcl), in build/g900/k2split,
+# against the grade's own hold buffers (flow/diag/hold_census.tcl on both final databases)
+K2SPLIT := $(G900)/k2split
+K2SPLIT_VARS := GRADE=g900 HOLD_SPLIT=1 GRADE_BUILD=$(K2SPLIT) GRADE_SC_SETTINGS=grade/k2split.sc.tcl \
+  GRADE_TOP_SETTINGS=grade/k2split.top.tcl GRADE_ENV="TCEQ_GRADE=k2split TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS)"
 .PHONY: g900-k2-trial-sc g900-k2-trial-top
 g900-k2-trial-sc: g900-source
-	$(MAKE) $(K2OFF_VARS) final-sc
+	$(MAKE) $(K2SPLIT_VARS) final-sc
 g900-k2-trial-top: g900-k2-trial-sc
-	$(MAKE) $(K2OFF_VARS) final-top
+	$(MAKE) $(K2SPLIT_VARS) final-top
 
 # finding K2's premise, measured: hold misses at FF that the flow's repair sees with FF alone and with
 # SS and FF loaded, on the grade's databases after the tree's repair, before any hold repair

@@ -29,13 +29,49 @@ lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 lassign [edge_names] west east south
 
-# clock pin in the west margin, so that its trunk runs north beside u_sc4
-place_pin -pin_name clk_dsp -layer M7 -location [list [expr {$plan(edge_margin) / 2}] 0] -force_to_die_boundary
+# a speed grade keeps its release's pins (plan(pins_def)): each signal pin's layer and shape from the
+# release's final DEF, placed or fixed as the DEF has it (orientation N); supply pins come from the grid stage
+proc place_pins_from_def {file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set name ""
+  set placed 0
+  foreach line [split [read [open $file]] "\n"] {
+    if {[regexp {^\s*- (\S+) \+ NET \S+( \+ SPECIAL)?} $line -> pin special]} {
+      set name [expr {$special eq "" ? $pin : ""}]
+    } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      set shape [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$name ne "" && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      if {$orient ne "N"} { error "pins: $name in $file is placed $orient; only N is read" }
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} { error "pins: $name of $file is no port of the netlist" }
+      lassign $shape layer x0 y0 x1 y1
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+      $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+      incr placed
+      set name ""
+    }
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+  }
+  if {$placed != $ports} { error "pins: $file places $placed of the netlist's $ports signal ports" }
+  puts "pins: $placed signal pins placed from $file"
+}
 
-set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $spine_y0 $spine_y1]
-set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $spine_y0 $spine_y1]
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr {2 * $plan(edge_margin)}] [expr {$die_x1 - $plan(edge_margin)}]]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $plan(edge_margin)
+if {[info exists plan(pins_def)] && $plan(pins_def) ne ""} {
+  place_pins_from_def $plan(pins_def)
+} else {
+  # clock pin in the west margin, so that its trunk runs north beside u_sc4
+  place_pin -pin_name clk_dsp -layer M7 -location [list [expr {$plan(edge_margin) / 2}] 0] -force_to_die_boundary
+
+  set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $spine_y0 $spine_y1]
+  set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $spine_y0 $spine_y1]
+  set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr {2 * $plan(edge_margin)}] [expr {$die_x1 - $plan(edge_margin)}]]
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $plan(edge_margin)
+}
 
 puts "pins: [llength $west] west, [llength $east] east, [llength $south] south and clk_dsp"
 save_stage
