@@ -26,8 +26,11 @@ help:
 	@echo "           clock-tree-sc clock-repair-sc global-route-sc detailed-route-sc fill-sc final-sc views-sc"
 	@echo "           equivalence-sc early-sc picture-sc"
 	@echo "top:       synth-top early-top-synth (and the top's own targets)"
-	@echo "checks:    ci-flow (synthesis to placement repair, equivalence, floorplan test, early sign-off), signoff"
-	@echo "           (layouts, the project's scripts: signoff-scripts, then signoff-sc signoff-top)"
+	@echo "grade:     GRADE=g900 before any level target builds the 900 MHz speed grade in build/g900 (grade/g900.mk):"
+	@echo "           g900-source g900-layouts signoff-scripts-g900 reports-g900 test-g900-k1 signoff-sc-g900 signoff-top-g900"
+	@echo "checks:    ci-flow (synthesis to placement repair, equivalence, floorplan test, early sign-off)"
+	@echo "release:   signoff (release 1.4: the grade's layouts, its scripts, then both whole runs), release, handoff"
+	@echo "           signoff-release13 and release-1.3 (release 1.3's sequence on release 1.2's layouts)"
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
 # the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks;

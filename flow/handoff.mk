@@ -28,7 +28,7 @@ HANDOFF_TIMER := $(call router_at,$(HANDOFF_THREADS))
 HANDOFF_SC := $(G900)/tceq_sc
 HANDOFF_TOP := $(G900)/tceq_top
 HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.3 \
+  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.3 HANDOFF_DROPIN=signoff/frozen \
   SC_FINAL=$(HANDOFF_SC)/final SC_VIEWS=$(HANDOFF_SC)/views SC_DB=$(HANDOFF_SC)/12_final.odb \
   TOP_FINAL=$(HANDOFF_TOP)/final TOP_VIEWS=$(HANDOFF_TOP)/views TOP_DB=$(HANDOFF_TOP)/13_final.odb \
   CROSSINGS=build/reports/crossings/top/summary.txt
@@ -60,3 +60,16 @@ test-handoff-readback:
 
 test-handoff-readback-sc:
 	$(HANDOFF_SC_ENV) flow/handoff/refuse.sh $(HANDOFF_WORK)/sc $(HANDOFF_WORK)/refuse
+
+# the drop-in check (flow/handoff/dropin.py) passes on the grade's partition abstract and refuses a
+# copy with one pin moved by 0.1 um and a copy with a wider outline
+.PHONY: test-dropin
+test-dropin: g900-layouts
+	mkdir -p $(HANDOFF_WORK)/dropin
+	python3 flow/handoff/dropin.py $(HANDOFF_SC)/views/tceq_sc.lef signoff/frozen/tceq_sc_release13.def
+	awk '!done && /^ *RECT / { $$2 = $$2 + 0.1; $$4 = $$4 + 0.1; done = 1 } { print }' $(HANDOFF_SC)/views/tceq_sc.lef \
+	  > $(HANDOFF_WORK)/dropin/moved.lef
+	! python3 flow/handoff/dropin.py $(HANDOFF_WORK)/dropin/moved.lef signoff/frozen/tceq_sc_release13.def
+	sed 's/^\( *SIZE \)[0-9.]*/\199.999/' $(HANDOFF_SC)/views/tceq_sc.lef > $(HANDOFF_WORK)/dropin/wide.lef
+	! python3 flow/handoff/dropin.py $(HANDOFF_WORK)/dropin/wide.lef signoff/frozen/tceq_sc_release13.def
+	@echo "test-dropin: the abstract passes; a moved pin and a wider outline are refused"

@@ -89,6 +89,7 @@ reports-g900: g900-source
 .PHONY: signoff-scripts-g900 signoff-sc-g900 signoff-top-g900 release-g900
 signoff-scripts-g900: g900-layouts
 	$(MAKE) GRADE=g900 supply-check equivalence-sc test-eco-scene-refuse test-eco-repair test-spares
+	$(MAKE) test-dropin
 	$(MAKE) test-g900-k1
 	$(MAKE) reports-g900
 
@@ -103,3 +104,14 @@ signoff-top-g900: signoff-sc-g900
 release-g900: g900-layouts
 	$(SIGNOFF) run signoff/tceq_sc_g900.toml --release --out build/release/tceq_sc_g900
 	$(SIGNOFF) run signoff/tceq_top_g900.toml --release --out build/release/tceq_top_g900
+
+# pictures of the grade's final layouts (README, runs record top-pr-10): the top with the partitions'
+# abstracts and without the grid's wires, and the partition
+.PHONY: picture-g900
+picture-g900: g900-layouts
+	mkdir -p $(G900)/pictures
+	QT_QPA_PLATFORM=offscreen TOP_SC_LEF=$(G900)/tceq_sc/views/tceq_sc.lef TOP_PICTURE_DEF=$(G900)/tceq_top/final/final.def \
+	  TOP_PICTURE=$(G900)/pictures/top.png TOP_PICTURE_NO_GRID=1 $(OPENROAD) flow/top/picture.tcl > $(G900)/pictures/top.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G900)/tceq_sc/final/final.def PICTURE_PNG=$(G900)/pictures/sc.png \
+	  $(OPENROAD) -log $(G900)/pictures/sc.log flow/sc/picture.tcl > /dev/null
+	test -s $(G900)/pictures/top.png && test -s $(G900)/pictures/sc.png

@@ -6,7 +6,8 @@
 # usage: collect.sh
 # env: TIMER (the router at a pinned thread count), HANDOFF_DIR, HANDOFF_WORK, HANDOFF_LEVELS,
 #      SC_FINAL, SC_VIEWS, SC_DB, TOP_FINAL, TOP_VIEWS, TOP_DB, CROSSINGS (the crossing report's
-#      summary), HANDOFF_AGAINST (the release compared with, default 1.3), TCEQ_DSP_PERIOD_PS (a
+#      summary), HANDOFF_AGAINST (the release compared with, default 1.3), HANDOFF_DROPIN (the
+#      folder of the release's frozen DEFs, for the drop-in check), TCEQ_DSP_PERIOD_PS (a
 #      speed grade's period for the func constraints); the kit's variables as tools/tools.mk exports them
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -120,6 +121,16 @@ against=${HANDOFF_AGAINST:-1.3}
 python3 flow/handoff/changes.py compare "flow/handoff/release-$against.sums" "$new" "$against" > "$work/changes.txt" \
   || fail "the comparison with release $against failed: see $work/changes.txt"
 cat "$work/changes.txt" >> "$new/MANIFEST.txt"
+
+# a speed grade keeps its release's outline and pins: each level's abstract against the DEF that its
+# [frozen] table starts from (HANDOFF_DROPIN: the folder of those DEFs, LEVEL_release13.def)
+if [ -n "${HANDOFF_DROPIN:-}" ]; then
+  for level in $handoff_levels; do
+    python3 flow/handoff/dropin.py "$new/$level.lef" "$HANDOFF_DROPIN/${level}_release13.def" > "$work/$level.dropin.txt" \
+      || fail "$(cat "$work/$level.dropin.txt")"
+    sed 's/^/# /' "$work/$level.dropin.txt" >> "$new/MANIFEST.txt"
+  done
+fi
 
 TIMER=$TIMER flow/handoff/readback.sh "$new" | tee "$work/readback.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the read-back of $new failed; the old $dir stays"
