@@ -530,9 +530,11 @@ Recovery and hold repair
    a later ECO keeps.
 2. Hold margins are in picoseconds and do not depend on the period: -15 ps after the tree,
    0 ps on global routes, 5 ps (partition) and 8 ps (top) on extracted wires.
-3. Hold repair in the grade runs at FF alone, in stages of its own after the tree's repair,
-   global route and detailed route (``flow/sc/hold.tcl``, ``flow/top/hold.tcl``; design review
-   K2).
+3. Hold repair stays in the repair stages' sessions with SS and FF loaded.
+   The plan had it at FF alone, in stages of its own after the tree's repair, global route and
+   detailed route (``flow/sc/hold.tcl``, ``flow/top/hold.tcl``; design review K2); the trial
+   added 14 hold buffers in the partition and 635 at the top, and the FF misses that the flow's
+   repair sees were the same with both corners loaded (runs record g900-03).
 4. Power: release 1.3's block is 154.27 mW at 1,250 ps.
    The SRAMs' 27.0 mW (sign-off's ``macro_mw``) and about 2.5 mW of leakage do not scale with the
    clock; the rest, 124.7 mW, scales to 140.4 mW at 1,110 ps: 169.9 mW in all.
@@ -547,5 +549,8 @@ Outlines and pins
 1. The partition's core is fixed at release 1.3's 54.216 x 108.540 um (``sc_core_size``), so its
    die, 56.376 x 110.700 um, and the pins that the floorplan stage places from it are 1.3's.
 2. The top's floorplan follows from the partition's outline and the macros, as in 1.3.
+   Its signal pins are placed from release 1.3's final DEF (``plan(pins_def)``): the pins stage
+   places them by the netlist, and with the grade's netlist it moved 689 of them (runs record
+   g900-03).
 3. The grade's sign-off configurations hold both to release 1.3's final DEF by their [frozen]
    tables.

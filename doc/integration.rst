@@ -22,6 +22,13 @@ signoff-top-05        whole sign-off of that top: SIGNOFF PASS
 signoff-sc-05         whole sign-off of that partition: SIGNOFF PASS
 handoff-04            ``make handoff`` of that build
 handoff-01            the hand-off timing against sign-off (release 1.0)
+top-pr-10             the clean build of release 1.4, the speed grade g900:
+                      both levels at 1.110 ns from an empty build folder at
+                      commit 693babe (partition DEF 600f74964d47, top DEF
+                      708cdb6487aa); its project reports
+signoff-sc-07         whole sign-off of that partition: SIGNOFF PASS
+signoff-top-07        whole sign-off of that top: SIGNOFF PASS
+handoff-06            ``make handoff`` of that build, against release 1.3
 ====================  ======================================================
 
 The layouts hold every RTL change, the AHB slave of commit 8a6e61c
@@ -154,6 +161,70 @@ spare_9_nor1   NOR2x1       ``eco1_update``     ``eco1_update_n`` and ``tap_cmd_
 11. In mode ``all`` the ECO stage also sizes and moves cells and runs the
     router's repair. It fixes no timing by routing alone (layer or
     detour).
+
+Speed grade g900 (release 1.4)
+------------------------------
+
+Release 1.4 is release 1.3's function at a core period of 1.110 ns, a new all-layer
+implementation of both levels (specification, Speed grades; floorplan document, Speed grade
+g900).
+It drops into release 1.3's chip floorplan: every figure below is of the clean build top-pr-10
+and its sign-off runs signoff-sc-07 and signoff-top-07.
+
+1. Clocks. The period is 1.110 ns, not 1.111 ns: the benches make ``clk_dsp`` from half the
+   period at a resolution of 1 ps (design review S2).
+
+==================================  ======================  ==========================  ============
+clock                               period at g900          setup / hold uncertainty    release 1.3
+==================================  ======================  ==========================  ============
+clk_dsp                             1.110 ns (900.9 MHz)    37.5 / 10 ps                1.25 ns
+clk_half (nine divide-by-2 gates)   2.220 ns                75 / 10 ps                  2.5 ns
+clk_qtr (divide-by-4 gate)          4.440 ns                150 / 10 ps                 5.0 ns
+hclk                                4.0 ns                  120 / 10 ps                 4.0 ns
+shift mode, clk_dsp and hclk        10 ns                   300 / 10 ps                 10 ns
+==================================  ======================  ==========================  ============
+
+2. Port budgets. The requirements' figures in picoseconds stay; the shares of the period follow it.
+
+========================================  ==========  ========  ========================================  ==========
+ports                                     edge        clock     budget at g900                            release
+                                                                                                          1.3
+========================================  ==========  ========  ========================================  ==========
+rx_*, div_align                           west        clk_dsp   in 500 ps max, 0 min                      as 1.3
+dec_data, dec_valid, dec_phase            east        clk_qtr   out 2.0 ns max, 0 min                     as 1.3
+ahb_*                                     south       hclk      in and out 2.2 ns max, 0 min              as 1.3
+scan_in[34:0], scan_out[34:0], scan_en,   south       clk_dsp   444.0 ps max (40% of the core period), 0  0.5 ns
+scan_mode, in mode func                                         min
+scan_in[35], scan_out[35], in mode func   south       hclk      444.0 ps max (40% of the core period), 0  0.5 ns
+                                                                min
+partition ports on clk_dsp (tceq_sc)      spine edge  clk_dsp   444.0 ps max (40%), 0 min                 0.5 ns
+partition ports on clk_half (tceq_sc)     spine edge  clk_half  888.0 ps max (40%), 0 min                 1.0 ns
+rst_n, hresetn                            south       none      1.110 ns to the synchronizer              1.25 ns
+========================================  ==========  ========  ========================================  ==========
+
+3. Same outline, pins and ports as release 1.3.
+   The partition is 56.376 x 110.700 um with 292 signal pins on its spine edge; the top is
+   238.896 x 271.620 um with 784 signal pins.
+   Sign-off's frozen check holds both levels' layouts to release 1.3's DEF (partition: pins, pin
+   order, outline; top: ports, pins, outline), and the hand-off's ``MANIFEST.txt`` states that
+   each abstract (LEF) keeps release 1.3's outline and every signal pin's name, direction, layer
+   and shape (``flow/handoff/dropin.py``).
+4. Power at TT on sign-off's workload at 1.110 ns: the block 170.26 mW at 50,450 Mb/s decoded,
+   3.375 pJ/bit (release 1.3: 154.27 mW at 44,800 Mb/s, 3.444 pJ/bit); each partition 11.161 mW
+   (release 1.3: 9.946 mW).
+   The SRAMs count at the requirements' 1.5 and 3.0 mW each (27.0 mW), which do not scale with
+   the clock.
+5. Timing views: each level's Liberty at SS, TT and FF is written from the func constraints at
+   1.110 ns, one corner a session, without the driving cell on the clock port.
+   The hand-off's constraint files give the grade's periods and budgets resolved for each corner.
+6. Insertion from the ``clk_dsp`` pin, SS with 5% derate: ``clk_dsp`` 368.2 ps, ``clk_half``
+   370.3 ps, ``clk_qtr`` 341.9 ps (latest register), within the grade's 528 and 634 ps
+   (clock report, top-pr-10).
+7. Spare cells: 12 clusters (168 cells, 0.49% of the cell area) in the partition and 8 clusters
+   (112 cells, 0.38%) at the top, all free, named and listed as in release 1.3
+   (``tceq_sc.spares.txt``, ``tceq_top.spares.txt``).
+8. The grade's layouts differ from release 1.3's in every cell and wire: the hand-off's layouts,
+   netlists, parasitics and timing views all change (handoff-06).
 
 Clocks
 ------

@@ -454,10 +454,13 @@ the release that it grades.
 grade      release   ``clk_dsp``         ``clk_half``  ``clk_qtr``  ``hclk``  decoded per block
 =========  ========  ==================  ============  ===========  ========  ==================
 (none)     1.0-1.3   1.25 ns, 800 MHz    2.5 ns        5.0 ns       4.0 ns    44.8 Gb/s
-g900       1.4       1.111 ns, 900 MHz   2.222 ns      4.444 ns     4.0 ns    50.4 Gb/s
+g900       1.4       1.110 ns, 900 MHz   2.220 ns      4.440 ns     4.0 ns    50.45 Gb/s
 =========  ========  ==================  ============  ===========  ========  ==================
 
 1. At g900 each leaf runs at 0.9 GBd.
+   The period is 1.110 ns (900.9 MHz), not 1.111 ns: the benches make ``clk_dsp`` from half
+   the period at a resolution of 1 ps, and 1.110 ns is the longest period at or under 1.111 ns
+   that they run as set.
 2. Setup uncertainty stays 37.5, 75 and 150 ps on the core clocks and 120 ps on ``hclk``,
    which exceed 3% of the grade's periods; hold uncertainty stays 10 ps.
 3. Port budgets in picoseconds stay as the interface gives them: sample input 500 ps,
@@ -465,7 +468,7 @@ g900       1.4       1.111 ns, 900 MHz   2.222 ns      4.444 ns     4.0 ns    50
    The scan ports in mode func and the partition's ports keep their shares of the period
    (40%).
 4. Latencies in core cycles stay as above: the add-compare-select recursion in one core
-   cycle (1.111 ns at g900), a sample's effect on its taps within 28 core cycles (31.1 ns).
+   cycle (1.110 ns at g900), a sample's effect on its taps within 28 core cycles (31.1 ns).
 5. Shift mode stays at 100 MHz.
 6. The func constraints take the grade's core period in picoseconds from the environment
    variable ``TCEQ_DSP_PERIOD_PS``; without it they give 1,250 ps.

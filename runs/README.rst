@@ -52,6 +52,16 @@ signoff-sc-06   tceq_sc   whole sign-off   +190.0      +3.9        0         0 j
 signoff-top-06  tceq_top  whole sign-off   +123.1      +0.6        0         0 judged   2,972.1   SIGNOFF PASS
 handoff-05      both      hand-off         -           -           -         -          -         1.3 views
 ci-02           -         make ci          -           -           -         -          -         18.5 min
+g900-01         tceq_top  flat timing of   -0.6        +3.4        -         -          -         plan of the
+                          1.3 at 1.110 ns                                                         grade
+g900-02         both      grade at         +131.2      +4.2        0         0          3,495.2   1.110 ns;
+                          1.111 ns                                                                hold at FF
+                                                                                                  repairs hold
+g900-03         both      grade trials     +130.7      +4.3        0         0          3,511.1   K2: combined
+                          at 1.110 ns                                                             sessions kept
+top-pr-10       both      clean build      +153.1      +6.3        0         0 judged   3,021.3   release 1.4
+signoff-sc-07   tceq_sc   whole sign-off   +130.7      +4.3        0         0 judged   3,511.1   SIGNOFF PASS
+signoff-top-07  tceq_top  whole sign-off   +153.1      +6.3        0         0 judged   3,021.3   SIGNOFF PASS
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -94,3 +104,12 @@ clone), whose whole runs of the ECO configurations are ``signoff-sc-06.txt`` and
 ``signoff-top-06.txt`` and whose project reports are in ``reports/top-pr-09/``; their lock line
 (not applicable in the clone) is left out. ``release-1.3-sc.txt`` and ``release-1.3-top.txt`` are
 the release runs on the same layouts in the working checkout.
+g900-01 times release 1.3's final layouts at the grade's period (1,110 ps) with the project's flat
+timing and crossing scripts; it made no layout.
+g900-02 is the grade's first build at 1,111 ps; g900-03 its trials at 1,110 ps, hold at FF alone
+against both corners loaded (design review K2), with whole sign-off runs on copies of the grade's
+configurations that are not kept.
+``signoff-sc-07.txt`` and ``signoff-top-07.txt`` are the whole runs of the clean build top-pr-10
+(``make signoff`` at commit 693babe in a fresh clone), whose project reports are in
+``reports/top-pr-10/``; their lock line (not applicable in the clone) is left out.
+``top-pr-10-top.png`` and ``top-pr-10-sc.png`` are its final layouts (``make picture-g900``).
