@@ -24,7 +24,7 @@ handoff-04            ``make handoff`` of that build
 handoff-01            the hand-off timing against sign-off (release 1.0)
 top-pr-10             the clean build of release 1.4, the speed grade g900:
                       both levels at 1.110 ns from an empty build folder at
-                      commit 693babe (partition DEF 600f74964d47, top DEF
+                      commit 824b260 (partition DEF 600f74964d47, top DEF
                       708cdb6487aa); its project reports
 signoff-sc-07         whole sign-off of that partition: SIGNOFF PASS
 signoff-top-07        whole sign-off of that top: SIGNOFF PASS
@@ -224,7 +224,11 @@ rst_n, hresetn                            south       none      1.110 ns to the 
    (112 cells, 0.38%) at the top, all free, named and listed as in release 1.3
    (``tceq_sc.spares.txt``, ``tceq_top.spares.txt``).
 8. The grade's layouts differ from release 1.3's in every cell and wire: the hand-off's layouts,
-   netlists, parasitics and timing views all change (handoff-06).
+   netlists, parasitics, timing views and constraints change; both abstracts, ``tceq_sc.lef``
+   and ``tceq_top.lef``, are release 1.3's byte for byte (handoff-06: 2 equal, 27 changed).
+9. Timing from the hand-off files alone (``make handoff-timing``, handoff-06) is within 14.6 ps
+   of sign-off in register setup (pessimistic) and 1.7 ps in hold (optimistic), and up to
+   58.1 ps pessimistic at the outputs.
 
 Clocks
 ------

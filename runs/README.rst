@@ -62,6 +62,8 @@ g900-03         both      grade trials     +130.7      +4.3        0         0  
 top-pr-10       both      clean build      +153.1      +6.3        0         0 judged   3,021.3   release 1.4
 signoff-sc-07   tceq_sc   whole sign-off   +130.7      +4.3        0         0 judged   3,511.1   SIGNOFF PASS
 signoff-top-07  tceq_top  whole sign-off   +153.1      +6.3        0         0 judged   3,021.3   SIGNOFF PASS
+handoff-06      both      hand-off         -           -           -         -          -         1.4 views
+ci-03           -         make ci          -           -           -         -          -         @@CIMIN min
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -110,6 +112,9 @@ g900-02 is the grade's first build at 1,111 ps; g900-03 its trials at 1,110 ps, 
 against both corners loaded (design review K2), with whole sign-off runs on copies of the grade's
 configurations that are not kept.
 ``signoff-sc-07.txt`` and ``signoff-top-07.txt`` are the whole runs of the clean build top-pr-10
-(``make signoff`` at commit 693babe in a fresh clone), whose project reports are in
+(``make signoff`` at commit 824b260 in a fresh clone), whose project reports are in
 ``reports/top-pr-10/``; their lock line (not applicable in the clone) is left out.
+``release-1.4-sc.txt`` and ``release-1.4-top.txt`` are the release runs on the same layouts in
+the working checkout; handoff-06 is the hand-off of that build, and ci-03 times ``make ci`` with
+the grade's step.
 ``top-pr-10-top.png`` and ``top-pr-10-sc.png`` are its final layouts (``make picture-g900``).

@@ -147,3 +147,35 @@ top-pr-09,tceq_top,signoff,power,154.27,mW,TT,workload
 top-pr-09,tceq_top,flat_timing,setup_slack,83.4,ps,SS,scan_out[8]
 top-pr-09,tceq_top,flat_timing,hold_slack,3.4,ps,FF,ports
 top-pr-09,both,area_report,chip_instances,213058,count,,237000 planned
+g900-01,tceq_top,flat_timing,setup_slack,-0.6,ps,SS,release 1.3's layout at 1110 ps; scan_out[8]
+g900-01,tceq_top,flat_timing,setup_slack_r2r,36.2,ps,SS,release 1.3's layout at 1110 ps
+g900-01,tceq_top,crossings,hold_slack,5.3,ps,FF,release 1.3's layout at 1110 ps
+g900-02,tceq_sc,signoff,setup_slack,131.2,ps,SS,1111 ps
+g900-02,tceq_sc,signoff,power,11.098,mW,TT,1111 ps
+g900-02,tceq_top,eco_stage,setup_slack,-28.3,ps,SS,scan_out[25] after the routed hold stage at FF alone
+g900-03,tceq_sc,hold_census,hold_buffers,385,count,,hold at FF alone
+g900-03,tceq_sc,hold_census,hold_buffers,371,count,,SS and FF loaded
+g900-03,tceq_top,hold_census,hold_buffers,2392,count,,hold at FF alone; after detailed route
+g900-03,tceq_top,hold_census,hold_buffers,1757,count,,SS and FF loaded; after detailed route
+g900-03,tceq_top,k2_corners,hold_misses_ff,1227,count,FF,FF alone; after the tree's repair
+g900-03,tceq_top,k2_corners,hold_misses_ff,1226,count,FF,SS and FF loaded; after the tree's repair
+g900-03,tceq_sc,k2_corners,hold_misses_ff,103,count,FF,either way
+g900-03,tceq_top,signoff,power,169.78,mW,TT,copy of the configuration on the combined layouts
+top-pr-10,tceq_sc,signoff,setup_slack,130.7,ps,SS,tceq_sc_g900 at 1110 ps
+top-pr-10,tceq_sc,signoff,hold_slack,4.3,ps,FF,tceq_sc_g900
+top-pr-10,tceq_sc,signoff,power,11.161,mW,TT,workload at 1110 ps
+top-pr-10,tceq_top,signoff,setup_slack,153.1,ps,SS,tceq_top_g900 at 1110 ps; scan_out[8]
+top-pr-10,tceq_top,signoff,hold_slack,6.3,ps,FF,tceq_top_g900
+top-pr-10,tceq_top,signoff,power,170.26,mW,TT,workload at 1110 ps
+top-pr-10,tceq_top,signoff,bench_decoded_mbps,50450,Mb/s,,+period_ns=1.11
+top-pr-10,tceq_top,signoff,energy_pj_per_bit,3.3749,pJ/bit,TT,goal at most 3.4435
+top-pr-10,tceq_top,flat_timing,setup_slack,121.3,ps,SS,clk_dsp
+top-pr-10,tceq_top,flat_timing,setup_slack_r2r,123.9,ps,SS,clk_dsp
+top-pr-10,tceq_top,flat_timing,hold_slack,5.0,ps,FF,clk_half_scN
+top-pr-10,tceq_top,crossings,hold_slack,5.2,ps,FF,clk_half_scN to clk_dsp
+top-pr-10,tceq_sc,hold_census,hold_buffers,371,count,,final
+top-pr-10,tceq_top,hold_census,hold_buffers,1376,count,,final
+top-pr-10,both,area_report,chip_instances,212435,count,,237000 planned
+top-pr-10,both,make_signoff,duration,59,min,,fresh clone at 824b260
+handoff-06,tceq_top,handoff_timing,setup_slack,159.5,ps,SS,sign-off 174.1
+handoff-06,tceq_top,crossings,hold_slack,4.6,ps,FF,sign-off extraction

@@ -25,6 +25,19 @@ tceq_sc_eco1,setup_slack_ns,0.189963
 tceq_sc_eco1,synth_cells,22407
 tceq_sc_eco1,timed_endpoints,18485
 tceq_sc_eco1,wire_length_um,112011
+tceq_sc_g900,bench_cycles,5141
+tceq_sc_g900,cell_area_um2,3511.05
+tceq_sc_g900,core_area_um2,5884.6
+tceq_sc_g900,die_area_um2,6240.82
+tceq_sc_g900,excepted_endpoints,0
+tceq_sc_g900,exceptions,3
+tceq_sc_g900,hold_slack_ns,0.004251
+tceq_sc_g900,period_ns,1.11
+tceq_sc_g900,power_mw,11.161
+tceq_sc_g900,setup_slack_ns,0.130741
+tceq_sc_g900,synth_cells,22394
+tceq_sc_g900,timed_endpoints,18485
+tceq_sc_g900,wire_length_um,112765
 tceq_top,bench_cycles,6937
 tceq_top,bench_decoded_mbps,44800
 tceq_top,cell_area_um2,2972.13
@@ -55,3 +68,19 @@ tceq_top_eco1,setup_slack_ns,0.123096
 tceq_top_eco1,synth_cells,14202
 tceq_top_eco1,timed_endpoints,29453
 tceq_top_eco1,wire_length_um,290012
+tceq_top_g900,bench_cycles,7095
+tceq_top_g900,bench_decoded_mbps,50450
+tceq_top_g900,cell_area_um2,3021.31
+tceq_top_g900,core_area_um2,10866.2
+tceq_top_g900,die_area_um2,64888.9
+tceq_top_g900,energy_pj_per_bit,3.37485
+tceq_top_g900,excepted_endpoints,2302
+tceq_top_g900,exceptions,15
+tceq_top_g900,hold_slack_ns,0.006315
+tceq_top_g900,max_delays_ns,11.11
+tceq_top_g900,period_ns,1.11
+tceq_top_g900,power_mw,170.261
+tceq_top_g900,setup_slack_ns,0.153087
+tceq_top_g900,synth_cells,14207
+tceq_top_g900,timed_endpoints,29453
+tceq_top_g900,wire_length_um,345483
