@@ -294,46 +294,46 @@ Review of the speed grade's plan
 Rows S1 to S9 were found in the plan of release 1.4 (floorplan document, Speed grade g900) and
 release 1.3's reports by a review with no part in the plan; K1 and K2 are findings of a review of
 release 1.3 that the grade takes up.
-g900-03 is the runs record of the grade's trials at 1,110 ps; the clean build's figures are in the
-README.
+g900-03 is the runs record of the grade's trials at 1,110 ps; top-pr-10 is the clean build of
+release 1.4, with its sign-off runs signoff-sc-07 and signoff-top-07.
 
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 ID     failing case                                severity  fix                                                 test or run                                  state
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
-S1     scan_out[8] in mode func had -0.6 ps in     high      the grade's layout at 1,110 ps; flat timing at the  flat timing of the grade's final layouts,    pass in the trial g900-03: flat timing 56 of
-       flat timing at 1,110 ps on release 1.3's              grade's period is the check (make reports-g900);    func and shift, SS and FF; sign-off slack    56, clk_dsp every path +90.0 ps at SS; the
-       layout (own extraction) and +39.7 ps by               the routed hold stage at FF alone strung fifteen                                                 clean build's figure in the README
+S1     scan_out[8] in mode func had -0.6 ps in     high      the grade's layout at 1,110 ps; flat timing at the  flat timing of the grade's final layouts,    pass in top-pr-10: flat timing 56 of 56,
+       flat timing at 1,110 ps on release 1.3's              grade's period is the check (make reports-g900);    func and shift, SS and FF; sign-off slack    clk_dsp every path +121.3 ps at SS; sign-off
+       layout (own extraction) and +39.7 ps by               the routed hold stage at FF alone strung fifteen                                                 setup +153.1 ps (scan_out[8], signoff-top-07)
        the partition's view, which the top's                 BUFx2 on scan_out[25] (-28.3 ps) and now repairs
        repair uses; its top side is a chain of               hold only, and the grade's top ECO stage runs in
        slew buffers                                          mode all
 S2     the benches make clk_dsp from half the      high      the grade's period is 1,110 ps (900.9 MHz); goal    sign-off bench and power on both grade       pass: the partition's bench logs read SIGNOFF
        period at 1 ps: 1,111 ps ran at 1,112 ps,             period_ns at most 1.111 stands                      configurations: the bench log's clock and    clock clk_dsp 1.110000 (g900-03);
-       50,360 Mb/s decoded against the grade's                                                                   bench_decoded_mbps                           bench_decoded_mbps in the README
+       50,360 Mb/s decoded against the grade's                                                                   bench_decoded_mbps                           bench_decoded_mbps 50,450 (signoff-top-07)
        50,400
-S3     the top's sign-off times the partitions'    medium    none in the RTL or the constraints: the top's       sign-off slack on tceq_top_g900              pass in the trial g900-03: slack 42 of 42
+S3     the top's sign-off times the partitions'    medium    none in the RTL or the constraints: the top's       sign-off slack on tceq_top_g900              pass in signoff-top-07: slack 42 of 42
        clk_half pins by the partition's view at              repair times the pins by the same view and met
        one core period: u_tapctl.tap_cmd_save[7]             them; a multicycle path would need its proof
        to u_sc7/tap_cmd_save +205.1 ps at 1,250
        ps, about +65 ps at 1,110 ps
-S4     energy per bit: the margin at 1,110 ps is   medium    the plan states the margin; the grade's partition   sign-off power and goals on tceq_top_g900    pass in the trial g900-03: 169.8 mW at 50,450
-       about 3.8 mW (2.2%) and comes from the                is judged first (11.161 mW in g900-03 against       (energy_pj_per_bit at most 3.4435)           Mb/s, 3.365 pJ/bit
+S4     energy per bit: the margin at 1,110 ps is   medium    the plan states the margin; the grade's partition   sign-off power and goals on tceq_top_g900    pass in signoff-top-07: 170.26 mW at 50,450
+       about 3.8 mW (2.2%) and comes from the                is judged first (11.161 mW in g900-03 against       (energy_pj_per_bit at most 3.4435)           Mb/s, 3.3749 pJ/bit (trial g900-03: 3.365)
        SRAMs' fixed 27.0 mW; 2.7% growth of the              9.946 x 1,250/1,110 = 11.20 mW)
        power that scales fails the goal
 S5     the plan's table compared two extractions   medium    the table redone from one extraction, each row      runs record g900-01                          pass
        and labelled some rows with other paths;              with its own path (floorplan document, Paths at
        it cited a run record that did not exist              1,110 ps)
-S6     the restated clock budgets and the grade's  medium    make reports-g900: tests/reports.mk on the grade's  make reports-g900 in make signoff            pass in the trial g900-03 for flat timing; the
-       reports were in no setting or target; the             layouts at 1,110 ps with insertion limits 528 and                                                clean build's reports in the README
+S6     the restated clock budgets and the grade's  medium    make reports-g900: tests/reports.mk on the grade's  make reports-g900 in make signoff            pass in top-pr-10: every report of make
+       reports were in no setting or target; the             layouts at 1,110 ps with insertion limits 528 and                                                reports-g900 passes (insertion 368.2 ps)
        divider-phase bench runs at 1.25 ns                   634 ps; the divider-phase checks are cycle-based
                                                              (zero-delay netlists), so the period enters no
                                                              result
-S7     the partition's port budgets, twice the     low       none: the shares stay 40% as the requirements'      sign-off slack and sdc on both grade         pass in the trial g900-03
+S7     the partition's port budgets, twice the     low       none: the shares stay 40% as the requirements'      sign-off slack and sdc on both grade         pass in signoff-sc-07 and signoff-top-07
        estimates at 1,250 ps, are 1.78 times them            port rule, and both levels meet them at 1,110 ps;   configurations
        at 40% of 1,110 ps (444.0 and 888.0 ps);              the hclk chain's budget is tighter than its clock
        the hclk chain's ports take 40% of the                needs
        core period on hclk
-S8     sign-off's limit on registers at port       low       none: 1.3 read 20.7 ps                              sign-off clocks on both grade                pass in the trial g900-03: clocks 22 of 22
-       paths falls from 62.5 to 55.5 ps (5% of                                                                   configurations                               (top), 13 of 13 (partition)
+S8     sign-off's limit on registers at port       low       none: 1.3 read 20.7 ps                              sign-off clocks on both grade                pass in signoff-top-07 and signoff-sc-07:
+       paths falls from 62.5 to 55.5 ps (5% of                                                                   configurations                               clocks 22 of 22 (top), 13 of 13 (partition)
        the period)
 S9     documents kept 1,250 ps figures (the        low       the interface gives 25 ns at 900 MHz; the           the documents                                pass
        interface's reset time, the integration               integration notes have a section for the grade;

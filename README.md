@@ -1,10 +1,10 @@
 # Hartebeest-TCEQ
 
-Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz.
+Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz; release 1.4 is its 900 MHz speed grade g900 (clk_dsp at 1.110 ns).
 Each subcarrier carries one leaf's 0.8 GBd dual-polarization 16QAM, trellis-coded at 7 bits per 4D symbol.
 A partition `tceq_sc` (2x2 complex T/2 FIR, 4D subset metrics, 8-state radix-4 Viterbi decoder, delayed LMS on the 400 MHz clock) is hardened once and placed eight times in the top `tceq_top`, which holds the sample history and tap store in 17 SRAM macros, the 800-to-200 MHz gearbox, the dividers and the AHB-Lite register slave.
 
-<img src="runs/top-pr-08-routed.png" width="320" alt="routed top of releases 1.2 and 1.3: eight partitions in two rows around the SRAM spine, supply grid left out"> <img src="runs/eco-02-spares.png" width="240" alt="release 1.3's ECO in the partition: the two used spare cells and the changed nets, signal wiring hidden">
+<img src="runs/top-pr-10-top.png" width="320" alt="routed top of release 1.4 at 900 MHz: eight partitions in two rows around the SRAM spine, supply grid left out"> <img src="runs/top-pr-10-sc.png" width="150" alt="routed partition of release 1.4">
 
 The documents are in `doc/`: the specification, the interface, the floorplan and clocking plan, the design review and the integration notes.
 The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists the runs.
@@ -13,15 +13,34 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 | release | commit | layouts | sign-off runs |
 |---|---|---|---|
+| 1.4 | @@C14 | clean build top-pr-10 (`make signoff` at commit 824b260): the speed grade g900, both levels new at 1.110 ns; partition DEF 600f74964d47, top DEF 708cdb6487aa | `runs/signoff-sc-07.txt`, `runs/signoff-top-07.txt`; release bars `runs/release-1.4-sc.txt`, `runs/release-1.4-top.txt` |
 | 1.3 | dc63140 | clean build top-pr-09 (`make signoff` at commit b50fa28): 1.2's bases rebuilt to their sums, the partition ECO'd in metal only (DEF 31088fe53a45), the top's DEF 1.2's (8ff60bb512e6) with the new partition in its GDS | `runs/signoff-sc-06.txt`, `runs/signoff-top-06.txt`; release bars `runs/release-1.3-sc.txt`, `runs/release-1.3-top.txt` |
 | 1.2 | 9002b72 | clean build top-pr-08 (`make signoff` at commit 6f6a599); partition DEF 4abe0cc19388, top DEF 8ff60bb512e6 | `runs/signoff-sc-05.txt`, `runs/signoff-top-05.txt`; release bars `runs/release-1.2-sc.txt`, `runs/release-1.2-top.txt` |
 | 1.1 | 7ad71f5 | clean build top-pr-06 (commit 7cac382); partition DEF ec5c60af3aa3, top DEF 76b56c3bcac2 | `runs/signoff-sc-04.txt`, `runs/signoff-top-04.txt`; `runs/release-1.1-sc.txt`, `runs/release-1.1-top.txt` |
 | 1.0 | ac90e7c | clean build top-pr-05 (commit d542e9b); partition DEF ec5c60af3aa3, top DEF 6dc22cc1ab05 | `runs/signoff-sc-03.txt`, `runs/signoff-top-03.txt`; `runs/release-1.0-sc.txt`, `runs/release-1.0-top.txt` |
 
 Releases are named by commit; this repository has no remote, and a clone holds no tag.
-To tag them in a clone: `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
-Each release rebuilds from its commit: 1.2 from 9002b72 (`make signoff` there signs off 1.2's configurations), 1.1 from 7ad71f5.
-Release 1.2's configurations, `signoff/tceq_sc.toml` and `signoff/tceq_top.toml`, stay runnable on the bases (`make signoff-sc signoff-top`) and are 1.2's record.
+To tag them in a clone: `git tag v1.4 @@C14`, `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
+
+How each release is rebuilt:
+1. 1.4: `make signoff`, then `make release` and `make handoff`, at its commit or later (the grade builds in `build/g900`).
+2. 1.3: at its commit dc63140, `make signoff`. On later commits its sequence stays in the Makefile (`make signoff-release13`, `make release-1.3`) and its configurations stay runnable on such a build; it was not rebuilt from a later commit (Open, item 12).
+3. 1.2 from 9002b72, 1.1 from 7ad71f5, 1.0 from ac90e7c; release 1.2's configurations, `signoff/tceq_sc.toml` and `signoff/tceq_top.toml`, stay runnable on its layouts (`make signoff-sc signoff-top`).
+
+## Release 1.4
+
+Release 1.4 is a faster grade of release 1.3: its function at a core period of 1.110 ns (900.9 MHz), leaves at 0.9 GBd, 50.4 Gb/s decoded per block, with release 1.3's outlines, pins and ports, so that it drops into the same chip floorplan. It is a new all-layer implementation of both levels (specification, Speed grades; floorplan document, Speed grade g900; integration notes, Speed grade g900).
+`make signoff` on the clean build top-pr-10 gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and `tceq_top_g900` (29 checks); `make release` (`signoff run --release`) on the same layouts in the working checkout gives SIGNOFF PASS at `tceq_sc_g900` (30 checks) and `tceq_top_g900` (31 checks), lock and record passing (`runs/release-1.4-sc.txt`, `runs/release-1.4-top.txt`); its hand-off is `runs/handoff-06.rst`.
+
+What changed from release 1.3, and why:
+1. The period is one make variable of the grade (`G900_PERIOD_PS` in `grade/g900.vars.mk`), carried to synthesis, the layout stages, the views, the benches (`+period_ns=1.11`) and sign-off (`[[mode]] vars`). The func constraints take it from `TCEQ_DSP_PERIOD_PS` and keep setup uncertainty at 37.5, 75 and 150 ps, the locked limits' figures, which exceed 3% of the grade's periods. `make GRADE=g900 TARGET` builds any level target of the grade in `build/g900`; without `GRADE` the targets build release 1.2's base as before.
+2. 1.110 ns, not 1.111 ns: the benches make `clk_dsp` from half the period at 1 ps, so 1.111 ns ran at 1.112 ns and decoded 50,360 Mb/s, under the grade's 50,400 (design review S2).
+3. Function: release 1.3's patched copy (`eco/eco1.patch`, unchanged), then `grade/g900.patch`, which adds the partition bench run `save_reset` and no RTL (design review K1). No path needed an RTL change.
+4. Flow: synthesis at the grade's period; the power recovery after the tree keeps 100 ps of setup (150 ps at 1.25 ns); the partition's core fixed to release 1.3's (`sc_core_size`); the top's pins placed from release 1.3's DEF (`plan(pins_def)`), since the pins stage had moved 689 of them with the new netlist; the top's ECO stage in mode all (`grade/g900.top.list`).
+5. Hold repair (design review K2): measured first, the trap of sign-off's notes does not act in this flow (FF misses after the tree's repair are equal with FF alone and with both corners loaded). Hold at FF alone in stages of its own (`flow/sc/hold.tcl`, `flow/top/hold.tcl`) was tried and added 14 hold buffers in the partition and 635 at the top, so the grade keeps the combined sessions (runs record g900-03). With release 1.3's pins and the grade's flow the top has 1,376 hold buffers (1.2: 1,859) and the partition 371 (541).
+6. Plan before layout: release 1.3's layouts timed at 1.110 ns (runs record g900-01: flat timing -0.6 ps at `scan_out[8]`, every other path met), restated clock budgets, the power margin, reviewed by a review with no part in the plan (design review S1 to S9).
+7. Sign-off configurations `signoff/tceq_sc_g900.toml` and `signoff/tceq_top_g900.toml`, each with its level's locked limits, the grade's modes and port budgets, a `[frozen]` table that starts from release 1.3's layout (`signoff/frozen/`, generated by `grade/frozen_def.py`) and keeps pins, pin order and outline (partition) or ports, pins and outline (top), and the grade's goals. The settings shared by every release moved into `signoff/*.common.toml`; 1.2 and 1.3's modes and budgets at 1.25 ns into `signoff/*.modes.toml`.
+8. `make signoff`, `make release` and `make handoff` are now release 1.4's; the hand-off's `MANIFEST.txt` compares with release 1.3's hand-off (`flow/handoff/release-1.3.sums`) and states the drop-in: both abstracts keep release 1.3's outline and every signal pin (`flow/handoff/dropin.py`, refusals in `make test-dropin`). In the hand-off of top-pr-10 (`runs/handoff-06.rst`) both abstracts, `tceq_sc.lef` and `tceq_top.lef`, are release 1.3's byte for byte; the other 27 files changed.
 
 ## Release 1.3
 
@@ -55,87 +74,72 @@ What changed from release 1.1:
 
 ## State
 
-The figures come from the clean build top-pr-09 (`runs/top-pr-09.rst`): `make signoff` at commit b50fa28 from a fresh clone with an empty build folder, 98 min, whose whole sign-off runs are `runs/signoff-sc-06.txt` and `runs/signoff-top-06.txt` (layouts: ECO'd partition DEF sha256 31088fe53a45, top DEF 8ff60bb512e6; the bases equal to their recorded sums). Later commits change documents, records, CI and the ECO picture's make target only.
+The figures come from the clean build top-pr-10 (`runs/top-pr-10.rst`): `make signoff` at commit 824b260 from a fresh clone with an empty build folder, 59 min, whose whole sign-off runs are `runs/signoff-sc-07.txt` and `runs/signoff-top-07.txt` (layouts: partition DEF sha256 600f74964d47, top DEF 708cdb6487aa). Release 1.3's column is its clean build top-pr-09 at 1.25 ns. Later commits change documents, records and CI only.
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
-**Signed off.** `make signoff` gives SIGNOFF PASS at `tceq_sc_eco1` (28 checks) and at `tceq_top_eco1` (29 checks), after the project's own scripts pass on the same layouts. `signoff/pending` is empty (removed).
+**Signed off.** `make signoff` gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and at `tceq_top_g900` (29 checks), after the project's own scripts pass on the same layouts. `signoff/pending` is empty (removed).
 
-| target (requirements) | limit | measured | corner, run |
-|---|---|---|---|
-| clock | 800 MHz, 3% setup uncertainty, 10 ps hold | partition setup +190.0 ps, hold +3.9 ps; top setup +123.1 ps, hold +0.6 ps | SS / FF with 5% OCV, signoff-sc-06, signoff-top-06 |
-| flat timing across the hierarchy | setup and hold met | 56 of 56 items in func and shift at SS and FF; worst setup +83.4 ps at SS (`scan_out[8]`); worst hold +3.4 ps at FF (ports), +5.1 ps register to register | flat timing, top-pr-09 |
-| throughput | 44.8 Gb/s per block | 44,800 Mb/s decoded | bench, signoff-top-06 |
-| power | - | 154.27 mW per block, each partition counted at 9.946 mW | TT, workload activity, signoff-top-06 |
-| ACS recursion | 1 core cycle | 1 core cycle (assertion in `sc_vit`) | benches and unit benches |
-| sample to updated tap | at most 28 core cycles | 20 or 21 core cycles (assertion in `tceq_sc`) | partition unit bench, `make units` |
-| partition size | about 28,000 instances | 22,418 synthesized cells (the patched copy 22,407), 24,129 placed instances at TAPS = 4, the largest FIR length allowed, spare cells aside | area report, top-pr-09 |
-| top's own size | about 13,000 instances | 14,202 synthesized cells; 20,026 placed instances, 1,859 of them hold buffers, spare cells aside | area report, top-pr-09; hold census, top-pr-08 |
-| chip size | about 237,000 instances | 213,058 (top and eight partitions, spare cells aside) | area report, top-pr-09 |
-| utilization | 58% partition, 52% top's own area | at the floorplan, where the outline is sized from them: 57.9% and 51.8%, met; final: 60.0% (over by 2.0 points) and 55.3% (over by 3.3 points), from placement repair, the clock tree and hold buffers (floorplan document, Utilization) | floorplan stage logs, top-pr-08; area report, top-pr-09 |
-| channels between partitions | at most 12 um | 3.672 um | area report, top-pr-09 |
-| insertion from the clk_dsp pin | 595 ps clk_dsp, 714 ps divided | clk_dsp 360.9 ps, clk_half 360.5 ps, clk_qtr 322.6 ps (latest register) | SS derated, clock report, top-pr-09 |
-| skew | 100 ps in a domain and at crossing registers | 53.0 ps in clk_dsp; 89.6 ps clk_dsp to clk_half (at an SRAM clock pin; 52.9 ps between registers); 68.0 ps clk_dsp to clk_qtr | SS derated, func and shift, clock report, top-pr-09 |
-| SLVT share | at most 28% of instances | 0.9% partition, 3.9% top | area report, top-pr-09 |
-| static IR drop | 3% per rail: 1.8% partition, 1.2% top | partition 0.18%; top VDD 0.975% (6.82 mV at `clkbuf_leaf_5_clk_dsp_spine`), VSS 0.855% (5.99 mV at `u_sc1`) | TT, signoff-sc-06, signoff-top-06 |
-| scan | chains inside each level, at most 2,000 flops | 36 chains; every chain shifts in simulation; spare flops outside the chains | scan flush on the final netlists, top-pr-09 |
-| crossing table | no negative slack | 36 of 36 checks met; worst hold +5.3 ps at FF (clk_dsp to the partitions' clk_half, and back) | crossings, top-pr-09 |
-| divider phase | phase held through reset and realignment | RTL 5 of 5 runs; final netlists of both levels 3 of 3 seeds each from random starts | `make divider-phase`, top-pr-09 |
-| benches | - | partition (patched copy, 6 runs with `save_adapt`): 100% lines and branches, mutants 28 of 30, control 19 of 20, faults of the change 3 of 3; top: 100% lines and branches, mutants 28 of 30, control 20 of 20; the register checks kill partition 22 and control 97, top 3 and 28 | signoff-sc-06, signoff-top-06, `make registers` |
+| target (requirements) | limit | release 1.4 at 1.110 ns (top-pr-10) | release 1.3 at 1.25 ns (top-pr-09) | corner, run |
+|---|---|---|---|---|
+| clock | 900 MHz grade (800 MHz base), setup uncertainty at least 37.5, 75, 150 and 120 ps, 10 ps hold | partition setup +130.7 ps, hold +4.3 ps; top setup +153.1 ps, hold +6.3 ps | partition +190.0 / +3.9 ps; top +123.1 / +0.6 ps | SS / FF with 5% OCV, signoff-sc-07, signoff-top-07 |
+| flat timing across the hierarchy | setup and hold met | 56 of 56 items in func and shift at SS and FF; worst setup +121.3 ps at SS (clk_dsp), +123.9 ps register to register; worst hold +5.0 ps at FF | 56 of 56; +83.4 ps (`scan_out[8]`); +3.4 ps | flat timing, top-pr-10 |
+| throughput | 50.4 Gb/s per block at the grade (44.8 at the base) | 50,450 Mb/s decoded | 44,800 Mb/s | bench at `+period_ns=1.11`, signoff-top-07 |
+| energy per decoded bit | no worse than 1.3's 3.4435 pJ/bit | 170.26 mW, 3.375 pJ/bit; each partition counted at 11.161 mW | 154.27 mW, 3.444 pJ/bit; 9.946 mW | TT, workload activity at the run's period |
+| ACS recursion | 1 core cycle | 1 core cycle (assertion in `sc_vit`, in every bench run at 1.11 ns) | 1 core cycle | benches, signoff-sc-07 |
+| sample to updated tap | at most 28 core cycles | 20 or 21 core cycles (assertion in `tceq_sc`) | 20 or 21 | benches and the partition unit bench |
+| partition size | about 28,000 instances | 22,394 synthesized cells, 23,981 placed instances (spare cells aside) | 22,418 (patched copy 22,407); 24,129 | area report, top-pr-10 |
+| top's own size | about 13,000 instances | 14,207 synthesized cells; 20,587 placed, 1,376 of them hold buffers | 14,202; 20,026, 1,859 | area report and hold census, top-pr-10 |
+| chip size | about 237,000 instances | 212,435 | 213,058 | area report |
+| utilization | 58% partition, 52% top's own area | at the floorplan 57.9% (release 1.3's core) and 51.8%; final 59.7% and 55.6% | 57.9% and 51.8%; 60.0% and 55.3% | floorplan stage logs; area report |
+| channels between partitions | at most 12 um | 3.672 um | 3.672 um | area report |
+| insertion from the clk_dsp pin | 595 and 714 ps at 800 MHz; at the grade 528 ps clk_dsp, 634 ps divided (the same shares of the period) | clk_dsp 368.2 ps, clk_half 370.3 ps, clk_qtr 341.9 ps | 360.9, 360.5, 322.6 ps | SS derated, clock report |
+| skew | 100 ps in a domain and at crossing registers | 48.8 ps in clk_dsp; 78.3 ps clk_dsp to clk_half; 92.5 ps in clk_half (`u_sc2/u_lms.hist_pop` to the clock pin of `u_hist_y2`); 44.8 ps clk_dsp to clk_qtr | 53.0; 89.6; 84.6; 68.0 ps | SS derated, clock report |
+| SLVT share | at most 28% of instances | partition 1.7% (398 SLVT, 23,751 LVT); top 6.3% (1,306 SLVT, 19,393 LVT, 25 macros) | 0.9%, 3.9% | final DEFs, area report |
+| static IR drop | 3% per rail: 1.8% partition, 1.2% top | partition VDD 0.145%, VSS 0.223%; top VDD 1.132% (7.93 mV at `_17514_`), VSS 0.960% (6.72 mV at `u_sc1`) | 0.18%; 0.975%, 0.855% | TT, signoff-sc-07, signoff-top-07 |
+| scan | chains inside each level, at most 2,000 flops | 36 chains, at most 903 flops each (partition); every chain shifts in simulation | same | scan flush, top-pr-10 |
+| crossing table | no negative slack | 36 of 36; worst setup +185.8 ps (clk_qtr to clk_dsp, SS), worst hold +5.2 ps (the partitions' clk_half to clk_dsp, FF) | 36 of 36; +5.3 ps | crossings, top-pr-10 |
+| divider phase | phase held through reset and realignment | final netlists of both levels 3 of 3 seeds each; RTL in `make ci` | same | divider phase, top-pr-10 |
+| four-state start-up | no control output unknown after reset | pass (the grade's RTL) | pass | four-state, top-pr-10 |
+| benches | - | partition (7 runs with `save_adapt` and `save_reset`): 100% lines and branches, mutants 28 of 30, control 19 of 20, faults 6 of 6; top (12 runs at 1.11 ns): 100% lines and branches, mutants 28 of 30, control 20 of 20 | the same but 6 partition runs and 3 faults | signoff-sc-07, signoff-top-07 |
 
-Targets of the ECO (release 1.3), from its configurations and top-pr-09:
+Targets of the grade (release 1.4):
 
-| target of the ECO | measured | state |
+| target of the grade | measured | state |
 |---|---|---|
-| sign-off's `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` 0 | partition 0, 0, 0, 0 (`nets_rerouted` 7); top 0, 0, 0 from its netlist, and its DEF equal to 1.2's (`make eco1-top-same`) | met; the top's `cells_moved` is not a sign-off figure (Open, item 11) |
-| `[frozen]`: pins, pin order, outline, placement and base layers of 1.2's partition | 5 of 5 | met |
-| `[frozen]`: the top's ports, netlist, clock tree and logic | 4 of 4 | met |
-| setup and hold at SS and FF in func and shift | partition +190.0 / +3.9 ps; top +123.1 / +0.6 ps; through the two spares +390.3 ps setup (SS), +19.6 ps hold (FF); the new path from the top's `u_tapctl.tap_cmd_save[7]` into `u_sc7/tap_cmd_save` is now the top's worst register setup, +205.1 ps (handoff-05) | met |
-| spares used, named in the hand-off, with the count left by kind | 2 used; nand 23 and nor 23 of 24 left, every other kind all free | met |
-| the new run fails on 1.2's RTL and passes on the patch | fails (29 beats unlike the model's), passes (8 saves, 32 beats) | met |
-| equivalence of the ECO'd netlist with the changed RTL | sign-off's equiv 5 of 5; the project's proofs both equivalent | met |
-
-Targets of release 1.2, beside release 1.1 (top-pr-06):
-
-| target of release 1.2 | release 1.1 | release 1.2 | state |
-|---|---|---|---|
-| top hold buffers at most 1,500 | 4,498 | 1,859 (884 before register data, 505 of them for the 384 sample ports' hold; 148 scan; 86 SRAM inputs) | open after three attempts (exp-01 c and d, top-pr-07) |
-| partition hold buffers at most 500 | 1,068 | 541 (498 before scan inputs) | open after three attempts (exp-01 b, c, g); 434 in exp-01 g, before the spare cells moved the placement |
-| derated skew in clk_dsp at most 80 ps | 89.4 ps | 52.9 ps | met |
-| derated skew clk_dsp to clk_half at crossing registers at most 80 ps | 90.1 ps | 52.9 ps between registers; 89.6 ps at SRAM clock pins | open at the SRAM pins (design review C1) |
-| nominal skew at most 50 ps | 51.9 ps, 52.3 ps | 28.8 ps in clk_dsp; 59.0 ps clk_dsp to clk_half at SRAM pins | met in clk_dsp; open at the SRAM pins |
-| insertion within 595 and 714 ps | 369.8, 363.4, 356.7 ps | 360.9, 360.5, 322.6 ps | met |
-| crossing table with no negative slack | 36 of 36 | 36 of 36 | met |
-| setup slack at SS at least 60 ps | +261.7 ps, +269.7 ps | +190.0 ps, +123.1 ps | met |
-| partition utilization at most 60.0%, final, spare cells in | 60.7% | 60.0% | met |
-| top's own utilization at most 55.0%, final, spare cells in | 56.7% | 55.3% | open (floorplan document, Utilization) |
-| block power at most 150.0 mW | 155.53 mW | 154.27 mW | open: the SRAM clock pins take 35.50 mW (runs record rec-01) |
-| partition power at most 9.6 mW | 10.08 mW | 9.946 mW | open after three attempts (exp-01 b, c to g) |
-| spare cells, at most 1% of each level's cell area | none | 0.49% partition, 0.38% top | met |
+| `period_ns` at most 1.111 at both levels | 1.11 at both (the benches run at 1.110 ns) | met |
+| port budgets: `rx_*` 500 ps, `dec_*` 2.0 ns on clk_qtr, `ahb_*` 2.2 ns; scan ports in func 40% of the core period (444.0 ps) | in the constraints; sign-off's sdc check passes at both levels | met |
+| SIGNOFF PASS at both levels from one clean build, every locked limit | `tceq_sc_g900` 28, `tceq_top_g900` 29 checks (top-pr-10) | met |
+| `bench_decoded_mbps` at least 50,400 | 50,450 | met |
+| energy per decoded bit no worse than 1.3's (goal `energy_pj_per_bit` at most 3.4435) | 3.3749 pJ/bit (170.26 mW at 50,450 Mb/s); partition 11.161 mW beside 1.3's 9.946 mW | met |
+| drop-in: partition pins, pin order and outline, top ports, pins and outline of 1.3 | frozen 3 of 3 at each level; hand-off abstracts equal in outline and all 292 and 784 signal pins | met |
+| the requirements' other targets at 900 MHz | the table above | met |
+| headroom: shortest clk_dsp period at which the worst func setup at SS still meets, from sign-off's slack | partition 979 ps (1,110 less 130.7 ps; a clk_dsp FIR path); top 957 ps (1,110 less 153.1 ps; `scan_out[8]`, whose 40% budget moves with the period, so that path alone would hold to 855 ps) | recorded; an estimate that moves every path with the core period |
+| hold buffers, against 1.2's 1,859 and 541 and its aims 1,500 and 500 | top 1,376, partition 371 | met; the K2 change removed none (design review K2) |
+| spare cells, at most 1% of each level's cell area | 0.49% partition (12 clusters), 0.38% top (8 clusters), listed in the hand-off | met |
 
 Closed:
-1. The tap-save change: specified, reviewed (E1 to E6), patched in `eco/`, and made in metal only through two spare cells of 1.2's routed partition, with SIGNOFF PASS on both ECO configurations from one clean build.
-2. The ECO stage rewires spare cells from its list (`net`, `gate`, `loads`), chooses each spare by query, routes only the changed nets and refuses a list that no free spare serves (`make test-eco-refuse`: 7 refused).
-3. `[frozen]` tables in sign-off (G4): the partition 5 of 5, the top 4 of 4; the project's metal-only checks are retired; `base-check` stays.
-4. The requirements' utilization targets have a row in the table above (G5).
-5. From 1.2: hold repair without padding, spare cells at both levels, derated skew in clk_dsp 53.0 ps, shared tie cells, partition utilization 60.0% against 1.2's own target of 60.0%, releases named by commit, two more DRC draws.
+1. Release 1.4: the 900 MHz speed grade of release 1.3, a new all-layer implementation of both levels with 1.3's outlines, pins and ports, signed off from one clean build with the goals above.
+2. The plan (floorplan document, Speed grade g900) and its review (design review S1 to S9), each finding with its fix or reason and its run.
+3. K1: the kept bench run `save_reset` resets the partition during a save at 25 offsets and checks from the ports; it fails on four faults (design review K1). E4 is covered by it.
+4. K2: the premise measured and the split tried (runs record g900-03); the grade keeps the combined sessions, and its hold buffers meet 1.2's aims at both levels.
+5. From 1.3 and before: the items closed there stand; 1.2's open item on hold buffers is met by the grade.
 
-Open (release 1.2's items stand, with 1.2's figures, since 1.3 changes no cell):
-1. Top hold buffers 1,859 against 1,500 and partition 541 against 500 (three attempts each, exp-01 and top-pr-07). At the top, the sample ports' hold (505 buffers before register data, ends at `u_in.edge_data`) and the crossings through inverters (454 chains) remain; in the partition, 498 are before scan inputs, on shift paths whose neighbouring flops sit on different leaves of the tree.
-2. Skew at the SRAM clock pins: 89.6 ps derated and 59.0 ps nominal between clk_dsp registers and SRAM clock pins, against this release's 80 and 50 ps (the requirements' 100 ps is met). The 30 ps SRAM lead (36 ps at the tree's estimate) causes it; a 20 ps lead is the next step, at the cost of hold cells at the SRAM inputs.
-3. Top utilization 55.3% against 55.0% at the final layout (floorplan document, Utilization).
-4. Power: block 154.27 mW against 150.0 mW, partition 9.946 mW against 9.6 mW. The SRAM clock pins take 35.50 mW of the top's own 47.70 mW and toggle on every clk_half cycle of the workload; cutting them needs a clock gate on the history SRAMs in the RTL, which this release keeps. In the partition the register clock pins take 3.44 mW of 9.95 mW.
-5. The top's sign-off hold is +0.6 ps (shift, FF): the routed repair holds each end at its 8 ps margin and no further.
-6. Sign-off's mutant check still lists five survivors: partition 21, 22 and control 97, top 3 and 28 (it sees the ports only); the register checks kill four, and partition 21 has no effect by the specification's proof (Mutants that no port shows).
-7. The ECO stage fixes no timing by routing alone in metal-only mode. It does not stitch a spare flop into a scan chain, so a change that needs a flop is refused. Its retry after a router stop on a pin without access (DRT-1231) was never needed and is unexercised.
-8. Placed size: the block holds 213,058 instances against the 237,000 estimate at TAPS = 4, the largest FIR length allowed; the top's own 20,026 are 1.5 times the 13,000 estimate.
-9. Partition clock pins can stand up to 6 ps past the plan's 220 ps share after routing (design review C5).
-10. Timing from the hand-off files alone is more pessimistic than sign-off (integration notes); the SRAM views are typical only; the top bench holds 12 runs, sign-off's limit.
-11. The frozen check refuses a start layout equal to the final one ("frozen.start is the final layout itself"), and the top's own layout is 1.2's byte for byte. The top's `[frozen]` table therefore starts from 1.2's top netlist (ports, netlist, clock tree, logic), and `make eco1-top-same` (the DEF equal to the base's, seen to refuse a moved cell) stands in for its placement, pins, outline and base layers; `cells_moved` is no figure of that run.
-12. No kept bench run resets the partition during a save (design review E4). A trial on the patched copy (not kept) reset it at 13 offsets around a save's first edge and found the specification's statement to hold; it needed internal signals, and a kept run would observe the ports only.
-13. The change was seen by sign-off's random mutant draw only under other seeds (seed 4 drew `save_window` stuck at 0, which `save_adapt` kills); the three faults of the change in `signoff/tceq_sc_eco1.toml` are the standing test of the changed lines.
-14. The flow's hold repair runs with the SS and FF corners loaded; sign-off's notes on closing (`signoff help closing`) say that a divided clock then gets the slow corner's latency at FF, so the flow repairs hold misses that sign-off, one corner at a time, does not see. This is a likely share of the hold buffers of item 1, for the next all-layer base; a metal-only release cannot remove cells.
+Open:
+1. Skew at the SRAM clock pins: 92.5 ps derated and 60.7 ps nominal in clk_half, between `u_sc2/u_lms.hist_pop` and the clock pin of `u_hist_y2`, against release 1.2's own aims of 80 and 50 ps (the requirements' 100 ps is met). clk_dsp to clk_half now meets them (78.3 and 47.7 ps). The 30 ps SRAM lead is the cause, as in 1.2.
+2. Top's own utilization 55.6% at the final layout against release 1.2's aim of 55.0% (the requirements' 52% is met at the floorplan, 51.8%).
+3. Power: release 1.2's aims (150.0 mW block, 9.6 mW partition) were set at 800 MHz; at the grade the block is 170.26 mW and the partition 11.161 mW. The SRAM clock pins take 42.42 mW of the top's own 53.49 mW by their Liberty; cutting them needs a clock gate on the history SRAMs in the RTL.
+4. The top's VDD drop is 1.132% against its 1.2% share, 0.07 points of margin at 900 MHz (1.3: 0.975%).
+5. Sign-off's mutant check lists the five survivors of 1.3 (partition 21, 22 and control 97, top 3 and 28); the register checks kill four, and partition 21 has no effect by the specification's proof.
+6. The ECO stage does not stitch a spare flop into a chain, and its retry after DRT-1231 is unexercised.
+7. Placed size: 212,435 instances against the 237,000 estimate at TAPS = 4, the largest FIR length allowed; the top's own 20,587 are 1.6 times the 13,000 estimate.
+8. Partition clock pins stand 206 to 220 ps from the top's pin at the tree's estimate, at the edge of the plan's 220 ps share (design review C5).
+9. Timing from the hand-off files alone is more pessimistic than sign-off; the SRAM views are typical only; the top bench holds 12 runs, sign-off's limit.
+10. The divider-phase benches run at 1.25 ns; they are cycle-based, on zero-delay netlists, so the period enters no result (design review S6).
+11. The headroom figures move every path with the core period; clk_half paths move twice as fast and 40%-share ports 0.6 times.
+12. The func constraints' text changed for the grade (the period from the environment, setup uncertainty as the larger of 3% and the 1.25 ns figure); their values at 1.25 ns are 1.3's. Release 1.3 was not rebuilt from this commit; it rebuilds from its own (dc63140).
+13. Sign-off's `.odb` reader refuses the router's databases (schema 0.139 against 0.129), so frozen starts are DEFs.
 
-RTL freeze: declared at commit 647de2c. Later RTL changes name the finding that calls for them (R1: commit 8a6e61c). Releases 1.1 and 1.2 change no RTL; release 1.3's RTL change is `eco/eco1.patch`, applied to a copy.
+RTL freeze: declared at commit 647de2c. Later RTL changes name the finding that calls for them (R1: commit 8a6e61c). Releases 1.1 and 1.2 change no RTL; release 1.3's RTL change is `eco/eco1.patch`, applied to a copy; release 1.4 adds a bench run in `grade/g900.patch` and no RTL.
 
 ## Test command
 
@@ -143,20 +147,20 @@ RTL freeze: declared at commit 647de2c. Later RTL changes name the finding that 
 make ci
 ```
 
-It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`: `make eco1-source`, then `make test-eco1-bench`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
+It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
-From a clean clone of commit 421f245 with an empty build folder and an empty HOME, `.ci/run` passed in 18.5 min on this machine (15 cores), with release 1.3's step in; CI aims at 20 min (runs record ci-02; release 1.2's 18.0 min in ci-01).
+@@CI
 
 ## Build, sign off and hand off
 
 1. Make `build/` a link to a folder of your own (it is not committed).
-2. `make signoff`: release 1.2's layouts of both levels (with their ECO stages, `flow/sc/eco.list` and `flow/top/eco.list`, both empty) and the top's base; the ECO (`flow/eco1.mk`: the patched copy, its synthesis, the ECO stage on the partition with `eco/eco1.sc.list`, its final layout and views, the top's final layout with the new partition); the project's scripts (the bases against their recorded sums, `eco1-top-same`, the ECO'd partition's equivalence, the ECO and spare-cell tests, `test-eco1-bench`, `make reports-eco1`); then the whole sign-off runs of `tceq_sc_eco1` and `tceq_top_eco1`, which record their figures in `runs/signoff.csv`. About 100 minutes on 8 threads (top-pr-09: 98 min).
-3. `make release`: the release bars on both ECO configurations.
-4. `make handoff`: the views of both levels of release 1.3 with stand-alone constraints and the spare-cell listings in `build/handoff/`, read back; `MANIFEST.txt` lists them and says which equal release 1.2's. `make handoff-timing` times each level from those files alone.
-5. `make signoff-sc signoff-top`: release 1.2's configurations on the bases.
-6. `make eco1-logic-diff`, `make picture-eco1`: the ECO's logic difference and its picture (runs record eco-02).
-7. `make diagnosis`: hold buffers by class with their clock paths, power by group and area by kind on the base layouts and sign-off's folders (runs record rec-01).
+2. `make signoff`: release 1.4. Both levels of the grade at 1.110 ns in `build/g900` (`make g900-layouts`: the grade's copy `build/g900/src`, synthesis and every layout stage with `GRADE=g900`); the project's scripts on them (`make signoff-scripts-g900`: supply feed points, equivalence, the ECO stage's refusals and repair, spare cells, the drop-in check, `test-g900-k1`, `make reports-g900`); then the whole sign-off runs of `tceq_sc_g900` and `tceq_top_g900`, which record their figures in `runs/signoff.csv`. 59 min on 8 threads (top-pr-10).
+3. `make release`: the release bars on both grade configurations.
+4. `make handoff`: the views of both levels of release 1.4 with stand-alone constraints at the grade's period, the spare-cell listings and the crossing table in `build/handoff/`, read back; `MANIFEST.txt` lists them, says which equal release 1.3's, and states the drop-in of both abstracts. `make handoff-timing` times each level from those files alone.
+5. `make signoff-release13`, `make release-1.3`: release 1.3's sequence (release 1.2's layouts, the ECO, its scripts and configurations); `make signoff-sc signoff-top`: release 1.2's configurations on its layouts.
+6. `make g900-k2-corners`, `make g900-k2-trial-top`: design review K2's measurement and the trial of hold at FF alone (runs record g900-03); `make picture-g900`: the pictures of the grade's layouts.
+7. `make eco1-logic-diff`, `make picture-eco1`: release 1.3's ECO (runs record eco-02); `make diagnosis`: hold buffers, power and area by class on release 1.2's layouts (runs record rec-01).
 
 ## Needed on the machine
 
@@ -164,4 +168,4 @@ From a clean clone of commit 421f245 with an empty build folder and an empty HOM
 2. The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD for pictures, Verilator, and the ASAP7 platform of the open flow in `$FLOW_HOME`.
 3. Python 3 with NumPy, for the model.
 4. A Python with the klayout module (`$PYTHON_EXE`), for the hand-off's read-back of the GDS.
-5. `patch`, to apply `eco/eco1.patch` to the copy.
+5. `patch`, to apply `eco/eco1.patch` and `grade/g900.patch` to the copies.
