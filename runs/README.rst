@@ -63,7 +63,7 @@ top-pr-10       both      clean build      +153.1      +6.3        0         0 j
 signoff-sc-07   tceq_sc   whole sign-off   +130.7      +4.3        0         0 judged   3,511.1   SIGNOFF PASS
 signoff-top-07  tceq_top  whole sign-off   +153.1      +6.3        0         0 judged   3,021.3   SIGNOFF PASS
 handoff-06      both      hand-off         -           -           -         -          -         1.4 views
-ci-03           -         make ci          -           -           -         -          -         @@CIMIN min
+ci-03           -         make ci          -           -           -         -          -         14.9 min
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition

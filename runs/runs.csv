@@ -179,3 +179,4 @@ top-pr-10,both,area_report,chip_instances,212435,count,,237000 planned
 top-pr-10,both,make_signoff,duration,59,min,,fresh clone at 824b260
 handoff-06,tceq_top,handoff_timing,setup_slack,159.5,ps,SS,sign-off 174.1
 handoff-06,tceq_top,crossings,hold_slack,4.6,ps,FF,sign-off extraction
+ci-03,both,make_ci,duration,896,s,,fresh clone of c25ccf1; empty HOME
