@@ -89,21 +89,77 @@ reports-g900: g900-source
 .PHONY: signoff-scripts-g900 signoff-sc-g900 signoff-top-g900 release-g900
 signoff-scripts-g900: g900-layouts
 	$(MAKE) GRADE=g900 supply-check equivalence-sc test-eco-scene-refuse test-eco-repair test-spares
-	$(MAKE) test-dropin
+	$(MAKE) test-dropin DROPIN_ABSTRACTS=$(G900)/tceq_sc/views DROPIN_LEVELS=tceq_sc
 	$(MAKE) test-g900-k1
 	$(MAKE) reports-g900
 
+# frozen starts of the grade's configurations (the [frozen] start of signoff/tceq_sc_g900.toml and
+# signoff/tceq_top_g900.toml), in build/frozen: release 1.3's header, die, rows and pins from its
+# committed pin and outline table (signoff/frozen/LEVEL_release13.txt, grade/frozen_table.py), with
+# the components of the level's final DEF in build/g900 (grade/frozen_start.py). Sign-off's frozen
+# check reads the start as a netlist too and fails on a start with no cell; the kept pins, pin order,
+# outline and ports judge no component, so the build's own serve. A rule without GRADE: the final
+# DEFs come from g900-layouts, which the sign-off targets make first
+FROZEN := build/frozen
+G900_STARTS := $(FROZEN)/tceq_sc_release13.def $(FROZEN)/tceq_top_release13.def
+.PHONY: frozen-starts test-frozen-start
+frozen-starts: $(G900_STARTS)
+
+$(FROZEN)/%_release13.def: signoff/frozen/%_release13.txt grade/frozen_start.py $(G900)/%/final/final.def
+	mkdir -p $(FROZEN)
+	python3 grade/frozen_start.py $< $@ $(G900)/$*/final/final.def
+
 # the whole runs write their figures to runs/signoff.csv (--record), which is committed after them
 signoff-sc-g900: g900-layouts
+	$(MAKE) $(FROZEN)/tceq_sc_release13.def
 	$(SIGNOFF) run signoff/tceq_sc_g900.toml --record
 
 signoff-top-g900: signoff-sc-g900
+	$(MAKE) $(FROZEN)/tceq_top_release13.def
 	$(SIGNOFF) run signoff/tceq_top_g900.toml --record
 
 # the release bars on both levels of the grade, against the committed figures; nothing may be open
 release-g900: g900-layouts
+	$(MAKE) frozen-starts
 	$(SIGNOFF) run signoff/tceq_sc_g900.toml --release --out build/release/tceq_sc_g900
 	$(SIGNOFF) run signoff/tceq_top_g900.toml --release --out build/release/tceq_top_g900
+
+# sign-off's frozen check on the starts, on the grade's final layouts as they stand: both
+# configurations pass; the top's start with one pin moved by 0.1 um (a copy of the table and of the
+# configuration) fails on that pin alone; the top's start serves keep = ["ports", "pin_order"] (the
+# derivative l256) and fails it with two pins swapped along their edge. The copies and runs in
+# FROZEN_TEST; a verdict is read from each run's report (frozen_items)
+FROZEN_TEST ?= build/frozen_test
+FROZEN_THREADS := 4
+comma := ,
+frozen_items = python3 -c 'import json; c = json.load(open("$(1)/report.json"))["checks"]["frozen"]; \
+  print(c["status"], *(i["name"] + ":" + i["status"] for i in c["items"]))'
+# $(call frozen_copy,NAME,AWK ON THE TABLE,SED ON THE CONFIGURATION): FROZEN_TEST/NAME with the top's
+# table, start and configuration changed
+define frozen_copy
+	mkdir -p $(FROZEN_TEST)/$(1)
+	awk '$(2)' signoff/frozen/tceq_top_release13.txt > $(FROZEN_TEST)/$(1)/tceq_top_release13.txt
+	python3 grade/frozen_start.py $(FROZEN_TEST)/$(1)/tceq_top_release13.txt $(FROZEN_TEST)/$(1)/tceq_top_release13.def \
+	  $(G900)/tceq_top/final/final.def
+	sed -e 's#^start = .*#start = "$(FROZEN_TEST)/$(1)/tceq_top_release13.def"#' $(3) signoff/tceq_top_g900.toml \
+	  > $(FROZEN_TEST)/$(1)/tceq_top_g900.toml
+endef
+# $(call frozen_run,CONFIGURATION,OUT,VERDICT): an --only frozen run whose report reads VERDICT
+define frozen_run
+	rm -rf $(2)
+	$(SIGNOFF) run $(1) --only frozen -j $(FROZEN_THREADS) --out $(2) > $(2).log 2>&1; tail -n 4 $(2).log
+	test "$$($(call frozen_items,$(2)))" = "$(3)" || { echo "test-frozen-start: $(2) reads '$$($(call frozen_items,$(2)))', not '$(3)'"; exit 1; }
+endef
+test-frozen-start: frozen-starts
+	$(call frozen_run,signoff/tceq_sc_g900.toml,$(FROZEN_TEST)/frozen_sc,pass pins:pass pin_order:pass outline:pass)
+	$(call frozen_run,signoff/tceq_top_g900.toml,$(FROZEN_TEST)/frozen_top,pass ports:pass pins:pass outline:pass)
+	$(call frozen_copy,moved,$$1 == "units" { step = $$2 / 10 } !done && $$1 == "pin" && $$4 == "regular" { $$8 = $$8 + step; done = 1 } { print },)
+	$(call frozen_run,$(FROZEN_TEST)/moved/tceq_top_g900.toml,$(FROZEN_TEST)/frozen_moved,fail ports:pass pins:fail outline:pass)
+	$(call frozen_copy,pin_order,{ print },-e 's#^keep = .*#keep = ["ports"$(comma) "pin_order"]#')
+	$(call frozen_run,$(FROZEN_TEST)/pin_order/tceq_top_g900.toml,$(FROZEN_TEST)/frozen_pin_order,pass ports:pass pin_order:pass)
+	$(call frozen_copy,swapped,$$1 == "pin" && $$2 == "ahb_addr[0]" { $$8 = 2704 } $$1 == "pin" && $$2 == "ahb_addr[1]" { $$8 = 2576 } { print },-e 's#^keep = .*#keep = ["ports"$(comma) "pin_order"]#')
+	$(call frozen_run,$(FROZEN_TEST)/swapped/tceq_top_g900.toml,$(FROZEN_TEST)/frozen_swapped,fail ports:pass pin_order:fail)
+	@echo "test-frozen-start: both starts pass; a pin moved by 0.1 um and two pins swapped are refused"
 
 # pictures of the grade's final layouts (README, runs record top-pr-10): the top with the partitions'
 # abstracts and without the grid's wires, and the partition
@@ -115,3 +171,16 @@ picture-g900: g900-layouts
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G900)/tceq_sc/final/final.def PICTURE_PNG=$(G900)/pictures/sc.png \
 	  $(OPENROAD) -log $(G900)/pictures/sc.log flow/sc/picture.tcl > /dev/null
 	test -s $(G900)/pictures/top.png && test -s $(G900)/pictures/sc.png
+
+# release 1.4's layouts, rebuilt at a later commit, equal the signed-off ones byte for byte: final DEF
+# and GDS of both levels of the clean build top-pr-10 (commit 824b260); a file that differs fails
+G900_SC_DEF_SHA256 := 600f74964d47eab04a0331269dc9f9e2e3e752dd09b094c80b24fa484219eed4
+G900_TOP_DEF_SHA256 := 708cdb6487aa526c04ea9178c0998d65ce8408a92d5a0c771d0dfa9bb50d5676
+G900_SC_GDS_SHA256 := d776b234f97cdf3e69b571d74d022b0311240afee3f8c48476e6343a01c8499f
+G900_TOP_GDS_SHA256 := 216f901e9fda7c5bac63fdd3c2efb87163b081bcecaabc87dbf397017ea0e305
+.PHONY: g900-check
+g900-check: g900-layouts
+	@printf '%s  %s\n' $(G900_SC_DEF_SHA256) $(G900)/tceq_sc/final/final.def $(G900_SC_GDS_SHA256) $(G900)/tceq_sc/final/final.gds \
+	  $(G900_TOP_DEF_SHA256) $(G900)/tceq_top/final/final.def $(G900_TOP_GDS_SHA256) $(G900)/tceq_top/final/final.gds \
+	  | sha256sum -c - || { echo "FAIL a layout of release 1.4 differs from its signed-off sum"; exit 1; }
+	@echo "g900-check: both levels of release 1.4 equal the layouts of top-pr-10 (final DEF and GDS)"

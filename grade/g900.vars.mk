@@ -13,8 +13,8 @@ GRADE_BUILD := $(G900)
 GRADE_ENV := TCEQ_GRADE=g900 TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS)
 GRADE_SC_SETTINGS := grade/g900.sc.tcl
 GRADE_TOP_SETTINGS := grade/g900.top.tcl
-# the top's pins: release 1.3's, read by the pins stage (grade/g900.top.tcl, plan(pins_def))
-GRADE_TOP_PINS := signoff/frozen/tceq_top_release13.def
+# the top's pins: release 1.3's table, read by the pins stage (grade/g900.top.tcl, plan(pins_table))
+GRADE_TOP_PINS := signoff/frozen/tceq_top_release13.txt
 # hold repair in the repair stages' sessions (HOLD_SPLIT 0, as the settings' sc_hold_split and
 # plan(hold_split)); the K2 trial of grade/g900.mk splits it
 HOLD_SPLIT := 0

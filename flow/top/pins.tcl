@@ -29,29 +29,31 @@ lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 lassign [edge_names] west east south
 
-# a speed grade keeps its release's pins (plan(pins_def)): each signal pin's layer and shape from the
-# release's final DEF, placed or fixed as the DEF has it (orientation N); supply pins come from the grid stage
-proc place_pins_from_def {file} {
+# a speed grade keeps its release's pins (plan(pins_table)): each signal pin's shapes from the release's
+# pin and outline table (grade/frozen_table.py), placed or fixed as the table has it (orientation N);
+# supply pins come from the grid stage
+proc place_pins_from_table {file} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set name ""
   set placed 0
-  foreach line [split [read [open $file]] "\n"] {
-    if {[regexp {^\s*- (\S+) \+ NET \S+( \+ SPECIAL)?} $line -> pin special]} {
-      set name [expr {$special eq "" ? $pin : ""}]
-    } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
-      set shape [list $layer $x0 $y0 $x1 $y1]
-    } elseif {$name ne "" && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
-      if {$orient ne "N"} { error "pins: $name in $file is placed $orient; only N is read" }
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL"} { error "pins: $name of $file is no port of the netlist" }
-      lassign $shape layer x0 y0 x1 y1
-      set bpin [odb::dbBPin_create $bterm]
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] ne "pin"} { continue }
+    if {[llength $words] < 15 || ([llength $words] - 10) % 5 != 0} { error "pins: line of $file not read: $line" }
+    lassign $words key name net kind direction use status x y orient
+    if {$kind eq "special"} { continue }
+    if {$orient ne "N"} { error "pins: $name in $file is placed $orient; only N is read" }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: $name of $file is no port of the netlist" }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach {layer x0 y0 x1 y1} [lrange $words 10 end] {
       odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-      $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
-      incr placed
-      set name ""
     }
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr placed
   }
   set ports 0
   foreach bterm [$block getBTerms] {
@@ -61,8 +63,8 @@ proc place_pins_from_def {file} {
   puts "pins: $placed signal pins placed from $file"
 }
 
-if {[info exists plan(pins_def)] && $plan(pins_def) ne ""} {
-  place_pins_from_def $plan(pins_def)
+if {[info exists plan(pins_table)] && $plan(pins_table) ne ""} {
+  place_pins_from_table $plan(pins_table)
 } else {
   # clock pin in the west margin, so that its trunk runs north beside u_sc4
   place_pin -pin_name clk_dsp -layer M7 -location [list [expr {$plan(edge_margin) / 2}] 0] -force_to_die_boundary
