@@ -4,6 +4,7 @@ include tools/tools.mk
 # levels build release 1.2's base in build/ (grade/g900.vars.mk)
 GRADE ?=
 include grade/g900.vars.mk
+include l256/l256.vars.mk
 GRADE_BUILD ?= build
 include flow/tceq_sc.mk
 include flow/tceq_top.mk
@@ -16,10 +17,13 @@ include flow/handoff.mk
 include tests/ci.mk
 include flow/diag.mk
 include tests/spares.mk
+include l256/source.mk
+include l256/scripts.mk
+include l256/l256.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-flow signoff signoff-release13 signoff-scripts signoff-sc signoff-top signoff-sc-eco1 signoff-top-eco1 early-top-synth lock model-selftest \
-  divider-phase function-sc function-sc-eco1 function-g900 function-top units registers release release-1.3
+.PHONY: help ci ci-flow signoff signoff-release14 signoff-sc signoff-top early-top-synth lock model-selftest \
+  divider-phase function-sc function-sc-eco1 function-g900 function-top units registers release release-1.4
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -28,14 +32,16 @@ help:
 	@echo "top:       synth-top early-top-synth (and the top's own targets)"
 	@echo "grade:     GRADE=g900 before any level target builds the 900 MHz speed grade in build/g900 (grade/g900.mk):"
 	@echo "           g900-source g900-layouts signoff-scripts-g900 reports-g900 test-g900-k1 signoff-sc-g900 signoff-top-g900"
+	@echo "derivative: GRADE=l256 builds the top of the derivative l256 in build/l256 (l256/l256.mk):"
+	@echo "           l256-source l256-layouts signoff-scripts-l256 reports-l256 signoff-sc-l256 signoff-top-l256"
 	@echo "checks:    ci-flow (synthesis to placement repair, equivalence, floorplan test, early sign-off)"
-	@echo "release:   signoff (release 1.4: the grade's layouts, its scripts, then both whole runs), release, handoff"
-	@echo "           signoff-release13 and release-1.3 (release 1.3's sequence on release 1.2's layouts)"
+	@echo "release:   signoff (release 1.5: release 1.4's partition, the derivative's top, its scripts, then both whole"
+	@echo "           runs), release, handoff; signoff-release14, release-1.4 and g900-check (release 1.4 rebuilt to its sums)"
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
 # the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks;
 # make ci runs these steps side by side within 16 threads (tests/ci.mk)
-CI_STEPS := lock model-selftest units registers divider-phase four-state function-sc function-sc-eco1 function-g900 function-top ci-flow \
+CI_STEPS := lock model-selftest units registers divider-phase four-state function-sc function-sc-eco1 function-g900 function-l256 function-top ci-flow \
   test-floorplan-top
 
 ci-flow: place-sc check-sc test-checks test-eco-refuse equivalence-sc test-floorplan early-sc early-top-synth
@@ -79,35 +85,30 @@ function-g900: g900-source
 	$(SIGNOFF) run signoff/tceq_top_g900.toml -j $(CI_STEP_THREADS) --only lock,design --out build/ci/function_top_g900
 	$(MAKE) test-g900-k1
 
-# sign-off of release 1.4, the speed grade g900 (grade/g900.mk), in three steps that each stop make
+# sign-off of release 1.5, the derivative l256 (l256/l256.mk), in three steps that each stop make
 # non-zero on a miss:
-# 1. both levels' layouts at the grade's period in build/g900, from release 1.3's function;
-# 2. the project's own scripts on them (signoff-scripts-g900): supply feed points, equivalence, the
-#    ECO stage's refusals and repair, spare cells, the bench run of design review K1, and
-#    tests/reports.mk at the grade's period (reports-g900). They run first, so that a miss stops make
-#    before the whole runs;
-# 3. both whole sign-off runs of the grade's configurations, the partition's first.
+# 1. release 1.4's partition in build/g900 and the derivative's top around it in build/l256;
+# 2. the project's own scripts on them (signoff-scripts-l256, l256/scripts.mk): supply feed points,
+#    spare cells and tests/reports.mk at the grade's period on the derivative. They run first, so that
+#    a miss stops make before the whole runs;
+# 3. both whole sign-off runs, the partition's (tceq_sc_g900) first.
 signoff:
+	$(MAKE) l256-layouts
+	$(MAKE) signoff-scripts-l256
+	$(MAKE) signoff-sc-l256 signoff-top-l256
+
+# the release bars of release 1.5 (tceq_sc_g900 and tceq_top_l256), against the committed figures
+release: release-l256
+
+# sign-off of release 1.4, the speed grade g900 (grade/g900.mk): both levels' layouts at the grade's
+# period in build/g900, the project's scripts on them (signoff-scripts-g900), then both whole runs
+signoff-release14:
 	$(MAKE) g900-layouts
 	$(MAKE) signoff-scripts-g900
 	$(MAKE) signoff-sc-g900 signoff-top-g900
 
-# the release bars of release 1.4 (both grade configurations), against the committed figures
-release: release-g900
-
-# sign-off of release 1.3 (the tap-save change as a metal-only ECO on release 1.2's layouts), kept
-# runnable; release 1.3 itself is rebuilt from its commit (README, Releases):
-# 1. release 1.2's layouts + base-top, 2. the ECO (flow/eco1.mk), 3. the project's scripts,
-# 4. both whole runs of the ECO's configurations. Release 1.2's configurations (signoff-sc,
-# signoff-top) stay runnable on the bases.
-signoff-release13:
-	$(MAKE) final-sc views-sc final-top base-top
-	$(MAKE) eco1-layouts
-	$(MAKE) signoff-scripts
-	$(MAKE) signoff-sc-eco1 signoff-top-eco1
-
-signoff-scripts: supply-check base-check eco1-top-same test-eco1-top-same equivalence-sc-eco1 test-eco-scene-refuse \
-  test-eco-repair test-spares test-eco1-bench reports-eco1
+# the release bars of release 1.4
+release-1.4: release-g900
 
 # the whole runs write their figures to runs/signoff.csv (--record), which is committed after them
 signoff-sc: final-sc views-sc
@@ -115,17 +116,6 @@ signoff-sc: final-sc views-sc
 
 signoff-top: signoff-sc final-top
 	$(SIGNOFF) run signoff/tceq_top.toml --record
-
-signoff-sc-eco1: eco1-layouts
-	$(SIGNOFF) run signoff/tceq_sc_eco1.toml --record
-
-signoff-top-eco1: signoff-sc-eco1 final-top-eco1 base-top
-	$(SIGNOFF) run signoff/tceq_top_eco1.toml --record
-
-# the release bars on both levels of release 1.3, against the committed figures; nothing may be open
-release-1.3: eco1-layouts base-top
-	$(SIGNOFF) run signoff/tceq_sc_eco1.toml --release --out build/release/tceq_sc_eco1
-	$(SIGNOFF) run signoff/tceq_top_eco1.toml --release --out build/release/tceq_top_eco1
 
 # early sign-off of the top's synthesized netlist, with the partitions as black boxes
 early-top-synth: synth-top

@@ -42,7 +42,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # the SRAM macros have only a typical view: 10%
-set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
+set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

@@ -20,16 +20,20 @@ endif
 # checkout waits for the partition (file names picked when make starts had the first clean build
 # take stand-ins and fail at the GDS merge)
 TOP_SDC := constraints/tceq_top.func.sdc
-TOP_SC_VIEWS := $(SC)/views
+# the partition that the top places: this build's, or a derivative's given one (GRADE_TOP_SC)
+TOP_SC := $(or $(GRADE_TOP_SC),$(SC))
+TOP_SC_VIEWS := $(TOP_SC)/views
 TOP_SC_LEF := $(TOP_SC_VIEWS)/tceq_sc.lef
 TOP_SC_LIB_SS := $(TOP_SC_VIEWS)/tceq_sc_ss.lib
 TOP_SC_LIB_TT := $(TOP_SC_VIEWS)/tceq_sc_tt.lib
 TOP_SC_LIB_FF := $(TOP_SC_VIEWS)/tceq_sc_ff.lib
-TOP_SC_GDS := $(SC)/final/final.gds
-TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_64x256.lib $(TOP_SC_LIB_SS)
+TOP_SC_GDS := $(TOP_SC)/final/final.gds
+# the tap store's macro: release 1.4's, or a derivative's (GRADE_TOP_STORE)
+TOP_STORE := $(or $(GRADE_TOP_STORE),fakeram7_64x256)
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/$(TOP_STORE).lib $(TOP_SC_LIB_SS)
 TOP_VIEWS := $(TOP_SC_LEF) $(TOP_SDC)
 # registers inside the partition, counted into the chip's mean clock arrival at the tree
-TOP_SC_DB := $(SC)/12_final.odb
+TOP_SC_DB := $(TOP_SC)/12_final.odb
 TOP_SC_CLOCK := $(TOP)/partition_clock.tcl
 TOP_ENV := TOP_SDC=$(TOP_SDC) TOP_SC_LEF=$(TOP_SC_LEF) TOP_SC_LIB_SS=$(TOP_SC_LIB_SS) \
   TOP_SC_LIB_TT=$(TOP_SC_LIB_TT) TOP_SC_LIB_FF=$(TOP_SC_LIB_FF) TOP_SC_GDS=$(TOP_SC_GDS)

@@ -1,20 +1,16 @@
 # the top's sign-off settings that every release and speed grade shares: supplies, SRAM macros,
 # inserted scan, drivers and loads, the alignment input's and shift mode's budgets, allowances and
-# crossings (signoff/tceq_top.toml, signoff/tceq_top_eco1.toml, signoff/tceq_top_g900.toml)
+# crossings (signoff/tceq_top.toml, signoff/tceq_top_eco1.toml, signoff/tceq_top_g900.toml,
+# signoff/tceq_top_l256.toml); the tap store's macro is each release's (signoff/tceq_top.tap64.toml)
 [routing]
 top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
-macro_mw.fakeram7_64x256 = 3.0
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,5 +1,5 @@
 # release 1.2's top: its layout, with release 1.2's partition in its eight places
-include = ["signoff/tceq_top.limits.toml", "signoff/tceq_top.supply.toml", "signoff/tceq_top.modes.toml", "signoff/tceq_top.common.toml"]
+include = ["signoff/tceq_top.limits.toml", "signoff/tceq_top.supply.toml", "signoff/tceq_top.modes.toml", "signoff/tceq_top.common.toml", "signoff/tceq_top.tap64.toml"]
 design = "designs/tceq_top.json"
 patience = 4
 

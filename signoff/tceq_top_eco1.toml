@@ -1,6 +1,6 @@
 # release 1.3's top: release 1.2's top layout, with release 1.3's partition (the tap-save ECO) merged
 # into its eight places; the design is the patched copy, whose top RTL equals release 1.2's
-include = ["signoff/tceq_top.limits.toml", "signoff/tceq_top.supply.toml", "signoff/tceq_top.modes.toml", "signoff/tceq_top.common.toml"]
+include = ["signoff/tceq_top.limits.toml", "signoff/tceq_top.supply.toml", "signoff/tceq_top.modes.toml", "signoff/tceq_top.common.toml", "signoff/tceq_top.tap64.toml"]
 design = "designs/tceq_top_eco1.json"
 patience = 4
 

@@ -32,7 +32,7 @@ CI_FLOW_STEPS := ci-flow test-floorplan-top
 # make starts them in this order as slots free: after the two short ones, function-top (the
 # longest) and registers at once, units when the flow lane ends (registers started when the flow
 # lane ended and made the run 18.5 min: run record ci-01)
-CI_SIDE_STEPS := lock model-selftest function-top registers units function-sc function-sc-eco1 function-g900 divider-phase four-state
+CI_SIDE_STEPS := lock model-selftest function-top registers units function-sc function-sc-eco1 function-g900 function-l256 divider-phase four-state
 # a lane's make runs outside the caller's job server, with the caller's other flags and variables
 CI_OWN_MAKEFLAGS = MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))'
 

@@ -306,7 +306,7 @@ proc balance_branch {name pins lead reference} {
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 set sram_pins {}
 set sram_net ""
-foreach inst [concat [master_insts fakeregfile_64x64] [master_insts fakeram7_64x256]] {
+foreach inst [concat {*}[lmap master [sram_masters] {master_insts $master}]] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {wclk rclk clk} && [$iterm getNet] ne "NULL"} {
       lappend sram_pins $iterm

@@ -251,8 +251,102 @@ proc remove_rows_outside_spine {} {
   puts "macros: $removed rows outside the spine removed"
 }
 
+# x of the partitions' tap ports, mean over all eight
+proc tap_port_x {} {
+  set sum 0.0
+  set count 0
+  dict for {index partition} [partitions] {
+    foreach iterm [$partition getITerms] {
+      if {![string match tap_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set sum [expr {$sum + [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# a store as tall as the spine: each partition's pair at its pins, north row's pairs along the spine's
+# north edge and south row's along its south edge; the store between them, as near the tap ports as
+# the pairs allow
+proc place_spine_macros_tiers {} {
+  global plan
+  lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+  set store [tapstore]
+  lassign [master_size [$store getMaster]] store_width store_height
+  set store_corridor [corridor_width [list $store] $store_height]
+  set back_to_back [expr {2 * $plan(macro_halo)}]
+  set west_end [expr {$spine_x0 + $plan(edge_margin)}]
+  set east_end [expr {$spine_x1 - $plan(edge_margin)}]
+  set tiers [dict create north {} south {}]
+  foreach index [dict keys [partitions]] {
+    dict lappend tiers [expr {$index < 4 ? "north" : "south"}] [pair_group $index]
+  }
+  set ports [tap_port_x]
+  set best ""
+  for {set x [expr {$ports - $store_width / 2 - $plan(store_reach)}]} {$x <= $ports - $store_width / 2 + $plan(store_reach)} {set x [expr {$x + 0.54}]} {
+    set store_x [snap_down $x 0.054]
+    set cost [expr {abs($store_x + $store_width / 2 - $ports)}]
+    set placed [dict create]
+    foreach tier {north south} {
+      set west {}
+      set east {}
+      foreach group [dict get $tiers $tier] {
+        if {[dict get $group centre] < $store_x + $store_width / 2} {
+          lappend west $group
+        } else {
+          lappend east $group
+        }
+      }
+      set west_placed [cluster_row $west $west_end [expr {$store_x - $store_corridor}] $back_to_back]
+      set east_placed [cluster_row $east [expr {$store_x + $store_width + $back_to_back}] $east_end $back_to_back]
+      if {($west_placed eq "" && [llength $west]) || ($east_placed eq "" && [llength $east])} {
+        set cost ""
+        break
+      }
+      set cost [expr {$cost + [placement_cost $west_placed] + [placement_cost $east_placed]}]
+      dict set placed $tier [dict merge \
+        [close_slivers $west_placed $west_end [expr {$store_x - $store_corridor}] $back_to_back] \
+        [close_slivers $east_placed [expr {$store_x + $store_width + $back_to_back}] $east_end $back_to_back]]
+    }
+    if {$cost ne "" && ($best eq "" || $cost < [lindex $best 0] - 1e-6)} {
+      set best [list $cost $store_x $placed]
+    }
+  }
+  if {$best eq ""} {
+    error "macros: the pairs and the tap store do not fit the spine"
+  }
+  lassign $best cost store_x placed
+
+  set store_y [snap_down [expr {($spine_y0 + $spine_y1) / 2 - $store_height / 2}] 0.048]
+  place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0 -exact
+  $store setPlacementStatus FIRM
+  set macro_height [lindex [master_size [[dict get [lindex [dict get $tiers north] 0] x] getMaster]] 1]
+  set inset [expr {$plan(pin_edge_clearance) + $plan(pair_inset)}]
+  set tier_y [dict create north [snap_down [expr {$spine_y1 - $inset - $macro_height}] 0.048] \
+    south [snap_up [expr {$spine_y0 + $inset}] 0.048]]
+  foreach tier {north south} {
+    dict for {index entry} [dict get $placed $tier] {
+      lassign $entry group left
+      set left [snap_down $left 0.054]
+      place_group $group $left [dict get $tier_y $tier]
+      puts [format "macros: u_sc%d pair at %.2f um (%s), corridor %.2f um, %.2f um from its pins" \
+        $index $left $tier [dict get $group corridor] [expr {$left + [dict get $group width] / 2 - [dict get $group centre]}]]
+    }
+  }
+  puts [format "macros: tap store at %.2f %.2f um, corridor %.2f um, %.2f um from the tap ports; pairs %.1f um from their pins in all" \
+    $store_x $store_y $store_corridor [expr {$store_x + $store_width / 2 - $ports}] \
+    [expr {$cost - abs($store_x + $store_width / 2 - $ports)}]]
+}
+
 place_partitions
-place_spine_macros
+if {$plan(pair_tiers) == 2} {
+  place_spine_macros_tiers
+} else {
+  place_spine_macros
+}
 remove_rows_outside_spine
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $plan(macro_halo) -halo_width_y $plan(macro_halo)

@@ -58,7 +58,7 @@ define_pdn_grid -name history_srams -voltage_domains CORE -macro -cells {fakereg
 strap history_srams M5 $grid(sram_m5)
 add_pdn_connect -grid history_srams -layers {M4 M5}
 add_pdn_connect -grid history_srams -layers {M5 M6}
-define_pdn_grid -name tap_sram -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo 0
+define_pdn_grid -name tap_sram -voltage_domains CORE -macro -cells [list $plan(store_master)] -halo 0
 strap tap_sram M5 $grid(tap_sram_m5)
 add_pdn_connect -grid tap_sram -layers {M4 M5}
 add_pdn_connect -grid tap_sram -layers {M5 M6}
@@ -72,7 +72,7 @@ set bump(point_step) 4.0
 # clock pin (two on a history macro, one on the tap store); the partition until its own run gives one
 set sram(clock_pin_mw) [expr {2 * 1.345e-12 * 400e6 * 1e3}]
 set power(fakeregfile_64x64) [expr {1.5 + 2 * $sram(clock_pin_mw)}]
-set power(fakeram7_64x256) [expr {3.0 + $sram(clock_pin_mw)}]
+set power($plan(store_master)) [expr {$plan(store_mw) + $sram(clock_pin_mw)}]
 set power(tceq_sc) [expr {[info exists ::env(TOP_SC_MW)] ? $::env(TOP_SC_MW) : 15.0}]
 # sheet resistance of each layer in ohm/sq, for the drop estimate: the platform's RC file gives ohm/um
 # at the layer's minimum width (M1: 70.4 ohm/um x 0.018 um = 1.27 ohm/sq); it has no M8 and M9, which
@@ -233,7 +233,7 @@ proc set_planning_powers {} {
 }
 
 pdngen
-foreach master {fakeregfile_64x64 fakeram7_64x256} {
+foreach master [sram_masters] {
   puts "pdn: $master: [join_pin_stripes $master] vias added on supply stripes that had none"
 }
 foreach net {VDD VSS} {

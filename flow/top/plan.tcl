@@ -39,7 +39,7 @@ proc history_macros {} {
 }
 
 proc tapstore {} {
-  set insts [master_insts fakeram7_64x256]
+  set insts [master_insts $::plan(store_master)]
   if {[llength $insts] != 1} {
     error "expected one tap store, found [llength $insts]"
   }

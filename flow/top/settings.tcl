@@ -111,22 +111,33 @@ set plan(corridor_min) 3.0
 set plan(pin_edge_clearance) 1.08
 # how far the tap store may stand from the spine's centre, um
 set plan(store_reach) 20.0
+# history pairs in one row at the spine's middle (1), or in two tiers along its edges (2), each this
+# far inside the rows' clearance from the partitions' pin edges, um
+set plan(pair_tiers) 1
+set plan(pair_inset) 2.16
 # rows under this beside a macro get no taps (machine notes)
 set plan(row_least) 14.0
+# the tap store's macro and its planning power, mW (sign-off's macro_mw); a derivative names its own
+set plan(store_master) fakeram7_64x256
+set plan(store_mw) 3.0
 
 proc stage_report {suffix} {
   return [file join $::report_dir $::stage_name.$suffix]
 }
 
+proc sram_masters {} {
+  return [list fakeregfile_64x64 $::plan(store_master)]
+}
+
 proc macro_lefs {} {
   global platform
-  return [list $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeram7_64x256.lef $::env(TOP_SC_LEF)]
+  return [concat [lmap master [sram_masters] {file join $platform lef $master.lef}] [list $::env(TOP_SC_LEF)]]
 }
 
 # the partition's timing view of a corner, once it exists
 proc macro_libs {corner} {
   global platform
-  set libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $platform/lib/NLDM/fakeram7_64x256.lib]
+  set libs [lmap master [sram_masters] {file join $platform lib NLDM $master.lib}]
   set key TOP_SC_LIB_[string toupper $corner]
   if {[info exists ::env($key)] && $::env($key) ne "" && [file exists $::env($key)]} {
     lappend libs $::env($key)

@@ -1,0 +1,34 @@
+# derivative l256 (release 1.5): release 1.4's function with a tap store of 256 leaves, on a copy of
+# rtl/, model/ and tb/, which stay release 1.2's (doc/specification.rst, Derivative l256)
+#   l256-source     the derivative's copy in build/l256/src: release 1.3's patch (eco/eco1.patch), the
+#                   grade's (grade/g900.patch) and the derivative's (l256/l256.patch), in that order,
+#                   and the patched model's vectors
+#   function-l256   CI: the copy's model self-test, then lock, design and bench of the derivative's top
+
+L256 := build/l256
+L256_SRC := $(L256)/src
+L256_PATCHES := eco/eco1.patch grade/g900.patch l256/l256.patch
+# the model's cases whose vectors the patched model writes in the copy: the grade's partition run
+# save_adapt; the derivative's top bench takes the locked vectors
+L256_VECTOR_CASES := save_adapt
+
+.PHONY: l256-source function-l256
+
+l256-source: $(L256_SRC)/.applied
+
+# the copy, the patches in order and the patched model's vectors; the copied files take the stamp's
+# time, so that a rule on one of them is met once the stamp is
+$(L256_SRC)/.applied: $(L256_PATCHES) $(ECO1_COPIED) l256/source.mk
+	rm -rf $(L256_SRC)
+	mkdir -p $(L256_SRC)
+	cp -r rtl model tb $(L256_SRC)/
+	rm -rf $(L256_SRC)/model/__pycache__
+	for patch in $(L256_PATCHES); do \
+	  (cd $(L256_SRC) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$$patch) || exit 1; done
+	cd $(L256_SRC) && for case in $(L256_VECTOR_CASES); do python3 model/gen_vectors.py --case $$case || exit 1; done
+	touch $@
+	find $(L256_SRC) -type f -not -name .applied -exec touch -r $@ {} +
+
+function-l256: l256-source
+	cd $(L256_SRC) && python3 -m model.selftest
+	$(SIGNOFF) run signoff/tceq_top_l256.toml -j $(CI_STEP_THREADS) --only lock,design,bench --out build/ci/function_top_l256

@@ -1,0 +1,91 @@
+# release 1.5's top: the derivative l256, a hub for up to 256 leaves, with the tap store in one
+# fakeram7_256x256 on a new top outline, around release 1.4's partition in its eight places
+include = ["signoff/tceq_top_l256.limits.toml", "signoff/tceq_top_l256.supply.toml", "signoff/tceq_top.common.toml"]
+design = "designs/tceq_top_l256.json"
+patience = 4
+
+[files]
+synth = "build/l256/tceq_top/synth/synth.v"
+def = "build/l256/tceq_top/final/final.def"
+gds = "build/l256/tceq_top/final/final.gds"
+
+# release 1.4's partition, unchanged
+[[macro]]
+name = "tceq_sc"
+lef = "build/g900/tceq_sc/views/tceq_sc.lef"
+gds = "build/g900/tceq_sc/final/final.gds"
+lib = { slow = "build/g900/tceq_sc/views/tceq_sc_ss.lib", typical = "build/g900/tceq_sc/views/tceq_sc_tt.lib", fast = "build/g900/tceq_sc/views/tceq_sc_ff.lib" }
+report = "build/signoff/tceq_sc_g900/report.json"
+
+# the tap store
+[[macro]]
+name = "fakeram7_256x256"
+model = ["build/l256/src/tb/models/fakeram7_256x256.sv"]
+
+# the 256x256 at the requirements' 3.0 mW for the 64x256, whose access energies and leakage its Liberty
+# repeats, plus the leakage of its three times more bit cells: 3 x 128.9 uW (floorplan document,
+# Derivative l256, Power)
+[power]
+macro_mw.fakeram7_256x256 = 3.4
+
+# the func constraints at the grade's period (TCEQ_DSP_PERIOD_PS, ps); hclk and shift stay as they are
+[[mode]]
+name = "func"
+sdc = ["constraints/tceq_top.func.sdc"]
+vars = { TCEQ_DSP_PERIOD_PS = "1110" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tceq_top.shift.sdc"]
+
+# the tester's chain ports in mode func: the constraints' 40% of the grade's core period (444.0 ps)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# release 1.4's ports, name for name, on the same edges in the same order (its pins are release 1.3's;
+# signoff/frozen/, l256/l256.mk), at the positions of the new outline
+[frozen]
+start = "build/frozen/tceq_top_l256_release13.def"
+keep = ["ports", "pin_order"]
+reason = "the derivative keeps release 1.4's ports and their order along each edge; its outline is new, so the pins move with it"
+
+# the derivative's targets: the grade's period, 56 bits a core cycle, and no more energy per decoded
+# bit than the grade's goal (release 1.3's 3.4435 pJ/bit; release 1.4: 3.3749, signoff-top-07)
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
+[[goal]]
+figure = "energy_pj_per_bit"
+value = "1000 * power_mw / bench_decoded_mbps"
+max = 3.4435
+
+# the derivative's faults of the leaf count, planted in l256/l256.patch, which the copy applies; each
+# fails the derivative's top bench
+[[fault]]
+patch = "l256/faults/leaf_address_six_bits.patch"
+build = "make l256-source"
+fails = "bench"
+
+[[fault]]
+patch = "l256/faults/leafvld_word_moved.patch"
+build = "make l256-source"
+fails = "bench"
+
+[[fault]]
+patch = "l256/faults/leaf_valid_high_kept.patch"
+build = "make l256-source"
+fails = "bench"
+
+[[fault]]
+patch = "l256/faults/leaf_register_six_bits.patch"
+build = "make l256-source"
+fails = "bench"
+
+[[fault]]
+patch = "l256/faults/leafvld_okay_in_reset.patch"
+build = "make l256-source"
+fails = "bench"
