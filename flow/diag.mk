@@ -10,7 +10,7 @@ DIAG_TOP_DB := build/tceq_top/13_final.odb
 # outlines of the utilization (floorplan document, Utilization): the partition's rows, the top's own area
 DIAG_SC_OUTLINE := 5884.6
 DIAG_TOP_OUTLINE := 14962.3
-DIAG_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TOP_SC_LEF)
+DIAG_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/$(TOP_STORE).lef $(TOP_SC_LEF)
 
 .PHONY: diagnosis
 diagnosis:

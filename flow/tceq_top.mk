@@ -159,11 +159,13 @@ $(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl
 # the floorplan's settings against the plan, on the power stage's database; then the check
 # must refuse a damaged copy of it
 TOP_CHECKS := $(TOP)/checks
+# a derivative's own expectations and listed misses (l256/scripts.mk)
+TOP_CHECK_ENV ?=
 test-floorplan-top: $(TOP)/4_power.odb tests/floorplan_top/check.tcl tests/floorplan_top/damage.tcl
 	mkdir -p $(TOP_CHECKS)
-	$(call layout_stage,$(TOP_CHECKS)/floorplan.odb,tests/floorplan_top/check.tcl,$(TOP)/4_power.odb tests/floorplan_top/check.tcl $(TOP_COMMON),$(TOP_ENV))
-	$(call layout_stage,$(TOP_CHECKS)/damaged.odb,tests/floorplan_top/damage.tcl,$(TOP)/4_power.odb tests/floorplan_top/damage.tcl,$(TOP_ENV))
-	$(call layout_stage,$(TOP_CHECKS)/damaged_refused.odb,tests/floorplan_top/check.tcl,$(TOP_CHECKS)/damaged.odb tests/floorplan_top/check.tcl,$(TOP_ENV) TOP_CHECK_DAMAGED=1)
+	$(call layout_stage,$(TOP_CHECKS)/floorplan.odb,tests/floorplan_top/check.tcl,$(TOP)/4_power.odb tests/floorplan_top/check.tcl $(TOP_COMMON),$(TOP_ENV) $(TOP_CHECK_ENV))
+	$(call layout_stage,$(TOP_CHECKS)/damaged.odb,tests/floorplan_top/damage.tcl,$(TOP)/4_power.odb tests/floorplan_top/damage.tcl,$(TOP_ENV) $(TOP_CHECK_ENV))
+	$(call layout_stage,$(TOP_CHECKS)/damaged_refused.odb,tests/floorplan_top/check.tcl,$(TOP_CHECKS)/damaged.odb tests/floorplan_top/check.tcl,$(TOP_ENV) $(TOP_CHECK_ENV) TOP_CHECK_DAMAGED=1)
 	grep "check: FAIL" $(TOP_CHECKS)/damaged_refused.log
 	@echo "floorplan_top: 2 passed, 0 failed"
 

@@ -9,6 +9,7 @@
 #   handoff-l256          release 1.5's hand-off in build/handoff_l256, against release 1.4's
 #   handoff-timing-l256   each level timed from build/handoff_l256 alone
 
+# the tap store of the derivative (GRADE_TOP_STORE of l256/l256.vars.mk) and its model in the copy
 L256_STORE := fakeram7_256x256
 L256_STORE_MODEL := $(L256_SRC)/tb/models/$(L256_STORE).sv
 L256_SC := $(G900)/tceq_sc
@@ -32,7 +33,7 @@ L256_REPORT_VARS := REPORT_DIR=$(L256_REPORTS) REPORT_SC_FINAL=$(L256_SC)/final 
   SIGNOFF_TOP_OUT=build/signoff/tceq_top_l256 RTL_FILES="$(addprefix $(L256_SRC)/,$(shell tools/design_files.py tceq_top))" \
   TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) DSP_INSERTION_PS=$(G900_DSP_INSERTION_PS) \
   DIVIDED_INSERTION_PS=$(G900_DIVIDED_INSERTION_PS) TOP_STORE_MASTER=$(L256_STORE) TOP_STORE_MODEL=$(L256_STORE_MODEL) \
-  TOP_PLANNED=$(L256_TOP_PLANNED)
+  TOP_PLANNED=$(L256_TOP_PLANNED) LISTED_MISSES=l256/misses.txt
 .PHONY: reports-l256
 reports-l256: l256-source
 	$(MAKE) reports $(L256_REPORT_VARS)
@@ -63,6 +64,14 @@ supply-check-l256:
 test-spares-l256:
 	$(MAKE) GRADE=l256 test-spares SPARES_OUT=build/spares/test_l256
 
+# the floorplan check on the derivative's power stage, against its own plan of record: the spine is the
+# tap store's 84.0 um and its halos on the row grid (floorplan document, Derivative l256, Outline);
+# the utilization's miss is listed (l256/misses.txt); the damaged copy must still be refused
+.PHONY: test-floorplan-l256
+test-floorplan-l256:
+	$(MAKE) GRADE=l256 -o $(L256_TOP)/4_power.odb test-floorplan-top \
+	  TOP_CHECK_ENV="TOP_STORE_MASTER=$(L256_STORE) TOP_CHECK_SPINE='85.08 85.32' LISTED_MISSES=l256/misses.txt"
+
 # the derivative's scripts before its whole runs: the supply feed points, the spare cells, the
 # partition's drop-in (its abstract is release 1.4's, against release 1.3's table) and the reports.
 # Left out, as the partition is release 1.4's, byte for byte: its equivalence proof, the ECO stage's
@@ -72,8 +81,9 @@ L256_HANDOFF_WORK := build/handoff_l256_work
 signoff-scripts-l256: l256-source
 	$(MAKE) supply-check-l256
 	$(MAKE) test-spares-l256
+	$(MAKE) test-floorplan-l256
 	$(MAKE) test-dropin DROPIN_ABSTRACTS=$(L256_SC)/views DROPIN_LEVELS=tceq_sc HANDOFF_WORK=$(L256_HANDOFF_WORK)
-	$(MAKE) reports-l256
+	$(MAKE) reports $(L256_REPORT_VARS)
 
 # release 1.5's hand-off (flow/handoff.mk): release 1.4's partition and the derivative's top, their
 # views and constraints at the grade's period, the spare listings and the crossing table, read back,

@@ -9,10 +9,11 @@
 # power of its clock pins (W). Sign-off's own instances.tsv stays the source of every group's
 # figure; this session splits the clock pins out and names the clock network.
 
-# clock pins of registers and of the kit's SRAMs (their Liberty)
+# clock pins of registers and of the kit's SRAMs (their Liberty); the tap store's master by
+# TOP_STORE_MASTER (default release 1.4's)
 set register_pattern {^(DFF|SDF|DHL|DLL|ICG)}
 set register_clock_pin CLK
-set sram_clock_pins {fakeregfile_64x64 {rclk wclk} fakeram7_64x256 {clk}}
+set sram_clock_pins [dict create fakeregfile_64x64 {rclk wclk} [expr {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STORE_MASTER) ne "" ? $::env(TOP_STORE_MASTER) : "fakeram7_64x256"}] {clk}]
 
 foreach key {DIAG_POWER DIAG_DB DIAG_OUT} {
   if {![info exists ::env($key)] || $::env($key) eq ""} {

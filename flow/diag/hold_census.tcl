@@ -6,8 +6,9 @@
 # class, instance, pin, buffers in the chains that reach it).
 # A hold buffer is an instance that the router's repair named hold*.
 
-# masters of the kit's SRAM macros and of the hardened partition (top's settings, macro_lefs)
-set sram_masters {fakeregfile_64x64 fakeram7_64x256}
+# masters of the kit's SRAM macros and of the hardened partition (top's settings, macro_lefs); the
+# tap store's by TOP_STORE_MASTER (default release 1.4's)
+set sram_masters [list fakeregfile_64x64 [expr {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STORE_MASTER) ne "" ? $::env(TOP_STORE_MASTER) : "fakeram7_64x256"}]]
 set partition_master tceq_sc
 # the five classes of the census, in the order of the record
 set classes_of_record {{register data} {SRAM inputs} {scan inputs} {ports} {other}}

@@ -6,8 +6,9 @@
 # DIAG_SC_VIEWS (the partition's views, for the top). Kit: TECH_LEF, CELL_LEFS, LIBS_<CORNER>,
 # PLATFORM_DIR (tools/tools.mk).
 
-# SRAM macros of the kit (the top's settings, macro_lefs and macro_libs)
-set sram_masters {fakeregfile_64x64 fakeram7_64x256}
+# SRAM macros of the kit (the top's settings, macro_lefs and macro_libs); the tap store's by
+# TOP_STORE_MASTER (default release 1.4's)
+set sram_masters [list fakeregfile_64x64 [expr {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STORE_MASTER) ne "" ? $::env(TOP_STORE_MASTER) : "fakeram7_64x256"}]]
 
 foreach key {DIAG_LEVEL DIAG_CORNER DIAG_DB DIAG_SDC DIAG_SPEF DIAG_ENDS DIAG_OUT TECH_LEF CELL_LEFS PLATFORM_DIR} {
   if {![info exists ::env($key)] || $::env($key) eq ""} {

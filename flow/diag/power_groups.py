@@ -14,6 +14,7 @@ usage: power_groups.py TOP_SIGNOFF SC_SIGNOFF TOP_PINS SC_PINS TOP_TOML OUT
 """
 import csv
 import json
+import os
 import re
 import sys
 import tomllib
@@ -21,7 +22,8 @@ import tomllib
 # closing tolerance of every sum, mW (the brief's 0.01 mW)
 TOLERANCE_MW = 0.01
 PARTITION = "tceq_sc"
-SRAMS = ("fakeregfile_64x64", "fakeram7_64x256")
+# the history macros and the tap store, whose master is TOP_STORE_MASTER (default release 1.4's)
+SRAMS = ("fakeregfile_64x64", os.environ.get("TOP_STORE_MASTER") or "fakeram7_64x256")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 TIE = re.compile(r"^TIE(HI|LO)")
 CLOCK_GATE = re.compile(r"^ICG")

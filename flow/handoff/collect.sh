@@ -7,8 +7,12 @@
 # env: TIMER (the router at a pinned thread count), HANDOFF_DIR, HANDOFF_WORK, HANDOFF_LEVELS,
 #      SC_FINAL, SC_VIEWS, SC_DB, TOP_FINAL, TOP_VIEWS, TOP_DB, CROSSINGS (the crossing report's
 #      summary), HANDOFF_AGAINST (the release compared with, default 1.3), HANDOFF_DROPIN (the
-#      folder of the release's frozen DEFs, for the drop-in check), TCEQ_DSP_PERIOD_PS (a
-#      speed grade's period for the func constraints); the kit's variables as tools/tools.mk exports them
+#      folder of the release's pin and outline tables, for the drop-in check), HANDOFF_DROPIN_LEVELS
+#      (the levels that keep that release's outline and pins, default all), HANDOFF_EXPECT (each
+#      file's expected state against HANDOFF_AGAINST, with its reason), HANDOFF_MAKE (the make command
+#      named in the manifest, default make handoff), TCEQ_DSP_PERIOD_PS (a speed grade's period for
+#      the func constraints), TOP_STORE_MASTER (the tap store's master, default release 1.4's); the
+#      kit's variables as tools/tools.mk exports them
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 . flow/handoff/files.sh
@@ -20,7 +24,7 @@ dir=$HANDOFF_DIR
 new=$dir.new
 work=$HANDOFF_WORK
 commit=$(git rev-parse --short HEAD) || fail "no git commit"
-srams="$PLATFORM_DIR/lib/NLDM/fakeregfile_64x64.lib $PLATFORM_DIR/lib/NLDM/fakeram7_64x256.lib"
+srams="$PLATFORM_DIR/lib/NLDM/fakeregfile_64x64.lib $PLATFORM_DIR/lib/NLDM/${TOP_STORE_MASTER:-fakeram7_64x256}.lib"
 
 # inputs of a level: "FILE NAME_IN_HANDOFF"
 inputs() {
@@ -106,7 +110,7 @@ done
 
 # the manifest: commit, then each file with its size, sha256 and what it is
 {
-  echo "# hand-off of Hartebeest-TCEQ, written by flow/handoff/collect.sh (make handoff)"
+  echo "# hand-off of Hartebeest-TCEQ, written by flow/handoff/collect.sh (${HANDOFF_MAKE:-make handoff})"
   echo "# commit $commit; uncommitted in flow/, constraints/, tools/: $(git status --porcelain -- flow constraints tools | awk '{print $2}' | tr '\n' ' ')"
   echo "# name bytes sha256 what"
   handoff_files | while read -r name what; do
@@ -116,17 +120,17 @@ done
 } > "$new/MANIFEST.txt"
 
 # what changed from the hand-off of the release before (HANDOFF_AGAINST, default 1.3; its sums:
-# flow/handoff/release-RELEASE.sums)
+# flow/handoff/release-RELEASE.sums), each file against its expected state where HANDOFF_EXPECT names them
 against=${HANDOFF_AGAINST:-1.3}
-python3 flow/handoff/changes.py compare "flow/handoff/release-$against.sums" "$new" "$against" > "$work/changes.txt" \
-  || fail "the comparison with release $against failed: see $work/changes.txt"
+python3 flow/handoff/changes.py compare "flow/handoff/release-$against.sums" "$new" "$against" ${HANDOFF_EXPECT:+"$HANDOFF_EXPECT"} \
+  > "$work/changes.txt" || fail "the comparison with release $against failed: see $work/changes.txt"
 cat "$work/changes.txt" >> "$new/MANIFEST.txt"
 
-# a speed grade keeps its release's outline and pins: each level's abstract against the DEF that its
-# [frozen] table starts from (HANDOFF_DROPIN: the folder of those DEFs, LEVEL_release13.def)
+# a speed grade keeps its release's outline and pins: each level's abstract against the release's
+# pin and outline table (HANDOFF_DROPIN: the folder of those tables, LEVEL_release13.txt)
 if [ -n "${HANDOFF_DROPIN:-}" ]; then
-  for level in $handoff_levels; do
-    python3 flow/handoff/dropin.py "$new/$level.lef" "$HANDOFF_DROPIN/${level}_release13.def" > "$work/$level.dropin.txt" \
+  for level in ${HANDOFF_DROPIN_LEVELS:-$handoff_levels}; do
+    python3 flow/handoff/dropin.py "$new/$level.lef" "$HANDOFF_DROPIN/${level}_release13.txt" > "$work/$level.dropin.txt" \
       || fail "$(cat "$work/$level.dropin.txt")"
     sed 's/^/# /' "$work/$level.dropin.txt" >> "$new/MANIFEST.txt"
   done
@@ -136,4 +140,4 @@ TIMER=$TIMER flow/handoff/readback.sh "$new" | tee "$work/readback.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the read-back of $new failed; the old $dir stays"
 rm -rf "$dir"
 mv "$new" "$dir"
-echo "collect: $dir holds $(grep -c '^[^#][^ ]* [0-9]* [0-9a-f]\{64\} ' "$dir/MANIFEST.txt") files at commit $commit; against release $against: $(tail -1 "$work/changes.txt" | cut -c3-)"
+echo "collect: $dir holds $(grep -c '^[^#][^ ]* [0-9]* [0-9a-f]\{64\} ' "$dir/MANIFEST.txt") files at commit $commit; against release $against: $(grep '^# [0-9]* equal' "$work/changes.txt" | cut -c3-)"

@@ -2,12 +2,12 @@
 """A speed grade's abstract against its release's layout: the LEF of the hand-off keeps the
 release's outline, its signal pins (name, direction, layer and shape) and no other signal pin.
 
-The release's side is the DEF that the grade's [frozen] table starts from (signoff/frozen/,
-written by grade/frozen_def.py from the release's final DEF): DIEAREA and the signal PINS.
+The release's side is its pin and outline table (signoff/frozen/, written by grade/frozen_table.py
+from the release's final DEF): the die and the regular pins.
 Supply pins are the grid's and are not compared. A pin missing on either side, a shape, layer or
-direction that differs, an outline that differs, an unread file or a file with no pin fails.
+direction that differs, an outline that differs, an unread file or line, or a file with no pin fails.
 
-usage: dropin.py LEF DEF     prints one line 'dropin: LEVEL ...' and exits 0 when all is equal
+usage: dropin.py LEF TABLE     prints one line 'dropin: LEVEL ...' and exits 0 when all is equal
 """
 import re
 import sys
@@ -43,36 +43,39 @@ def lef_pins(path):
     return (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000)), pins
 
 
-def def_pins(path):
-    text = open(path).read()
-    area = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
-    if not area:
-        fail(f"{path} has no DIEAREA from the origin")
-    pins = {}
-    block = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
-    if not block:
-        fail(f"{path} has no PINS")
-    for entry in re.split(r"\n(?=\s*- )", block.group(1)):
-        head = re.match(r"\s*- (\S+) \+ NET \S+(.*)", entry)
-        if not head or "SPECIAL" in head.group(2):
+# the table's lines but the header and rows: die and pins (units: 1000 a micron, as the LEF's nm)
+def table_pins(path):
+    outline, units, pins = None, None, {}
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] in ("version", "dividerchar", "busbitchars", "design", "row"):
             continue
-        name = head.group(1)
-        direction = re.search(r"\+ DIRECTION (\w+)", entry).group(1)
-        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N", entry)
-        if not shape or not place:
-            fail(f"{path}: pin {name} has no shape or no N placement")
-        layer, x0, y0, x1, y1 = shape.groups()
-        x, y = int(place.group(1)), int(place.group(2))
-        pins[name] = (direction, [(layer, x + int(x0), y + int(y0), x + int(x1), y + int(y1))])
-    return (int(area.group(1)), int(area.group(2))), pins
+        if words[0] == "units" and len(words) == 2:
+            units = int(words[1])
+        elif words[0] == "die" and len(words) == 5 and words[1:3] == ["0", "0"]:
+            outline = (int(words[3]), int(words[4]))
+        elif words[0] == "pin" and len(words) >= 15 and (len(words) - 10) % 5 == 0:
+            name, _, kind, direction, _, _, x, y, orient = words[1:10]
+            if kind == "special":
+                continue
+            if orient != "N":
+                fail(f"{path}:{number}: pin {name} is placed {orient}; only N is read")
+            x, y = int(x), int(y)
+            shapes = [(words[i], x + int(words[i + 1]), y + int(words[i + 2]), x + int(words[i + 3]), y + int(words[i + 4]))
+                      for i in range(10, len(words), 5)]
+            pins[name] = (direction, sorted(shapes))
+        else:
+            fail(f"{path}:{number}: line not read: {line}")
+    if outline is None or units != 1000:
+        fail(f"{path} has no die from the origin or no units of 1000 a micron")
+    return outline, pins
 
 
-def main(lef, deff):
+def main(lef, table):
     size, new = lef_pins(lef)
-    outline, old = def_pins(deff)
+    outline, old = table_pins(table)
     if not new or not old:
-        fail(f"no signal pin in {lef if not new else deff}")
+        fail(f"no signal pin in {lef if not new else table}")
     misses = []
     if size != outline:
         misses.append(f"outline {size} against {outline} (nm)")
@@ -84,8 +87,8 @@ def main(lef, deff):
         elif new[name] != old[name]:
             misses.append(f"{name}: {new[name]} against {old[name]}")
     if misses:
-        fail(f"{lef} against {deff}: {len(misses)} differ: " + "; ".join(misses[:5]))
-    print(f"dropin: {lef} against {deff}: outline {size[0] / 1000} x {size[1] / 1000} um and "
+        fail(f"{lef} against {table}: {len(misses)} differ: " + "; ".join(misses[:5]))
+    print(f"dropin: {lef} against {table}: outline {size[0] / 1000} x {size[1] / 1000} um and "
           f"{len(old)} signal pins (name, direction, layer, shape) equal")
 
 

@@ -2,15 +2,17 @@
 # top the SRAMs and the partition's abstract and Liberty), the SPEF annotates every loaded net, each
 # generated SDC reads as a mode of its own, and the level's abstract and Liberty read with the
 # level's ports. Prints "readback: FAIL ..." for each miss and ends with the count.
-# env: READBACK_DIR, READBACK_LEVEL, READBACK_MODES, READBACK_CORNERS; the kit's TECH_LEF, CELL_LEFS,
-#      LIBS_SS and PLATFORM_DIR as tools/tools.mk exports them
+# env: READBACK_DIR, READBACK_LEVEL, READBACK_MODES, READBACK_CORNERS; TOP_STORE_MASTER (the tap
+#      store's master, default release 1.4's); the kit's TECH_LEF, CELL_LEFS, LIBS_SS and PLATFORM_DIR
+#      as tools/tools.mk exports them
 
 set dir $::env(READBACK_DIR)
 set level $::env(READBACK_LEVEL)
 set modes $::env(READBACK_MODES)
 set corners $::env(READBACK_CORNERS)
 # the top's SRAMs, one typical view each, in the kit (floorplan, sizes); the partition
-set srams {fakeregfile_64x64 fakeram7_64x256}
+set store_master [expr {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STORE_MASTER) ne "" ? $::env(TOP_STORE_MASTER) : "fakeram7_64x256"}]
+set srams [list fakeregfile_64x64 $store_master]
 set partition tceq_sc
 set misses 0
 set passes 0

@@ -4,6 +4,7 @@
 # show that they load. Only the kit's LEF and Liberty of cells and SRAMs come from outside the folder.
 # env: HANDOFF_DIR (the hand-off folder), HANDOFF_LEVEL (tceq_sc or tceq_top), HANDOFF_OUT (figures),
 #      HANDOFF_PORTS (worst slack and common path credit through each port, each scene),
+#      TOP_STORE_MASTER (the tap store's master, default release 1.4's),
 #      the kit's TECH_LEF, CELL_LEFS, LIBS_SS, LIBS_TT, LIBS_FF and PLATFORM_DIR as tools/tools.mk exports them
 
 namespace eval handoff {
@@ -14,7 +15,8 @@ namespace eval handoff {
   variable modes {func shift}
   variable corners {ss tt ff}
   # the top's SRAMs, one typical view each, in the kit (floorplan, sizes)
-  variable srams {fakeregfile_64x64 fakeram7_64x256}
+  variable srams [list fakeregfile_64x64 [expr {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STORE_MASTER) ne "" \
+    ? $::env(TOP_STORE_MASTER) : "fakeram7_64x256"}]]
   variable partition tceq_sc
 }
 

@@ -1,5 +1,6 @@
-"""Area figures of a final layout: utilization, channels between partitions, SLVT share and placed
-instances of the partition or of the top's own area.
+"""Area figures of a layout: utilization, channels between partitions, instances by threshold and
+placed instances of the partition or of the top's own area, the die and the macros by master.
+A component without a place (a floorplan's DEF) counts in the areas; only channels need places.
 
 usage: area.py partition|top DEF LEF... ; prints one figure a line: name value unit detail
 """
@@ -7,9 +8,10 @@ import re
 import sys
 from collections import defaultdict
 
-# the partition's master name and the threshold suffix of the kit's SLVT cells
+# the partition's master name and the threshold suffixes of the kit's cells (LVT, SLVT, RVT)
 PARTITION = "tceq_sc"
 SLVT_SUFFIX = "_ASAP7_75t_SL"
+THRESHOLDS = (("SL", "_ASAP7_75t_SL"), ("L", "_ASAP7_75t_L"), ("R", "_ASAP7_75t_R"))
 
 
 def lef_macros(paths):
@@ -30,8 +32,10 @@ def def_layout(path):
     rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     components = []
-    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section, re.M):
-        components.append((name, master, int(x) / units, int(y) / units))
+    for name, master, rest in re.findall(r"^\s*- (\S+) (\S+)(.*)$", section, re.M):
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        x, y = (int(place.group(1)) / units, int(place.group(2)) / units) if place else (None, None)
+        components.append((name, master, x, y))
     return units, die, rows, components
 
 
@@ -50,6 +54,8 @@ def main():
     counts = defaultdict(int)
     areas = defaultdict(float)
     partitions = []
+    blocks = defaultdict(lambda: [0, 0.0])
+    thresholds = defaultdict(int)
     unknown = set()
     site_height = 0.0
     for name, master, x, y in components:
@@ -66,6 +72,8 @@ def main():
         if kind.startswith("BLOCK"):
             counts["sram"] += 1
             areas["sram"] += width * height
+            blocks[master][0] += 1
+            blocks[master][1] += width * height
             continue
         site_height = height if kind.startswith("CORE") else site_height
         # spare cells count in utilization, not among the instances that the estimates size
@@ -78,11 +86,14 @@ def main():
         areas["cells"] += width * height
         if master.endswith(SLVT_SUFFIX):
             counts["slvt"] += 1
+        thresholds[next((vt for vt, suffix in THRESHOLDS if master.endswith(suffix)), "other")] += 1
     if unknown:
         print(f"unknown_masters {len(unknown)} count {' '.join(sorted(unknown)[:5])}")
         sys.exit(1)
     print(f"instances {counts['cells']} count placed logic cells ({counts['physical']} taps and fill aside)")
     print(f"slvt_share {100.0 * counts['slvt'] / counts['cells']:.1f} % {counts['slvt']} of {counts['cells']} instances")
+    for vt in [vt for vt, _ in THRESHOLDS] + ["other"]:
+        print(f"threshold_{vt} {thresholds[vt]} count {100.0 * thresholds[vt] / counts['cells']:.1f} % of the instances")
     print(f"cell_area {areas['cells']:.1f} um2 logic cells, spare cells included")
     print(f"spare_cells {counts['spare']} count spare_* cells, not among the instances")
     print(f"spare_area {areas['spare']:.1f} um2 {100.0 * areas['spare'] / areas['cells']:.2f} % of the cell area")
@@ -94,13 +105,18 @@ def main():
     die_area = (die[2] - die[0]) * (die[3] - die[1])
     outline = sum(w * h for _, _, w, h, _ in partitions)
     own = die_area - outline
-    print(f"partitions {len(partitions)} count placed")
+    print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+    print(f"partitions {len(partitions)} count {sum(x is not None for x, _, _, _, _ in partitions)} placed")
     print(f"sram_area {areas['sram']:.1f} um2 {counts['sram']} macros")
+    for master, (count, area) in sorted(blocks.items()):
+        print(f"macro {master} {count} count {area:.1f} um2")
     print(f"own_area {own:.1f} um2 die {die_area:.1f} less {len(partitions)} partition outlines")
     print(f"utilization {100.0 * (areas['cells'] + areas['sram']) / own:.1f} % cells and SRAMs over the own area")
     # channels: partitions side by side in a row, by their lower edge
     by_row = defaultdict(list)
     for x, y, width, height, name in partitions:
+        if x is None:
+            continue
         by_row[round(y, 3)].append((x, width, name))
     widths = []
     for y in sorted(by_row):

@@ -6,6 +6,8 @@
 #   partition: the top's RTL with the partition's final netlist in its eight places
 #   top:       the top's final netlist with the partition's final netlist
 # env: SC_FINAL, TOP_FINAL (final folders, default build/tceq_sc/final and build/tceq_top/final),
+#      RTL_FILES (the top's RTL, default its design file), TOP_STORE_MASTER and TOP_STORE_MODEL (the
+#      tap store's master and its model, default release 1.4's),
 #      SIMULATE (the tools' simulation hook, default tools/simulate.sh),
 #      SEEDS (random starts, run side by side on one thread each, default "1 2 3"),
 #      STATES (forced counter states a run, default 16)
@@ -18,6 +20,7 @@ out=${2:-build/reports/divider_phase/$level}
 sc_final=${SC_FINAL:-build/tceq_sc/final}
 top_final=${TOP_FINAL:-build/tceq_top/final}
 simulate=${SIMULATE:-tools/simulate.sh}
+store_model=${TOP_STORE_MODEL:-tb/models/${TOP_STORE_MASTER:-fakeram7_64x256}.sv}
 seeds=${SEEDS:-1 2 3}
 states=${STATES:-16}
 # the bench's unit and precision: its delays are in ns, to 1 ps
@@ -34,6 +37,7 @@ for netlist in "${netlists[@]}"; do
   [ -s "$netlist" ] || fail "no final netlist $netlist"
 done
 [ -x "$simulate" ] || fail "no simulation hook $simulate"
+[ -s "$store_model" ] || fail "no model $store_model of the tap store"
 mkdir -p "$out"
 
 # the kit's cell models under the netlists' threshold suffixes, outside the repository
@@ -43,17 +47,18 @@ python3 tests/divider_phase/cell_models.py "$out/cells.v" > "$out/cells.log" 2>&
 # the netlists, the bench, and last the cell models, whose timescale (1ns/10ps) would otherwise pass to
 # the files after them. The project's clock-gate stand-in (tb/cells) is left out: the kit's model of the
 # same cell takes its place.
-python3 - "$level" "${netlists[@]}" > "$out/files.f" <<'EOF' || fail "file list"
-import json, re, sys
-level, netlists = sys.argv[1], sys.argv[2:]
-print("\n".join(["tb/models/fakeregfile_64x64.sv", "tb/models/fakeram7_64x256.sv"]))
+python3 - "$level" "$store_model" "${RTL_FILES:-}" "${netlists[@]}" > "$out/files.f" <<'EOF' || fail "file list"
+import json, os, re, sys
+level, store_model, rtl_files, netlists = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+print("\n".join(["tb/models/fakeregfile_64x64.sv", store_model]))
 if level == "partition":
-    top = json.load(open("designs/tceq_top.json"))["files"]
-    part = json.load(open("designs/tceq_sc.json"))["files"]
-    own = [f for f in top if f not in part]
+    # the top's files: RTL_FILES where given (a copy's), else the design file's; the partition's by name
+    top = rtl_files.split() or json.load(open("designs/tceq_top.json"))["files"]
+    part = {os.path.basename(f) for f in json.load(open("designs/tceq_sc.json"))["files"]}
+    own = [f for f in top if os.path.basename(f) not in part]
     used = " ".join(open(f).read() for f in own)
     for f in top:
-        if f in part:
+        if os.path.basename(f) in part:
             names = re.findall(r"^\s*(?:module|package|interface)\s+(\w+)", open(f).read(), re.M)
             if "tceq_sc" in names or not any(re.search(r"\b%s\b" % n, used) for n in names):
                 continue

@@ -1,23 +1,26 @@
 #!/bin/bash
 # Divider-phase check of tceq_top in Verilator and in the simulator.
 # usage: tests/divider_phase/run.sh [RTL_DIR] [OUT_DIR]
-# env: SIMULATE, the tools' simulation hook (default tools/simulate.sh)
+# env: SIMULATE, the tools' simulation hook (default tools/simulate.sh); TOP_STORE_MASTER and
+#      TOP_STORE_MODEL, the tap store's master and its model (default release 1.4's)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd)
 out=${2:-$root/build/bench/divider_phase}
 simulate=${SIMULATE:-tools/simulate.sh}
+store_model=${TOP_STORE_MODEL:-tb/models/${TOP_STORE_MASTER:-fakeram7_64x256}.sv}
 mkdir -p "$out"
 cd "$root"
+[ -s "$store_model" ] || { echo "no model $store_model of the tap store"; exit 1; }
 
 # the top's files from its design file, taken from RTL_DIR
-python3 - "$rtl" > "$out/files.f" <<'EOF'
+python3 - "$rtl" "$store_model" > "$out/files.f" <<'EOF'
 import json, sys
-rtl = sys.argv[1]
+rtl, store_model = sys.argv[1:3]
 print("tb/cells/icg_model.sv")
 print("tb/models/fakeregfile_64x64.sv")
-print("tb/models/fakeram7_64x256.sv")
+print(store_model)
 for name in json.load(open("designs/tceq_top.json"))["files"]:
     print(name.replace("rtl/", rtl + "/", 1))
 print("tests/divider_phase/divider_phase_tb.sv")

@@ -3,13 +3,15 @@
 # the final DEF made here as the flow makes it
 # env: TIMER (the layout tool's command line), SIGNOFF_SC_OUT and SIGNOFF_TOP_OUT (sign-off's output
 # folders, default build/signoff/NAME), SC_NETLIST and TOP_NETLIST (a netlist in place of the level's,
-# on the same parasitics); the kit's variables as the flow's make files export them
+# on the same parasitics), TOP_STORE_MASTER (the tap store's master, default release 1.4's); the kit's
+# variables as the flow's make files export them
 
 sc_final=${SC_FINAL:-build/tceq_sc/final}
 top_final=${TOP_FINAL:-build/tceq_top/final}
 sc_signoff=${SIGNOFF_SC_OUT:-build/signoff/tceq_sc}
 top_signoff=${SIGNOFF_TOP_OUT:-build/signoff/tceq_top}
 sc_lef=${SC_LEF:-build/tceq_sc/views/tceq_sc.lef}
+store_master=${TOP_STORE_MASTER:-fakeram7_64x256}
 
 fail() { echo "FAIL $*" >&2; exit 1; }
 
@@ -57,7 +59,7 @@ level_inputs() {
   else
     if [ "$level" = top ]; then
       [ -s "$sc_lef" ] || fail "no $sc_lef for the top's extraction"
-      lefs="$PLATFORM_DIR/lef/fakeregfile_64x64.lef $PLATFORM_DIR/lef/fakeram7_64x256.lef $sc_lef"
+      lefs="$PLATFORM_DIR/lef/fakeregfile_64x64.lef $PLATFORM_DIR/lef/$store_master.lef $sc_lef"
     fi
     extract "$final/final.def" "$work/extract/$level.spef" "$lefs"
     eval "${level}_netlist=$final/final.v ${level}_spef_ss=$work/extract/$level.spef ${level}_spef_ff=$work/extract/$level.spef"
@@ -93,6 +95,7 @@ flat_inputs() {
   level_inputs sc "$work"
   if [ "$level" = top ]; then level_inputs top "$work"; fi
   echo "commit $(git rev-parse --short HEAD)"
+  [ "$level" = top ] && echo "tap store $store_master"
   echo "layout $(layout_stamp "$sc_def")"
   echo "  partition netlist $sc_netlist, parasitics $sc_spef_ss ($sc_source)"
   if [ "$level" = top ]; then

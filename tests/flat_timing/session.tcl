@@ -1,7 +1,8 @@
 # one flat timing session, one mode and one corner, as sign-off times each level: both levels' netlists,
 # the partition's parasitics on every copy, the level's constraints, clocks propagated
 # env: FLAT_LEVEL (top or partition), FLAT_MODE (func or shift), FLAT_CORNER (ss or ff),
-#      FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SC_NETLIST, FLAT_SC_SPEF, FLAT_OUT (figures file)
+#      FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SC_NETLIST, FLAT_SC_SPEF, FLAT_OUT (figures file),
+#      TOP_STORE_MASTER (the tap store's master, default release 1.4's)
 # kit: TECH_LEF, CELL_LEFS, LIBS_SS, LIBS_FF, PLATFORM_DIR as the flow's make files export them
 
 set ::clock_tree_built 1
@@ -11,8 +12,9 @@ set corner $::env(FLAT_CORNER)
 
 # partition copies: floorplan, placement
 set partitions {u_sc0 u_sc1 u_sc2 u_sc3 u_sc4 u_sc5 u_sc6 u_sc7}
-# the top's SRAMs, one typical view each: floorplan, sizes
-set sram_masters {fakeregfile_64x64 fakeram7_64x256}
+# the top's SRAMs, one typical view each: floorplan, sizes; the tap store's master by its variable
+set store_master [expr {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STORE_MASTER) ne "" ? $::env(TOP_STORE_MASTER) : "fakeram7_64x256"}]
+set sram_masters [list fakeregfile_64x64 $store_master]
 
 proc read_kit {corner} {
   read_lef $::env(TECH_LEF)

@@ -1,12 +1,19 @@
 # checks the top's floorplan against the plan of record; a fault ends the run with an error
 # STAGE_IN: the database to check; STAGE_OUT: written only when every check passes,
-# or, with TOP_CHECK_DAMAGED set, only when some check fails
+# or, with TOP_CHECK_DAMAGED set, only when some check fails; TOP_STORE_MASTER: the tap store's
+# master (default release 1.4's)
 source tools/hooks.tcl
+
+set store_master [expr {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STORE_MASTER) ne "" ? $::env(TOP_STORE_MASTER) : "fakeram7_64x256"}]
 
 # plan of record: floorplan section of the specification's plan
 set expect(utilization) {51.0 53.0}
 set expect(channel) {2.0 12.0}
 set expect(spine) {47.0 50.0}
+# a derivative's spine, set by its tap store (floorplan document, Derivative l256, Outline)
+if {[info exists ::env(TOP_CHECK_SPINE)] && $::env(TOP_CHECK_SPINE) ne ""} {
+  set expect(spine) $::env(TOP_CHECK_SPINE)
+}
 set expect(top_layer) M7
 set expect(corner_reach) 5.0
 set expect(west) {rx_* div_align}
@@ -16,7 +23,7 @@ set expect(south) {ahb_* hclk rst_n hresetn scan_*}
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 read_lef $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-read_lef $::env(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+read_lef $::env(PLATFORM_DIR)/lef/$store_master.lef
 read_lef $::env(TOP_SC_LEF)
 read_db $::env(STAGE_IN)
 
@@ -27,7 +34,30 @@ set passes 0
 
 proc um {value} { expr {double($value) / $::dbu} }
 
+# misses listed in LISTED_MISSES ("floorplan | item | reason" a line) print their reason and do not
+# count as faults; a listed item that is met is a fault
+set listed [dict create]
+if {[info exists ::env(LISTED_MISSES)] && $::env(LISTED_MISSES) ne ""} {
+  set handle [open $::env(LISTED_MISSES)]
+  foreach line [split [read $handle] "\n"] {
+    set fields [split [string map {" | " "\x1f"} $line] "\x1f"]
+    if {[llength $fields] == 3 && [lindex $fields 0] eq "floorplan"} {
+      dict set listed [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $handle
+}
+
 proc verdict {ok name detail} {
+  if {[dict exists $::listed $name]} {
+    if {$ok} {
+      incr ::faults
+      puts "check: FAIL: $name: $detail, met but listed as a miss"
+    } else {
+      puts "check: miss (listed): $name: $detail: [dict get $::listed $name]"
+    }
+    return
+  }
   if {$ok} {
     incr ::passes
     puts "check: pass: $name: $detail"
@@ -123,7 +153,7 @@ foreach entry $south_row {
 
 # macros: upright in the spine, on the manufacturing grid; each history macro's pin edge faces a macro's pin edge
 set grid [[ord::get_db_tech] getManufacturingGrid]
-set macros [concat [insts_of fakeregfile_64x64] [insts_of fakeram7_64x256]]
+set macros [concat [insts_of fakeregfile_64x64] [insts_of $store_master]]
 verdict [expr {[llength $macros] == 17}] macros "[llength $macros] SRAMs"
 set pin_edges {}
 foreach inst $macros {

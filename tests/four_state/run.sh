@@ -2,19 +2,23 @@
 # four-state start of the top RTL in the four-state simulator: no control output (ahb_readyout, ahb_resp,
 # dec_valid, dec_phase, scan_out) may be unknown after reset
 # usage: run.sh [WORK]
-# env: SIMULATE (the tools' simulation hook, default tools/simulate.sh), RTL_FILES (default: the top's design file)
+# env: SIMULATE (the tools' simulation hook, default tools/simulate.sh), RTL_FILES (default: the top's design file),
+#      TOP_STORE_MASTER and TOP_STORE_MODEL (the tap store's master and its model, default release 1.4's)
 set -uo pipefail
 work=${1:-build/reports/four_state}
 simulate=${SIMULATE:-tools/simulate.sh}
+store_master=${TOP_STORE_MASTER:-fakeram7_64x256}
+store_model=${TOP_STORE_MODEL:-tb/models/$store_master.sv}
 cd "$(dirname "$0")/../.."
 mkdir -p "$work"
 [ -x "$simulate" ] || { echo "FAIL no simulation hook $simulate: the tools need one (FILES.f TOP LOG)"; exit 1; }
+[ -s "$store_model" ] || { echo "FAIL no model $store_model of the tap store $store_master"; exit 1; }
 
 # the top's RTL from its design file, the bench's models of the clock gate and the SRAMs
 {
   echo tb/cells/icg_model.sv
   echo tb/models/fakeregfile_64x64.sv
-  echo tb/models/fakeram7_64x256.sv
+  echo "$store_model"
   if [ -n "${RTL_FILES:-}" ]; then
     tr ' ' '\n' <<< "$RTL_FILES"
   else
@@ -29,6 +33,7 @@ status=$?
 {
   echo "commit $(git rev-parse --short HEAD)"
   echo "rtl: designs/tceq_top.json files$( [ -n "${RTL_FILES:-}" ] && echo ", replaced by RTL_FILES")"
+  echo "tap store: $store_master, model $store_model"
   grep -E "^FOUR STATE" "$log"
 } > "$work/summary.txt"
 cat "$work/summary.txt"

@@ -3,11 +3,13 @@
 # shifts through every chain and must arrive at its scan_out, upright or inverted (SDFH has only QN),
 # after at most 2,000 flops, and the chains together must hold every scan flop of the netlist
 # usage: run.sh top|partition [WORK]
-# env: CHAIN_MAX (2,000, interface, scan), SC_NETLIST and TOP_NETLIST (default: the final netlists)
+# env: CHAIN_MAX (2,000, interface, scan), SC_NETLIST and TOP_NETLIST (default: the final netlists),
+#      TOP_STORE_MASTER and TOP_STORE_MODEL (the tap store's master and its model, default release 1.4's)
 set -uo pipefail
 level=${1:-top}
 work=${2:-build/reports/scan_flush/$level}
 chain_max=${CHAIN_MAX:-2000}
+store_model=${TOP_STORE_MODEL:-tb/models/${TOP_STORE_MASTER:-fakeram7_64x256}.sv}
 cd "$(dirname "$0")/../.."
 . tests/flat_timing/inputs.sh
 mkdir -p "$work"
@@ -16,6 +18,7 @@ sc_netlist=${SC_NETLIST:-$sc_final/final.v}
 top_netlist=${TOP_NETLIST:-$top_final/final.v}
 [ -s "$sc_netlist" ] || fail "no $sc_netlist"
 [ "$level" = partition ] || [ -s "$top_netlist" ] || fail "no $top_netlist: the top has no final netlist yet"
+[ "$level" = partition ] || [ -s "$store_model" ] || fail "no model $store_model of the tap store"
 
 # cell models from the slow Liberty of each threshold; the clock gates, which read_liberty leaves out,
 # as a latch and an AND gate, as the kit's own model has them; taps, decaps and fillers empty
@@ -41,7 +44,7 @@ define=""
 expected=$(grep -E '^ *SDFH' "$sc_netlist" | grep -vc ' spare_')
 if [ "$level" = top ]; then
   python3 tests/scan_flush/rename.py "$top_netlist" "$work/top_netlist.v" > "$work/rename.txt" || fail "netlist copy of $top_netlist"
-  files="$files $work/top_netlist.v tb/models/fakeregfile_64x64.sv tb/models/fakeram7_64x256.sv"
+  files="$files $work/top_netlist.v tb/models/fakeregfile_64x64.sv $store_model"
   define=-DLEVEL_TOP
   expected=$((expected * 8 + $(grep -E '^ *SDFH' "$top_netlist" | grep -vc ' spare_')))
 fi
@@ -49,6 +52,7 @@ fi
   echo "commit $(git rev-parse --short HEAD)"
   echo "netlist $sc_netlist sha256 $(sha256sum "$sc_netlist" | cut -c1-12)"
   [ "$level" = top ] && echo "netlist $top_netlist sha256 $(sha256sum "$top_netlist" | cut -c1-12), $(cat "$work/rename.txt")"
+  [ "$level" = top ] && echo "tap store model $store_model"
 } > "$work/summary.txt"
 
 rm -rf "$work/obj" "$work/flush.txt"

@@ -7,6 +7,7 @@
 #   SPARES_DAMAGE  none, or a fault put in after the insertion, which the checks must refuse:
 #                  load (an inverter's output drives a buffer's input), scan (a flop's SI on a
 #                  design net), bunch (every spare put at one cluster's place before legalizing)
+#   TOP_STORE_MASTER  the top's tap store, over the settings' plan(store_master) (default: the settings')
 # Each check prints 'check NAME: PASS|FAIL figures'; the run ends 'SPARES PASS' or fails.
 
 set level $::env(SPARES_LEVEL)
@@ -15,6 +16,9 @@ if {$level eq "sc"} {
   read_kit ss
 } elseif {$level eq "top"} {
   source flow/top/settings.tcl
+  if {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STORE_MASTER) ne ""} {
+    set plan(store_master) $::env(TOP_STORE_MASTER)
+  }
   read_views ss
 } else {
   error "spares test: level $level is neither sc nor top"
