@@ -356,3 +356,64 @@ K2     the flow repairs hold with SS and FF        medium    measured first (mak
        see                                                   (hold at FF alone in stages of its own) was tried
                                                              and the grade keeps the combined sessions
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+
+Review of the derivative's plan
+------------------------------------
+
+Rows L1 to L11 were found in the plan of release 1.5 (floorplan document, Derivative l256), the
+RTL change and release 1.4's reports by a review with no part in the plan.
+l256-01 and l256-02 are the runs records of the derivative's plan and first layouts; top-pr-11 is the
+clean build of release 1.5.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+L1     the locked goal die_area_um2 (at most       high      none in the design: the macro cannot turn by 90     sign-off goals on tceq_top_l256; route test  open: die_area_um2 72,589 um2 (pending row in
+       68,500 um2) rests on an outline sized by              degrees (one gate direction; no access to its M4    of runs record l256-01                       signoff/pending); SIGNOFF OPEN at
+       the 52% rule; the 84.0 um tap store stands            pins at R90, 522 shorts in a route test) and no                                                  tceq_top_l256
+       upright in the spine, so the die is at                other place keeps channels of at most 12 um; the
+       least 225.504 x 308.880 = 69,654 um2, and             goal is on sign-off's pending list with the figure
+       72,589 um2 with the flow's least channel              and its cause
+L2     the project's area report and floorplan     high      the checks keep the requirements' 52% and list the  make reports-l256 (area report), test-       open: 41.2% at the floorplan, listed as a miss
+       check judge the top's utilization at 52%              derivative's figure as a miss with its cause; the   floorplan-top on the derivative
+       (51 to 53% at the floorplan); the                     derivative's floorplan check runs in make signoff
+       derivative reads 41.2%, and CI checks no              (signoff-scripts-l256); CI keeps the base's, since
+       placed derivative                                     the derivative needs release 1.4's partition
+                                                             views, which CI does not build
+L3     sign-off took the 256x256 at 3.0 mW while   medium    macro_mw.fakeram7_256x256 = 3.4 in                  sign-off power on tceq_top_l256              pass in l256-02: 170.88 mW, 3.3872 pJ/bit
+       the plan and the flow's planning power                signoff/tceq_top_l256.toml, with the derivation
+       take 3.4 mW: 0.4 mW and 0.008 pJ/bit under
+       the plan's own figure
+L4     1,860 hold buffers at the top after         medium    the SRAM branch came 27.1 ps ahead of the           hold census of the final top                 pass in l256-02: 1,278 hold buffers, 68 at
+       routing against the aim of 1,500 (release             registers at release 1.4's 30 ps lead (1.4: 36.7    (flow/top/hold_census.tcl); clock report     SRAM inputs; clk_half skew 88.2 ps derated
+       1.4: 1,376): 281 at SRAM inputs against 56            ps); the derivative's lead is 36 ps                 skew
+L5     the routed clk_dsp margin at the scan       medium    none in the layout: the 444.0 ps budget stays and   sign-off slack; flat timing (make            pass in l256-02: +61.2 ps at scan_out[8]
+       ports is half of release 1.4's:                       the path meets; flat timing and sign-off judge it,  reports-l256)                                (sign-off, SS)
+       scan_out[24] +60.6 ps after detailed route            and the plan states the figure
+       in the flow's view (1.4: +123.1 ps), since
+       north partitions' scan outputs run 37.26
+       um further
+L6     the top's tree reaches six of eight         low       the derivative's share is 231 ps; the clk_dsp       clock report insertion                       pass in l256-02: clk_dsp insertion 364.8 ps
+       partition clock pins over the 220 ps share            budget of 528 ps holds, the partition's tree                                                     against 528 ps
+       (231.0 ps at u_sc2)                                   taking about 140 ps of its 240 ps
+L7     the plan counted 13,500 own instances;      low       the floorplan document states the count by kind;    sign-off size                                pass in l256-02: 16,276 synthesized cells
+       synthesis gives 16,241, 2,034 over release            the locked ceiling of 27,000 cells holds
+       1.4 (598 flops, 641 AO32x1, 589 INVx1),
+       and the power item counted only 576 flops
+L8     the plan cited the clk_half_scN to clk_dsp  low       the plan cites the right row; the crossing table    crossing table (make reports-l256)           pass: the document
+       crossing row for the tap writes, which are            tracks that skew
+       clk_half_scN to clk_half (2,776 paths,
+       +1,350.8 ps, skew down to -92.4 ps in top-
+       pr-10)
+L9     the plan gave the 256x256 110 M4 stripes;   low       the plan states both rails                          the document                                 pass
+       its LEF has 109 VDD and 110 VSS (61 and 61
+       on the 64x256)
+L10    the plan moved south pins c x 1.296 um      low       the plan describes the script's rule                sign-off frozen (ports, pin order)           pass in l256-02: frozen 2 of 2
+       over column c; l256/pins_move.py scales x
+       by 0.98373 and snaps, up to 1.024 um apart
+       from the plan's rule
+L11    the plan's figures came from a scratch run  low       runs records l256-01 (outline, orientation test,    runs records l256-01 and l256-02             pass
+       whose pins were placed by the netlist,                first placement) and l256-02 (layouts with release
+       against release 1.4's order, and no runs              1.4's pins, the SRAM lead, first sign-off); the
+       record held the route test                            plan cites them
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================

@@ -549,8 +549,175 @@ Outlines and pins
 1. The partition's core is fixed at release 1.3's 54.216 x 108.540 um (``sc_core_size``), so its
    die, 56.376 x 110.700 um, and the pins that the floorplan stage places from it are 1.3's.
 2. The top's floorplan follows from the partition's outline and the macros, as in 1.3.
-   Its signal pins are placed from release 1.3's final DEF (``plan(pins_def)``): the pins stage
+   Its signal pins are placed from release 1.3's pin and outline table (``plan(pins_table)``): the pins stage
    places them by the netlist, and with the grade's netlist it moved 689 of them (runs record
    g900-03).
 3. The grade's sign-off configurations hold both to release 1.3's final DEF by their [frozen]
    tables.
+
+Derivative l256
+---------------
+
+Release 1.5 is the derivative l256: release 1.4's function and partition for a hub of up to 256
+leaves, with the converged taps in one ``fakeram7_256x256`` (33.25 x 84.0 um) instead of the
+``fakeram7_64x256`` (33.25 x 46.8 um) (specification, Derivative l256).
+This section is the derivative's plan, written before its layouts were judged and corrected after
+the review of its rows L1 to L11 (design review, Review of the derivative's plan).
+Runs records l256-01 (the plan's floorplan runs) and l256-02 (the first layouts through routing and
+the SRAM lead) give the figures marked with them; the clean build's figures are in the README.
+
+Outline
+~~~~~~~
+
+The outline follows from the partitions, the spine and the 52% rule, as release 1.0's did (Sizes),
+but the tap store's height sets it.
+
+=====================================  ============================================  ==================
+item                                   derivation                                    value
+=====================================  ============================================  ==================
+partition outline                      release 1.4's, unchanged                      56.376 x 110.700 um
+top's own cells, planned               13,500 instances x 0.13 um2 (13,000 plus      1,755 um2
+                                       the leaf valid bits of 192 more leaves)
+top's own cells, synthesized           16,241 instances, 2,034 over release 1.4's    2,794.4 um2 with
+                                       14,207 (l256-02)                              scan flops
+history macros                         16 x 8.36 x 28.0 um                           3,745.3 um2
+tap store macro                        33.25 x 84.0 um                               2,793.0 um2
+top's own area at 52%                  (2,794.4 + 3,745.3 + 2,793.0) / 0.52          17,947 um2
+spine height at 52%                    17,947 um2 over a 235 um die, less the rows   about 64 um
+spine height, set by the tap store     84.0 um macro plus its 0.54 um halos,         85.32 um
+                                       on the 0.27 um row grid
+die width                              4 x 56.376 um, 3 channels of 2.376 um,        235.008 um
+                                       1.296 and 1.080 um margins, 0.432 um grid
+die height                             2 x (110.700 + 1.080) um + 85.32 um           308.880 um
+die area                               235.008 x 308.880 um                          72,589 um2
+top's own area                         72,589 - 8 x 6,240.8 um2                      22,663 um2
+utilization at the floorplan           (2,794.4 + 6,538.3) / 22,663 (l256-02)        41.2%
+aspect ratio                           308.880 / 235.008                             1.31
+=====================================  ============================================  ==================
+
+1. An outline sized by the 52% rule (a die of about 67,600 to 68,000 um2 with a spine about 62
+   to 64 um tall) does not hold the tap store: the 84.0 um macro stands upright in the spine, so
+   the spine is at least 85.08 um tall.
+2. The macro cannot lie on its side.
+   ASAP7 is a FinFET process with one gate direction, so a memory macro turns only by R0, R180,
+   MX and MY.
+   The router also finds no access to its M4 pins at R90 or R270: the macro's M4 obstruction covers
+   the whole macro, and a route test gave 522 shorts, one at each signal pin (l256-01).
+3. Every other place for it widens the die past the channels' 12 um or leaves the spine without
+   room for the pins of the partitions and the macro.
+   At one end of the spine it needs a column of about 37 um beside the partitions, which leaves a
+   spine of 29 um for the 16 history macros (28.0 um tall) and 2,336 partition pins; between two
+   columns of partitions it makes a 37 um channel.
+4. The smallest die that holds the macro upright in a central spine is 225.504 x 308.880 um =
+   69,654 um2, with no channel and no margin; with the flow's least channel and margins it is
+   72,589 um2.
+5. The outline is therefore set by the tap store's height and the partitions' width, not by the
+   52% rule: the top's own area is 22,663 um2 and its utilization 41.2% at the floorplan, under
+   the requirements' 52%.
+   The project's area report and floorplan check judge the 52% figure and list the derivative's as
+   a miss with this reason (``make signoff-scripts-l256``).
+6. The locked goal ``die_area_um2`` of at most 68,500 um2 rests on an outline sized by the 52%
+   rule; the derivative's die is 72,589 um2, 6.0% over it.
+   The goal is on sign-off's pending list with this reason (``signoff/pending``).
+7. The channel is the flow's least, 2.376 um (release 1.4: 3.672 um), since the spine holds the
+   macros and all the top's cells; channels carry power and the south edge's wires only.
+8. The synthesized top has 2,034 more cells than release 1.4 (598 flops, 641 AO32x1 and 589 INVx1
+   among them): the leaf valid bits of 192 more leaves in three copies, their read multiplexer
+   and the flops' inverted outputs (l256-01).
+   The planned 13,500 instances missed them; the locked ceiling of 27,000 cells holds.
+
+Macros
+~~~~~~
+
+1. The partitions stand as in release 1.4: north row ``u_sc0`` to ``u_sc3``, south row
+   ``u_sc4`` to ``u_sc7``, the south row mirrored about x.
+2. The tap store fills the spine's height, so the history pairs stand in two tiers: each north
+   partition's pair along the spine's north edge and each south partition's along its south edge,
+   2.16 um inside the rows' clearance of the pin edges (``plan(pair_tiers)``,
+   ``plan(pair_inset)``).
+   Each pair is then within 2.4 um of its partition's ``hist_data`` pins (l256-01), where release
+   1.4's single row left pairs up to 26 um from theirs.
+3. The tap store stands upright at R0, pins west, between the pairs of the centre columns, as near
+   the mean of the eight partitions' tap ports as the pairs allow: its centre is 12.4 um east of
+   them (l256-01).
+   Its read data goes to the tap set register of ``u_tapctl`` and from there on one 56-bit bus to
+   all eight partitions' ``tap_in_data``; the partitions' ``tap_out_data`` come back on eight
+   buses to the same register.
+   The register slave's logic (``u_ahb``, ``u_regs``) places from its ports on the south edge
+   and these registers.
+
+Pins
+~~~~
+
+1. Release 1.4's ports, name for name, on the same edges and in the same order along each edge
+   (its pins are release 1.3's), moved by ``l256/pins_move.py`` after the macros stage.
+2. West and east pins move with the spine: up by 18.624 um, the change of the spine's centre
+   (from 135.810 to 154.440 um) on the 0.192 um grid that both pin layers' tracks share.
+3. East pins move with the east edge, 3.888 um west.
+4. South pins scale with the die's width (235.008 / 238.896 = 0.98373), snapped to their M7 track,
+   each at least two tracks east of the one before; they move up to 3.9 um west.
+5. The derivative's sign-off configuration holds the ports and their order along each edge to
+   release 1.3's table by its [frozen] table (keep ``ports`` and ``pin_order``).
+
+Supply grid
+~~~~~~~~~~~
+
+1. The grid's layers, widths and pitches stay release 1.4's (Top grid sizes); it is generated
+   over the new outline by query.
+2. The bump array covers the larger die with 32 VDD and 31 VSS pads (release 1.4: 28 and 28).
+3. The tap store's 109 VDD and 110 VSS M4 stripes (61 and 61 on the 64x256) each take the SRAM
+   straps' vias.
+4. The power stage's estimate with the planning powers reads 0.50% on VDD and 0.46% on VSS
+   (l256-01), against 0.70% and 0.53% for release 1.4's layout, which sign-off read at 1.132% and
+   0.960% (top-pr-10): the derivative keeps more margin to the 1.2% share at a lower power density.
+
+Power
+~~~~~
+
+1. Sign-off's ``macro_mw`` for the 256x256 is derived from its Liberty and its array.
+   The Liberty gives it the 64x256's access energies (1.345 pJ a clock edge, 0.013 pJ a signal
+   edge) and the same leakage, 128.9 uW.
+   Its array holds four times the bit cells; with the whole leakage taken as the array's, the
+   leakage grows by 3 x 128.9 uW = 0.39 mW.
+   The 256x256 is therefore taken at 3.0 + 0.39 mW, rounded up to 3.4 mW, against the
+   requirements' 3.0 mW for the 64x256 (``signoff/tceq_top_l256.toml``, ``plan(store_mw)``).
+2. The block's power at the grade was 170.26 mW (release 1.4, signoff-top-07).
+   The derivative adds the 0.4 mW above, 598 flops on clk_half, clk_dsp and hclk, their clock
+   tree, and longer wires in a taller spine: about 172 mW, 3.41 pJ a decoded bit against the goal
+   of 3.4435 pJ, a margin of about 1%.
+3. The margin of finding N3 is therefore thinner than release 1.4's 2.0%; the sign-off figure is
+   stated with the release.
+
+Timing
+~~~~~~
+
+1. Clocks, budgets and uncertainties are the grade's (Speed grade g900); the limits add nothing.
+2. The tap store is read and written on clk_half (2,220 ps).
+   Its read data to the tap set register and the register's bus to the eight partitions' tap
+   ports, up to 150 um away, each have one clk_half period.
+3. The partitions' tap writes (``tap_out_data``) are launched on their own clk_half and captured
+   in ``u_tapctl`` on the top's clk_half (clk_half_scN to clk_half: 2,776 paths at +1,350.8 ps at
+   SS, skew down to -92.4 ps on release 1.4's layout, top-pr-10); the crossing table tracks that
+   skew against its 100 ps limit.
+4. The leaf valid bits' snapshot crosses from clk_half to clk_dsp at a clk_half edge
+   (``half_last``), and to hclk through the status refresh's synchronized handshake, as the
+   64 bits of release 1.4 did; the crossing table lists them.
+5. The spine is 37.26 um taller, so a north partition's scan output runs that much further to the
+   south edge: after detailed route ``scan_out[24]`` from ``u_sc6/scan_out[0]`` read +60.6 ps in the
+   flow's view, where release 1.4 read +123.1 ps (l256-02).
+   The 40% budget on the scan ports stays 444.0 ps; flat timing and sign-off judge the path.
+6. The top's tree reaches the partitions' clock pins at 217 to 231 ps at its estimate (l256-02),
+   over release 1.4's share of 220 ps by up to 11 ps; the share is 231 ps for the derivative.
+   The clk_dsp insertion budget of 528 ps holds: the partition's own tree takes about 140 ps of
+   its 240 ps share (Clock budgets at 1,110 ps).
+
+Hold repair
+~~~~~~~~~~~
+
+1. The aim is at most 1,500 hold buffers at the top (release 1.4: 1,376).
+2. At release 1.4's SRAM lead of 30 ps the derivative's SRAM branch came 27.1 ps ahead of the
+   registers (1.4: 36.7 ps), and the routed repair left 1,860 hold buffers: 281 at SRAM inputs
+   (1.4: 56), and more at ``u_gear`` and the register slave (l256-02).
+3. The derivative's lead is 36 ps (``grade/l256.top.tcl``): its branch comes 42.9 ps ahead, the top
+   has 1,278 hold buffers, and the derated skew in clk_half at an SRAM pin is 88.2 ps against the
+   requirements' 100 ps (l256-02; release 1.4: 92.5 ps).
