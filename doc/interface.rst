@@ -375,3 +375,121 @@ One pop per clk_half cycle is sustained.
 own ``tap_in_valid``.
 The partition raises ``sts_busy`` at the clk_half edge that samples
 ``tap_cmd_restore``.
+
+Derivative l256
+---------------
+
+Release 1.5, the derivative l256, is a hub for up to 256 leaves.
+It is release 1.4 (speed grade g900, ``clk_dsp`` at 1.110 ns) with a
+larger tap store and the registers that its size touches.
+The top's ports, the partition and its ports, the clocks, the commands and
+every register not named below are release 1.4's.
+
+Leaf count
+~~~~~~~~~~
+
+==========================  ==============================  ==============================
+item                        release 1.4                     derivative l256
+==========================  ==============================  ==============================
+``tceq_pkg::LEAF_BITS``     (none; 6)                       8
+leaves (``LEAVES``)         64                              256
+``LEAF0`` to ``LEAF7``      [5:0]                           [7:0]
+leaf valid bits             64, ``LEAFVLD0`` and            256, ``LEAFVLD0`` to
+                            ``LEAFVLD1``                    ``LEAFVLD7``
+tap store macro             ``fakeram7_64x256``             ``fakeram7_256x256``
+tap store address           ``addr_in[5:0]``                ``addr_in[7:0]``
+==========================  ==============================  ==============================
+
+The tap store is one single-port ``fakeram7_256x256``, 256 words of 256
+bits, instance ``u_macro`` of the wrapper ``tceq_tap_ram`` (instance
+``u_tapstore`` of ``tceq_top``), on clk_half.
+Leaf ``L`` is word ``L``: the set in bits [223:0], bits [255:224] written 0.
+A save writes one word and a restore reads one, as in release 1.4.
+
+Register map
+~~~~~~~~~~~~
+
+The registers of the derivative; the rows marked l256 differ from release
+1.4's table (Registers).
+
+=======  ===============  ======  ========  ==========================================  =====
+offset   name             access  domain    bits                                        l256
+=======  ===============  ======  ========  ==========================================  =====
+0x000    ``ENABLE``       rw      clk_dsp   [7:0] subcarrier enable, reset 0
+0x004    ``FREEZE``       rw      clk_dsp   [7:0] LMS freeze, reset 0
+0x008    ``STEP``         rw      clk_dsp   [3i+2:3i] step of subcarrier i, reset 0
+0x010    ``LEAF0``        rw      clk_dsp   [7:0] leaf of subcarrier 0, reset 0         yes
+...      ...              ...     ...       ...
+0x02C    ``LEAF7``        rw      clk_dsp   [7:0] leaf of subcarrier 7, reset 0         yes
+0x030    ``TAPCMD``       wo      clk_dsp   [0] save, [1] restore, [6:4] subcarrier
+0x034    ``TAPSTS``       ro      clk_dsp   [0] busy, [1] restore of an empty leaf
+0x038    ``LEAFVLD0``     ro      clk_dsp   [31:0] leaves 0 to 31 hold a saved set
+0x03C    ``LEAFVLD1``     ro      clk_dsp   [31:0] leaves 32 to 63
+0x040    ``STATUS``       ro      hclk      [0] clk_dsp side in reset, [1] resend busy
+0x044    ``ID``           ro      hclk      0x54434551
+0x048    ``TAPWORD0``     ro      clk_dsp   [31:0] bits 31:0 of the last tap set saved
+...      ...              ...     ...       ...
+0x060    ``TAPWORD6``     ro      clk_dsp   [31:0] bits 223:192 of that set
+0x064    ``LEAFVLD2``     ro      clk_dsp   [31:0] leaves 64 to 95                      yes
+0x068    ``LEAFVLD3``     ro      clk_dsp   [31:0] leaves 96 to 127                     yes
+0x06C    ``LEAFVLD4``     ro      clk_dsp   [31:0] leaves 128 to 159                    yes
+0x070    ``LEAFVLD5``     ro      clk_dsp   [31:0] leaves 160 to 191                    yes
+0x074    ``LEAFVLD6``     ro      clk_dsp   [31:0] leaves 192 to 223                    yes
+0x078    ``LEAFVLD7``     ro      clk_dsp   [31:0] leaves 224 to 255                    yes
+=======  ===============  ======  ========  ==========================================  =====
+
+1. Bit ``b`` of ``LEAFVLD<w>`` is leaf ``32w + b``.
+2. ``LEAFVLD2`` to ``LEAFVLD7`` are the first free words after ``TAPWORD6``.
+   They are status copies of the clk_dsp side, as ``LEAFVLD0`` and
+   ``LEAFVLD1``: the same snapshot, the same lag of up to 16 hclk cycles,
+   writes ignored with OKAY, and the ERROR response while the clk_dsp side is
+   in reset (``STATUS[0]``).
+3. A ``LEAF<i>`` write keeps ``ahb_wdata[7:0]``; bits [31:8] are dropped.
+   A ``TAPCMD`` for subcarrier ``i`` takes all eight bits.
+
+Resets of the new bits
+~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ==========================  ==========================
+event                       ``LEAF<i>`` bits [7:6]      ``LEAFVLD2`` to ``LEAFVLD7``
+==========================  ==========================  ==========================
+``rst_n`` and ``hresetn``   0                           0
+``rst_n`` alone             kept, sent again and in     0: the leaf valid bits
+                            force after the release     clear
+``hresetn`` alone           kept                        kept
+==========================  ==========================  ==========================
+
+An access in the first hclk cycle after a reset ends is answered as for
+every clk_dsp register (Writes; Resets): after ``hresetn`` alone it
+completes (a ``LEAF`` write takes effect, a ``LEAFVLD`` read returns the
+kept word); after ``rst_n``, or after ``hresetn`` with ``rst_n`` still low,
+it gets ERROR and changes nothing.
+Bench runs ``reset_dsp`` and ``reset_ahb`` of the derivative check each case.
+
+What a release 1.4 driver sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A driver written for release 1.4 runs unchanged on leaves 0 to 63: it writes
+leaf numbers below 64, and every register it reads returns what release 1.4
+returns.
+It sees the derivative only here:
+
+========================================  ==========================  ==========================
+access                                    release 1.4                 derivative l256
+========================================  ==========================  ==========================
+``LEAF<i>`` read, bits [7:6]              0                           the bits last written
+``LEAF<i>`` write with bits [7:6] set     dropped: the leaf of        kept: leaf 64 to 255
+                                          bits [5:0]
+read of 0x064 to 0x078                    0 (unmapped)                ``LEAFVLD2`` to ``LEAFVLD7``;
+                                                                      0 while only leaves 0 to 63
+                                                                      are used
+write of 0x064 to 0x078                   ignored, OKAY               ignored, OKAY
+access to 0x064 to 0x078 while            OKAY                        ERROR, two cycles
+``STATUS[0]`` is 1
+``ID``                                    0x54434551                  0x54434551
+========================================  ==========================  ==========================
+
+1. A driver that writes a leaf number of 64 or more, which release 1.4
+   folded to its low six bits, now addresses that leaf.
+2. ``ID`` is unchanged: software tells the derivative by writing 0xFF to a
+   ``LEAF`` register and reading 0xFF back (release 1.4: 0x3F).

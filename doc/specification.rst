@@ -754,3 +754,180 @@ So the entries' clear is redundant at the ports.
 The entries themselves differ after a clear, so the register check
 ``survivor_clear`` holds "path metrics and survivors are 0 after reset" for
 the survivors and shows all three mutants (Bench, Register checks).
+
+Derivative l256
+---------------
+
+Release 1.5, the derivative l256, is a hub for up to 256 leaves.
+Everything is release 1.4's (speed grade g900: release 1.3's function at
+``clk_dsp`` 1.110 ns) except the tap store and what its size touches.
+The register map, the resets of the new bits and what a release 1.4 driver
+sees are in the interface, Derivative l256.
+
+Changes
+~~~~~~~
+
+1. Tap store: one single-port ``fakeram7_256x256`` (256 words x 256 bits,
+   ``addr_in[7:0]``) instead of the ``fakeram7_64x256``, still on clk_half
+   behind the wrapper ``tceq_tap_ram`` (instance ``u_tapstore``, macro
+   instance ``u_macro``); module and instance names are release 1.4's.
+2. Register slave: ``LEAF0`` to ``LEAF7`` widen to [7:0]; the leaf valid
+   bits cover 256 leaves in ``LEAFVLD0`` to ``LEAFVLD7``, the six new words at
+   0x064 to 0x078.
+3. No port changes; the partition is release 1.4's.
+
+Leaf count
+~~~~~~~~~~
+
+``tceq_pkg::LEAF_BITS`` is the width of a leaf number, 8 in the derivative,
+and ``tceq_pkg::LEAVES = 2 ** LEAF_BITS`` the leaves served.
+It is a package constant and never a per-instance override, as ``TAPS``.
+Release 1.4's package has no ``LEAF_BITS``; its widths are those of
+``LEAF_BITS`` = 6.
+
+=========================================  ==========================  ============
+signal                                     module                      width
+=========================================  ==========================  ============
+``image_leaf[i]``, ``leaf_next[i]``        ``top_ahb``                 ``LEAF_BITS``
+``pending_leaf``, ``cmd_leaf``             ``top_regs``                ``LEAF_BITS``
+``leaf``, ``ram_address``                  ``top_tapstore``            ``LEAF_BITS``
+``address``                                ``tceq_tap_ram``            ``LEAF_BITS``
+``leaf_valid``                             ``top_tapstore``            ``LEAVES``
+``snapshot_leaf_valid``                    ``top_regs``                ``LEAVES``
+``status_leaf_valid``                      ``top_ahb``                 ``LEAVES``
+leaf valid words (``LEAFVLD_WORDS``)       ``top_ahb``                 ``LEAVES / 32``
+=========================================  ==========================  ============
+
+1. The macro's address is 8 bits, so ``LEAF_BITS`` = 8 is the one value
+   that the wrapper ``tceq_tap_ram`` takes with ``fakeram7_256x256``;
+   ``LEAF_BITS`` = 6 needs release 1.4's ``fakeram7_64x256``.
+2. ``LEAFVLD2`` onwards start at word 0x019 (byte 0x064), the first word
+   after ``TAPWORD6``, the last tap word at ``TAPS`` = 4.
+   ``take_dsp`` decodes them as clk_dsp registers, so they answer ERROR while
+   the clk_dsp side is in reset, as ``LEAFVLD0`` and ``LEAFVLD1`` do.
+3. The register transfer carries 64 bits of leaf numbers (48 in release
+   1.4), and the status snapshot 256 leaf valid bits (64).
+   Both keep release 1.4's handshakes, crossings and timing: the payload is
+   held from the request to the acknowledge, and the snapshot from its
+   clk_half edge until the request falls.
+
+Unchanged
+~~~~~~~~~
+
+1. The commands: one at a time, ``TAPCMD`` and ``TAPSTS``, a save writes one
+   word and a restore reads one, busy and the empty-leaf error.
+2. The tap store's word format and ``TAPWORD0`` to ``TAPWORD6``.
+3. The partition ``tceq_sc``, its ports, its bench and its layout (release
+   1.4's hardened partition).
+4. The top's ports, clocks, resets, realignment and decisions.
+
+Source
+~~~~~~
+
+The derivative is a copy, as releases 1.3 and 1.4 are: ``make l256-source``
+copies ``rtl/``, ``model/`` and ``tb/`` into ``build/l256/src`` and applies
+``eco/eco1.patch``, ``grade/g900.patch`` and ``l256/l256.patch`` in that
+order, then writes the patched model's vectors of ``save_adapt``.
+``rtl/`` and ``tb/`` stay release 1.2's, so every earlier release rebuilds.
+``l256/l256.patch`` changes ``tceq_pkg``, ``tceq_tap_ram``, ``top_tapstore``,
+``top_regs``, ``top_ahb`` and ``tceq_top``, adds the simulation model
+``tb/models/fakeram7_256x256.sv``, the model's leaf count
+(``model/tapstore.py``, ``--leaves 64`` or ``--leaves 256``, default from
+``LEAF_BITS``) and the derivative's top bench.
+The design file is ``designs/tceq_top_l256.json``; the sign-off
+configuration is ``signoff/tceq_top_l256.toml``.
+
+Bench of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top bench keeps release 1.4's 12 runs, sign-off's limit,
+and extends four of them; no check of release 1.4 is removed or weakened.
+Every new check runs with samples flowing.
+
+=============  ==================================================================
+run            added
+=============  ==================================================================
+every run      ``LEAF0`` to ``LEAF7`` and ``LEAFVLD2`` to ``LEAFVLD7`` read 0 at
+               power-up; every leaf valid check reads all eight words
+``tap_races``  E1: saves and restores at leaf 0 and at leaves 64, 128, 127 and
+               255, with different sets where the low six bits are equal;
+               E2: a restore of empty leaf 200 (``TAPSTS[1]``, nothing sent,
+               the word kept); E3: a save and a restore of leaf 183 back to
+               back, taken after the save and with no ``TAPSTS`` read between;
+               E4: every leaf valid bit set, word by word, with all eight words
+               read after each word, and two leaves of the fill restored;
+               ``LEAF1`` written 0xFFFFFFC1 reads 0xC1
+``reset_dsp``  two resets of ``rst_n`` alone after saves to leaves 0xC3 and
+               0x85: the valid bits clear, ``LEAF`` bits [7:6] are kept and in
+               force; in the first hclk cycle a ``LEAFVLD6`` read, then a
+               ``LEAF5`` write answer ERROR and change nothing
+``reset_ahb``  both resets after saves to leaves 255 down to 94 from every
+               subcarrier: every ``LEAF`` and leaf valid word reads 0; in the
+               first hclk cycle after ``hresetn`` a ``LEAFVLD7`` read and a
+               ``LEAF0`` write, after ``rst_n`` a ``LEAFVLD2`` read and a
+               ``LEAF1`` write answer ERROR; ``hresetn`` alone twice after a
+               save to leaf 0xC6: a ``LEAFVLD6`` read in its first hclk cycle
+               returns the kept word, a ``LEAF7`` write of 0xC7 there is in
+               force, and ``LEAF`` bits [7:6] and the words are kept
+=============  ==================================================================
+
+Release 1.4's bench, unchanged, passes on the derivative's RTL: 12 of 12
+runs at 1.110 ns.
+No expected value of it changes with the leaf count, since every leaf it
+uses is below 64 and it reads no word at 0x064 to 0x078.
+The derivative's bench writes three of its expected values with
+``LEAF_BITS``, where release 1.4's took bits [5:0] of a read-back leaf
+(``leaf2``, ``leaf5`` and ``leaf6`` in runs ``reset_dsp`` and ``reset_ahb``);
+with the leaves that those runs write, below 64, the values are equal.
+
+Sign-off of the function
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tceq_top_l256.toml -j 4 --only
+lock,design,bench,coverage,mutants``, then ``--only faults``, on the copy
+(``make l256-source``), Verilator 5.046, 4 threads:
+
+===========  ========================================================  ======
+check        result                                                    wall
+===========  ========================================================  ======
+lock         pass, 3 of 3                                              0 s
+design       pass, 14 of 14                                            18 s
+bench        pass, 12 of 12 runs at 1.110 ns; 50,450 Mb/s decoded      98 s
+coverage     pass, 787 of 787 lines, 320 of 320 branches               104 s
+mutants      pass, 28 of 30, control 20 of 20                          694 s
+faults       pass, 5 of 5                                              358 s
+===========  ========================================================  ======
+
+The 12 runs simulate 150 us together and take 13.9 s of the simulator's
+wall time in sign-off's bench (``tap_races`` 42 us and 2.8 s), under its 40 s
+for all runs.
+
+1. The two survivors are release 1.4's, top survivors 3 and 28 in
+   ``sc_vit`` line 234 of the partition, whose RTL the derivative does not
+   change: the survivor entries after a clear, redundant at the ports
+   (Mutants that no port shows, Survivor entry clear).
+   The register check ``survivor_clear`` shows both on the derivative's
+   bench: 48 of 48 runs of the RTL pass, top 3 fails it in 12 of 12 runs
+   and top 28 in 6 of 12 (213 s).
+   That was a trial of ``tests/units/registers/run.sh top`` with its design
+   file, models and RTL switched to the derivative's; the script takes
+   ``designs/tceq_top.json`` alone, so ``make registers`` does not run it.
+2. Mutant 18, ``u_tapctl.leaf[7]`` stuck at 0 at the macro's ``addr_in``,
+   is caught in run ``tap_races`` at E1; no check of release 1.4 restores a
+   set from a leaf above 63.
+
+Each fault below is planted in ``l256/l256.patch`` by a patch in
+``l256/faults/`` and built by ``make l256-source``; sign-off's faults check
+needs each to fail the bench:
+
+==============================  ==============================================  =================================
+fault                           change                                          first failing run
+==============================  ==============================================  =================================
+``leaf_address_six_bits``       the macro's ``addr_in`` takes leaf bits [5:0]   ``tap_races`` (E1, leaf 0)
+``leafvld_word_moved``          ``LEAFVLD3`` reads leaves 128 to 159            ``reset_dsp`` (``LEAFVLD3``)
+``leaf_valid_high_kept``        a reset clears the valid bits of leaves 0 to    ``reset_dsp`` (after ``rst_n``)
+                                63 alone
+``leaf_register_six_bits``      a ``LEAF`` write keeps bits [5:0]               ``reset_dsp`` (``LEAFVLD0``)
+``leafvld_okay_in_reset``       ``LEAFVLD2`` to ``LEAFVLD7`` answer OKAY while  ``reset_dsp`` (first cycle)
+                                the clk_dsp side is in reset
+==============================  ==============================================  =================================

@@ -5,8 +5,8 @@
 #                   and the patched model's vectors
 #   function-l256   CI: the copy's model self-test, then lock, design and bench of the derivative's top
 
-L256 := build/l256
-L256_SRC := $(L256)/src
+L256 ?= build/l256
+L256_SRC ?= $(L256)/src
 L256_PATCHES := eco/eco1.patch grade/g900.patch l256/l256.patch
 # the model's cases whose vectors the patched model writes in the copy: the grade's partition run
 # save_adapt; the derivative's top bench takes the locked vectors
