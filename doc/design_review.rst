@@ -358,46 +358,47 @@ K2     the flow repairs hold with SS and FF        medium    measured first (mak
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 
 Review of the derivative's plan
-------------------------------------
+-------------------------------
 
 Rows L1 to L11 were found in the plan of release 1.5 (floorplan document, Derivative l256), the
-RTL change and release 1.4's reports by a review with no part in the plan.
+RTL change and release 1.4's reports by a review with no part in the plan; N1 to N3 are findings of
+a review of release 1.4 that release 1.5 takes up.
 l256-01 and l256-02 are the runs records of the derivative's plan and first layouts; top-pr-11 is the
 clean build of release 1.5.
 
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 ID     failing case                                severity  fix                                                 test or run                                  state
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
-L1     the locked goal die_area_um2 (at most       high      none in the design: the macro cannot turn by 90     sign-off goals on tceq_top_l256; route test  open: die_area_um2 72,589 um2 (pending row in
-       68,500 um2) rests on an outline sized by              degrees (one gate direction; no access to its M4    of runs record l256-01                       signoff/pending); SIGNOFF OPEN at
-       the 52% rule; the 84.0 um tap store stands            pins at R90, 522 shorts in a route test) and no                                                  tceq_top_l256
+L1     the locked goal die_area_um2 (at most       high      none in the design: the macro cannot turn by 90     sign-off goals on tceq_top_l256; route test  open in top-pr-11: die_area_um2 72,589 um2
+       68,500 um2) rests on an outline sized by              degrees (one gate direction; no access to its M4    of runs record l256-01                       (pending row in signoff/pending); SIGNOFF OPEN
+       the 52% rule; the 84.0 um tap store stands            pins at R90, 522 shorts in a route test) and no                                                  at tceq_top_l256 (signoff-top-08)
        upright in the spine, so the die is at                other place keeps channels of at most 12 um; the
        least 225.504 x 308.880 = 69,654 um2, and             goal is on sign-off's pending list with the figure
        72,589 um2 with the flow's least channel              and its cause
-L2     the project's area report and floorplan     high      the checks keep the requirements' 52% and list the  make reports-l256 (area report), test-       open: 41.2% at the floorplan, listed as a miss
-       check judge the top's utilization at 52%              derivative's figure as a miss with its cause; the   floorplan-top on the derivative
-       (51 to 53% at the floorplan); the                     derivative's floorplan check runs in make signoff
+L2     the project's area report and floorplan     high      the checks keep the requirements' 52% and list the  make reports-l256 (area report), test-       open in top-pr-11: 41.2% at the floorplan,
+       check judge the top's utilization at 52%              derivative's figure as a miss with its cause; the   floorplan-top on the derivative              43.8% final, listed misses of the area report
+       (51 to 53% at the floorplan); the                     derivative's floorplan check runs in make signoff                                                and the floorplan check
        derivative reads 41.2%, and CI checks no              (signoff-scripts-l256); CI keeps the base's, since
        placed derivative                                     the derivative needs release 1.4's partition
                                                              views, which CI does not build
-L3     sign-off took the 256x256 at 3.0 mW while   medium    macro_mw.fakeram7_256x256 = 3.4 in                  sign-off power on tceq_top_l256              pass in l256-02: 170.88 mW, 3.3872 pJ/bit
-       the plan and the flow's planning power                signoff/tceq_top_l256.toml, with the derivation
+L3     sign-off took the 256x256 at 3.0 mW while   medium    macro_mw.fakeram7_256x256 = 3.4 in                  sign-off power on tceq_top_l256              pass in signoff-top-08: 170.88 mW, 3.3872
+       the plan and the flow's planning power                signoff/tceq_top_l256.toml, with the derivation                                                  pJ/bit
        take 3.4 mW: 0.4 mW and 0.008 pJ/bit under
        the plan's own figure
-L4     1,860 hold buffers at the top after         medium    the SRAM branch came 27.1 ps ahead of the           hold census of the final top                 pass in l256-02: 1,278 hold buffers, 68 at
-       routing against the aim of 1,500 (release             registers at release 1.4's 30 ps lead (1.4: 36.7    (flow/top/hold_census.tcl); clock report     SRAM inputs; clk_half skew 88.2 ps derated
-       1.4: 1,376): 281 at SRAM inputs against 56            ps); the derivative's lead is 36 ps                 skew
-L5     the routed clk_dsp margin at the scan       medium    none in the layout: the 444.0 ps budget stays and   sign-off slack; flat timing (make            pass in l256-02: +61.2 ps at scan_out[8]
-       ports is half of release 1.4's:                       the path meets; flat timing and sign-off judge it,  reports-l256)                                (sign-off, SS)
+L4     1,860 hold buffers at the top after         medium    the SRAM branch came 27.1 ps ahead of the           hold census of the final top                 pass in top-pr-11: 1,278 hold buffers (68 at
+       routing against the aim of 1,500 (release             registers at release 1.4's 30 ps lead (1.4: 36.7    (flow/top/hold_census.tcl); clock report     SRAM inputs in l256-02, the same DEF);
+       1.4: 1,376): 281 at SRAM inputs against 56            ps); the derivative's lead is 36 ps                 skew                                         clk_half skew 88.2 ps derated
+L5     the routed clk_dsp margin at the scan       medium    none in the layout: the 444.0 ps budget stays and   sign-off slack; flat timing (make            pass in top-pr-11: +61.2 ps at scan_out[8]
+       ports is half of release 1.4's:                       the path meets; flat timing and sign-off judge it,  reports-l256)                                (signoff-top-08, SS); flat timing +22.9 ps
        scan_out[24] +60.6 ps after detailed route            and the plan states the figure
        in the flow's view (1.4: +123.1 ps), since
        north partitions' scan outputs run 37.26
        um further
-L6     the top's tree reaches six of eight         low       the derivative's share is 231 ps; the clk_dsp       clock report insertion                       pass in l256-02: clk_dsp insertion 364.8 ps
+L6     the top's tree reaches six of eight         low       the derivative's share is 231 ps; the clk_dsp       clock report insertion                       pass in top-pr-11: clk_dsp insertion 364.8 ps
        partition clock pins over the 220 ps share            budget of 528 ps holds, the partition's tree                                                     against 528 ps
        (231.0 ps at u_sc2)                                   taking about 140 ps of its 240 ps
-L7     the plan counted 13,500 own instances;      low       the floorplan document states the count by kind;    sign-off size                                pass in l256-02: 16,276 synthesized cells
-       synthesis gives 16,241, 2,034 over release            the locked ceiling of 27,000 cells holds
+L7     the plan counted 13,500 own instances;      low       the floorplan document states the count by kind;    sign-off size                                pass in signoff-top-08: 16,276 synthesized
+       synthesis gives 16,241, 2,034 over release            the locked ceiling of 27,000 cells holds                                                         cells against 27,000
        1.4 (598 flops, 641 AO32x1, 589 INVx1),
        and the power item counted only 576 flops
 L8     the plan cited the clk_half_scN to clk_dsp  low       the plan cites the right row; the crossing table    crossing table (make reports-l256)           pass: the document
@@ -408,7 +409,7 @@ L8     the plan cited the clk_half_scN to clk_dsp  low       the plan cites the 
 L9     the plan gave the 256x256 110 M4 stripes;   low       the plan states both rails                          the document                                 pass
        its LEF has 109 VDD and 110 VSS (61 and 61
        on the 64x256)
-L10    the plan moved south pins c x 1.296 um      low       the plan describes the script's rule                sign-off frozen (ports, pin order)           pass in l256-02: frozen 2 of 2
+L10    the plan moved south pins c x 1.296 um      low       the plan describes the script's rule                sign-off frozen (ports, pin order)           pass in signoff-top-08: frozen 2 of 2
        over column c; l256/pins_move.py scales x
        by 0.98373 and snaps, up to 1.024 um apart
        from the plan's rule
@@ -416,4 +417,22 @@ L11    the plan's figures came from a scratch run  low       runs records l256-0
        whose pins were placed by the netlist,                first placement) and l256-02 (layouts with release
        against release 1.4's order, and no runs              1.4's pins, the SRAM lead, first sign-off); the
        record held the route test                            plan cites them
+N1     signoff/frozen committed release 1.3's      medium    signoff/frozen holds each level's pins, die and     make test-frozen-start (frozen check: both   pass: test-frozen-start 5 of 5 verdicts as
+       final DEFs with 24,297 and 20,163 placed              rows as a text table (grade/frozen_table.py, 102    starts pass, a pin moved by 0.1 um fails,    expected; release 1.4's layouts rebuilt to
+       components (3.5 MB), though the frozen                kB); make builds each start in build/frozen from    two pins swapped fail pin_order); make       their sums (N2)
+       tables keep only pins, pin order, outline             the table and the level's own final DEF             test-dropin (a LEF pin and a table pin
+       and ports; the grade's pins stage read                (grade/frozen_start.py; the frozen check reads the  moved by 0.1 um fail); the pins stage's
+       them too                                              start as a netlist and fails on one with no cell);  3_pins.def equal to release 1.4's
+                                                             the pins stage places from the table
+N2     the rebuilds of earlier releases at later   medium    make g900-check rebuilds release 1.4's layouts at   make g900-check in the clean build top-      pass in top-pr-11: both levels' final DEF and
+       commits were unrun (README, open item 12)             release 1.5's commit and holds their final DEF and  pr-11                                        GDS equal (600f74964d47, 708cdb6487aa)
+                                                             GDS to the sums of top-pr-10; release 1.3's
+                                                             sequence leaves the Makefile, and the README
+                                                             points to its commit dc63140
+N3     thin margins at the grade: energy per bit   low       the plan derives both for the derivative            sign-off power, goals and IR drop on         stated in top-pr-11: 3.387 pJ/bit against
+       2.0% under its goal, the top's VDD drop               (floorplan document, Derivative l256, Power and     tceq_top_l256                                3.4435 (1.6% margin); VDD 0.916% and VSS
+       0.07 points under its share; the                      Supply grid) and the README states each margin                                                   0.949% against 1.2% (0.25 points)
+       derivative's larger macro and outline act
+       on both
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+

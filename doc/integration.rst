@@ -29,6 +29,14 @@ top-pr-10             the clean build of release 1.4, the speed grade g900:
 signoff-sc-07         whole sign-off of that partition: SIGNOFF PASS
 signoff-top-07        whole sign-off of that top: SIGNOFF PASS
 handoff-06            ``make handoff`` of that build, against release 1.3
+top-pr-11             the clean build of release 1.5, the derivative l256:
+                      release 1.4's partition and the derivative's top from
+                      an empty build folder at commit 6ccf43d; its project
+                      reports
+signoff-sc-08         whole sign-off of that partition: SIGNOFF PASS
+signoff-top-08        whole sign-off of that top: SIGNOFF OPEN (the
+                      die-area goal, pending)
+handoff-07            ``make handoff`` of that build, against release 1.4
 ====================  ======================================================
 
 The layouts hold every RTL change, the AHB slave of commit 8a6e61c
@@ -161,6 +169,60 @@ spare_9_nor1   NOR2x1       ``eco1_update``     ``eco1_update_n`` and ``tap_cmd_
 11. In mode ``all`` the ECO stage also sizes and moves cells and runs the
     router's repair. It fixes no timing by routing alone (layer or
     detour).
+
+Derivative l256 (release 1.5)
+-----------------------------
+
+Release 1.5 is a hub for up to 256 leaves: release 1.4's function and partition, with the
+converged taps of 256 leaves in one ``fakeram7_256x256`` and a new top outline around it
+(specification, Derivative l256; floorplan document, Derivative l256).
+Every figure below is of the clean build top-pr-11 and its sign-off runs signoff-sc-08 and
+signoff-top-08.
+
+1. Clocks, port budgets, modes, scan chains and resets are release 1.4's (Speed grade g900).
+2. Outline: 235.008 x 308.880 um (72,589 um2; release 1.4: 238.896 x 271.620 um).
+   The spine is 85.32 um tall, set by the tap store standing upright; the chip's floorplan must
+   reserve the taller block.
+
+==============================  ====================================  ====================================
+item                            release 1.5                           release 1.4
+==============================  ====================================  ====================================
+die                             235.008 x 308.880 um                  238.896 x 271.620 um
+north row ``u_sc0`` to          y = 197.100 um; x = 1.296, 60.048,    y = 159.840 um; x = 1.296, 61.344,
+``u_sc3`` (R0)                  118.800, 177.552 um                   121.392, 181.440 um
+south row ``u_sc4`` to          y = 1.080 um, mirrored about x        y = 1.080 um, mirrored about x
+``u_sc7``
+channels                        2.376 um                              3.672 um
+spine                           85.32 um                              48.06 um
+tap store                       ``fakeram7_256x256`` at (114.534,     ``fakeram7_64x256``
+                                112.416) um, R0
+==============================  ====================================  ====================================
+
+3. Pins: release 1.4's 784 signal pins, name for name, on the same edges, in the same order
+   along each edge, on the same layers and shapes.
+   West and east pins move up by 18.624 um with the spine; east pins also move 3.888 um west
+   with the edge; south pins (``ahb_*``, ``hclk``, resets, scan ports, ``clk_dsp`` at the
+   southwest corner) move west by up to 3.9 um, their x scaled by 235.008 / 238.896 and snapped to
+   the M7 tracks.
+   Sign-off's frozen check holds the ports and their order to release 1.3's (and 1.4's) table.
+4. Registers: ``LEAF0`` to ``LEAF7`` take eight bits and six read-only words ``LEAFVLD2`` to
+   ``LEAFVLD7`` (0x064 to 0x078) give the valid bits of leaves 64 to 255 (interface, Derivative
+   l256).
+   A release 1.4 driver runs unchanged on leaves 0 to 63; software tells the derivative by
+   writing 0xFF to a ``LEAF`` register and reading 0xFF back (0x3F on release 1.4).
+5. Power at TT on sign-off's workload at 1.110 ns: the block 170.88 mW at 50,450 Mb/s decoded,
+   3.387 pJ/bit, 1.6% under the goal of 3.4435 pJ/bit (release 1.4: 170.26 mW, 3.375 pJ/bit).
+   The 256x256 counts at 3.4 mW: the requirements' 3.0 mW for the 64x256 plus the leakage of its
+   three times more bit cells by its Liberty (floorplan document, Derivative l256, Power).
+6. Static drop of the top, from the supply pads to the partitions' pins: VDD 0.916%, VSS 0.949%
+   against the 1.2% share (release 1.4: 1.132% and 0.960%); 32 VDD and 31 VSS pads over the die.
+7. Views: the partition's hand-off files are release 1.4's byte for byte; every top file changes
+   (handoff-07 ``MANIFEST.txt``, each with its reason).
+   The top's abstract has the new outline and pin positions; it is no drop-in for release 1.4.
+8. Spare cells at the top: 9 clusters, 126 cells, listed in ``tceq_top.spares.txt``; the
+   partition's are release 1.4's.
+9. Open: the locked goal of at most 68,500 um2 of die is not met (72,589 um2): a tap store 84.0 um
+   tall cannot stand in a shorter spine, and it cannot turn on its side.
 
 Speed grade g900 (release 1.4)
 ------------------------------

@@ -95,11 +95,13 @@ signoff-scripts-l256: l256-source
 HANDOFF_L256 := build/handoff_l256
 L256_HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF_L256) HANDOFF_WORK=$(L256_HANDOFF_WORK) \
   TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.4 HANDOFF_EXPECT=flow/handoff/release-1.5.expect \
-  HANDOFF_DROPIN=signoff/frozen HANDOFF_DROPIN_LEVELS=tceq_sc HANDOFF_MAKE="make handoff-l256" \
+  HANDOFF_DROPIN=signoff/frozen HANDOFF_DROPIN_LEVELS=tceq_sc HANDOFF_MAKE="make handoff" \
   SC_FINAL=$(L256_SC)/final SC_VIEWS=$(L256_SC)/views SC_DB=$(L256_SC)/12_final.odb \
   TOP_FINAL=$(L256_TOP)/final TOP_VIEWS=$(L256_TOP)/views TOP_DB=$(L256_TOP)/13_final.odb \
   CROSSINGS=$(L256_REPORTS)/crossings/top/summary.txt TOP_STORE_MASTER=$(L256_STORE)
-.PHONY: handoff-l256 handoff-timing-l256
+.PHONY: handoff handoff-timing handoff-l256 handoff-timing-l256
+handoff: handoff-l256
+handoff-timing: handoff-timing-l256
 handoff-l256: l256-source
 	$(MAKE) GRADE=l256 THREADS=$(HANDOFF_THREADS) -o $(L256_TOP)/13_final.odb views-top
 	$(MAKE) crossings $(L256_REPORT_VARS)

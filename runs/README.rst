@@ -64,6 +64,16 @@ signoff-sc-07   tceq_sc   whole sign-off   +130.7      +4.3        0         0 j
 signoff-top-07  tceq_top  whole sign-off   +153.1      +6.3        0         0 judged   3,021.3   SIGNOFF PASS
 handoff-06      both      hand-off         -           -           -         -          -         1.4 views
 ci-03           -         make ci          -           -           -         -          -         14.9 min
+l256-01         tceq_top  placement;       +186.4      +12.6       -         -          3,170.9   outline set
+                          route test                                                              by the store
+l256-02         tceq_top  whole sign-off   +61.2       +5.7        0         0 judged   3,389.2   SRAM lead 36
+                                                                                                  ps
+top-pr-11       both      clean build      +61.2       +5.7        0         0 judged   3,389.2   release 1.5
+signoff-sc-08   tceq_sc   whole sign-off   +130.7      +4.3        0         0 judged   3,511.1   SIGNOFF PASS
+signoff-top-08  tceq_top  whole sign-off   +61.2       +5.7        0         0 judged   3,389.2   SIGNOFF OPEN:
+                                                                                                  die area
+handoff-07      both      hand-off         -           -           -         -          -         1.5 views
+ci-04           -         make ci          -           -           -         -          -         CI_MIN
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -118,3 +128,14 @@ configurations that are not kept.
 the working checkout; handoff-06 is the hand-off of that build, and ci-03 times ``make ci`` with
 the grade's step.
 ``top-pr-10-top.png`` and ``top-pr-10-sc.png`` are its final layouts (``make picture-g900``).
+l256-01 and l256-02 are the derivative's plan runs and first layouts (the second at the commit's
+RTL and flow), with a whole sign-off run on a copy of the build that is not kept.
+``signoff-sc-08.txt`` and ``signoff-top-08.txt`` are the whole runs of the clean build top-pr-11
+(``make signoff`` at commit 6ccf43d in a fresh clone), whose project reports are in
+``reports/top-pr-11/``; their lock line (not applicable in the clone) is left out.
+``release-1.5-sc.txt`` and ``release-1.5-top.txt`` are the release runs on the same layouts in
+the working checkout; handoff-07 is the hand-off of that build against release 1.4, and ci-04
+times ``make ci`` with the derivative's step.
+``top-pr-11-top.png`` is its final top (``make picture-l256``, scaled to 560 pixels wide with
+256 colours by ImageMagick's ``convert``); the partition's picture is release 1.4's,
+``top-pr-10-sc.png``.

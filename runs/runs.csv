@@ -180,3 +180,28 @@ top-pr-10,both,make_signoff,duration,59,min,,fresh clone at 824b260
 handoff-06,tceq_top,handoff_timing,setup_slack,159.5,ps,SS,sign-off 174.1
 handoff-06,tceq_top,crossings,hold_slack,4.6,ps,FF,sign-off extraction
 ci-03,both,make_ci,duration,896,s,,fresh clone of c25ccf1; empty HOME
+l256-01,tceq_top,floorplan,die_area,72589,um2,,235.008 x 308.880 um; spine 85.32 um
+l256-01,tceq_top,floorplan,utilization_own,41.2,%,,plan 52
+l256-01,tceq_top,route_test,shorts_r90,522,count,,fakeram7_256x256 at R90: one a signal pin
+l256-01,tceq_top,placement,setup_slack,186.4,ps,SS,clk_dsp; pins by the netlist
+l256-02,tceq_top,final,hold_buffers,1860,count,,SRAM lead 30 ps
+l256-02,tceq_top,final,hold_buffers,1278,count,,SRAM lead 36 ps
+l256-02,tceq_top,clock_tree,sram_lead,27.1,ps,SS,lead 30 ps set
+l256-02,tceq_top,clock_tree,sram_lead,42.9,ps,SS,lead 36 ps set
+l256-02,tceq_top,signoff,setup_slack,61.2,ps,SS,scan_out[8]
+l256-02,tceq_top,signoff,power,170.88,mW,TT,workload at 1110 ps
+top-pr-11,tceq_sc,signoff,setup_slack,130.7,ps,SS,tceq_sc_g900 at 1110 ps; release 1.4's layout
+top-pr-11,tceq_sc,signoff,hold_slack,4.3,ps,FF,tceq_sc_g900
+top-pr-11,tceq_top,signoff,setup_slack,61.2,ps,SS,tceq_top_l256 at 1110 ps; scan_out[8]
+top-pr-11,tceq_top,signoff,hold_slack,5.7,ps,FF,tceq_top_l256
+top-pr-11,tceq_top,signoff,power,170.88,mW,TT,workload at 1110 ps
+top-pr-11,tceq_top,signoff,energy_pj_per_bit,3.3872,pJ/bit,TT,goal at most 3.4435
+top-pr-11,tceq_top,signoff,die_area,72589,um2,,goal at most 68500: pending
+top-pr-11,tceq_top,signoff,ir_drop_vdd,0.916,%,TT,share 1.2
+top-pr-11,tceq_top,signoff,ir_drop_vss,0.949,%,TT,share 1.2
+top-pr-11,tceq_top,flat_timing,setup_slack,22.9,ps,SS,clk_dsp; scan_out[8]
+top-pr-11,tceq_top,flat_timing,setup_slack_r2r,123.9,ps,SS,clk_dsp
+top-pr-11,tceq_top,flat_timing,hold_slack,1.6,ps,FF,clk_dsp
+top-pr-11,tceq_top,hold_census,hold_buffers,1278,count,,final
+top-pr-11,both,area_report,chip_instances,214728,count,,237000 planned
+top-pr-11,both,make_signoff,duration,40.3,min,,fresh clone at 6ccf43d
