@@ -1,0 +1,18 @@
+ci-04: make ci with the derivative's step
+=========================================
+
+Release 1.5 adds one step to ``make ci``: ``function-l256`` (the derivative's copy of the source,
+``make l256-source``; the copy's model self-test; sign-off's lock, design and bench on
+``signoff/tceq_top_l256.toml`` at 4 threads), a side step of ``tests/ci.mk``.
+
+1. Run: ``.ci/run`` on a fresh clone of commit 8d6b870, an empty build folder in the clone,
+   ``HOME`` set to an empty folder, and an environment of ``PATH``, ``PDK_ROOT``, ``PDK``,
+   ``FLOW_HOME`` and ``PYTHON_EXE`` alone. The release runs of release 1.5 (``make release``, up to
+   15 cores) ran on the machine at the same time.
+2. Result: exit 0, 1,064 s (17.7 min), against CI's aim of 20 min and release 1.4's 14.9 min
+   (ci-03, with nothing else running).
+3. The new step's lines: ``selftest: 9 passed, 0 failed`` (the copy's model, with the leaf-count
+   test) and ``SIGNOFF PARTIAL tceq_top_l256 (not signed off): 2 passed; not applicable: lock``
+   (design and bench; no lock folder beside the clone).
+4. Not measured: the new step's own time inside the side-by-side run, and the run's time on an
+   idle machine.
