@@ -14,5 +14,6 @@ Release 1.5 adds one step to ``make ci``: ``function-l256`` (the derivative's co
 3. The new step's lines: ``selftest: 9 passed, 0 failed`` (the copy's model, with the leaf-count
    test) and ``SIGNOFF PARTIAL tceq_top_l256 (not signed off): 2 passed; not applicable: lock``
    (design and bench; no lock folder beside the clone).
-4. Not measured: the new step's own time inside the side-by-side run, and the run's time on an
-   idle machine.
+4. A second run on a fresh clone of commit 70c36c1 (release 1.5), the same environment, with
+   nothing else heavy on the machine: exit 0, 796 s (13.3 min).
+5. Not measured: the new step's own time inside the side-by-side run.
