@@ -3,7 +3,8 @@
 #   l256-source     the derivative's copy in build/l256/src: release 1.3's patch (eco/eco1.patch), the
 #                   grade's (grade/g900.patch) and the derivative's (l256/l256.patch), in that order,
 #                   and the patched model's vectors
-#   function-l256   CI: the copy's model self-test, then lock, design and bench of the derivative's top
+#   function-l256   CI: the copy's model self-test, then lock, design and bench of the derivative's top,
+#                   and the register checks around its bench (registers-l256)
 
 L256 ?= build/l256
 L256_SRC ?= $(L256)/src
@@ -32,3 +33,12 @@ $(L256_SRC)/.applied: $(L256_PATCHES) $(ECO1_COPIED) l256/source.mk
 function-l256: l256-source
 	cd $(L256_SRC) && python3 -m model.selftest
 	$(SIGNOFF) run signoff/tceq_top_l256.toml -j $(CI_STEP_THREADS) --only lock,design,bench --out build/ci/function_top_l256
+	$(MAKE) registers-l256
+
+# the register checks around the derivative's top bench (tests/units/registers): its RTL from stated
+# and random starts, and the hand-made mutants written from the copy's RTL, among them the survivors
+# of sign-off's mutant check that no port shows (top 3 and 28)
+.PHONY: registers-l256
+registers-l256: l256-source
+	REGISTERS_DESIGN=designs/tceq_top_l256.json REGISTERS_MODELS=$(L256_SRC)/tb/models REGISTERS_RTL=$(L256_SRC)/rtl \
+	  tests/units/registers/run.sh top build/units/registers/top_l256

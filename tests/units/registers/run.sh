@@ -8,16 +8,19 @@
 #    bench's own verdict is listed beside it: BENCH PASS there means that no port showed the mutant.
 # Ends REGISTER CHECKS PASS or FAIL; a build or run that does not finish, a missing summary line or
 # an unread log fails.
+# env: REGISTERS_DESIGN (a design file other than designs/tceq_LEVEL.json), REGISTERS_MODELS (the SRAM
+# models' folder, default tb/models) and REGISTERS_RTL (the RTL folder the mutants are written from,
+# default rtl), for a derivative's copy
 set -u
 level=${1:?usage: run.sh LEVEL [OUT]}
 cd "$(dirname "$0")/../../.." || exit 1
 here=tests/units/registers
 out=${2:-build/units/registers/$level}
-design=designs/tceq_$level.json
+design=${REGISTERS_DESIGN:-designs/tceq_$level.json}
 [ -f "$design" ] || { echo "FAIL no $design"; echo "REGISTER CHECKS FAIL"; exit 1; }
 case $level in
   sc) wrapper=sc_registers_tb; instances=1; models="tb/cells/icg_model.sv" ;;
-  top) wrapper=top_registers_tb; instances=8; models="tb/cells/icg_model.sv $(ls tb/models/*.sv | tr '\n' ' ')" ;;
+  top) wrapper=top_registers_tb; instances=8; models="tb/cells/icg_model.sv $(ls ${REGISTERS_MODELS:-tb/models}/*.sv | tr '\n' ' ')" ;;
   *) echo "FAIL unknown level $level"; echo "REGISTER CHECKS FAIL"; exit 1 ;;
 esac
 # seeds of the random starts
@@ -118,7 +121,7 @@ for entry in "${mutants[@]}"; do
   check=${entry#* }
   dir=$out/$name
   rm -rf "$dir"
-  if ! python3 $here/mutants.py write "$name" rtl "$dir/src" > "$dir.write.log" 2>&1; then
+  if ! python3 $here/mutants.py write "$name" "${REGISTERS_RTL:-rtl}" "$dir/src" > "$dir.write.log" 2>&1; then
     failed=$((failed + 1))
     echo "FAIL $name: copy ($dir.write.log)"
     continue

@@ -100,7 +100,7 @@ Targets of the derivative (release 1.5):
 | spare cells at most 1% of the top's cell area, listed in the hand-off | 9 clusters, 126 cells, 0.38%; `tceq_top.spares.txt` | met |
 | hold buffers at the top against release 1.4's 1,376, aiming at no more than 1,500 | 1,278 | met |
 | headroom, as release 1.4 recorded it: shortest clk_dsp period at which the worst func setup at SS still meets | partition 979 ps (release 1.4's); top 1,049 ps (1,110 less 61.2 ps, `scan_out[8]`, whose 40% budget moves with the period, so that path alone would hold to 1,008 ps); registers 953 ps | recorded (release 1.4: 957 ps and 855 ps for `scan_out[8]`) |
-| coverage 100% lines and branches on the derivative's top; mutant survivors get better tests | 100% and 100%; survivors 3 and 28 are release 1.4's (in `sc_vit`), killed by the register check `survivor_clear` on release 1.4's top | met; the register checks do not run on the derivative (Open, item 6) |
+| coverage 100% lines and branches on the derivative's top; mutant survivors get better tests | 100% and 100%; survivors 3 and 28 are release 1.4's (in `sc_vit`); the register check `survivor_clear` catches them on the derivative's bench too (`make registers-l256`: 12 of 12 and 6 of 12 runs, in CI) | met |
 
 Closed:
 1. Release 1.5: the derivative l256, its function, bench, plan and review (design review L1 to L11), layouts and sign-off from one clean build; every target of the derivative but the die area met.
@@ -113,7 +113,7 @@ Open:
 3. Skew at the SRAM clock pins: 88.2 ps derated and 56.7 ps nominal in clk_half (`u_sc2/u_lms.hist_pop` to the clock pin of `u_hist_y2`), against release 1.2's own aims of 80 and 50 ps (the requirements' 100 ps is met); the derivative's 36 ps SRAM lead takes 6 ps of it and spares 582 hold buffers.
 4. Setup at the scan ports: +61.2 ps at SS in sign-off and +22.9 ps in flat timing (own extraction), against release 1.4's +153.1 and +121.3 ps: north partitions' scan outputs run 37.26 um further to the south edge. The shortest clk_dsp period at which the top still meets rises from 957 to 1,049 ps.
 5. Power: 170.88 mW block and 11.161 mW partition at 900 MHz against release 1.2's aims set at 800 MHz; the SRAM clock pins need an RTL clock gate to fall. The 256x256 counts 3.4 mW by a derivation from its Liberty (typical view only) and its array, an estimate.
-6. Sign-off's mutant check lists release 1.4's five survivors (partition 21, 22 and control 97; top 3 and 28); the register checks that kill four run on release 1.4's top (`make registers`), not on the derivative's.
+6. Sign-off's mutant check lists release 1.4's five survivors (partition 21, 22 and control 97; top 3 and 28); the register checks kill four, on release 1.4's top and on the derivative's (`make registers`, `make registers-l256`), and partition 21 has no effect by the specification's proof.
 7. The ECO stage does not stitch a spare flop into a chain, and its retry after DRT-1231 is unexercised.
 8. Placed size: 214,728 instances against the 237,000 estimate; the top's own 22,880 against the derivative's plan of 13,500 (16,276 synthesized: 2,034 more cells than release 1.4, design review L7).
 9. The top's tree reaches the partitions' clock pins at 217 to 231 ps at its estimate, over release 1.4's share of 220 ps; the derivative's share is 231 ps within the 528 ps budget (design review L6).
@@ -176,7 +176,7 @@ What changed from release 1.1:
 make ci
 ```
 
-It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256` (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
+It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256` and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
 `.ci/run` passed on a fresh clone of commit 70c36c1 (release 1.5) with an empty `HOME` in 796 s (13.3 min), against the aim of 20 min (runs record ci-04; 17.7 min on commit 8d6b870 with the release runs beside it); release 1.4's took 14.9 min (ci-03).
