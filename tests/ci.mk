@@ -31,8 +31,10 @@ CI_STEP_THREADS := 4
 CI_FLOW_STEPS := ci-flow test-floorplan-top
 # make starts them in this order as slots free: after the two short ones, function-top (the
 # longest) and registers at once, units when the flow lane ends (registers started when the flow
-# lane ended and made the run 18.5 min: run record ci-01)
-CI_SIDE_STEPS := lock model-selftest function-top registers units function-sc function-sc-eco1 function-g900 function-l256 divider-phase four-state
+# lane ended and made the run 18.5 min: run record ci-01); function-l256 (about 5 min with its
+# register checks) before the partition's steps, since as the last long step it ended the run at
+# 17.6 min (run record ci-04)
+CI_SIDE_STEPS := lock model-selftest function-top registers function-l256 units function-sc function-sc-eco1 function-g900 divider-phase four-state
 # a lane's make runs outside the caller's job server, with the caller's other flags and variables
 CI_OWN_MAKEFLAGS = MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))'
 
