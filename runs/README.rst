@@ -73,7 +73,7 @@ signoff-sc-08   tceq_sc   whole sign-off   +130.7      +4.3        0         0 j
 signoff-top-08  tceq_top  whole sign-off   +61.2       +5.7        0         0 judged   3,389.2   SIGNOFF OPEN:
                                                                                                   die area
 handoff-07      both      hand-off         -           -           -         -          -         1.5 views
-ci-04           -         make ci          -           -           -         -          -         13.3 min
+ci-04           -         make ci          -           -           -         -          -         17.1 min
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition

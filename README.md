@@ -179,7 +179,7 @@ make ci
 It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256` and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
-`.ci/run` passed on a fresh clone of commit 70c36c1 (release 1.5) with an empty `HOME` in 796 s (13.3 min), against the aim of 20 min (runs record ci-04; 17.7 min on commit 8d6b870 with the release runs beside it); release 1.4's took 14.9 min (ci-03).
+`.ci/run` passed on a fresh clone of commit 91300cd with an empty `HOME` in 1,025 s (17.1 min), against the aim of 20 min (runs record ci-04); on release 1.5's commit 70c36c1, before `function-l256` took in the register checks, it took 796 s (13.3 min), and release 1.4's 14.9 min (ci-03).
 The derivative's placed top is checked against its floorplan in `make signoff` (`test-floorplan-l256`), not in CI: it needs release 1.4's partition views, which CI does not build.
 
 ## Build, sign off and hand off
