@@ -79,7 +79,7 @@
   "model": "build/l256/src/model/tceq_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram7_256x256",
+    "fakeram7_256x32",
     "tceq_sc"
   ],
   "platform": "asap7",

@@ -767,14 +767,70 @@ sees are in the interface, Derivative l256.
 Changes
 ~~~~~~~
 
-1. Tap store: one single-port ``fakeram7_256x256`` (256 words x 256 bits,
-   ``addr_in[7:0]``) instead of the ``fakeram7_64x256``, still on clk_half
-   behind the wrapper ``tceq_tap_ram`` (instance ``u_tapstore``, macro
-   instance ``u_macro``); module and instance names are release 1.4's.
+1. Tap store: 256 words x 256 bits instead of the ``fakeram7_64x256``'s 64,
+   still on clk_half behind the wrapper ``tceq_tap_ram`` (instance
+   ``u_tapstore``): in release 1.5 one single-port ``fakeram7_256x256``
+   (macro instance ``u_macro``), in release 1.6 eight ``fakeram7_256x32`` at
+   one address behind a clock gate (Tap store of release 1.6).
 2. Register slave: ``LEAF0`` to ``LEAF7`` widen to [7:0]; the leaf valid
    bits cover 256 leaves in ``LEAFVLD0`` to ``LEAFVLD7``, the six new words at
    0x064 to 0x078.
 3. No port changes; the partition is release 1.4's.
+
+Tap store of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps release 1.5's function, registers and benches and changes the tap store behind
+its wrapper (``l256/store.patch``, applied after ``l256/l256.patch``).
+
+1. ``tceq_tap_ram`` holds eight single-port ``fakeram7_256x32`` (256 words x 32 bits,
+   ``addr_in[7:0]``), instances ``g_slice[0].u_macro`` to ``g_slice[7].u_macro``, at one address.
+   Slice s holds bits 32s to 32s+31 of a leaf's 256-bit word.
+   There is no bank select: every access drives ``ce_in``, ``we_in`` and ``addr_in`` of all eight.
+2. Slice 7 holds bits 224 to 255, which the 224-bit tap set (``TAPS`` x ``BEAT_BITS``) writes as
+   zero and nothing reads; it stays (``(* keep *)``), as the 256x256 held those bits.
+3. Read latency is release 1.5's: ``u_tapctl`` enables a read in state ``RESTORE_READ``, the macros
+   take it at the clk_half edge that ends that state, and ``RESTORE_LOAD`` takes ``rd_out`` at the
+   next edge.
+4. The wrapper adds the port ``scan_en``; ``tceq_top`` connects it to its port ``scan_en``.
+5. A leaf count above the macros' 256 words stops elaboration: ``LEAVES`` over 256 reaches a
+   ``$fatal`` in the generate block ``g_refuse`` with the message ``tceq_tap_ram: N leaves, the
+   fakeram7_256x32 holds 256 words``.
+   A ``LEAF_BITS`` below 8 zero-extends the address.
+   ``make test-store-leaves`` shows synthesis and the simulator refusing ``LEAF_BITS`` = 9 and
+   taking 8.
+
+Clock gate of the tap store
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The store's clock runs only in a cycle with an access: each macro's Liberty charges 1.345 pJ on
+every rising clock edge, accessed or not.
+
+=================  ===========================================================================
+pin                of ``u_gate`` (``tceq_icg``, cell ``ICGx2_ASAP7_75t_L``)
+=================  ===========================================================================
+``clk``            clk_half (``u_clk.u_half_gate``'s output)
+``enable``         the store's access enable, ``u_tapctl``'s ``ram_enable``: high in states
+                   ``SAVE_WRITE`` and ``RESTORE_READ``
+``test_enable``    ``scan_en``
+``gated_clk``      the eight macros' ``clk``
+=================  ===========================================================================
+
+1. Enable timing at clk_half: ``ram_enable`` is decoded from ``u_tapctl``'s state register, which
+   a clk_half rising edge launches.
+   The gate's latch is open while clk_half is low and holds the enable while it is high, so the
+   enable has one clk_half period (2,220 ps at the grade) less the gate's setup; sign-off times it
+   as a clock-gating check.
+2. The gate passes the rising edge that ends a cycle with ``ram_enable`` high, which is the edge at
+   which the macros take ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in``: a save writes, and a
+   restore reads, at release 1.5's edge.
+3. ``ce_in`` stays the access enable, so a clock edge without it changes nothing.
+4. Edges: one per save, one per restore, none while the store is idle.
+5. Scan shift (``scan_en`` = 1): the gate passes every clk_half edge; ``ce_in`` and ``we_in``
+   follow the state bits that shift through ``u_tapctl``, so shift may write the store at any leaf,
+   and its contents are not kept across a scan test.
+   Capture (``scan_en`` = 0): the gate works as in function.
+   The macros are in no chain.
 
 Leaf count
 ~~~~~~~~~~
@@ -798,9 +854,11 @@ signal                                     module                      width
 leaf valid words (``LEAFVLD_WORDS``)       ``top_ahb``                 ``LEAVES / 32``
 =========================================  ==========================  ============
 
-1. The macro's address is 8 bits, so ``LEAF_BITS`` = 8 is the one value
-   that the wrapper ``tceq_tap_ram`` takes with ``fakeram7_256x256``;
-   ``LEAF_BITS`` = 6 needs release 1.4's ``fakeram7_64x256``.
+1. The macros' address is 8 bits.
+   Release 1.5's wrapper takes ``LEAF_BITS`` = 8 alone and only warns in
+   simulation at another value; release 1.6's refuses a ``LEAVES`` above 256
+   at elaboration and zero-extends a smaller ``LEAF_BITS`` (Tap store of
+   release 1.6).
 2. ``LEAFVLD2`` onwards start at word 0x019 (byte 0x064), the first word
    after ``TAPWORD6``, the last tap word at ``TAPS`` = 4.
    ``take_dsp`` decodes them as clk_dsp registers, so they answer ERROR while
@@ -826,8 +884,12 @@ Source
 
 The derivative is a copy, as releases 1.3 and 1.4 are: ``make l256-source``
 copies ``rtl/``, ``model/`` and ``tb/`` into ``build/l256/src`` and applies
-``eco/eco1.patch``, ``grade/g900.patch`` and ``l256/l256.patch`` in that
-order, then writes the patched model's vectors of ``save_adapt``.
+``eco/eco1.patch``, ``grade/g900.patch``, ``l256/l256.patch`` and
+``l256/store.patch`` (release 1.6) in that order, then writes the patched
+model's vectors of ``save_adapt``.
+``l256/store.patch`` changes ``tceq_tap_ram`` and ``tceq_top`` and adds the
+simulation model ``tb/models/fakeram7_256x32.sv`` (Tap store of release 1.6);
+release 1.5's ``tb/models/fakeram7_256x256.sv`` stays in the copy, unread.
 ``rtl/`` and ``tb/`` stay release 1.2's, so every earlier release rebuilds.
 ``l256/l256.patch`` changes ``tceq_pkg``, ``tceq_tap_ram``, ``top_tapstore``,
 ``top_regs``, ``top_ahb`` and ``tceq_top``, adds the simulation model
