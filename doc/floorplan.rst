@@ -558,16 +558,207 @@ Outlines and pins
 Derivative l256
 ---------------
 
-Release 1.5 is the derivative l256: release 1.4's function and partition for a hub of up to 256
-leaves, with the converged taps in one ``fakeram7_256x256`` (33.25 x 84.0 um) instead of the
-``fakeram7_64x256`` (33.25 x 46.8 um) (specification, Derivative l256).
-This section is the derivative's plan, written before its layouts were judged and corrected after
-the review of its rows L1 to L11 (design review, Review of the derivative's plan).
-Runs records l256-01 (the plan's floorplan runs) and l256-02 (the first layouts through routing and
-the SRAM lead) give the figures marked with them; the clean build's figures are in the README.
+The derivative l256 is release 1.4's function and partition for a hub of up to 256 leaves
+(specification, Derivative l256).
+Release 1.6 holds the converged taps in eight ``fakeram7_256x32`` (8.36 x 42.0 um each) at one
+address, in an outline sized by the 52% rule.
+Release 1.5 held them in one ``fakeram7_256x256`` (33.25 x 84.0 um), whose height set the outline
+(Release 1.5's plan, kept below as the record of why the memory changed).
+This section is release 1.6's plan, written before its layouts were judged; rows M1 and on of the
+design review are its review (design review, Review of release 1.6's plan).
+Runs record l256-03 gives the plan's runs: the floorplan, macros, pins and power stages and the
+first placement of the flow on the derivative's netlist.
 
-Outline
-~~~~~~~
+Release 1.6: why the memory changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Release 1.5's plan fixed the 84.0 um macro before the spine: the 52% rule gives a spine of about
+   65 um, and the macro stood upright in an 85.32 um spine (die 72,589 um2, 41.2% own utilization
+   at the floorplan).
+2. The requirements fix no tap-store macro for a derivative.
+   The platform's ``fakeram7_256x32`` holds 256 words of 32 bits: eight at one address hold the
+   256 leaves of 256 bits.
+3. Eight 256x32 take 8 x 351.1 um2 = 2,809 um2 of outline and 8 x 344.0 um2 = 2,752 um2 of Liberty
+   area; the 256x256 takes 2,793.0 um2 and 2,751.9 um2.
+4. A 42.0 um macro stands in a 65 um spine with 11 um of rows above and below it.
+
+Release 1.6: outline
+~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the partitions, the spine and the 52% rule, as release 1.0's did (Sizes).
+The floorplan stage sizes it (``flow/top/floorplan.tcl``): the channel stays the least (2.376 um)
+and the spine grows on the 0.27 um row grid until the top's own area holds its cells and SRAMs at
+52% (``grade/l256.top.tcl``: ``plan(channel_planned_max)``, ``plan(spine_max)``).
+
+=====================================  ============================================  ==================
+item                                   derivation                                    value
+=====================================  ============================================  ==================
+partition outline                      release 1.4's, unchanged                      56.376 x 110.700 um
+top's own cells, synthesized           16,273 instances with scan flops (l256-03;    2,794.2 um2
+                                       release 1.5: 16,241 and 2,794.4 um2)
+history macros                         16 x 8.36 x 28.0 um                           3,745.3 um2
+tap store macros                       8 x 8.36 x 42.0 um                            2,809.0 um2
+top's own area at 52%                  (2,794.2 + 3,745.3 + 2,809.0) / 0.52          17,978 um2
+die width                              4 x 56.376 um, 3 channels of 2.376 um,        235.008 um
+                                       1.296 and 1.080 um margins, 0.432 um grid
+spine height                           least on the 0.27 um grid with an own area   65.61 um
+                                       of 17,978 um2 or more
+die height                             2 x (110.700 + 1.080) um + 65.61 um           289.170 um
+die area                               235.008 x 289.170 um                          67,957 um2
+top's own area                         67,957 - 8 x 6,240.8 um2                      18,031 um2
+utilization at the floorplan           (2,794.2 + 6,554.2) / 18,031 (l256-03)        51.8%
+aspect ratio                           289.170 / 235.008                             1.23
+=====================================  ============================================  ==================
+
+1. The die is 67,957 um2 against the locked 68,500 um2: 543 um2 (0.8%) of margin, two rows of the
+   spine (0.54 um x 235.008 um = 127 um2) at a time.
+2. The top's own utilization at the floorplan, 51.8%, lies in the area report's band of 51 to 53%.
+   The final figure grows with the repairs, the tree and hold buffers (release 1.4: 51.8% to
+   55.6%); the band of the area report is 51 to 58%.
+3. The channel is the flow's least, 2.376 um, as in release 1.5 (release 1.4: 3.672 um): the spine
+   holds the macros and the top's cells, and the channels carry supply straps and the south edge's
+   wires.
+4. Release 1.5's listed misses of the area report and the floorplan check leave
+   ``l256/misses.txt`` once met.
+
+Release 1.6: macros
+~~~~~~~~~~~~~~~~~~~
+
+The macros stage places from the data flow (``flow/top/macros.tcl``, ``place_spine_macros_gaps``).
+
+1. Partitions: as in release 1.4, north row ``u_sc0`` to ``u_sc3``, south row ``u_sc4`` to
+   ``u_sc7`` mirrored about x, pins on their spine edges.
+2. History pairs: each partition's pair at its ``hist_data`` pins, in two tiers as in release 1.5:
+   the north row's along the spine's north edge, the south row's along its south edge, 2.16 um
+   inside the rows' clearance of the pin edges.
+   A south partition's pair stands below its north twin's, in one column.
+3. Tap store: four pairs of slices, ``g_slice[0]`` with ``g_slice[1]`` and on; each pair's two
+   macros face one corridor (x macro MY, pins east; y macro R0, pins west), as the history pairs do.
+   The pairs stand at the spine's middle height, between the history columns.
+4. Gaps (``plan(store_gaps) = {0 1 2 1 0}``, west to east): none west of ``u_sc0``'s column, where
+   the sample registers take ``rx_data`` from the west pins; two in the middle gap, nearest the tap
+   ports' mean (118.76 um); one in each gap beside it; none east of ``u_sc3``'s column.
+5. Columns and store pairs form one row; each stands as near its wish as the others allow
+   (``cluster_row``), and a gap under 14 um widens the corridor west of it (``close_slivers``).
+
+=====================  ===================  ==================  ==============================================
+macros                 x of the west edge   corridor            distance
+=====================  ===================  ==================  ==============================================
+u_sc0 / u_sc4 pairs    32.18 um             12.01 um            4.01 um from their pins
+store g_slice[0], [1]  61.99 um             8.85 um             centre 74.78 um, 44.0 um west of the tap ports
+u_sc1 / u_sc5 pairs    88.67 um             3.89 um             2.32 um from their pins
+store g_slice[2], [3]  110.38 um            3.02 um             centre 120.25 um, 1.5 um east of them
+store g_slice[4], [5]  131.17 um            3.02 um             centre 141.04 um, 22.3 um east of them
+u_sc2 / u_sc6 pairs    152.01 um            9.72 um             5.18 um from their pins
+store g_slice[6], [7]  179.50 um            11.14 um            centre 193.43 um, 74.7 um east of them
+u_sc3 / u_sc7 pairs    208.44 um            8.72 um             2.36 um from their pins
+=====================  ===================  ==================  ==============================================
+
+1. History pairs stand at y 115.06 um (south tier) and 146.11 um (north tier); store pairs at
+   123.55 um, 42.0 um tall, with 11.8 um of rows above and below.
+2. A distance from the pins counts the pair's centre, widened corridor included, against the mean
+   x of its partition's ``hist_data`` pins; release 1.5 had its pairs within 2.4 um, since its store
+   stood apart.
+3. The store's read data goes to the tap set register of ``u_tapctl`` and from there on one 56-bit
+   bus to all eight partitions' ``tap_in_data``; the partitions' ``tap_out_data`` come back to the
+   same register.
+   The farthest slices, ``g_slice[6]`` and ``g_slice[7]``, stand 74.7 um east of the tap ports'
+   mean; the slices' paths have one clk_half period (2,220 ps).
+4. Slice 7 holds bits 224 to 255, which the 224-bit tap set leaves at zero: its write data are
+   tied, its read data unread, and it stays (``(* keep *)``), as the 256x256 held those bits.
+
+Release 1.6: pins
+~~~~~~~~~~~~~~~~~
+
+1. Release 1.4's ports, name for name, on the same edges and in the same order along each edge
+   (its pins are release 1.3's), moved by ``l256/pins_move.py`` after the macros stage.
+2. West and east pins move with the spine's centre: up by 8.832 um against release 1.4 (the centre
+   from 135.810 to 144.585 um, on the 0.192 um grid of both pin layers' tracks), 9.792 um down
+   against release 1.5.
+3. East pins move with the east edge, 3.888 um west of release 1.4's, as in release 1.5 (the die
+   is 235.008 um wide in both).
+4. South pins scale with the die's width (0.983725), as in release 1.5.
+5. The sign-off configuration holds the ports and their order to release 1.3's table by its
+   [frozen] table (keep ``ports`` and ``pin_order``).
+
+Release 1.6: supply grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Layers, widths and pitches stay release 1.4's (Top grid sizes), generated over the new outline.
+2. The store's macros take the tap store's macro grid (``tap_sram``: M5 straps of 0.216 um at
+   1.08 um across their M4 supply stripes), eight instances of one master.
+3. The bump array covers the die with 28 VDD and 28 VSS pads (release 1.5: 32 and 31; release 1.4:
+   28 and 28).
+4. The power stage's estimate with the planning powers reads 0.59% on VDD and 0.78% on VSS
+   (l256-03; release 1.5: 0.50% and 0.46%, which sign-off read at 0.916% and 0.949%).
+   Its worst pin is ``u_hist_y3``'s VSS, at the east end of the north tier (229.7, 160.0 um),
+   5.46 mV; the next is 3.86 mV.
+5. Risk: sign-off read release 1.5's drop 1.8 to 2.1 times its estimate, so VSS may read over the
+   locked 1.2%.
+   Failing case: sign-off's ir on VSS over 1.2%.
+   Fix: a strap or a via array at the worst pin's column, found from sign-off's
+   ``ir/VSS.voltage.csv``; the grid's sizes stay.
+
+Release 1.6: power
+~~~~~~~~~~~~~~~~~~
+
+1. Sign-off's ``macro_mw`` of the 256x32 is derived from the requirements' figures and its Liberty.
+   The requirements' 3.0 mW for the 64x256 (256 bits a word) and 1.5 mW for a two-port 64x64 (64
+   bits a port) both come to 11.72 uW per accessed bit and port.
+   A 256x32 accesses 32 bits: 32 x 11.72 uW = 0.375 mW.
+   That figure carries the leakage share of 2,048 of the 64x256's bit cells (32/256 of its
+   128.9 uW, 16.1 uW); the 256x32 holds 8,192, four times as many, so its array leaks 3 x 16.1 uW =
+   48.3 uW more.
+   Each 256x32 is therefore taken at 0.423 mW, rounded up to 0.425 mW; eight at 3.40 mW, release
+   1.5's 3.4 mW for the 256x256 (3.0 mW plus the leakage of its three times more bit cells).
+2. Sign-off adds each macro's Liberty power to ``macro_mw``: leakage of 128.9 uW a macro (eight:
+   1.031 mW; the 256x256: 0.129 mW) and 1.345 pJ on each rising clock edge, accessed or not.
+3. Release 1.5's 256x256 took every clk_half edge: 1.345 pJ x 450 MHz = 0.61 mW.
+   Eight ungated 256x32 would take 8 x 0.61 = 4.84 mW, 4.2 mW more, over the energy goal's margin
+   of 2.84 mW (release 1.5: 170.88 mW against the goal's 173.72 mW at 50,450 Mb/s).
+4. The store's clock is therefore gated behind the wrapper (``tceq_tap_ram``, ``u_gate``): its
+   edges come only in cycles with an access, one per save and one per restore (specification,
+   Derivative l256, Tap store of release 1.6).
+5. Estimate: release 1.5's 170.88 mW, plus 0.90 mW of macro leakage, less 0.61 mW of the store's
+   clock pin, plus the gate: about 171.2 mW, 3.393 pJ a decoded bit against the goal of
+   3.4435 pJ, a margin of about 1.5%.
+6. Sign-off's ``power/instances.tsv`` gives the store's share in release 1.5 (signoff-top-08) and
+   release 1.6; the README states both.
+
+Release 1.6: clock tree and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. The store's gate ``u_tapstore.u_gate.u_cell`` (an ICG) is clocked by clk_half and clocks the
+   eight macros.
+2. The tree gives it a branch of its own from clk_half's gate output, as the history SRAMs' branch
+   (``flow/top/clock_tree.tcl``): a root buffer drives the gate's CLK, the gate's output gets its own
+   tree to the eight clock pins, and delay cells ahead of the root bring those pins the SRAM lead
+   ahead of the top's registers.
+3. The SRAM lead stays release 1.5's 36 ps for both branches: the macros' inputs need 50 ps of hold
+   at every corner ('closing' notes).
+4. The gate's enable (``enable``, the store's access enable) is a clk_half path of one period into
+   the gate's latch, timed as a clock-gating check.
+5. Aims: at most 1,500 hold buffers at the top (release 1.5: 1,278); derated skew at the SRAM
+   clock pins against release 1.5's 88.2 ps and the requirements' 100 ps.
+
+Release 1.6: timing
+~~~~~~~~~~~~~~~~~~~
+
+1. Clocks, budgets and uncertainties are the grade's (Speed grade g900); the limits add nothing.
+2. The spine is 19.71 um shorter than release 1.5's, so a north partition's scan output runs that
+   much less to the south edge; release 1.5's scan-port setup (+61.2 ps, top-pr-11) and release
+   1.4's (+153.1 ps) are the references.
+3. The first placement (l256-03) reads +233.4 ps in clk_dsp, +197.6 ps in clk_half and +11.3 ps
+   of hold, with 20,390 cells (3,202.8 um2, 54.1% with macros).
+
+Release 1.5's plan
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 held the taps in one ``fakeram7_256x256``; its plan follows as written, with runs
+records l256-01 and l256-02 and the review rows L1 to L11.
+
+Release 1.5's plan: outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline follows from the partitions, the spine and the 52% rule, as release 1.0's did (Sizes),
 but the tap store's height sets it.
@@ -626,8 +817,8 @@ aspect ratio                           308.880 / 235.008                        
    and the flops' inverted outputs (l256-01).
    The planned 13,500 instances missed them; the locked ceiling of 27,000 cells holds.
 
-Macros
-~~~~~~
+Release 1.5's plan: macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. The partitions stand as in release 1.4: north row ``u_sc0`` to ``u_sc3``, south row
    ``u_sc4`` to ``u_sc7``, the south row mirrored about x.
@@ -646,8 +837,8 @@ Macros
    The register slave's logic (``u_ahb``, ``u_regs``) places from its ports on the south edge
    and these registers.
 
-Pins
-~~~~
+Release 1.5's plan: pins
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. Release 1.4's ports, name for name, on the same edges and in the same order along each edge
    (its pins are release 1.3's), moved by ``l256/pins_move.py`` after the macros stage.
@@ -659,8 +850,8 @@ Pins
 5. The derivative's sign-off configuration holds the ports and their order along each edge to
    release 1.3's table by its [frozen] table (keep ``ports`` and ``pin_order``).
 
-Supply grid
-~~~~~~~~~~~
+Release 1.5's plan: supply grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. The grid's layers, widths and pitches stay release 1.4's (Top grid sizes); it is generated
    over the new outline by query.
@@ -671,8 +862,8 @@ Supply grid
    (l256-01), against 0.70% and 0.53% for release 1.4's layout, which sign-off read at 1.132% and
    0.960% (top-pr-10): the derivative keeps more margin to the 1.2% share at a lower power density.
 
-Power
-~~~~~
+Release 1.5's plan: power
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. Sign-off's ``macro_mw`` for the 256x256 is derived from its Liberty and its array.
    The Liberty gives it the 64x256's access energies (1.345 pJ a clock edge, 0.013 pJ a signal
@@ -688,8 +879,8 @@ Power
 3. The margin of finding N3 is therefore thinner than release 1.4's 2.0%; the sign-off figure is
    stated with the release.
 
-Timing
-~~~~~~
+Release 1.5's plan: timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. Clocks, budgets and uncertainties are the grade's (Speed grade g900); the limits add nothing.
 2. The tap store is read and written on clk_half (2,220 ps).
@@ -711,8 +902,8 @@ Timing
    The clk_dsp insertion budget of 528 ps holds: the partition's own tree takes about 140 ps of
    its 240 ps share (Clock budgets at 1,110 ps).
 
-Hold repair
-~~~~~~~~~~~
+Release 1.5's plan: hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. The aim is at most 1,500 hold buffers at the top (release 1.4: 1,376).
 2. At release 1.4's SRAM lead of 30 ps the derivative's SRAM branch came 27.1 ps ahead of the

@@ -9,7 +9,7 @@ GRADE_ENV := TCEQ_GRADE=l256 TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS)
 GRADE_TOP_SETTINGS := grade/l256.top.tcl
 # release 1.4's partition, built by the grade (make GRADE=g900 final-sc views-sc), read and never rebuilt here
 GRADE_TOP_SC := $(G900)/tceq_sc
-GRADE_TOP_STORE := fakeram7_256x256
+GRADE_TOP_STORE := fakeram7_256x32
 # the top's pins: release 1.4's (release 1.3's table), moved onto the new outline by l256/pins_move.py
 # after the macros stage (l256/l256.mk), read by the pins stage (grade/l256.top.tcl, plan(pins_table))
 GRADE_TOP_PINS := $(L256)/tceq_top/pins.txt

@@ -10,7 +10,7 @@
 #   handoff-timing-l256   each level timed from build/handoff_l256 alone
 
 # the tap store of the derivative (GRADE_TOP_STORE of l256/l256.vars.mk) and its model in the copy
-L256_STORE := fakeram7_256x256
+L256_STORE := fakeram7_256x32
 L256_STORE_MODEL := $(L256_SRC)/tb/models/$(L256_STORE).sv
 L256_SC := $(G900)/tceq_sc
 L256_TOP := $(L256)/tceq_top

@@ -43,9 +43,7 @@ proc build_trunk {} {
   set west_x [expr {$plan(edge_margin) + 1.0}]
   set west_y [expr {$y0 + $plan(pin_edge_clearance) + 0.27}]
   # the gates' buffer stands in the tap store's corridor, the spine's middle having no rows
-  set store [tapstore]
-  lassign [$store getLocation] store_x store_y
-  set centre_x [expr {[to_um $store_x] - 2.0}]
+  set centre_x [store_corridor_x]
   set centre_y [expr {($y0 + $y1) / 2}]
   set gate_count 0
   foreach iterm $sinks {
@@ -65,6 +63,44 @@ proc build_trunk {} {
   assign_ndr -ndr $clock(trunk_rule) -net [$port_net getName]
   puts "clock_tree: trunk from clk_dsp through ($west_x, $west_y), gates at ($centre_x, $centre_y) um, [llength $sinks] sinks, $gate_count divider gates"
   return $spine
+}
+
+# x of the tap store's corridor nearest the spine's centre: west of a lone store (its pins' side), or
+# between the two macros of a pair of slices
+proc store_corridor_x {} {
+  global plan
+  if {$plan(store_count) == 1} {
+    lassign [[tapstore] getLocation] store_x store_y
+    return [expr {[to_um $store_x] - 2.0}]
+  }
+  lassign [spine_box] x0 y0 x1 y1
+  set middle [expr {($x0 + $x1) / 2}]
+  set best ""
+  foreach {x_macro y_macro} [store_macros] {
+    set x_box [$x_macro getBBox]
+    set y_box [$y_macro getBBox]
+    set corridor [expr {([to_um [$x_box xMax]] + [to_um [$y_box xMin]]) / 2}]
+    if {$best eq "" || abs($corridor - $middle) < abs($best - $middle)} {
+      set best $corridor
+    }
+  }
+  return $best
+}
+
+# clock gates clocked by a gated clock (the tap store's behind clk_half); the dividers' gates take
+# clk_dsp from its port
+proc store_gates {} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
 }
 
 # a buffer whose input waits on a placeholder net joins a net of the tree
@@ -248,7 +284,7 @@ proc gate_clock {gate} {
 proc gated_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $::second_gates} {
       lappend nets [[$inst findITerm GCLK] getNet]
     }
   }
@@ -303,12 +339,22 @@ proc balance_branch {name pins lead reference} {
 # SRAM clock pins get a branch of their own, clocked the lead ahead of the registers: the SRAMs'
 # inputs need 50 ps of hold. (The sample input registers had one too until release 1.2: their skew
 # to the next stage moved with the corner, 89.4 ps derated; floorplan document, Clock tree.)
+# A tap store behind its own clock gate (release 1.6) gets a branch of its own from the same net: its
+# root drives the gate, whose output has its own tree, and delay cells ahead of the root bring the
+# store's pins the same lead
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+set second_gates [store_gates]
+set gated_store_nets [lmap gate $second_gates {[$gate findITerm GCLK] getNet}]
 set sram_pins {}
+set store_pins {}
 set sram_net ""
 foreach inst [concat {*}[lmap master [sram_masters] {master_insts $master}]] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {wclk rclk clk} && [$iterm getNet] ne "NULL"} {
+      if {[$iterm getNet] in $gated_store_nets} {
+        lappend store_pins $iterm
+        continue
+      }
       lappend sram_pins $iterm
       set sram_net [$iterm getNet]
     }
@@ -326,8 +372,14 @@ lassign [$gate getLocation] gate_x gate_y
 # the SRAM branch's root joins the gate's output only once the gate's own tree is built, or that
 # tree takes the root for a sink and clocks the SRAMs behind a leaf (480 ps against 348)
 own_branch clk_half_srams $sram_pins [new_net clk_half_srams_feed] [to_um $gate_x] [expr {[to_um $gate_y] + 1.0}]
+foreach gate $second_gates {
+  lassign [$gate getLocation] store_gate_x store_gate_y
+  own_branch clk_half_store [list [$gate findITerm CLK]] [new_net clk_half_store_feed] [to_um $store_gate_x] \
+    [expr {[to_um $store_gate_y] + 1.0}]
+}
 set bus_net [[$block findBTerm hclk] getNet]
-set nets [concat [list [$spine getName] [$bus_net getName] clk_half_srams] [lmap net [gated_nets] { $net getName }]]
+set nets [concat [list [$spine getName] [$bus_net getName] clk_half_srams] [lmap net [gated_nets] { $net getName }] \
+  [lmap net $gated_store_nets { $net getName }]]
 set_cts_config -buf_list $clock(buffers) -root_buf $clock(root_buffer)
 # the gates and the branches join the tree only after it is built, so the builder sees their
 # registers hundreds of ps early; left to itself it delayed the clk_qtr tree by 86 ps to spare hold
@@ -345,6 +397,10 @@ set tree [tree_pins {}]
 balance_divided $tree
 join_tree clk_half_srams_root $sram_net
 balance_branch clk_half_srams $sram_pins $clock(sram_lead) [list mean_arrival $tree]
+if {[llength $second_gates]} {
+  join_tree clk_half_store_root $sram_net
+  balance_branch clk_half_store $store_pins $clock(sram_lead) [list mean_arrival $tree]
+}
 balance_partitions [list mean_arrival $tree]
 detailed_placement
 estimate_parasitics -placement

@@ -96,7 +96,7 @@ proc size_die {needed part_width part_height spine_least row_width} {
 
 swap_flops
 lassign [partition_size] part_width part_height
-lassign [master_size [[tapstore] getMaster]] store_width store_height
+lassign [store_size] store_width store_height
 set cells [own_cell_area]
 set macros [macro_area]
 set needed [expr {($cells + $macros) / $plan(utilization)}]

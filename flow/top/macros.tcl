@@ -341,8 +341,117 @@ proc place_spine_macros_tiers {} {
     [expr {$cost - abs($store_x + $store_width / 2 - $ports)}]]
 }
 
+# the store's slices in pairs, each pair's two macros facing one corridor as a history pair's do
+proc store_pair_groups {} {
+  set groups {}
+  foreach {x_macro y_macro} [store_macros] {
+    lassign [master_size [$x_macro getMaster]] width height
+    set corridor [corridor_width [list $x_macro $y_macro] $height]
+    set index "s[llength $groups]"
+    puts "macros: store pair $index: [driven_inputs $x_macro] + [driven_inputs $y_macro] driven inputs, corridor $corridor um"
+    lappend groups [dict create index $index x $x_macro y $y_macro macro_width $width corridor $corridor \
+      width [expr {2 * $width + $corridor}] centre 0.0]
+  }
+  return $groups
+}
+
+# a store of slices (plan(store_count) macros): each partition's pair at its pins, in two tiers, the
+# south partition's below its north twin's in one column; the store's pairs at the spine's middle
+# height in the gaps between the columns, as many in each as plan(store_gaps) gives; one row of
+# columns and store pairs, each as near its wish as the others allow (cluster_row)
+proc place_spine_macros_gaps {} {
+  global plan
+  lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+  set back_to_back [expr {2 * $plan(macro_halo)}]
+  set west_end [expr {$spine_x0 + $plan(edge_margin)}]
+  set east_end [expr {$spine_x1 - $plan(edge_margin)}]
+  set columns {}
+  foreach index [lsort -integer [dict keys [partitions]]] {
+    if {$index >= 4} {
+      continue
+    }
+    set north [pair_group $index]
+    set south [pair_group [expr {$index + 4}]]
+    set column $north
+    dict set column index c$index
+    dict set column part $index
+    dict set column south $south
+    dict set column corridor [expr {max([dict get $north corridor], [dict get $south corridor])}]
+    dict set column width [expr {2 * [dict get $north macro_width] + [dict get $column corridor]}]
+    dict set column centre [expr {([dict get $north centre] + [dict get $south centre]) / 2}]
+    lappend columns $column
+  }
+  set columns [sort_by_centre $columns]
+  if {[llength $plan(store_gaps)] != [llength $columns] + 1} {
+    error "macros: plan(store_gaps) names [llength $plan(store_gaps)] gaps, the row has [expr {[llength $columns] + 1}]"
+  }
+  set stores [store_pair_groups]
+  set wanted [expr {[tcl::mathop::+ {*}$plan(store_gaps)]}]
+  if {$wanted != [llength $stores]} {
+    error "macros: plan(store_gaps) places $wanted store pairs, the store has [llength $stores]"
+  }
+  # each gap's store pairs wish to stand side by side at the middle between its columns' wishes
+  set groups $columns
+  set next 0
+  foreach count $plan(store_gaps) gap [lsearch -all $plan(store_gaps) *] {
+    if {!$count} {
+      continue
+    }
+    set low [expr {$gap == 0 ? $west_end : [dict get [lindex $columns $gap-1] centre] + [dict get [lindex $columns $gap-1] width] / 2}]
+    set high [expr {$gap == [llength $columns] ? $east_end : [dict get [lindex $columns $gap] centre] - [dict get [lindex $columns $gap] width] / 2}]
+    set members [lrange $stores $next [expr {$next + $count - 1}]]
+    incr next $count
+    set block [expr {[row_width $members $back_to_back]}]
+    set left [expr {($low + $high) / 2 - $block / 2}]
+    foreach member $members {
+      dict set member centre [expr {$left + [dict get $member width] / 2}]
+      set left [expr {$left + [dict get $member width] + $back_to_back}]
+      lappend groups $member
+    }
+  }
+  set placed [cluster_row $groups $west_end $east_end $back_to_back]
+  if {$placed eq ""} {
+    error "macros: the history pairs and the store's pairs do not fit the spine"
+  }
+  set placed [close_slivers $placed $west_end $east_end $back_to_back]
+
+  lassign [master_size [[dict get [lindex $columns 0] x] getMaster]] pair_width pair_height
+  lassign [store_size] store_width store_height
+  set inset [expr {$plan(pin_edge_clearance) + $plan(pair_inset)}]
+  set north_y [snap_down [expr {$spine_y1 - $inset - $pair_height}] 0.048]
+  set south_y [snap_up [expr {$spine_y0 + $inset}] 0.048]
+  set store_y [snap_down [expr {($spine_y0 + $spine_y1) / 2 - $store_height / 2}] 0.048]
+  if {$store_y - $plan(macro_halo) < $spine_y0 + $plan(pin_edge_clearance) \
+    || $store_y + $store_height + $plan(macro_halo) > $spine_y1 - $plan(pin_edge_clearance)} {
+    error "macros: the store's macros do not fit the spine's height"
+  }
+  set cost 0.0
+  foreach index [lsort -dictionary [dict keys $placed]] {
+    lassign [dict get $placed $index] group left
+    set left [snap_down $left 0.054]
+    set off [expr {$left + [dict get $group width] / 2 - [dict get $group centre]}]
+    if {[string match c* $index]} {
+      set south [dict get $group south]
+      dict set south corridor [dict get $group corridor]
+      place_group $group $left $north_y
+      place_group $south $left $south_y
+      set cost [expr {$cost + 2 * abs($off)}]
+      puts [format "macros: u_sc%d and u_sc%d pairs at %.2f um (north %.2f, south %.2f um), corridor %.2f um, %.2f um from their pins" \
+        [dict get $group part] [dict get $south index] $left $north_y $south_y [dict get $group corridor] $off]
+    } else {
+      place_group $group $left $store_y
+      puts [format "macros: store pair %s (%s, %s) at %.2f %.2f um, corridor %.2f um, centre %.2f um" $index \
+        [[dict get $group x] getName] [[dict get $group y] getName] $left $store_y [dict get $group corridor] \
+        [expr {$left + [dict get $group width] / 2}]]
+    }
+  }
+  puts [format "macros: tap ports at %.2f um; history pairs %.1f um from their pins in all" [tap_port_x] $cost]
+}
+
 place_partitions
-if {$plan(pair_tiers) == 2} {
+if {$plan(store_count) > 1} {
+  place_spine_macros_gaps
+} elseif {$plan(pair_tiers) == 2} {
   place_spine_macros_tiers
 } else {
   place_spine_macros

@@ -7,6 +7,7 @@ foreach vt {L SL R} {
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $::env(TOP_SC_LEF)
 read_def $::env(TOP_PICTURE_DEF)
 

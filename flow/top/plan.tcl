@@ -46,6 +46,26 @@ proc tapstore {} {
   return [lindex $insts 0]
 }
 
+# the tap store's macros by slice, g_slice[s] first to last: plan(store_count) of them
+proc store_macros {} {
+  set slices [dict create]
+  foreach inst [master_insts $::plan(store_master)] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {g_slice\[(\d+)\]} $name -> slice]} {
+      error "tap store macro $name has no slice"
+    }
+    dict set slices $slice $inst
+  }
+  if {[dict size $slices] != $::plan(store_count)} {
+    error "expected $::plan(store_count) tap store macros, found [dict size $slices]"
+  }
+  return [lmap slice [lsort -integer [dict keys $slices]] {dict get $slices $slice}]
+}
+
+proc store_size {} {
+  return [master_size [[ord::get_db] findMaster $::plan(store_master)]]
+}
+
 proc master_size {master} {
   return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
 }
@@ -165,13 +185,28 @@ proc corridor_width {insts macro_height} {
 # least width of the macro row: macros, their corridors and the gaps between back-to-back pairs
 proc macro_row_width {} {
   global plan
-  set store [tapstore]
-  lassign [master_size [$store getMaster]] store_width store_height
-  set width [expr {$store_width + [corridor_width [list $store] $store_height]}]
-  set pairs 0
+  if {$plan(store_count) == 1} {
+    set store [tapstore]
+    lassign [master_size [$store getMaster]] store_width store_height
+    set width [expr {$store_width + [corridor_width [list $store] $store_height]}]
+    set pairs 0
+  } else {
+    # store macros in pairs that face one corridor, as the history pairs; the tiers share columns
+    set width 0.0
+    set pairs 0
+    foreach {x_macro y_macro} [store_macros] {
+      lassign [master_size [$x_macro getMaster]] macro_width macro_height
+      set width [expr {$width + 2 * $macro_width + [corridor_width [list $x_macro $y_macro] $macro_height]}]
+      incr pairs
+    }
+  }
   dict for {key x_macro} [history_macros] {
     lassign $key axis index
     if {$axis ne "x"} {
+      continue
+    }
+    # with the store in pairs, a south partition's pair stands below its north twin's
+    if {$plan(store_count) > 1 && $index >= 4} {
       continue
     }
     set y_macro [dict get [history_macros] "y $index"]

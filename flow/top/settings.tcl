@@ -120,6 +120,11 @@ set plan(row_least) 14.0
 # the tap store's macro and its planning power, mW (sign-off's macro_mw); a derivative names its own
 set plan(store_master) fakeram7_64x256
 set plan(store_mw) 3.0
+# macros of the tap store: one, or slices of one word in pairs that face a corridor, as many in each
+# gap between the history pairs' columns as plan(store_gaps) gives, west of the first column to east
+# of the last
+set plan(store_count) 1
+set plan(store_gaps) {}
 
 proc stage_report {suffix} {
   return [file join $::report_dir $::stage_name.$suffix]
