@@ -580,7 +580,7 @@ Release 1.6: why the memory changed
    256 leaves of 256 bits.
 3. Eight 256x32 take 8 x 351.1 um2 = 2,809 um2 of outline and 8 x 344.0 um2 = 2,752 um2 of Liberty
    area; the 256x256 takes 2,793.0 um2 and 2,751.9 um2.
-4. A 42.0 um macro stands in a 65 um spine with 11 um of rows above and below it.
+4. A 42.0 um macro stands in a 65 um spine with about 10.7 um of spine above and below it.
 
 Release 1.6: outline
 ~~~~~~~~~~~~~~~~~~~~
@@ -646,7 +646,7 @@ macros                 x of the west edge   corridor            distance
 =====================  ===================  ==================  ==============================================
 u_sc0 / u_sc4 pairs    32.18 um             12.01 um            4.01 um from their pins
 store g_slice[0], [1]  61.99 um             8.85 um             centre 74.78 um, 44.0 um west of the tap ports
-u_sc1 / u_sc5 pairs    88.67 um             3.89 um             2.32 um from their pins
+u_sc1 / u_sc5 pairs    88.67 um             3.89 um             2.32 um west of their pins
 store g_slice[2], [3]  110.38 um            3.02 um             centre 120.25 um, 1.5 um east of them
 store g_slice[4], [5]  131.17 um            3.02 um             centre 141.04 um, 22.3 um east of them
 u_sc2 / u_sc6 pairs    152.01 um            9.72 um             5.18 um from their pins
@@ -655,7 +655,8 @@ u_sc3 / u_sc7 pairs    208.44 um            8.72 um             2.36 um from the
 =====================  ===================  ==================  ==============================================
 
 1. History pairs stand at y 115.06 um (south tier) and 146.11 um (north tier); store pairs at
-   123.55 um, 42.0 um tall, with 11.8 um of rows above and below.
+   123.55 um, 42.0 um tall, with 10.69 um of spine above and 10.76 um below (10.15 and 10.22 um
+   outside their halos).
 2. A distance from the pins counts the pair's centre, widened corridor included, against the mean
    x of its partition's ``hist_data`` pins; release 1.5 had its pairs within 2.4 um, since its store
    stood apart.
@@ -712,18 +713,28 @@ Release 1.6: power
    Each 256x32 is therefore taken at 0.423 mW, rounded up to 0.425 mW; eight at 3.40 mW, release
    1.5's 3.4 mW for the 256x256 (3.0 mW plus the leakage of its three times more bit cells).
 2. Sign-off adds each macro's Liberty power to ``macro_mw``: leakage of 128.9 uW a macro (eight:
-   1.031 mW; the 256x256: 0.129 mW) and 1.345 pJ on each rising clock edge, accessed or not.
-3. Release 1.5's 256x256 took every clk_half edge: 1.345 pJ x 450 MHz = 0.61 mW.
-   Eight ungated 256x32 would take 8 x 0.61 = 4.84 mW, 4.2 mW more, over the energy goal's margin
+   1.031 mW; the 256x256: 0.129 mW) and 1.345 pJ on each clock edge, rising and falling, accessed
+   or not: 2.69 pJ a cycle.
+3. Release 1.5's 256x256 took every clk_half cycle: 2.69 pJ x 450.45 MHz = 1.21 mW (sign-off's
+   ``power/instances.tsv`` of signoff-top-08: 1.2115 mW internal, 0.129 mW leakage, beside its
+   3.4 mW of ``macro_mw``: 4.74 mW in all).
+   Eight ungated 256x32 would take 8 x 1.21 = 9.69 mW, 8.5 mW more, over the energy goal's margin
    of 2.84 mW (release 1.5: 170.88 mW against the goal's 173.72 mW at 50,450 Mb/s).
 4. The store's clock is therefore gated behind the wrapper (``tceq_tap_ram``, ``u_gate``): its
    edges come only in cycles with an access, one per save and one per restore (specification,
    Derivative l256, Tap store of release 1.6).
-5. Estimate: release 1.5's 170.88 mW, plus 0.90 mW of macro leakage, less 0.61 mW of the store's
-   clock pin, plus the gate: about 171.2 mW, 3.393 pJ a decoded bit against the goal of
-   3.4435 pJ, a margin of about 1.5%.
-6. Sign-off's ``power/instances.tsv`` gives the store's share in release 1.5 (signoff-top-08) and
-   release 1.6; the README states both.
+5. Estimate: release 1.5's 170.88 mW, plus 0.90 mW of macro leakage, less 1.21 mW of the store's
+   clock pin, plus the gate's own power and the store's edges in the workload's saves and
+   restores: about 170.6 mW, 3.381 pJ a decoded bit against the goal of 3.4435 pJ, a margin of
+   about 1.8%.
+6. Sign-off reads the gated net's activity from the workload on the final netlist (its power check
+   wants the activity of 95% of the pins, clock pins included, so gating counts).
+   Failing case: the workload leaves the gated net unannotated and sign-off clocks the store at
+   every edge (about 9.7 mW more).
+   Fix: none planned; sign-off's ``power/unannotated.txt`` and each slice's internal power in
+   ``power/instances.tsv`` show it.
+7. The power stage's drop estimate takes the SRAMs' clock pins at clk_half's rate of the grade,
+   450.45 MHz (``plan(sram_clock_mhz)``; the base's 400 MHz until release 1.5).
 
 Release 1.6: clock tree and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

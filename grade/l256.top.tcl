@@ -5,6 +5,8 @@
 set plan(store_master) fakeram7_256x32
 set plan(store_count) 8
 set plan(store_mw) 0.425
+# clk_half at the grade's 1.110 ns core period: 450.45 MHz (the power stage's drop estimate)
+set plan(sram_clock_mhz) 450.45
 # the store's four pairs between the history pairs' columns, west to east: none at the west end,
 # which the sample registers take from the rx_data pins; two in the middle gap, nearest the tap
 # ports' mean; one in each gap beside it; none at the east end (floorplan document, Derivative
@@ -22,7 +24,9 @@ set plan(spine_max) 80.0
 # SRAM lead, ps: at release 1.4's 30 ps the derivative's SRAM branch came 27.1 ps ahead of the
 # registers, and the routed repair put 1,860 hold buffers at the top, 225 more at SRAM inputs than
 # release 1.4; at 36 ps it came 42.9 ps ahead, with 1,278 hold buffers and 88.2 ps of derated skew
-# in clk_half at an SRAM pin (release 1.5, runs record l256-02)
-set clock(sram_lead) 36
+# in clk_half at an SRAM pin (release 1.5, runs record l256-02). In release 1.6 the history branch
+# came 31.6 ps ahead at 36 ps (two 16 ps delay cells), and 987 hold buffers served history SRAM
+# inputs against 528 in release 1.5; at 42 ps it takes one cell (runs record l256-03)
+set clock(sram_lead) 42
 # pins: release 1.4's, moved onto the derivative's outline with their edges and order (l256/pins_move.py)
 set plan(pins_table) [file join [file dirname $::env(STAGE_OUT)] pins.txt]

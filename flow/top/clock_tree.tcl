@@ -372,10 +372,14 @@ lassign [$gate getLocation] gate_x gate_y
 # the SRAM branch's root joins the gate's output only once the gate's own tree is built, or that
 # tree takes the root for a sink and clocks the SRAMs behind a leaf (480 ps against 348)
 own_branch clk_half_srams $sram_pins [new_net clk_half_srams_feed] [to_um $gate_x] [expr {[to_um $gate_y] + 1.0}]
-foreach gate $second_gates {
-  lassign [$gate getLocation] store_gate_x store_gate_y
-  own_branch clk_half_store [list [$gate findITerm CLK]] [new_net clk_half_store_feed] [to_um $store_gate_x] \
-    [expr {[to_um $store_gate_y] + 1.0}]
+# the store's gate and its root stand beside clk_half's gate, whose output they join: where the placer
+# had put it, 63 um away, its wire on that output made the clk_half registers 43 ps later than the
+# balance left them, and the store's pins came 7 ps ahead (runs record l256-03)
+foreach store_gate $second_gates {
+  set store_gate_x [expr {[to_um $gate_x] + 2.0}]
+  $store_gate setLocation [um $store_gate_x] [um [expr {[to_um $gate_y] + 1.0}]]
+  own_branch clk_half_store [list [$store_gate findITerm CLK]] [new_net clk_half_store_feed] $store_gate_x \
+    [expr {[to_um $gate_y] + 2.0}]
 }
 set bus_net [[$block findBTerm hclk] getNet]
 set nets [concat [list [$spine getName] [$bus_net getName] clk_half_srams] [lmap net [gated_nets] { $net getName }] \

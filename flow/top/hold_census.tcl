@@ -15,7 +15,7 @@ proc pin_class {iterm} {
   set master [[$inst getMaster] getName]
   set pin [[$iterm getMTerm] getName]
   set name [$inst getName]
-  if {$master in {fakeregfile_64x64 fakeram7_64x256 fakeram7_256x256}} {
+  if {$master in {fakeregfile_64x64 fakeram7_64x256 fakeram7_256x256 fakeram7_256x32}} {
     return "SRAM input"
   }
   if {$master eq "tceq_sc"} {
@@ -51,7 +51,7 @@ proc driver_class {inst} {
         continue
       }
       set master [[[$driver getInst] getMaster] getName]
-      if {$master in {fakeregfile_64x64 fakeram7_64x256 fakeram7_256x256}} {
+      if {$master in {fakeregfile_64x64 fakeram7_64x256 fakeram7_256x256 fakeram7_256x32}} {
         return "SRAM output"
       }
       if {$master eq "tceq_sc"} {

@@ -68,9 +68,9 @@ set bump(pitch) 50.0
 set bump(pad) 16.0
 set bump(point_step) 4.0
 # planning powers at TT in mW: the requirements' array power of each SRAM (sign-off's macro_mw), plus
-# its Liberty clock-pin energy, 1.345 pJ an edge (2.69 pJ a cycle), at clk_half's 400 MHz on each
+# its Liberty clock-pin energy, 1.345 pJ an edge (2.69 pJ a cycle), at clk_half's rate on each
 # clock pin (two on a history macro, one on the tap store); the partition until its own run gives one
-set sram(clock_pin_mw) [expr {2 * 1.345e-12 * 400e6 * 1e3}]
+set sram(clock_pin_mw) [expr {2 * 1.345e-12 * $plan(sram_clock_mhz) * 1e6 * 1e3}]
 set power(fakeregfile_64x64) [expr {1.5 + 2 * $sram(clock_pin_mw)}]
 set power($plan(store_master)) [expr {$plan(store_mw) + $sram(clock_pin_mw)}]
 set power(tceq_sc) [expr {[info exists ::env(TOP_SC_MW)] ? $::env(TOP_SC_MW) : 15.0}]

@@ -125,6 +125,9 @@ set plan(store_mw) 3.0
 # of the last
 set plan(store_count) 1
 set plan(store_gaps) {}
+# clk_half's rate for the SRAMs' clock-pin power in the power stage's drop estimate, MHz: 400 at
+# the base's 1.25 ns core period
+set plan(sram_clock_mhz) 400.0
 
 proc stage_report {suffix} {
   return [file join $::report_dir $::stage_name.$suffix]

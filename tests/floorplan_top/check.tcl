@@ -10,9 +10,15 @@ set store_master [expr {[info exists ::env(TOP_STORE_MASTER)] && $::env(TOP_STOR
 set expect(utilization) {51.0 53.0}
 set expect(channel) {2.0 12.0}
 set expect(spine) {47.0 50.0}
-# a derivative's spine, set by its tap store (floorplan document, Derivative l256, Outline)
+# a derivative's spine (floorplan document, Derivative l256, Release 1.6: outline)
 if {[info exists ::env(TOP_CHECK_SPINE)] && $::env(TOP_CHECK_SPINE) ne ""} {
   set expect(spine) $::env(TOP_CHECK_SPINE)
+}
+# SRAMs in the spine: 16 history macros and the tap store's; a derivative's store has eight
+# (floorplan document, Derivative l256, Release 1.6: macros)
+set expect(macros) 17
+if {[info exists ::env(TOP_CHECK_MACROS)] && $::env(TOP_CHECK_MACROS) ne ""} {
+  set expect(macros) $::env(TOP_CHECK_MACROS)
 }
 set expect(top_layer) M7
 set expect(corner_reach) 5.0
@@ -154,7 +160,7 @@ foreach entry $south_row {
 # macros: upright in the spine, on the manufacturing grid; each history macro's pin edge faces a macro's pin edge
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros [concat [insts_of fakeregfile_64x64] [insts_of $store_master]]
-verdict [expr {[llength $macros] == 17}] macros "[llength $macros] SRAMs"
+verdict [expr {[llength $macros] == $expect(macros)}] macros "[llength $macros] SRAMs"
 set pin_edges {}
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
