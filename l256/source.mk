@@ -4,7 +4,8 @@
 #                   grade's (grade/g900.patch) and the derivative's (l256/l256.patch), in that order,
 #                   and the patched model's vectors
 #   function-l256   CI: the copy's model self-test, then lock, design and bench of the derivative's top,
-#                   and the register checks around its bench (registers-l256)
+#                   the store's refusal of a wrong leaf count (test-store-leaves) and the register
+#                   checks around its bench (registers-l256)
 
 L256 ?= build/l256
 L256_SRC ?= $(L256)/src
@@ -13,7 +14,7 @@ L256_PATCHES := eco/eco1.patch grade/g900.patch l256/l256.patch l256/store.patch
 # save_adapt; the derivative's top bench takes the locked vectors
 L256_VECTOR_CASES := save_adapt
 
-.PHONY: l256-source function-l256
+.PHONY: l256-source function-l256 test-store-leaves
 
 l256-source: $(L256_SRC)/.applied
 
@@ -33,7 +34,15 @@ $(L256_SRC)/.applied: $(L256_PATCHES) $(ECO1_COPIED) l256/source.mk
 function-l256: l256-source
 	cd $(L256_SRC) && python3 -m model.selftest
 	$(SIGNOFF) run signoff/tceq_top_l256.toml -j $(CI_STEP_THREADS) --only lock,design,bench --out build/ci/function_top_l256
+	$(MAKE) test-store-leaves
 	$(MAKE) registers-l256
+
+# the tap store's refusal of a leaf count past the fakeram7_256x32's 256 words (tceq_tap_ram, g_refuse):
+# a scratch copy at LEAF_BITS 9 fails elaboration of tceq_top in gatesyn and Verilator with the
+# wrapper's message, the copy at LEAF_BITS 8 elaborates in both (tests/store_leaves/run.sh)
+.PHONY: test-store-leaves
+test-store-leaves: l256-source
+	tests/store_leaves/run.sh $(L256_SRC) build/ci/store_leaves
 
 # the register checks around the derivative's top bench (tests/units/registers): its RTL from stated
 # and random starts, and the hand-made mutants written from the copy's RTL, among them the survivors

@@ -1,5 +1,6 @@
-# release 1.5's top: the derivative l256, a hub for up to 256 leaves, with the tap store in one
-# fakeram7_256x256 on a new top outline, around release 1.4's partition in its eight places
+# release 1.6's top: the derivative l256, a hub for up to 256 leaves, with the tap store in eight
+# fakeram7_256x32 at one address on an outline sized by the 52% rule, around release 1.4's partition
+# in its eight places
 include = ["signoff/tceq_top_l256.limits.toml", "signoff/tceq_top_l256.supply.toml", "signoff/tceq_top.common.toml"]
 design = "designs/tceq_top_l256.json"
 patience = 4
@@ -17,16 +18,16 @@ gds = "build/g900/tceq_sc/final/final.gds"
 lib = { slow = "build/g900/tceq_sc/views/tceq_sc_ss.lib", typical = "build/g900/tceq_sc/views/tceq_sc_tt.lib", fast = "build/g900/tceq_sc/views/tceq_sc_ff.lib" }
 report = "build/signoff/tceq_sc_g900/report.json"
 
-# the tap store
+# the tap store: eight fakeram7_256x32 at one address
 [[macro]]
-name = "fakeram7_256x256"
-model = ["build/l256/src/tb/models/fakeram7_256x256.sv"]
+name = "fakeram7_256x32"
+model = ["build/l256/src/tb/models/fakeram7_256x32.sv"]
 
-# the 256x256 at the requirements' 3.0 mW for the 64x256, whose access energies and leakage its Liberty
-# repeats, plus the leakage of its three times more bit cells: 3 x 128.9 uW (floorplan document,
-# Derivative l256, Power)
+# each 256x32 at the requirements' 11.7 uW per accessed bit (3.0 mW over the 64x256's 256 bits), 32
+# bits, plus the leakage of its bit cells past the 64x256's share (floorplan document, Derivative
+# l256, Power): eight together 3.4 mW, release 1.5's 256x256
 [power]
-macro_mw.fakeram7_256x256 = 3.4
+macro_mw.fakeram7_256x32 = 0.425
 
 # the func constraints at the grade's period (TCEQ_DSP_PERIOD_PS, ps); hclk and shift stay as they are
 [[mode]]
@@ -63,8 +64,9 @@ figure = "energy_pj_per_bit"
 value = "1000 * power_mw / bench_decoded_mbps"
 max = 3.4435
 
-# the derivative's faults of the leaf count, planted in l256/l256.patch, which the copy applies; each
-# fails the derivative's top bench
+# the derivative's faults of the leaf count, planted in l256/l256.patch, which the copy applies, the
+# store's address in l256/store.patch, whose tceq_tap_ram replaces release 1.5's; each fails the
+# derivative's top bench
 [[fault]]
 patch = "l256/faults/leaf_address_six_bits.patch"
 build = "make l256-source"
@@ -87,5 +89,23 @@ fails = "bench"
 
 [[fault]]
 patch = "l256/faults/leafvld_okay_in_reset.patch"
+build = "make l256-source"
+fails = "bench"
+
+# release 1.6's faults of the tap store, planted in l256/store.patch, which the copy applies last: two
+# slices' write data exchanged, slice 3's write enable held low, the clock gate closed in a write; each
+# fails the derivative's top bench
+[[fault]]
+patch = "l256/faults/store_slices_swapped.patch"
+build = "make l256-source"
+fails = "bench"
+
+[[fault]]
+patch = "l256/faults/store_slice_write_off.patch"
+build = "make l256-source"
+fails = "bench"
+
+[[fault]]
+patch = "l256/faults/store_gate_write_closed.patch"
 build = "make l256-source"
 fails = "bench"
