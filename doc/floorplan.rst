@@ -745,8 +745,10 @@ Release 1.6: clock tree and hold repair
    (``flow/top/clock_tree.tcl``): a root buffer drives the gate's CLK, the gate's output gets its own
    tree to the eight clock pins, and delay cells ahead of the root bring those pins the SRAM lead
    ahead of the top's registers.
-3. The SRAM lead stays release 1.5's 36 ps for both branches: the macros' inputs need 50 ps of hold
-   at every corner ('closing' notes).
+3. The SRAM lead is 42 ps for both branches, release 1.5's 36 ps being 4.4 ps short of one 16 ps
+   delay step here: the macros' inputs need 50 ps of hold at every corner ('closing' notes).
+   At 36 ps the history pins came 31.6 ps ahead with two delay cells and 1,699 hold buffers; at
+   42 ps 47.5 ps ahead with one, and 1,132 (l256-03).
 4. The gate's enable (``enable``, the store's access enable) is a clk_half path of one period into
    the gate's latch, timed as a clock-gating check.
 5. Aims: at most 1,500 hold buffers at the top (release 1.5: 1,278); derated skew at the SRAM
@@ -759,8 +761,8 @@ Release 1.6: timing
 2. The spine is 19.71 um shorter than release 1.5's, so a north partition's scan output runs that
    much less to the south edge; release 1.5's scan-port setup (+61.2 ps, top-pr-11) and release
    1.4's (+153.1 ps) are the references.
-3. The first placement (l256-03) reads +233.4 ps in clk_dsp, +197.6 ps in clk_half and +11.3 ps
-   of hold, with 20,390 cells (3,202.8 um2, 54.1% with macros).
+3. Placement (l256-03) reads +220.6 ps in clk_dsp, +198.3 ps in clk_half and +11.5 ps of hold,
+   with 20,122 cells (3,176.5 um2, 54.0% with macros).
 
 Release 1.5's plan
 ~~~~~~~~~~~~~~~~~~
