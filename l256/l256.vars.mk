@@ -1,4 +1,4 @@
-# derivative l256 (release 1.5): the variables that make takes before the levels' make files when
+# derivative l256 (releases 1.5 and 1.6): the variables that make takes before the levels' make files when
 # GRADE=l256, so that the top builds in build/l256 at the grade's period around release 1.4's partition
 L256 := build/l256
 L256_SRC := $(L256)/src

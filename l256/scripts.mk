@@ -1,4 +1,4 @@
-# derivative l256 (release 1.5): the project's scripts on the derivative's top (build/l256/tceq_top)
+# derivative l256 (release 1.6): the project's scripts on the derivative's top (build/l256/tceq_top)
 # around release 1.4's partition (build/g900/tceq_sc), at the grade's period. They read the final
 # outputs as they stand and never start a layout stage.
 #   reports-l256          tests/reports.mk's top reports, in build/reports/l256
@@ -6,7 +6,7 @@
 #   supply-check-l256     the committed feed points against the power stage's
 #   test-spares-l256      the spare-cell check on the derivative's placed top (tests/spares.mk)
 #   signoff-scripts-l256  the three above and the partition's drop-in, before the whole runs
-#   handoff-l256          release 1.5's hand-off in build/handoff_l256, against release 1.4's
+#   handoff-l256          release 1.6's hand-off in build/handoff_l256, against release 1.5's
 #   handoff-timing-l256   each level timed from build/handoff_l256 alone
 
 # the tap store of the derivative (GRADE_TOP_STORE of l256/l256.vars.mk) and its model in the copy
@@ -88,16 +88,17 @@ signoff-scripts-l256: l256-source
 	$(MAKE) test-dropin DROPIN_ABSTRACTS=$(L256_SC)/views DROPIN_LEVELS=tceq_sc HANDOFF_WORK=$(L256_HANDOFF_WORK)
 	$(MAKE) reports $(L256_REPORT_VARS)
 
-# release 1.5's hand-off (flow/handoff.mk): release 1.4's partition and the derivative's top, their
+# release 1.6's hand-off (flow/handoff.mk): release 1.4's partition and the derivative's top, their
 # views and constraints at the grade's period, the spare listings and the crossing table, read back,
-# in build/handoff_l256. MANIFEST.txt compares each file with release 1.4's hand-off
-# (flow/handoff/release-1.4.sums) against its expected state and reason (flow/handoff/release-1.5.expect):
+# in build/handoff_l256. MANIFEST.txt compares each file with release 1.5's hand-off
+# (flow/handoff/release-1.5.sums) against its expected state and reason (flow/handoff/release-1.6.expect):
 # the partition's files equal, the top's changed; the partition's abstract keeps release 1.3's outline
 # and pins (the drop-in), the top's has the derivative's outline. The top's views are made from its
-# final database as it stands (-o): the hand-off never starts a layout stage
+# final database as it stands (-o): the hand-off never starts a layout stage. Release 1.5's hand-off
+# against release 1.4 is make handoff-l256 at its commit 70c36c1
 HANDOFF_L256 := build/handoff_l256
 L256_HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF_L256) HANDOFF_WORK=$(L256_HANDOFF_WORK) \
-  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.4 HANDOFF_EXPECT=flow/handoff/release-1.5.expect \
+  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.5 HANDOFF_EXPECT=flow/handoff/release-1.6.expect \
   HANDOFF_DROPIN=signoff/frozen HANDOFF_DROPIN_LEVELS=tceq_sc HANDOFF_MAKE="make handoff" \
   SC_FINAL=$(L256_SC)/final SC_VIEWS=$(L256_SC)/views SC_DB=$(L256_SC)/12_final.odb \
   TOP_FINAL=$(L256_TOP)/final TOP_VIEWS=$(L256_TOP)/views TOP_DB=$(L256_TOP)/13_final.odb \
