@@ -11,6 +11,8 @@
 
 # the tap store of the derivative (GRADE_TOP_STORE of l256/l256.vars.mk) and its model in the copy
 L256_STORE := fakeram7_256x32
+# its macros: eight 256x32 at one address (specification, Derivative l256, Tap store of release 1.6)
+L256_STORE_COUNT := 8
 L256_STORE_MODEL := $(L256_SRC)/tb/models/$(L256_STORE).sv
 L256_SC := $(G900)/tceq_sc
 L256_TOP := $(L256)/tceq_top
@@ -33,7 +35,7 @@ L256_REPORT_VARS := REPORT_DIR=$(L256_REPORTS) REPORT_SC_FINAL=$(L256_SC)/final 
   SIGNOFF_TOP_OUT=build/signoff/tceq_top_l256 RTL_FILES="$(addprefix $(L256_SRC)/,$(shell tools/design_files.py tceq_top))" \
   TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) DSP_INSERTION_PS=$(G900_DSP_INSERTION_PS) \
   DIVIDED_INSERTION_PS=$(G900_DIVIDED_INSERTION_PS) TOP_STORE_MASTER=$(L256_STORE) TOP_STORE_MODEL=$(L256_STORE_MODEL) \
-  TOP_PLANNED=$(L256_TOP_PLANNED) LISTED_MISSES=l256/misses.txt
+  TOP_STORE_COUNT=$(L256_STORE_COUNT) TOP_PLANNED=$(L256_TOP_PLANNED) LISTED_MISSES=l256/misses.txt
 .PHONY: reports-l256
 reports-l256: l256-source
 	$(MAKE) reports $(L256_REPORT_VARS)

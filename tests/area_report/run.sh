@@ -7,6 +7,7 @@
 # env: SC_UTILIZATION_PCT, TOP_UTILIZATION_PCT, GROWTH_POINTS, FLOORPLAN_POINTS, CHANNEL_UM, SLVT_PCT,
 #      SPARE_PCT (the limits); TOP_FLOORPLAN_DEF (default: the floorplan stage's DEF beside the top's
 #      final folder); TOP_STORE_MASTER (the tap store's master, default release 1.4's);
+#      TOP_STORE_COUNT (the tap store's macros, default 1; release 1.6's derivative: 8);
 #      TOP_PLANNED (the top's planned instances, a label); LISTED_MISSES (a file of misses that are
 #      known and stated, with their reasons)
 set -uo pipefail
@@ -29,9 +30,10 @@ mkdir -p "$work"
 for name in CELL_LEFS PLATFORM_DIR; do [ -n "${!name:-}" ] || fail "$name is not set: run through make"; done
 [ -s "$sc_final/final.def" ] || fail "no $sc_final/final.def"
 [ -s "$sc_lef" ] || fail "no $sc_lef"
-# the SRAMs: two history macros a partition (floorplan document, Macros) and one tap store
+# the SRAMs: two history macros a partition (floorplan document, Macros) and the tap store's
 history_master=fakeregfile_64x64
 store_master=${TOP_STORE_MASTER:-fakeram7_64x256}
+store_count=${TOP_STORE_COUNT:-1}
 rams="$PLATFORM_DIR/lef/$history_master.lef $PLATFORM_DIR/lef/$store_master.lef"
 top_floorplan=${TOP_FLOORPLAN_DEF:-$(dirname "$top_final")/1_floorplan.def}
 top_planned=${TOP_PLANNED:-13,000}
@@ -116,7 +118,7 @@ if [ "$level" = top ]; then
     printf '%-34s %12s %-22s\n' "top cell area (um2)" "$(figure top cell_area)" ""
     printf '%-34s %12s %-22s\n' "top SRAM area (um2)" "$(figure top sram_area)" "$macros"
     printf '%-34s %12s %-22s\n' "history macros ($history_master)" "$(macro_count $history_master)" "2 a partition placed"
-    printf '%-34s %12s %-22s\n' "tap store ($store_master)" "$(macro_count "$store_master")" "1, no other master"
+    printf '%-34s %12s %-22s\n' "tap store ($store_master)" "$(macro_count "$store_master")" "$store_count, no other master"
     printf '%-34s %12s %-22s\n' "top own instances" "$top_count" "$top_planned planned, spares aside"
     printf '%-34s %12s %-22s\n' "top spare cells" "$(figure top spare_cells)" ""
     printf '%-34s %12s %-22s\n' "top spare share (%)" "$(awk '$1 == "spare_area" {print $4}' "$work/top.txt")" "over 0, at most $spare_limit of cell area"
@@ -132,7 +134,7 @@ if [ "$level" = top ]; then
   judge "top own utilization at the floorplan" "$(figure floorplan utilization)" $((top_target - floorplan_points)) $((top_target + floorplan_points)) %
   judge "top own utilization" "$(figure top utilization)" $((top_target - 1)) $((top_target + growth)) %
   judge "history macros" "$(macro_count $history_master)" $((2 * copies)) $((2 * copies)) ""
-  judge "tap store $store_master" "$(macro_count "$store_master")" 1 1 ""
+  judge "tap store $store_master" "$(macro_count "$store_master")" "$store_count" "$store_count" ""
   if [ -n "$other_masters" ]; then failed=$((failed + 1)); echo "FAIL macros of another master: $other_masters" >> "$table"; else passed=$((passed + 1)); fi
   judge "top SLVT share" "$(figure top slvt_share)" 0 "$slvt_limit" %
   judge "top spare share" "$(awk '$1 == "spare_area" {print $4}' "$work/top.txt")" 0.01 "$spare_limit" %
