@@ -46,10 +46,13 @@ release-l256: l256-layouts
 	$(SIGNOFF) run signoff/tceq_sc_g900.toml --release --out build/release/tceq_sc_g900
 	$(SIGNOFF) run signoff/tceq_top_l256.toml --release --out build/release/tceq_top_l256
 
-# the picture of the derivative's final top (README, runs records), with the partitions' abstracts
-# and without the grid's wires
+# the pictures of the derivative's top (README, runs records), with the partitions' abstracts and
+# without the grid's wires: the final top, and the placed top, whose macros no wire hides
 picture-l256: l256-layouts
 	mkdir -p $(L256)/pictures
 	QT_QPA_PLATFORM=offscreen TOP_SC_LEF=$(G900)/tceq_sc/views/tceq_sc.lef TOP_PICTURE_DEF=$(L256)/tceq_top/final/final.def \
 	  TOP_PICTURE=$(L256)/pictures/top.png TOP_PICTURE_NO_GRID=1 $(OPENROAD) flow/top/picture.tcl > $(L256)/pictures/top.log 2>&1
 	test -s $(L256)/pictures/top.png
+	QT_QPA_PLATFORM=offscreen TOP_SC_LEF=$(G900)/tceq_sc/views/tceq_sc.lef TOP_PICTURE_DEF=$(L256)/tceq_top/7_place_repair.def \
+	  TOP_PICTURE=$(L256)/pictures/placed.png TOP_PICTURE_NO_GRID=1 $(OPENROAD) flow/top/picture.tcl > $(L256)/pictures/placed.log 2>&1
+	test -s $(L256)/pictures/placed.png
