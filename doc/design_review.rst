@@ -369,18 +369,19 @@ clean build of release 1.5.
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 ID     failing case                                severity  fix                                                 test or run                                  state
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
-L1     the locked goal die_area_um2 (at most       high      none in the design: the macro cannot turn by 90     sign-off goals on tceq_top_l256; route test  open in top-pr-11: die_area_um2 72,589 um2
-       68,500 um2) rests on an outline sized by              degrees (one gate direction; no access to its M4    of runs record l256-01                       (pending row in signoff/pending); SIGNOFF OPEN
-       the 52% rule; the 84.0 um tap store stands            pins at R90, 522 shorts in a route test) and no                                                  at tceq_top_l256 (signoff-top-08)
-       upright in the spine, so the die is at                other place keeps channels of at most 12 um; the
-       least 225.504 x 308.880 = 69,654 um2, and             goal is on sign-off's pending list with the figure
-       72,589 um2 with the flow's least channel              and its cause
-L2     the project's area report and floorplan     high      the checks keep the requirements' 52% and list the  make reports-l256 (area report), test-       open in top-pr-11: 41.2% at the floorplan,
-       check judge the top's utilization at 52%              derivative's figure as a miss with its cause; the   floorplan-top on the derivative              43.8% final, listed misses of the area report
-       (51 to 53% at the floorplan); the                     derivative's floorplan check runs in make signoff                                                and the floorplan check
+L1     the locked goal die_area_um2 (at most       high      release 1.5: none in the design (the macro cannot   sign-off goals on tceq_top_l256; route test  open in top-pr-11 (72,589 um2, SIGNOFF OPEN,
+       68,500 um2) rests on an outline sized by              turn by 90 degrees, one gate direction, 522 shorts  of runs record l256-01                       signoff-top-08); closed in top-pr-12: 67,957
+       the 52% rule; the 84.0 um tap store stands            at R90 in a route test; the goal pending). Release                                               um2, SIGNOFF PASS (signoff-top-09)
+       upright in the spine, so the die is at                1.6: the store in eight fakeram7_256x32 in a spine
+       least 225.504 x 308.880 = 69,654 um2, and             that the 52% rule sizes (row P1)
+       72,589 um2 with the flow's least channel
+L2     the project's area report and floorplan     high      the checks keep the requirements' 52% and list the  make reports-l256 (area report), test-       open in top-pr-11 (41.2% and 43.8%, listed
+       check judge the top's utilization at 52%              derivative's figure as a miss with its cause; the   floorplan-top on the derivative              misses); closed in top-pr-12: 51.8% at the
+       (51 to 53% at the floorplan); the                     derivative's floorplan check runs in make signoff                                                floorplan, 55.5% final, 0 listed misses
        derivative reads 41.2%, and CI checks no              (signoff-scripts-l256); CI keeps the base's, since
        placed derivative                                     the derivative needs release 1.4's partition
-                                                             views, which CI does not build
+                                                             views, which CI does not build. Release 1.6 meets
+                                                             the band, and l256/misses.txt lists none
 L3     sign-off took the 256x256 at 3.0 mW while   medium    macro_mw.fakeram7_256x256 = 3.4 in                  sign-off power on tceq_top_l256              pass in signoff-top-08: 170.88 mW, 3.3872
        the plan and the flow's planning power                signoff/tceq_top_l256.toml, with the derivation                                                  pJ/bit
        take 3.4 mW: 0.4 mW and 0.008 pJ/bit under
@@ -436,3 +437,78 @@ N3     thin margins at the grade: energy per bit   low       the plan derives bo
        on both
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================
 
+Review of release 1.6's plan
+----------------------------
+
+Rows M1 to M11 were found in release 1.6's plan (floorplan document, Derivative l256, the Release
+1.6 sections), its RTL change and release 1.5's reports by a review with no part in the plan, made
+after the plan's first layouts (runs record l256-03, layout a); P1 to P4 are findings of a review of
+release 1.5 that release 1.6 takes up.
+top-pr-12 is the clean build of release 1.6; signoff-sc-09 and signoff-top-09 are its whole runs.
+
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+ID     failing case                                severity  fix                                                 test or run                                  state
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================
+P1     the derivative's memory was chosen without  high      eight fakeram7_256x32 at one address in a spine     sign-off goals on tceq_top_l256              pass in top-pr-12: 67,957 um2 against 68,500
+       the spine: one 84.0 um macro where the 52%            that the 52% rule sizes (specification, Tap store   (die_area_um2); floorplan check (make        (signoff-top-09); spine 65.61 um; 51.8% at the
+       rule gives a spine of about 65 um; design             of release 1.6; floorplan document, Release 1.6:    signoff-scripts-l256); area report           floorplan
+       review L1 took the macro as given                     outline); row L1 names this fix
+P2     the tap store's clock pin toggles on every  medium    the store's clock gated behind its wrapper by the   sign-off power: each slice's internal power  pass in top-pr-12: 2.75 uW a slice; the
+       clk_half edge, accessed or not: 1.2115 mW             store's access enable (tceq_tap_ram, u_gate);       in power/instances.tsv, the store's share    store's share 4.45 mW against 4.74 mW
+       in release 1.5's 256x256 (signoff-top-08,             eight ungated 256x32 would take 9.69 mW             before and after; fault                      (signoff-top-09, -08)
+       power/instances.tsv)                                                                                      store_gate_write_closed
+P3     signoff/pending and the README said that    low       the records say what happened: the derivative's     signoff/pending, README, row L1              pass: signoff/pending empty at the release
+       the locked limit misstates what the                   memory set release 1.5's outline; the pending row                                                commit; README, Release 1.5
+       requirements' floorplan allows; the                   leaves once the limit is met
+       requirements fix no tap-store macro for a
+       derivative
+P4     tceq_tap_ram named its macro directly, and  low       the wrapper refuses at elaboration a LEAVES that    make test-store-leaves (in CI's              pass; Verilator reports the $fatal as a
+       a LEAF_BITS other than 8 only warned in               the macros' 256 words do not hold ($fatal in        function-l256): gatesyn and Verilator        warning (USERFATAL), which the test makes an
+       simulation                                            g_refuse) and zero-extends a smaller one            refuse LEAF_BITS 9 and take 8; a copy        error (README, Open 4)
+                                                                                                                 without the $fatal fails the test
+M1     the store's gate, placed 63 um from         high      the store's gate and its branch root stand beside   8_clock_tree log (runs record l256-03,       pass in top-pr-12: clk_half registers at 372.4
+       clk_half's gate, hung its wire on that                clk_half's gate (flow/top/clock_tree.tcl); the      layouts b and c); clock report (make         ps against 369.0 ps; store pins 42.1 ps ahead;
+       gate's output: the clk_half registers came            SRAM lead is 42 ps (grade/l256.top.tcl). No stop    reports-l256)                                skew 89.5 ps worst, 34 of 34
+       43.3 ps later than the balance left them              on a late branch: the tree's log prints each
+       (409.1 against 365.8 ps) and the store's              branch's arrival against its reference, and the
+       pins 7.2 ps ahead, not 36 ps; clk_half                clock report judges the skew
+       skew 97.05 ps at the tree's estimate
+M2     the power stage's drop estimate (VDD        high      none in the grid: sign-off reads the drop; the      sign-off ir on tceq_top_l256                 pass in top-pr-12: VDD 0.919%, VSS 0.872%
+       0.59%, VSS 0.78%) at release 1.5's ratio              estimate takes the SRAM clock pins at clk_half's                                                 (signoff-top-09); the ratio was 1.6 and 1.1
+       to sign-off (1.8 to 2.1) puts VSS over the            450.45 MHz (plan(sram_clock_mhz); 400 MHz before)
+       locked 1.2%
+M3     global route has 720 gcell edges over the   high      none in the floorplan: each edge has free tracks    detailed route's violations; sign-off        pass in top-pr-12: 608 edges (665 tracks) at
+       adjusted capacity (release 1.4: 391): the             in its layer's real capacity, and the router ends   routing and drc                              global route, 0 violations; routing 6 of 6,
+       spine is full of macros, and only M6 runs             with no violation                                                                                drc 3 of 3
+       horizontally over them
+M4     the plan counted the macros' clock-pin      medium    the plan takes 2.69 pJ a cycle and the 256x256's    sign-off power: annotated pins,              pass in top-pr-12: 100% of 91,693 pins
+       energy at one edge a cycle (1.345 pJ),                1.21 mW; sign-off's power check wants the activity  power/instances.tsv by slice, energy per     annotated; 3.3888 pJ/bit
+       half of the Liberty's; an unannotated                 of 95% of the pins, clock pins included             bit
+       gated net would clock the store at every
+       edge (+9.7 mW, over the energy goal)
+M5     slice 7 holds bits 224 to 255, which the    medium    none: the store holds the whole 256-bit word in     sign-off structure, size and goals           kept (README, Open 3); goals 4 of 4 in top-
+       224-bit tap set writes as zero and nothing            eight macros, as the 256x256 did (specification,                                                 pr-12
+       reads: 351.1 um2 of outline, 0.129 mW of              Tap store of release 1.6); the locked die-area
+       leakage and 0.425 mW of macro_mw                      goal's derivation counts eight, and the die meets
+                                                             it with them
+M6     the east history pairs stand 1.132 um from  medium    none: the router reaches the east pins through the  detailed route's violations; sign-off        pass in top-pr-12: 0 violations; routing 6 of
+       the die's east edge, in front of 233 east             strips between and beside the tiers                 routing, frozen and slack of the dec_data    6; output hold +57.9 ps at FF at dec_data[204]
+       pins (close_slivers widened u_sc3's                                                                       ports
+       corridor to 8.72 um)
+M7     flow/top/hold_census.tcl and the picture    medium    both name the 256x32; the reports' census           hold census of the final top; the picture    pass: runs record l256-03 census; runs/top-
+       script named only release 1.4's and 1.5's             (flow/diag/hold_census.tcl) takes the master from                                                pr-12-top.png shows 24 SRAMs
+       stores                                                TOP_STORE_MASTER
+M8     the plan cited runs that no record held,    low       runs record l256-03 holds the plan's runs, three    runs record l256-03                          pass
+       and figures of a layout whose netlist was             layouts from one netlist, their logs and the
+       rebuilt while it was read                             partial sign-off of the third
+M9     the store's faults and the refusal test     low       committed; l256/misses.txt lists none once met      sign-off faults; make signoff-scripts-l256   pass in top-pr-12: faults 8 of 8; area report
+       were uncommitted; l256/misses.txt listed                                                                  (area report, floorplan check)               14 of 14, floorplan check 2 of 2, 0 listed
+       release 1.5's utilization misses, which a                                                                                                              misses
+       met item fails
+M10    u_sc2, u_sc3, u_sc6 and u_sc7 clock pins    low       none: the derivative's share is 231 ps (row L6);    clock report insertion                       pass in top-pr-12: clk_dsp 353.1 ps against
+       at 222.3 to 223.3 ps at the tree's                    the clk_dsp insertion budget of 528 ps holds                                                     528 ps
+       estimate, over the stage's 220 ps
+M11    plan figures off: rows above and below the  low       the plan gives 10.69 and 10.76 um, and the u_sc1    the document                                 pass
+       store 10.7 um, not 11.8; the u_sc1 pairs              pairs 2.32 um west of their pins
+       west of their pins
+=====  ==========================================  ========  ==================================================  ===========================================  ==============================================

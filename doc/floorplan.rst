@@ -601,7 +601,7 @@ tap store macros                       8 x 8.36 x 42.0 um                       
 top's own area at 52%                  (2,794.2 + 3,745.3 + 2,809.0) / 0.52          17,978 um2
 die width                              4 x 56.376 um, 3 channels of 2.376 um,        235.008 um
                                        1.296 and 1.080 um margins, 0.432 um grid
-spine height                           least on the 0.27 um grid with an own area   65.61 um
+spine height                           least on the 0.27 um grid with an own area    65.61 um
                                        of 17,978 um2 or more
 die height                             2 x (110.700 + 1.080) um + 65.61 um           289.170 um
 die area                               235.008 x 289.170 um                          67,957 um2
@@ -610,8 +610,8 @@ utilization at the floorplan           (2,794.2 + 6,554.2) / 18,031 (l256-03)   
 aspect ratio                           289.170 / 235.008                             1.23
 =====================================  ============================================  ==================
 
-1. The die is 67,957 um2 against the locked 68,500 um2: 543 um2 (0.8%) of margin, two rows of the
-   spine (0.54 um x 235.008 um = 127 um2) at a time.
+1. The die is 67,957 um2 against the locked 68,500 um2: 543 um2 (0.8%) of margin; the spine grows
+   one row (0.27 um x 235.008 um = 63.5 um2) at a time, so eight rows more fit.
 2. The top's own utilization at the floorplan, 51.8%, lies in the area report's band of 51 to 53%.
    The final figure grows with the repairs, the tree and hold buffers (release 1.4: 51.8% to
    55.6%); the band of the area report is 51 to 58%.

@@ -170,6 +170,68 @@ spare_9_nor1   NOR2x1       ``eco1_update``     ``eco1_update_n`` and ``tap_cmd_
     router's repair. It fixes no timing by routing alone (layer or
     detour).
 
+Derivative l256 (release 1.6)
+-----------------------------
+
+Release 1.6 is the derivative l256 with the tap store in eight ``fakeram7_256x32`` at one address,
+behind a clock gate, in an outline sized by the 52% rule (specification, Derivative l256, Tap store
+of release 1.6; floorplan document, Derivative l256, the Release 1.6 sections).
+Function, registers, leaf count, benches, clocks, port budgets, modes, scan chains and resets are
+release 1.5's; the partition is release 1.4's.
+Every figure below is of the clean build top-pr-12 and its sign-off runs signoff-sc-09 and
+signoff-top-09.
+
+1. Outline: 235.008 x 289.170 um (67,957 um2, aspect 1.23); release 1.5's was 235.008 x 308.880
+   um, release 1.4's 238.896 x 271.620 um.
+   The chip's floorplan reserves a block 19.71 um shorter than release 1.5's and 17.55 um taller,
+   3.888 um narrower than release 1.4's.
+
+==============================  ==============================  ==============================  ==============================
+item                            release 1.6                     release 1.5                     release 1.4
+==============================  ==============================  ==============================  ==============================
+die                             235.008 x 289.170 um            235.008 x 308.880 um            238.896 x 271.620 um
+north row ``u_sc0`` to          y = 177.390 um; x = 1.296,      y = 197.100 um; x = 1.296,      y = 159.840 um; x = 1.296,
+``u_sc3`` (R0)                  60.048, 118.800, 177.552 um     60.048, 118.800, 177.552 um     61.344, 121.392, 181.440 um
+south row ``u_sc4`` to          y = 1.080 um, mirrored about x  the same                        the same
+``u_sc7``
+channels                        2.376 um                        2.376 um                        3.672 um
+spine                           65.61 um                        85.32 um                        48.06 um
+tap store                       eight ``fakeram7_256x32`` in    one ``fakeram7_256x256`` at     one ``fakeram7_64x256``
+                                four pairs at y = 123.55 um,    (114.534, 112.416) um, R0
+                                x = 61.99, 110.38, 131.17,
+                                179.50 um
+SRAMs                           24                              17                              17
+==============================  ==============================  ==============================  ==============================
+
+2. Pins: release 1.4's 784 signal pins, name for name, on the same edges, in the same order along
+   each edge, on the same layers and shapes.
+   Against release 1.5: west and east pins move down by 9.792 um with the spine's centre (144.585
+   um, from 154.440 um); south pins and the east edge stay.
+   Against release 1.4: west and east pins move up by 8.832 um; east pins also move 3.888 um west
+   with the edge; south pins move west by up to 3.9 um (x scaled by 235.008 / 238.896 and snapped
+   to the M7 tracks).
+   Sign-off's frozen check holds the ports and their order to release 1.3's (and 1.4's) table.
+3. The tap store: ``u_tapstore.g_slice[0].u_macro`` to ``g_slice[7].u_macro``, each holding 32
+   bits of a leaf's 256-bit word, clocked through ``u_tapstore.u_gate.u_cell`` (``ICGx2``) only in
+   cycles with an access; in scan shift the gate passes every clk_half edge and the store's
+   contents are not kept.
+4. Power at TT on sign-off's workload at 1.110 ns: the block 170.97 mW at 50,450 Mb/s decoded,
+   3.389 pJ/bit, 1.6% under the goal of 3.4435 pJ/bit (release 1.5: 170.88 mW, 3.387 pJ/bit;
+   release 1.4: 170.26 mW, 3.375 pJ/bit).
+   The store's share is 4.45 mW (release 1.5: 4.74 mW): 0.425 mW of ``macro_mw`` and 128.9 uW of
+   Liberty leakage a macro, and 2.75 uW a macro at its gated clock pin.
+5. Static drop of the top, from the supply pads to the partitions' pins: VDD 0.919%, VSS 0.872%
+   against the 1.2% share (release 1.5: 0.916% and 0.949%); 28 VDD and 28 VSS pads over the die
+   (release 1.5: 32 and 31), feed points in ``signoff/tceq_top_l256.supply.toml``.
+6. Clock: insertion from the ``clk_dsp`` pin, SS derated, 353.1 ps (``clk_dsp``), 357.4 ps
+   (``clk_half``), 332.0 ps (``clk_qtr``); the SRAMs are clocked 42 ps ahead of the top's
+   registers at the tree's estimate (release 1.5: 36 ps).
+7. Views: the partition's hand-off files are release 1.4's (and 1.5's) byte for byte; every top
+   file changes (handoff-08 ``MANIFEST.txt``, against release 1.5's hand-off, each with its reason).
+   The top's abstract has the new outline and pin positions: it is a drop-in neither for release
+   1.5 nor for release 1.4.
+8. Spare cells at the top: 9 clusters, 126 cells, listed in ``tceq_top.spares.txt``.
+
 Derivative l256 (release 1.5)
 -----------------------------
 

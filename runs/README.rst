@@ -74,6 +74,13 @@ signoff-top-08  tceq_top  whole sign-off   +61.2       +5.7        0         0 j
                                                                                                   die area
 handoff-07      both      hand-off         -           -           -         -          -         1.5 views
 ci-04           -         make ci          -           -           -         -          -         17.1 min
+l256-03         tceq_top  sign-off groups  +85.4       +5.5        0         0          3,451.4   store branch;
+                                                                                                  lead 42 ps
+top-pr-12       both      clean build      +85.4       +5.5        0         0 judged   3,451.4   release 1.6
+signoff-sc-09   tceq_sc   whole sign-off   +130.7      +4.3        0         0 judged   3,511.1   SIGNOFF PASS
+signoff-top-09  tceq_top  whole sign-off   +85.4       +5.5        0         0 judged   3,451.4   SIGNOFF PASS
+handoff-08      both      hand-off         -           -           -         -          -         1.6 views
+ci-05           -         make ci          -           -           -         -          -         11.6 min
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -139,3 +146,13 @@ times ``make ci`` with the derivative's step.
 ``top-pr-11-top.png`` is its final top (``make picture-l256``, scaled to 560 pixels wide with
 256 colours by ImageMagick's ``convert``); the partition's picture is release 1.4's,
 ``top-pr-10-sc.png``.
+l256-03 is release 1.6's plan runs: three layouts of the eight-macro store from one netlist (the
+store's clock branch and the SRAM lead), with a partial sign-off run of the third.
+``signoff-sc-09.txt`` and ``signoff-top-09.txt`` are the whole runs of the clean build top-pr-12
+(``make signoff`` at commit 6ae0c67 in a fresh clone), whose project reports are in
+``reports/top-pr-12/``; their lock line (not applicable in the clone) is left out.
+``release-1.6-sc.txt`` and ``release-1.6-top.txt`` are the release runs on the same layouts in
+the working checkout; handoff-08 is the hand-off of that build against release 1.5, and ci-05
+times ``make ci`` with the store's refusal test.
+``top-pr-12-top.png`` is its final top and ``top-pr-12-placed.png`` its placed top, whose macros no
+wire hides (``make picture-l256``, scaled as top-pr-11's).

@@ -205,3 +205,38 @@ top-pr-11,tceq_top,flat_timing,hold_slack,1.6,ps,FF,clk_dsp
 top-pr-11,tceq_top,hold_census,hold_buffers,1278,count,,final
 top-pr-11,both,area_report,chip_instances,214728,count,,237000 planned
 top-pr-11,both,make_signoff,duration,40.3,min,,fresh clone at 6ccf43d
+l256-03,tceq_top,floorplan,die_area,67957,um2,,235.008 x 289.170 um; spine 65.61 um
+l256-03,tceq_top,floorplan,utilization_own,51.8,%,,plan 52
+l256-03,tceq_top,power,ir_estimate_vdd,0.59,%,TT,planning powers
+l256-03,tceq_top,power,ir_estimate_vss,0.78,%,TT,planning powers
+l256-03,tceq_top,clock_tree,store_lead,7.2,ps,SS,a: gate placed by the placer; lead 36 ps set
+l256-03,tceq_top,clock_tree,clk_half_late,43.3,ps,SS,a: after the branches joined
+l256-03,tceq_top,clock_tree,history_lead,31.6,ps,SS,b: lead 36 ps set
+l256-03,tceq_top,clock_tree,history_lead,47.5,ps,SS,c: lead 42 ps set
+l256-03,tceq_top,clock_tree,store_lead,42.1,ps,SS,b and c
+l256-03,tceq_top,final,hold_buffers,1759,count,,a
+l256-03,tceq_top,final,hold_buffers,1699,count,,b
+l256-03,tceq_top,final,hold_buffers,1132,count,,c
+l256-03,tceq_top,global_route,edges_over_adjusted,608,count,,c; all with free tracks
+l256-03,tceq_top,signoff,setup_slack,85.4,ps,SS,c; partial run
+l256-03,tceq_top,signoff,power,170.97,mW,TT,c; workload at 1110 ps
+top-pr-12,tceq_sc,signoff,setup_slack,130.7,ps,SS,tceq_sc_g900 at 1110 ps; release 1.4's layout
+top-pr-12,tceq_sc,signoff,hold_slack,4.3,ps,FF,tceq_sc_g900
+top-pr-12,tceq_top,signoff,setup_slack,85.4,ps,SS,tceq_top_l256 at 1110 ps; rx_data[183]
+top-pr-12,tceq_top,signoff,output_setup_slack,190.6,ps,SS,scan_out[32]
+top-pr-12,tceq_top,signoff,hold_slack,5.5,ps,FF,tceq_top_l256
+top-pr-12,tceq_top,signoff,power,170.97,mW,TT,workload at 1110 ps
+top-pr-12,tceq_top,signoff,energy_pj_per_bit,3.3888,pJ/bit,TT,goal at most 3.4435
+top-pr-12,tceq_top,signoff,die_area,67957,um2,,goal at most 68500
+top-pr-12,tceq_top,signoff,ir_drop_vdd,0.919,%,TT,share 1.2
+top-pr-12,tceq_top,signoff,ir_drop_vss,0.872,%,TT,share 1.2
+top-pr-12,tceq_top,signoff,store_power,4.45,mW,TT,eight slices with macro_mw
+top-pr-12,tceq_top,flat_timing,setup_slack,77.2,ps,SS,clk_dsp; rx_data[183]
+top-pr-12,tceq_top,flat_timing,setup_slack_r2r,124.0,ps,SS,clk_dsp
+top-pr-12,tceq_top,flat_timing,hold_slack,3.1,ps,FF,clk_dsp
+top-pr-12,tceq_top,clock_report,skew_sram_pin,89.5,ps,SS,derated; clk_dsp to clk_half
+top-pr-12,tceq_top,final,hold_buffers,1132,count,,final DEF
+top-pr-12,tceq_top,area_report,utilization_own_final,55.5,%,,plan 52
+top-pr-12,both,area_report,chip_instances,215822,count,,237000 planned
+top-pr-12,both,make_signoff,duration,29.4,min,,fresh clone at 6ae0c67
+ci-05,-,make_ci,duration,697,s,,fresh clone at 6ae0c67; empty HOME
