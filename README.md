@@ -1,10 +1,10 @@
 # Hartebeest-TCEQ
 
-Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz; release 1.4 is its 900 MHz speed grade g900 (clk_dsp at 1.110 ns), and release 1.5 the derivative l256 of that grade, a hub for up to 256 leaves.
+Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz; release 1.4 is its 900 MHz speed grade g900 (clk_dsp at 1.110 ns), and releases 1.5 and 1.6 the derivative l256 of that grade, a hub for up to 256 leaves.
 Each subcarrier carries one leaf's 0.8 GBd dual-polarization 16QAM, trellis-coded at 7 bits per 4D symbol.
-A partition `tceq_sc` (2x2 complex T/2 FIR, 4D subset metrics, 8-state radix-4 Viterbi decoder, delayed LMS on the 400 MHz clock) is hardened once and placed eight times in the top `tceq_top`, which holds the sample history and tap store in 17 SRAM macros, the 800-to-200 MHz gearbox, the dividers and the AHB-Lite register slave.
+A partition `tceq_sc` (2x2 complex T/2 FIR, 4D subset metrics, 8-state radix-4 Viterbi decoder, delayed LMS on the 400 MHz clock) is hardened once and placed eight times in the top `tceq_top`, which holds the sample history and tap store in SRAM macros (17 in the base and the grade, 24 in release 1.6's derivative), the 800-to-200 MHz gearbox, the dividers and the AHB-Lite register slave.
 
-<img src="runs/top-pr-11-top.png" width="300" alt="routed top of release 1.5: eight partitions in two rows around an SRAM spine 85 um tall, the tap store upright at its centre, the history pairs in two tiers; supply grid left out"> <img src="runs/top-pr-10-sc.png" width="140" alt="routed partition of releases 1.4 and 1.5">
+<img src="runs/top-pr-12-top.png" width="300" alt="routed top of release 1.6: eight partitions in two rows around an SRAM spine 65.6 um tall, the history pairs in two tiers at their partitions' pins, the tap store's eight 256x32 in four pairs between them; supply grid left out"> <img src="runs/top-pr-12-placed.png" width="300" alt="placed top of release 1.6 before the clock tree: the 24 SRAMs of the spine, history pairs above and below, the store's pairs between their columns"> <img src="runs/top-pr-10-sc.png" width="140" alt="routed partition of releases 1.4 to 1.6">
 
 The documents are in `doc/`: the specification, the interface, the floorplan and clocking plan, the design review and the integration notes.
 The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists the runs.
@@ -13,7 +13,8 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 | release | commit | layouts | sign-off runs |
 |---|---|---|---|
-| 1.5 | 70c36c1 | clean build top-pr-11 (`make signoff` at commit 6ccf43d): the derivative l256, release 1.4's partition (DEF 600f74964d47) and a new top (DEF c5cbd75333a9) | `runs/signoff-sc-08.txt`, `runs/signoff-top-08.txt`; release bars `runs/release-1.5-sc.txt`, `runs/release-1.5-top.txt` |
+| 1.6 | the commit "Release 1.6" | clean build top-pr-12 (`make signoff` at commit 6ae0c67): the derivative l256 with the tap store in eight `fakeram7_256x32`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF 48a6e8551023) | `runs/signoff-sc-09.txt`, `runs/signoff-top-09.txt`; release bars `runs/release-1.6-sc.txt`, `runs/release-1.6-top.txt` |
+| 1.5 | 70c36c1 | clean build top-pr-11 (`make signoff` at commit 6ccf43d): the derivative l256 with one `fakeram7_256x256`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF c5cbd75333a9) | `runs/signoff-sc-08.txt`, `runs/signoff-top-08.txt`; release bars `runs/release-1.5-sc.txt`, `runs/release-1.5-top.txt` |
 | 1.4 | c25ccf1 | clean build top-pr-10 (`make signoff` at commit 824b260): the speed grade g900, both levels new at 1.110 ns; partition DEF 600f74964d47, top DEF 708cdb6487aa | `runs/signoff-sc-07.txt`, `runs/signoff-top-07.txt`; release bars `runs/release-1.4-sc.txt`, `runs/release-1.4-top.txt` |
 | 1.3 | dc63140 | clean build top-pr-09 (`make signoff` at commit b50fa28): 1.2's bases rebuilt to their sums, the partition ECO'd in metal only (DEF 31088fe53a45), the top's DEF 1.2's (8ff60bb512e6) with the new partition in its GDS | `runs/signoff-sc-06.txt`, `runs/signoff-top-06.txt`; release bars `runs/release-1.3-sc.txt`, `runs/release-1.3-top.txt` |
 | 1.2 | 9002b72 | clean build top-pr-08 (`make signoff` at commit 6f6a599); partition DEF 4abe0cc19388, top DEF 8ff60bb512e6 | `runs/signoff-sc-05.txt`, `runs/signoff-top-05.txt`; release bars `runs/release-1.2-sc.txt`, `runs/release-1.2-top.txt` |
@@ -22,108 +23,121 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 
 Releases are named by commit; this repository has no remote, and a clone holds no tag.
-To tag them in a clone: `git tag v1.5 70c36c1`, `git tag v1.4 c25ccf1`, `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
+To tag them in a clone: `git tag v1.6` on the commit "Release 1.6", `git tag v1.5 70c36c1`, `git tag v1.4 c25ccf1`, `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
 
 How each release is rebuilt:
-1. 1.5: `make signoff`, then `make release` and `make handoff`, at its commit or later (release 1.4's partition in `build/g900`, the derivative's top in `build/l256`).
-2. 1.4: `make signoff-release14` and `make release-1.4`, at release 1.5's commit or later; `make g900-check` rebuilds both levels and holds their final DEF and GDS to the sums of top-pr-10 (it passed in the clean build top-pr-11 at commit 6ccf43d).
-3. 1.3: at its commit dc63140, `make signoff`; its sequence is no longer in the Makefile (it rebuilt release 1.2's layouts and ran the ECO on them, which no later release needs).
-4. 1.2 from 9002b72, 1.1 from 7ad71f5, 1.0 from ac90e7c; release 1.2's configurations, `signoff/tceq_sc.toml` and `signoff/tceq_top.toml`, stay runnable on its layouts (`make signoff-sc signoff-top`).
+1. 1.6: `make signoff`, then `make release` and `make handoff`, at its commit or later (release 1.4's partition in `build/g900`, the derivative's top in `build/l256`).
+2. 1.5: at its commit 70c36c1, `make signoff`, `make release` and `make handoff` (the same targets, with the 256x256 store; `l256/store.patch` is not there).
+3. 1.4: `make signoff-release14` and `make release-1.4`, at release 1.5's commit or later; `make g900-check` rebuilds both levels and holds their final DEF and GDS to the sums of top-pr-10 (it passed at commit 4f40151, after release 1.6's flow changes, in 9.2 min).
+4. 1.3: at its commit dc63140, `make signoff`; its sequence is no longer in the Makefile (it rebuilt release 1.2's layouts and ran the ECO on them, which no later release needs).
+5. 1.2 from 9002b72, 1.1 from 7ad71f5, 1.0 from ac90e7c; release 1.2's configurations, `signoff/tceq_sc.toml` and `signoff/tceq_top.toml`, stay runnable on its layouts (`make signoff-sc signoff-top`).
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the derivative l256 of release 1.4: converged taps for up to 256 leaves instead of 64, in one single-port `fakeram7_256x256` (33.25 x 84.0 um) instead of the `fakeram7_64x256`, around release 1.4's hardened partition, unchanged, on a new top outline (specification, Derivative l256; interface, Derivative l256; floorplan document, Derivative l256; integration notes, Derivative l256 (release 1.5)).
-`make signoff` on the clean build top-pr-11 gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and SIGNOFF OPEN at `tceq_top_l256` (29 checks pass and the lock is not applicable in the clone; goals open on `die_area_um2` alone, which is on the pending list: Open, item 1).
-`make release` (`signoff run --release`) on the same layouts in the working checkout gives SIGNOFF PASS at `tceq_sc_g900` (30 checks, lock and record passing) and SIGNOFF FAIL at `tceq_top_l256` (31 checks pass, lock and record among them; goals fail on `die_area_um2`, since the release bar allows nothing open) (`runs/release-1.5-sc.txt`, `runs/release-1.5-top.txt`); its hand-off is `runs/handoff-07.rst`.
+Release 1.6 re-implements the top of the derivative l256 with the tap store in eight `fakeram7_256x32` (8.36 x 42.0 um each) at one address, behind a clock gate, in an outline sized by the 52% rule; everything else is release 1.5's (specification, Derivative l256, Tap store of release 1.6; floorplan document, Derivative l256, the Release 1.6 sections; integration notes, Derivative l256 (release 1.6)).
+`make signoff` on the clean build top-pr-12 gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and at `tceq_top_l256` (30 checks; the lock is not applicable in the clone).
+`make release` (`signoff run --release`) on the same layouts in the working checkout gives SIGNOFF PASS at `tceq_sc_g900` (30 checks) and at `tceq_top_l256` (32 checks), lock and record passing (`runs/release-1.6-sc.txt`, `runs/release-1.6-top.txt`); its hand-off is `runs/handoff-08.rst`.
 
-What changed from release 1.4, and why:
-1. Function (`l256/l256.patch`, applied after `eco/eco1.patch` and `grade/g900.patch` to a copy in `build/l256/src` by `make l256-source`; `rtl/` and `tb/` stay as they are): the leaf count is `LEAF_BITS` = 8 in `tceq_pkg`; `LEAF0` to `LEAF7` take eight bits; leaf valid bits for 256 leaves, `LEAFVLD0` and `LEAFVLD1` as before and `LEAFVLD2` to `LEAFVLD7` at 0x064 to 0x078; the tap store's wrapper `tceq_tap_ram` holds the 256x256. No port changes; a release 1.4 driver runs unchanged on leaves 0 to 63. The model takes the leaf count (`model/tapstore.py`).
-2. The derivative's top bench keeps the bench's 12 runs and extends four: saves and restores at leaves 0, 64, 127, 128 and 255 under traffic, a restore of an empty leaf above 63, a save and a restore of one leaf back to back, every valid bit of the eight words set and read, the new registers' reset values and an access in the first cycle after each reset ends. The locked bench's expected values needed no change. Five faults of the change, planted as patches (`l256/faults/`), fail the bench in sign-off.
-3. Outline: 235.008 x 308.880 um (72,589 um2), set by the tap store's height. The 84.0 um macro stands upright in an 85.32 um spine; it cannot lie on its side (one gate direction, and no router access to its M4 pins at R90: 522 shorts in a route test, runs record l256-01). The plan's outline of about 67,600 um2, sized by the 52% rule, cannot hold it (design review L1).
-4. Floorplan: the history pairs stand in two tiers at their partitions' pins (`plan(pair_tiers)`), within 2.4 um of them, beside the store at the spine's centre; channels 2.376 um; release 1.4's pins moved onto the outline with their edges and order (`l256/pins_move.py`); the supply grid generated over the new outline (32 VDD and 31 VSS pads).
-5. Flow: the tap store's master is a setting (`plan(store_master)`, `GRADE_TOP_STORE`); the SRAM lead is 36 ps (release 1.4: 30), since the derivative's SRAM branch otherwise came 27.1 ps ahead and the top took 1,860 hold buffers (runs record l256-02; design review L4). `make GRADE=l256 TARGET` builds any top target of the derivative in `build/l256` around the partition of `build/g900`.
-6. Sign-off: `signoff/tceq_top_l256.toml` with the locked `signoff/tceq_top_l256.limits.toml`, the 256x256 at 3.4 mW (the requirements' 3.0 mW for the 64x256 plus the leakage of three times more bit cells by its Liberty), a `[frozen]` table that keeps release 1.4's ports and their order along each edge, and the goals. Release 1.4's tap store moved from `signoff/tceq_top.common.toml` to `signoff/tceq_top.tap64.toml`.
-7. Project scripts: every report and check takes the tap store's master from `TOP_STORE_MASTER`; `make signoff-scripts-l256` runs the supply feed-point check, the spare cells, the floorplan check, the partition's drop-in and the reports on the derivative. The area report and the floorplan check list known misses with their reasons (`l256/misses.txt`) and fail a listed item that is met.
-8. Frozen starts (design review N1): `signoff/frozen/` holds release 1.3's pins, die and rows as text tables (102 kB, `grade/frozen_table.py`) instead of two DEFs (3.5 MB); make builds each start in `build/frozen` from the table and the level's own final DEF (`grade/frozen_start.py`: sign-off's frozen check reads the start as a netlist and fails on one with no cell). `make test-frozen-start` shows the frozen check failing on a pin moved by 0.1 um; `make test-dropin` refuses a LEF pin and a table pin moved by 0.1 um.
-9. Earlier releases (N2): `make g900-check` rebuilt release 1.4's layouts at commit 6ccf43d to their sums; release 1.3's sequence left the Makefile.
-10. `make signoff`, `make release` and `make handoff` are release 1.5's; release 1.4's are `make signoff-release14`, `make release-1.4`, `make handoff-1.4`. The hand-off's `MANIFEST.txt` compares with release 1.4's hand-off (`flow/handoff/release-1.4.sums`): the partition's 14 files equal, the top's 15 changed, each with its reason (`flow/handoff/release-1.5.expect`).
+What changed from release 1.5, and why:
+1. The memory (design review P1): release 1.5's one 84.0 um `fakeram7_256x256` stood upright and set an 85.32 um spine and a 72,589 um2 die, over the locked 68,500 um2. The requirements fix no tap-store macro for a derivative; eight 256x32 hold the same 256 leaves of 256 bits in the same Liberty area (2,752 against 2,751.9 um2) and stand in a spine that the 52% rule sizes. The records no longer say that the locked limit misstates the requirements: the derivative's memory set release 1.5's outline (P3).
+2. Function (`l256/store.patch`, applied after `l256/l256.patch` by `make l256-source`; `rtl/`, `tb/`, `eco/eco1.patch` and `grade/g900.patch` unchanged): `tceq_tap_ram` holds `g_slice[0].u_macro` to `g_slice[7].u_macro`, slice s holding bits 32s to 32s+31, with no bank select; every port and register and the read latency are release 1.5's. The derivative's top bench runs unchanged and passes.
+3. Clock gate (P2): the store's clock passes `tceq_icg u_gate`, enabled by the store's access enable and opened by `scan_en` in shift. Each macro's Liberty charges 2.69 pJ a clock cycle, accessed or not: release 1.5's 256x256 drew 1.2115 mW at its clock pin (signoff-top-08), and eight ungated 256x32 would draw 9.69 mW. In release 1.6 each slice draws 2.75 uW; the store's share of sign-off's power falls from 4.74 to 4.45 mW, with 0.90 mW more Liberty leakage in eight macros.
+4. Leaf count (P4): the wrapper refuses at elaboration a `LEAVES` above the macros' 256 words (`$fatal` in `g_refuse`); `make test-store-leaves` (in CI) shows synthesis and Verilator refusing `LEAF_BITS` = 9 and taking 8, and fails on a copy without the `$fatal`.
+5. Faults and checks: three faults of the store (two slices' write data exchanged, one macro's write enable held low, the gate not enabled for a write), planted in `l256/store.patch`, fail the bench in sign-off; release 1.5's fault of the six-bit address moves into the store's wrapper. Coverage 100% of lines and branches, mutants 28 of 30 (release 1.4's two `sc_vit` survivors; none in the store's RTL).
+6. Outline: 235.008 x 289.170 um (67,957 um2, aspect 1.23): the floorplan stage keeps the least channel (2.376 um) and grows the spine on the row grid to the 52% rule's own area, 65.61 um (`plan(channel_planned_max)`, `plan(spine_max)` in `grade/l256.top.tcl`). The top's own utilization is 51.8% at the floorplan and 55.5% final; `l256/misses.txt` lists nothing, and `signoff/pending` is empty.
+7. Macros (`flow/top/macros.tcl`, `place_spine_macros_gaps`): the history pairs in two tiers at their partitions' pins, a south partition's below its north twin's; the store's four pairs of slices, each pair's macros facing one corridor, at the spine's middle height in the gaps between the history columns (`plan(store_gaps)` {0 1 2 1 0}: two in the middle gap, nearest the tap ports, one on each side of it, none at the west end, which the sample registers take).
+8. Clock tree (design review M1): the store's gate and its branch root stand beside clk_half's gate, and delay cells ahead of the root give the store's pins the SRAM lead; the lead is 42 ps (release 1.5: 36), one 16 ps delay cell on each SRAM branch, which took the hold buffers from 1,699 to 1,132 (runs record l256-03).
+9. Sign-off: `macro_mw.fakeram7_256x32 = 0.425` (32 accessed bits at the requirements' 11.72 uW, plus the leakage of four times the bit cells of the 64x256's share: eight at 3.40 mW, release 1.5's figure); the feed points of the new outline; the locked limits copied again (their comments name the eight macros).
+10. Project scripts: the area report takes the store's macro count (`TOP_STORE_COUNT`), the floorplan check the derivative's spine and 24 SRAMs; `make handoff` compares with release 1.5's hand-off (`flow/handoff/release-1.5.sums`, recorded by `make handoff-sums-1.5`) against `flow/handoff/release-1.6.expect`.
+11. Plan and review: the floorplan document's derivative section for release 1.6, with release 1.5's plan kept as its record; design review rows M1 to M11 from a review with no part in the plan, and P1 to P4.
 
 ## State
 
-The figures come from the clean build top-pr-11 (`runs/top-pr-11.rst`): `make signoff` at commit 6ccf43d from a fresh clone with an empty build folder, whose whole sign-off runs are `runs/signoff-sc-08.txt` and `runs/signoff-top-08.txt` (layouts: partition DEF sha256 600f74964d47, release 1.4's; top DEF c5cbd75333a9). Release 1.4's column is its clean build top-pr-10. Later commits change documents, records, make targets and CI only; release 1.5 is commit 70c36c1.
+The figures come from the clean build top-pr-12 (`runs/top-pr-12.rst`): `make signoff` at commit 6ae0c67 from a fresh clone with an empty build folder, 29.4 min, whose whole sign-off runs are `runs/signoff-sc-09.txt` and `runs/signoff-top-09.txt` (layouts: partition DEF sha256 600f74964d47, release 1.4's; top DEF 48a6e8551023). Release 1.5's column is its clean build top-pr-11, release 1.4's top-pr-10. Later commits change documents, records and CI only; release 1.6 is the commit "Release 1.6".
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
-**Signed off:** the partition, `tceq_sc_g900`. **Open:** the derivative's top, `tceq_top_l256`, SIGNOFF OPEN on the die-area goal alone (`signoff/pending`).
+**Signed off:** the partition, `tceq_sc_g900`, and the derivative's top, `tceq_top_l256`.
 
-| target (requirements) | limit | release 1.5, the derivative l256 (top-pr-11) | release 1.4 (top-pr-10) | corner, run |
-|---|---|---|---|---|
-| clock | 900 MHz grade, setup uncertainty at least 37.5, 75, 150 and 120 ps, 10 ps hold | partition (release 1.4's) setup +130.7 ps, hold +4.3 ps; top setup +61.2 ps (`scan_out[8]` from `u_sc2/scan_out[0]`; +157.1 ps register to register), hold +5.7 ps | partition +130.7 / +4.3 ps; top +153.1 / +6.3 ps | SS / FF with 5% OCV, signoff-sc-08, signoff-top-08 |
-| flat timing across the hierarchy | setup and hold met | 56 of 56 items in func and shift at SS and FF; worst setup +22.9 ps at SS (clk_dsp, the scan port path), +123.9 ps register to register; worst hold +1.6 ps at FF | 56 of 56; +121.3 ps; +5.0 ps | flat timing (own extraction), top-pr-11 |
-| throughput | 50.4 Gb/s per block at the grade | 50,450 Mb/s decoded | 50,450 Mb/s | bench at `+period_ns=1.11`, signoff-top-08 |
-| energy per decoded bit | at most 3.4435 pJ/bit (the grade's goal) | 170.88 mW, 3.3872 pJ/bit (1.6% under the goal); each partition 11.161 mW | 170.26 mW, 3.3749 pJ/bit (2.0% under) | TT, workload activity at 1.110 ns |
-| ACS recursion | 1 core cycle | 1 core cycle (assertion in `sc_vit`, in every bench run) | 1 core cycle | benches, signoff-top-08 |
-| sample to updated tap | at most 28 core cycles | 20 or 21 core cycles (assertion in `tceq_sc`) | 20 or 21 | benches |
-| partition size | about 28,000 instances | release 1.4's: 22,394 synthesized cells, 23,981 placed instances (spare cells aside) | the same | area report, top-pr-11 |
-| top's own size | about 13,500 instances (13,000 plus the valid bits of 192 more leaves) | 16,276 synthesized cells; 22,880 placed (spare cells aside), 1,278 of them hold buffers | 14,207; 20,587, 1,376 | sign-off size, area report and hold census, top-pr-11 |
-| chip size | about 237,000 instances | 214,728 | 212,435 | area report |
-| utilization | 58% partition, 52% top's own area | partition 57.9% and 59.7% (release 1.4's); top 41.2% at the floorplan and 43.8% final, set by the tap store's height (listed miss) | 57.9% and 59.7%; 51.8% and 55.6% | floorplan stage logs; area report |
-| die | at most 68,500 um2 (locked goal) | 235.008 x 308.880 um = 72,589 um2 (pending: the 84.0 um macro stands upright in the spine); aspect 1.31 | 238.896 x 271.620 um = 64,889 um2 | sign-off goals, signoff-top-08 |
-| channels between partitions | at most 12 um | 2.376 um | 3.672 um | area report |
-| insertion from the clk_dsp pin | 528 ps clk_dsp, 634 ps divided at the grade | clk_dsp 364.8 ps, clk_half 366.4 ps, clk_qtr 353.7 ps | 368.2, 370.3, 341.9 ps | SS derated, clock report |
-| skew | 100 ps in a domain and at crossing registers | 54.0 ps in clk_dsp; 83.7 ps clk_dsp to clk_half; 88.2 ps in clk_half (`u_sc2/u_lms.hist_pop` to the clock pin of `u_hist_y2`); 36.2 ps clk_dsp to clk_qtr | 48.8; 78.3; 92.5; 44.8 ps | SS derated, clock report |
-| SLVT share | at most 28% of instances | partition 1.7%; top 7.5% (1,722 SLVT, 21,158 LVT); chip 2.3% | 1.7%, 6.3% | final DEFs, area report |
-| static IR drop | 3% per rail: 1.8% partition, 1.2% top | partition VDD 0.145%, VSS 0.223%; top VDD 0.916% (6.41 mV at `u_sc4`), VSS 0.949% (6.64 mV at `u_sc1`), 0.25 points under the share | 0.145%, 0.223%; 1.132%, 0.960% | TT, signoff-sc-08, signoff-top-08 |
-| scan | chains inside each level, at most 2,000 flops | 36 chains at the top, at most 1,508 flops; 34,057 of 34,057 scan flops shift in simulation | at most 903 flops | scan flush, top-pr-11 |
-| crossing table | no negative slack | 36 of 36; worst setup +241.0 ps (clk_half to clk_dsp, SS), worst hold +5.2 ps (the partitions' clk_half to clk_dsp, FF); skew of the tap writes (clk_half_scN to clk_half) down to -88.3 ps | 36 of 36; +185.8; +5.2 ps | crossings, top-pr-11 |
-| divider phase | phase held through reset and realignment | final netlists, 3 of 3 seeds | same | divider phase, top-pr-11 |
-| four-state start-up | no control output unknown after reset | pass (the derivative's RTL) | pass | four-state, top-pr-11 |
-| benches | - | top (12 runs at 1.11 ns): 100% lines and branches (787 and 320), mutants 28 of 30, control 20 of 20, faults 5 of 5 of the derivative; partition release 1.4's | top: 100%, 28 of 30, 20 of 20 | signoff-top-08 |
+| target (requirements) | limit | release 1.6 (top-pr-12) | release 1.5 (top-pr-11) | release 1.4 (top-pr-10) | corner, run |
+|---|---|---|---|---|---|
+| clock | 900 MHz grade, setup uncertainty at least 37.5, 75, 150 and 120 ps, 10 ps hold | partition (release 1.4's) setup +130.7 ps, hold +4.3 ps; top setup +85.4 ps (`rx_data[183]` to `u_in.edge_data[183]`), scan outputs +190.6 ps (`scan_out[32]`), hold +5.5 ps | top +61.2 ps (`scan_out[8]`) / +5.7 ps | top +153.1 / +6.3 ps | SS / FF with 5% OCV, signoff-sc-09, signoff-top-09 |
+| flat timing across the hierarchy | setup and hold met | 56 of 56 items in func and shift at SS and FF; worst setup +77.2 ps at SS (clk_dsp, `rx_data[183]`), +124.0 ps register to register; worst hold +3.1 ps at FF | 56 of 56; +22.9 ps; +123.9; +1.6 ps | 56 of 56; +121.3 ps; +5.0 ps | flat timing (own extraction) |
+| throughput | 50.4 Gb/s per block at the grade | 50,450 Mb/s decoded | 50,450 Mb/s | 50,450 Mb/s | bench at `+period_ns=1.11` |
+| energy per decoded bit | at most 3.4435 pJ/bit (the grade's goal) | 170.97 mW, 3.3888 pJ/bit (1.6% under the goal) | 170.88 mW, 3.3872 pJ/bit (1.6%) | 170.26 mW, 3.3749 pJ/bit (2.0%) | TT, workload activity at 1.110 ns |
+| tap store's share of that power | - | 4.45 mW: eight macros' Liberty power 1.053 mW (2.75 uW each at the clock pin) and 3.40 mW of `macro_mw` | 4.74 mW: 1.2115 mW at the clock pin, 0.129 mW leakage, 3.4 mW of `macro_mw` | 64x256 at 3.0 mW of `macro_mw` | sign-off `power/instances.tsv` |
+| ACS recursion | 1 core cycle | 1 core cycle (assertion in `sc_vit`, in every bench run) | 1 | 1 | benches |
+| sample to updated tap | at most 28 core cycles | 20 or 21 core cycles (assertion in `tceq_sc`) | 20 or 21 | 20 or 21 | benches |
+| partition size | about 28,000 instances | release 1.4's: 22,394 synthesized cells, 23,981 placed instances (spare cells aside) | the same | the same | area report |
+| top's own size | about 13,500 instances (13,000 plus the valid bits of 192 more leaves) | 16,270 synthesized cells; 23,974 placed (spare cells aside), 1,132 of them hold buffers | 16,276; 22,880, 1,278 | 14,207; 20,587, 1,376 | sign-off size, area report, final DEF |
+| chip size | about 237,000 instances | 215,822 | 214,728 | 212,435 | area report |
+| SRAMs | 17 (16 history, one tap store) | 24: 16 history and the tap store's eight 256x32 (256 words of 256 bits in 32-bit slices at one address) | 17 (one 256x256) | 17 (one 64x256) | area report |
+| utilization | 58% partition, 52% top's own area | partition 57.9% and 59.7% (release 1.4's); top 51.8% at the floorplan and 55.5% final | 41.2% and 43.8% (listed miss) | 51.8% and 55.6% | floorplan stage log; area report |
+| die | at most 68,500 um2 (locked goal) | 235.008 x 289.170 um = 67,957 um2 (0.8% under); aspect 1.23 | 72,589 um2 (pending), aspect 1.31 | 64,889 um2 | sign-off goals |
+| channels between partitions | at most 12 um | 2.376 um | 2.376 um | 3.672 um | area report |
+| insertion from the clk_dsp pin | 528 ps clk_dsp, 634 ps divided at the grade | clk_dsp 353.1 ps, clk_half 357.4 ps, clk_qtr 332.0 ps | 364.8, 366.4, 353.7 ps | 368.2, 370.3, 341.9 ps | SS derated, clock report |
+| skew | 100 ps in a domain and at crossing registers | 57.0 ps in clk_dsp; 89.5 ps clk_dsp to clk_half (`u_hist.write_late[2]` to the clock pin of `u_hist_y2`), the worst at an SRAM pin; 82.7 ps in clk_half; 47.5 ps clk_dsp to clk_qtr | 54.0; 83.7; 88.2 (SRAM pin); 36.2 ps | 48.8; 78.3; 92.5; 44.8 ps | SS derated, clock report |
+| SLVT share | at most 28% of instances | partition 1.7%; top 6.5% (1,564 SLVT, 22,410 LVT); chip 2.2% | 1.7%, 7.5%, 2.3% | 1.7%, 6.3% | final DEFs, area report |
+| static IR drop | 3% per rail: 1.8% partition, 1.2% top | partition VDD 0.145%, VSS 0.223%; top VDD 0.919% (6.43 mV at `u_sc4`), VSS 0.872% (6.10 mV), 0.28 and 0.33 points under the share | top 0.916%, 0.949% | top 1.132%, 0.960% | TT, signoff-sc-09, signoff-top-09 |
+| scan | chains inside each level, at most 2,000 flops | 36 chains at the top, at most 1,508 flops; 34,057 of 34,057 scan flops shift in simulation | 1,508 | 903 | scan flush |
+| crossing table | no negative slack | 36 of 36; worst setup +138.0 ps (clk_half to clk_dsp, SS), worst hold +5.2 ps (the partitions' clk_half to clk_dsp, FF); skew of the tap writes (clk_half_scN to clk_half) down to -81.8 ps | 36 of 36; +241.0; +5.2 ps; -88.3 ps | 36 of 36; +185.8; +5.2 ps | crossings |
+| divider phase | phase held through reset and realignment | final netlists, 3 of 3 seeds | same | same | divider phase |
+| four-state start-up | no control output unknown after reset | pass (the derivative's RTL) | pass | pass | four-state |
+| spare cells | at most 1% of the top's cell area | 9 clusters, 126 cells, 0.37%; `tceq_top.spares.txt` | 126, 0.38% | 112, 0.38% | area report, hand-off |
+| benches | - | top (12 runs at 1.11 ns): 100% lines and branches (787 and 320), mutants 28 of 30, control 20 of 20, faults 8 of 8 of the derivative; partition release 1.4's | 100%, 28 of 30, 20 of 20, 5 of 5 | 100%, 28 of 30, 20 of 20 | signoff-top-09 |
 
-Targets of the derivative (release 1.5):
+Targets of release 1.6:
 
-| target of the derivative | measured | state |
+| target | measured | state |
 |---|---|---|
-| SIGNOFF PASS at `tceq_sc_g900` and `tceq_top_l256` from one clean build | `tceq_sc_g900` PASS (28 checks); `tceq_top_l256` OPEN: 29 checks pass, goals open on `die_area_um2` alone (top-pr-11) | open (Open, item 1) |
-| locked limits of `tceq_top_l256`: clocks, port budgets, M7, IR drop 1.2%, cells 27,000, `bench_decoded_mbps` at least 50,400 | every one met: slack 42 of 42, 16,276 cells, 50,450 Mb/s, VDD 0.916% | met |
-| `die_area_um2` at most 68,500 (locked goal) | 72,589 um2; the smallest die with the macro upright in a central spine is 69,654 um2 (design review L1) | open, pending: the limit rests on an outline that cannot hold the macro |
-| `period_ns` at most 1.111; energy per decoded bit at most 3.4435 pJ, beside release 1.4's 3.3749 | 1.11; 3.3872 pJ/bit (1.6% margin) | met |
-| outline sized by the 52% rule, roughly square, two rows of four facing the spine, channels by the rule | rows, spine and channels as the plan; 1.31 aspect; sized by the tap store's height, 41.2% at the floorplan | open: the 52% rule cannot size it (listed miss) |
-| tap store from the data flow; each partition's pair at its pins | store at the spine's centre, 12.4 um from the tap ports' mean; every pair within 2.4 um of its pins | met |
-| ports: release 1.4's, same edges, same order | sign-off frozen: ports and pin order pass | met |
-| supply grid: top drop within 1.2% with the margin stated; the 256x256's `macro_mw` derived, at least 3.0 mW | VDD 0.916%, VSS 0.949% (0.25 points margin; release 1.4: 0.07); 3.4 mW | met |
-| partition: release 1.4's DEF by sum, configuration `tceq_sc_g900` | partition DEF 600f74964d47 | met |
-| flat timing in func and shift at SS and FF; crossing table with no negative slack | 56 of 56; 36 of 36 | met |
-| skew at most 100 ps derated in a domain and at crossing registers; insertion within 528 and 634 ps | 88.2 ps worst; 364.8, 366.4, 353.7 ps | met |
-| SLVT at most 28% with the count by threshold; utilization at the floorplan and final against 52% | top 7.5% (1,722 SLVT, 21,158 LVT); 41.2% and 43.8% | SLVT met; utilization open (listed miss) |
-| chains of at most 2,000 flops; divider phase; four-state start-up | 1,508; 3 of 3; pass | met |
-| ACS recursion in one core cycle; a sample's effect on its taps within 28 core cycles | 1 cycle; 20 or 21 cycles | met |
-| spare cells at most 1% of the top's cell area, listed in the hand-off | 9 clusters, 126 cells, 0.38%; `tceq_top.spares.txt` | met |
-| hold buffers at the top against release 1.4's 1,376, aiming at no more than 1,500 | 1,278 | met |
-| headroom, as release 1.4 recorded it: shortest clk_dsp period at which the worst func setup at SS still meets | partition 979 ps (release 1.4's); top 1,049 ps (1,110 less 61.2 ps, `scan_out[8]`, whose 40% budget moves with the period, so that path alone would hold to 1,008 ps); registers 953 ps | recorded (release 1.4: 957 ps and 855 ps for `scan_out[8]`) |
-| coverage 100% lines and branches on the derivative's top; mutant survivors get better tests | 100% and 100%; survivors 3 and 28 are release 1.4's (in `sc_vit`); the register check `survivor_clear` catches them on the derivative's bench too (`make registers-l256`: 12 of 12 and 6 of 12 runs, in CI) | met |
+| SIGNOFF PASS at `tceq_sc_g900` and `tceq_top_l256` from one clean build, every locked limit met | PASS (28 checks) and PASS (30 checks), top-pr-12; `die_area_um2` 67,957 um2; `signoff/pending` empty | met |
+| `period_ns` at most 1.111; energy per decoded bit at most 3.4435 pJ beside release 1.5's and 1.4's | 1.11; 3.3888 pJ/bit (1.6% margin), against 3.3872 and 3.3749 | met |
+| outline by the 52% rule; aspect stated; two rows of four facing the spine; channels by the rule | 235.008 x 289.170 um, spine 65.61 um, aspect 1.23, channels 2.376 um | met |
+| top's own utilization in the area report's band around 52% at the floorplan, and final against 52% | 51.8% (band 51 to 53%); 55.5% final (release 1.4: 55.6%) | met |
+| each partition's pair at its pins, distance stated | 2.32 to 5.18 um (centres against the mean of each partition's `hist_data` pins; release 1.5: within 2.4 um) | met, distance stated |
+| ports: release 1.4's, same edges and order; what moves stated | sign-off frozen: ports and pin order pass; west and east pins 8.832 um up against release 1.4, 9.792 um down against release 1.5 | met |
+| top drop within 1.2% with its margin; `macro_mw` of the 256x32 derived, eight no lower than 3.4 mW | VDD 0.919%, VSS 0.872% (0.28 and 0.33 points); 0.425 mW each, 3.40 mW | met |
+| partition: release 1.4's DEF by sum, `tceq_sc_g900` | 600f74964d47 | met |
+| flat timing; crossing table; skew at most 100 ps, at the SRAM pins against release 1.5's 88.2 ps; insertion within 528 and 634 ps | 56 of 56; 36 of 36; 89.5 ps worst (SRAM pin), 1.3 ps over release 1.5's; 353.1, 357.4, 332.0 ps | met; SRAM-pin skew 1.3 ps over release 1.5's |
+| SLVT at most 28% with counts; chains of at most 2,000; divider phase; four-state; ACS in one cycle; sample to taps within 28 cycles; spares at most 1% | 6.5% (1,564 SLVT); 1,508; 3 of 3; pass; 1; 20 or 21; 0.37% | met |
+| hold buffers at the top at most 1,500 | 1,132 (release 1.5: 1,278) | met |
+| setup at the scan ports against release 1.5's +61.2 ps and release 1.4's +153.1 ps | scan outputs +190.6 ps (`scan_out[32]`, sign-off, SS); scan inputs at least +85.4 ps (sign-off's worst func setup at SS is `rx_data[183]`), +223.2 ps into the partitions' clk_half (`scan_in[7]`, flat timing) | met |
+| headroom, as release 1.4 recorded it | top 1,025 ps (1,110 less 85.4 ps at `rx_data[183]`, whose 500 ps input budget stays); registers 986 ps (flat timing, +124.0 ps) | recorded (release 1.5: 1,049 and 953 ps) |
+| layout picture and sign-off excerpts | `runs/top-pr-12-top.png`, `runs/signoff-top-09.txt` | met |
+| P1 to P4 closed | design review P1 to P4 | met |
 
 Closed:
-1. Release 1.5: the derivative l256, its function, bench, plan and review (design review L1 to L11), layouts and sign-off from one clean build; every target of the derivative but the die area met.
-2. N1: frozen starts from committed tables; N2: release 1.4 rebuilt to its sums at release 1.5's commit, release 1.3's sequence out of the Makefile; N3: both margins stated (Targets of the derivative).
-3. From 1.4 and before: the items closed there stand.
+1. Release 1.6: the derivative's top re-implemented with eight 256x32 behind a clock gate; SIGNOFF PASS at both levels from one clean build; the die-area goal met and its pending row gone; the utilization misses of release 1.5 met and delisted.
+2. Design review P1 to P4 and M1 to M11 (M3, M5, M6 and M10 with no change, each with its reason).
+3. From 1.5 and before: the items closed there stand.
 
 Open:
-1. Die area: 72,589 um2 against the locked goal of at most 68,500 um2, so `tceq_top_l256` gives SIGNOFF OPEN and `make release` fails on the top (its bar allows nothing open). The goal rests on an outline sized by the 52% rule with a spine of about 62 um; the 84.0 um tap store stands upright (a FinFET macro turns only by R0, R180, MX and MY, and the router reaches no M4 pin at R90), so the smallest die with the requirements' floorplan is 69,654 um2. The item is on `signoff/pending`; the locked limit misstates what the requirements' floorplan allows (design review L1).
-2. The top's own utilization is 41.2% at the floorplan and 43.8% final against the requirements' 52%: the outline is set by the tap store's height, not by the 52% rule. The area report and the floorplan check list it as a miss (`l256/misses.txt`).
-3. Skew at the SRAM clock pins: 88.2 ps derated and 56.7 ps nominal in clk_half (`u_sc2/u_lms.hist_pop` to the clock pin of `u_hist_y2`), against release 1.2's own aims of 80 and 50 ps (the requirements' 100 ps is met); the derivative's 36 ps SRAM lead takes 6 ps of it and spares 582 hold buffers.
-4. Setup at the scan ports: +61.2 ps at SS in sign-off and +22.9 ps in flat timing (own extraction), against release 1.4's +153.1 and +121.3 ps: north partitions' scan outputs run 37.26 um further to the south edge. The shortest clk_dsp period at which the top still meets rises from 957 to 1,049 ps.
-5. Power: 170.88 mW block and 11.161 mW partition at 900 MHz against release 1.2's aims set at 800 MHz; the SRAM clock pins need an RTL clock gate to fall. The 256x256 counts 3.4 mW by a derivation from its Liberty (typical view only) and its array, an estimate.
+1. Skew at the SRAM clock pins: 89.5 ps derated (clk_dsp to clk_half, `u_hist.write_late[2]` to `u_hist_y2`), 1.3 ps over release 1.5's 88.2 ps and against release 1.2's own aims of 80 ps derated and 50 ps nominal (the requirements' 100 ps is met). The 42 ps SRAM lead spares 567 hold buffers against 36 ps (runs record l256-03).
+2. Global route leaves 608 gcell edges over the adjusted capacity (release 1.4: 391), with free tracks on each; the router ends with no violation. The spine has little room left: about 264 um2 more synthesized cells fit the die's margin to 68,500 um2 at 52%.
+3. Slice 7 of the store holds bits that the 224-bit tap set writes as zero and nothing reads; it stays, as the 256x256 held them (design review M5).
+4. Verilator takes the wrapper's refusal as a warning (USERFATAL): a simulator build that lets warnings through elaborates a `LEAVES` above 256; `make test-store-leaves` runs it as an error, and synthesis refuses it.
+5. Power: 170.97 mW block and 11.161 mW partition at 900 MHz against release 1.2's aims set at 800 MHz; the 256x32's 0.425 mW is a derived estimate (typical view only).
 6. Sign-off's mutant check lists release 1.4's five survivors (partition 21, 22 and control 97; top 3 and 28); the register checks kill four, on release 1.4's top and on the derivative's (`make registers`, `make registers-l256`), and partition 21 has no effect by the specification's proof.
 7. The ECO stage does not stitch a spare flop into a chain, and its retry after DRT-1231 is unexercised.
-8. Placed size: 214,728 instances against the 237,000 estimate; the top's own 22,880 against the derivative's plan of 13,500 (16,276 synthesized: 2,034 more cells than release 1.4, design review L7).
-9. The top's tree reaches the partitions' clock pins at 217 to 231 ps at its estimate, over release 1.4's share of 220 ps; the derivative's share is 231 ps within the 528 ps budget (design review L6).
+8. Placed size: 215,822 instances against the 237,000 estimate; the top's own 23,974 against the derivative's plan of 13,500 (16,270 synthesized, design review L7).
+9. The top's tree reaches the partitions' clock pins at up to 223.3 ps at its estimate, over release 1.4's share of 220 ps; the derivative's share is 231 ps within the 528 ps budget (design review L6, M10).
 10. Timing from the hand-off files alone is more pessimistic than sign-off; the SRAM views are typical only; the top bench holds 12 runs, sign-off's limit, and its back-to-back case on leaf 183 took only the "restore ignored" outcome.
 11. The divider-phase benches run at 1.25 ns; they are cycle-based, on zero-delay netlists, so the period enters no result.
 12. The derivative's placed top is checked against its floorplan in `make signoff`, not in CI, which builds no partition views.
-13. `tceq_tap_ram` names the 256x256 directly: a `LEAF_BITS` other than 8 would leave the macro's address width unmatched, which the simulator only warns about.
-14. Sign-off's `.odb` reader refuses the router's databases (schema 0.139 against 0.129), so frozen starts are DEFs, built from the committed tables and the level's final DEF.
+13. Sign-off's `.odb` reader refuses the router's databases (schema 0.139 against 0.129), so frozen starts are DEFs, built from the committed tables and the level's final DEF.
 
-RTL freeze: declared at commit 647de2c. Later RTL changes name the finding that calls for them (R1: commit 8a6e61c). Releases 1.1 and 1.2 change no RTL; release 1.3's RTL change is `eco/eco1.patch`, applied to a copy; release 1.4 adds a bench run in `grade/g900.patch` and no RTL; release 1.5's change is `l256/l256.patch`, applied to a copy.
+RTL freeze: declared at commit 647de2c. Later RTL changes name the finding that calls for them (R1: commit 8a6e61c). Releases 1.1 and 1.2 change no RTL; release 1.3's RTL change is `eco/eco1.patch`, applied to a copy; release 1.4 adds a bench run in `grade/g900.patch` and no RTL; release 1.5's change is `l256/l256.patch` and release 1.6's `l256/store.patch` (design review P1, P2, P4), each applied to a copy.
+
+## Release 1.5
+
+Release 1.5 is the derivative l256 of release 1.4: converged taps for up to 256 leaves instead of 64, in one single-port `fakeram7_256x256` (33.25 x 84.0 um), around release 1.4's hardened partition, on a new top outline (specification, Derivative l256; floorplan document, Derivative l256, Release 1.5's plan; integration notes, Derivative l256 (release 1.5)).
+`make signoff` on the clean build top-pr-11 gave SIGNOFF PASS at `tceq_sc_g900` (28 checks) and SIGNOFF OPEN at `tceq_top_l256` (29 checks pass; goals open on `die_area_um2` alone, 72,589 um2, then on the pending list); `make release` on the same layouts gave SIGNOFF PASS at `tceq_sc_g900` and SIGNOFF FAIL at `tceq_top_l256` on that goal (`runs/release-1.5-sc.txt`, `runs/release-1.5-top.txt`); its hand-off is `runs/handoff-07.rst`.
+
+What changed from release 1.4, and why:
+1. Function (`l256/l256.patch`, applied after `eco/eco1.patch` and `grade/g900.patch` to a copy in `build/l256/src`): `LEAF_BITS` = 8 in `tceq_pkg`; `LEAF0` to `LEAF7` take eight bits; leaf valid bits for 256 leaves, `LEAFVLD2` to `LEAFVLD7` at 0x064 to 0x078; the tap store's wrapper held the 256x256. No port changes; a release 1.4 driver runs unchanged on leaves 0 to 63. The model takes the leaf count (`model/tapstore.py`).
+2. The derivative's top bench keeps the bench's 12 runs and extends four (leaves 0, 64, 127, 128 and 255 under traffic, an empty leaf above 63, one leaf back to back, all 256 valid bits, the new registers' resets); five faults of the change fail it in sign-off.
+3. Outline: 235.008 x 308.880 um (72,589 um2), set by the 84.0 um store standing upright in an 85.32 um spine (it cannot lie on its side: one gate direction, and no router access to its M4 pins at R90, runs record l256-01). The derivative's memory set the outline; release 1.6 changes the memory (design review L1, P1, P3).
+4. Floorplan and flow: the history pairs in two tiers at their partitions' pins (`plan(pair_tiers)`); release 1.4's pins moved onto the outline with their edges and order (`l256/pins_move.py`); the tap store's master a setting (`plan(store_master)`, `GRADE_TOP_STORE`); the SRAM lead 36 ps.
+5. Sign-off: `signoff/tceq_top_l256.toml` with the locked limits, a `[frozen]` table that keeps release 1.4's ports and their order, and the goals; frozen starts from committed tables (design review N1); `make g900-check` (N2).
 
 ## Release 1.4
 
@@ -176,21 +190,21 @@ What changed from release 1.1:
 make ci
 ```
 
-It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256` and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
+It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256`, the store's refusal of a wrong leaf count (`test-store-leaves`) and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
-`.ci/run` passed on a fresh clone of commit 91300cd with an empty `HOME` in 1,025 s (17.1 min), against the aim of 20 min (runs record ci-04); on release 1.5's commit 70c36c1, before `function-l256` took in the register checks, it took 796 s (13.3 min), and release 1.4's 14.9 min (ci-03).
+`.ci/run` passed on a fresh clone of commit 6ae0c67 (release 1.6's code) with an empty `HOME` in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
 The derivative's placed top is checked against its floorplan in `make signoff` (`test-floorplan-l256`), not in CI: it needs release 1.4's partition views, which CI does not build.
 
 ## Build, sign off and hand off
 
 1. Make `build/` a link to a folder of your own (it is not committed).
-2. `make signoff`: release 1.5. Release 1.4's partition in `build/g900` and the derivative's top in `build/l256` (`make l256-layouts`); the project's scripts on them (`make signoff-scripts-l256`: supply feed points, spare cells, the floorplan check, the partition's drop-in, `make reports-l256`); then the whole sign-off runs of `tceq_sc_g900` and `tceq_top_l256`, each after its frozen start in `build/frozen`, which record their figures in `runs/signoff.csv`. 40.3 min on 8 threads (top-pr-11).
+2. `make signoff`: release 1.6. Release 1.4's partition in `build/g900` and the derivative's top in `build/l256` (`make l256-layouts`); the project's scripts on them (`make signoff-scripts-l256`: supply feed points, spare cells, the floorplan check, the partition's drop-in, `make reports-l256`); then the whole sign-off runs of `tceq_sc_g900` and `tceq_top_l256`, each after its frozen start in `build/frozen`, which record their figures in `runs/signoff.csv`. 29.4 min on 8 threads (top-pr-12).
 3. `make release`: the release bars on `tceq_sc_g900` and `tceq_top_l256`.
-4. `make handoff`: the views of both levels of release 1.5 with stand-alone constraints at the grade's period, the spare-cell listings and the crossing table in `build/handoff_l256/`, read back; `MANIFEST.txt` lists them and says which equal release 1.4's. `make handoff-timing` times each level from those files alone.
+4. `make handoff`: the views of both levels of release 1.6 with stand-alone constraints at the grade's period, the spare-cell listings and the crossing table in `build/handoff_l256/`, read back; `MANIFEST.txt` lists them and says which equal release 1.5's (`flow/handoff/release-1.5.sums`). `make handoff-timing` times each level from those files alone.
 5. `make signoff-release14`, `make release-1.4`, `make handoff-1.4`, `make g900-check`: release 1.4's sequence, release bars, hand-off and its rebuild against its sums; `make signoff-sc signoff-top`: release 1.2's configurations on its layouts.
 6. `make g900-k2-corners`, `make g900-k2-trial-top`: design review K2's measurement and the trial of hold at FF alone (runs record g900-03); `make picture-g900`, `make picture-l256`: the pictures of the layouts. `make test-frozen-start`: sign-off's frozen check on both starts, on a start with a pin moved by 0.1 um and on the top's start with the derivative's keeps (3.0 min at 4 threads).
-7. `make eco1-logic-diff`, `make picture-eco1`: release 1.3's ECO (runs record eco-02); `make diagnosis`: hold buffers, power and area by class on release 1.2's layouts (runs record rec-01).
+7. `make eco1-logic-diff`, `make picture-eco1`: release 1.3's ECO (runs record eco-02); `make diagnosis`: hold buffers, power and area by class on release 1.2's layouts (runs record rec-01); `make handoff-sums-1.5`: the sums of release 1.5's hand-off, from a hand-off folder of top-pr-11's layouts.
 
 ## Needed on the machine
 
@@ -198,4 +212,4 @@ The derivative's placed top is checked against its floorplan in `make signoff` (
 2. The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD for pictures, Verilator, and the ASAP7 platform of the open flow in `$FLOW_HOME`.
 3. Python 3 with NumPy, for the model.
 4. A Python with the klayout module (`$PYTHON_EXE`), for the hand-off's read-back of the GDS.
-5. `patch`, to apply `eco/eco1.patch`, `grade/g900.patch` and `l256/l256.patch` to the copies.
+5. `patch`, to apply `eco/eco1.patch`, `grade/g900.patch`, `l256/l256.patch` and `l256/store.patch` to the copies.
