@@ -15,5 +15,7 @@ refused by gatesyn and Verilator, and the copy at 8 taken by both.
    the copy at 8, then ``STORE LEAVES PASS``; the derivative's lock, design and bench on the
    eight-macro store (``SIGNOFF PARTIAL tceq_top_l256``: 2 passed, lock not applicable) and
    ``REGISTER CHECKS PASS`` on its bench.
-4. Not measured: each step's own time inside the side-by-side run; why the whole run took 5.6 min
+4. A second run on a fresh clone of commit 9ed1d7d (release 1.6), the same environment, with
+   nothing else heavy on the machine: exit 0, 804 s (13.4 min).
+5. Not measured: each step's own time inside the side-by-side run; why the whole run took 4 to 5.5 min
    less than ci-04 on an unchanged flow lane.

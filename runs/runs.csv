@@ -240,3 +240,4 @@ top-pr-12,tceq_top,area_report,utilization_own_final,55.5,%,,plan 52
 top-pr-12,both,area_report,chip_instances,215822,count,,237000 planned
 top-pr-12,both,make_signoff,duration,29.4,min,,fresh clone at 6ae0c67
 ci-05,-,make_ci,duration,697,s,,fresh clone at 6ae0c67; empty HOME
+ci-05,-,make_ci,duration,804,s,,fresh clone at 9ed1d7d; empty HOME

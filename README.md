@@ -13,7 +13,7 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 | release | commit | layouts | sign-off runs |
 |---|---|---|---|
-| 1.6 | the commit "Release 1.6" | clean build top-pr-12 (`make signoff` at commit 6ae0c67): the derivative l256 with the tap store in eight `fakeram7_256x32`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF 48a6e8551023) | `runs/signoff-sc-09.txt`, `runs/signoff-top-09.txt`; release bars `runs/release-1.6-sc.txt`, `runs/release-1.6-top.txt` |
+| 1.6 | 9ed1d7d | clean build top-pr-12 (`make signoff` at commit 6ae0c67): the derivative l256 with the tap store in eight `fakeram7_256x32`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF 48a6e8551023) | `runs/signoff-sc-09.txt`, `runs/signoff-top-09.txt`; release bars `runs/release-1.6-sc.txt`, `runs/release-1.6-top.txt` |
 | 1.5 | 70c36c1 | clean build top-pr-11 (`make signoff` at commit 6ccf43d): the derivative l256 with one `fakeram7_256x256`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF c5cbd75333a9) | `runs/signoff-sc-08.txt`, `runs/signoff-top-08.txt`; release bars `runs/release-1.5-sc.txt`, `runs/release-1.5-top.txt` |
 | 1.4 | c25ccf1 | clean build top-pr-10 (`make signoff` at commit 824b260): the speed grade g900, both levels new at 1.110 ns; partition DEF 600f74964d47, top DEF 708cdb6487aa | `runs/signoff-sc-07.txt`, `runs/signoff-top-07.txt`; release bars `runs/release-1.4-sc.txt`, `runs/release-1.4-top.txt` |
 | 1.3 | dc63140 | clean build top-pr-09 (`make signoff` at commit b50fa28): 1.2's bases rebuilt to their sums, the partition ECO'd in metal only (DEF 31088fe53a45), the top's DEF 1.2's (8ff60bb512e6) with the new partition in its GDS | `runs/signoff-sc-06.txt`, `runs/signoff-top-06.txt`; release bars `runs/release-1.3-sc.txt`, `runs/release-1.3-top.txt` |
@@ -23,7 +23,7 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 
 Releases are named by commit; this repository has no remote, and a clone holds no tag.
-To tag them in a clone: `git tag v1.6` on the commit "Release 1.6", `git tag v1.5 70c36c1`, `git tag v1.4 c25ccf1`, `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
+To tag them in a clone: `git tag v1.6 9ed1d7d`, `git tag v1.5 70c36c1`, `git tag v1.4 c25ccf1`, `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
 
 How each release is rebuilt:
 1. 1.6: `make signoff`, then `make release` and `make handoff`, at its commit or later (release 1.4's partition in `build/g900`, the derivative's top in `build/l256`).
@@ -53,7 +53,7 @@ What changed from release 1.5, and why:
 
 ## State
 
-The figures come from the clean build top-pr-12 (`runs/top-pr-12.rst`): `make signoff` at commit 6ae0c67 from a fresh clone with an empty build folder, 29.4 min, whose whole sign-off runs are `runs/signoff-sc-09.txt` and `runs/signoff-top-09.txt` (layouts: partition DEF sha256 600f74964d47, release 1.4's; top DEF 48a6e8551023). Release 1.5's column is its clean build top-pr-11, release 1.4's top-pr-10. Later commits change documents, records and CI only; release 1.6 is the commit "Release 1.6".
+The figures come from the clean build top-pr-12 (`runs/top-pr-12.rst`): `make signoff` at commit 6ae0c67 from a fresh clone with an empty build folder, 29.4 min, whose whole sign-off runs are `runs/signoff-sc-09.txt` and `runs/signoff-top-09.txt` (layouts: partition DEF sha256 600f74964d47, release 1.4's; top DEF 48a6e8551023). Release 1.5's column is its clean build top-pr-11, release 1.4's top-pr-10. Later commits change documents, records, the pictures' make target and CI only; release 1.6 is commit 9ed1d7d.
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 **Signed off:** the partition, `tceq_sc_g900`, and the derivative's top, `tceq_top_l256`.
@@ -193,7 +193,7 @@ make ci
 It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256`, the store's refusal of a wrong leaf count (`test-store-leaves`) and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
-`.ci/run` passed on a fresh clone of commit 6ae0c67 (release 1.6's code) with an empty `HOME` in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
+`.ci/run` passed on a fresh clone of release 1.6's commit 9ed1d7d with an empty `HOME` in 804 s (13.4 min), and on commit 6ae0c67, its last code change, in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
 The derivative's placed top is checked against its floorplan in `make signoff` (`test-floorplan-l256`), not in CI: it needs release 1.4's partition views, which CI does not build.
 
 ## Build, sign off and hand off
