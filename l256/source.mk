@@ -9,7 +9,7 @@
 
 L256 ?= build/l256
 L256_SRC ?= $(L256)/src
-L256_PATCHES := eco/eco1.patch grade/g900.patch l256/l256.patch l256/store.patch
+L256_PATCHES := eco/eco1.patch grade/g900.patch l256/l256.patch l256/store.patch l256/repairs.patch
 # the model's cases whose vectors the patched model writes in the copy: the grade's partition run
 # save_adapt; the derivative's top bench takes the locked vectors
 L256_VECTOR_CASES := save_adapt

@@ -46,6 +46,14 @@ modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
+# the second synchronizer of rst_n (rtl/top_clk.sv, u_rst_logic): its output register samples the first
+# stage on clk_dsp, and the reset sequence reads that register (specification, Reset sequence)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk.u_rst_logic.rst_out_n", "u_clk.u_rst_logic.stage1"]
+reason = "rst_n asserts asynchronously at the first stage's clear pin and is released through tceq_rst_sync on clk_dsp; the output register is a clk_dsp register that the reset sequence reads"
+
 # release 1.4's ports, name for name, on the same edges in the same order (its pins are release 1.3's;
 # signoff/frozen/, l256/l256.mk), at the positions of the new outline
 [frozen]

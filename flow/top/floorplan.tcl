@@ -19,6 +19,16 @@ proc port_net {name} {
   return $net
 }
 
+# a flop that plan(scan_kept) names stays a plain flop, out of every chain
+proc kept_out_of_chains {name} {
+  foreach pattern $::plan(scan_kept) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_flops {} {
   global plan
   set block [ord::get_db_block]
@@ -32,7 +42,7 @@ proc swap_flops {} {
         set twin [[ord::get_db] findMaster [string map [list $plain $scan] [$master getName]]]
       }
     }
-    if {$twin eq ""} {
+    if {$twin eq "" || [kept_out_of_chains [$inst getName]]} {
       continue
     }
     set name [$inst getName]

@@ -27,6 +27,10 @@ set plan(block_grid) 0.432
 set plan(macro_grid_y) 2.16
 # scan: plain flop to its twin of the same threshold (SDFH has only QN, as DFFHQN)
 set plan(scan_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# flops kept out of the chains: the reset synchronizers' registers (architecture, DFT: the reset
+# synchronizers stay out of the chains); a release whose synchronizers are all asynchronous flops has none
+# that the swap would take
+set plan(scan_kept) {u_clk.u_rst_logic.* u_ahb.u_rst_sync.*}
 # the top's own chains: three of the clk_dsp family, one of hclk (interface document, scan)
 set plan(scan_chains_dsp) {32 33 34}
 set plan(scan_chains_hclk) {35}
