@@ -18,6 +18,7 @@ include tests/ci.mk
 include flow/diag.mk
 include tests/spares.mk
 include l256/source.mk
+include tests/reset_sync.mk
 include l256/scripts.mk
 include l256/l256.mk
 

@@ -4,8 +4,10 @@
 #                   grade's (grade/g900.patch) and the derivative's (l256/l256.patch), in that order,
 #                   and the patched model's vectors
 #   function-l256   CI: the copy's model self-test, then lock, design and bench of the derivative's top,
-#                   the store's refusal of a wrong leaf count (test-store-leaves) and the register
-#                   checks around its bench (registers-l256)
+#                   the store's refusal of a wrong leaf count (test-store-leaves), the register
+#                   checks around its bench (registers-l256), and the reset-synchronizer check on the
+#                   copy and its refusal of release 1.6's copy (test-reset-sync, test-reset-sync-refuse,
+#                   tests/reset_sync.mk)
 
 L256 ?= build/l256
 L256_SRC ?= $(L256)/src
@@ -36,6 +38,8 @@ function-l256: l256-source
 	$(SIGNOFF) run signoff/tceq_top_l256.toml -j $(CI_STEP_THREADS) --only lock,design,bench --out build/ci/function_top_l256
 	$(MAKE) test-store-leaves
 	$(MAKE) registers-l256
+	$(MAKE) test-reset-sync
+	$(MAKE) test-reset-sync-refuse
 
 # the tap store's refusal of a leaf count past the fakeram7_256x32's 256 words (tceq_tap_ram, g_refuse):
 # a scratch copy at LEAF_BITS 9 fails elaboration of tceq_top in gatesyn and Verilator with the
