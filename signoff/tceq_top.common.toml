@@ -63,12 +63,6 @@ to = ["u_clk.u_rst_sync.rst_out_n", "u_clk.u_rst_sync.stage1"]
 reason = "rst_n asserts asynchronously and is released through tceq_rst_sync on clk_dsp"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_ahb.u_rst_sync.rst_out_n", "u_ahb.u_rst_sync.stage1"]
-reason = "hresetn asserts asynchronously and is released through tceq_rst_sync on hclk"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.image_enable", "u_ahb.image_freeze", "u_ahb.image_step", "u_ahb.image_leaf", "u_ahb.command_flag", "u_ahb.command_save", "u_ahb.command_restore", "u_ahb.command_lane"]
 reason = "register payload, held from before the request until the acknowledge is seen low; loaded only when the synchronized request is seen (assertion in top_regs)"

@@ -37,3 +37,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# hresetn's synchronizer, whose two flops both take hresetn at their clear pins (releases 1.2 to 1.6)
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_rst_sync.rst_out_n", "u_ahb.u_rst_sync.stage1"]
+reason = "hresetn asserts asynchronously and is released through tceq_rst_sync on hclk"

@@ -58,3 +58,10 @@ min = 50400
 figure = "energy_pj_per_bit"
 value = "1000 * power_mw / bench_decoded_mbps"
 max = 3.4435
+
+# hresetn's synchronizer, whose two flops both take hresetn at their clear pins (releases 1.2 to 1.6)
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_rst_sync.rst_out_n", "u_ahb.u_rst_sync.stage1"]
+reason = "hresetn asserts asynchronously and is released through tceq_rst_sync on hclk"

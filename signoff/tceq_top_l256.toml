@@ -51,8 +51,16 @@ output_ns = [0.0, 0.444]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_clk.u_rst_logic.rst_out_n", "u_clk.u_rst_logic.stage1"]
-reason = "rst_n asserts asynchronously at the first stage's clear pin and is released through tceq_rst_sync on clk_dsp; the output register is a clk_dsp register that the reset sequence reads"
+to = ["u_clk.u_rst_logic.stage1"]
+reason = "rst_n asserts asynchronously at the first stage's clear pin and is released through tceq_rst_sync on clk_dsp; the output register that samples the first stage is a clk_dsp register, which the reset sequence reads"
+
+# hresetn's synchronizer (rtl/top_ahb.sv, u_rst_sync, ASYNC_OUTPUT 0): hresetn reaches the first stage's
+# clear pin alone; the output register samples it on hclk, and the slave's logic reads that register
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb.u_rst_sync.stage1"]
+reason = "hresetn asserts asynchronously at the first stage's clear pin and is released through tceq_rst_sync on hclk; the output register that samples the first stage is an hclk register, which the slave's logic reads"
 
 # release 1.4's ports, name for name, on the same edges in the same order (its pins are release 1.3's;
 # signoff/frozen/, l256/l256.mk), at the positions of the new outline
