@@ -8,6 +8,7 @@
 #   signoff-scripts-l256  the three above and the partition's drop-in, before the whole runs
 #   handoff-l256          release 1.6's hand-off in build/handoff_l256, against release 1.5's
 #   handoff-timing-l256   each level timed from build/handoff_l256 alone
+#   test-handoff-constraints-l256  the constraint generator refuses what its rule does not cover
 
 # the tap store of the derivative (GRADE_TOP_STORE of l256/l256.vars.mk) and its model in the copy
 L256_STORE := fakeram7_256x32
@@ -105,13 +106,18 @@ L256_HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF_L256) HANDOFF
   SC_FINAL=$(L256_SC)/final SC_VIEWS=$(L256_SC)/views SC_DB=$(L256_SC)/12_final.odb \
   TOP_FINAL=$(L256_TOP)/final TOP_VIEWS=$(L256_TOP)/views TOP_DB=$(L256_TOP)/13_final.odb \
   CROSSINGS=$(L256_REPORTS)/crossings/top/summary.txt TOP_STORE_MASTER=$(L256_STORE)
-.PHONY: handoff handoff-timing handoff-l256 handoff-timing-l256
+.PHONY: handoff handoff-timing handoff-l256 handoff-timing-l256 test-handoff-constraints-l256
 handoff: handoff-l256
 handoff-timing: handoff-timing-l256
 handoff-l256: l256-source
 	$(MAKE) GRADE=l256 THREADS=$(HANDOFF_THREADS) -o $(L256_TOP)/13_final.odb views-top
 	$(MAKE) crossings $(L256_REPORT_VARS)
 	$(L256_HANDOFF_ENV) flow/handoff/collect.sh
+
+# the constraint generator (flow/handoff/constraints.tcl) refuses copies of the partition's func SDC
+# that its rule does not cover, and writes the committed one with no test of the environment
+test-handoff-constraints-l256:
+	$(L256_HANDOFF_ENV) flow/handoff/refuse_constraints.sh $(L256_HANDOFF_WORK)/refuse_constraints
 
 # each level timed from build/handoff_l256 alone, against sign-off's report of the same layout: the
 # partition's run of release 1.4 and the derivative's own run, which must exist
