@@ -17,8 +17,10 @@ views-top: $(TOP)/views/tceq_top.lef $(TOP)/views/tceq_top_ss.lib $(TOP)/views/t
 
 # hand-off views of both levels (flow/handoff/files.sh lists them): layouts, abstracts, Liberty at
 # SS, TT and FF, final netlists, one SPEF a level, the constraints of each mode and corner with the
-# port budgets' clock arrival resolved, the crossing table and a manifest; read back before it
-# replaces build/handoff
+# port budgets' clock arrival resolved and every value in force a figure, the crossing table and a
+# manifest; read back before it replaces build/handoff. TCEQ_DSP_PERIOD_PS sets the grade's period
+# in the generator's sessions, which source the committed SDC; HANDOFF_PERIOD_PS is the period that
+# the read-back requires of each func file, read without TCEQ_DSP_PERIOD_PS
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 # at most four threads for the hand-off's timer sessions
@@ -29,7 +31,7 @@ HANDOFF_TIMER := $(call router_at,$(HANDOFF_THREADS))
 HANDOFF_SC := $(G900)/tceq_sc
 HANDOFF_TOP := $(G900)/tceq_top
 HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.3 HANDOFF_DROPIN=signoff/frozen \
+  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.3 HANDOFF_DROPIN=signoff/frozen \
   SC_FINAL=$(HANDOFF_SC)/final SC_VIEWS=$(HANDOFF_SC)/views SC_DB=$(HANDOFF_SC)/12_final.odb \
   TOP_FINAL=$(HANDOFF_TOP)/final TOP_VIEWS=$(HANDOFF_TOP)/views TOP_DB=$(HANDOFF_TOP)/13_final.odb \
   CROSSINGS=build/reports/crossings/top/summary.txt HANDOFF_MAKE="make handoff-1.4"
@@ -76,7 +78,8 @@ handoff-sums-1.4:
 	mv $(HANDOFF_14_SUMS).new $(HANDOFF_14_SUMS)
 	@echo "handoff-sums-1.4: $$(grep -vc '^#' $(HANDOFF_14_SUMS)) files of $(HANDOFF) in $(HANDOFF_14_SUMS)"
 
-# the read-back must refuse a hand-off with a file missing, empty, cut short or reading the helper
+# the read-back must refuse a hand-off with a file missing, empty, cut short, reading the helper,
+# with release 1.3's clk_dsp period or testing TCEQ_DSP_PERIOD_PS (flow/handoff/refuse.sh)
 test-handoff-readback:
 	$(HANDOFF_ENV) flow/handoff/refuse.sh $(HANDOFF) $(HANDOFF_WORK)/refuse
 

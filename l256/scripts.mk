@@ -9,6 +9,7 @@
 #   handoff-l256          release 1.6's hand-off in build/handoff_l256, against release 1.5's
 #   handoff-timing-l256   each level timed from build/handoff_l256 alone
 #   test-handoff-constraints-l256  the constraint generator refuses what its rule does not cover
+#   test-handoff-readback-l256  the read-back refuses damaged copies of build/handoff_l256
 
 # the tap store of the derivative (GRADE_TOP_STORE of l256/l256.vars.mk) and its model in the copy
 L256_STORE := fakeram7_256x32
@@ -101,12 +102,13 @@ signoff-scripts-l256: l256-source
 # against release 1.4 is make handoff-l256 at its commit 70c36c1
 HANDOFF_L256 := build/handoff_l256
 L256_HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF_L256) HANDOFF_WORK=$(L256_HANDOFF_WORK) \
-  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.5 HANDOFF_EXPECT=flow/handoff/release-1.6.expect \
+  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.5 HANDOFF_EXPECT=flow/handoff/release-1.6.expect \
   HANDOFF_DROPIN=signoff/frozen HANDOFF_DROPIN_LEVELS=tceq_sc HANDOFF_MAKE="make handoff" \
   SC_FINAL=$(L256_SC)/final SC_VIEWS=$(L256_SC)/views SC_DB=$(L256_SC)/12_final.odb \
   TOP_FINAL=$(L256_TOP)/final TOP_VIEWS=$(L256_TOP)/views TOP_DB=$(L256_TOP)/13_final.odb \
   CROSSINGS=$(L256_REPORTS)/crossings/top/summary.txt TOP_STORE_MASTER=$(L256_STORE)
-.PHONY: handoff handoff-timing handoff-l256 handoff-timing-l256 test-handoff-constraints-l256
+.PHONY: handoff handoff-timing handoff-l256 handoff-timing-l256 test-handoff-constraints-l256 \
+  test-handoff-readback-l256
 handoff: handoff-l256
 handoff-timing: handoff-timing-l256
 handoff-l256: l256-source
@@ -118,6 +120,11 @@ handoff-l256: l256-source
 # that its rule does not cover, and writes the committed one with no test of the environment
 test-handoff-constraints-l256:
 	$(L256_HANDOFF_ENV) flow/handoff/refuse_constraints.sh $(L256_HANDOFF_WORK)/refuse_constraints
+
+# the read-back refuses damaged copies of build/handoff_l256 (flow/handoff/refuse.sh), among them a
+# func file at release 1.3's clk_dsp period and one that tests TCEQ_DSP_PERIOD_PS
+test-handoff-readback-l256:
+	$(L256_HANDOFF_ENV) flow/handoff/refuse.sh $(HANDOFF_L256) $(L256_HANDOFF_WORK)/refuse
 
 # each level timed from build/handoff_l256 alone, against sign-off's report of the same layout: the
 # partition's run of release 1.4 and the derivative's own run, which must exist

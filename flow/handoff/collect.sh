@@ -11,8 +11,9 @@
 #      (the levels that keep that release's outline and pins, default all), HANDOFF_EXPECT (each
 #      file's expected state against HANDOFF_AGAINST, with its reason), HANDOFF_MAKE (the make command
 #      named in the manifest, default make handoff), TCEQ_DSP_PERIOD_PS (a speed grade's period for
-#      the func constraints), TOP_STORE_MASTER (the tap store's master, default release 1.4's); the
-#      kit's variables as tools/tools.mk exports them
+#      the func constraints in the generator's sessions), HANDOFF_PERIOD_PS (the period that the
+#      read-back requires, read without TCEQ_DSP_PERIOD_PS), TOP_STORE_MASTER (the tap store's
+#      master, default release 1.4's); the kit's variables as tools/tools.mk exports them
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 . flow/handoff/files.sh

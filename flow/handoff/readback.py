@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Read-back of the hand-off folder's files that no timer reads: the list, the manifest, the
-layouts, the SPEF headers, the generated constraints' headers and the crossing table.
+layouts, the SPEF headers, the generated constraints' headers and text (no sign-off helper, no test
+of the environment: '::env', 'env(' or 'info exists') and the crossing table.
 
 usage: readback.py DIR FILES
   FILES: the hand-off's file list, one "NAME WHAT" a line (flow/handoff/files.sh)
@@ -139,6 +140,10 @@ def check_sdc(folder, name):
            for line in code):
         miss(f"{name}: still reads the sign-off helper or a reference pin")
         return False
+    tests = [line.strip() for line in code if re.search(r"::env|\benv\(|info\s+exists", line)]
+    if tests:
+        miss(f"{name}: tests a setting outside the file: {tests[0]}")
+        return False
     return True
 
 
@@ -177,7 +182,7 @@ def main():
         elif name == "crossings.txt":
             check_crossings(folder)
     if sdcs and sdc_ok == len(sdcs):
-        ok(f"{len(sdcs)} constraint files name {GENERATOR} and a commit, and read no helper")
+        ok(f"{len(sdcs)} constraint files name {GENERATOR} and a commit, read no helper and test no setting")
     print(f"readback files: {passes} passed, {misses} failed")
     sys.exit(1 if misses else 0)
 

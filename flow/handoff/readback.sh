@@ -1,16 +1,19 @@
 #!/bin/bash
 # read-back of the hand-off folder: every file of the list present and non-empty and as the manifest
 # gives it, the layouts, SPEF headers, constraint headers and crossing table (readback.py), then a
-# timer session per level that links the netlist, reads its SPEF, every SDC, the LEF and the Liberty
-# (readback.tcl). Fails on any miss, and on a session whose log holds an error or a name that matches
-# nothing.
+# timer session per level that links the netlist, reads its SPEF, every SDC with its clocks' periods,
+# the LEF and the Liberty (readback.tcl). The session runs without TCEQ_DSP_PERIOD_PS, as a chip
+# integrator's does. Fails on any miss, and on a session whose log holds an error or a name that
+# matches nothing.
 # usage: readback.sh DIR
-# env: TIMER (the router at a pinned thread count, from make), HANDOFF_LEVELS; the kit's variables
+# env: TIMER (the router at a pinned thread count, from make), HANDOFF_PERIOD_PS (the grade's core
+#      period in ps, make's G900_PERIOD_PS), HANDOFF_LEVELS; the kit's variables
 set -uo pipefail
 dir=${1:?usage: readback.sh DIR}
 cd "$(dirname "$0")/../.."
 . flow/handoff/files.sh
 [ -n "${TIMER:-}" ] || { echo "readback: FAIL TIMER is not set: run through make (flow/handoff.mk)"; exit 1; }
+[ -n "${HANDOFF_PERIOD_PS:-}" ] || { echo "readback: FAIL HANDOFF_PERIOD_PS is not set: run through make (flow/handoff.mk)"; exit 1; }
 [ -d "$dir" ] || { echo "readback: FAIL no folder $dir"; exit 1; }
 work=$(mktemp -d "${TMPDIR:-/tmp}/readback.XXXXXX")
 trap 'rm -rf "$work"' EXIT
@@ -28,8 +31,8 @@ for level in $handoff_levels; do
     continue
   fi
   log=$work/$level.log
-  READBACK_DIR=$dir READBACK_LEVEL=$level READBACK_MODES="$handoff_modes" READBACK_CORNERS="$handoff_corners" \
-    $TIMER flow/handoff/readback.tcl > "$log" 2>&1
+  env -u TCEQ_DSP_PERIOD_PS READBACK_DIR="$dir" READBACK_LEVEL=$level READBACK_MODES="$handoff_modes" \
+    READBACK_CORNERS="$handoff_corners" READBACK_PERIOD_PS="$HANDOFF_PERIOD_PS" $TIMER flow/handoff/readback.tcl > "$log" 2>&1
   status=$?
   grep "^readback" "$log"
   if [ $status -ne 0 ] || ! grep -q "^readback: $level: [0-9]* passed, 0 failed$" "$log"; then

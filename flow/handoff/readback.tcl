@@ -1,10 +1,13 @@
 # read-back of one level of the hand-off folder: the netlist links to the kit's cells (and for the
 # top the SRAMs and the partition's abstract and Liberty), the SPEF annotates every loaded net, each
-# generated SDC reads as a mode of its own, and the level's abstract and Liberty read with the
-# level's ports. Prints "readback: FAIL ..." for each miss and ends with the count.
-# env: READBACK_DIR, READBACK_LEVEL, READBACK_MODES, READBACK_CORNERS; TOP_STORE_MASTER (the tap
-#      store's master, default release 1.4's); the kit's TECH_LEF, CELL_LEFS, LIBS_SS and PLATFORM_DIR
-#      as tools/tools.mk exports them
+# generated SDC reads as a mode of its own and creates its mode's clocks at their periods, and the
+# level's abstract and Liberty read with the level's ports. The session runs without
+# TCEQ_DSP_PERIOD_PS, as a chip integrator's does. Prints "readback: FAIL ..." for each miss and
+# ends with the count.
+# env: READBACK_DIR, READBACK_LEVEL, READBACK_MODES, READBACK_CORNERS, READBACK_PERIOD_PS (the
+#      grade's core period in ps, make's G900_PERIOD_PS); TOP_STORE_MASTER (the tap store's master,
+#      default release 1.4's); the kit's TECH_LEF, CELL_LEFS, LIBS_SS and PLATFORM_DIR as
+#      tools/tools.mk exports them
 
 set dir $::env(READBACK_DIR)
 set level $::env(READBACK_LEVEL)
@@ -16,6 +19,24 @@ set srams [list fakeregfile_64x64 $store_master]
 set partition tceq_sc
 set misses 0
 set passes 0
+
+# each mode's clocks and periods in ps (specification, Clocks and reset; Speed grades): in mode func
+# clk_dsp at the grade's core period, clk_half and clk_qtr at 2 and 4 core periods, hclk as at every
+# grade; in mode shift clk_dsp and hclk at the shift period
+set core $::env(READBACK_PERIOD_PS)
+# hclk, ps: 4.0 ns at every grade (specification, Speed grades)
+set hclk_period 4000
+# shift mode, ps: 100 MHz at every grade (specification, Clocks and reset; Speed grades, item 5)
+set shift_period 10000
+set periods [dict create \
+  tceq_sc [dict create \
+    func [dict create clk_dsp $core clk_half [expr {2 * $core}]] \
+    shift [dict create clk_dsp $shift_period]] \
+  tceq_top [dict create \
+    func [dict create clk_dsp $core clk_half [expr {2 * $core}] clk_qtr [expr {4 * $core}] hclk $hclk_period] \
+    shift [dict create clk_dsp $shift_period hclk $shift_period]]]
+# a period within this of its figure, ps (the files write three decimals)
+set period_tolerance 0.001
 
 proc miss {text} {
   puts "readback: FAIL $::level: $text"
@@ -41,6 +62,46 @@ proc try {what script} {
     return 0
   }
   return 1
+}
+
+# the mode's clocks of a constraint file read into the current mode, each at its period: 1 if so
+proc check_periods {name mode} {
+  if {![dict exists $::periods $::level $mode]} {
+    miss "$name: no clock periods known for level $::level, mode $mode"
+    return 0
+  }
+  set expected [dict get $::periods $::level $mode]
+  set found [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  if {$found ne [lsort [dict keys $expected]]} {
+    miss "$name creates clocks {$found}, not {[lsort [dict keys $expected]]}"
+    return 0
+  }
+  set wrong {}
+  set right {}
+  dict for {clock period} $expected {
+    set value [get_property [get_clocks $clock] period]
+    if {abs($value - $period) > $::period_tolerance} {
+      lappend wrong "$clock [format %.3f $value] ps, not $period ps"
+    } else {
+      lappend right "$clock $period ps"
+    }
+  }
+  if {[llength $wrong]} {
+    miss "$name: [join $wrong {; }]"
+    return 0
+  }
+  pass "$name reads without TCEQ_DSP_PERIOD_PS: [join $right {, }]"
+  return 1
+}
+
+# the session runs as a chip integrator's: no speed grade in its environment, a grade's period given
+if {[info exists ::env(TCEQ_DSP_PERIOD_PS)]} {
+  miss "the session has TCEQ_DSP_PERIOD_PS=$::env(TCEQ_DSP_PERIOD_PS): the files would be read with it"
+}
+if {![string is double -strict $core] || $core <= 0} {
+  miss "READBACK_PERIOD_PS '$core' is not a period in ps"
+  puts "readback: $level: $passes passed, $misses failed"
+  exit 1
 }
 
 # kit, macros and, for the top, the partition's abstract and Liberty at SS
@@ -91,14 +152,11 @@ if {[try "SPEF" { read_spef [path $level.spef] }]} {
   }
 }
 
-# each generated SDC in a mode of its own
+# each generated SDC in a mode of its own, with its mode's clocks at their periods
 foreach mode $modes {
   foreach corner $corners {
     set name $level.$mode.$corner.sdc
-    if {[try $name { set_mode ${mode}_$corner; read_sdc [path $name] }]} {
-      set clocks [llength [all_clocks]]
-      if {$clocks == 0} { miss "$name creates no clock" } else { pass "$name reads, $clocks clocks" }
-    }
+    if {[try $name { set_mode ${mode}_$corner; read_sdc [path $name] }]} { check_periods $name $mode }
   }
 }
 

@@ -1,8 +1,10 @@
 #!/bin/bash
 # the read-back must refuse a damaged hand-off: a copy of the folder (hard links) with one file
-# missing, one empty, one Liberty cut short and one SDC that reads the sign-off helper again.
+# missing, one empty, one Liberty cut short, one SDC that reads the sign-off helper again, one func
+# SDC whose clk_dsp period is release 1.3's 1,250 ps, and one func SDC that takes the grade's period
+# from TCEQ_DSP_PERIOD_PS again, refused though this script runs with that variable set.
 # Each damaged copy must fail, naming the file. usage: refuse.sh DIR WORK
-# env: TIMER, HANDOFF_LEVELS; the kit's variables
+# env: TIMER, HANDOFF_PERIOD_PS, HANDOFF_LEVELS; the kit's variables
 set -uo pipefail
 dir=${1:?usage: refuse.sh DIR WORK}
 work=${2:?usage: refuse.sh DIR WORK}
@@ -10,6 +12,8 @@ cd "$(dirname "$0")/../.."
 . flow/handoff/files.sh
 [ -s "$dir/MANIFEST.txt" ] || { echo "refuse: FAIL no hand-off in $dir"; exit 1; }
 level=${handoff_levels##* }
+# release 1.3's core period, ps, which a file without the grade's figures gives (specification, Speed grades)
+base_period=1250
 passed=0
 failed=0
 
@@ -24,11 +28,24 @@ damage() {
     empty) rm "$copy/$name"; : > "$copy/$name" ;;
     cut) rm "$copy/$name"; head -c 20000 "$dir/$name" > "$copy/$name" ;;
     helper) rm "$copy/$name"; sed 's|^# (the sign-off helper is not read.*|source /opt/signoff/sdc.tcl|' "$dir/$name" > "$copy/$name" ;;
+    period) rm "$copy/$name"; sed "s/^set dsp_period [0-9.]*\$/set dsp_period $base_period/" "$dir/$name" > "$copy/$name" ;;
+    environment) rm "$copy/$name"
+      sed "s/^set dsp_period [0-9.]*\$/set dsp_period $base_period\\
+if {[info exists ::env(TCEQ_DSP_PERIOD_PS)]} {\\
+  set dsp_period \$::env(TCEQ_DSP_PERIOD_PS)\\
+}/" "$dir/$name" > "$copy/$name" ;;
   esac
+  if [ "$how" != missing ] && cmp -s "$dir/$name" "$copy/$name"; then
+    echo "refuse: FAIL: $how $name: the damage did not change the file"
+    failed=$((failed + 1))
+    rm -rf "$copy"
+    return
+  fi
   TIMER=$TIMER flow/handoff/readback.sh "$copy" > "$copy.log" 2>&1
   local status=$?
   if [ $status -ne 0 ] && grep -q "FAIL.*$name" "$copy.log"; then
-    echo "refuse: pass: $how $name refused: $(grep -m1 "FAIL.*$name" "$copy.log")"
+    echo "refuse: pass: $how $name refused:"
+    grep "FAIL.*$name" "$copy.log" | sed 's/^/  /'
     passed=$((passed + 1))
   else
     echo "refuse: FAIL: $how $name passed the read-back (exit $status), see $copy.log"
@@ -42,5 +59,7 @@ damage "${level}_ff.lib" missing
 damage "$level.lef" empty
 damage "${level}_tt.lib" cut
 damage "$level.shift.ss.sdc" helper
+damage "$level.func.ss.sdc" period
+damage "$level.func.tt.sdc" environment
 echo "refuse: $passed passed, $failed failed"
 [ $failed -eq 0 ]
