@@ -2,6 +2,8 @@
 # times one level from the hand-off folder alone, in a session of its own (timing.tcl), then compares:
 # each port's slack less its common path credit with the generator's records under the committed SDC
 # (ports_compare.py), and the worst slacks with sign-off's report of the same layout (compare_signoff.py).
+# The session runs without TCEQ_DSP_PERIOD_PS, as a chip integrator's does: the files' own figures
+# give the periods.
 # usage: time_level.sh tceq_sc|tceq_top
 # env: TIMER (the router at a pinned thread count), HANDOFF_DIR, HANDOFF_WORK, SIGNOFF_OUT (sign-off's
 #      output folder of the level, default build/signoff/LEVEL), FINAL_DEF (the level's final DEF, which
@@ -19,8 +21,8 @@ mkdir -p "$work"
 failed=0
 
 # the session reads the hand-off folder and the kit, nothing else
-HANDOFF_DIR=$HANDOFF_DIR HANDOFF_LEVEL=$level HANDOFF_OUT=$work/figures.txt HANDOFF_PORTS=$work/ports.txt \
-  timeout "${SESSION_TIMEOUT:-3600}" $TIMER flow/handoff/timing.tcl > "$work/session.log" 2>&1
+env -u TCEQ_DSP_PERIOD_PS HANDOFF_DIR="$HANDOFF_DIR" HANDOFF_LEVEL=$level HANDOFF_OUT="$work/figures.txt" \
+  HANDOFF_PORTS="$work/ports.txt" timeout "${SESSION_TIMEOUT:-3600}" $TIMER flow/handoff/timing.tcl > "$work/session.log" 2>&1
 status=$?
 [ $status -eq 0 ] && [ -s "$work/figures.txt" ] || { tail -5 "$work/session.log"; fail "the timing session ended with $status: see $work/session.log"; }
 tools/log_check.sh "$work/session.log" || fail "the session's log holds an error or a name that matches nothing"
