@@ -3,7 +3,9 @@
 # missing, one empty, one Liberty cut short, one SDC that reads the sign-off helper again, one func
 # SDC whose clk_dsp period is release 1.3's 1,250 ps, and one func SDC that takes the grade's period
 # from TCEQ_DSP_PERIOD_PS again, refused though this script runs with that variable set.
-# Each damaged copy must fail, naming the file. usage: refuse.sh DIR WORK
+# Each damaged copy must fail, naming the file. A damaged constraint file keeps its manifest line's
+# size and sha256 true, as a faulty generator writes them, so that the read-back's own check of the
+# text or of the clocks must refuse it, with the reason that each case names. usage: refuse.sh DIR WORK
 # env: TIMER, HANDOFF_PERIOD_PS, HANDOFF_LEVELS; the kit's variables
 set -uo pipefail
 dir=${1:?usage: refuse.sh DIR WORK}
@@ -11,15 +13,30 @@ work=${2:?usage: refuse.sh DIR WORK}
 cd "$(dirname "$0")/../.."
 . flow/handoff/files.sh
 [ -s "$dir/MANIFEST.txt" ] || { echo "refuse: FAIL no hand-off in $dir"; exit 1; }
+[ -n "${HANDOFF_PERIOD_PS:-}" ] || { echo "refuse: FAIL HANDOFF_PERIOD_PS is not set: run through make (flow/handoff.mk)"; exit 1; }
 level=${handoff_levels##* }
 # release 1.3's core period, ps, which a file without the grade's figures gives (specification, Speed grades)
 base_period=1250
 passed=0
 failed=0
 
-# damage NAME HOW: copy, damage one file without touching the original, expect a FAIL naming it
+# resum NAME COPY: the copy's manifest line of NAME with the damaged file's size and sha256
+resum() {
+  local name=$1 copy=$2
+  local size sum
+  size=$(stat -c %s "$copy/$name")
+  sum=$(sha256sum "$copy/$name" | cut -d' ' -f1)
+  awk -v name="$name" -v size="$size" -v sum="$sum" '$1 == name { $2 = size; $3 = sum } { print }' \
+    "$dir/MANIFEST.txt" > "$copy/MANIFEST.txt.new"
+  rm "$copy/MANIFEST.txt"
+  mv "$copy/MANIFEST.txt.new" "$copy/MANIFEST.txt"
+}
+
+# damage NAME HOW [REASON...]: copy, damage one file without touching the original, expect a FAIL
+# naming it, and one FAIL naming it with each REASON
 damage() {
   local name=$1 how=$2
+  shift 2
   local copy=$work/$how
   rm -rf "$copy"
   cp -al "$dir" "$copy"
@@ -41,9 +58,15 @@ if {[info exists ::env(TCEQ_DSP_PERIOD_PS)]} {\\
     rm -rf "$copy"
     return
   fi
+  case $how in helper|period|environment) resum "$name" "$copy" ;; esac
   TIMER=$TIMER flow/handoff/readback.sh "$copy" > "$copy.log" 2>&1
   local status=$?
-  if [ $status -ne 0 ] && grep -q "FAIL.*$name" "$copy.log"; then
+  local reason lacking=""
+  for reason in "$@"; do grep -q "FAIL.*$name.*$reason" "$copy.log" || lacking="$lacking '$reason'"; done
+  if [ -n "$lacking" ]; then
+    echo "refuse: FAIL: $how $name: no FAIL with$lacking (exit $status), see $copy.log"
+    failed=$((failed + 1))
+  elif [ $status -ne 0 ] && grep -q "FAIL.*$name" "$copy.log"; then
     echo "refuse: pass: $how $name refused:"
     grep "FAIL.*$name" "$copy.log" | sed 's/^/  /'
     passed=$((passed + 1))
@@ -58,8 +81,8 @@ mkdir -p "$work"
 damage "${level}_ff.lib" missing
 damage "$level.lef" empty
 damage "${level}_tt.lib" cut
-damage "$level.shift.ss.sdc" helper
-damage "$level.func.ss.sdc" period
-damage "$level.func.tt.sdc" environment
+damage "$level.shift.ss.sdc" helper "still reads the sign-off helper"
+damage "$level.func.ss.sdc" period "clk_dsp $base_period.000 ps, not $HANDOFF_PERIOD_PS ps"
+damage "$level.func.tt.sdc" environment "tests a setting outside the file" "clk_dsp $base_period.000 ps, not $HANDOFF_PERIOD_PS ps"
 echo "refuse: $passed passed, $failed failed"
 [ $failed -eq 0 ]
