@@ -117,3 +117,11 @@ fails = "bench"
 patch = "l256/faults/store_gate_write_closed.patch"
 build = "make l256-source"
 fails = "bench"
+
+# the derivative's fault of the enable's pair boundary, planted in l256/repairs.patch, which the copy
+# applies last: top_in takes reg_enable only after a marked symbol (release 1.6's line), so a frame
+# start is no pair boundary; fails the derivative's top bench in run frames
+[[fault]]
+patch = "l256/faults/enable_frame_start_ignored.patch"
+build = "make l256-source"
+fails = "bench"
