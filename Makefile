@@ -36,7 +36,7 @@ help:
 	@echo "derivative: GRADE=l256 builds the top of the derivative l256 in build/l256 (l256/l256.mk):"
 	@echo "           l256-source l256-layouts signoff-scripts-l256 reports-l256 signoff-sc-l256 signoff-top-l256"
 	@echo "checks:    ci-flow (synthesis to placement repair, equivalence, floorplan test, early sign-off)"
-	@echo "release:   signoff (release 1.6: release 1.4's partition, the derivative's top, its scripts, then both whole"
+	@echo "release:   signoff (release 1.7: release 1.4's partition, the derivative's top, its scripts, then both whole"
 	@echo "           runs), release, handoff; signoff-release14, release-1.4 and g900-check (release 1.4 rebuilt to its sums)"
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
@@ -86,7 +86,7 @@ function-g900: g900-source
 	$(SIGNOFF) run signoff/tceq_top_g900.toml -j $(CI_STEP_THREADS) --only lock,design --out build/ci/function_top_g900
 	$(MAKE) test-g900-k1
 
-# sign-off of release 1.6, the derivative l256 (l256/l256.mk), in three steps that each stop make
+# sign-off of release 1.7, the derivative l256 (l256/l256.mk), in three steps that each stop make
 # non-zero on a miss:
 # 1. release 1.4's partition in build/g900 and the derivative's top around it in build/l256;
 # 2. the project's own scripts on them (signoff-scripts-l256, l256/scripts.mk): supply feed points,
@@ -98,7 +98,7 @@ signoff:
 	$(MAKE) signoff-scripts-l256
 	$(MAKE) signoff-sc-l256 signoff-top-l256
 
-# the release bars of release 1.6 (tceq_sc_g900 and tceq_top_l256), against the committed figures
+# the release bars of release 1.7 (tceq_sc_g900 and tceq_top_l256), against the committed figures
 release: release-l256
 
 # sign-off of release 1.4, the speed grade g900 (grade/g900.mk): both levels' layouts at the grade's

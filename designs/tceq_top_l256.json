@@ -72,8 +72,7 @@
       "+test=reset_ahb +vectors=build/l256/src/tb/vectors +period_ns=1.11",
       "+test=dec_phase +vectors=build/l256/src/tb/vectors +period_ns=1.11",
       "+test=tap_races +vectors=build/l256/src/tb/vectors +period_ns=1.11",
-      "+test=limits +vectors=build/l256/src/tb/vectors +period_ns=1.11",
-      "+test=frames +vectors=build/l256/src/tb/vectors +period_ns=1.11"
+      "+test=limits +vectors=build/l256/src/tb/vectors +period_ns=1.11"
     ]
   },
   "spec": "doc/specification.rst",

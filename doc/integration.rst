@@ -77,6 +77,13 @@ list of files                ``MANIFEST.txt``
    (``flow/handoff/constraints.tcl``) and the commits of its source and of
    the layout, and gives each port budget's clock arrival as a figure of its
    corner where the committed SDC names a reference register.
+   Every period, setup floor, uncertainty and bound that the committed SDC
+   derives from the core period is a figure of the level's grade: no file
+   tests the environment.
+   The read-back sources each file with no ``TCEQ_DSP_PERIOD_PS`` set and
+   refuses one whose clock periods are not the grade's; ``make
+   test-handoff-readback-l256`` shows it refusing a file at 1.25 ns and one
+   that tests the environment.
 3. Timed from these files alone, the top reads setup 17.2 ps below
    sign-off's at SS and hold 1.6 ps above it at FF (handoff-01): the
    flow's extraction gives up to 7% more capacitance than sign-off's.
@@ -340,7 +347,8 @@ rst_n, hresetn                            south       none      1.110 ns to the 
    the clock.
 5. Timing views: each level's Liberty at SS, TT and FF is written from the func constraints at
    1.110 ns, one corner a session, without the driving cell on the clock port.
-   The hand-off's constraint files give the grade's periods and budgets resolved for each corner.
+   The hand-off's constraint files give the grade's periods and budgets resolved for each corner,
+   as figures (Hand-off views, item 2).
 6. Insertion from the ``clk_dsp`` pin, SS with 5% derate: ``clk_dsp`` 368.2 ps, ``clk_half``
    370.3 ps, ``clk_qtr`` 341.9 ps (latest register), within the grade's 528 and 634 ps
    (clock report, top-pr-10).
@@ -421,8 +429,9 @@ divider-phase check holds the periods and high times on the RTL only.
 ``dec_phase`` and the FEC decoder
 ---------------------------------
 
-1. ``dec_phase`` is 0 while the top's logic is in reset and toggles at every
-   clk_qtr rising edge after it.
+1. ``dec_phase`` may toggle once more at a clk_qtr edge one to three clk_dsp
+   edges after ``rst_n`` falls; from the next clk_qtr edge it is 0 until the
+   top's logic leaves reset, and then toggles at every clk_qtr rising edge.
 2. ``dec_data`` and ``dec_valid`` change only at those edges.
    ``dec_valid[i]`` high for one clk_qtr cycle marks one word of four
    decisions of subcarrier ``i``.
@@ -452,13 +461,15 @@ reset                       what it does
                             and are sent again after release, ``STATUS[1]``
                             high until done; an access to a clk_dsp register
                             gets ERROR while ``STATUS[0]`` is 1
-``hresetn`` alone           the AHB slave's logic resets, released through a
+``hresetn`` alone           the AHB slave's logic resets from the second hclk
+                            edge after ``hresetn`` falls, released through a
                             two-flop synchronizer on hclk; the clk_dsp side and
                             the hclk copies keep their values; no register
                             transfer starts until the clk_dsp side's
                             acknowledge is seen low
-both                        every register and the hclk copies take their
-                            reset values
+both                        every register takes its reset value; the hclk
+                            copies clear where the two resets overlap at an
+                            hclk edge (interface, Resets)
 ==========================  ====================================================
 
 Rules for the chip:
@@ -471,8 +482,12 @@ Rules for the chip:
 3. While ``hresetn`` is low, ``ahb_trans`` is IDLE (AHB-Lite).
    The master's reset covers the block's ``hresetn``, or the master holds
    IDLE.
-   During ``hresetn`` ``ahb_readyout`` is 1, ``ahb_resp`` is OKAY, and no
+   From the second hclk rising edge after ``hresetn`` falls until the slave's
+   logic leaves reset, ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no
    transfer is taken.
+   A write whose data phase ends at the first hclk edge after ``hresetn``
+   falls is taken whole; one that ``hresetn`` cuts later is not taken
+   (interface, Resets).
 4. A master may start a transfer in the first hclk cycle after ``hresetn``
    rises.
    A transfer in the two hclk cycles after the release waits with

@@ -60,15 +60,19 @@ in bits ``[6:0]``.
 Each decision is ``d[6:0]`` of the 4D code.
 No decision is lost or repeated while the subcarrier stays enabled.
 
-``dec_phase`` toggles at every clk_qtr rising edge and is 0 after reset.
+``dec_phase`` toggles at every clk_qtr rising edge outside reset and is 0 in
+reset (integration notes, ``dec_phase`` and the FEC decoder, item 1, gives
+its last toggle).
 It gives the FEC decoder the phase of clk_qtr, since clk_qtr does not leave
 the block.
 A reset or a realignment may move that phase, so the decoder must align to
 ``dec_phase`` after either.
 
 ``dec_valid`` is 0 from the first clk_qtr edge after ``rst_n`` falls.
-The reset synchronizer's output, which asserts with ``rst_n``, clears it
-directly, so a decoder sees no word repeated.
+The clk_dsp reset synchronizer's asynchronous output clears its eight
+registers at their clear pins, so it falls with ``rst_n``, and a decoder sees
+no word repeated.
+No other register takes that output, and none reads it as data.
 clk_qtr runs during reset, with legal periods.
 A disable drops the unfinished word of that subcarrier and the words not
 yet on ``dec_data``.
@@ -98,6 +102,9 @@ Scan
 partition ``u_sc<i>``.
 ``scan_in[34:32]`` are the top's own clk_dsp chains and ``scan_in[35]`` its
 hclk chain.
+The reset synchronizers' registers and ``dec_valid``'s eight registers,
+which have an asynchronous clear or sample a register that has one, are in
+no chain.
 No chain holds more than 2,000 flops or mixes clk_dsp-family and hclk
 registers.
 In mode ``shift`` ``scan_mode`` is 1, so every divider passes every clk_dsp
@@ -120,7 +127,8 @@ offset   name             access  domain    bits
 0x010    ``LEAF0``        rw      clk_dsp   [5:0] leaf of subcarrier 0, reset 0
 ...      ...              ...     ...       ...
 0x02C    ``LEAF7``        rw      clk_dsp   [5:0] leaf of subcarrier 7, reset 0
-0x030    ``TAPCMD``       wo      clk_dsp   [0] save, [1] restore, [6:4] subcarrier
+0x030    ``TAPCMD``       wo      clk_dsp   [0] save, [1] restore, [6:4] subcarrier;
+                                            reads 0
 0x034    ``TAPSTS``       ro      clk_dsp   [0] busy, [1] restore of an empty leaf
 0x038    ``LEAFVLD0``     ro      clk_dsp   [31:0] leaves 0 to 31 hold a saved set
 0x03C    ``LEAFVLD1``     ro      clk_dsp   [31:0] leaves 32 to 63
@@ -156,11 +164,23 @@ path to the clk_dsp side is free.
 While a transfer is in flight, the next write to a clk_dsp register waits
 (``ahb_readyout`` low) until it is done.
 Writes take effect on the clk_dsp side in the order in which they were made.
+A write's data phase ends at an hclk edge ``H0``.
+The clk_dsp side takes the transfer through the two-flop synchronizer of
+``transfer_req`` at the third clk_dsp edge after ``H0``, or the fourth where
+``transfer_req`` changes inside the first stage's setup and hold window.
+``FREEZE`` and ``STEP`` reach the partition's ports (``cfg_freeze``,
+``cfg_step``) one edge later: at the fourth or fifth clk_dsp edge after
+``H0``, more than 3 and at most 5 clk_dsp cycles.
+``ENABLE`` reaches ``lane_enable`` at that edge if the stream stands at a pair
+boundary, else at the next pair boundary (specification, Enable, disable and
+history alignment); ``cfg_enable`` rises with it and falls one edge later.
 ``STEP`` must be written only while the subcarrier is frozen.
 
 Reads
 ~~~~~
 
+A read never waits, except a transfer taken in the two hclk cycles after
+``hresetn`` rises.
 A read of a rw register returns the hclk copy, which is the value in force
 once the transfer path is idle.
 A read of ``TAPSTS``, ``LEAFVLD0`` or ``LEAFVLD1`` returns a copy that the
@@ -199,6 +219,22 @@ The clk_dsp side reads ``LEAF<i>`` only with a ``TAPCMD`` for subcarrier
    while disabled).
    A restore of a leaf that is not valid sends nothing and sets
    ``TAPSTS[1]``, which the next command clears.
+
+Latency from the hclk edge ``H0`` that ends a taken ``TAPCMD`` write's data
+phase, in clk_dsp edges after ``H0`` (one more where ``transfer_req`` changes
+inside the first stage's setup and hold window of its synchronizer):
+
+1. The command reaches the tap store at the first clk_half edge after the
+   transfer (Writes): the fourth or fifth edge.
+   The tap store takes it one clk_half edge later.
+2. Save: the partition takes ``tap_cmd_save`` and registers beat 0 at the
+   next clk_half edge, ``E0`` (specification, Save edges): the eighth or
+   ninth edge, more than 7 and at most 10 clk_dsp cycles after ``H0``.
+3. Restore of a valid leaf: the tap store reads the leaf at the next
+   clk_half edge and sends beat ``k`` on ``tap_in_data``, which the partition
+   registers at the twelfth or thirteenth edge plus ``2k``; it takes
+   ``tap_cmd_restore`` at the twentieth or twenty-first edge, and loads as
+   Restore says.
 
 Busy falls when the word is written (save) or when the partition has loaded
 the taps (restore).
@@ -282,7 +318,13 @@ Resets
 ==========================  ==================================================
 event                       outcome
 ==========================  ==================================================
-``rst_n`` and ``hresetn``   every register and the hclk copies take their reset values
+``rst_n`` and ``hresetn``   every register takes its reset value; the hclk
+                            copies clear at an hclk edge at which ``STATUS[0]``
+                            reads 1 while the slave's logic is in reset (from
+                            the second hclk edge after ``hresetn`` falls to the
+                            second after it rises); after a shorter overlap
+                            the copies may keep their values and are sent
+                            again
 ``rst_n`` alone             clk_dsp side resets; leaf valid bits clear; the
                             hclk copies keep their values and are sent again
                             after release, with ``STATUS[1]`` high until done
@@ -295,7 +337,7 @@ While the clk_dsp side is in reset (``STATUS[0]``), an access to a clk_dsp
 register gets the two-cycle ERROR response and changes nothing.
 ``STATUS`` and ``ID`` answer OKAY in every state.
 ``STATUS[0]`` lags ``rst_n`` both ways.
-It rises at the second hclk edge after the third clk_dsp edge after
+It rises at the second hclk edge after the fourth clk_dsp edge after
 ``rst_n`` falls.
 It falls at the second hclk edge after the twentieth clk_dsp edge after
 ``rst_n`` rises: the two-flop synchronizer and the 16-cycle release of the
@@ -308,11 +350,24 @@ A write answered OKAY before ``STATUS[0]`` rises, its transfer met by the
 reset, is in force after the release, since the hclk copies are sent again.
 A write that waits for the transfer path when ``STATUS[0]`` rises gets
 ERROR and changes nothing.
-No port completes a transfer while the logic behind it is in reset:
-during ``hresetn`` ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no
-transfer is taken; a transfer in the two hclk cycles after ``hresetn``
-rises waits (Writes); an access to a clk_dsp register gets ERROR until
+No port completes a transfer while the logic behind it is in reset.
+The slave's logic reads ``hresetn`` through a register of its synchronizer
+(``tceq_rst_sync``), which asserts at the first hclk edge after ``hresetn``
+falls.
+From the second hclk rising edge after ``hresetn`` falls until the slave's
+logic leaves reset, ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no
+transfer is taken; a transfer in the two hclk cycles after ``hresetn`` rises
+waits (Writes); an access to a clk_dsp register gets ERROR until
 ``STATUS[0]`` falls.
+A write whose data phase ends at the first hclk rising edge after
+``hresetn`` falls is taken whole: its copy, its transfer and, for a
+``TAPCMD``, the command and ``TAPSTS.busy``.
+A write whose data phase ``hresetn`` cuts later is not taken: its copy and
+the clk_dsp side keep their values.
+A reset port that falls inside the setup and hold window of its
+synchronizer's output register at an edge counts from that edge or from the
+next; every edge count from a reset's fall has that uncertainty of one
+edge, except the clear of ``dec_valid``, which has none.
 
 The register transfer uses a four-phase request that idles at 0, with
 payload registers that ``hresetn`` does not clear.
@@ -365,6 +420,7 @@ An entry holds the window of a marked symbol ``n``:
 each ``{Q, I}``.
 The top numbers valid symbols in pairs from ``rx_frame`` on and marks the
 second of each pair with ``smp_odd``.
+After reset the first valid symbol begins a pair.
 ``hist_valid`` rises when the oldest entry is on ``hist_data``, and a pop
 takes effect at the next top clk_half edge.
 The two prefetch entries are ``hist_data`` and the read register of the
@@ -421,7 +477,8 @@ offset   name             access  domain    bits                                
 0x010    ``LEAF0``        rw      clk_dsp   [7:0] leaf of subcarrier 0, reset 0         yes
 ...      ...              ...     ...       ...
 0x02C    ``LEAF7``        rw      clk_dsp   [7:0] leaf of subcarrier 7, reset 0         yes
-0x030    ``TAPCMD``       wo      clk_dsp   [0] save, [1] restore, [6:4] subcarrier
+0x030    ``TAPCMD``       wo      clk_dsp   [0] save, [1] restore, [6:4] subcarrier;
+                                            reads 0
 0x034    ``TAPSTS``       ro      clk_dsp   [0] busy, [1] restore of an empty leaf
 0x038    ``LEAFVLD0``     ro      clk_dsp   [31:0] leaves 0 to 31 hold a saved set
 0x03C    ``LEAFVLD1``     ro      clk_dsp   [31:0] leaves 32 to 63

@@ -86,7 +86,8 @@ Encoder
 ~~~~~~~
 
 The encoder is an 8-state rate-2/3 systematic feedback encoder with parity
-check polynomials h0 = 11, h1 = 02 and h2 = 04 (octal).
+check polynomials h0 = 11, h1 = 04 and h2 = 02 (octal, the coefficient of
+D^j on bit j).
 Its state is ``s = 4*s2 + 2*s1 + s0`` and starts at 0 after reset.
 For inputs ``u1`` and ``u0``:
 
@@ -269,6 +270,8 @@ Tap save and restore (``sc_tapio``)
 
 Taps move in ``TAPS`` beats of 56 bits, beat ``k`` for tap ``k``:
 ``{hYY[k], hYX[k], hXY[k], hXX[k]}``, each ``{im[6:0], re[6:0]}``.
+Beat ``k`` of a set is bits [56k+55:56k] of the tap store word and of
+``TAPWORD0`` to ``TAPWORD6``.
 
 1. Save: on ``tap_cmd_save`` the partition sends the FIR's current taps as
    ``TAPS`` beats on ``tap_out_data`` with ``tap_out_valid``, beat 0 first,
@@ -284,7 +287,8 @@ Taps move in ``TAPS`` beats of 56 bits, beat ``k`` for tap ``k``:
 3. A restore load cancels both LMS stages in flight and wins over a
    write-back in the same cycle.
    No accumulator update takes place at a clk_half edge up to 28 core
-   cycles after the load edge, whether the subcarrier is enabled or not.
+   cycles after the first clk_half edge at or after the FIR's load edge,
+   whether the subcarrier is enabled or not.
 4. ``sts_busy`` is high from ``tap_cmd_restore`` until the load.
 5. Every beat of a save holds the FIR taps as they stand at the save's first
    clk_half edge, whether the subcarrier adapts or not.
@@ -381,6 +385,11 @@ Enable, disable and history alignment
 
 Enable and disable of a subcarrier take effect at a pair boundary at the
 top's input registers.
+A frame start is a pair boundary, so a change waiting after an odd frame's
+last symbol takes effect with the next frame's first symbol.
+A change written while the last symbol ended a pair takes effect at once.
+``cfg_enable`` rises a clk_dsp cycle before the first symbol that the
+enable passes and falls a cycle after the last.
 A disabled subcarrier receives ``smp_valid`` low, and its history FIFO is
 flushed and held empty.
 Every marked symbol that a partition receives has exactly one history
@@ -490,9 +499,13 @@ Reset sequence
 ~~~~~~~~~~~~~~
 
 1. ``rst_n`` asserts asynchronously and is released through a two-flop
-   synchronizer on clk_dsp.
-2. ``rst_sync_n`` is low during ``rst_n`` and for 16 clk_dsp cycles after
-   its synchronized release.
+   synchronizer on clk_dsp (``tceq_rst_sync``).
+   The sequence reads the synchronizer's output register, a clk_dsp register
+   that falls at the first clk_dsp edge after ``rst_n`` falls and rises at the
+   second after it rises; no register reads ``rst_n`` or an asynchronous
+   output as data.
+2. ``rst_sync_n`` falls at the third clk_dsp edge after ``rst_n`` falls and
+   stays low for 16 clk_dsp cycles after the synchronized release.
 3. ``div_clr`` pulses for one clk_dsp cycle 8 cycles after the release.
    The dividers run during reset, so every register on a divided clock sees
    edges while its synchronous reset is asserted.
@@ -879,14 +892,53 @@ Unchanged
    1.4's hardened partition).
 4. The top's ports, clocks, resets, realignment and decisions.
 
+Repairs of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 keeps release 1.6's function, registers, tap store and partition,
+and repairs two faults of the top's RTL (``l256/repairs.patch``, applied after
+``l256/store.patch``):
+
+1. Pair boundary at a frame start (``top_in``).
+   ``lane_enable`` also takes ``reg_enable`` in a cycle in which the port
+   carries ``rx_valid`` and ``rx_frame`` (Enable, disable and history
+   alignment).
+   Releases 1.2 to 1.6 changed it only after a marked symbol: after an odd
+   frame a waiting change came after the next frame's second symbol, and
+   with frames of one symbol never.
+2. Reset synchronizer outputs (``tceq_rst_sync``, parameter
+   ``ASYNC_OUTPUT``).
+   Logic reads only outputs that are registers of their clock:
+   ``u_ahb.u_rst_sync`` and ``u_clk.u_rst_logic`` (``ASYNC_OUTPUT`` = 0),
+   asserted at the first clock edge after the reset port falls.
+   The one asynchronous output, ``u_clk.u_rst_sync`` (``rst_clear_n``),
+   reaches only the clear pins of ``dec_valid``'s eight registers.
+   In releases 1.2 to 1.6 both synchronizers' asynchronous outputs reached
+   registers as data: the slave's write commit and its copies, the reset
+   sequence, ``presented_valid`` and ``dec_valid``.
+   A reset falling inside a register's setup and hold window could split a
+   write between old and new bits, or leave ``TAPSTS.busy`` set with no
+   command sent.
+3. What the ports show of item 2 (interface, Resets): the slave's registers
+   take their reset values from the second hclk edge after ``hresetn`` falls
+   (release 1.6: the first); a write whose data phase ends at the first edge
+   is taken whole, a later one is not taken; ``rst_sync_n`` and ``STATUS[0]``
+   follow the fall of ``rst_n`` one clk_dsp edge later; the release of
+   either reset is timed as in release 1.6; ``dec_valid`` is 0 from the
+   first clk_qtr edge after ``rst_n`` falls, as before.
+4. The two new plain registers, ``u_ahb.u_rst_sync.rst_out_n`` and
+   ``u_clk.u_rst_logic.rst_out_n``, stay out of the scan chains
+   (``plan(scan_kept)``); ``dec_valid``'s registers have an asynchronous clear
+   and are in no chain.
+
 Source
 ~~~~~~
 
 The derivative is a copy, as releases 1.3 and 1.4 are: ``make l256-source``
 copies ``rtl/``, ``model/`` and ``tb/`` into ``build/l256/src`` and applies
-``eco/eco1.patch``, ``grade/g900.patch``, ``l256/l256.patch`` and
-``l256/store.patch`` (release 1.6) in that order, then writes the patched
-model's vectors of ``save_adapt``.
+``eco/eco1.patch``, ``grade/g900.patch``, ``l256/l256.patch``,
+``l256/store.patch`` (release 1.6) and ``l256/repairs.patch`` (release 1.7)
+in that order, then writes the patched model's vectors of ``save_adapt``.
 ``l256/store.patch`` changes ``tceq_tap_ram`` and ``tceq_top`` and adds the
 simulation model ``tb/models/fakeram7_256x32.sv`` (Tap store of release 1.6);
 release 1.5's ``tb/models/fakeram7_256x256.sv`` stays in the copy, unread.

@@ -1,4 +1,4 @@
-# derivative l256 (releases 1.5 and 1.6): release 1.4's partition and a new top around it, in build/l256
+# derivative l256 (releases 1.5 to 1.7): release 1.4's partition and a new top around it, in build/l256
 #   l256-layouts          release 1.4's partition (make GRADE=g900 final-sc views-sc) and the
 #                         derivative's top (make GRADE=l256 final-top)
 #   signoff-sc-l256       the partition's whole sign-off run, tceq_sc_g900

@@ -1,4 +1,4 @@
-# derivative l256 (release 1.6): the project's scripts on the derivative's top (build/l256/tceq_top)
+# derivative l256 (releases 1.6 and 1.7): the project's scripts on the derivative's top (build/l256/tceq_top)
 # around release 1.4's partition (build/g900/tceq_sc), at the grade's period. They read the final
 # outputs as they stand and never start a layout stage.
 #   reports-l256          tests/reports.mk's top reports, in build/reports/l256
@@ -6,7 +6,7 @@
 #   supply-check-l256     the committed feed points against the power stage's
 #   test-spares-l256      the spare-cell check on the derivative's placed top (tests/spares.mk)
 #   signoff-scripts-l256  the three above and the partition's drop-in, before the whole runs
-#   handoff-l256          release 1.6's hand-off in build/handoff_l256, against release 1.5's
+#   handoff-l256          release 1.7's hand-off in build/handoff_l256, against release 1.6's
 #   handoff-timing-l256   each level timed from build/handoff_l256 alone
 #   test-handoff-constraints-l256  the constraint generator refuses what its rule does not cover
 #   test-handoff-readback-l256  the read-back refuses damaged copies of build/handoff_l256
@@ -92,17 +92,17 @@ signoff-scripts-l256: l256-source
 	$(MAKE) test-dropin DROPIN_ABSTRACTS=$(L256_SC)/views DROPIN_LEVELS=tceq_sc HANDOFF_WORK=$(L256_HANDOFF_WORK)
 	$(MAKE) reports $(L256_REPORT_VARS)
 
-# release 1.6's hand-off (flow/handoff.mk): release 1.4's partition and the derivative's top, their
+# release 1.7's hand-off (flow/handoff.mk): release 1.4's partition and the derivative's top, their
 # views and constraints at the grade's period, the spare listings and the crossing table, read back,
-# in build/handoff_l256. MANIFEST.txt compares each file with release 1.5's hand-off
-# (flow/handoff/release-1.5.sums) against its expected state and reason (flow/handoff/release-1.6.expect):
-# the partition's files equal, the top's changed; the partition's abstract keeps release 1.3's outline
-# and pins (the drop-in), the top's has the derivative's outline. The top's views are made from its
-# final database as it stands (-o): the hand-off never starts a layout stage. Release 1.5's hand-off
-# against release 1.4 is make handoff-l256 at its commit 70c36c1
+# in build/handoff_l256. MANIFEST.txt compares each file with release 1.6's hand-off
+# (flow/handoff/release-1.6.sums) against its expected state and reason (flow/handoff/release-1.7.expect):
+# the partition's views equal, its constraint files and the top's files changed; the partition's abstract
+# keeps release 1.3's outline and pins (the drop-in). The top's views are made from its final database as
+# it stands (-o): the hand-off never starts a layout stage. Release 1.6's hand-off against release 1.5 is
+# make handoff-l256 at its commit 58fb8ca
 HANDOFF_L256 := build/handoff_l256
 L256_HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF_L256) HANDOFF_WORK=$(L256_HANDOFF_WORK) \
-  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.5 HANDOFF_EXPECT=flow/handoff/release-1.6.expect \
+  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.6 HANDOFF_EXPECT=flow/handoff/release-1.7.expect \
   HANDOFF_DROPIN=signoff/frozen HANDOFF_DROPIN_LEVELS=tceq_sc HANDOFF_MAKE="make handoff" \
   SC_FINAL=$(L256_SC)/final SC_VIEWS=$(L256_SC)/views SC_DB=$(L256_SC)/12_final.odb \
   TOP_FINAL=$(L256_TOP)/final TOP_VIEWS=$(L256_TOP)/views TOP_DB=$(L256_TOP)/13_final.odb \
@@ -132,22 +132,36 @@ handoff-timing-l256:
 	$(L256_HANDOFF_ENV) SIGNOFF_OUT=build/signoff/tceq_sc_g900 FINAL_DEF=$(L256_SC)/final/final.def flow/handoff/time_level.sh tceq_sc
 	$(L256_HANDOFF_ENV) SIGNOFF_OUT=build/signoff/tceq_top_l256 FINAL_DEF=$(L256_TOP)/final/final.def flow/handoff/time_level.sh tceq_top
 
-# sums of release 1.5's hand-off (flow/handoff/release-1.5.sums), which the manifest of release 1.6
-# compares with: recorded from a hand-off folder (HANDOFF_L256) once its manifest names the commit of
-# release 1.5's layouts (the clean build top-pr-11, runs record handoff-07) and every file there
-# matches its sum in that manifest, and the manifest lists every file
-HANDOFF_15_COMMIT := 6ccf43d
-HANDOFF_15_SUMS := flow/handoff/release-1.5.sums
-HANDOFF_15_NOTE := sums of the hand-off of release 1.5 (make handoff at commit $(HANDOFF_15_COMMIT) on the clean build \
-  top-pr-11, runs record handoff-07); name, sha256 of the file, sha256 without its '\#' lines
-.PHONY: handoff-sums-1.5
-handoff-sums-1.5:
-	grep -q '^# commit $(HANDOFF_15_COMMIT);' $(HANDOFF_L256)/MANIFEST.txt \
-	  || { echo "FAIL $(HANDOFF_L256)/MANIFEST.txt names no commit $(HANDOFF_15_COMMIT)"; exit 1; }
+# sums of an earlier release's hand-off (flow/handoff/release-V.sums), which a later manifest compares
+# with: recorded from a hand-off folder (HANDOFF_L256) once its manifest names the commit at which that
+# release's hand-off was made and every file there matches its sum in that manifest, and the manifest
+# lists every file. $(call record_handoff_sums,VERSION,COMMIT,NOTE)
+define record_handoff_sums
+	grep -q '^# commit $(2);' $(HANDOFF_L256)/MANIFEST.txt \
+	  || { echo "FAIL $(HANDOFF_L256)/MANIFEST.txt names no commit $(2)"; exit 1; }
 	cd $(HANDOFF_L256) && $(call manifest_sums,.) | sha256sum -c --quiet
 	test "$$($(call manifest_sums,$(HANDOFF_L256)) | wc -l)" = "$$(find $(HANDOFF_L256) -maxdepth 1 -type f ! -name MANIFEST.txt | wc -l)" \
 	  || { echo "FAIL $(HANDOFF_L256) holds a file that its manifest does not list"; exit 1; }
-	{ echo "# generated by flow/handoff/changes.py record $(HANDOFF_L256) (make handoff-sums-1.5): $(HANDOFF_15_NOTE)"; \
-	  python3 flow/handoff/changes.py record $(HANDOFF_L256); } > $(HANDOFF_15_SUMS).new
-	mv $(HANDOFF_15_SUMS).new $(HANDOFF_15_SUMS)
-	@echo "handoff-sums-1.5: $$(grep -vc '^#' $(HANDOFF_15_SUMS)) files of $(HANDOFF_L256) in $(HANDOFF_15_SUMS)"
+	{ echo "# generated by flow/handoff/changes.py record $(HANDOFF_L256) (make handoff-sums-$(1)): $(3)"; \
+	  python3 flow/handoff/changes.py record $(HANDOFF_L256); } > flow/handoff/release-$(1).sums.new
+	mv flow/handoff/release-$(1).sums.new flow/handoff/release-$(1).sums
+	@echo "handoff-sums-$(1): $$(grep -vc '^#' flow/handoff/release-$(1).sums) files of $(HANDOFF_L256) in flow/handoff/release-$(1).sums"
+endef
+
+# release 1.5's hand-off, which release 1.6's manifest compares with: make handoff at the commit of
+# release 1.5's layouts (the clean build top-pr-11, runs record handoff-07)
+HANDOFF_15_COMMIT := 6ccf43d
+HANDOFF_15_NOTE := sums of the hand-off of release 1.5 (make handoff at commit $(HANDOFF_15_COMMIT) on the clean build \
+  top-pr-11, runs record handoff-07); name, sha256 of the file, sha256 without its '\#' lines
+# release 1.6's hand-off, which release 1.7's manifest compares with: make handoff at commit 58fb8ca, the
+# last commit of release 1.6, on its layouts (partition DEF 600f74964d47, top DEF 48a6e8551023, those of
+# the clean build top-pr-12; runs record handoff-09)
+HANDOFF_16_COMMIT := 58fb8ca
+HANDOFF_16_NOTE := sums of the hand-off of release 1.6 (make handoff at commit $(HANDOFF_16_COMMIT) on release 1.6's \
+  layouts, top DEF 48a6e8551023, runs record handoff-09); name, sha256 of the file, sha256 without its '\#' lines
+.PHONY: handoff-sums-1.5 handoff-sums-1.6
+handoff-sums-1.5:
+	$(call record_handoff_sums,1.5,$(HANDOFF_15_COMMIT),$(HANDOFF_15_NOTE))
+
+handoff-sums-1.6:
+	$(call record_handoff_sums,1.6,$(HANDOFF_16_COMMIT),$(HANDOFF_16_NOTE))

@@ -1,4 +1,4 @@
-# derivative l256 (releases 1.5 and 1.6): release 1.4's function with a tap store of 256 leaves, on a copy of
+# derivative l256 (releases 1.5 to 1.7): release 1.4's function with a tap store of 256 leaves, on a copy of
 # rtl/, model/ and tb/, which stay release 1.2's (doc/specification.rst, Derivative l256)
 #   l256-source     the derivative's copy in build/l256/src: release 1.3's patch (eco/eco1.patch), the
 #                   grade's (grade/g900.patch) and the derivative's (l256/l256.patch), in that order,
