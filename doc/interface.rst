@@ -356,7 +356,8 @@ The slave's logic reads ``hresetn`` through a register of its synchronizer
 falls.
 From the second hclk rising edge after ``hresetn`` falls until the slave's
 logic leaves reset, ``ahb_readyout`` is 1 and ``ahb_resp`` is OKAY, and no
-transfer is taken; a transfer in the two hclk cycles after ``hresetn`` rises
+transfer is taken (at power-up, while the slave's registers still hold their
+start values, from the third edge); a transfer in the two hclk cycles after ``hresetn`` rises
 waits (Writes); an access to a clk_dsp register gets ERROR until
 ``STATUS[0]`` falls.
 A write whose data phase ends at the first hclk rising edge after
