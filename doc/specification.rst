@@ -955,7 +955,7 @@ Bench of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's top bench keeps release 1.4's 12 runs, sign-off's limit,
-and extends four of them; no check of release 1.4 is removed or weakened.
+and extends five of them (four in release 1.5, ``reenable`` in release 1.7); no check of release 1.4 is removed or weakened.
 Every new check runs with samples flowing.
 
 =============  ==================================================================
@@ -971,6 +971,14 @@ every run      ``LEAF0`` to ``LEAF7`` and ``LEAFVLD2`` to ``LEAFVLD7`` read 0 at
                E4: every leaf valid bit set, word by word, with all eight words
                read after each word, and two leaves of the fill restored;
                ``LEAF1`` written 0xFFFFFFC1 reads 0xC1
+``reenable``   release 1.7: after release 1.4's checks, the frames checks on run
+               ``limits``' coded stream at frozen reset taps: F1 frames of one
+               symbol, every subcarrier disabled, ``ENABLE`` 0xFF: each delivers
+               a word within 46 clk_dsp cycles of the write; F2 all decoding,
+               frames of one symbol, ``ENABLE`` 0: each stops within 10; F3 frames
+               of 1 to 7 symbols and 12 random masks at random points; F4 each
+               enable governs from a symbol within 5 cycles of its write, and
+               every run of words equals the transmitted bits
 ``reset_dsp``  two resets of ``rst_n`` alone after saves to leaves 0xC3 and
                0x85: the valid bits clear, ``LEAF`` bits [7:6] are kept and in
                force; in the first hclk cycle a ``LEAFVLD6`` read, then a
@@ -1045,3 +1053,7 @@ fault                           change                                          
 ``leafvld_okay_in_reset``       ``LEAFVLD2`` to ``LEAFVLD7`` answer OKAY while  ``reset_dsp`` (first cycle)
                                 the clk_dsp side is in reset
 ==============================  ==============================================  =================================
+
+Release 1.7's fault ``enable_frame_start_ignored``, planted in ``l256/repairs.patch``, restores
+release 1.6's ``lane_enable_next`` in ``top_in``; it fails run ``reenable`` at its frames check F1
+(no word within 46 clk_dsp cycles of an enable with frames of one symbol).
