@@ -86,17 +86,17 @@ tceq_top_g900,timed_endpoints,29453
 tceq_top_g900,wire_length_um,345483
 tceq_top_l256,bench_cycles,7181
 tceq_top_l256,bench_decoded_mbps,50450
-tceq_top_l256,cell_area_um2,3451.41
+tceq_top_l256,cell_area_um2,3505.78
 tceq_top_l256,core_area_um2,14774.2
 tceq_top_l256,die_area_um2,67957.3
-tceq_top_l256,energy_pj_per_bit,3.38883
+tceq_top_l256,energy_pj_per_bit,3.38786
 tceq_top_l256,excepted_endpoints,3494
 tceq_top_l256,exceptions,15
-tceq_top_l256,hold_slack_ns,0.005535
+tceq_top_l256,hold_slack_ns,0.004883
 tceq_top_l256,max_delays_ns,11.11
 tceq_top_l256,period_ns,1.11
-tceq_top_l256,power_mw,170.966
-tceq_top_l256,setup_slack_ns,0.085401
-tceq_top_l256,synth_cells,16270
-tceq_top_l256,timed_endpoints,32590
-tceq_top_l256,wire_length_um,389251
+tceq_top_l256,power_mw,170.917
+tceq_top_l256,setup_slack_ns,0.099613
+tceq_top_l256,synth_cells,16290
+tceq_top_l256,timed_endpoints,32584
+tceq_top_l256,wire_length_um,384321
