@@ -81,6 +81,13 @@ signoff-sc-09   tceq_sc   whole sign-off   +130.7      +4.3        0         0 j
 signoff-top-09  tceq_top  whole sign-off   +85.4       +5.5        0         0 judged   3,451.4   SIGNOFF PASS
 handoff-08      both      hand-off         -           -           -         -          -         1.6 views
 ci-05           -         make ci          -           -           -         -          -         11.6 min
+l256-04         tceq_top  whole sign-off   +99.6       +4.9        0         0 judged   3,505.8   reset crossings
+                                                                                                  named again
+top-pr-13       both      clean build      +99.6       +4.9        0         0 judged   3,505.8   release 1.7
+signoff-sc-10   tceq_sc   whole sign-off   +130.7      +4.3        0         0 judged   3,511.1   SIGNOFF PASS
+signoff-top-10  tceq_top  whole sign-off   +99.6       +4.9        0         0 judged   3,505.8   SIGNOFF PASS
+handoff-09      both      hand-off         -           -           -         -          -         1.7 views
+ci-06           -         make ci          -           -           -         -          -         14.5 min
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
