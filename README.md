@@ -1,10 +1,10 @@
 # Hartebeest-TCEQ
 
-Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz; release 1.4 is its 900 MHz speed grade g900 (clk_dsp at 1.110 ns), and releases 1.5 and 1.6 the derivative l256 of that grade, a hub for up to 256 leaves.
+Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz; release 1.4 is its 900 MHz speed grade g900 (clk_dsp at 1.110 ns), and releases 1.5 to 1.7 the derivative l256 of that grade, a hub for up to 256 leaves.
 Each subcarrier carries one leaf's 0.8 GBd dual-polarization 16QAM, trellis-coded at 7 bits per 4D symbol.
 A partition `tceq_sc` (2x2 complex T/2 FIR, 4D subset metrics, 8-state radix-4 Viterbi decoder, delayed LMS on the 400 MHz clock) is hardened once and placed eight times in the top `tceq_top`, which holds the sample history and tap store in SRAM macros (17 in the base and the grade, 24 in release 1.6's derivative), the 800-to-200 MHz gearbox, the dividers and the AHB-Lite register slave.
 
-<img src="runs/top-pr-12-top.png" width="300" alt="routed top of release 1.6: eight partitions in two rows around an SRAM spine 65.6 um tall, the history pairs in two tiers at their partitions' pins, the tap store's eight 256x32 in four pairs between them; supply grid left out"> <img src="runs/top-pr-12-placed.png" width="300" alt="placed top of release 1.6 before the clock tree: the 24 SRAMs of the spine, history pairs above and below, the store's pairs between their columns"> <img src="runs/top-pr-10-sc.png" width="140" alt="routed partition of releases 1.4 to 1.6">
+<img src="runs/top-pr-13-top.png" width="300" alt="routed top of release 1.7: eight partitions in two rows around an SRAM spine 65.6 um tall, the history pairs in two tiers at their partitions' pins, the tap store's eight 256x32 in four pairs between them; supply grid left out"> <img src="runs/top-pr-13-placed.png" width="300" alt="placed top of release 1.7 before the clock tree: the 24 SRAMs of the spine, history pairs above and below, the store's pairs between their columns"> <img src="runs/top-pr-10-sc.png" width="140" alt="routed partition of releases 1.4 to 1.6">
 
 The documents are in `doc/`: the specification, the interface, the floorplan and clocking plan, the design review and the integration notes.
 The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists the runs.
@@ -13,6 +13,7 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 | release | commit | layouts | sign-off runs |
 |---|---|---|---|
+| 1.7 | the commit that adds this row (code of f1adaa5) | clean build top-pr-13 (`make signoff` at commit f1adaa5): release 1.6 with `l256/repairs.patch`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF fbda3aaf30db) | `runs/signoff-sc-10.txt`, `runs/signoff-top-10.txt`; release bars `runs/release-1.7-sc.txt`, `runs/release-1.7-top.txt` |
 | 1.6 | 9ed1d7d | clean build top-pr-12 (`make signoff` at commit 6ae0c67): the derivative l256 with the tap store in eight `fakeram7_256x32`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF 48a6e8551023) | `runs/signoff-sc-09.txt`, `runs/signoff-top-09.txt`; release bars `runs/release-1.6-sc.txt`, `runs/release-1.6-top.txt` |
 | 1.5 | 70c36c1 | clean build top-pr-11 (`make signoff` at commit 6ccf43d): the derivative l256 with one `fakeram7_256x256`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF c5cbd75333a9) | `runs/signoff-sc-08.txt`, `runs/signoff-top-08.txt`; release bars `runs/release-1.5-sc.txt`, `runs/release-1.5-top.txt` |
 | 1.4 | c25ccf1 | clean build top-pr-10 (`make signoff` at commit 824b260): the speed grade g900, both levels new at 1.110 ns; partition DEF 600f74964d47, top DEF 708cdb6487aa | `runs/signoff-sc-07.txt`, `runs/signoff-top-07.txt`; release bars `runs/release-1.4-sc.txt`, `runs/release-1.4-top.txt` |
@@ -26,11 +27,47 @@ Releases are named by commit; this repository has no remote, and a clone holds n
 To tag them in a clone: `git tag v1.6 9ed1d7d`, `git tag v1.5 70c36c1`, `git tag v1.4 c25ccf1`, `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
 
 How each release is rebuilt:
-1. 1.6: `make signoff`, then `make release` and `make handoff`, at its commit or later (release 1.4's partition in `build/g900`, the derivative's top in `build/l256`).
+1. 1.7: `make signoff`, then `make release` and `make handoff`, at its commit or later (release 1.4's partition in `build/g900`, the derivative's top in `build/l256`).
+1. 1.6: at its commit 9ed1d7d, the same targets (`l256/repairs.patch` is not there).
 2. 1.5: at its commit 70c36c1, `make signoff`, `make release` and `make handoff` (the same targets, with the 256x256 store; `l256/store.patch` is not there).
 3. 1.4: `make signoff-release14` and `make release-1.4`, at release 1.5's commit or later; `make g900-check` rebuilds both levels and holds their final DEF and GDS to the sums of top-pr-10 (it passed at commit 4f40151, after release 1.6's flow changes, in 9.2 min).
 4. 1.3: at its commit dc63140, `make signoff`; its sequence is no longer in the Makefile (it rebuilt release 1.2's layouts and ran the ECO on them, which no later release needs).
 5. 1.2 from 9002b72, 1.1 from 7ad71f5, 1.0 from ac90e7c; release 1.2's configurations, `signoff/tceq_sc.toml` and `signoff/tceq_top.toml`, stay runnable on its layouts (`make signoff-sc signoff-top`).
+
+## Release 1.7
+
+Release 1.7 repairs three faults of release 1.6 and changes nothing else (specification, Derivative l256, Repairs of release 1.7; design review R1 to R5).
+`make signoff` on the clean build top-pr-13 (fresh clone at commit f1adaa5, 35.5 min) gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and `tceq_top_l256` (30 checks); `make release` on the same layouts gives SIGNOFF PASS at both (30 and 32 checks), lock and record passing; its hand-off is `runs/handoff-09.rst`.
+
+What changed, and why:
+1. Pair boundary at a frame start (`top_in`, in `l256/repairs.patch`): `lane_enable` also takes `reg_enable` when the port carries `rx_valid` and `rx_frame`. With frames of one symbol release 1.6 never applied an ENABLE write, and after any odd frame it applied a change one symbol late. Test: the frames checks F1 to F4 in bench run `reenable` (sign-off takes twelve runs at most); fault `enable_frame_start_ignored` fails it.
+2. Reset synchronizer outputs: `tceq_rst_sync` takes `ASYNC_OUTPUT`; the AHB slave (`u_ahb.u_rst_sync`) and the reset sequence (`u_clk.u_rst_logic`) read plain output registers of their clock; the one asynchronous output (`u_clk.u_rst_sync`, `rst_clear_n`) reaches only the clear pins of `dec_valid`'s eight registers, so `dec_valid` is still 0 from the first clk_qtr edge. A write whose data phase ends at the first hclk edge after `hresetn` falls is taken whole; a later one is not taken. The slave's outputs are 1 and OKAY from the second hclk edge after `hresetn` falls (the third at power-up from random values); `rst_sync_n` and `STATUS[0]` follow the fall of `rst_n` one clk_dsp edge later than release 1.6. Test: `make test-reset-sync` (in CI) fails on release 1.6's copy with 28 registers and passes on release 1.7's. The floorplan stage keeps the two plain synchronizer outputs out of the chains (`plan(scan_kept)`); the reset crossings name the first stages.
+3. Hand-off constraints: `flow/handoff/constraints.tcl` writes every value derived from the core period as a figure, with no test of the environment; the read-back sources each file without `TCEQ_DSP_PERIOD_PS` and refuses a clock off the grade's period (`make test-handoff-readback-l256`, 6 of 6 refused). The hand-off compares with release 1.6's (`flow/handoff/release-1.6.sums`, `flow/handoff/release-1.7.expect`).
+4. Documents: the specification, the interface and the integration notes state the repaired behaviour and close the gaps of the documents' review (encoder polynomials h1 = 04 and h2 = 02, beat format, `TAPCMD` reads 0, read wait states, the first pair after reset, a change at a boundary already reached, the restore's hold, latencies of a write and of a `TAPCMD`, both resets' overlap, `dec_phase` in reset, `ahb_readyout` in `hresetn`).
+
+State of release 1.7 (top-pr-13; signoff-sc-10, signoff-top-10; `runs/top-pr-13.rst`):
+
+| target | release 1.7 | release 1.6 (top-pr-12) |
+|---|---|---|
+| sign-off | SIGNOFF PASS at both levels from one clean build; release bars PASS | the same |
+| top setup / scan outputs / hold (SS / SS / FF) | +99.6 ps (`rx_data[153]`) / +245.1 ps / +4.9 ps | +85.4 / +190.6 / +5.5 ps |
+| recovery / removal at `dec_valid`'s clear pins | +395.9 ps SS / +13.8 ps FF | - |
+| power, energy per bit (TT, goal 3.4435) | 170.92 mW, 3.3879 pJ/bit | 170.97 mW, 3.3888 pJ/bit |
+| die, utilization | 67,957 um2; 51.9% at the floorplan, 55.8% final | 67,957 um2; 51.8%, 55.5% |
+| IR drop (1.2% top share) | VDD 0.919%, VSS 0.847% | 0.919%, 0.872% |
+| flat timing, clock report, crossings, area, scan flush | 56/56, 34/34 (skew 88.4 ps worst), 36/36, 14/14, 37/37 | 56/56, 34/34 (89.5 ps), 36/36, 14/14, 37/37 |
+| bench, coverage, mutants, faults, gatesim | 12 of 12 runs; 794/794 lines, 323/323 branches; 28 of 30; 9 of 9; 24 of 24 | 12; 787/787, 320/320; 28 of 30; 8 of 8 |
+| SLVT share; chip instances | 6.1%; 216,463 | 6.5%; 215,822 |
+| hold buffers at the top (release 1.2's aim 1,500) | 1,510: 10 over the aim, not diagnosed | 1,132 |
+| hand-off | 29 of 29 as expected; read-back at 1,110 ps with no variable | constraint files at 1,250 ps without the variable |
+
+Open in release 1.7:
+1. Hold buffers 1,510 against release 1.2's own aim of 1,500; the hold census of top-pr-13 was not run.
+2. Design review R5: from a random start (`+verilator+rand+reset+2 +verilator+seed+4`, run `reset_ahb`), the bench's `hresetn` monitor fails at power-up, since `ahb_readyout` settles at the third hclk edge; seeds 1 to 3 and 5 pass, and sign-off's runs and its random starts pass. The monitor, an existing check, is unchanged; the interface states the third edge at power-up.
+3. The integration notes' section on the derivative and the interface's derivative section still describe releases 1.5 and 1.6; release 1.7's differences stand in the specification (Repairs of release 1.7) and in the main sections of the interface.
+4. `constraints/tceq_top.func.sdc` says that `rst_n` and `hresetn` reach only the synchronizers' clear pins: true of release 1.7, not of release 1.4's top, which the same file constrains (its faults stand; design review R2, R3).
+5. Release 1.6's open items stand (SRAM-pin skew against release 1.2's aim of 80 ps, global-route overflow edges with free tracks, slice 7's unused bits, Verilator's warning-level `$fatal`, the inherited items).
+6. CI passed at 4b96021 (runs record ci-06); later commits change documents and records only, and CI was not run on them.
 
 ## Release 1.6
 
@@ -51,9 +88,9 @@ What changed from release 1.5, and why:
 10. Project scripts: the area report takes the store's macro count (`TOP_STORE_COUNT`), the floorplan check the derivative's spine and 24 SRAMs; `make handoff` compares with release 1.5's hand-off (`flow/handoff/release-1.5.sums`, recorded by `make handoff-sums-1.5`) against `flow/handoff/release-1.6.expect`.
 11. Plan and review: the floorplan document's derivative section for release 1.6, with release 1.5's plan kept as its record; design review rows M1 to M11 from a review with no part in the plan, and P1 to P4.
 
-## State
+## State of release 1.6
 
-The figures come from the clean build top-pr-12 (`runs/top-pr-12.rst`): `make signoff` at commit 6ae0c67 from a fresh clone with an empty build folder, 29.4 min, whose whole sign-off runs are `runs/signoff-sc-09.txt` and `runs/signoff-top-09.txt` (layouts: partition DEF sha256 600f74964d47, release 1.4's; top DEF 48a6e8551023). Release 1.5's column is its clean build top-pr-11, release 1.4's top-pr-10. Later commits change documents, records, the pictures' make target and CI only; release 1.6 is commit 9ed1d7d.
+Release 1.7's state is in its section above. The figures below come from the clean build top-pr-12 (`runs/top-pr-12.rst`): `make signoff` at commit 6ae0c67 from a fresh clone with an empty build folder, 29.4 min, whose whole sign-off runs are `runs/signoff-sc-09.txt` and `runs/signoff-top-09.txt` (layouts: partition DEF sha256 600f74964d47, release 1.4's; top DEF 48a6e8551023). Release 1.5's column is its clean build top-pr-11, release 1.4's top-pr-10. Later commits change documents, records, the pictures' make target and CI only; release 1.6 is commit 9ed1d7d.
 Sign-off is the machine's `signoff` command; only SIGNOFF PASS is signed off.
 
 **Signed off:** the partition, `tceq_sc_g900`, and the derivative's top, `tceq_top_l256`.
@@ -193,15 +230,15 @@ make ci
 It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256`, the store's refusal of a wrong leaf count (`test-store-leaves`) and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
-`.ci/run` passed on a fresh clone of release 1.6's commit 9ed1d7d with an empty `HOME` in 804 s (13.4 min), and on commit 6ae0c67, its last code change, in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
+`.ci/run` passed on a fresh clone of commit 4b96021 (release 1.7's code) with an empty `HOME` in 872 s (14.5 min, runs record ci-06); on release 1.6's commit 9ed1d7d in 804 s (13.4 min), and on commit 6ae0c67, its last code change, in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
 The derivative's placed top is checked against its floorplan in `make signoff` (`test-floorplan-l256`), not in CI: it needs release 1.4's partition views, which CI does not build.
 
 ## Build, sign off and hand off
 
 1. Make `build/` a link to a folder of your own (it is not committed).
-2. `make signoff`: release 1.6. Release 1.4's partition in `build/g900` and the derivative's top in `build/l256` (`make l256-layouts`); the project's scripts on them (`make signoff-scripts-l256`: supply feed points, spare cells, the floorplan check, the partition's drop-in, `make reports-l256`); then the whole sign-off runs of `tceq_sc_g900` and `tceq_top_l256`, each after its frozen start in `build/frozen`, which record their figures in `runs/signoff.csv`. 29.4 min on 8 threads (top-pr-12).
+2. `make signoff`: release 1.7. Release 1.4's partition in `build/g900` and the derivative's top in `build/l256` (`make l256-layouts`); the project's scripts on them (`make signoff-scripts-l256`: supply feed points, spare cells, the floorplan check, the partition's drop-in, `make reports-l256`); then the whole sign-off runs of `tceq_sc_g900` and `tceq_top_l256`, each after its frozen start in `build/frozen`, which record their figures in `runs/signoff.csv`. 35.5 min on 8 threads (top-pr-13).
 3. `make release`: the release bars on `tceq_sc_g900` and `tceq_top_l256`.
-4. `make handoff`: the views of both levels of release 1.6 with stand-alone constraints at the grade's period, the spare-cell listings and the crossing table in `build/handoff_l256/`, read back; `MANIFEST.txt` lists them and says which equal release 1.5's (`flow/handoff/release-1.5.sums`). `make handoff-timing` times each level from those files alone.
+4. `make handoff`: the views of both levels of release 1.7 with stand-alone constraints at the grade's period, the spare-cell listings and the crossing table in `build/handoff_l256/`, read back; `MANIFEST.txt` lists them and says which equal release 1.6's (`flow/handoff/release-1.6.sums`, against `flow/handoff/release-1.7.expect`). `make handoff-timing` times each level from those files alone.
 5. `make signoff-release14`, `make release-1.4`, `make handoff-1.4`, `make g900-check`: release 1.4's sequence, release bars, hand-off and its rebuild against its sums; `make signoff-sc signoff-top`: release 1.2's configurations on its layouts.
 6. `make g900-k2-corners`, `make g900-k2-trial-top`: design review K2's measurement and the trial of hold at FF alone (runs record g900-03); `make picture-g900`, `make picture-l256`: the pictures of the layouts. `make test-frozen-start`: sign-off's frozen check on both starts, on a start with a pin moved by 0.1 um and on the top's start with the derivative's keeps (3.0 min at 4 threads).
 7. `make eco1-logic-diff`, `make picture-eco1`: release 1.3's ECO (runs record eco-02); `make diagnosis`: hold buffers, power and area by class on release 1.2's layouts (runs record rec-01); `make handoff-sums-1.5`: the sums of release 1.5's hand-off, from a hand-off folder of top-pr-11's layouts.
