@@ -479,7 +479,8 @@ Rules for the chip:
    check no removal.
 2. ``clk_dsp`` runs through ``rst_n``: the dividers and the synchronous
    resets behind the synchronizer need its edges.
-3. While ``hresetn`` is low, ``ahb_trans`` is IDLE (AHB-Lite).
+3. ``hresetn`` must stay low for two hclk cycles or more.
+   While ``hresetn`` is low, ``ahb_trans`` is IDLE (AHB-Lite).
    The master's reset covers the block's ``hresetn``, or the master holds
    IDLE.
    From the second hclk rising edge after ``hresetn`` falls until the slave's

@@ -351,6 +351,7 @@ reset, is in force after the release, since the hclk copies are sent again.
 A write that waits for the transfer path when ``STATUS[0]`` rises gets
 ERROR and changes nothing.
 No port completes a transfer while the logic behind it is in reset.
+``hresetn`` must stay low for two hclk cycles or more.
 The slave's logic reads ``hresetn`` through a register of its synchronizer
 (``tceq_rst_sync``), which asserts at the first hclk edge after ``hresetn``
 falls.
