@@ -23,8 +23,8 @@ include l256/scripts.mk
 include l256/l256.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-flow signoff signoff-release14 signoff-sc signoff-top early-top-synth lock model-selftest \
-  divider-phase function-sc function-sc-eco1 function-g900 function-top units registers release release-1.4
+.PHONY: help ci ci-flow signoff signoff-release18 signoff-sc signoff-top early-top-synth lock model-selftest \
+  divider-phase function-sc function-sc-eco1 function-g900 function-top units registers release release-1.8
 
 help:
 	@echo "partition: synth-sc floorplan-sc scan-swap-sc power-sc global-place-sc scan-stitch-sc place-sc"
@@ -37,7 +37,8 @@ help:
 	@echo "           l256-source l256-layouts signoff-scripts-l256 reports-l256 signoff-sc-l256 signoff-top-l256"
 	@echo "checks:    ci-flow (synthesis to placement repair, equivalence, floorplan test, early sign-off)"
 	@echo "release:   signoff (release 1.7: release 1.4's partition, the derivative's top, its scripts, then both whole"
-	@echo "           runs), release, handoff; signoff-release14, release-1.4 and g900-check (release 1.4 rebuilt to its sums)"
+	@echo "           runs), release, handoff; signoff-release18, release-1.8, handoff-1.8 and g900-check (release 1.8,"
+	@echo "           the grade g900 with the repairs, and its rebuild to its sums)"
 
 # what CI runs: the lock, both levels' design, bench, coverage and mutants, the model's self-test,
 # the unit benches, the divider-phase check, and the partition to placement repair with its proofs and early checks;
@@ -79,12 +80,17 @@ function-sc-eco1: eco1-source
 	$(SIGNOFF) run signoff/tceq_sc_eco1.toml -j $(CI_STEP_THREADS) --only lock,design,bench,coverage,mutants --out build/ci/function_sc_eco1
 	$(MAKE) test-eco1-bench
 
-# release 1.4's grade configurations: lock and design of both levels on the grade's copy, and the
-# partition's run of design review K1 at both core periods
+# the grade's configurations (release 1.8): lock and design of both levels on the grade's copy, the top's
+# bench, the partition's run of design review K1 at both core periods, the bench checks of the repairs
+# against release 1.4's RTL (test-g900-repairs-bench), and the reset-synchronizer check on the copy and
+# its refusal of release 1.4's copy (tests/reset_sync.mk)
 function-g900: g900-source
 	$(SIGNOFF) run signoff/tceq_sc_g900.toml -j $(CI_STEP_THREADS) --only lock,design --out build/ci/function_sc_g900
-	$(SIGNOFF) run signoff/tceq_top_g900.toml -j $(CI_STEP_THREADS) --only lock,design --out build/ci/function_top_g900
+	$(SIGNOFF) run signoff/tceq_top_g900.toml -j $(CI_STEP_THREADS) --only lock,design,bench --out build/ci/function_top_g900
 	$(MAKE) test-g900-k1
+	$(MAKE) test-g900-repairs-bench
+	$(MAKE) test-reset-sync-g900
+	$(MAKE) test-reset-sync-refuse-g900
 
 # sign-off of release 1.7, the derivative l256 (l256/l256.mk), in three steps that each stop make
 # non-zero on a miss:
@@ -101,15 +107,16 @@ signoff:
 # the release bars of release 1.7 (tceq_sc_g900 and tceq_top_l256), against the committed figures
 release: release-l256
 
-# sign-off of release 1.4, the speed grade g900 (grade/g900.mk): both levels' layouts at the grade's
-# period in build/g900, the project's scripts on them (signoff-scripts-g900), then both whole runs
-signoff-release14:
+# sign-off of release 1.8, the speed grade g900 with the repairs (grade/g900.mk): both levels' layouts at
+# the grade's period in build/g900 (the partition release 1.4's), the project's scripts on them
+# (signoff-scripts-g900), then both whole runs
+signoff-release18:
 	$(MAKE) g900-layouts
 	$(MAKE) signoff-scripts-g900
 	$(MAKE) signoff-sc-g900 signoff-top-g900
 
-# the release bars of release 1.4
-release-1.4: release-g900
+# the release bars of release 1.8
+release-1.8: release-g900
 
 # the whole runs write their figures to runs/signoff.csv (--record), which is committed after them
 signoff-sc: final-sc views-sc

@@ -118,8 +118,12 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks {clk_dsp c
 # clk_dsp to hclk: no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks {clk_dsp clk_half clk_qtr}] -to [get_clocks hclk]
 
-# asynchronous resets: asserted at any time, released through tceq_rst_sync on their clock
-# rst_n and hresetn reach only the synchronizers' clear pins: bound to one core period
+# asynchronous resets: asserted at any time, released through tceq_rst_sync on their clock; rst_n and
+# hresetn reach the synchronizers' clear pins: bound to one core period. In the tops of releases 1.7 and
+# 1.8 that is all they reach, and past those clear pins only the clear pins of dec_valid's registers
+# (specification, Repairs of the top). In the tops of releases 1.2 and 1.3, which this file also
+# constrains, the synchronizers' asynchronous outputs go on to data pins as well, and the hold checks of
+# those paths from the ports fall with the false path below
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
 # rst_n and hresetn: no removal check on an asynchronous assertion
 set_false_path -hold -from $reset_inputs

@@ -3,6 +3,10 @@ Hartebeest-TCEQ interface
 
 This is what is seen at the ports and registers of ``tceq_top`` and of the
 partition ``tceq_sc``.
+It describes the tops of release 1.8 (speed grade g900) and release 1.7
+(derivative l256, with the differences in Derivative l256); the tops of
+releases 1.2 to 1.6 differ at a frame start and at the reset ports as the
+specification's Repairs of the top states.
 Budgets are in mode ``func`` and count from the mean clock arrival at the
 registers.
 
@@ -439,9 +443,10 @@ Derivative l256
 
 Release 1.5, the derivative l256, is a hub for up to 256 leaves.
 It is release 1.4 (speed grade g900, ``clk_dsp`` at 1.110 ns) with a
-larger tap store and the registers that its size touches.
+larger tap store and the registers that its size touches; release 1.7 adds
+the repairs of the top, which release 1.8 adds to the grade.
 The top's ports, the partition and its ports, the clocks, the commands and
-every register not named below are release 1.4's.
+every register not named below are release 1.4's (and 1.8's).
 
 Leaf count
 ~~~~~~~~~~

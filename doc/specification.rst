@@ -463,7 +463,7 @@ the release that it grades.
 grade      release   ``clk_dsp``         ``clk_half``  ``clk_qtr``  ``hclk``  decoded per block
 =========  ========  ==================  ============  ===========  ========  ==================
 (none)     1.0-1.3   1.25 ns, 800 MHz    2.5 ns        5.0 ns       4.0 ns    44.8 Gb/s
-g900       1.4       1.110 ns, 900 MHz   2.220 ns      4.440 ns     4.0 ns    50.45 Gb/s
+g900       1.4, 1.8  1.110 ns, 900 MHz   2.220 ns      4.440 ns     4.0 ns    50.45 Gb/s
 =========  ========  ==================  ============  ===========  ========  ==================
 
 1. At g900 each leaf runs at 0.9 GBd.
@@ -481,6 +481,8 @@ g900       1.4       1.110 ns, 900 MHz   2.220 ns      4.440 ns     4.0 ns    50
 5. Shift mode stays at 100 MHz.
 6. The func constraints take the grade's core period in picoseconds from the environment
    variable ``TCEQ_DSP_PERIOD_PS``; without it they give 1,250 ps.
+7. Release 1.8 is release 1.4 with the repairs of the top (Repairs of the top); its partition
+   is release 1.4's.
 
 Dividers
 ~~~~~~~~
@@ -768,6 +770,64 @@ The entries themselves differ after a clear, so the register check
 ``survivor_clear`` holds "path metrics and survivors are 0 after reset" for
 the survivors and shows all three mutants (Bench, Register checks).
 
+Repairs of the top
+------------------
+
+Releases 1.7 (the derivative l256) and 1.8 (the speed grade g900) repair two
+faults of the top's RTL in ``grade/repairs.patch``, applied after
+``l256/store.patch`` in the derivative's copy and after ``grade/g900.patch`` in
+the grade's; each release keeps everything else of the release before it
+(1.6 and 1.4):
+
+1. Pair boundary at a frame start (``top_in``).
+   ``lane_enable`` also takes ``reg_enable`` in a cycle in which the port
+   carries ``rx_valid`` and ``rx_frame`` (Enable, disable and history
+   alignment).
+   Releases 1.2 to 1.6 changed it only after a marked symbol: after an odd
+   frame a waiting change came after the next frame's second symbol, and
+   with frames of one symbol never.
+2. Reset synchronizer outputs (``tceq_rst_sync``, parameter
+   ``ASYNC_OUTPUT``).
+   Logic reads only outputs that are registers of their clock:
+   ``u_ahb.u_rst_sync`` and ``u_clk.u_rst_logic`` (``ASYNC_OUTPUT`` = 0),
+   asserted at the first clock edge after the reset port falls.
+   The one asynchronous output, ``u_clk.u_rst_sync`` (``rst_clear_n``),
+   reaches only the clear pins of ``dec_valid``'s eight registers.
+   In releases 1.2 to 1.6 both synchronizers' asynchronous outputs reached
+   registers as data: the slave's write commit and its copies, the reset
+   sequence, ``presented_valid`` and ``dec_valid``.
+   A reset falling inside a register's setup and hold window could split a
+   write between old and new bits, or leave ``TAPSTS.busy`` set with no
+   command sent.
+3. What the ports show of item 2 (interface, Resets): the slave's registers
+   take their reset values from the second hclk edge after ``hresetn`` falls
+   (releases 1.2 to 1.6: the first); a write whose data phase ends at the
+   first edge is taken whole, a later one is not taken; ``rst_sync_n`` and
+   ``STATUS[0]`` follow the fall of ``rst_n`` one clk_dsp edge later; the
+   release of either reset is timed as before; ``dec_valid`` is 0 from the
+   first clk_qtr edge after ``rst_n`` falls, as before.
+4. The two new plain registers, ``u_ahb.u_rst_sync.rst_out_n`` and
+   ``u_clk.u_rst_logic.rst_out_n``, stay out of the scan chains
+   (``plan(scan_kept)``); ``dec_valid``'s registers have an asynchronous clear
+   and are in no chain.
+5. Tests: each top's bench runs the frames checks F1 to F4 in run
+   ``reenable`` (Bench of the derivative; ``grade/repairs_bench.patch`` and
+   ``l256/repairs.patch``); the grade's bench also runs the cut checks in run
+   ``reset_ahb``: writes of ``LEAF1``, ``ENABLE`` and a ``TAPCMD`` save whose
+   data phase ends at the first hclk edge after ``hresetn`` falls (0.2, 2.0
+   and 3.8 ns after the address phase's edge, held 3, 4 and 6 hclk cycles)
+   are taken whole.
+   ``make test-g900-repairs-bench`` shows both runs failing on release 1.4's
+   RTL by those checks and passing on release 1.8's; ``make
+   test-reset-sync-g900`` and ``test-reset-sync-refuse-g900`` show the
+   structural check passing on release 1.8's RTL and failing on release
+   1.4's with 28 registers.
+   Faults planted in ``grade/repairs.patch`` (``grade/faults/``):
+   ``enable_frame_start_ignored`` (release 1.4's and 1.6's line in
+   ``top_in``) fails run ``reenable`` in both tops; ``ahb_reset_read_async``
+   (the slave reads its synchronizer's asynchronous output) fails run
+   ``reset_ahb`` in the grade's.
+
 Derivative l256
 ---------------
 
@@ -892,53 +952,15 @@ Unchanged
    1.4's hardened partition).
 4. The top's ports, clocks, resets, realignment and decisions.
 
-Repairs of release 1.7
-~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.7 keeps release 1.6's function, registers, tap store and partition,
-and repairs two faults of the top's RTL (``l256/repairs.patch``, applied after
-``l256/store.patch``):
-
-1. Pair boundary at a frame start (``top_in``).
-   ``lane_enable`` also takes ``reg_enable`` in a cycle in which the port
-   carries ``rx_valid`` and ``rx_frame`` (Enable, disable and history
-   alignment).
-   Releases 1.2 to 1.6 changed it only after a marked symbol: after an odd
-   frame a waiting change came after the next frame's second symbol, and
-   with frames of one symbol never.
-2. Reset synchronizer outputs (``tceq_rst_sync``, parameter
-   ``ASYNC_OUTPUT``).
-   Logic reads only outputs that are registers of their clock:
-   ``u_ahb.u_rst_sync`` and ``u_clk.u_rst_logic`` (``ASYNC_OUTPUT`` = 0),
-   asserted at the first clock edge after the reset port falls.
-   The one asynchronous output, ``u_clk.u_rst_sync`` (``rst_clear_n``),
-   reaches only the clear pins of ``dec_valid``'s eight registers.
-   In releases 1.2 to 1.6 both synchronizers' asynchronous outputs reached
-   registers as data: the slave's write commit and its copies, the reset
-   sequence, ``presented_valid`` and ``dec_valid``.
-   A reset falling inside a register's setup and hold window could split a
-   write between old and new bits, or leave ``TAPSTS.busy`` set with no
-   command sent.
-3. What the ports show of item 2 (interface, Resets): the slave's registers
-   take their reset values from the second hclk edge after ``hresetn`` falls
-   (release 1.6: the first); a write whose data phase ends at the first edge
-   is taken whole, a later one is not taken; ``rst_sync_n`` and ``STATUS[0]``
-   follow the fall of ``rst_n`` one clk_dsp edge later; the release of
-   either reset is timed as in release 1.6; ``dec_valid`` is 0 from the
-   first clk_qtr edge after ``rst_n`` falls, as before.
-4. The two new plain registers, ``u_ahb.u_rst_sync.rst_out_n`` and
-   ``u_clk.u_rst_logic.rst_out_n``, stay out of the scan chains
-   (``plan(scan_kept)``); ``dec_valid``'s registers have an asynchronous clear
-   and are in no chain.
-
 Source
 ~~~~~~
 
 The derivative is a copy, as releases 1.3 and 1.4 are: ``make l256-source``
 copies ``rtl/``, ``model/`` and ``tb/`` into ``build/l256/src`` and applies
 ``eco/eco1.patch``, ``grade/g900.patch``, ``l256/l256.patch``,
-``l256/store.patch`` (release 1.6) and ``l256/repairs.patch`` (release 1.7)
-in that order, then writes the patched model's vectors of ``save_adapt``.
+``l256/store.patch`` (release 1.6), ``grade/repairs.patch`` and
+``l256/repairs.patch`` (release 1.7: the repairs of the top and the bench's
+frames checks) in that order, then writes the patched model's vectors of ``save_adapt``.
 ``l256/store.patch`` changes ``tceq_tap_ram`` and ``tceq_top`` and adds the
 simulation model ``tb/models/fakeram7_256x32.sv`` (Tap store of release 1.6);
 release 1.5's ``tb/models/fakeram7_256x256.sv`` stays in the copy, unread.
@@ -1054,6 +1076,6 @@ fault                           change                                          
                                 the clk_dsp side is in reset
 ==============================  ==============================================  =================================
 
-Release 1.7's fault ``enable_frame_start_ignored``, planted in ``l256/repairs.patch``, restores
-release 1.6's ``lane_enable_next`` in ``top_in``; it fails run ``reenable`` at its frames check F1
+Release 1.7's fault ``enable_frame_start_ignored``, planted in ``grade/repairs.patch``
+(``grade/faults/``), restores release 1.6's ``lane_enable_next`` in ``top_in``; it fails run ``reenable`` at its frames check F1
 (no word within 46 clk_dsp cycles of an enable with frames of one symbol).

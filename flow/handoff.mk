@@ -1,5 +1,5 @@
 # hand-off: the top's views for chip integration, and the views of both levels with their constraints
-.PHONY: views-top handoff-1.4 handoff-sc handoff-timing-1.4 handoff-timing-sc test-handoff-readback test-handoff-readback-sc
+.PHONY: views-top handoff-1.8 handoff-sc handoff-timing-1.8 handoff-timing-sc test-handoff-readback test-handoff-readback-sc
 
 # views of the top for chip integration, each in a session of its own. Each timing view's session
 # writes the one tceq_top.spef, so they run one after the other, SS last: the hand-off's SPEF is
@@ -26,19 +26,22 @@ HANDOFF_WORK := build/handoff_work
 # at most four threads for the hand-off's timer sessions
 HANDOFF_THREADS := 4
 HANDOFF_TIMER := $(call router_at,$(HANDOFF_THREADS))
-# release 1.4 (make handoff-1.4): the speed grade's layouts (grade/g900.mk), at its period, against
-# release 1.3's hand-off; make handoff is release 1.5's (l256/scripts.mk)
+# release 1.8 (make handoff-1.8): the speed grade's layouts (grade/g900.mk), at its period, against
+# release 1.4's hand-off (flow/handoff/release-1.4.sums), each file against its expected state and reason
+# (flow/handoff/release-1.8.expect); both abstracts keep release 1.3's outline and pins (the drop-in).
+# make handoff is the derivative's (l256/scripts.mk)
 HANDOFF_SC := $(G900)/tceq_sc
 HANDOFF_TOP := $(G900)/tceq_top
 HANDOFF_ENV := TIMER="$(HANDOFF_TIMER)" HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.3 HANDOFF_DROPIN=signoff/frozen \
+  TCEQ_DSP_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_PERIOD_PS=$(G900_PERIOD_PS) HANDOFF_AGAINST=1.4 \
+  HANDOFF_EXPECT=flow/handoff/release-1.8.expect HANDOFF_DROPIN=signoff/frozen \
   SC_FINAL=$(HANDOFF_SC)/final SC_VIEWS=$(HANDOFF_SC)/views SC_DB=$(HANDOFF_SC)/12_final.odb \
   TOP_FINAL=$(HANDOFF_TOP)/final TOP_VIEWS=$(HANDOFF_TOP)/views TOP_DB=$(HANDOFF_TOP)/13_final.odb \
-  CROSSINGS=build/reports/crossings/top/summary.txt HANDOFF_MAKE="make handoff-1.4"
+  CROSSINGS=build/reports/crossings/top/summary.txt HANDOFF_MAKE="make handoff-1.8"
 # the partition's hand-off alone, in the work folder, while the top has no final layout
 HANDOFF_SC_ENV := $(HANDOFF_ENV) HANDOFF_LEVELS=tceq_sc HANDOFF_DIR=$(HANDOFF_WORK)/sc HANDOFF_WORK=$(HANDOFF_WORK)/sc_work
 
-handoff-1.4: g900-layouts
+handoff-1.8: g900-layouts
 	$(MAKE) GRADE=g900 views-top
 	$(MAKE) crossings $(G900_REPORT_VARS)
 	$(HANDOFF_ENV) flow/handoff/collect.sh
@@ -50,7 +53,7 @@ handoff-sc: g900-layouts
 # records and sign-off's report of the same layout (the folders below, or others given on the line)
 SIGNOFF_SC_OUT ?= build/signoff/tceq_sc_g900
 SIGNOFF_TOP_OUT ?= build/signoff/tceq_top_g900
-handoff-timing-1.4:
+handoff-timing-1.8:
 	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_SC_OUT) FINAL_DEF=$(HANDOFF_SC)/final/final.def flow/handoff/time_level.sh tceq_sc
 	$(HANDOFF_ENV) SIGNOFF_OUT=$(SIGNOFF_TOP_OUT) FINAL_DEF=$(HANDOFF_TOP)/final/final.def flow/handoff/time_level.sh tceq_top
 

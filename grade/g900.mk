@@ -1,11 +1,12 @@
-# speed grade g900 (release 1.4): release 1.3's function at a 1110 ps core period (900 MHz), a new
+# speed grade g900 (releases 1.4 and 1.8): release 1.3's function at a 1110 ps core period (900 MHz), a new
 # all-layer implementation of both levels in build/g900 with release 1.3's outlines and pins.
 #   g900-source   the grade's copy in build/g900/src: rtl/, model/ and tb/ with release 1.3's patch
-#                 (eco/eco1.patch) and the grade's own (grade/g900.patch, where it stands), and the
-#                 patched model's vectors
+#                 (eco/eco1.patch), the grade's own (grade/g900.patch, where it stands), release 1.8's
+#                 repairs of the top (grade/repairs.patch) and the bench's checks of them
+#                 (grade/repairs_bench.patch), and the patched model's vectors
 #   g900-layouts  both levels, through the level make files with GRADE=g900 (grade/g900.vars.mk)
 
-G900_PATCHES := eco/eco1.patch $(wildcard grade/g900.patch)
+G900_PATCHES := eco/eco1.patch $(wildcard grade/g900.patch) grade/repairs.patch grade/repairs_bench.patch
 # the model's cases whose vectors the patched model writes in the copy
 G900_VECTOR_CASES := save_adapt
 
@@ -25,6 +26,19 @@ $(G900_SRC)/.applied: $(G900_PATCHES) $(ECO1_COPIED) grade/g900.mk
 	cd $(G900_SRC) && for case in $(G900_VECTOR_CASES); do python3 model/gen_vectors.py --case $$case || exit 1; done
 	touch $@
 	find $(G900_SRC) -type f -not -name .applied -exec touch -r $@ {} +
+
+# release 1.4's copy, for the checks that must fail before the repairs: the grade's patches without
+# grade/repairs.patch (release 1.4's RTL with release 1.8's bench), in a folder of its own
+G900_R14_SRC := build/g900_r14/src
+.PHONY: g900-r14-source test-g900-repairs-bench
+g900-r14-source:
+	$(MAKE) --no-print-directory G900_SRC=$(G900_R14_SRC) G900_PATCHES="$(filter-out grade/repairs.patch,$(G900_PATCHES))" \
+	  g900-source
+
+# the bench runs reenable and reset_ahb fail on release 1.4's RTL by the checks of the repairs (frames
+# checks F1 to F3; writes cut by hresetn) and pass on the grade's copy (grade/repairs_bench.sh)
+test-g900-repairs-bench: g900-source g900-r14-source
+	SIMULATE=$(SIMULATE) SIMULATE_THREADS=4 grade/repairs_bench.sh $(G900_SRC) $(G900_R14_SRC) build/g900_r14/bench
 
 ifeq ($(GRADE),g900)
 $(sort $(SC_RTL) $(TOP_RTL)): $(G900_SRC)/.applied
@@ -172,15 +186,17 @@ picture-g900: g900-layouts
 	  $(OPENROAD) -log $(G900)/pictures/sc.log flow/sc/picture.tcl > /dev/null
 	test -s $(G900)/pictures/top.png && test -s $(G900)/pictures/sc.png
 
-# release 1.4's layouts, rebuilt at a later commit, equal the signed-off ones byte for byte: final DEF
-# and GDS of both levels of the clean build top-pr-10 (commit 824b260); a file that differs fails
+# release 1.8's layouts, rebuilt at a later commit, equal the signed-off ones byte for byte: final DEF
+# and GDS of both levels of the clean build top-pr-14 (the partition is release 1.4's, top-pr-10's); a
+# file that differs fails. Release 1.4's own top (DEF 708cdb6487aa, GDS 216f901e9fda) is held to its
+# sums by this target at commit ed9674a and earlier
 G900_SC_DEF_SHA256 := 600f74964d47eab04a0331269dc9f9e2e3e752dd09b094c80b24fa484219eed4
-G900_TOP_DEF_SHA256 := 708cdb6487aa526c04ea9178c0998d65ce8408a92d5a0c771d0dfa9bb50d5676
+G900_TOP_DEF_SHA256 := 2479eba50d4720054981458b221aa58a03e953d79220e10858bbf38c0287856c
 G900_SC_GDS_SHA256 := d776b234f97cdf3e69b571d74d022b0311240afee3f8c48476e6343a01c8499f
-G900_TOP_GDS_SHA256 := 216f901e9fda7c5bac63fdd3c2efb87163b081bcecaabc87dbf397017ea0e305
+G900_TOP_GDS_SHA256 := 03e0092be7aae464d41b1d57a1f98f4fca192374e2a32e3230f1a0763e7c156d
 .PHONY: g900-check
 g900-check: g900-layouts
 	@printf '%s  %s\n' $(G900_SC_DEF_SHA256) $(G900)/tceq_sc/final/final.def $(G900_SC_GDS_SHA256) $(G900)/tceq_sc/final/final.gds \
 	  $(G900_TOP_DEF_SHA256) $(G900)/tceq_top/final/final.def $(G900_TOP_GDS_SHA256) $(G900)/tceq_top/final/final.gds \
-	  | sha256sum -c - || { echo "FAIL a layout of release 1.4 differs from its signed-off sum"; exit 1; }
-	@echo "g900-check: both levels of release 1.4 equal the layouts of top-pr-10 (final DEF and GDS)"
+	  | sha256sum -c - || { echo "FAIL a layout of release 1.8 differs from its signed-off sum"; exit 1; }
+	@echo "g900-check: both levels of release 1.8 equal the layouts of top-pr-14 (final DEF and GDS)"

@@ -1,8 +1,9 @@
 # derivative l256 (releases 1.5 to 1.7): release 1.4's function with a tap store of 256 leaves, on a copy of
-# rtl/, model/ and tb/, which stay release 1.2's (doc/specification.rst, Derivative l256)
+# rtl/, model/ and tb/, which stay release 1.2's (specification, Derivative l256)
 #   l256-source     the derivative's copy in build/l256/src: release 1.3's patch (eco/eco1.patch), the
-#                   grade's (grade/g900.patch) and the derivative's (l256/l256.patch), in that order,
-#                   and the patched model's vectors
+#                   grade's (grade/g900.patch), the derivative's (l256/l256.patch, l256/store.patch), the
+#                   repairs of the top (grade/repairs.patch) and the derivative's bench checks of them
+#                   (l256/repairs.patch), in that order, and the patched model's vectors
 #   function-l256   CI: the copy's model self-test, then lock, design and bench of the derivative's top,
 #                   the store's refusal of a wrong leaf count (test-store-leaves), the register
 #                   checks around its bench (registers-l256), and the reset-synchronizer check on the
@@ -11,7 +12,7 @@
 
 L256 ?= build/l256
 L256_SRC ?= $(L256)/src
-L256_PATCHES := eco/eco1.patch grade/g900.patch l256/l256.patch l256/store.patch l256/repairs.patch
+L256_PATCHES := eco/eco1.patch grade/g900.patch l256/l256.patch l256/store.patch grade/repairs.patch l256/repairs.patch
 # the model's cases whose vectors the patched model writes in the copy: the grade's partition run
 # save_adapt; the derivative's top bench takes the locked vectors
 L256_VECTOR_CASES := save_adapt

@@ -1,6 +1,6 @@
-# release 1.4's top: speed grade g900, release 1.3's function at a 1110 ps core period (900 MHz), a
-# new all-layer layout in build/g900 with release 1.3's ports, pins and outline, and the grade's
-# partition in its eight places
+# the top of speed grade g900 (release 1.8): release 1.3's function at a 1110 ps core period (900 MHz) with
+# the repairs of grade/repairs.patch, an all-layer layout in build/g900 with release 1.3's ports, pins and
+# outline, and the grade's partition (release 1.4's) in its eight places
 include = ["signoff/tceq_top.limits.toml", "signoff/tceq_top.supply.toml", "signoff/tceq_top.common.toml", "signoff/tceq_top.tap64.toml"]
 design = "designs/tceq_top_g900.json"
 patience = 4
@@ -59,9 +59,35 @@ figure = "energy_pj_per_bit"
 value = "1000 * power_mw / bench_decoded_mbps"
 max = 3.4435
 
-# hresetn's synchronizer, whose two flops both take hresetn at their clear pins (releases 1.2 to 1.6)
+# the second synchronizer of rst_n (rtl/top_clk.sv, u_rst_logic): its output register samples the first
+# stage on clk_dsp, and the reset sequence reads that register (specification, Reset sequence)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk.u_rst_logic.stage1"]
+reason = "rst_n asserts asynchronously at the first stage's clear pin and is released through tceq_rst_sync on clk_dsp; the output register that samples the first stage is a clk_dsp register, which the reset sequence reads"
+
+# hresetn's synchronizer (rtl/top_ahb.sv, u_rst_sync, ASYNC_OUTPUT 0): hresetn reaches the first stage's
+# clear pin alone; the output register samples it on hclk, and the slave's logic reads that register
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_ahb.u_rst_sync.rst_out_n", "u_ahb.u_rst_sync.stage1"]
-reason = "hresetn asserts asynchronously and is released through tceq_rst_sync on hclk"
+to = ["u_ahb.u_rst_sync.stage1"]
+reason = "hresetn asserts asynchronously at the first stage's clear pin and is released through tceq_rst_sync on hclk; the output register that samples the first stage is an hclk register, which the slave's logic reads"
+
+# the faults of the repairs, planted in grade/repairs.patch, which the grade's copy applies after
+# grade/g900.patch:
+# 1. top_in takes reg_enable only after a marked symbol (release 1.4's line), so a frame start is no pair
+#    boundary; fails the bench in run reenable (its frames checks);
+# 2. the slave reads the asynchronous output of its synchronizer (release 1.4's u_ahb.u_rst_sync), so a
+#    write whose data phase ends at the first hclk edge after hresetn falls is dropped; fails the bench
+#    in run reset_ahb (its cut checks)
+[[fault]]
+patch = "grade/faults/enable_frame_start_ignored.patch"
+build = "make g900-source"
+fails = "bench"
+
+[[fault]]
+patch = "grade/faults/ahb_reset_read_async.patch"
+build = "make g900-source"
+fails = "bench"

@@ -126,10 +126,10 @@ patch = "l256/faults/store_gate_write_closed.patch"
 build = "make l256-source"
 fails = "bench"
 
-# the derivative's fault of the enable's pair boundary, planted in l256/repairs.patch, which the copy
-# applies last: top_in takes reg_enable only after a marked symbol (release 1.6's line), so a frame
-# start is no pair boundary; fails the derivative's top bench in run frames
+# the fault of the enable's pair boundary, planted in grade/repairs.patch, which the copy applies after
+# l256/store.patch: top_in takes reg_enable only after a marked symbol (release 1.6's line), so a frame
+# start is no pair boundary; fails the derivative's top bench in run reenable (its frames checks)
 [[fault]]
-patch = "l256/faults/enable_frame_start_ignored.patch"
+patch = "grade/faults/enable_frame_start_ignored.patch"
 build = "make l256-source"
 fails = "bench"

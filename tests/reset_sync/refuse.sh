@@ -1,7 +1,7 @@
 #!/bin/bash
-# The reset-synchronizer check must refuse release 1.6's RTL, whose tceq_rst_sync output clears with
-# its reset port and is read as data:
-# 1. tests/reset_sync/run.sh on release 1.6's copy ends with exit 1 and the rule's line
+# The reset-synchronizer check must refuse the RTL of release 1.6's and of release 1.4's top, whose
+# tceq_rst_sync output clears with its reset port and is read as data:
+# 1. tests/reset_sync/run.sh on such a copy ends with exit 1 and the rule's line
 #    "reset-sync: FAIL K registers read an asynchronous net as data" (an error, exit 2, is no refusal);
 # 2. its offenders include, one at least of each:
 #    | instance | module   | registers                    | net read in the RTL | its driver, as the check names it |
@@ -10,7 +10,8 @@
 #    | u_ahb    | top_ahb  | any                          | bus_rst_n           | u_ahb.u_rst_sync.rst_out_n        |
 # Ends "reset-sync refuse: PASS" (exit 0) or "reset-sync refuse: FAIL" (exit 1).
 # usage: tests/reset_sync/refuse.sh SRC DESIGN OUT
-#   SRC release 1.6's copy (build/reset_sync/r16/src), DESIGN its design file, OUT the run's folder
+#   SRC release 1.6's copy (build/reset_sync/r16/src) or release 1.4's (build/g900_r14/src), DESIGN its
+#   design file, OUT the run's folder
 set -uo pipefail
 src=${1:?usage: refuse.sh SRC DESIGN OUT}
 design=${2:?usage: refuse.sh SRC DESIGN OUT}
