@@ -822,7 +822,7 @@ the grade's; each release keeps everything else of the release before it
    test-reset-sync-g900`` and ``test-reset-sync-refuse-g900`` show the
    structural check passing on release 1.8's RTL and failing on release
    1.4's with 28 registers.
-   Faults planted in ``grade/repairs.patch`` (``grade/faults/``):
+   Faults planted in ``grade/repairs.patch`` (``grade/repairs_faults/``):
    ``enable_frame_start_ignored`` (release 1.4's and 1.6's line in
    ``top_in``) fails run ``reenable`` in both tops; ``ahb_reset_read_async``
    (the slave reads its synchronizer's asynchronous output) fails run
@@ -1077,5 +1077,5 @@ fault                           change                                          
 ==============================  ==============================================  =================================
 
 Release 1.7's fault ``enable_frame_start_ignored``, planted in ``grade/repairs.patch``
-(``grade/faults/``), restores release 1.6's ``lane_enable_next`` in ``top_in``; it fails run ``reenable`` at its frames check F1
+(``grade/repairs_faults/``), restores release 1.6's ``lane_enable_next`` in ``top_in``; it fails run ``reenable`` at its frames check F1
 (no word within 46 clk_dsp cycles of an enable with frames of one symbol).

@@ -83,11 +83,11 @@ reason = "hresetn asserts asynchronously at the first stage's clear pin and is r
 #    write whose data phase ends at the first hclk edge after hresetn falls is dropped; fails the bench
 #    in run reset_ahb (its cut checks)
 [[fault]]
-patch = "grade/faults/enable_frame_start_ignored.patch"
+patch = "grade/repairs_faults/enable_frame_start_ignored.patch"
 build = "make g900-source"
 fails = "bench"
 
 [[fault]]
-patch = "grade/faults/ahb_reset_read_async.patch"
+patch = "grade/repairs_faults/ahb_reset_read_async.patch"
 build = "make g900-source"
 fails = "bench"

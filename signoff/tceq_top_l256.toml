@@ -130,6 +130,6 @@ fails = "bench"
 # l256/store.patch: top_in takes reg_enable only after a marked symbol (release 1.6's line), so a frame
 # start is no pair boundary; fails the derivative's top bench in run reenable (its frames checks)
 [[fault]]
-patch = "grade/faults/enable_frame_start_ignored.patch"
+patch = "grade/repairs_faults/enable_frame_start_ignored.patch"
 build = "make l256-source"
 fails = "bench"
