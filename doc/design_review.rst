@@ -128,6 +128,26 @@ R4     the hand-off's func constraints gave        high      the generator write
 R5     at power-up from random register values,    low       none: the interface states the third edge at        bench from ``+verilator+rand+reset+2``,      open: seed 4 fails the monitor; release 1.6
        ``ahb_readyout`` settles at the third hclk            power-up; the bench's ``hresetn`` monitor, an       seeds 1 to 40 of run ``reset_ahb``           passed all 40; sign-off's runs and random
        edge after ``hresetn`` falls, one later               existing check, keeps its two cycles                                                             starts pass (gatesim 24 of 24 in signoff-
-       than release 1.6, since the slave now                                                                                                                  top-10)
-       reads its reset through a register
+       than release 1.6, since the slave now                                                                                                                  top-10); release 1.8's top, seeds 1 to 10:
+       reads its reset through a register                                                                                                                     seed 4 fails, the others pass (runs record
+                                                                                                                                                              g900-04)
+R6     release 1.4's top (the grade g900) kept     high      release 1.7's line of top_in, now in                the grade's bench, run reenable (frames      pass in top-pr-14 (signoff-top-11, bench 16 of
+       R1's fault after release 1.7 had repaired             grade/repairs.patch, which the grade's copy and     checks F1 to F4); make test-g900-repairs-    16, faults 2 of 2); release 1.4's RTL fails F1
+       it in the derivative alone: with frames of            the derivative's both apply (release 1.8)           bench; sign-off fault                        (8 errors), F2 (16) and F3 (16); the fault
+       one symbol an ENABLE write never took                                                                     enable_frame_start_ignored in both tops      fails run reenable in both tops
+       effect (0 of 8 subcarriers decoded in 400
+       cycles)
+R7     release 1.4's top kept R2's and R3's        high      release 1.7's repair in grade/repairs.patch         the grade's bench, run reset_ahb (cut        pass in top-pr-14: release 1.4's RTL fails the
+       fault: the slave, the reset sequence and              (release 1.8); the reset crossings of               checks: 0.2, 2.0 and 3.8 ns after the        cut checks (3 errors) and the structural check
+       dec_valid read asynchronous synchronizer              tceq_top_g900 name the first stages; the func       address phase's edge, held 3, 4 and 6 hclk   (28 registers: 23 in top_ahb, 3 in top_clk, 2
+       outputs as data; a write whose data phase             constraints' reset comment states which tops it     cycles); make test-reset-sync-g900 and       in top_gear); crossings 10 of 10 in signoff-
+       ended at the first hclk edge after hresetn            holds for                                           test-reset-sync-refuse-g900; sign-off fault  top-11; the fault fails run reset_ahb
+       fell was dropped (LEAF1, ENABLE, a TAPCMD                                                                 ahb_reset_read_async
+       save)
+R8     an hresetn pulse shorter than an hclk       medium    none in the RTL: the interface (Resets) and the     none: a rule of the documents                closed: the documents state the width (commit
+       cycle, with no hclk edge inside it, let a             integration notes (rule 3 for the chip) require                                                  ed9674a)
+       write taken in the next cycle complete                hresetn low for two hclk cycles or more
+       OKAY and be dropped, since the slave's
+       register saw the reset only at the next
+       edge
 =====  ==========================================  ========  ==================================================  ===========================================  ==============================================

@@ -433,6 +433,9 @@ Speed grade g900
 
 Release 1.4 is the speed grade g900 of release 1.3: the same function, ports, pins and
 outlines at a core period of 1,110 ps (900 MHz; specification, Speed grades).
+Release 1.8 is release 1.4 with the repairs of the top (specification, Repairs of the top): its
+top is laid out again by the same plan, settings and flow, around release 1.4's partition
+(runs records g900-04 and top-pr-14).
 This section is the grade's plan: what fails or comes near at 1,110 ps, and the fix planned
 for each, written from release 1.3's reports before the grade's layouts were judged, and
 corrected after the review of its rows S1 to S9 (design review, Review of the speed grade's plan).

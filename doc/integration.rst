@@ -37,6 +37,15 @@ signoff-sc-08         whole sign-off of that partition: SIGNOFF PASS
 signoff-top-08        whole sign-off of that top: SIGNOFF OPEN (the
                       die-area goal, pending)
 handoff-07            ``make handoff`` of that build, against release 1.4
+top-pr-14             the clean build of release 1.8, the speed grade g900
+                      with the repairs of the top: both levels at 1.110 ns
+                      from an empty build folder at commit 933d9a7
+                      (partition DEF 600f74964d47, release 1.4's; top DEF
+                      2479eba50d47); its project reports
+signoff-sc-11         whole sign-off of that partition: SIGNOFF PASS
+signoff-top-11        whole sign-off of that top: SIGNOFF PASS
+handoff-10            ``make handoff-1.8`` of that build, against release
+                      1.4
 ====================  ======================================================
 
 The layouts hold every RTL change, the AHB slave of commit 8a6e61c
@@ -293,14 +302,18 @@ tap store                       ``fakeram7_256x256`` at (114.534,     ``fakeram7
 9. Open: the locked goal of at most 68,500 um2 of die is not met (72,589 um2): a tap store 84.0 um
    tall cannot stand in a shorter spine, and it cannot turn on its side.
 
-Speed grade g900 (release 1.4)
-------------------------------
+Speed grade g900 (releases 1.4 and 1.8)
+---------------------------------------
 
 Release 1.4 is release 1.3's function at a core period of 1.110 ns, a new all-layer
 implementation of both levels (specification, Speed grades; floorplan document, Speed grade
 g900).
-It drops into release 1.3's chip floorplan: every figure below is of the clean build top-pr-10
-and its sign-off runs signoff-sc-07 and signoff-top-07.
+Release 1.8 is release 1.4 with the repairs of the top (specification, Repairs of the top): the
+same ports, pins, outline, clocks, budgets and partition, and a new top layout.
+Both drop into release 1.3's chip floorplan.
+Items 1 to 3 and 5 hold for both; the figures of items 4 and 6 to 9 are of release 1.8's clean
+build top-pr-14, its sign-off runs signoff-sc-11 and signoff-top-11 and its hand-off handoff-10,
+with release 1.4's (top-pr-10, signoff-top-07, handoff-06) beside them.
 
 1. Clocks. The period is 1.110 ns, not 1.111 ns: the benches make ``clk_dsp`` from half the
    period at a resolution of 1 ps (design review S2).
@@ -340,27 +353,30 @@ rst_n, hresetn                            south       none      1.110 ns to the 
    order, outline; top: ports, pins, outline), and the hand-off's ``MANIFEST.txt`` states that
    each abstract (LEF) keeps release 1.3's outline and every signal pin's name, direction, layer
    and shape (``flow/handoff/dropin.py``).
-4. Power at TT on sign-off's workload at 1.110 ns: the block 170.26 mW at 50,450 Mb/s decoded,
-   3.375 pJ/bit (release 1.3: 154.27 mW at 44,800 Mb/s, 3.444 pJ/bit); each partition 11.161 mW
-   (release 1.3: 9.946 mW).
+4. Power at TT on sign-off's workload at 1.110 ns: the block 170.17 mW at 50,450 Mb/s decoded,
+   3.373 pJ/bit (release 1.4: 170.26 mW, 3.375 pJ/bit; release 1.3: 154.27 mW at 44,800 Mb/s,
+   3.444 pJ/bit); each partition 11.161 mW (release 1.3: 9.946 mW).
    The SRAMs count at the requirements' 1.5 and 3.0 mW each (27.0 mW), which do not scale with
    the clock.
 5. Timing views: each level's Liberty at SS, TT and FF is written from the func constraints at
    1.110 ns, one corner a session, without the driving cell on the clock port.
    The hand-off's constraint files give the grade's periods and budgets resolved for each corner,
    as figures (Hand-off views, item 2).
-6. Insertion from the ``clk_dsp`` pin, SS with 5% derate: ``clk_dsp`` 368.2 ps, ``clk_half``
-   370.3 ps, ``clk_qtr`` 341.9 ps (latest register), within the grade's 528 and 634 ps
-   (clock report, top-pr-10).
+6. Insertion from the ``clk_dsp`` pin, SS with 5% derate: ``clk_dsp`` 368.9 ps, ``clk_half``
+   370.4 ps, ``clk_qtr`` 340.2 ps (latest register), within the grade's 528 and 634 ps
+   (clock report, top-pr-14; release 1.4: 368.2, 370.3 and 341.9 ps).
 7. Spare cells: 12 clusters (168 cells, 0.49% of the cell area) in the partition and 8 clusters
    (112 cells, 0.38%) at the top, all free, named and listed as in release 1.3
    (``tceq_sc.spares.txt``, ``tceq_top.spares.txt``).
-8. The grade's layouts differ from release 1.3's in every cell and wire: the hand-off's layouts,
-   netlists, parasitics, timing views and constraints change; both abstracts, ``tceq_sc.lef``
-   and ``tceq_top.lef``, are release 1.3's byte for byte (handoff-06: 2 equal, 27 changed).
-9. Timing from the hand-off files alone (``make handoff-timing``, handoff-06) is within 14.6 ps
-   of sign-off in register setup (pessimistic) and 1.7 ps in hold (optimistic), and up to
-   58.1 ps pessimistic at the outputs.
+8. Both abstracts, ``tceq_sc.lef`` and ``tceq_top.lef``, are release 1.3's byte for byte in both
+   releases.
+   Release 1.8's hand-off against release 1.4's (handoff-10): 9 files equal (the partition's
+   layout, abstract, timing models, netlist, parasitics and spare listing, and the top's
+   abstract), 20 changed (the partition's constraint files, written as figures, every other top
+   file and the crossing table).
+9. Timing from the hand-off files alone (``make handoff-timing-1.8``, handoff-10) is within
+   11.8 ps of sign-off in func register setup (28.7 ps in shift; pessimistic) and 2.9 ps in hold
+   (optimistic), and up to 66.1 ps pessimistic at the outputs.
 
 Clocks
 ------

@@ -88,6 +88,12 @@ signoff-sc-10   tceq_sc   whole sign-off   +130.7      +4.3        0         0 j
 signoff-top-10  tceq_top  whole sign-off   +99.6       +4.9        0         0 judged   3,505.8   SIGNOFF PASS
 handoff-09      both      hand-off         -           -           -         -          -         1.7 views
 ci-06           -         make ci          -           -           -         -          -         14.5 min
+g900-04         tceq_top  whole sign-off   +106.4      +5.2        0         0 judged   3,044.3   grade's top
+                                                                                                  repaired
+top-pr-14       both      clean build      +106.4      +5.2        0         0 judged   3,044.3   release 1.8
+signoff-sc-11   tceq_sc   whole sign-off   +130.7      +4.3        0         0 judged   3,511.1   SIGNOFF PASS
+signoff-top-11  tceq_top  whole sign-off   +106.4      +5.2        0         0 judged   3,044.3   SIGNOFF PASS
+handoff-10      both      hand-off         -           -           -         -          -         1.8 views
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -163,3 +169,15 @@ the working checkout; handoff-08 is the hand-off of that build against release 1
 times ``make ci`` with the store's refusal test.
 ``top-pr-12-top.png`` is its final top and ``top-pr-12-placed.png`` its placed top, whose macros no
 wire hides (``make picture-l256``, scaled as top-pr-11's).
+l256-04 is release 1.7's working runs; ``signoff-sc-10.txt`` and ``signoff-top-10.txt`` are the
+whole runs of its clean build top-pr-13 (``make signoff`` at commit f1adaa5 in a fresh clone),
+whose project reports are in ``reports/top-pr-13/``; ``release-1.7-sc.txt`` and
+``release-1.7-top.txt`` its release runs, handoff-09 its hand-off against release 1.6 and ci-06
+its ``make ci``; ``top-pr-13-top.png`` and ``top-pr-13-placed.png`` its pictures.
+g900-04 is release 1.8's working runs, with the hold census of release 1.8's top against release
+1.4's, rebuilt for it at commit ed9674a. ``signoff-sc-11.txt`` and ``signoff-top-11.txt`` are the
+whole runs of the clean build top-pr-14 (``make signoff-release18`` at commit 933d9a7 in a fresh
+clone), whose project reports are in ``reports/top-pr-14/``; their lock line (not applicable in the
+clone) is left out. ``release-1.8-sc.txt`` and ``release-1.8-top.txt`` are the release runs on the
+same layouts in the working checkout; handoff-10 is the hand-off of that build against release
+1.4. ``top-pr-14-top.png`` is its final top (``make picture-g900``, with the supply grid).

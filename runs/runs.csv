@@ -241,3 +241,25 @@ top-pr-12,both,area_report,chip_instances,215822,count,,237000 planned
 top-pr-12,both,make_signoff,duration,29.4,min,,fresh clone at 6ae0c67
 ci-05,-,make_ci,duration,697,s,,fresh clone at 6ae0c67; empty HOME
 ci-05,-,make_ci,duration,804,s,,fresh clone at 9ed1d7d; empty HOME
+g900-04,tceq_top,final,hold_buffers,1739,count,,final DEF; release 1.4 rebuilt at ed9674a: 1376
+g900-04,tceq_top,hold_census,sram_inputs_buffers,212,count,,release 1.4: 56
+top-pr-14,tceq_sc,signoff,setup_slack,130.7,ps,SS,tceq_sc_g900 at 1110 ps; release 1.4's layout
+top-pr-14,tceq_sc,signoff,hold_slack,4.3,ps,FF,tceq_sc_g900
+top-pr-14,tceq_top,signoff,setup_slack,106.4,ps,SS,tceq_top_g900 at 1110 ps; rx_data[182]
+top-pr-14,tceq_top,signoff,output_setup_slack,206.0,ps,SS,scan_out[8]
+top-pr-14,tceq_top,signoff,hold_slack,5.2,ps,FF,tceq_top_g900
+top-pr-14,tceq_top,signoff,recovery_slack,236.8,ps,SS,dec_valid clear pins
+top-pr-14,tceq_top,signoff,removal_slack,15.2,ps,FF,dec_valid clear pins
+top-pr-14,tceq_top,signoff,power,170.17,mW,TT,workload at 1110 ps
+top-pr-14,tceq_top,signoff,energy_pj_per_bit,3.3731,pJ/bit,TT,goal at most 3.4435
+top-pr-14,tceq_top,signoff,die_area,64889,um2,,release 1.3's outline
+top-pr-14,tceq_top,signoff,ir_drop_vdd,0.947,%,TT,share 1.2
+top-pr-14,tceq_top,signoff,ir_drop_vss,0.960,%,TT,share 1.2
+top-pr-14,tceq_top,flat_timing,setup_slack,81.0,ps,SS,clk_dsp; rx_data[182]
+top-pr-14,tceq_top,flat_timing,setup_slack_r2r,123.9,ps,SS,clk_dsp
+top-pr-14,tceq_top,flat_timing,hold_slack,5.0,ps,FF,clk_dsp
+top-pr-14,tceq_top,clock_report,skew_worst,83.9,ps,SS,derated; clk_half to clk_half
+top-pr-14,tceq_top,final,hold_buffers,1739,count,,final DEF
+top-pr-14,tceq_top,area_report,utilization_own_final,55.8,%,,plan 52
+top-pr-14,both,area_report,chip_instances,212614,count,,237000 planned
+top-pr-14,both,make_signoff_release18,duration,38.5,min,,fresh clone at 933d9a7

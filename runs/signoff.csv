@@ -70,20 +70,20 @@ tceq_top_eco1,timed_endpoints,29453
 tceq_top_eco1,wire_length_um,290012
 tceq_top_g900,bench_cycles,7095
 tceq_top_g900,bench_decoded_mbps,50450
-tceq_top_g900,cell_area_um2,3021.31
+tceq_top_g900,cell_area_um2,3044.32
 tceq_top_g900,core_area_um2,10866.2
 tceq_top_g900,die_area_um2,64888.9
-tceq_top_g900,energy_pj_per_bit,3.37485
+tceq_top_g900,energy_pj_per_bit,3.37312
 tceq_top_g900,excepted_endpoints,2302
 tceq_top_g900,exceptions,15
-tceq_top_g900,hold_slack_ns,0.006315
+tceq_top_g900,hold_slack_ns,0.005243
 tceq_top_g900,max_delays_ns,11.11
 tceq_top_g900,period_ns,1.11
-tceq_top_g900,power_mw,170.261
-tceq_top_g900,setup_slack_ns,0.153087
-tceq_top_g900,synth_cells,14207
-tceq_top_g900,timed_endpoints,29453
-tceq_top_g900,wire_length_um,345483
+tceq_top_g900,power_mw,170.174
+tceq_top_g900,setup_slack_ns,0.106391
+tceq_top_g900,synth_cells,14213
+tceq_top_g900,timed_endpoints,29447
+tceq_top_g900,wire_length_um,345730
 tceq_top_l256,bench_cycles,7181
 tceq_top_l256,bench_decoded_mbps,50450
 tceq_top_l256,cell_area_um2,3505.78

@@ -1,10 +1,10 @@
 # Hartebeest-TCEQ
 
-Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz; release 1.4 is its 900 MHz speed grade g900 (clk_dsp at 1.110 ns), and releases 1.5 to 1.7 the derivative l256 of that grade, a hub for up to 256 leaves.
+Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz; release 1.4 is its 900 MHz speed grade g900 (clk_dsp at 1.110 ns), releases 1.5 to 1.7 the derivative l256 of that grade, a hub for up to 256 leaves, and release 1.8 the grade with release 1.7's repairs of the top.
 Each subcarrier carries one leaf's 0.8 GBd dual-polarization 16QAM, trellis-coded at 7 bits per 4D symbol.
 A partition `tceq_sc` (2x2 complex T/2 FIR, 4D subset metrics, 8-state radix-4 Viterbi decoder, delayed LMS on the 400 MHz clock) is hardened once and placed eight times in the top `tceq_top`, which holds the sample history and tap store in SRAM macros (17 in the base and the grade, 24 in release 1.6's derivative), the 800-to-200 MHz gearbox, the dividers and the AHB-Lite register slave.
 
-<img src="runs/top-pr-13-top.png" width="300" alt="routed top of release 1.7: eight partitions in two rows around an SRAM spine 65.6 um tall, the history pairs in two tiers at their partitions' pins, the tap store's eight 256x32 in four pairs between them; supply grid left out"> <img src="runs/top-pr-13-placed.png" width="300" alt="placed top of release 1.7 before the clock tree: the 24 SRAMs of the spine, history pairs above and below, the store's pairs between their columns"> <img src="runs/top-pr-10-sc.png" width="140" alt="routed partition of releases 1.4 to 1.6">
+<img src="runs/top-pr-14-top.png" width="300" alt="routed top of release 1.8, the grade g900: eight partitions in two rows around the SRAM spine with the tap store at its middle; supply grid shown"> <img src="runs/top-pr-13-top.png" width="300" alt="routed top of release 1.7: eight partitions in two rows around an SRAM spine 65.6 um tall, the history pairs in two tiers at their partitions' pins, the tap store's eight 256x32 in four pairs between them; supply grid left out"> <img src="runs/top-pr-13-placed.png" width="300" alt="placed top of release 1.7 before the clock tree: the 24 SRAMs of the spine, history pairs above and below, the store's pairs between their columns"> <img src="runs/top-pr-10-sc.png" width="140" alt="routed partition of releases 1.4 to 1.6">
 
 The documents are in `doc/`: the specification, the interface, the floorplan and clocking plan, the design review and the integration notes.
 The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists the runs.
@@ -13,7 +13,8 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 | release | commit | layouts | sign-off runs |
 |---|---|---|---|
-| 1.7 | the commit that adds this row (code of f1adaa5) | clean build top-pr-13 (`make signoff` at commit f1adaa5): release 1.6 with `l256/repairs.patch`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF fbda3aaf30db) | `runs/signoff-sc-10.txt`, `runs/signoff-top-10.txt`; release bars `runs/release-1.7-sc.txt`, `runs/release-1.7-top.txt` |
+| 1.8 | the commit that adds this row (code of 933d9a7) | clean build top-pr-14 (`make signoff-release18` at commit 933d9a7): release 1.4 with `grade/repairs.patch`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF 2479eba50d47) | `runs/signoff-sc-11.txt`, `runs/signoff-top-11.txt`; release bars `runs/release-1.8-sc.txt`, `runs/release-1.8-top.txt` |
+| 1.7 | aa6ac5c (code of f1adaa5) | clean build top-pr-13 (`make signoff` at commit f1adaa5): release 1.6 with `l256/repairs.patch`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF fbda3aaf30db) | `runs/signoff-sc-10.txt`, `runs/signoff-top-10.txt`; release bars `runs/release-1.7-sc.txt`, `runs/release-1.7-top.txt` |
 | 1.6 | 9ed1d7d | clean build top-pr-12 (`make signoff` at commit 6ae0c67): the derivative l256 with the tap store in eight `fakeram7_256x32`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF 48a6e8551023) | `runs/signoff-sc-09.txt`, `runs/signoff-top-09.txt`; release bars `runs/release-1.6-sc.txt`, `runs/release-1.6-top.txt` |
 | 1.5 | 70c36c1 | clean build top-pr-11 (`make signoff` at commit 6ccf43d): the derivative l256 with one `fakeram7_256x256`, release 1.4's partition (DEF 600f74964d47) and a new top (DEF c5cbd75333a9) | `runs/signoff-sc-08.txt`, `runs/signoff-top-08.txt`; release bars `runs/release-1.5-sc.txt`, `runs/release-1.5-top.txt` |
 | 1.4 | c25ccf1 | clean build top-pr-10 (`make signoff` at commit 824b260): the speed grade g900, both levels new at 1.110 ns; partition DEF 600f74964d47, top DEF 708cdb6487aa | `runs/signoff-sc-07.txt`, `runs/signoff-top-07.txt`; release bars `runs/release-1.4-sc.txt`, `runs/release-1.4-top.txt` |
@@ -24,23 +25,60 @@ The tools and their versions are in `tools/README.rst`; `runs/README.rst` lists 
 
 
 Releases are named by commit; this repository has no remote, and a clone holds no tag.
-To tag them in a clone: `git tag v1.6 9ed1d7d`, `git tag v1.5 70c36c1`, `git tag v1.4 c25ccf1`, `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
+To tag them in a clone: `git tag v1.7 aa6ac5c`, `git tag v1.6 9ed1d7d`, `git tag v1.5 70c36c1`, `git tag v1.4 c25ccf1`, `git tag v1.3 dc63140`, `git tag v1.2 9002b72`, `git tag v1.1 7ad71f5`, `git tag v1.0 ac90e7c`.
 
 How each release is rebuilt:
-1. 1.7: `make signoff`, then `make release` and `make handoff`, at its commit or later (release 1.4's partition in `build/g900`, the derivative's top in `build/l256`).
-1. 1.6: at its commit 9ed1d7d, the same targets (`l256/repairs.patch` is not there).
-2. 1.5: at its commit 70c36c1, `make signoff`, `make release` and `make handoff` (the same targets, with the 256x256 store; `l256/store.patch` is not there).
-3. 1.4: `make signoff-release14` and `make release-1.4`, at release 1.5's commit or later; `make g900-check` rebuilds both levels and holds their final DEF and GDS to the sums of top-pr-10 (it passed at commit 4f40151, after release 1.6's flow changes, in 9.2 min).
-4. 1.3: at its commit dc63140, `make signoff`; its sequence is no longer in the Makefile (it rebuilt release 1.2's layouts and ran the ECO on them, which no later release needs).
-5. 1.2 from 9002b72, 1.1 from 7ad71f5, 1.0 from ac90e7c; release 1.2's configurations, `signoff/tceq_sc.toml` and `signoff/tceq_top.toml`, stay runnable on its layouts (`make signoff-sc signoff-top`).
+1. 1.8: `make signoff-release18`, then `make release-1.8` and `make handoff-1.8`, at its commit or later (both levels in `build/g900`, the partition release 1.4's); `make g900-check` rebuilds both levels and holds their final DEF and GDS to the sums of top-pr-14.
+2. 1.7: `make signoff`, then `make release` and `make handoff`, at its commit or later (release 1.4's partition in `build/g900`, the derivative's top in `build/l256`); at the code of commit 0bc2e00 `make l256-layouts` gave release 1.7's top DEF fbda3aaf30db and GDS e83a2adaeca8 again (runs record g900-04).
+3. 1.6: at its commit 9ed1d7d, the same targets (`l256/repairs.patch` is not there).
+4. 1.5: at its commit 70c36c1, `make signoff`, `make release` and `make handoff` (the same targets, with the 256x256 store; `l256/store.patch` is not there).
+5. 1.4: `make signoff-release14`, `make release-1.4` and `make handoff-1.4`, at a commit from release 1.5's to ed9674a (from commit 0bc2e00 on, the grade's targets build release 1.8); `make g900-check` there rebuilds both levels and holds their final DEF and GDS to the sums of top-pr-10 (it passed at commit 4f40151 in 9.2 min, and at ed9674a on the top rebuilt for runs record g900-04). `make handoff-sums-1.4`, which recorded release 1.4's hand-off sums, needs a hand-off made at one of those commits.
+6. 1.3: at its commit dc63140, `make signoff`; its sequence is no longer in the Makefile (it rebuilt release 1.2's layouts and ran the ECO on them, which no later release needs).
+7. 1.2 from 9002b72, 1.1 from 7ad71f5, 1.0 from ac90e7c; release 1.2's configurations, `signoff/tceq_sc.toml` and `signoff/tceq_top.toml`, stay runnable on its layouts (`make signoff-sc signoff-top`).
+
+## Release 1.8
+
+Release 1.8 is release 1.4, the speed grade g900, with the two repairs of the top that release 1.7 made in the derivative; everything else is release 1.4's (specification, Speed grades and Repairs of the top; design review R6, R7).
+`make signoff-release18` on the clean build top-pr-14 (fresh clone at commit 0bc2e00, 38.5 min) gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and `tceq_top_g900` (30 checks); `make release-1.8` on the same layouts gives SIGNOFF PASS at both (30 and 32 checks), lock and record passing (`runs/release-1.8-sc.txt`, `runs/release-1.8-top.txt`); its hand-off is `runs/handoff-10.rst`.
+
+What changed from release 1.4, and why:
+1. Function (`grade/repairs.patch`, applied after `grade/g900.patch` by `make g900-source`): release 1.7's repairs of `top_in`, `tceq_rst_sync`, `top_clk`, `top_gear` and `top_ahb`. With frames of one symbol release 1.4 never applied an ENABLE write; a write whose data phase ended at the first hclk edge after `hresetn` fell was dropped; the slave, the reset sequence and `dec_valid` read asynchronous synchronizer outputs as data. The same patch serves the derivative, whose copy stays release 1.7's byte for byte (`l256/repairs.patch` keeps its bench checks).
+2. Tests of the grade's top: bench run `reenable` runs the frames checks F1 to F4; bench run `reset_ahb` runs the cut checks, writes of `LEAF1`, `ENABLE` and a `TAPCMD` save whose data phase ends at the first hclk edge after `hresetn` falls, each taken whole (`grade/repairs_bench.patch`). `make test-g900-repairs-bench` shows both runs failing on release 1.4's RTL (F1 8 errors, F2 16, F3 16; cut 3) and passing on release 1.8's. `make test-reset-sync-g900` passes on release 1.8's RTL and `test-reset-sync-refuse-g900` refuses release 1.4's with 28 registers (23 in `top_ahb`, 3 in `top_clk`, 2 in `top_gear`). All three are in CI (`function-g900`, with the top's bench). Faults `enable_frame_start_ignored` and `ahb_reset_read_async`, planted in `grade/repairs.patch`, fail the bench in sign-off (faults 2 of 2; release 1.4 listed none at the top).
+3. Layout: the top laid out again by the grade's flow, unchanged: release 1.3's outline and pins, the same settings; the partition is release 1.4's (DEF 600f74964d47). The top's ECO stage (`grade/g900.top.list`, mode all) found nothing to mend (func SS setup +94.5 ps, FF hold +8.1 ps in the flow's view). Top DEF 2479eba50d47.
+4. Sign-off: `signoff/tceq_top_g900.toml` names the reset crossings' first stages and lists the two faults; `constraints/tceq_top.func.sdc` states which tops its reset paths hold for.
+5. Hand-off: `make handoff-1.8` against release 1.4's hand-off (`flow/handoff/release-1.4.sums`, `flow/handoff/release-1.8.expect`).
+6. Targets: `make signoff-release18`, `make release-1.8`, `make handoff-1.8`, `make handoff-timing-1.8`; `make g900-check` holds release 1.8's layouts to the sums of top-pr-14.
+
+State of release 1.8 (top-pr-14; signoff-sc-11, signoff-top-11; `runs/top-pr-14.rst`):
+
+| target | release 1.8 | release 1.4 (top-pr-10) |
+|---|---|---|
+| sign-off | SIGNOFF PASS at both levels from one clean build; release bars PASS | the same |
+| top setup / scan outputs / hold (SS / SS / FF) | +106.4 ps (`rx_data[182]`) / +206.0 ps (`scan_out[8]`) / +5.2 ps | +153.1 ps (`scan_out[8]`) / - / +6.3 ps |
+| recovery / removal at `dec_valid`'s clear pins | +236.8 ps SS / +15.2 ps FF | - (no register past the synchronizers had an asynchronous clear) |
+| power, energy per bit (TT, goal 3.4435) | 170.17 mW, 3.3731 pJ/bit | 170.26 mW, 3.3749 pJ/bit |
+| die, utilization | 64,889 um2 (release 1.3's outline); 51.8% at the floorplan, 55.8% final | the same die; 55.6% final |
+| IR drop (1.2% top share) | VDD 0.947%, VSS 0.960% | 1.132%, 0.960% |
+| flat timing, clock report, crossings, area, scan flush | 56/56, 34/34 (skew 83.9 ps clk_half, the worst), 36/36, 14/14, 37/37 | 56/56, 34/34 (92.5 ps), 36/36, 10/10, 37/37 |
+| bench, coverage, mutants, faults, gatesim | 12 of 12 runs; 792/792 lines, 321/321 branches; 28 of 30; 2 of 2; 24 of 24 | 12; 3 of 3 items; 2 of 2 items; none listed; 24 of 24 |
+| SLVT share at the top; chip instances | 7.1%; 212,614 | 6.3%; 212,435 |
+| hold buffers at the top (release 1.2's aim 1,500) | 1,739: 239 over the aim | 1,376 |
+| hand-off | 9 equal (the partition's views and the top's abstract), 20 changed against release 1.4; read-back at 1,110 ps with no variable | 2 equal (both abstracts), 27 changed against release 1.3 |
+
+Open in release 1.8:
+1. Hold buffers 1,739 at the top, 363 more than release 1.4's 1,376 and 239 over release 1.2's own aim of 1,500 (runs record g900-04, hold census of both layouts): the rise is at the tap store's write data (89 buffered pins, release 1.4: 9), the history macros' inputs (87, 46) and the gates on the way to them. The clock arrival at the tap store's clock pin was not measured and no fix was tried; cell area is 3,044.3 um2 (release 1.4: 3,021.3) and power 170.17 mW (170.26).
+2. Design review R5 holds for this top as for release 1.7's: from a random start the slave's outputs settle at the third hclk edge, and the bench's `hresetn` monitor, an existing check, keeps two cycles. On sign-off's bench build of top-pr-14 (`+verilator+rand+reset+2`, run `reset_ahb`) seed 4 fails the monitor at 9 ns, at power-up; seeds 1 to 3 and 5 to 10 pass (runs record g900-04).
+3. The tops of releases 1.2 and 1.3 (`rtl/`, and `rtl/` with `eco/eco1.patch`) keep both faults; `constraints/tceq_top.func.sdc` says so. No release repairs them.
+4. The integration notes' and the interface's sections on the derivative still describe releases 1.5 and 1.6 (release 1.7's open item 3).
+5. Release 1.7's other open items stand.
 
 ## Release 1.7
 
-Release 1.7 repairs three faults of release 1.6 and changes nothing else (specification, Derivative l256, Repairs of release 1.7; design review R1 to R5).
+Release 1.7 repairs three faults of release 1.6 and changes nothing else (specification, Repairs of the top; design review R1 to R5).
 `make signoff` on the clean build top-pr-13 (fresh clone at commit f1adaa5, 35.5 min) gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and `tceq_top_l256` (30 checks); `make release` on the same layouts gives SIGNOFF PASS at both (30 and 32 checks), lock and record passing; its hand-off is `runs/handoff-09.rst`.
 
 What changed, and why:
-1. Pair boundary at a frame start (`top_in`, in `l256/repairs.patch`): `lane_enable` also takes `reg_enable` when the port carries `rx_valid` and `rx_frame`. With frames of one symbol release 1.6 never applied an ENABLE write, and after any odd frame it applied a change one symbol late. Test: the frames checks F1 to F4 in bench run `reenable` (sign-off takes twelve runs at most); fault `enable_frame_start_ignored` fails it.
+1. Pair boundary at a frame start (`top_in`; since release 1.8 in `grade/repairs.patch`, with the derivative's bench checks in `l256/repairs.patch`): `lane_enable` also takes `reg_enable` when the port carries `rx_valid` and `rx_frame`. With frames of one symbol release 1.6 never applied an ENABLE write, and after any odd frame it applied a change one symbol late. Test: the frames checks F1 to F4 in bench run `reenable` (sign-off takes twelve runs at most); fault `enable_frame_start_ignored` fails it.
 2. Reset synchronizer outputs: `tceq_rst_sync` takes `ASYNC_OUTPUT`; the AHB slave (`u_ahb.u_rst_sync`) and the reset sequence (`u_clk.u_rst_logic`) read plain output registers of their clock; the one asynchronous output (`u_clk.u_rst_sync`, `rst_clear_n`) reaches only the clear pins of `dec_valid`'s eight registers, so `dec_valid` is still 0 from the first clk_qtr edge. A write whose data phase ends at the first hclk edge after `hresetn` falls is taken whole; a later one is not taken. The slave's outputs are 1 and OKAY from the second hclk edge after `hresetn` falls (the third at power-up from random values); `rst_sync_n` and `STATUS[0]` follow the fall of `rst_n` one clk_dsp edge later than release 1.6. Test: `make test-reset-sync` (in CI) fails on release 1.6's copy with 28 registers and passes on release 1.7's. The floorplan stage keeps the two plain synchronizer outputs out of the chains (`plan(scan_kept)`); the reset crossings name the first stages.
 3. Hand-off constraints: `flow/handoff/constraints.tcl` writes every value derived from the core period as a figure, with no test of the environment; the read-back sources each file without `TCEQ_DSP_PERIOD_PS` and refuses a clock off the grade's period (`make test-handoff-readback-l256`, 6 of 6 refused). The hand-off compares with release 1.6's (`flow/handoff/release-1.6.sums`, `flow/handoff/release-1.7.expect`).
 4. Documents: the specification, the interface and the integration notes state the repaired behaviour and close the gaps of the documents' review (encoder polynomials h1 = 04 and h2 = 02, beat format, `TAPCMD` reads 0, read wait states, the first pair after reset, a change at a boundary already reached, the restore's hold, latencies of a write and of a `TAPCMD`, both resets' overlap, `dec_phase` in reset, `ahb_readyout` in `hresetn`).
@@ -64,8 +102,8 @@ State of release 1.7 (top-pr-13; signoff-sc-10, signoff-top-10; `runs/top-pr-13.
 Open in release 1.7:
 1. Hold buffers 1,510 against release 1.2's own aim of 1,500; the hold census of top-pr-13 was not run.
 2. Design review R5: from a random start (`+verilator+rand+reset+2 +verilator+seed+4`, run `reset_ahb`), the bench's `hresetn` monitor fails at power-up, since `ahb_readyout` settles at the third hclk edge; seeds 1 to 3 and 5 pass, and sign-off's runs and its random starts pass. The monitor, an existing check, is unchanged; the interface states the third edge at power-up.
-3. The integration notes' section on the derivative and the interface's derivative section still describe releases 1.5 and 1.6; release 1.7's differences stand in the specification (Repairs of release 1.7) and in the main sections of the interface.
-4. `constraints/tceq_top.func.sdc` says that `rst_n` and `hresetn` reach only the synchronizers' clear pins: true of release 1.7, not of release 1.4's top, which the same file constrains (its faults stand; design review R2, R3).
+3. The integration notes' section on the derivative and the interface's derivative section still describe releases 1.5 and 1.6; release 1.7's differences stand in the specification (Repairs of the top) and in the main sections of the interface.
+4. Closed in release 1.8: `constraints/tceq_top.func.sdc` said that `rst_n` and `hresetn` reach only the synchronizers' clear pins, which was false of release 1.4's top; release 1.8 repairs that top, and the file states which tops its reset paths hold for.
 5. Release 1.6's open items stand (SRAM-pin skew against release 1.2's aim of 80 ps, global-route overflow edges with free tracks, slice 7's unused bits, Verilator's warning-level `$fatal`, the inherited items).
 6. CI passed at 4b96021 (runs record ci-06); later commits change documents and records only, and CI was not run on them.
 
@@ -179,7 +217,7 @@ What changed from release 1.4, and why:
 ## Release 1.4
 
 Release 1.4 is a faster grade of release 1.3: its function at a core period of 1.110 ns (900.9 MHz), leaves at 0.9 GBd, 50.4 Gb/s decoded per block, with release 1.3's outlines, pins and ports, so that it drops into the same chip floorplan. It is a new all-layer implementation of both levels (specification, Speed grades; floorplan document, Speed grade g900; integration notes, Speed grade g900).
-`make signoff` on the clean build top-pr-10 gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and `tceq_top_g900` (29 checks); `make release` (`signoff run --release`, now `make release-1.4`) on the same layouts in the working checkout gave SIGNOFF PASS at `tceq_sc_g900` (30 checks) and `tceq_top_g900` (31 checks), lock and record passing (`runs/release-1.4-sc.txt`, `runs/release-1.4-top.txt`); its hand-off is `runs/handoff-06.rst`.
+`make signoff` on the clean build top-pr-10 gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and `tceq_top_g900` (29 checks); `make release` (`signoff run --release`, later `make release-1.4`, until commit ed9674a) on the same layouts in the working checkout gave SIGNOFF PASS at `tceq_sc_g900` (30 checks) and `tceq_top_g900` (31 checks), lock and record passing (`runs/release-1.4-sc.txt`, `runs/release-1.4-top.txt`); its hand-off is `runs/handoff-06.rst`.
 
 What changed from release 1.3, and why:
 1. The period is one make variable of the grade (`G900_PERIOD_PS` in `grade/g900.vars.mk`), carried to synthesis, the layout stages, the views, the benches (`+period_ns=1.11`) and sign-off (`[[mode]] vars`). The func constraints take it from `TCEQ_DSP_PERIOD_PS` and keep setup uncertainty at 37.5, 75 and 150 ps, the locked limits' figures, which exceed 3% of the grade's periods. `make GRADE=g900 TARGET` builds any level target of the grade in `build/g900`; without `GRADE` the targets build release 1.2's base as before.
@@ -189,7 +227,7 @@ What changed from release 1.3, and why:
 5. Hold repair (design review K2): measured first, the trap of sign-off's notes does not act in this flow (FF misses after the tree's repair are equal with FF alone and with both corners loaded). Hold at FF alone in stages of its own (`flow/sc/hold.tcl`, `flow/top/hold.tcl`) was tried and added 14 hold buffers in the partition and 635 at the top, so the grade keeps the combined sessions (runs record g900-03). With release 1.3's pins and the grade's flow the top has 1,376 hold buffers (1.2: 1,859) and the partition 371 (541).
 6. Plan before layout: release 1.3's layouts timed at 1.110 ns (runs record g900-01: flat timing -0.6 ps at `scan_out[8]`, every other path met), restated clock budgets, the power margin, reviewed by a review with no part in the plan (design review S1 to S9).
 7. Sign-off configurations `signoff/tceq_sc_g900.toml` and `signoff/tceq_top_g900.toml`, each with its level's locked limits, the grade's modes and port budgets, a `[frozen]` table that starts from release 1.3's layout and keeps pins, pin order and outline (partition) or ports, pins and outline (top), and the grade's goals. The start is built in `build/frozen` (`make frozen-starts`, `grade/frozen_start.py`): release 1.3's die, rows and pins from its committed pin and outline table (`signoff/frozen/LEVEL_release13.txt`, generated by `grade/frozen_table.py` from release 1.3's final DEF, whose sha256 it records), with the components of the level's own final DEF, since the frozen check reads the start as a netlist and fails on one with no cell; `make test-frozen-start` shows both starts pass and a pin moved by 0.1 um fail. The settings shared by every release moved into `signoff/*.common.toml`; 1.2 and 1.3's modes and budgets at 1.25 ns into `signoff/*.modes.toml`.
-8. At release 1.4's commit, `make signoff`, `make release` and `make handoff` were release 1.4's (now `make signoff-release14`, `make release-1.4`, `make handoff-1.4`); the hand-off's `MANIFEST.txt` compares with release 1.3's hand-off (`flow/handoff/release-1.3.sums`) and states the drop-in: both abstracts keep release 1.3's outline and every signal pin of its table (`flow/handoff/dropin.py`, refusals in `make test-dropin`). In the hand-off of top-pr-10 (`runs/handoff-06.rst`) both abstracts, `tceq_sc.lef` and `tceq_top.lef`, are release 1.3's byte for byte; the other 27 files changed.
+8. At release 1.4's commit, `make signoff`, `make release` and `make handoff` were release 1.4's (from release 1.5's commit to ed9674a `make signoff-release14`, `make release-1.4`, `make handoff-1.4`); the hand-off's `MANIFEST.txt` compares with release 1.3's hand-off (`flow/handoff/release-1.3.sums`) and states the drop-in: both abstracts keep release 1.3's outline and every signal pin of its table (`flow/handoff/dropin.py`, refusals in `make test-dropin`). In the hand-off of top-pr-10 (`runs/handoff-06.rst`) both abstracts, `tceq_sc.lef` and `tceq_top.lef`, are release 1.3's byte for byte; the other 27 files changed.
 
 ## Release 1.3
 
@@ -227,7 +265,7 @@ What changed from release 1.1:
 make ci
 ```
 
-It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels with the bench run of K1 at both periods (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256`, the store's refusal of a wrong leaf count (`test-store-leaves`) and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
+It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels, the top's bench, the bench run of K1 at both periods, the bench checks of the repairs against release 1.4's RTL and the reset-synchronizer check with its refusal of release 1.4's RTL (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256`, the store's refusal of a wrong leaf count (`test-store-leaves`) and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
 `.ci/run` passed on a fresh clone of commit 4b96021 (release 1.7's code) with an empty `HOME` in 872 s (14.5 min, runs record ci-06); on release 1.6's commit 9ed1d7d in 804 s (13.4 min), and on commit 6ae0c67, its last code change, in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
@@ -239,7 +277,7 @@ The derivative's placed top is checked against its floorplan in `make signoff` (
 2. `make signoff`: release 1.7. Release 1.4's partition in `build/g900` and the derivative's top in `build/l256` (`make l256-layouts`); the project's scripts on them (`make signoff-scripts-l256`: supply feed points, spare cells, the floorplan check, the partition's drop-in, `make reports-l256`); then the whole sign-off runs of `tceq_sc_g900` and `tceq_top_l256`, each after its frozen start in `build/frozen`, which record their figures in `runs/signoff.csv`. 35.5 min on 8 threads (top-pr-13).
 3. `make release`: the release bars on `tceq_sc_g900` and `tceq_top_l256`.
 4. `make handoff`: the views of both levels of release 1.7 with stand-alone constraints at the grade's period, the spare-cell listings and the crossing table in `build/handoff_l256/`, read back; `MANIFEST.txt` lists them and says which equal release 1.6's (`flow/handoff/release-1.6.sums`, against `flow/handoff/release-1.7.expect`). `make handoff-timing` times each level from those files alone.
-5. `make signoff-release14`, `make release-1.4`, `make handoff-1.4`, `make g900-check`: release 1.4's sequence, release bars, hand-off and its rebuild against its sums; `make signoff-sc signoff-top`: release 1.2's configurations on its layouts.
+5. `make signoff-release18`, `make release-1.8`, `make handoff-1.8`, `make handoff-timing-1.8`, `make g900-check`: release 1.8's sequence, release bars, hand-off, its timing and its rebuild against its sums; `make signoff-sc signoff-top`: release 1.2's configurations on its layouts.
 6. `make g900-k2-corners`, `make g900-k2-trial-top`: design review K2's measurement and the trial of hold at FF alone (runs record g900-03); `make picture-g900`, `make picture-l256`: the pictures of the layouts. `make test-frozen-start`: sign-off's frozen check on both starts, on a start with a pin moved by 0.1 um and on the top's start with the derivative's keeps (3.0 min at 4 threads).
 7. `make eco1-logic-diff`, `make picture-eco1`: release 1.3's ECO (runs record eco-02); `make diagnosis`: hold buffers, power and area by class on release 1.2's layouts (runs record rec-01); `make handoff-sums-1.5`: the sums of release 1.5's hand-off, from a hand-off folder of top-pr-11's layouts.
 
