@@ -94,6 +94,7 @@ top-pr-14       both      clean build      +106.4      +5.2        0         0 j
 signoff-sc-11   tceq_sc   whole sign-off   +130.7      +4.3        0         0 judged   3,511.1   SIGNOFF PASS
 signoff-top-11  tceq_top  whole sign-off   +106.4      +5.2        0         0 judged   3,044.3   SIGNOFF PASS
 handoff-10      both      hand-off         -           -           -         -          -         1.8 views
+ci-07           -         make ci          -           -           -         -          -         14.2 min
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -181,3 +182,4 @@ clone), whose project reports are in ``reports/top-pr-14/``; their lock line (no
 clone) is left out. ``release-1.8-sc.txt`` and ``release-1.8-top.txt`` are the release runs on the
 same layouts in the working checkout; handoff-10 is the hand-off of that build against release
 1.4. ``top-pr-14-top.png`` is its final top (``make picture-g900``, with the supply grid).
+ci-07 times ``make ci`` with the grade's checks of the repairs.

@@ -71,6 +71,7 @@ Open in release 1.8:
 3. The tops of releases 1.2 and 1.3 (`rtl/`, and `rtl/` with `eco/eco1.patch`) keep both faults; `constraints/tceq_top.func.sdc` says so. No release repairs them.
 4. The integration notes' and the interface's sections on the derivative still describe releases 1.5 and 1.6 (release 1.7's open item 3).
 5. Release 1.7's other open items stand.
+6. CI passed at ce9e653 (runs record ci-07); later commits change documents and records only, and CI was not run on them.
 
 ## Release 1.7
 
@@ -268,7 +269,7 @@ make ci
 It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels, the top's bench, the bench run of K1 at both periods, the bench checks of the repairs against release 1.4's RTL and the reset-synchronizer check with its refusal of release 1.4's RTL (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256`, the store's refusal of a wrong leaf count (`test-store-leaves`) and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
-`.ci/run` passed on a fresh clone of commit 4b96021 (release 1.7's code) with an empty `HOME` in 872 s (14.5 min, runs record ci-06); on release 1.6's commit 9ed1d7d in 804 s (13.4 min), and on commit 6ae0c67, its last code change, in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
+`.ci/run` passed on a fresh clone of commit ce9e653 (release 1.8's code of 933d9a7 with its records) with an empty `HOME` in 852 s (14.2 min, runs record ci-07); on commit 4b96021 (release 1.7's code) in 872 s (14.5 min, runs record ci-06); on release 1.6's commit 9ed1d7d in 804 s (13.4 min), and on commit 6ae0c67, its last code change, in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
 The derivative's placed top is checked against its floorplan in `make signoff` (`test-floorplan-l256`), not in CI: it needs release 1.4's partition views, which CI does not build.
 
 ## Build, sign off and hand off
@@ -278,7 +279,7 @@ The derivative's placed top is checked against its floorplan in `make signoff` (
 3. `make release`: the release bars on `tceq_sc_g900` and `tceq_top_l256`.
 4. `make handoff`: the views of both levels of release 1.7 with stand-alone constraints at the grade's period, the spare-cell listings and the crossing table in `build/handoff_l256/`, read back; `MANIFEST.txt` lists them and says which equal release 1.6's (`flow/handoff/release-1.6.sums`, against `flow/handoff/release-1.7.expect`). `make handoff-timing` times each level from those files alone.
 5. `make signoff-release18`, `make release-1.8`, `make handoff-1.8`, `make handoff-timing-1.8`, `make g900-check`: release 1.8's sequence, release bars, hand-off, its timing and its rebuild against its sums; `make signoff-sc signoff-top`: release 1.2's configurations on its layouts.
-6. `make g900-k2-corners`, `make g900-k2-trial-top`: design review K2's measurement and the trial of hold at FF alone (runs record g900-03); `make picture-g900`, `make picture-l256`: the pictures of the layouts. `make test-frozen-start`: sign-off's frozen check on both starts, on a start with a pin moved by 0.1 um and on the top's start with the derivative's keeps (3.0 min at 4 threads).
+6. `make g900-k2-corners`, `make g900-k2-trial-top`: design review K2's measurement and the trial of hold at FF alone on the grade's current RTL (runs record g900-03 ran them on release 1.4's, at commits up to ed9674a); `make picture-g900`, `make picture-l256`: the pictures of the layouts. `make test-frozen-start`: sign-off's frozen check on both starts, on a start with a pin moved by 0.1 um and on the top's start with the derivative's keeps (3.0 min at 4 threads).
 7. `make eco1-logic-diff`, `make picture-eco1`: release 1.3's ECO (runs record eco-02); `make diagnosis`: hold buffers, power and area by class on release 1.2's layouts (runs record rec-01); `make handoff-sums-1.5`: the sums of release 1.5's hand-off, from a hand-off folder of top-pr-11's layouts.
 
 ## Needed on the machine
