@@ -13,6 +13,13 @@ Runs behind the figures
 ====================  ======================================================
 run                   what it is
 ====================  ======================================================
+eco-01                the metal-only supply ECO on release 1.0's routed top
+signoff-sc-04         whole sign-off of release 1.1's partition (clean build
+                      top-pr-06): SIGNOFF PASS
+signoff-top-04        whole sign-off of release 1.1's top (clean build
+                      top-pr-06): SIGNOFF PASS
+top-pr-07             the release candidate whose layouts are release 1.2's
+                      base
 top-pr-08             the clean build of release 1.2: both levels from an
                       empty build folder at commit 6f6a599 (partition DEF
                       sha256 4abe0cc19388, top DEF 8ff60bb512e6, the
@@ -22,6 +29,8 @@ signoff-top-05        whole sign-off of that top: SIGNOFF PASS
 signoff-sc-05         whole sign-off of that partition: SIGNOFF PASS
 handoff-04            ``make handoff`` of that build
 handoff-01            the hand-off timing against sign-off (release 1.0)
+eco-02                release 1.3's functional ECO through two spare cells
+                      of release 1.2's routed partition
 top-pr-10             the clean build of release 1.4, the speed grade g900:
                       both levels at 1.110 ns from an empty build folder at
                       commit 824b260 (partition DEF 600f74964d47, top DEF
@@ -37,6 +46,23 @@ signoff-sc-08         whole sign-off of that partition: SIGNOFF PASS
 signoff-top-08        whole sign-off of that top: SIGNOFF OPEN (the
                       die-area goal, pending)
 handoff-07            ``make handoff`` of that build, against release 1.4
+top-pr-12             the clean build of release 1.6, the derivative l256
+                      with the tap store in eight ``fakeram7_256x32``:
+                      release 1.4's partition and the derivative's top from
+                      an empty build folder at commit 6ae0c67 (partition
+                      DEF 600f74964d47, top DEF 48a6e8551023); its project
+                      reports
+signoff-sc-09         whole sign-off of that partition: SIGNOFF PASS
+signoff-top-09        whole sign-off of that top: SIGNOFF PASS
+handoff-08            ``make handoff`` of that build, against release 1.5
+top-pr-13             the clean build of release 1.7, the derivative l256
+                      with the repairs of the top: release 1.4's partition
+                      and the derivative's top from an empty build folder
+                      at commit f1adaa5 (partition DEF 600f74964d47, top
+                      DEF fbda3aaf30db); its project reports
+signoff-sc-10         whole sign-off of that partition: SIGNOFF PASS
+signoff-top-10        whole sign-off of that top: SIGNOFF PASS
+handoff-09            ``make handoff`` of that build, against release 1.6
 top-pr-14             the clean build of release 1.8, the speed grade g900
                       with the repairs of the top: both levels at 1.110 ns
                       from an empty build folder at commit 933d9a7
@@ -186,16 +212,23 @@ spare_9_nor1   NOR2x1       ``eco1_update``     ``eco1_update_n`` and ``tap_cmd_
     router's repair. It fixes no timing by routing alone (layer or
     detour).
 
-Derivative l256 (release 1.6)
------------------------------
+Derivative l256 (releases 1.6 and 1.7)
+--------------------------------------
 
 Release 1.6 is the derivative l256 with the tap store in eight ``fakeram7_256x32`` at one address,
 behind a clock gate, in an outline sized by the 52% rule (specification, Derivative l256, Tap store
 of release 1.6; floorplan document, Derivative l256, the Release 1.6 sections).
-Function, registers, leaf count, benches, clocks, port budgets, modes, scan chains and resets are
-release 1.5's; the partition is release 1.4's.
-Every figure below is of the clean build top-pr-12 and its sign-off runs signoff-sc-09 and
-signoff-top-09.
+Release 1.7 is release 1.6 with the repairs of the top (specification, Repairs of the top): the
+same ports, pins, outline, clocks, budgets, tap store and partition, and a new top layout.
+In release 1.6, function, registers, leaf count, benches, clocks, port budgets, modes, scan chains
+and resets are release 1.5's; release 1.7 changes the function at a frame start and at the reset
+ports, the bench runs ``reenable`` and ``reset_ahb``, and the scan chains by the two plain
+synchronizer registers that stay out of them, as Repairs of the top states.
+The partition of both is release 1.4's.
+Items 1 to 3 hold for both.
+The figures of items 4 to 8 are of release 1.7's clean build top-pr-13, its sign-off runs
+signoff-sc-10 and signoff-top-10 and its hand-off handoff-09, with release 1.6's (top-pr-12,
+signoff-sc-09, signoff-top-09, handoff-08) beside them.
 
 1. Outline: 235.008 x 289.170 um (67,957 um2, aspect 1.23); release 1.5's was 235.008 x 308.880
    um, release 1.4's 238.896 x 271.620 um.
@@ -203,7 +236,7 @@ signoff-top-09.
    3.888 um narrower than release 1.4's.
 
 ==============================  ==============================  ==============================  ==============================
-item                            release 1.6                     release 1.5                     release 1.4
+item                            releases 1.6 and 1.7            release 1.5                     release 1.4
 ==============================  ==============================  ==============================  ==============================
 die                             235.008 x 289.170 um            235.008 x 308.880 um            238.896 x 271.620 um
 north row ``u_sc0`` to          y = 177.390 um; x = 1.296,      y = 197.100 um; x = 1.296,      y = 159.840 um; x = 1.296,
@@ -231,22 +264,33 @@ SRAMs                           24                              17              
    bits of a leaf's 256-bit word, clocked through ``u_tapstore.u_gate.u_cell`` (``ICGx2``) only in
    cycles with an access; in scan shift the gate passes every clk_half edge and the store's
    contents are not kept.
-4. Power at TT on sign-off's workload at 1.110 ns: the block 170.97 mW at 50,450 Mb/s decoded,
-   3.389 pJ/bit, 1.6% under the goal of 3.4435 pJ/bit (release 1.5: 170.88 mW, 3.387 pJ/bit;
-   release 1.4: 170.26 mW, 3.375 pJ/bit).
-   The store's share is 4.45 mW (release 1.5: 4.74 mW): 0.425 mW of ``macro_mw`` and 128.9 uW of
-   Liberty leakage a macro, and 2.75 uW a macro at its gated clock pin.
-5. Static drop of the top, from the supply pads to the partitions' pins: VDD 0.919%, VSS 0.872%
-   against the 1.2% share (release 1.5: 0.916% and 0.949%); 28 VDD and 28 VSS pads over the die
-   (release 1.5: 32 and 31), feed points in ``signoff/tceq_top_l256.supply.toml``.
-6. Clock: insertion from the ``clk_dsp`` pin, SS derated, 353.1 ps (``clk_dsp``), 357.4 ps
-   (``clk_half``), 332.0 ps (``clk_qtr``); the SRAMs are clocked 42 ps ahead of the top's
-   registers at the tree's estimate (release 1.5: 36 ps).
-7. Views: the partition's hand-off files are release 1.4's (and 1.5's) byte for byte; every top
-   file changes (handoff-08 ``MANIFEST.txt``, against release 1.5's hand-off, each with its reason).
-   The top's abstract has the new outline and pin positions: it is a drop-in neither for release
-   1.5 nor for release 1.4.
-8. Spare cells at the top: 9 clusters, 126 cells, listed in ``tceq_top.spares.txt``.
+4. Power at TT on sign-off's workload at 1.110 ns: the block 170.92 mW at 50,450 Mb/s decoded,
+   3.388 pJ/bit, 1.6% under the goal of 3.4435 pJ/bit (release 1.6: 170.97 mW, 3.389 pJ/bit;
+   release 1.5: 170.88 mW, 3.387 pJ/bit; release 1.4: 170.26 mW, 3.375 pJ/bit).
+   The store's share in release 1.6 is 4.45 mW (release 1.5: 4.74 mW): 0.425 mW of ``macro_mw``
+   and 128.9 uW of Liberty leakage a macro, and 2.75 uW a macro at its gated clock pin.
+   The store's share in release 1.7 was not extracted.
+5. Static drop of the top, from the supply pads to the partitions' pins: VDD 0.919%, VSS 0.847%
+   against the 1.2% share (release 1.6: 0.919% and 0.872%; release 1.5: 0.916% and 0.949%); 28
+   VDD and 28 VSS pads over the die in both releases (release 1.5: 32 and 31), feed points in
+   ``signoff/tceq_top_l256.supply.toml``.
+6. Clock: insertion from the ``clk_dsp`` pin, SS derated, 358.8 ps (``clk_dsp``), 356.7 ps
+   (``clk_half``), 345.1 ps (``clk_qtr``) (release 1.6: 353.1, 357.4 and 332.0 ps); in both
+   releases the SRAMs are clocked 42 ps ahead of the top's registers at the tree's estimate
+   (release 1.5: 36 ps).
+7. Views: the partition's hand-off files, other than its constraint files, are release 1.4's (and
+   1.5's and 1.6's) byte for byte.
+   Release 1.7's hand-off against release 1.6's (handoff-09): 9 files equal (the partition's
+   layout, abstract, timing models, netlist, parasitics and spare listing, and the top's
+   abstract), 20 changed (the partition's constraint files, written as figures, every other top
+   file and the crossing table).
+   Release 1.7's top drops into release 1.6's place: its abstract is release 1.6's byte for byte.
+   Release 1.6's hand-off against release 1.5's (handoff-08): the partition's 14 files equal,
+   every top file changed (15).
+   Release 1.6's top abstract has a new outline and new pin positions: release 1.6 and 1.7 drop
+   into the place of neither release 1.5 nor release 1.4.
+8. Spare cells at the top: 9 clusters, 126 cells, 0.37% of the cell area in both releases, listed
+   in ``tceq_top.spares.txt``.
 
 Derivative l256 (release 1.5)
 -----------------------------

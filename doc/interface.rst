@@ -443,8 +443,9 @@ Derivative l256
 
 Release 1.5, the derivative l256, is a hub for up to 256 leaves.
 It is release 1.4 (speed grade g900, ``clk_dsp`` at 1.110 ns) with a
-larger tap store and the registers that its size touches; release 1.7 adds
-the repairs of the top, which release 1.8 adds to the grade.
+larger tap store and the registers that its size touches; release 1.6 holds
+the store in eight smaller macros, and release 1.7 adds the repairs of the
+top, which release 1.8 adds to the grade.
 The top's ports, the partition and its ports, the clocks, the commands and
 every register not named below are release 1.4's (and 1.8's).
 
@@ -459,14 +460,18 @@ leaves (``LEAVES``)         64                              256
 ``LEAF0`` to ``LEAF7``      [5:0]                           [7:0]
 leaf valid bits             64, ``LEAFVLD0`` and            256, ``LEAFVLD0`` to
                             ``LEAFVLD1``                    ``LEAFVLD7``
-tap store macro             ``fakeram7_64x256``             ``fakeram7_256x256``
+tap store macro             ``fakeram7_64x256``             eight ``fakeram7_256x32`` at
+                                                            one address (release 1.5: one
+                                                            ``fakeram7_256x256``)
 tap store address           ``addr_in[5:0]``                ``addr_in[7:0]``
 ==========================  ==============================  ==============================
 
-The tap store is one single-port ``fakeram7_256x256``, 256 words of 256
-bits, instance ``u_macro`` of the wrapper ``tceq_tap_ram`` (instance
-``u_tapstore`` of ``tceq_top``), on clk_half.
-Leaf ``L`` is word ``L``: the set in bits [223:0], bits [255:224] written 0.
+The tap store is eight single-port ``fakeram7_256x32`` at one address,
+instances ``g_slice[0].u_macro`` to ``g_slice[7].u_macro`` of the wrapper
+``tceq_tap_ram`` (instance ``u_tapstore`` of ``tceq_top``), on clk_half
+behind a clock gate; slice s holds bits 32s to 32s+31.
+Leaf ``L`` is address ``L``: the set in bits [223:0], bits [255:224]
+written 0.
 A save writes one word and a restore reads one, as in release 1.4.
 
 Register map

@@ -2,7 +2,7 @@
 
 Hartebeest-TCEQ is an eight-subcarrier trellis-coded 4D equalizer and decoder for the hub receiver of a point-to-multipoint coherent DSP, in ASAP7 at 800 MHz; release 1.4 is its 900 MHz speed grade g900 (clk_dsp at 1.110 ns), releases 1.5 to 1.7 the derivative l256 of that grade, a hub for up to 256 leaves, and release 1.8 the grade with release 1.7's repairs of the top.
 Each subcarrier carries one leaf's 0.8 GBd dual-polarization 16QAM, trellis-coded at 7 bits per 4D symbol.
-A partition `tceq_sc` (2x2 complex T/2 FIR, 4D subset metrics, 8-state radix-4 Viterbi decoder, delayed LMS on the 400 MHz clock) is hardened once and placed eight times in the top `tceq_top`, which holds the sample history and tap store in SRAM macros (17 in the base and the grade, 24 in release 1.6's derivative), the 800-to-200 MHz gearbox, the dividers and the AHB-Lite register slave.
+A partition `tceq_sc` (2x2 complex T/2 FIR, 4D subset metrics, 8-state radix-4 Viterbi decoder, delayed LMS on the 400 MHz clock) is hardened once and placed eight times in the top `tceq_top`, which holds the sample history and tap store in SRAM macros (17 in the base and the grade, 24 in the derivative from release 1.6 on), the 800-to-200 MHz gearbox, the dividers and the AHB-Lite register slave.
 
 <img src="runs/top-pr-14-top.png" width="300" alt="routed top of release 1.8, the grade g900: eight partitions in two rows around the SRAM spine with the tap store at its middle; supply grid shown"> <img src="runs/top-pr-13-top.png" width="300" alt="routed top of release 1.7: eight partitions in two rows around an SRAM spine 65.6 um tall, the history pairs in two tiers at their partitions' pins, the tap store's eight 256x32 in four pairs between them; supply grid left out"> <img src="runs/top-pr-13-placed.png" width="300" alt="placed top of release 1.7 before the clock tree: the 24 SRAMs of the spine, history pairs above and below, the store's pairs between their columns"> <img src="runs/top-pr-10-sc.png" width="140" alt="routed partition of releases 1.4 to 1.6">
 
@@ -69,9 +69,8 @@ Open in release 1.8:
 1. Hold buffers 1,739 at the top, 363 more than release 1.4's 1,376 and 239 over release 1.2's own aim of 1,500 (runs record g900-04, hold census of both layouts): the rise is at the tap store's write data (89 buffered pins, release 1.4: 9), the history macros' inputs (87, 46) and the gates on the way to them. The clock arrival at the tap store's clock pin was not measured and no fix was tried; cell area is 3,044.3 um2 (release 1.4: 3,021.3) and power 170.17 mW (170.26).
 2. Design review R5 holds for this top as for release 1.7's: from a random start the slave's outputs settle at the third hclk edge, and the bench's `hresetn` monitor, an existing check, keeps two cycles. On sign-off's bench build of top-pr-14 (`+verilator+rand+reset+2`, run `reset_ahb`) seed 4 fails the monitor at 9 ns, at power-up; seeds 1 to 3 and 5 to 10 pass (runs record g900-04).
 3. The tops of releases 1.2 and 1.3 (`rtl/`, and `rtl/` with `eco/eco1.patch`) keep both faults; `constraints/tceq_top.func.sdc` says so. No release repairs them.
-4. The integration notes' and the interface's sections on the derivative still describe releases 1.5 and 1.6 (release 1.7's open item 3).
-5. Release 1.7's other open items stand.
-6. CI passed at ce9e653 (runs record ci-07); later commits change documents and records only, and CI was not run on them.
+4. Release 1.7's other open items stand.
+5. CI passed at ce9e653 (runs record ci-07); later commits change documents and records only, and CI was not run on them.
 
 ## Release 1.7
 
@@ -103,14 +102,12 @@ State of release 1.7 (top-pr-13; signoff-sc-10, signoff-top-10; `runs/top-pr-13.
 Open in release 1.7:
 1. Hold buffers 1,510 against release 1.2's own aim of 1,500; the hold census of top-pr-13 was not run.
 2. Design review R5: from a random start (`+verilator+rand+reset+2 +verilator+seed+4`, run `reset_ahb`), the bench's `hresetn` monitor fails at power-up, since `ahb_readyout` settles at the third hclk edge; seeds 1 to 3 and 5 pass, and sign-off's runs and its random starts pass. The monitor, an existing check, is unchanged; the interface states the third edge at power-up.
-3. The integration notes' section on the derivative and the interface's derivative section still describe releases 1.5 and 1.6; release 1.7's differences stand in the specification (Repairs of the top) and in the main sections of the interface.
-4. Closed in release 1.8: `constraints/tceq_top.func.sdc` said that `rst_n` and `hresetn` reach only the synchronizers' clear pins, which was false of release 1.4's top; release 1.8 repairs that top, and the file states which tops its reset paths hold for.
-5. Release 1.6's open items stand (SRAM-pin skew against release 1.2's aim of 80 ps, global-route overflow edges with free tracks, slice 7's unused bits, Verilator's warning-level `$fatal`, the inherited items).
-6. CI passed at 4b96021 (runs record ci-06); later commits change documents and records only, and CI was not run on them.
+3. Release 1.6's open items stand (SRAM-pin skew against release 1.2's aim of 80 ps, global-route overflow edges with free tracks, slice 7's unused bits, Verilator's warning-level `$fatal`, the inherited items).
+4. CI passed at 4b96021 (runs record ci-06); later commits change documents and records only, and CI was not run on them.
 
 ## Release 1.6
 
-Release 1.6 re-implements the top of the derivative l256 with the tap store in eight `fakeram7_256x32` (8.36 x 42.0 um each) at one address, behind a clock gate, in an outline sized by the 52% rule; everything else is release 1.5's (specification, Derivative l256, Tap store of release 1.6; floorplan document, Derivative l256, the Release 1.6 sections; integration notes, Derivative l256 (release 1.6)).
+Release 1.6 re-implements the top of the derivative l256 with the tap store in eight `fakeram7_256x32` (8.36 x 42.0 um each) at one address, behind a clock gate, in an outline sized by the 52% rule; everything else is release 1.5's (specification, Derivative l256, Tap store of release 1.6; floorplan document, Derivative l256, the Release 1.6 sections; integration notes, Derivative l256 (releases 1.6 and 1.7)).
 `make signoff` on the clean build top-pr-12 gives SIGNOFF PASS at `tceq_sc_g900` (28 checks) and at `tceq_top_l256` (30 checks; the lock is not applicable in the clone).
 `make release` (`signoff run --release`) on the same layouts in the working checkout gives SIGNOFF PASS at `tceq_sc_g900` (30 checks) and at `tceq_top_l256` (32 checks), lock and record passing (`runs/release-1.6-sc.txt`, `runs/release-1.6-top.txt`); its hand-off is `runs/handoff-08.rst`.
 
