@@ -222,8 +222,8 @@ Release 1.7 is release 1.6 with the repairs of the top (specification, Repairs o
 same ports, pins, outline, clocks, budgets, tap store and partition, and a new top layout.
 In release 1.6, function, registers, leaf count, benches, clocks, port budgets, modes, scan chains
 and resets are release 1.5's; release 1.7 changes the function at a frame start and at the reset
-ports, the bench runs ``reenable`` and ``reset_ahb``, and the scan chains by the two plain
-synchronizer registers that stay out of them, as Repairs of the top states.
+ports, the bench run ``reenable`` (the frames checks F1 to F4), and the scan chains by the two
+plain synchronizer registers that stay out of them, as Repairs of the top states.
 The partition of both is release 1.4's.
 Items 1 to 3 hold for both.
 The figures of items 4 to 8 are of release 1.7's clean build top-pr-13, its sign-off runs
