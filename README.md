@@ -285,4 +285,4 @@ The derivative's placed top is checked against its floorplan in `make signoff` (
 2. The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD for pictures, Verilator, and the ASAP7 platform of the open flow in `$FLOW_HOME`.
 3. Python 3 with NumPy, for the model.
 4. A Python with the klayout module (`$PYTHON_EXE`), for the hand-off's read-back of the GDS.
-5. `patch`, to apply `eco/eco1.patch`, `grade/g900.patch`, `l256/l256.patch` and `l256/store.patch` to the copies.
+5. `patch`, to apply `eco/eco1.patch`, `grade/g900.patch`, `grade/repairs.patch`, `grade/repairs_bench.patch`, `l256/l256.patch`, `l256/store.patch` and `l256/repairs.patch` to the copies.
