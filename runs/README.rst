@@ -95,6 +95,7 @@ signoff-sc-11   tceq_sc   whole sign-off   +130.7      +4.3        0         0 j
 signoff-top-11  tceq_top  whole sign-off   +106.4      +5.2        0         0 judged   3,044.3   SIGNOFF PASS
 handoff-10      both      hand-off         -           -           -         -          -         1.8 views
 ci-07           -         make ci          -           -           -         -          -         14.2 min
+ci-08           -         make ci          -           -           -         -          -         17.0 min
 ==============  ========  ===============  ==========  ==========  ========  =========  ========  ==========
 
 ``signoff-sc-01.txt`` and ``signoff-sc-02.txt`` are the sign-off reports of the whole partition
@@ -183,3 +184,4 @@ clone) is left out. ``release-1.8-sc.txt`` and ``release-1.8-top.txt`` are the r
 same layouts in the working checkout; handoff-10 is the hand-off of that build against release
 1.4. ``top-pr-14-top.png`` is its final top (``make picture-g900``, with the supply grid).
 ci-07 times ``make ci`` with the grade's checks of the repairs.
+ci-08 times ``make ci`` on the same code after the derivative's documents were corrected.

@@ -264,3 +264,4 @@ top-pr-14,tceq_top,area_report,utilization_own_final,55.8,%,,plan 52
 top-pr-14,both,area_report,chip_instances,212614,count,,237000 planned
 top-pr-14,both,make_signoff_release18,duration,38.5,min,,fresh clone at 933d9a7
 ci-07,-,make_ci,duration,852,s,,fresh clone at ce9e653; empty HOME
+ci-08,-,make_ci,duration,1017,s,,fresh clone at dd7dda1; empty HOME

@@ -70,7 +70,7 @@ Open in release 1.8:
 2. Design review R5 holds for this top as for release 1.7's: from a random start the slave's outputs settle at the third hclk edge, and the bench's `hresetn` monitor, an existing check, keeps two cycles. On sign-off's bench build of top-pr-14 (`+verilator+rand+reset+2`, run `reset_ahb`) seed 4 fails the monitor at 9 ns, at power-up; seeds 1 to 3 and 5 to 10 pass (runs record g900-04).
 3. The tops of releases 1.2 and 1.3 (`rtl/`, and `rtl/` with `eco/eco1.patch`) keep both faults; `constraints/tceq_top.func.sdc` says so. No release repairs them.
 4. Release 1.7's other open items stand.
-5. CI passed at ce9e653 (runs record ci-07); later commits change documents and records only, and CI was not run on them.
+5. CI passed at ce9e653 (runs record ci-07) and at dd7dda1 (ci-08); later commits change documents and records only, and CI was not run on them.
 
 ## Release 1.7
 
@@ -266,7 +266,7 @@ make ci
 It runs the lock comparison, the model's self-test and vector check, the unit benches, the register checks around both sign-off benches, the divider-phase check, the four-state start-up check, both levels' design, bench, coverage and mutants in sign-off, the same for release 1.3's partition configuration with the new run against release 1.2's RTL (`function-sc-eco1`), the grade's configurations' lock and design at both levels, the top's bench, the bench run of K1 at both periods, the bench checks of the repairs against release 1.4's RTL and the reset-synchronizer check with its refusal of release 1.4's RTL (`function-g900`), the derivative's model self-test with lock, design and bench of `tceq_top_l256`, the store's refusal of a wrong leaf count (`test-store-leaves`) and the register checks around its bench (`function-l256`), the partition through synthesis, floorplan, scan, power grid and placement with its equivalence proofs and placement checks, the ECO stage's refusals, early sign-off of both levels, and both floorplan checks.
 `.ci/run` calls it.
 The steps run side by side within 16 threads (`tests/ci.mk`): the flow lane (`ci-flow`, then `test-floorplan-top`, one target at a time on 8 cores) beside two other steps of at most 4 threads each; each of those prints its output in one piece when it ends.
-`.ci/run` passed on a fresh clone of commit ce9e653 (release 1.8's code of 933d9a7 with its records) with an empty `HOME` in 852 s (14.2 min, runs record ci-07); on commit 4b96021 (release 1.7's code) in 872 s (14.5 min, runs record ci-06); on release 1.6's commit 9ed1d7d in 804 s (13.4 min), and on commit 6ae0c67, its last code change, in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
+`.ci/run` passed on a fresh clone of commit dd7dda1 (release 1.8's code of 933d9a7 with the corrected derivative documents) with an empty `HOME` in 1,017 s (17.0 min, runs record ci-08), and on commit ce9e653 in 852 s (14.2 min, ci-07); on commit 4b96021 (release 1.7's code) in 872 s (14.5 min, runs record ci-06); on release 1.6's commit 9ed1d7d in 804 s (13.4 min), and on commit 6ae0c67, its last code change, in 697 s (11.6 min), against the aim of 20 min (runs record ci-05); release 1.5's took 1,025 s (ci-04).
 The derivative's placed top is checked against its floorplan in `make signoff` (`test-floorplan-l256`), not in CI: it needs release 1.4's partition views, which CI does not build.
 
 ## Build, sign off and hand off
