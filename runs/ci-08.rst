@@ -1,5 +1,5 @@
 ci-08: make ci on release 1.8's code with the corrected derivative documents
-===========================================================================
+============================================================================
 
 1. Run: ``.ci/run`` on a fresh clone of commit dd7dda1 (release 1.8's code of 933d9a7; the
    interface's and the integration notes' derivative sections corrected), an empty build folder
